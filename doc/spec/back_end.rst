@@ -13,15 +13,15 @@ the soft-bit stream to ``host_tx``. The engine is idle most of the time and runs
 
 The back end consists of four units. Their clocks and memories are as follows.
 
-==========  ===================  ==================================================================  ============
-Unit        Clock                Function                                                            Memories
-==========  ===================  ==================================================================  ============
-ofdm_buf    core_clk             input capture, symbol framing, buffer writer, job queue,            FFT0 to FFT3
-                                 parameter capture, FFT macro ports and arbitration, be_busy
-fft         gated back-end clock 256-point radix-2 FFT in place, twiddle ROM, job sequencing          through ofdm_buf
-eq          gated back-end clock known-value generator, channel and noise estimates, CSI weight       EQ0 to EQ3
-dmap        gated back-end clock weighted soft bits, soft-bit stream                                  none
-==========  ===================  ==================================================================  ============
+========  ===========  ===============================================================  ================
+Unit      Clock        Function                                                         Memories
+========  ===========  ===============================================================  ================
+ofdm_buf  core_clk     input capture, symbol framing, buffer writer, job queue,         FFT0 to FFT3
+                       parameter capture, FFT macro ports and arbitration, be_busy
+fft       gated clock  256-point radix-2 FFT in place, twiddle ROM, job sequencing      through ofdm_buf
+eq        gated clock  known-value generator, channel and noise estimates, CSI weight   EQ0 to EQ3
+dmap      gated clock  weighted soft bits, soft-bit stream                              none
+========  ===========  ===============================================================  ================
 
 The gated back-end clock is core_clk through a ``clk_gate`` in ``ratingen_core`` whose enable is ``be_busy``. The buffer writer is in ``ofdm_buf`` and therefore never stops, so that no decimated sample is lost
 while the engine sleeps.
@@ -276,7 +276,7 @@ Each soft bit is sent as a 4-bit two's complement nibble, so -8 never occurs. A 
 component +1 of the transmitted QPSK value, that is the bit value 0 in X = 1 - 2 bit. The result approximates
 soft = Z 2^(g-8) / N^2. Since the log-likelihood ratio of a bit is 2 Z.re / sigma^2, about 1.273 Z.re / N^2, the
 soft bit is the log-likelihood ratio times 2^(g-8) / 1.273. The default SOFT_GAIN of 7 gives about 4 at an SNR of
-10 dB. The limit of X to 16 bits changes no result, because |X| of 32,767 already gives a soft bit beyond 7.
+10 dB. The limit of X to 16 bits changes no result, because X of magnitude 32,767 already gives a soft bit beyond 7.
 
 8.9 Macro access and arbitration
 --------------------------------
