@@ -1,0 +1,51 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off targets of the chip
+# ============================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG  := signoff/ratingen.toml
+
+.PHONY: all cases bench ci early own-checks check-mbist-fault signoff clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Model and cases
+# ----------------------------------------------------------------------------
+cases:
+	$(PYTHON) model/make_cases.py
+
+# ----------------------------------------------------------------------------
+# Functional sign-off groups that need only the sources
+# ----------------------------------------------------------------------------
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+check-mbist-fault:
+	scripts/check_mbist_fault.sh
+
+own-checks: check-mbist-fault
+
+# ----------------------------------------------------------------------------
+# Physical flow (stages in flow/flow.mk)
+# ----------------------------------------------------------------------------
+include flow/flow.mk
+
+early: flow-ci
+	$(SIGNOFF) run $(CONFIG) --early build/flow/place/ratingen.odb --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Continuous integration and full sign-off
+# ----------------------------------------------------------------------------
+ci: bench flow-ci early
+	$(PYTHON) scripts/check_floorplan.py
+	$(MAKE) own-checks
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/ratingen
+
+clean:
+	rm -rf build/*
