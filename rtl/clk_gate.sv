@@ -1,0 +1,20 @@
+// ============================================================================
+// clk_gate.sv
+// Integrated clock gate on the library cell
+// ============================================================================
+
+module clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
