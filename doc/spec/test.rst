@@ -94,12 +94,12 @@ controller has passed index 10 and starts to drain. Pin cycles are those in whic
 ======================================  ==========================  ==========================================================
 Step                                    Cycle                       Effect
 ======================================  ==========================  ==========================================================
-Start accepted                          0                           done, fail flags, log and ABORTED cleared
+Start accepted                          0                           done, fail flags, LOG_VALID and ABORTED cleared
 func_hold high                          1                           functional core and tuner domain in reset, MEN low
 A_BIST_EN high at the pins              6                           BIST port selected in every macro, BIST MEN still low
 First operation at the pins             10 or later                 first w0 of the first selected macro
 Last operation at the pins              D at the latest             drain begins, no further operation
-Log and fail flags final                D+5                         read pipeline empty
+Log and fail flags final                D+4                         read pipeline empty
 A_BIST_EN low at the pins               D+7                         functional port selected, both MEN low
 func_hold low                           D+8                         functional core and tuner domain leave reset by rst_sync
 done high                               D+9 or later                once the start handshake has completed
@@ -124,11 +124,12 @@ The controller sits beside the test pads, and the macros sit in five bands whose
 bus is pipelined with one register stage in each channel (``mbist_stage``), placed by its instance name. Each stage
 receives a narrow command (enable, MEN, WEN, macro index, address, background and data polarity), decodes its own
 MEN signals into registers, and builds the 64-bit write data from the registered background and polarity beside
-the macros. The same stage compares the read data of its macros against the expected word and returns a 64-bit
-syndrome that is zero unless one of its macros failed a read. The stages are listed below.
+the macros. On the way back the stage selects the capture flops of the macro that was read, and returns zero when
+none of its macros was read. The three returned words are ORed into one read data register in the controller,
+which compares it with the expected word. The stages are listed below.
 
 ==============  ====================  ==================================  ==================
-Stage instance  Channel               Macros                              Syndrome bits used
+Stage instance  Channel               Macros                              Read data bits
 ==============  ====================  ==================================  ==================
 u_stage_a       A, below band A       ENV, DLY0, DLY1                     64 (ENV), 32 (DLY)
 u_stage_b       B, bands B and C      FFT0, FFT1, FFT2, FFT3              64
@@ -136,10 +137,11 @@ u_stage_d       D, bands D and E      EQ0, EQ1, EQ2, EQ3                  64
 ==============  ====================  ==================================  ==================
 
 An operation issued by the controller in cycle t is at the macro pins in cycle t+1. The read data is in the
-wrapper's capture flop in cycle t+3, the stage's syndrome register in cycle t+4 and the controller's syndrome
-register in cycle t+5, where it is tested and logged. The controller delays the address, macro, element, background
-and operation of each issue by the same five cycles. Every path of the bus spans at most one channel distance in one
-8.398 ns cycle, and no logic sits between A_DOUT and the wrapper's capture flop.
+wrapper's capture flops in cycle t+3 and in the controller's read data register in cycle t+4, where it is compared
+and logged. The controller delays the address, macro, element, background and operation of each issue by the same
+four cycles. The return path has no register in the channel, because the capture flops already sit at the macro
+pins and one cycle holds the select and the wire back to the controller. No logic sits between A_DOUT and the
+capture flops.
 
 10.6 First-fail log and fail flags
 ----------------------------------
@@ -161,8 +163,10 @@ OPERATION    1      0 for r0, 1 for r1
 SYNDROME     64     read data XOR expected data, bit i for data bit i
 ===========  =====  ==============================================================
 
-The log is final from the fifth cycle after the last operation reaches the macro pins, at least four cycles before
-done rises. It stays still while done is high, and it is cleared only when the next start request is accepted.
+The log and the fail flags are final from the fourth cycle after the last operation reaches the macro pins, at least
+five cycles before done rises. The log stays still while done is high. When the next start request is accepted,
+VALID and the fail flags are cleared, and the other fields keep their values until the first failure of the new
+run, so the TAP shows them only while VALID is set.
 
 10.7 Start, abort and status crossing
 -------------------------------------
@@ -181,9 +185,9 @@ and release of section 10.4 with ABORTED set. The fail flags and the log keep wh
 
 done, BUSY, ABORTED, the fail flags and the acknowledge cross to the TAP through ``sync_2ff``. The log crosses as a
 held bus, which the TAP loads only when the synchronized done is high and no start handshake is in progress. Since
-``mbist`` raises done only after the handshake has completed and at least four cycles after the log became final,
+``mbist`` raises done only after the handshake has completed and at least five cycles after the log became final,
 and clears done before it touches the log, the TAP never captures a log that is changing. The fail flags are set at
-least four cycles before done rises, so a status that shows done also shows every flag of the run.
+least five cycles before done rises, so a status that shows done also shows every flag of the run.
 
 10.8 Test access port
 ---------------------
@@ -243,12 +247,12 @@ Bits    Field           Capture-DR
 3       PENDING         a start request is pending
 14:4    FAIL            bit 4 + i is the sticky fail flag of the macro of index i
 15      LOG_VALID       log valid, reads 0 while DONE is 0
-19:16   LOG_MACRO       log field, reads 0 while DONE is 0
-28:20   LOG_ADDRESS     log field, reads 0 while DONE is 0
-31:29   LOG_BACKGROUND  log field, reads 0 while DONE is 0
-34:32   LOG_ELEMENT     log field, reads 0 while DONE is 0
-35      LOG_OPERATION   log field, reads 0 while DONE is 0
-99:36   LOG_SYNDROME    log field, reads 0 while DONE is 0
+19:16   LOG_MACRO       log field, reads 0 unless DONE and LOG_VALID are 1
+28:20   LOG_ADDRESS     log field, reads 0 unless DONE and LOG_VALID are 1
+31:29   LOG_BACKGROUND  log field, reads 0 unless DONE and LOG_VALID are 1
+34:32   LOG_ELEMENT     log field, reads 0 unless DONE and LOG_VALID are 1
+35      LOG_OPERATION   log field, reads 0 unless DONE and LOG_VALID are 1
+99:36   LOG_SYNDROME    log field, reads 0 unless DONE and LOG_VALID are 1
 ======  ==============  ===========================================================================
 
 During a run the FAIL bits show the flags found so far. A status read with DONE set is final for the run.
@@ -282,6 +286,11 @@ A cut access under rst_n cannot give a runt clock, because both clock pins of a 
 effect is on the contents, which no functional unit trusts after a reset. In the first two jtag_tck cycles after
 rst_n asserts, the synchronized done can still be high while the log is already cleared, so a status read in that
 window can show DONE with a cleared or partly cleared log. From the third cycle on DONE and BUSY read 0.
+
+``mbist`` takes a request as new only after it has seen the synchronized request low, and the synchronizer holds
+valid samples from the third core cycle after the release. A request that rises in the first two cycles after the
+release therefore cannot be told from one left over from before the reset. It is acknowledged and ignored, PENDING
+clears with DONE 0, and the start has to be requested again. A request that rises later starts a run normally.
 
 10.11 Memory wrappers
 ---------------------
@@ -326,9 +335,35 @@ Fault in EQ2                                   Selection  Address  Element  Oper
 none                                           all        none     none     none       none        none
 bit 37 of word 0x123 stuck at 1                EQ2        0x123    1        0 (r0)     0           bit 37
 bit 5 of word 0x0A5 cannot rise (transition)   EQ2        0x0A5    2        1 (r1)     0           bit 5
-bit 63 of word 0x1FF stuck at 0                all        0x1FF    2        1 (r1)     0           bit 63
+bit 63 of word 0x1FF stuck at 0                all quick  0x1FF    2        1 (r1)     0           bit 63
 bit 4 to bit 5 of word 0x040 (state coupling)  EQ2        0x040    1        0 (r0)     1           bit 5
 =============================================  =========  =======  =======  =========  ==========  ========
 
 In the state coupling fault, bit 5 of the word is stored as 0 whenever bit 4 is written as 0. It is found only with
 background 1, because the solid background gives both bits the same value.
+
+The check is run by ``scripts/check_mbist_fault.sh`` on Verilator with the PDK model compiled with FUNCTIONAL. Every
+logged field matched the table above, and the other results are listed below.
+
+==================================================  ===================================  ===================================
+Run                                                 Expected                             Result
+==================================================  ===================================  ===================================
+IDCODE, then 8 bits through BYPASS                  0x11B0_C001, one cycle of delay      as expected
+all macros, no fault                                366,108 cycles, no fail, no log      as expected, 3,074.6 us
+EQ2 alone                                           35,868 cycles                        as expected
+all macros, quick                                   53,788 cycles                        as expected
+ABORT bit in mid-run                                DONE and ABORTED, no fail            as expected
+jtag_trst_n during a BIST write to EQ2              abort, DONE and ABORTED after the    as expected
+                                                    first TAP cycle after release
+rst_n in mid-run                                    func_hold and A_BIST_EN low at       as expected, no restart
+                                                    once, DONE and BUSY 0
+rst_n with a request still pending                  acknowledged and ignored             as expected
+start requested just after rst_n ends               run completes without fail           as expected
+A_BIST_EN switches and functional reads of EQ2      no switch next to an access, reads   187 switches, 17,340 reads, no
+                                                    after every run correct              error
+with the injected faults removed (+fault_off)       the check must fail                  FAIL, all four logs differ
+==================================================  ===================================  ===================================
+
+The behavioural model has no timing, so the check does not cover the macro's internal clock multiplexer, read access
+times or a glitch on A_BIST_EN. The rule that done rises only after the start handshake has completed, and a first
+failure on the very last read of a run, are not exercised by a separate case.
