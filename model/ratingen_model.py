@@ -163,4 +163,5 @@ class Chip:
         result.magnitude = magnitude
         result.enable = enable
         result.traces = traces
+        result.recovery = recovery
         return result
