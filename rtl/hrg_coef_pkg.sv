@@ -8,7 +8,8 @@ package hrg_coef_pkg;
 
   localparam int COEF_TAPS  = 65;
   localparam int COEF_COUNT = 33;
-  localparam int COEF_SUM   = 515558;
+
+  // DC gain 515558 / 2^19
 
   // COEF[i] in bits 16i+15:16i, last entry is the centre tap
   localparam logic [COEF_COUNT*16-1:0] COEF_RESET = {

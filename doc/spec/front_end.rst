@@ -64,8 +64,8 @@ the front end pops the FIFO, a frame that is available in cycle 18 is still avai
 Each served slot creates a job, the processing of one sample n of one station. The job's operations are issued at
 fixed offsets T from the job's first cycle (T = 0 is cycle t = 0 of its slot). Every operation carries the valid bit
 of its own job, so an idle slot suppresses only the operations of its own job (the pop, R1, V, the loop update and
-the memory writes). The operations of earlier jobs that fall into an idle slot (the FIR of station 7, R2, R3 and the
-CIC of stations 5 to 7) complete as if a round had started (DR-2).
+the memory writes). The operations of earlier jobs that fall into an idle slot (the FIR, R2, R3 and CIC of the last
+stations of a round) complete as if a round had started (DR-2).
 
 In cycle T = 0 the job's sample is taken from ``link_sample`` and ``link_pop`` is 1. In the job of station 0
 ``round_start`` is also 1 in that cycle.
@@ -75,7 +75,7 @@ In cycle T = 0 the job's sample is taken from ``link_sample`` and ``link_pop`` i
 
 The operations of one job are listed below by offset T. The column t gives the slot cycle, T mod 19, in which the
 operation falls. Memory reads are issued at T and return data at T + 2. The CORDIC takes operands at its issue
-offset and gives the result L = 10 cycles later.
+offset and gives the result L = 18 cycles later.
 
 =======  =====  =====  ==========================================================================================
 T        t      Unit   Operation
@@ -83,41 +83,42 @@ T        t      Unit   Operation
 0        0      crx    link_pop, sample x[n] captured, theta read, round_start for station 0
 1        1      crx    R1 issued: rot(x[n], -theta18[n])
 1        1      hrg    DLY0 write of x[n], DLY1 write of theta18[n]
-11       11     crx    R1 result, V issued on it, envelope a[n] formed
-12       12     hrg    current word formed from the partial-word register and a[n], ENV write when n mod 4 = 3
-13-30    13-11  hrg    ENV reads of older words (word r read at T = 12 + r, r = 1..18, as needed)
-14-32    14-13  hrg    MAC cycles r = 0..18, coefficients selected at T = 14 + r
-21       2      crx    V result, front-end registers read, loop, lock and AGC stage 1, sample count update
-22       3      crx    frequency integrator written, lock counter written
-23       4      crx    AGC gain written, lock flag written
-24       5      crx    theta[n+1] written (used from T = 25)
-35       16     hrg    lanes summed, DLY1 read of theta18[n-D]
-36       17     hrg    FIR output rounded and saturated
-37       18     hrg    R2 issued: rot((b[n], 0), +theta18[n-D])
-45       7      hrg    DLY0 read of x[n-D]
-47       9      hrg    R2 result, y = x[n-D] - r
-48       10     hrg    R3 issued: rot(y, -theta18[n-D])
-58       1      hrg    R3 result, saturated to s18
-59       2      hrg    CIC integrators
-60       3      hrg    CIC combs, CIC state written
-61-63    4-6    hrg    R3 gain correction and rounding, I at T = 61..62, Q at T = 62..63
-64       7      hrg    dec_valid
+19       0      crx    R1 result, V issued on it, envelope a[n] formed
+20       1      hrg    current word formed from the partial-word register and a[n], ENV write when n mod 4 = 3
+21-38    2-0    hrg    ENV reads of older words (word r read at T = 20 + r, r = 1..18, as needed)
+22-40    3-2    hrg    MAC cycles r = 0..18, coefficients selected at T = 22 + r
+37       18     crx    V result, front-end registers read, loop, lock and AGC stage 1, sample count update
+38       0      crx    frequency integrator written, lock counter written
+39       1      crx    AGC gain written, lock flag written
+40       2      crx    theta[n+1] written (used from T = 41)
+43       5      hrg    lanes summed, DLY1 read of theta18[n-D]
+44       6      hrg    FIR output rounded and saturated
+45       7      hrg    R2 issued: rot((b[n], 0), +theta18[n-D])
+61       4      hrg    DLY0 read of x[n-D]
+63       6      hrg    R2 result, y = x[n-D] - r, second DLY1 read of theta18[n-D]
+65       8      hrg    R3 issued: rot(y, -theta18[n-D])
+83       7      hrg    R3 result, saturated to s18
+84       8      hrg    CIC integrators
+85       9      hrg    CIC combs, CIC state written
+86-88    10-12  hrg    R3 gain correction and rounding, I at T = 86..87, Q at T = 87..88
+89       13     hrg    dec_valid
 =======  =====  =====  ==========================================================================================
 
-The four CORDIC operations issue at t = 1 (R1), 11 (V), 18 (R2) and 10 (R3), and their results appear at t = 11, 2,
-9 and 1. All are distinct modulo 19, so the jobs of consecutive slots never meet in the CORDIC. The memory ports
-are shared in the same way. DLY0 is written at t = 1 and read at t = 7, DLY1 is written at t = 1 and read at t = 16,
-and the ENV port is used by exactly one job in every cycle of the window T = 12 to 30, which is 19 cycles long.
+The four CORDIC operations issue at t = 1 (R1), 0 (V), 7 (R2) and 8 (R3), and their results appear at t = 0, 18, 6
+and 7. All are distinct modulo 19, so the jobs of consecutive slots never meet in the CORDIC. The memory ports are
+shared in the same way. DLY0 is written at t = 1 and read at t = 4. DLY1 is written at t = 1 and read at t = 5 and
+t = 6, the second read giving R3 its angle so that no register has to hold it across the next job. The ENV port is
+used by exactly one job in every cycle of the window T = 20 to 38, which is 19 cycles long.
 
-A job lives 65 cycles, so up to four jobs are in flight. ``agc_update`` is 1 in cycle T = 24 of the job of station
-7, which is offset 157 from its round's ``round_start``.
+A job lives 90 cycles, so up to five jobs are in flight. ``agc_update`` is 1 in cycle T = 40 of the job of station
+7, which is offset 173 from its round's ``round_start``.
 
 7.2.3 Carrier-loop latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loop path of one station runs from the pop at T = 0 through R1 (T = 1 to 11) and V (T = 11 to 21) to the loop
-filter (T = 21 to 24). The new phase theta[n+1] is in its register from T = 25. The station's next sample is popped
-152 cycles after its last one at the earliest (back-to-back rounds), so the loop has 127 cycles of margin and every
+The loop path of one station runs from the pop at T = 0 through R1 (T = 1 to 19) and V (T = 19 to 37) to the loop
+filter (T = 37 to 40). The new phase theta[n+1] is in its register from T = 41. The station's next sample is popped
+152 cycles after its last one at the earliest (back-to-back rounds), so the loop has 111 cycles of margin and every
 phase correction reaches the very next sample. The loop therefore has a delay of exactly one sample at any frame
 rate.
 
@@ -133,25 +134,27 @@ a strobe that falls between the two. The table below gives the strobes as offset
 ==========  ======  ====================================================  ================  ======================
 Strobe      Offset  Group and reader                                      Reads of frame k  Last read of frame k-1
 ==========  ======  ====================================================  ================  ======================
-apply_coef  13      COEF, by the MAC coefficient select                   T = 14 to 32      offset 13
-apply_fe    19      ST_CTRL, FE_REG, NCO_FREQ and nco_load, by the loop   T = 21            offset 2
-apply_be    61      SYM_POS and sym_load, by the decimated output         T = 63            offset 44
+apply_coef  21      COEF, by the MAC coefficient select                   T = 22 to 40      offset 21
+apply_fe    35      ST_CTRL, FE_REG, NCO_FREQ and nco_load, by the loop   T = 37            offset 18
+apply_be    86      SYM_POS and sym_load, by the decimated output         T = 88            offset 69
 ==========  ======  ====================================================  ================  ======================
 
 The front end relies on two properties of the register file. A group takes its new values at the clock edge that
 ends its strobe cycle, so they are visible from the next cycle. A one-shot strobe (``nco_load``, ``sym_load``) is 1
 in the strobe cycle or in the next cycle. The front end keeps a pending flag per station for each one-shot and also
 looks at the strobe itself in the cycle it consumes the flag. An NCO_FREQ load is consumed by the station's next
-job at T = 21. A SYM_POS preset is consumed by the station's next decimated output at T = 63. BE_REG and HOST_CTRL
-change at offset 62, between the decimated outputs of frame k-1 (offset 45 at the latest) and those of frame k
-(offset 64 at the earliest), so a unit that samples ``be_reg`` with ``dec_valid`` sees the value of that sample's
+job at T = 37. A SYM_POS preset is consumed by the station's next decimated output at T = 88. BE_REG and HOST_CTRL
+change at offset 87, between the decimated outputs of frame k-1 (offset 70 at the latest) and those of frame k
+(offset 89 at the earliest), so a unit that samples ``be_reg`` with ``dec_valid`` sees the value of that sample's
 frame.
 
 7.3 CORDIC
 ----------
 
 One pipelined CORDIC in ``crx`` serves all four operations. It accepts one operation per cycle and has a latency
-of L = 10 cycles: a pre-rotation stage, eight stages of two micro-rotations each and a rounding stage.
+of L = 18 cycles: a pre-rotation stage, sixteen stages of one micro-rotation each and a rounding stage. One
+micro-rotation a stage keeps a single 21-bit adder between registers. Two would chain two adders through the turn
+decision, which does not close at 8.398 ns at the slow corner with ripple-carry adders.
 
 7.3.1 Pre-rotation
 ~~~~~~~~~~~~~~~~~~
@@ -169,7 +172,7 @@ A vectoring operation takes the quadrant q of (x, y): 0 if x > 0 and y >= 0 or i
 7.3.2 Micro-rotations
 ~~~~~~~~~~~~~~~~~~~~~
 
-Sixteen micro-rotations i = 0..15 follow, two per stage (i = 2j and 2j + 1 in stage j + 1). Each computes
+Sixteen micro-rotations i = 0..15 follow, one per stage. Each computes
 
 * d = +1 if (rotation and Z >= 0) or (vectoring and Y < 0), otherwise d = -1,
 * X' = X - d (Y >>> i), Y' = Y + d (X >>> i), Z' = Z - d A[i] modulo 2^18,
@@ -238,10 +241,12 @@ are 0, so each NCO starts at zero frequency and pulls in the station's offset.
 ~~~~~~~~~~~~~~~~~~~~
 
 Each station has a lock counter c (0 to 1023) and the flag ``st_lock[s]``. In a job with EN = 1 the counter becomes
-min(c + 1, 1023) if -LOCK_THR <= e[n] <= LOCK_THR and max(c - 16, 0) otherwise, where LOCK_THR is FE_REG[1]. The flag
+min(c + 1, 1023) if -LOCK_THR <= e[n] <= LOCK_THR and max(c - 4, 0) otherwise, where LOCK_THR is FE_REG[1]. The flag
 is set when the new count is 1023 and cleared when it is below 512, and holds otherwise. A job with EN = 0 clears
-both. The detector runs whether LOOP_EN is set or not. At the default threshold of 5 degrees a locked station needs
-1,023 samples (1.4 ms) to show lock.
+both. The detector runs whether LOOP_EN is set or not. The phase error is taken per sample without filtering, so the
+detector tolerates up to one sample in five outside the window and still counts up. An unlocked loop has its error
+spread over the whole turn and falls inside the default window of 10 degrees in one sample out of 18, so its count
+stays near 0. A locked station needs at least 1,023 samples (1.4 ms) to show lock.
 
 7.4.5 Gain control
 ~~~~~~~~~~~~~~~~~~
@@ -268,7 +273,7 @@ ENV holds the envelope history of each station in 32 words of four samples. Word
 7.7) runs modulo 128, so the 32 words form a ring of 128 samples. ENV is written in whole words only.
 
 The samples 4w to 4w + 2 of the word that is being filled wait in the station's partial-word register (48 bits,
-slice j for sample 4w + j). In cycle T = 12 of job n, with p = n mod 4, the current word C is formed: slices j < p come
+slice j for sample 4w + j). In cycle T = 20 of job n, with p = n mod 4, the current word C is formed: slices j < p come
 from the partial-word register, slice p is a[n], and slices above p are 0. The lower 48 bits of C are written back to
 the partial-word register. When p = 3, C is the complete word n >> 2 and is written to ENV in the same cycle. The
 eight partial-word registers form a ring that advances by one entry per job, since jobs visit the stations in a
@@ -361,18 +366,18 @@ station's entry, and a job whose back half does not run leaves it unchanged.
 7.6.4 Decimated output
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In cycle T = 64 of a job that completes a decimated output, ``dec_valid`` is 1 with ``dec_station``, ``dec_i`` and
+In cycle T = 89 of a job that completes a decimated output, ``dec_valid`` is 1 with ``dec_station``, ``dec_i`` and
 ``dec_q``. When a SYM_POS preset is pending for the station, ``dec_sym_load`` is 1 and ``dec_sym_pos`` is
-SYM_POS[s][8:0] as read at T = 63, and the pending flag is cleared. Since a job occupies one slot, ``dec_valid`` is 1
+SYM_POS[s][8:0] as read at T = 88, and the pending flag is cleared. Since a job occupies one slot, ``dec_valid`` is 1
 at most once in 19 cycles, and at most once in 16 jobs of a station.
 
 7.7 Station control
 -------------------
 
-Each station has a sample count n (7 bits) and a wrap flag, read by its job at T = 0 and updated at T = 21. A job
+Each station has a sample count n (7 bits) and a wrap flag, read by its job at T = 0 and updated at T = 37. A job
 with EN = 1 uses the count as its n and then increments it modulo 128, setting the wrap flag when it passes 127. A
 job with EN = 0 clears both, so a station that is enabled again starts from an empty history. The bits of
-ST_CTRL[s], read at T = 21, act as follows.
+ST_CTRL[s], read at T = 37, act as follows.
 
 =========  =====  =================================================================================================
 Bit        Name   Effect when 0
@@ -400,13 +405,13 @@ Register   Bits     Reset   Meaning
 =========  =======  ======  =====================================================================================
 FE_REG[0]  4:0      8       KP, proportional shift of the loop filter
 FE_REG[0]  12:8     18      KI, integral shift of the loop filter
-FE_REG[1]  15:0     3641    LOCK_THR, phase error limit of the lock detector in 2^-18 turn (5.0 degrees)
+FE_REG[1]  15:0     7282    LOCK_THR, phase error limit of the lock detector in 2^-18 turn (10.0 degrees)
 FE_REG[2]  15:0     11107   REF, AGC reference for m[n] >> 1
 FE_REG[3]  3:0      2       DB, AGC dead band is REF +- REF >> DB (+-25%, about +-2 dB)
 FE_REG[3]  7:4      0       RATE, AGC step is 2^RATE of the 2^10 per code
 =========  =======  ======  =====================================================================================
 
-The reset words are therefore 0x1208, 0x0E39, 0x2B63 and 0x0002. The package ``crx_pkg`` gives them as
+The reset words are therefore 0x1208, 0x1C72, 0x2B63 and 0x0002. The package ``crx_pkg`` gives them as
 ``FE_RESET`` for the register file.
 
 7.9 Reset
@@ -438,15 +443,15 @@ link_frame_avail       in   a whole frame waits in the link FIFO
 link_sample[31:0]      in   sample at the FIFO read pointer
 link_pop               out  pop one sample, in cycle T = 0 of every job
 round_start            out  cycle T = 0 of the job of station 0
-apply_fe               out  round offset 19
-apply_coef             out  round offset 13
-apply_be               out  round offset 61
+apply_fe               out  round offset 35
+apply_coef             out  round offset 21
+apply_be               out  round offset 86
 st_ctrl[127:0]         in   ST_CTRL[s] in bits 16s + 15 to 16s
 nco_freq[127:0]        in   NCO_FREQ[s]
 nco_load[7:0]          in   NCO_FREQ one-shot strobes
 fe_reg[127:0]          in   FE_REG[0..7]
 agc_code[47:0]         out  gain code of station s in bits 6s + 5 to 6s
-agc_update             out  the codes of a round are final, round offset 157
+agc_update             out  the codes of a round are final, round offset 173
 st_lock[7:0]           out  station carrier locked
 =====================  ===  =========================================================================================
 
@@ -482,15 +487,15 @@ on at the end of slot cycle 18.
 Signal                 Dir    Function
 =====================  =====  ===================================================================================
 slot_cycle[4:0]        c->h   t
-job_valid[3:0]         c->h   job of age a exists (bit a)
-job_station[11:0]      c->h   its station, 3 bits per age
-job_count[27:0]        c->h   its sample count n, 7 bits per age
-job_wrapped[3:0]       c->h   its count has wrapped since the station was enabled
-job_enable[3:0]        c->h   its EN bit, valid from T = 22
-job_regen[3:0]         c->h   its REGEN_EN bit, valid from T = 22
+job_valid[4:0]         c->h   job of age a exists (bit a)
+job_station[14:0]      c->h   its station, 3 bits per age
+job_count[34:0]        c->h   its sample count n, 7 bits per age
+job_wrapped[4:0]       c->h   its count has wrapped since the station was enabled
+job_enable[4:0]        c->h   its EN bit, valid from T = 38
+job_regen[4:0]         c->h   its REGEN_EN bit, valid from T = 38
 head_sample[31:0]      c->h   x[n] of the age-0 job, valid at T = 1
 head_phase[17:0]       c->h   theta18[n] of the age-0 job, valid at T = 1
-env_sample[15:0]       c->h   a[n] of the age-0 job, valid at T = 12
+env_sample[15:0]       c->h   a[n] of the job of age 1, valid at T = 20
 rot_valid              h->c   issue a rotation in this cycle
 rot_x[17:0]            h->c   operand x
 rot_y[17:0]            h->c   operand y
@@ -509,7 +514,7 @@ Quantity                              Value                           Derivation
 ====================================  ==============================  ==============================================
 Round length                          152 cycles                      8 slots of 19 cycles
 Capacity above nominal                5.3%                            160 / 152
-Carrier-loop latency                  25 cycles                       pop to theta written, margin 127 to 152
+Carrier-loop latency                  41 cycles                       pop to theta written, margin 111 to 152
 ENV accesses in one job               at most 18 + 1 of 19            (N + 2 - p) / 4 reads at N = 71, p = 0
 MAC cycles in one job                 19 of 19                        1 current word + 18 older words at N = 71
 ENV history                           128 samples per station         32 words, N + 3 = 74 needed
@@ -518,5 +523,5 @@ FIR accumulator                       38 bits                         76 product
 CIC integrator                        30 bits                         18-bit input, gain 2^12
 CIC comb                              22 bits                         largest c3 of 2,097,140
 CORDIC operations per slot            4 of 19 issue cycles            R1, V, R2, R3
-Jobs in flight                        4                               65-cycle job, 19-cycle slot
+Jobs in flight                        5                               90-cycle job, 19-cycle slot
 ====================================  ==============================  ==============================================

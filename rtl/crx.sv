@@ -1,0 +1,196 @@
+// ============================================================================
+// crx.sv
+// Carrier recovery, envelope, gain control and slot scheduler
+// ============================================================================
+
+module crx
+  import crx_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Link FIFO
+  input  logic         link_frame_avail,
+  input  logic [31:0]  link_sample,
+  output logic         link_pop,
+
+  // Register file
+  output logic         round_start,
+  output logic         apply_fe,
+  output logic         apply_coef,
+  output logic         apply_be,
+  input  logic [127:0] st_ctrl,
+  input  logic [127:0] nco_freq,
+  input  logic [7:0]   nco_load,
+  // Reserved fields and FE_REG[4..7] have no function in this revision.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0] fe_reg,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Tuner gain and status
+  output logic [47:0]  agc_code,
+  output logic         agc_update,
+  output logic [7:0]   st_lock,
+
+  // Jobs and CORDIC towards hrg
+  output logic [4:0]   slot_cycle,
+  output logic [4:0]   job_valid,
+  output logic [14:0]  job_station,
+  output logic [34:0]  job_count,
+  output logic [4:0]   job_wrapped,
+  output logic [4:0]   job_enable,
+  output logic [4:0]   job_regen,
+  output logic [31:0]  head_sample,
+  output logic [17:0]  head_phase,
+  output logic [15:0]  env_sample,
+  input  logic         rot_valid,
+  input  logic [17:0]  rot_x,
+  input  logic [17:0]  rot_y,
+  input  logic [17:0]  rot_phase,
+  output logic [18:0]  cordic_x,
+  output logic [18:0]  cordic_y
+);
+
+  localparam int AGE_R1 = T_R1 / SLOT_CYCLES;
+  localparam int CYC_R1 = T_R1 % SLOT_CYCLES;
+  localparam int AGE_V = T_V / SLOT_CYCLES;
+  localparam int CYC_V = T_V % SLOT_CYCLES;
+  localparam int AGE_LOOP = T_LOOP / SLOT_CYCLES;
+  localparam int CYC_LOOP = T_LOOP % SLOT_CYCLES;
+
+  logic               r1_issue;
+  logic               v_issue;
+  logic               cordic_vector;
+  logic [17:0]        cordic_in_x;
+  logic [17:0]        cordic_in_y;
+  logic [17:0]        cordic_in_z;
+  logic [17:0]        cordic_z;
+
+  logic signed [21:0] envelope_sum;
+  logic signed [18:0] envelope_scaled;
+
+  logic               head_job;
+  logic               loop_job;
+  logic [2:0]         loop_station;
+
+  // Scheduler
+  crx_sched u_sched (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .link_frame_avail (link_frame_avail),
+    .st_ctrl          (st_ctrl),
+    .link_pop         (link_pop),
+    .round_start      (round_start),
+    .apply_fe         (apply_fe),
+    .apply_coef       (apply_coef),
+    .apply_be         (apply_be),
+    .agc_update       (agc_update),
+    .slot_cycle       (slot_cycle),
+    .job_valid        (job_valid),
+    .job_station      (job_station),
+    .job_count        (job_count),
+    .job_wrapped      (job_wrapped),
+    .job_enable       (job_enable),
+    .job_regen        (job_regen)
+  );
+
+  // Sample capture
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_sample <= 32'd0;
+    end else if (link_pop) begin
+      head_sample <= link_sample;
+    end
+  end
+
+  // CORDIC issue
+  assign r1_issue = job_valid[AGE_R1] && slot_cycle == 5'(CYC_R1);
+  assign v_issue = job_valid[AGE_V] && slot_cycle == 5'(CYC_V);
+
+  always_comb begin
+    cordic_vector = 1'b0;
+    cordic_in_x = 18'd0;
+    cordic_in_y = 18'd0;
+    cordic_in_z = 18'd0;
+    if (r1_issue) begin
+      cordic_in_x = {{2{head_sample[31]}}, head_sample[31:16]};
+      cordic_in_y = {{2{head_sample[15]}}, head_sample[15:0]};
+      cordic_in_z = -head_phase;
+    end else if (v_issue) begin
+      cordic_vector = 1'b1;
+      cordic_in_x = cordic_x[17:0];
+      cordic_in_y = cordic_y[17:0];
+    end else if (rot_valid) begin
+      cordic_in_x = rot_x;
+      cordic_in_y = rot_y;
+      cordic_in_z = rot_phase;
+    end
+  end
+
+  crx_cordic u_cordic (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_vector (cordic_vector),
+    .in_x      (cordic_in_x),
+    .in_y      (cordic_in_y),
+    .in_z      (cordic_in_z),
+    .out_x     (cordic_x),
+    .out_y     (cordic_y),
+    .out_z     (cordic_z)
+  );
+
+  // Envelope, 3/8 of the in-phase part
+  assign envelope_sum = 22'(signed'(cordic_x)) + 22'(signed'({cordic_x, 1'b0})) + 22'sd4;
+  assign envelope_scaled = 19'(envelope_sum >>> 3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      env_sample <= 16'd0;
+    end else if (v_issue) begin
+      if (envelope_scaled > 19'sd32767) begin
+        env_sample <= 16'h7FFF;
+      end else if (envelope_scaled < -19'sd32768) begin
+        env_sample <= 16'h8000;
+      end else begin
+        env_sample <= envelope_scaled[15:0];
+      end
+    end
+  end
+
+  // Loop filter, lock and gain
+  assign head_job = job_valid[0] && slot_cycle == 5'd0;
+  assign loop_job = job_valid[AGE_LOOP] && slot_cycle == 5'(CYC_LOOP);
+  assign loop_station = job_station[3*AGE_LOOP +: 3];
+
+  crx_loop u_loop (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .head_job       (head_job),
+    .head_station   (job_station[2:0]),
+    .loop_job       (loop_job),
+    .loop_station   (loop_station),
+    .st_ctrl        (st_ctrl),
+    .nco_freq       (nco_freq),
+    .nco_load       (nco_load),
+    .prop_shift     (fe_reg[4:0]),
+    .integral_shift (fe_reg[12:8]),
+    .lock_threshold (fe_reg[31:16]),
+    .phase_error    (cordic_z),
+    .head_phase     (head_phase),
+    .st_lock        (st_lock)
+  );
+
+  crx_agc u_agc (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .loop_job        (loop_job),
+    .loop_station    (loop_station),
+    .st_ctrl         (st_ctrl),
+    .level_reference (fe_reg[47:32]),
+    .band_shift      (fe_reg[51:48]),
+    .rate            (fe_reg[55:52]),
+    .level           (cordic_x[16:1]),
+    .agc_code        (agc_code)
+  );
+
+endmodule

@@ -1,0 +1,131 @@
+// ============================================================================
+// crx_cordic.sv
+// Shared pipelined CORDIC for rotation and vectoring
+// ============================================================================
+
+module crx_cordic (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               in_vector,
+  input  logic signed [17:0] in_x,
+  input  logic signed [17:0] in_y,
+  input  logic [17:0]        in_z,
+  output logic signed [18:0] out_x,
+  output logic signed [18:0] out_y,
+  output logic [17:0]        out_z
+);
+
+  localparam int STAGES = 16;
+
+  // atan(2^-i) in 2^-18 turn
+  localparam logic [17:0] ANGLE [0:15] = '{
+    18'd32768, 18'd19344, 18'd10221, 18'd5188, 18'd2604, 18'd1303, 18'd652, 18'd326,
+    18'd163,   18'd81,    18'd41,    18'd20,   18'd10,   18'd5,    18'd3,   18'd1
+  };
+
+  logic signed [20:0] wide_x;
+  logic signed [20:0] wide_y;
+  logic signed [20:0] neg_x;
+  logic signed [20:0] neg_y;
+  logic [1:0]         quadrant;
+  logic [1:0]         turn;
+  logic signed [20:0] pre_x;
+  logic signed [20:0] pre_y;
+  logic [17:0]        pre_z;
+
+  logic               stage_vector [0:STAGES];
+  logic signed [20:0] stage_x [0:STAGES];
+  logic signed [20:0] stage_y [0:STAGES];
+  logic [17:0]        stage_z [0:STAGES];
+
+  logic signed [18:0] round_x;
+  logic signed [18:0] round_y;
+
+  // Quadrant pre-rotation
+  assign wide_x = {in_x[17], in_x, 2'b00};
+  assign wide_y = {in_y[17], in_y, 2'b00};
+  assign neg_x = -wide_x;
+  assign neg_y = -wide_y;
+
+  always_comb begin
+    if (in_x[17] == 1'b0 && (in_x != 18'sd0 || in_y == 18'sd0) && in_y[17] == 1'b0) begin
+      quadrant = 2'd0;
+    end else if (in_y[17] == 1'b0 && in_y != 18'sd0) begin
+      quadrant = 2'd1;
+    end else if (in_x[17] == 1'b1) begin
+      quadrant = 2'd2;
+    end else begin
+      quadrant = 2'd3;
+    end
+  end
+
+  // Vectoring turns back by the quadrant, rotation forward by z[17:16]
+  assign turn = in_vector ? -quadrant : in_z[17:16];
+
+  always_comb begin
+    case (turn)
+      2'd0: begin
+        pre_x = wide_x;
+        pre_y = wide_y;
+      end
+      2'd1: begin
+        pre_x = neg_y;
+        pre_y = wide_x;
+      end
+      2'd2: begin
+        pre_x = neg_x;
+        pre_y = neg_y;
+      end
+      default: begin
+        pre_x = wide_y;
+        pre_y = neg_x;
+      end
+    endcase
+  end
+
+  assign pre_z = in_vector ? {quadrant, 16'd0} : {2'b00, in_z[15:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_vector[0] <= 1'b0;
+    end else begin
+      stage_vector[0] <= in_vector;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_x[0] <= pre_x;
+    stage_y[0] <= pre_y;
+    stage_z[0] <= pre_z;
+  end
+
+  // Micro-rotation stages
+  for (genvar j = 0; j < STAGES; j++) begin : g_stage
+    crx_cordic_stage #(
+      .SHIFT (j),
+      .ANGLE (ANGLE[j])
+    ) u_stage (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .in_vector  (stage_vector[j]),
+      .in_x       (stage_x[j]),
+      .in_y       (stage_y[j]),
+      .in_z       (stage_z[j]),
+      .out_vector (stage_vector[j+1]),
+      .out_x      (stage_x[j+1]),
+      .out_y      (stage_y[j+1]),
+      .out_z      (stage_z[j+1])
+    );
+  end
+
+  // Rounding, (v + 2) >>> 2
+  assign round_x = stage_x[STAGES][20:2] + {18'd0, stage_x[STAGES][1]};
+  assign round_y = stage_y[STAGES][20:2] + {18'd0, stage_y[STAGES][1]};
+
+  always_ff @(posedge clk) begin
+    out_x <= round_x;
+    out_y <= round_y;
+    out_z <= stage_z[STAGES];
+  end
+
+endmodule

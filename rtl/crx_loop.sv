@@ -1,0 +1,213 @@
+// ============================================================================
+// crx_loop.sv
+// Per-station NCO, PI loop filter and lock detector
+// ============================================================================
+
+module crx_loop (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         head_job,
+  input  logic [2:0]   head_station,
+  input  logic         loop_job,
+  input  logic [2:0]   loop_station,
+  input  logic [127:0] st_ctrl,
+  input  logic [127:0] nco_freq,
+  input  logic [7:0]   nco_load,
+  input  logic [4:0]   prop_shift,
+  input  logic [4:0]   integral_shift,
+  input  logic [15:0]  lock_threshold,
+  input  logic [17:0]  phase_error,
+  output logic [17:0]  head_phase,
+  output logic [7:0]   st_lock
+);
+
+  logic [23:0]        phase [0:7];
+  logic signed [27:0] freq [0:7];
+  logic [9:0]         lock_count [0:7];
+  logic [7:0]         load_pending;
+
+  logic               loop_enable;
+  logic               loop_closed;
+  logic signed [17:0] error_used;
+  logic signed [31:0] error_wide;
+  logic signed [23:0] error_phase;
+  logic               load_now;
+  logic signed [27:0] freq_start;
+  logic signed [18:0] error_high;
+  logic signed [18:0] error_low;
+
+  logic               s1_valid;
+  logic [2:0]         s1_station;
+  logic               s1_enable;
+  logic signed [27:0] s1_freq;
+  logic signed [31:0] s1_integral;
+  logic signed [23:0] s1_prop;
+  logic               s1_inside;
+
+  logic signed [32:0] freq_sum;
+  logic signed [27:0] freq_new;
+  logic [9:0]         count_now;
+  logic [9:0]         count_new;
+
+  logic               s2_valid;
+  logic [2:0]         s2_station;
+  logic               s2_enable;
+  logic signed [27:0] s2_freq;
+  logic signed [23:0] s2_prop;
+  logic [9:0]         s2_count;
+
+  logic               s3_valid;
+  logic [2:0]         s3_station;
+  logic               s3_enable;
+  logic [23:0]        s3_step;
+
+  // Phase for R1 and the delay ring
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_phase <= 18'd0;
+    end else if (head_job) begin
+      head_phase <= phase[head_station][23:6];
+    end
+  end
+
+  // Stage 1: error scaling, frequency start value, lock window
+  assign loop_enable = st_ctrl[16*loop_station];
+  assign loop_closed = st_ctrl[16*loop_station+1];
+  assign error_used = loop_closed ? $signed(phase_error) : 18'sd0;
+  assign error_wide = {error_used, 14'd0};
+  assign error_phase = {error_used, 6'd0};
+  assign load_now = load_pending[loop_station] | nco_load[loop_station];
+  assign freq_start = load_now ? {nco_freq[16*loop_station +: 16], 12'd0} : freq[loop_station];
+  assign error_high = 19'(signed'(phase_error)) - signed'({3'd0, lock_threshold});
+  assign error_low = 19'(signed'(phase_error)) + signed'({3'd0, lock_threshold});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_station <= 3'd0;
+      s1_enable <= 1'b0;
+      s1_freq <= 28'sd0;
+      s1_integral <= 32'sd0;
+      s1_prop <= 24'sd0;
+      s1_inside <= 1'b0;
+    end else begin
+      s1_valid <= loop_job;
+      if (loop_job) begin
+        s1_station <= loop_station;
+        s1_enable <= loop_enable;
+        s1_freq <= freq_start;
+        s1_integral <= error_wide >>> integral_shift;
+        s1_prop <= error_phase >>> prop_shift;
+        s1_inside <= (error_high <= 19'sd0) && (error_low >= 19'sd0);
+      end
+    end
+  end
+
+  // NCO loads wait for the station's next job
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pending <= 8'd0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (loop_job && loop_station == 3'(s)) begin
+          load_pending[s] <= 1'b0;
+        end else if (nco_load[s]) begin
+          load_pending[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Stage 2: integrator, lock count
+  assign freq_sum = 33'(s1_freq) + 33'(s1_integral);
+
+  always_comb begin
+    if (freq_sum > 33'sd134217727) begin
+      freq_new = 28'sh7FFFFFF;
+    end else if (freq_sum < -33'sd134217728) begin
+      freq_new = -28'sh8000000;
+    end else begin
+      freq_new = freq_sum[27:0];
+    end
+  end
+
+  assign count_now = lock_count[s1_station];
+
+  always_comb begin
+    if (!s1_enable) begin
+      count_new = 10'd0;
+    end else if (s1_inside) begin
+      count_new = (count_now == 10'd1023) ? count_now : count_now + 10'd1;
+    end else begin
+      count_new = (count_now < 10'd4) ? 10'd0 : count_now - 10'd4;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_station <= 3'd0;
+      s2_enable <= 1'b0;
+      s2_freq <= 28'sd0;
+      s2_prop <= 24'sd0;
+      s2_count <= 10'd0;
+    end else begin
+      s2_valid <= s1_valid;
+      if (s1_valid) begin
+        s2_station <= s1_station;
+        s2_enable <= s1_enable;
+        s2_freq <= s1_enable ? freq_new : s1_freq;
+        s2_prop <= s1_prop;
+        s2_count <= count_new;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 8; s++) begin
+        freq[s] <= 28'sd0;
+        lock_count[s] <= 10'd0;
+      end
+    end else if (s1_valid) begin
+      freq[s1_station] <= s1_enable ? freq_new : s1_freq;
+      lock_count[s1_station] <= count_new;
+    end
+  end
+
+  // Stage 3: phase step, lock flag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_station <= 3'd0;
+      s3_enable <= 1'b0;
+      s3_step <= 24'd0;
+      st_lock <= 8'd0;
+    end else begin
+      s3_valid <= s2_valid;
+      if (s2_valid) begin
+        s3_station <= s2_station;
+        s3_enable <= s2_enable;
+        s3_step <= 24'(s2_freq >>> 8) + s2_prop;
+        if (s2_count == 10'd1023) begin
+          st_lock[s2_station] <= 1'b1;
+        end else if (s2_count < 10'd512) begin
+          st_lock[s2_station] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Stage 4: phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 8; s++) begin
+        phase[s] <= 24'd0;
+      end
+    end else if (s3_valid && s3_enable) begin
+      phase[s3_station] <= phase[s3_station] + s3_step;
+    end
+  end
+
+endmodule

@@ -1,0 +1,265 @@
+// ============================================================================
+// hrg_fir.sv
+// Envelope FIR with partial words and four MAC lanes
+// ============================================================================
+
+module hrg_fir
+  import crx_pkg::*;
+#(
+  parameter int ENV_TAPS = 65,
+  parameter int NCOEF    = (ENV_TAPS + 1) / 2
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // Job of age 1 at its ENV write
+  input  logic               start,
+  input  logic [2:0]         start_station,
+  input  logic [6:0]         start_count,
+  input  logic               start_wrapped,
+  input  logic [15:0]        env_sample,
+
+  input  logic [NCOEF*16-1:0] coef,
+
+  // ENV
+  output logic               env_men,
+  output logic               env_wen,
+  output logic [7:0]         env_addr,
+  output logic [63:0]        env_din,
+  input  logic [63:0]        env_dout,
+
+  output logic signed [15:0] fir_out
+);
+
+  localparam int CENTRE = (ENV_TAPS - 1) / 2;
+  localparam int LAST_CYCLE = 18;
+
+  logic [47:0]        partial [0:7];
+  logic [63:0]        current_word;
+  logic [1:0]         start_phase;
+
+  logic [63:0]        word_hold;
+  logic [2:0]         job_station;
+  logic [4:0]         job_word;
+  logic [1:0]         job_phase;
+  logic [6:0]         job_count;
+  logic               job_wrapped;
+
+  logic               seq_active;
+  logic [4:0]         seq_cycle;
+  logic [4:0]         read_word;
+  logic               read_now;
+  logic [4:0]         read_limit;
+
+  logic signed [7:0]  tap [0:3];
+  logic               tap_used [0:3];
+  logic [5:0]         tap_index [0:3];
+
+  logic               index_valid;
+  logic               index_first;
+  logic               index_last;
+  logic [3:0]         index_used;
+  logic [5:0]         index_coef [0:3];
+
+  logic               data_valid;
+  logic               data_first;
+  logic               data_last;
+  logic signed [15:0] data_sample [0:3];
+  logic signed [15:0] data_coef [0:3];
+
+  logic               product_last;
+  logic               acc_last;
+  logic signed [35:0] lane_acc [0:3];
+
+  logic               sum_valid;
+  logic signed [37:0] lane_sum;
+  logic signed [37:0] rounded;
+
+  // Current word and partial-word ring
+  assign start_phase = start_count[1:0];
+
+  always_comb begin
+    current_word = 64'd0;
+    for (int j = 0; j < 4; j++) begin
+      if (j < int'(start_phase)) begin
+        if (j < 3) begin
+          current_word[16*j +: 16] = partial[0][16*j +: 16];
+        end
+      end else if (j == int'(start_phase)) begin
+        current_word[16*j +: 16] = env_sample;
+      end
+    end
+  end
+
+  // No reset: a slice is written before any tap reads it, and unused lanes are masked.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int e = 0; e < 7; e++) begin
+        partial[e] <= partial[e+1];
+      end
+      partial[7] <= current_word[47:0];
+    end
+  end
+
+  // Job registers and sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_hold <= 64'd0;
+      job_station <= 3'd0;
+      job_word <= 5'd0;
+      job_phase <= 2'd0;
+      job_count <= 7'd0;
+      job_wrapped <= 1'b0;
+      seq_active <= 1'b0;
+      seq_cycle <= 5'd0;
+    end else if (start) begin
+      word_hold <= current_word;
+      job_station <= start_station;
+      job_word <= start_count[6:2];
+      job_phase <= start_phase;
+      job_count <= start_count;
+      job_wrapped <= start_wrapped;
+      seq_active <= 1'b1;
+      seq_cycle <= 5'd0;
+    end else if (seq_active) begin
+      seq_active <= seq_cycle != 5'(LAST_CYCLE);
+      seq_cycle <= seq_cycle + 5'd1;
+    end
+  end
+
+  // ENV port: word write at the start, older words read one per cycle
+  assign read_limit = 5'((ENV_TAPS + 2 - int'(job_phase)) / 4);
+  assign read_word = seq_cycle + 5'd1;
+  assign read_now = seq_active && seq_cycle != 5'(LAST_CYCLE) && read_word <= read_limit;
+
+  always_comb begin
+    env_men = 1'b0;
+    env_wen = 1'b0;
+    env_addr = 8'd0;
+    env_din = current_word;
+    if (start) begin
+      env_men = start_phase == 2'd3;
+      env_wen = 1'b1;
+      env_addr = {start_station, start_count[6:2]};
+    end else if (read_now) begin
+      env_men = 1'b1;
+      env_addr = {job_station, job_word - read_word};
+    end
+  end
+
+  // Tap ages and folded coefficient index
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      tap[j] = 8'(signed'({6'd0, job_phase})) + 8'(signed'({1'b0, seq_cycle, 2'b00})) - 8'(j);
+      tap_used[j] = tap[j] >= 8'sd0 && tap[j] <= 8'(ENV_TAPS - 1)
+                    && (job_wrapped || tap[j] <= signed'({1'b0, job_count}));
+      if (!tap_used[j]) begin
+        tap_index[j] = 6'd0;
+      end else if (tap[j] <= 8'(CENTRE)) begin
+        tap_index[j] = tap[j][5:0];
+      end else begin
+        tap_index[j] = 6'(8'(ENV_TAPS - 1) - tap[j]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_valid <= 1'b0;
+      index_first <= 1'b0;
+      index_last <= 1'b0;
+      index_used <= 4'd0;
+      for (int j = 0; j < 4; j++) begin
+        index_coef[j] <= 6'd0;
+      end
+    end else begin
+      index_valid <= seq_active;
+      index_first <= seq_active && seq_cycle == 5'd0;
+      index_last <= seq_active && seq_cycle == 5'(LAST_CYCLE);
+      for (int j = 0; j < 4; j++) begin
+        index_used[j] <= tap_used[j];
+        index_coef[j] <= tap_index[j];
+      end
+    end
+  end
+
+  // Operands: current word first, then ENV words two cycles after their read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_valid <= 1'b0;
+      data_first <= 1'b0;
+      data_last <= 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        data_sample[j] <= 16'sd0;
+        data_coef[j] <= 16'sd0;
+      end
+    end else begin
+      data_valid <= index_valid;
+      data_first <= index_first;
+      data_last <= index_last;
+      for (int j = 0; j < 4; j++) begin
+        if (!index_used[j]) begin
+          data_sample[j] <= 16'sd0;
+        end else if (index_first) begin
+          data_sample[j] <= word_hold[16*j +: 16];
+        end else begin
+          data_sample[j] <= env_dout[16*j +: 16];
+        end
+        data_coef[j] <= coef[16*index_coef[j] +: 16];
+      end
+    end
+  end
+
+  // MAC lanes
+  for (genvar j = 0; j < 4; j++) begin : g_lane
+    hrg_mac u_mac (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (data_valid),
+      .in_first  (data_first),
+      .in_sample (data_sample[j]),
+      .in_coef   (data_coef[j]),
+      .acc       (lane_acc[j])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_last <= 1'b0;
+      acc_last <= 1'b0;
+    end else begin
+      product_last <= data_valid && data_last;
+      acc_last <= product_last;
+    end
+  end
+
+  // Lane sum, rounding and saturation
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      lane_sum <= 38'sd0;
+    end else begin
+      sum_valid <= acc_last;
+      if (acc_last) begin
+        lane_sum <= 38'(lane_acc[0]) + 38'(lane_acc[1]) + 38'(lane_acc[2]) + 38'(lane_acc[3]);
+      end
+    end
+  end
+
+  assign rounded = (lane_sum + 38'sd262144) >>> 19;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fir_out <= 16'sd0;
+    end else if (sum_valid) begin
+      if (rounded > 38'sd32767) begin
+        fir_out <= 16'sh7FFF;
+      end else if (rounded < -38'sd32768) begin
+        fir_out <= -16'sh8000;
+      end else begin
+        fir_out <= rounded[15:0];
+      end
+    end
+  end
+
+endmodule
