@@ -12,6 +12,7 @@ STATIONS = 8
 PHASE_MASK = (1 << 24) - 1
 FREQ_LIMIT = 1 << 27
 LOCK_MAX = 1023
+LOCK_STEP_DOWN = 4
 GAIN_RESET = 0x8000
 CIC_RATIO = 16
 INTEGRATOR_MASK = (1 << 30) - 1
@@ -88,7 +89,7 @@ class CarrierRecovery:
                 if -lock_threshold <= error <= lock_threshold:
                     count = min(self.lock_count[station] + 1, LOCK_MAX)
                 else:
-                    count = max(self.lock_count[station] - 16, 0)
+                    count = max(self.lock_count[station] - LOCK_STEP_DOWN, 0)
                 self.lock_count[station] = count
                 if count == LOCK_MAX:
                     self.lock[station] = True
