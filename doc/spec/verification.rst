@@ -1,0 +1,306 @@
+11. Verification
+================
+
+The chip is verified against a bit-accurate reference model in Python, which is written from chapters 7 to 9 of
+this specification and from the Ratingen-IBOC interface specification alone, without reference to the RTL. The model
+runs from the tuner byte stream to the host data packets and the gain code vectors. It writes each test case as a
+set of ``$readmemh`` files under ``tests/cases``, which the self-checking testbench replays on the pins and compares
+with what the chip sends. ``python3 model/make_cases.py`` regenerates every case from fixed seeds in about ten
+seconds, and every generated file names the generator on its first line.
+
+11.1 Reference model
+--------------------
+
+The model is integer arithmetic throughout and follows the specification step by step. Its modules are listed
+below.
+
+=====================  ===========================================================================================
+Module                 Content
+=====================  ===========================================================================================
+ratingen_model.py      chip model, from tuner words to decimated samples, symbols, soft bits and host packets
+link.py                tuner frame and packet encoder, CRC-8, frame-level receiver with the counting rules
+registers.py           register map, packet application in write order, one-shot loads
+cordic.py              CORDIC pre-rotation, sixteen micro-rotations and rounding, array and scalar forms
+front_end.py           R1, V, loop filter, NCO, lock detector, AGC, envelope FIR, R2, R3 and CIC decimator
+back_end.py            symbol framing and buffers, FFT, known values, equalizer, CSI weight and demapper
+host.py                data and status packets with their CRC-16
+stimulus.py            station signals: carriers, AM host, OFDM symbols, noise, quantization
+figures.py             host cancellation depth, carrier offset removal, soft-bit errors
+make_cases.py          case definitions and case files
+test_model.py          self-checks of the model
+=====================  ===========================================================================================
+
+The link is modelled at frame level. Every frame that starts with ``tnr_frame`` is accepted, dropped or counted as
+an error by the rules of the interface specification (sections 3.2 and 3.4), and a valid packet is attached to the
+next accepted frame. The FIFO is assumed to have room for every frame, which holds at the nominal link rate and up
+to 5% fast (section 7.2.1). The front end then processes the accepted frames in order. A packet attached to frame k
+is applied as a whole before any operation of frame k, and every job of frame k, including the FIR output,
+regeneration, R3, CIC and decimated output that it completes for older samples, uses the values after the packet.
+The back end captures the settings of a symbol from the frame of the decimated sample that completes it.
+
+The first half of each job (R1, V, loop, lock, AGC) is computed frame by frame. The second half (FIR, R2, R3, CIC)
+is computed per station over each run of jobs with EN set, since a job with EN clear empties the station's history.
+The model stops with an error when a CORDIC vector leaves the s21 datapath, when a raw channel estimate leaves 16
+bits, when a symbol would read buffer points that were never written, or when a case would make an outcome depend
+on timing (section 11.4).
+
+11.2 Case files
+---------------
+
+Each case is a folder ``tests/cases/<case>`` with the files below. Every value is hexadecimal, one per line, after
+one comment line.
+
+============  ===============================================================================================
+File          Content
+============  ===============================================================================================
+tnr.mem       one 9-bit word per tnr_clk cycle from the first edge of the tuner domain, bit 8 tnr_frame,
+              bits 7:0 tnr_data
+host_s0.mem   count of nibbles (32 bits), then the nibbles of every data packet of station 0 in symbol order,
+to s7         header and check sequence included, 520 per packet
+agc.mem       count of vectors (48 bits), then the gain code vector after each round, station s in bits
+              6s + 5 to 6s
+expect.mem    figures of the case, 32 bits each, positions below
+dec.mem       count of samples (36 bits), then every decimated sample in output order as {station[3:0], I[15:0],
+              Q[15:0]}, for probing ``dec_valid`` inside the core
+============  ===============================================================================================
+
+The positions of ``expect.mem`` are as follows.
+
+========  ==========================================================================================
+Position  Figure
+========  ==========================================================================================
+0         accepted frames
+1         dropped frames
+2         frame errors
+3         packet errors
+4         status packets, at least, over the time the tuner words take at the nominal rate
+5         valid packets
+6         data packets, all stations
+7         carrier lock flags after the last frame, bit s for station s
+8         ENV_TAPS that the case was generated for
+9         tuner words in ``tnr.mem``
+10        frames started with tnr_frame
+========  ==========================================================================================
+
+Counters 1 to 3 are the final values that the last status packet must report. The lock flags are stable at the
+end of every case, so the last status packet must also carry position 7.
+
+11.3 Cases
+----------
+
+Every case starts from reset with the default register values and runs at the nominal link rate. The cases are
+listed below. Core cycles are given at the nominal rate for the tuner words alone. The testbench adds the time for
+the last jobs and packets, at most 116,256 cycles for eight jobs (section 8.10).
+
+==========  ======  =======  ===========  =======  ==========================================================
+Case        Frames  Size kB  Core cycles  Packets  Content
+==========  ======  =======  ===========  =======  ==========================================================
+link        316     68       50,800       0        frame and packet errors, register writes seen in gain codes
+carrier     5,600   1,201    896,000      8        eight stations at distinct offsets from 50 to 350 Hz, AGC
+regen       4,700   1,009    752,000      8        5 kHz and 2.5 kHz host, full-scale noise and corner samples
+ofdm        8,711   1,871    1,393,800    16       OFDM with reference subcarriers and training, two symbols
+workload    5,151   1,105    824,200      8        full-scale noise with OFDM on every station, eight jobs at once
+==========  ======  =======  ===========  =======  ==========================================================
+
+11.3.1 link
+~~~~~~~~~~~
+
+Eight carriers at -22 to -6 dBFS with 40% AM and a little noise. The first packet sets RATE to 10 in FE_REG[3], so
+every gain code moves by one step per sample while its level is outside the dead band, and a register write shows
+in the gain codes within one frame. The stream starts with three bytes without ``tnr_frame``, which are ignored
+without a count. The events are listed below by the index of the frame in the stream.
+
+=======  ===================================================================  ===============================
+Frame    Event                                                                Outcome
+=======  ===================================================================  ===============================
+0        FE_REG[3] = 0x00A2, HOST_CTRL = 0x01FF (status every 64 periods)     applied from frame 1
+2        NCO_FREQ[1] written twice, ST_CTRL[3] = 0xB, writes to 0x60 and      applied, last word remains,
+         0x51                                                                 unused addresses ignored
+4        ST_CTRL[0] = 0 with a wrong check byte                               packet error, not applied
+6        write count 0                                                        packet error
+8        write count 6                                                        packet error
+10       tag 0x33                                                             packet error
+12       FE_REG[2] = 9000                                                     applied
+14       packet cut by a strobe at slot 40                                    packet error, frame accepted
+16       packet cut by a strobe at slot 49 (one byte early)                   packet error, frame accepted
+18       strobe at slot 20                                                    frame error
+20       strobe at slot 1 (two strobes in a row)                              frame error
+22       strobe at slot 32, right after the payload                           no error, frame accepted
+25       no strobe                                                            frame error, frame ignored
+30       FE_REG[2] = 30000, every code rises                                  applied
+36       five writes, ST_CTRL[0] = 0xB (AGC off) as the last                  station 0 code frozen from
+                                                                              the next frame
+44       7 idle bytes after the frame                                         frame error
+50       ST_CTRL[6] = 0, FE_REG[2] = 2000                                     applied
+60       strobe at slot 31 (payload one byte short)                           frame error
+70       ST_CTRL[6] = 0xF, ST_CTRL[2] = 0xD, NCO_FREQ[2] = 1000               applied
+90       FE_REG[2] = 11107, FE_REG[3] = 0x0062                                applied
+120      ST_CTRL[0], [2], [3] = 0xF                                           applied
+150      FE_REG[0] = 0x1006, FE_REG[1] = 20000                                applied
+200      FE_REG[3] = 0x0002, HOST_CTRL = 0x03FF                               applied
+=======  ===================================================================  ===============================
+
+Frame 36 checks that the last write of a five-write packet reaches station 0 in the attached frame (section 11.7,
+point 1). In every other case, the writes that station 0 or a shared register group reads in the attached frame are
+placed first in their packet.
+
+11.3.2 carrier
+~~~~~~~~~~~~~~
+
+The stations have offsets of +50, -120, +230, -300, +180, +350, -75 and +90 Hz, carrier levels from 3,000 to 20,000,
+30% AM at 600 Hz to 5 kHz and Gaussian noise of 60 LSB per component. The loops start from zero frequency and all
+eight are locked by the end. Stations 0 (+50 Hz) and 4 (+180 Hz) run with REGEN_EN cleared, so their carrier passes
+to the output and shows the offset removal of R3. Symbol 0 of every station completes in frame 4,351 and produces
+one data packet per station.
+
+11.3.3 regen
+~~~~~~~~~~~~
+
+Stations 0, 1, 3 and 7 carry a host modulated at 5 kHz (50%, 90%, 50% at 16,384 and +50 Hz, 50%), and station 2 at
+2.5 kHz (50%, -120 Hz). Their NCOs are preset with NCO_FREQ to the exact offset, so the loops are locked from the
+start. Station 7 has REGEN_EN cleared as the reference. Station 4 carries uniform full-scale noise, station 5
+full-scale noise with I = Q = -32,768 on every seventh sample and I = 32,767, Q = -32,768 on every eleventh, and
+station 6 a full-scale tone of magnitude 32,767 at 1 kHz, which gives the largest envelope (DR-7).
+
+11.3.4 ofdm
+~~~~~~~~~~~
+
+Each station carries a carrier of 7,000 to 10,000 with 30% AM at 2 kHz, OFDM symbols of 270 x 16 samples at an RMS
+level of 1,200 and Gaussian noise of 80 LSB per component. The OFDM is coherent with the carrier and turns with its
+offset. Known carriers (k mod 16 = 8 in every symbol, and every carrier in symbols whose number is a multiple of 16)
+carry the known QPSK values of section 8.7.1, and the other carriers random QPSK data. The first packets load every
+NCO with its offset, set LOCK_THR to 12,000 (16.5 degrees, because the sidebands modulate the carrier phase), set
+NOISE_INIT to 4 and preset SYM_POS of station s to 0, 3, 6, 9, 12, 14, 5 and 10. The stimulus places each station's
+symbol 0 so that the transform window starts 4.5 decimated samples inside the cyclic prefix. Every station sends
+symbol 0 (training, start mode) and symbol 1.
+
+11.3.5 workload
+~~~~~~~~~~~~~~~
+
+Every station carries uniform noise of +-30,000 per component plus OFDM at an RMS level of 3,000, clipped to 16 bits,
+and no carrier, so all loops keep acquiring. Without presets every station completes symbol 0 in frame 4,351, so
+the eight jobs queue at once and the FFT, equalizer and host output are busy back to back for about 116,000 cycles
+while the front end runs at full load. The case ends 800 frames after that.
+
+11.4 Outcomes that depend on timing
+-----------------------------------
+
+The model has no clocks. Where the specification makes an outcome depend on timing, the cases avoid the condition
+or the testbench checks the outcome by a rule. The conditions are listed below.
+
+==========================================  ===================================================================
+Outcome                                     Handling
+==========================================  ===================================================================
+frame dropped for lack of FIFO room         no case drops at the nominal rate or up to 5% fast. A run above the
+                                            front end's capacity is checked by rule: accepted plus dropped plus
+                                            frame errors equal the frames started, and the last status packet
+                                            agrees with the testbench's own count
+packet lost while frames are dropped        only with drops, checked by the same rule
+symbol discarded by a busy job              the model stops when a station completes symbols less than 800
+                                            frames apart, so no case can discard
+STATION_EN change                           the model stops unless STATION_EN of a station is constant from the
+                                            frame that completes its symbol for 800 frames
+gain code vector crossing to tnr_agc        the words on tnr_agc walk ``agc.mem`` in order, with repeats and
+                                            skips allowed
+status packet times and contents            at least position 4 packets, each with a correct check sequence and
+                                            increasing sequence numbers, counters that never decrease, and the
+                                            last one equal to positions 1 to 3 and 7
+order of data packets between stations      free, compared per station
+==========================================  ===================================================================
+
+A replay that reshapes the stream must keep the mean frame period at or above 152 core cycles, or frames will be
+dropped and the data packets will differ. Cutting the idle packet slots of a frame (a strobe at slot 32 to 49)
+shortens that frame without an error, so a replay that cuts frames must add idle time elsewhere, and every idle
+byte that follows slot 49 costs one frame error.
+
+11.5 Model figures
+------------------
+
+The figures below are measured by the model on the cases above (``python3 model/make_cases.py`` prints them).
+Host cancellation is the residual power of the difference y = x - r over the last 2,048 samples, relative to the
+carrier power and to the power of the host's two sidebands before subtraction.
+
+=======  ====================================  ==================  ================
+Station  Host                                  Residual, dBc       Sidebands, dB
+=======  ====================================  ==================  ================
+0        8,192, 50% at 5 kHz                   -22.6               -13.5
+1        8,192, 90% at 5 kHz                   -17.5               -13.5
+2        4,096, 50% at 2.5 kHz, -120 Hz        -34.0               -24.9
+3        16,384, 50% at 5 kHz, +50 Hz          -22.6               -13.5
+7        8,192, 50% at 5 kHz, REGEN_EN off     +0.6                +9.6
+=======  ====================================  ==================  ================
+
+The cancellation is set by the envelope filter's passband. With ENV_TAPS = 65 the filter is -2.1 dB at 5 kHz and
+-0.5 dB at 2.5 kHz, which leaves 21.5% and 5.6% of the sidebands, exactly the -13.5 dB and -24.9 dB measured. The
+whole-sample group delay (DR-8) therefore costs nothing measurable, and the offset and the level of the station
+change nothing. The largest envelope sample in the regen case is 28,617 against the stated bound of 28,618, and
+the largest component of y is 40,650 against 86,730 (DR-7).
+
+Carrier offset removal is measured on the two carrier-case stations with REGEN_EN cleared, from the NCO's frequency
+integrator after the last frame and from the phase of the last 64 decimated samples after R3.
+
+=======  ========  ================  ============================  ==================
+Station  Offset    NCO integrator    Drift of the output after R3  Mean output phase
+=======  ========  ================  ============================  ==================
+0        +50 Hz    +49.798 Hz        -0.272 Hz                     +0.07 degrees
+4        +180 Hz   +180.032 Hz       -0.056 Hz                     0.00 degrees
+=======  ========  ================  ============================  ==================
+
+The drift is the tail of the loop's acquisition, whose phase error still decays with a time constant of about 640
+samples at the end of the case. A station 50 Hz off centre therefore enters the FFT centred to well below one
+carrier spacing (181.69 Hz).
+
+In the ofdm case every station decodes the data carriers 60 to 110 and -110 to -60 (204 soft bits a symbol) with no
+sign error and no zero soft bit, in symbol 0 and symbol 1. Carriers below about 10 kHz are partly removed with the
+host, because the envelope takes the in-phase part of the OFDM that passes the envelope filter. The model reports
+that as expected behaviour of the specified data path and leaves those carriers out of the figure.
+
+11.6 Model self-check
+---------------------
+
+``python3 model/test_model.py`` checks the model itself. It checks the CRC-8 check
+value 0xF4 and the example packet of the interface specification, the CRC-16 check value 0x29B1, the first 16
+known bits, the twiddle ROM against its generator, the coefficient sum, the CORDIC against floating point and its
+array form against its scalar form, the FFT against a floating-point DFT, the rejection of a packet with a wrong
+check byte, the counting of short, early, missing and cut frames, a packet lost behind a dropped frame, the
+application of a packet from the next frame, the centring of a station 50 Hz off after R3, and the host
+cancellation at 5 kHz and 2.5 kHz.
+
+Each check has been seen to fail on a bad input. ``python3 model/test_model.py --fault crc`` inverts bit 0 of every
+CRC-8 and fails the check value test, and ``--fault derotation`` gives R2 and R3 a zero angle and fails the centring
+test. Both runs end with ``12 passed, 1 failed``, and the normal run with ``13 passed, 0 failed``.
+
+11.7 Open points
+----------------
+
+The points below are readings of the specification that the model had to choose. The model follows the reading
+given, which is what a user of the chip would expect.
+
+1. Late writes of a packet. The register file writes write i of a packet at the edge that ends cycle a + i after
+   its strobe in cycle a (section 9.5), while the front end's offsets (section 7.2.4) assume that a group takes all
+   its new values at the edge that ends the strobe cycle. With apply_fe at offset 35 and the loop read of station 0
+   at T = 37, writes 2 to 4 of a packet reach station 0 one frame late. With apply_be at 86 and the decimated output
+   of station 0 at T = 88 the same holds for SYM_POS and BE_REG. With apply_coef at 21 and the coefficient reads
+   of station 0 at T = 22 to 40, writes 1 to 4 land inside that job's filter window, so one output mixes old and
+   new coefficients. The interface specification (section 6.2) requires every write of the packet to apply from
+   the first sample of the attached frame, and the model does so. Frame 36 of the link case probes this. The apply
+   strobes would have to come at least four cycles earlier than the first read of the new frame and after the
+   last read of the old one, which for the coefficients leaves no room while rounds follow back to back.
+2. Frame error boundary. Section 9.2 reports a frame error for a strobe after slot 1 to 31, while the interface
+   specification (section 3.2) counts a strobe at slot 1 to 31 as an error and one at slot 32 to 49 as a new frame
+   after an accepted one. The two differ for a strobe on the byte after slot 0 and on the byte after slot 31. The
+   model follows the interface specification. Frames 20 and 22 of the link case cover both.
+3. FIR coefficient sum. Section 7.5.4 gives the sum as 515,562, while round(2^19 / (0.375 K^2)) with the K of
+   section 7.3.3 is 515,558, which is also what the coefficient script produces. The model uses the script's
+   coefficients.
+4. ENV_TAPS default. Section 9.5 lists 63 and section 7.10.1 lists 65. The cases are generated for 65, which is
+   position 8 of ``expect.mem``.
+5. Gain control band. REF + (REF >> DB) exceeds 16 bits for large REF with a small DB. The model compares at full
+   width. No case sets a REF above 30,000 with DB below 2, where both readings agree.
+6. LOCK_THR is read as unsigned. No case sets it above 32,767.
+7. Raw channel estimate. Hraw reaches +32,768 when both parts of an FFT output are -32,768, which does not fit the
+   16-bit H field in start mode. The model stops if it happens. No case comes near, since the FFT output is the
+   DFT divided by 256.
+8. Status packet count. The interval of section 5.5 of the interface specification counts from the end of the
+   host-output reset, so the number of status packets depends on how long the testbench lets the chip run after
+   the last tuner word. Position 4 is a lower bound taken over the tuner words alone.
