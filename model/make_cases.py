@@ -149,8 +149,17 @@ def case_carrier():
         signals.append(st.quantize(x))
 
     # Stations 0 and 4 keep their carrier in the output, which shows the
-    # offset removal after R3.
-    packets = {0: write_packet([st_ctrl(0, 0x7), st_ctrl(4, 0x7)])}
+    # offset removal after R3. Station 6 is switched off for 20 frames, which
+    # empties its filter and CIC history, and two single-write packets change
+    # envelope filter coefficients while the loops are locking.
+    coefs = ratingen_model.default_coefficients(TAPS)
+    packets = {
+        0: write_packet([st_ctrl(0, 0x7), st_ctrl(4, 0x7)]),
+        1000: write_packet([st_ctrl(6, 0x0)]),
+        1020: write_packet([st_ctrl(6, 0xF)]),
+        2000: write_packet([(reg.COEF + 10, (coefs[10] + 150) & 0xFFFF)]),
+        2002: write_packet([(reg.COEF + len(coefs) - 1, (coefs[-1] - 300) & 0xFFFF)]),
+    }
     return build_stream(signals, packets), {}
 
 
@@ -185,10 +194,11 @@ def case_regen():
     signals[5] = (noise_i, noise_q)
     signals[6] = st.quantize(32767 * np.exp(1j * st.carrier_phase(frames, 1000.0)))
 
-    # NCO preset on the known offsets; station 7 keeps its host as reference
+    # NCO preset on the known offsets. Station 7 keeps its host as reference
+    # and sends no data packets.
     packets = {
         0: write_packet([(reg.NCO_FREQ + s, nco_word(REGEN_STATIONS[s][3]) & 0xFFFF) for s in (2, 3)]
-                        + [st_ctrl(7, 0x7)]),
+                        + [st_ctrl(7, 0x7), (reg.HOST_CTRL, 0x097F)]),
     }
     return build_stream(signals, packets), {}
 

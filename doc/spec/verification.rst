@@ -97,7 +97,7 @@ Case        Frames  Size kB  Core cycles  Packets  Content
 ==========  ======  =======  ===========  =======  ==========================================================
 link        316     68       50,800       0        frame and packet errors, register writes seen in gain codes
 carrier     5,600   1,201    896,000      8        eight stations at distinct offsets from 50 to 350 Hz, AGC
-regen       4,700   1,009    752,000      8        5 kHz and 2.5 kHz host, full-scale noise and corner samples
+regen       4,700   1,009    752,000      7        5 kHz and 2.5 kHz host, full-scale noise and corner samples
 ofdm        8,711   1,871    1,393,800    16       OFDM with reference subcarriers and training, two symbols
 workload    5,151   1,105    824,200      8        full-scale noise with OFDM on every station, eight jobs at once
 ==========  ======  =======  ===========  =======  ==========================================================
@@ -150,8 +150,10 @@ placed first in their packet.
 The stations have offsets of +50, -120, +230, -300, +180, +350, -75 and +90 Hz, carrier levels from 3,000 to 20,000,
 30% AM at 600 Hz to 5 kHz and Gaussian noise of 60 LSB per component. The loops start from zero frequency and all
 eight are locked by the end. Stations 0 (+50 Hz) and 4 (+180 Hz) run with REGEN_EN cleared, so their carrier passes
-to the output and shows the offset removal of R3. Symbol 0 of every station completes in frame 4,351 and produces
-one data packet per station.
+to the output and shows the offset removal of R3. Station 6 is switched off in frames 1,001 to 1,020, which clears
+its lock, filter history and CIC state and holds its phase. Two packets, in frames 2,000 and 2,002, each change one
+envelope filter coefficient (COEF[10] by +150, the centre tap by -300). Symbol 0 of every station completes between
+frames 4,351 and 4,420 and produces one data packet per station.
 
 11.3.3 regen
 ~~~~~~~~~~~~
@@ -160,7 +162,8 @@ Stations 0, 1, 3 and 7 carry a host modulated at 5 kHz (50%, 90%, 50% at 16,384 
 2.5 kHz (50%, -120 Hz). Their NCOs are preset with NCO_FREQ to the exact offset, so the loops are locked from the
 start. Station 7 has REGEN_EN cleared as the reference. Station 4 carries uniform full-scale noise, station 5
 full-scale noise with I = Q = -32,768 on every seventh sample and I = 32,767, Q = -32,768 on every eleventh, and
-station 6 a full-scale tone of magnitude 32,767 at 1 kHz, which gives the largest envelope (DR-7).
+station 6 a full-scale tone of magnitude 32,767 at 1 kHz, which gives the largest envelope (DR-7). HOST_CTRL clears
+STATION_EN of station 7, which therefore sends no data packet.
 
 11.3.4 ofdm
 ~~~~~~~~~~~
