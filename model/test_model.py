@@ -17,9 +17,12 @@ import cordic
 import front_end
 import host
 import link
+import memfile
 import ratingen_model
 import registers as reg
 import stimulus as st
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 QUIET = [(0, 0)] * 8
 
@@ -199,6 +202,32 @@ def test_host_cancellation():
 
 
 # ----------------------------------------------------------------------------
+# Committed case files
+# ----------------------------------------------------------------------------
+
+def test_case_files_consistent():
+    cases = sorted(os.listdir(CASE_DIR))
+    assert cases
+    for case in cases:
+        folder = os.path.join(CASE_DIR, case)
+        expect = memfile.read_words(os.path.join(folder, "expect.mem"))
+        packets = 0
+        for station in range(8):
+            words = memfile.read_words(os.path.join(folder, "host_s%d.mem" % station))
+            assert words[0] == len(words) - 1 and words[0] % host.DATA_NIBBLES == 0, case
+            for start in range(1, len(words), host.DATA_NIBBLES):
+                packet = words[start:start + host.DATA_NIBBLES]
+                assert host.check_packet(packet) and packet[1] == station, (case, station)
+                packets += 1
+        assert packets == expect[6], case
+        vectors = memfile.read_words(os.path.join(folder, "agc.mem"))
+        assert vectors[0] == len(vectors) - 1 == expect[0], case
+        words = memfile.read_words(os.path.join(folder, "tnr.mem"))
+        assert len(words) == expect[9] and max(words) <= 0x1FF, case
+        assert sum(1 for word in words if word & link.FRAME_BIT) == expect[10], case
+
+
+# ----------------------------------------------------------------------------
 # Fault injection, to see the checks fail
 # ----------------------------------------------------------------------------
 
@@ -219,7 +248,18 @@ def _fault_derotation():
     ratingen_model.front_end.regenerate = wrong
 
 
-FAULTS = {"crc": _fault_crc, "derotation": _fault_derotation}
+def _fault_case_file():
+    original = memfile.read_words
+
+    def wrong(path):
+        words = original(path)
+        if path.endswith("host_s3.mem") and len(words) > 600:
+            words[600] ^= 1
+        return words
+    memfile.read_words = wrong
+
+
+FAULTS = {"crc": _fault_crc, "derotation": _fault_derotation, "case-file": _fault_case_file}
 
 
 def main(arguments):

@@ -266,12 +266,14 @@ value 0xF4 and the example packet of the interface specification, the CRC-16 che
 known bits, the twiddle ROM against its generator, the coefficient sum, the CORDIC against floating point and its
 array form against its scalar form, the FFT against a floating-point DFT, the rejection of a packet with a wrong
 check byte, the counting of short, early, missing and cut frames, a packet lost behind a dropped frame, the
-application of a packet from the next frame, the centring of a station 50 Hz off after R3, and the host
-cancellation at 5 kHz and 2.5 kHz.
+application of a packet from the next frame, the centring of a station 50 Hz off after R3, the host
+cancellation at 5 kHz and 2.5 kHz, and the committed case files (counts, check sequences of every data packet,
+agreement with ``expect.mem``).
 
 Each check has been seen to fail on a bad input. ``python3 model/test_model.py --fault crc`` inverts bit 0 of every
-CRC-8 and fails the check value test, and ``--fault derotation`` gives R2 and R3 a zero angle and fails the centring
-test. Both runs end with ``12 passed, 1 failed``, and the normal run with ``13 passed, 0 failed``.
+CRC-8 and fails the check value test, ``--fault derotation`` gives R2 and R3 a zero angle and fails the centring
+test, and ``--fault case-file`` flips one soft-bit nibble of a committed data packet and fails the case file test.
+Each of these runs ends with ``13 passed, 1 failed``, and the normal run with ``14 passed, 0 failed``.
 
 11.7 Open points
 ----------------
