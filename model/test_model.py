@@ -231,12 +231,80 @@ def test_case_files_consistent():
 # Fault injection, to see the checks fail
 # ----------------------------------------------------------------------------
 
+def _patch(module, name, replacement):
+    setattr(module, name, replacement)
+
+
 def _fault_crc():
     original = link.crc8
+    _patch(link, "crc8", lambda data: original(data) ^ 0x01)
 
-    def wrong(data):
-        return original(data) ^ 0x01
-    link.crc8 = wrong
+
+def _fault_crc16():
+    original = host.crc16_nibbles
+    _patch(host, "crc16_nibbles", lambda nibbles: original(nibbles) ^ 0x8000)
+
+
+def _fault_known():
+    back_end.KNOWN_A[3] ^= 1
+
+
+def _fault_twiddle():
+    back_end.ROM[5] += 1
+
+
+def _fault_fft():
+    original = back_end.fft
+    _patch(back_end, "fft", lambda real, imag, shift: original(real, imag, shift - 1))
+
+
+def _fault_coefficients():
+    original = front_end.fir_taps
+
+    def wrong(coef, taps):
+        full = original(coef, taps)
+        full[0] += 1
+        return full
+    _patch(front_end, "fir_taps", wrong)
+
+
+def _fault_cordic():
+    cordic.ANGLES[2] += 40
+
+
+def _fault_check_byte():
+    original = link.packet_bytes
+    _patch(link, "packet_bytes", lambda writes, count=None, tag=link.PACKET_TAG, corrupt_check=False:
+           original(writes, count, tag))
+
+
+def _fault_payload():
+    link.PAYLOAD_SLOTS = 30
+
+
+def _fault_attach():
+    original = link.Receiver.run
+
+    def late(self, words):
+        result = original(self, words)
+        packets = [None] + [packet for _, packet in result.frames[:-1]]
+        result.frames = [(samples, packet) for (samples, _), packet in zip(result.frames, packets)]
+        return result
+    _patch(link.Receiver, "run", late)
+
+
+def _fault_room():
+    original = link.Receiver.__init__
+    _patch(link.Receiver, "__init__", lambda self, room=None: original(self))
+
+
+def _fault_regeneration():
+    original = front_end.regenerate
+
+    def wrong(x_i, x_q, theta18, envelope, regen, *rest):
+        return original(x_i, x_q, theta18, envelope, np.zeros_like(regen), *rest)
+    front_end.regenerate = wrong
+    ratingen_model.front_end.regenerate = wrong
 
 
 def _fault_derotation():
@@ -259,26 +327,61 @@ def _fault_case_file():
     memfile.read_words = wrong
 
 
-FAULTS = {"crc": _fault_crc, "derotation": _fault_derotation, "case-file": _fault_case_file}
+# Each fault and the check that must catch it
+FAULTS = {
+    "crc": (_fault_crc, "test_crc8_check_value"),
+    "crc16": (_fault_crc16, "test_crc16_check_value"),
+    "known": (_fault_known, "test_known_sequence"),
+    "twiddle": (_fault_twiddle, "test_twiddle_rom"),
+    "fft": (_fault_fft, "test_fft_matches_dft"),
+    "coefficients": (_fault_coefficients, "test_default_coefficients"),
+    "cordic": (_fault_cordic, "test_cordic_rotation_and_vectoring"),
+    "check-byte": (_fault_check_byte, "test_corrupted_packet_rejected"),
+    "payload": (_fault_payload, "test_frame_errors"),
+    "attach": (_fault_attach, "test_configuration_applies_from_next_frame"),
+    "room": (_fault_room, "test_packet_lost_when_frame_dropped"),
+    "regeneration": (_fault_regeneration, "test_host_cancellation"),
+    "derotation": (_fault_derotation, "test_offset_station_centred"),
+    "case-file": (_fault_case_file, "test_case_files_consistent"),
+}
 
 
-def main(arguments):
-    if arguments[:1] == ["--fault"]:
-        FAULTS[arguments[1]]()
-        print("fault injected: %s" % arguments[1])
+def run_tests():
     tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
-    passed = failed = 0
+    failures = []
     for name, function in tests:
         try:
             function()
         except Exception as error:
-            failed += 1
+            failures.append(name)
             print("FAIL %s: %s %s" % (name, type(error).__name__, error))
         else:
-            passed += 1
             print("ok   %s" % name)
-    print("%d passed, %d failed" % (passed, failed))
-    return 1 if failed else 0
+    print("%d passed, %d failed" % (len(tests) - len(failures), len(failures)))
+    return failures
+
+
+def run_faults():
+    # One process per fault, so that no patch leaks into the next
+    import subprocess
+    missed = 0
+    for fault, (_, target) in FAULTS.items():
+        output = subprocess.run([sys.executable, os.path.abspath(__file__), "--fault", fault],
+                                capture_output=True, text=True).stdout
+        caught = ("FAIL %s:" % target) in output
+        missed += 0 if caught else 1
+        print("%-13s %-45s %s" % (fault, target, "caught" if caught else "MISSED"))
+    print("%d passed, %d failed" % (len(FAULTS) - missed, missed))
+    return missed
+
+
+def main(arguments):
+    if arguments[:1] == ["--faults"]:
+        return 1 if run_faults() else 0
+    if arguments[:1] == ["--fault"]:
+        FAULTS[arguments[1]][0]()
+        print("fault injected: %s" % arguments[1])
+    return 1 if run_tests() else 0
 
 
 if __name__ == "__main__":

@@ -270,10 +270,29 @@ application of a packet from the next frame, the centring of a station 50 Hz off
 cancellation at 5 kHz and 2.5 kHz, and the committed case files (counts, check sequences of every data packet,
 agreement with ``expect.mem``).
 
-Each check has been seen to fail on a bad input. ``python3 model/test_model.py --fault crc`` inverts bit 0 of every
-CRC-8 and fails the check value test, ``--fault derotation`` gives R2 and R3 a zero angle and fails the centring
-test, and ``--fault case-file`` flips one soft-bit nibble of a committed data packet and fails the case file test.
-Each of these runs ends with ``13 passed, 1 failed``, and the normal run with ``14 passed, 0 failed``.
+Every check has been seen to fail on a bad input. ``python3 model/test_model.py --fault NAME`` runs the checks with
+one fault injected into the model, and ``--faults`` runs every fault in its own process and reports whether its
+check caught it. The faults are listed below. All fourteen were caught, and the normal run ends with
+``14 passed, 0 failed``.
+
+=============  ===================================================  ==========================================
+Fault          Injected into the model                              Check that fails
+=============  ===================================================  ==========================================
+crc            bit 0 of every CRC-8 inverted                        CRC-8 check value
+crc16          bit 15 of every CRC-16 inverted                      CRC-16 check value
+known          one bit of the known sequence inverted               known bits
+twiddle        ROM entry 5 one too large                            twiddle ROM
+fft            one stage fewer halves                               FFT against the DFT
+coefficients   tap 0 one too large                                  coefficient sum and symmetry
+cordic         angle table entry 2 off by 40                        CORDIC against floating point
+check-byte     the wrong check byte is not sent                     packet with a wrong check byte rejected
+payload        payload taken as 30 slots                            frame counting
+attach         packets attached one frame late                      packet applied from the next frame
+room           the FIFO always has room                             packet lost behind a dropped frame
+regeneration   the host is never subtracted                         host cancellation
+derotation     R2 and R3 get a zero angle                           station 50 Hz off centred after R3
+case-file      one nibble of a committed data packet flipped        case files
+=============  ===================================================  ==========================================
 
 11.7 Open points
 ----------------
