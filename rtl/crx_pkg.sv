@@ -9,6 +9,11 @@ package crx_pkg;
   localparam int SLOT_CYCLES = 19;
   localparam int JOB_AGES = 5;
 
+  // Sample count runs modulo 96: 24 ENV words, 48-word delay rings, 16:1 CIC
+  localparam int COUNT_MODULUS = 96;
+  localparam int ENV_RING = 24;
+  localparam int DELAY_RING = 48;
+
   // Job offsets (cycles from the pop), slot cycle is the offset mod 19
   localparam int T_R1 = 1;
   localparam int T_V = 19;
@@ -24,7 +29,7 @@ package crx_pkg;
   // Strobes (cycles from round_start)
   localparam int ROUND_APPLY_COEF = 21;
   localparam int ROUND_APPLY_FE = 35;
-  localparam int ROUND_APPLY_BE = 86;
+  localparam int ROUND_APPLY_BE = 92;
 
   // FE_REG reset words
   localparam logic [15:0] FE_LOOP_RESET = 16'h1208;

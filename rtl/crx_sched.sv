@@ -128,8 +128,8 @@ module crx_sched
       end
     end else if (loop_job) begin
       if (loop_enable) begin
-        sample_count[loop_station] <= count[AGE_LOOP] + 7'd1;
-        sample_wrapped[loop_station] <= job_wrapped[AGE_LOOP] | (&count[AGE_LOOP]);
+        sample_count[loop_station] <= (count[AGE_LOOP] == 7'(COUNT_MODULUS - 1)) ? 7'd0 : count[AGE_LOOP] + 7'd1;
+        sample_wrapped[loop_station] <= job_wrapped[AGE_LOOP] | (count[AGE_LOOP] == 7'(COUNT_MODULUS - 1));
       end else begin
         sample_count[loop_station] <= 7'd0;
         sample_wrapped[loop_station] <= 1'b0;

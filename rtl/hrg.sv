@@ -73,6 +73,11 @@ module hrg
   logic               fir_start;
   logic               cic_start;
   logic signed [15:0] fir_out;
+  logic               state_men;
+  logic               state_wen;
+  logic [8:0]         state_addr;
+  logic [31:0]        state_din_i;
+  logic [31:0]        state_din_q;
 
   assign fir_start = job_valid[AGE_FIR] && slot_cycle == 5'(CYC_FIR);
   assign cic_start = job_valid[AGE_CIC] && slot_cycle == 5'(CYC_CIC);
@@ -120,6 +125,11 @@ module hrg
     .rot_x       (rot_x),
     .rot_y       (rot_y),
     .rot_phase   (rot_phase),
+    .state_men   (state_men),
+    .state_wen   (state_wen),
+    .state_addr  (state_addr),
+    .state_din_i (state_din_i),
+    .state_din_q (state_din_q),
     .dly0_men    (dly0_men),
     .dly0_wen    (dly0_wen),
     .dly0_addr   (dly0_addr),
@@ -145,6 +155,13 @@ module hrg
     .start_enable  (job_enable[AGE_CIC]),
     .cordic_x      (cordic_x),
     .cordic_y      (cordic_y),
+    .state_men     (state_men),
+    .state_wen     (state_wen),
+    .state_addr    (state_addr),
+    .state_din_i   (state_din_i),
+    .state_din_q   (state_din_q),
+    .dly0_dout     (dly0_dout[29:0]),
+    .dly1_dout     (dly1_dout[29:0]),
     .sym_pos       (sym_pos),
     .sym_load      (sym_load),
     .dec_valid     (dec_valid),

@@ -1,6 +1,6 @@
 // ============================================================================
 // hrg_cic.sv
-// Per-station 16:1 CIC decimator and output scaling
+// Per-station 16:1 CIC decimator with state in DLY0/DLY1
 // ============================================================================
 
 module hrg_cic
@@ -20,6 +20,15 @@ module hrg_cic
   input  logic signed [18:0] cordic_x,
   input  logic signed [18:0] cordic_y,
 
+  // State words: I in DLY0, Q in DLY1, same address
+  output logic               state_men,
+  output logic               state_wen,
+  output logic [8:0]         state_addr,
+  output logic [31:0]        state_din_i,
+  output logic [31:0]        state_din_q,
+  input  logic [29:0]        dly0_dout,
+  input  logic [29:0]        dly1_dout,
+
   input  logic [71:0]        sym_pos,
   input  logic [7:0]         sym_load,
 
@@ -32,57 +41,53 @@ module hrg_cic
 );
 
   localparam int DELAY = (ENV_TAPS - 1) / 2;
+  localparam int LAST_STEP = 11;
 
-  // Ring of per-station state, entry 0 belongs to the next job
-  logic [29:0] int1_i [0:7];
-  logic [29:0] int2_i [0:7];
-  logic [29:0] int3_i [0:7];
-  logic [29:0] int1_q [0:7];
-  logic [29:0] int2_q [0:7];
-  logic [29:0] int3_q [0:7];
-  logic [21:0] comb1_i [0:7];
-  logic [21:0] comb2_i [0:7];
-  logic [21:0] comb3_i [0:7];
-  logic [21:0] comb1_q [0:7];
-  logic [21:0] comb2_q [0:7];
-  logic [21:0] comb3_q [0:7];
+  // Access order: read i1 i2 i3 d1 d2 d3, then write them back
+  localparam logic [2:0] WORD [0:11] = '{
+    3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5,
+    3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5
+  };
 
-  logic               in_run;
-  logic               in_clear;
-  logic               in_output;
-  logic [2:0]         in_station;
-  logic signed [17:0] in_i;
-  logic signed [17:0] in_q;
+  logic               run_now;
+  logic               output_now;
   logic [3:0]         old_phase;
 
-  logic               int_valid;
-  logic               int_run;
-  logic               int_clear;
-  logic               int_output;
-  logic [2:0]         int_station;
-  logic [29:0]        new1_i;
-  logic [29:0]        new2_i;
-  logic [29:0]        new3_i;
-  logic [29:0]        new1_q;
-  logic [29:0]        new2_q;
-  logic [29:0]        new3_q;
+  logic               seq_active;
+  logic [3:0]         seq_step;
+  logic [2:0]         job_station;
+  logic               job_output;
+  logic               first_run;
+  logic               first_output;
+  logic               step_used;
 
-  logic [21:0]        top_i;
-  logic [21:0]        top_q;
-  logic [21:0]        diff1_i;
-  logic [21:0]        diff2_i;
-  logic [21:0]        diff3_i;
-  logic [21:0]        diff1_q;
-  logic [21:0]        diff2_q;
-  logic [21:0]        diff3_q;
+  logic signed [17:0] input_i;
+  logic signed [17:0] input_q;
 
-  logic               comb_valid;
+  logic [3:0]         arrive_step;
+  logic               arrive_valid;
+  logic [3:0]         late_step;
+  logic               late_valid;
+
+  logic [29:0]        read_i;
+  logic [29:0]        read_q;
+  logic [29:0]        int1_i;
+  logic [29:0]        int2_i;
+  logic [29:0]        int3_i;
+  logic [29:0]        int1_q;
+  logic [29:0]        int2_q;
+  logic [29:0]        int3_q;
+  logic [21:0]        comb1_i;
+  logic [21:0]        comb2_i;
+  logic [21:0]        comb3_i;
+  logic [21:0]        comb1_q;
+  logic [21:0]        comb2_q;
+  logic [21:0]        comb3_q;
+
   logic               scale_i;
   logic               scale_q;
   logic               scale_done;
-  logic [2:0]         out_station;
-  logic signed [21:0] result_i;
-  logic signed [21:0] result_q;
+  logic [2:0]         scale_station;
   logic signed [21:0] scale_in;
   logic signed [28:0] part_high;
   logic signed [29:0] part_low;
@@ -101,165 +106,159 @@ module hrg_cic
     return value[17:0];
   endfunction
 
-  // Input: R3 result and the job's role
+  // Job role: runs once sample n-D exists, outputs when n-D is 15 mod 16
   assign old_phase = start_count[3:0] - 4'(DELAY % 16);
+  assign run_now = start && start_enable && (start_wrapped || start_count >= 7'(DELAY));
+  assign output_now = run_now && old_phase == 4'd15;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      int_valid <= 1'b0;
-      in_run <= 1'b0;
-      in_clear <= 1'b0;
-      in_output <= 1'b0;
-      in_station <= 3'd0;
-      in_i <= 18'sd0;
-      in_q <= 18'sd0;
+      seq_active <= 1'b0;
+      seq_step <= 4'd0;
+      job_station <= 3'd0;
+      job_output <= 1'b0;
+      first_run <= 1'b0;
+      first_output <= 1'b0;
+    end else if (run_now) begin
+      seq_active <= 1'b1;
+      seq_step <= 4'd0;
+      job_station <= start_station;
+      job_output <= output_now;
+      first_run <= !start_wrapped && start_count == 7'(DELAY);
+      first_output <= !start_wrapped && start_count == 7'(DELAY + 15);
+    end else if (seq_active) begin
+      seq_active <= seq_step != 4'(LAST_STEP);
+      seq_step <= seq_step + 4'd1;
+    end
+  end
+
+  // R3 result, used two cycles later with the first state word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_i <= 18'sd0;
+      input_q <= 18'sd0;
+    end else if (run_now) begin
+      input_i <= clamp18(cordic_x);
+      input_q <= clamp18(cordic_y);
+    end
+  end
+
+  // State port, combs only on output jobs
+  assign step_used = seq_active && (job_output || (seq_step != 4'd3 && seq_step != 4'd4 && seq_step != 4'd5
+                                                   && seq_step != 4'd9 && seq_step != 4'd10 && seq_step != 4'd11));
+  assign state_men = step_used;
+  assign state_wen = seq_step >= 4'd6;
+  assign state_addr = {job_station, 6'(DELAY_RING) + {3'd0, WORD[seq_step]}};
+
+  always_comb begin
+    case (seq_step)
+      4'd6: begin
+        state_din_i = {2'd0, int1_i};
+        state_din_q = {2'd0, int1_q};
+      end
+      4'd7: begin
+        state_din_i = {2'd0, int2_i};
+        state_din_q = {2'd0, int2_q};
+      end
+      4'd8: begin
+        state_din_i = {2'd0, int3_i};
+        state_din_q = {2'd0, int3_q};
+      end
+      4'd9: begin
+        state_din_i = {10'd0, int3_i[29:8]};
+        state_din_q = {10'd0, int3_q[29:8]};
+      end
+      4'd10: begin
+        state_din_i = {10'd0, comb1_i};
+        state_din_q = {10'd0, comb1_q};
+      end
+      default: begin
+        state_din_i = {10'd0, comb2_i};
+        state_din_q = {10'd0, comb2_q};
+      end
+    endcase
+  end
+
+  // Read data arrives two cycles after its read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_valid <= 1'b0;
+      late_step <= 4'd0;
+      arrive_valid <= 1'b0;
+      arrive_step <= 4'd0;
     end else begin
-      int_valid <= start;
-      if (start) begin
-        in_run <= start_enable && (start_wrapped || start_count >= 7'(DELAY));
-        in_clear <= !start_enable;
-        in_output <= start_enable && (start_wrapped || start_count >= 7'(DELAY)) && old_phase == 4'd15;
-        in_station <= start_station;
-        in_i <= clamp18(cordic_x);
-        in_q <= clamp18(cordic_y);
-      end
+      late_valid <= seq_active && (seq_step <= 4'd2 || (job_output && seq_step <= 4'd5));
+      late_step <= seq_step;
+      arrive_valid <= late_valid;
+      arrive_step <= late_step;
     end
   end
 
-  // Integrators, each on the value just computed
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      int_run <= 1'b0;
-      int_clear <= 1'b0;
-      int_output <= 1'b0;
-      int_station <= 3'd0;
-      new1_i <= 30'd0;
-      new2_i <= 30'd0;
-      new3_i <= 30'd0;
-      new1_q <= 30'd0;
-      new2_q <= 30'd0;
-      new3_q <= 30'd0;
-    end else if (int_valid) begin
-      int_run <= in_run;
-      int_clear <= in_clear;
-      int_output <= in_output;
-      int_station <= in_station;
-      new1_i <= int1_i[0] + 30'(in_i);
-      new2_i <= int2_i[0] + int1_i[0] + 30'(in_i);
-      new3_i <= int3_i[0] + int2_i[0] + int1_i[0] + 30'(in_i);
-      new1_q <= int1_q[0] + 30'(in_q);
-      new2_q <= int2_q[0] + int1_q[0] + 30'(in_q);
-      new3_q <= int3_q[0] + int2_q[0] + int1_q[0] + 30'(in_q);
-    end
-  end
-
-  // Combs on the top 22 bits
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      comb_valid <= 1'b0;
+  // State words written before this station's first use read as zero
+  always_comb begin
+    if (arrive_step <= 4'd2) begin
+      read_i = first_run ? 30'd0 : dly0_dout[29:0];
+      read_q = first_run ? 30'd0 : dly1_dout[29:0];
     end else begin
-      comb_valid <= int_valid;
+      read_i = first_output ? 30'd0 : {8'd0, dly0_dout[21:0]};
+      read_q = first_output ? 30'd0 : {8'd0, dly1_dout[21:0]};
     end
   end
 
-  assign top_i = new3_i[29:8];
-  assign top_q = new3_q[29:8];
-  assign diff1_i = top_i - comb1_i[0];
-  assign diff2_i = top_i - comb1_i[0] - comb2_i[0];
-  assign diff3_i = top_i - comb1_i[0] - comb2_i[0] - comb3_i[0];
-  assign diff1_q = top_q - comb1_q[0];
-  assign diff2_q = top_q - comb1_q[0] - comb2_q[0];
-  assign diff3_q = top_q - comb1_q[0] - comb2_q[0] - comb3_q[0];
-
-  // State ring advances once per job
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int e = 0; e < 8; e++) begin
-        int1_i[e] <= 30'd0;
-        int2_i[e] <= 30'd0;
-        int3_i[e] <= 30'd0;
-        int1_q[e] <= 30'd0;
-        int2_q[e] <= 30'd0;
-        int3_q[e] <= 30'd0;
-        comb1_i[e] <= 22'd0;
-        comb2_i[e] <= 22'd0;
-        comb3_i[e] <= 22'd0;
-        comb1_q[e] <= 22'd0;
-        comb2_q[e] <= 22'd0;
-        comb3_q[e] <= 22'd0;
-      end
-    end else if (comb_valid) begin
-      for (int e = 0; e < 7; e++) begin
-        int1_i[e] <= int1_i[e+1];
-        int2_i[e] <= int2_i[e+1];
-        int3_i[e] <= int3_i[e+1];
-        int1_q[e] <= int1_q[e+1];
-        int2_q[e] <= int2_q[e+1];
-        int3_q[e] <= int3_q[e+1];
-        comb1_i[e] <= comb1_i[e+1];
-        comb2_i[e] <= comb2_i[e+1];
-        comb3_i[e] <= comb3_i[e+1];
-        comb1_q[e] <= comb1_q[e+1];
-        comb2_q[e] <= comb2_q[e+1];
-        comb3_q[e] <= comb3_q[e+1];
-      end
-      if (int_clear) begin
-        int1_i[7] <= 30'd0;
-        int2_i[7] <= 30'd0;
-        int3_i[7] <= 30'd0;
-        int1_q[7] <= 30'd0;
-        int2_q[7] <= 30'd0;
-        int3_q[7] <= 30'd0;
-        comb1_i[7] <= 22'd0;
-        comb2_i[7] <= 22'd0;
-        comb3_i[7] <= 22'd0;
-        comb1_q[7] <= 22'd0;
-        comb2_q[7] <= 22'd0;
-        comb3_q[7] <= 22'd0;
-      end else if (int_run) begin
-        int1_i[7] <= new1_i;
-        int2_i[7] <= new2_i;
-        int3_i[7] <= new3_i;
-        int1_q[7] <= new1_q;
-        int2_q[7] <= new2_q;
-        int3_q[7] <= new3_q;
-        comb1_i[7] <= int_output ? top_i : comb1_i[0];
-        comb2_i[7] <= int_output ? diff1_i : comb2_i[0];
-        comb3_i[7] <= int_output ? diff2_i : comb3_i[0];
-        comb1_q[7] <= int_output ? top_q : comb1_q[0];
-        comb2_q[7] <= int_output ? diff1_q : comb2_q[0];
-        comb3_q[7] <= int_output ? diff2_q : comb3_q[0];
-      end else begin
-        int1_i[7] <= int1_i[0];
-        int2_i[7] <= int2_i[0];
-        int3_i[7] <= int3_i[0];
-        int1_q[7] <= int1_q[0];
-        int2_q[7] <= int2_q[0];
-        int3_q[7] <= int3_q[0];
-        comb1_i[7] <= comb1_i[0];
-        comb2_i[7] <= comb2_i[0];
-        comb3_i[7] <= comb3_i[0];
-        comb1_q[7] <= comb1_q[0];
-        comb2_q[7] <= comb2_q[0];
-        comb3_q[7] <= comb3_q[0];
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_i <= 22'sd0;
-      result_q <= 22'sd0;
-      out_station <= 3'd0;
-    end else if (comb_valid && int_output) begin
-      result_i <= diff3_i;
-      result_q <= diff3_q;
-      out_station <= int_station;
+  // Integrators, then combs on the top 22 bits
+  always_ff @(posedge clk) begin
+    if (arrive_valid) begin
+      case (arrive_step)
+        4'd0: begin
+          int1_i <= read_i + 30'(input_i);
+          int1_q <= read_q + 30'(input_q);
+        end
+        4'd1: begin
+          int2_i <= read_i + int1_i;
+          int2_q <= read_q + int1_q;
+        end
+        4'd2: begin
+          int3_i <= read_i + int2_i;
+          int3_q <= read_q + int2_q;
+        end
+        4'd3: begin
+          comb1_i <= int3_i[29:8] - read_i[21:0];
+          comb1_q <= int3_q[29:8] - read_q[21:0];
+        end
+        4'd4: begin
+          comb2_i <= comb1_i - read_i[21:0];
+          comb2_q <= comb1_q - read_q[21:0];
+        end
+        default: begin
+          comb3_i <= comb2_i - read_i[21:0];
+          comb3_q <= comb2_q - read_q[21:0];
+        end
+      endcase
     end
   end
 
   // R3 gain correction, 19,898 = 77 * 256 + 186, I then Q through one multiplier
-  assign scale_in = scale_i ? result_i : result_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_i <= 1'b0;
+      scale_q <= 1'b0;
+      scale_done <= 1'b0;
+      scale_station <= 3'd0;
+      hold_i <= 16'd0;
+    end else begin
+      scale_i <= arrive_valid && arrive_step == 4'd5 && job_output;
+      scale_q <= scale_i;
+      scale_done <= scale_q;
+      if (scale_i) begin
+        scale_station <= job_station;
+      end
+      if (scale_q) begin
+        hold_i <= scaled_sat;
+      end
+    end
+  end
+
+  assign scale_in = scale_i ? comb3_i : comb3_q;
 
   always_ff @(posedge clk) begin
     part_high <= 29'(scale_in * 29'sd77);
@@ -279,22 +278,6 @@ module hrg_cic
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scale_i <= 1'b0;
-      scale_q <= 1'b0;
-      scale_done <= 1'b0;
-      hold_i <= 16'd0;
-    end else begin
-      scale_i <= comb_valid && int_output;
-      scale_q <= scale_i;
-      scale_done <= scale_q;
-      if (scale_q) begin
-        hold_i <= scaled_sat;
-      end
-    end
-  end
-
   // Decimated output with a pending SYM_POS preset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,14 +291,14 @@ module hrg_cic
     end else begin
       dec_valid <= scale_done;
       if (scale_done) begin
-        dec_station <= out_station;
+        dec_station <= scale_station;
         dec_i <= hold_i;
         dec_q <= scaled_sat;
-        dec_sym_load <= sym_pending[out_station] | sym_load[out_station];
-        dec_sym_pos <= sym_pos[9*out_station +: 9];
+        dec_sym_load <= sym_pending[scale_station] | sym_load[scale_station];
+        dec_sym_pos <= sym_pos[9*scale_station +: 9];
       end
       for (int s = 0; s < 8; s++) begin
-        if (scale_done && out_station == 3'(s)) begin
+        if (scale_done && scale_station == 3'(s)) begin
           sym_pending[s] <= 1'b0;
         end else if (sym_load[s]) begin
           sym_pending[s] <= 1'b1;

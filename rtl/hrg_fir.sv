@@ -50,16 +50,20 @@ module hrg_fir
   logic [4:0]         read_word;
   logic               read_now;
   logic [4:0]         read_limit;
+  logic [5:0]         read_back;
+  logic [4:0]         read_address;
 
-  logic signed [7:0]  tap [0:3];
-  logic               tap_used [0:3];
-  logic [5:0]         tap_index [0:3];
+  logic [4:0]         lane_step [0:3];
+  logic [6:0]         lane_tap [0:3];
+  logic [1:0]         lane_slice [0:3];
+  logic               lane_used [0:3];
 
   logic               index_valid;
   logic               index_first;
   logic               index_last;
   logic [3:0]         index_used;
-  logic [5:0]         index_coef [0:3];
+  logic [4:0]         index_step [0:3];
+  logic [1:0]         index_slice [0:3];
 
   logic               data_valid;
   logic               data_first;
@@ -74,6 +78,20 @@ module hrg_fir
   logic               sum_valid;
   logic signed [37:0] lane_sum;
   logic signed [37:0] rounded;
+
+  // Coefficient of tap 4 step + lane, folded onto the symmetric bank
+  function automatic logic [15:0] lane_coef(input int lane, input logic [4:0] step, input logic [NCOEF*16-1:0] bank);
+    int tap;
+    int index;
+    lane_coef = 16'd0;
+    for (int q = 0; q < 19; q++) begin
+      tap = 4 * q + lane;
+      index = (tap <= CENTRE) ? tap : ENV_TAPS - 1 - tap;
+      if (step == 5'(q) && index >= 0) begin
+        lane_coef = bank[16*index +: 16];
+      end
+    end
+  endfunction
 
   // Current word and partial-word ring
   assign start_phase = start_count[1:0];
@@ -131,6 +149,8 @@ module hrg_fir
   assign read_limit = 5'((ENV_TAPS + 2 - int'(job_phase)) / 4);
   assign read_word = seq_cycle + 5'd1;
   assign read_now = seq_active && seq_cycle != 5'(LAST_CYCLE) && read_word <= read_limit;
+  assign read_back = {1'b0, job_word} - {1'b0, read_word};
+  assign read_address = read_back[5] ? 5'(read_back + 6'(ENV_RING)) : read_back[4:0];
 
   always_comb begin
     env_men = 1'b0;
@@ -143,23 +163,19 @@ module hrg_fir
       env_addr = {start_station, start_count[6:2]};
     end else if (read_now) begin
       env_men = 1'b1;
-      env_addr = {job_station, job_word - read_word};
+      env_addr = {job_station, read_address};
     end
   end
 
-  // Tap ages and folded coefficient index
+  // Lane L takes the slice whose tap is L mod 4, so it only needs every fourth coefficient
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      tap[j] = 8'(signed'({6'd0, job_phase})) + 8'(signed'({1'b0, seq_cycle, 2'b00})) - 8'(j);
-      tap_used[j] = tap[j] >= 8'sd0 && tap[j] <= 8'(ENV_TAPS - 1)
-                    && (job_wrapped || tap[j] <= signed'({1'b0, job_count}));
-      if (!tap_used[j]) begin
-        tap_index[j] = 6'd0;
-      end else if (tap[j] <= 8'(CENTRE)) begin
-        tap_index[j] = tap[j][5:0];
-      end else begin
-        tap_index[j] = 6'(8'(ENV_TAPS - 1) - tap[j]);
-      end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_step[lane] = (lane > int'(job_phase)) ? seq_cycle - 5'd1 : seq_cycle;
+      lane_tap[lane] = {lane_step[lane], 2'(lane)};
+      lane_slice[lane] = job_phase - 2'(lane);
+      lane_used[lane] = !(lane > int'(job_phase) && seq_cycle == 5'd0)
+                        && lane_tap[lane] <= 7'(ENV_TAPS - 1)
+                        && (job_wrapped || lane_tap[lane] <= job_count);
     end
   end
 
@@ -169,16 +185,18 @@ module hrg_fir
       index_first <= 1'b0;
       index_last <= 1'b0;
       index_used <= 4'd0;
-      for (int j = 0; j < 4; j++) begin
-        index_coef[j] <= 6'd0;
+      for (int lane = 0; lane < 4; lane++) begin
+        index_step[lane] <= 5'd0;
+        index_slice[lane] <= 2'd0;
       end
     end else begin
       index_valid <= seq_active;
       index_first <= seq_active && seq_cycle == 5'd0;
       index_last <= seq_active && seq_cycle == 5'(LAST_CYCLE);
-      for (int j = 0; j < 4; j++) begin
-        index_used[j] <= tap_used[j];
-        index_coef[j] <= tap_index[j];
+      for (int lane = 0; lane < 4; lane++) begin
+        index_used[lane] <= lane_used[lane];
+        index_step[lane] <= lane_step[lane];
+        index_slice[lane] <= lane_slice[lane];
       end
     end
   end
@@ -189,23 +207,23 @@ module hrg_fir
       data_valid <= 1'b0;
       data_first <= 1'b0;
       data_last <= 1'b0;
-      for (int j = 0; j < 4; j++) begin
-        data_sample[j] <= 16'sd0;
-        data_coef[j] <= 16'sd0;
+      for (int lane = 0; lane < 4; lane++) begin
+        data_sample[lane] <= 16'sd0;
+        data_coef[lane] <= 16'sd0;
       end
     end else begin
       data_valid <= index_valid;
       data_first <= index_first;
       data_last <= index_last;
-      for (int j = 0; j < 4; j++) begin
-        if (!index_used[j]) begin
-          data_sample[j] <= 16'sd0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!index_used[lane]) begin
+          data_sample[lane] <= 16'sd0;
         end else if (index_first) begin
-          data_sample[j] <= word_hold[16*j +: 16];
+          data_sample[lane] <= word_hold[16*index_slice[lane] +: 16];
         end else begin
-          data_sample[j] <= env_dout[16*j +: 16];
+          data_sample[lane] <= env_dout[16*index_slice[lane] +: 16];
         end
-        data_coef[j] <= coef[16*index_coef[j] +: 16];
+        data_coef[lane] <= lane_coef(lane, index_step[lane], coef);
       end
     end
   end

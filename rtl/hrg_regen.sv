@@ -35,6 +35,13 @@ module hrg_regen
   output logic [17:0]        rot_y,
   output logic [17:0]        rot_phase,
 
+  // CIC state words
+  input  logic               state_men,
+  input  logic               state_wen,
+  input  logic [8:0]         state_addr,
+  input  logic [31:0]        state_din_i,
+  input  logic [31:0]        state_din_q,
+
   // DLY0, DLY1
   output logic               dly0_men,
   output logic               dly0_wen,
@@ -45,7 +52,7 @@ module hrg_regen
   output logic               dly1_wen,
   output logic [8:0]         dly1_addr,
   output logic [31:0]        dly1_din,
-  // Bits 31:18 of the phase ring are written as zero and not read.
+  // Bits 31:18 of a phase word are written as zero and not read.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]        dly1_dout
   /* verilator lint_on UNUSEDSIGNAL */
@@ -57,6 +64,8 @@ module hrg_regen
   localparam int T_DIFFERENCE = T_SAMPLE_READ + 2;
 
   logic [4:0] back_half;
+  logic [5:0] ring_index [0:4];
+  logic [6:0] old_back [0:4];
   logic [5:0] old_index [0:4];
 
   logic       write_now;
@@ -81,7 +90,10 @@ module hrg_regen
   // Back half runs once sample n-D exists
   for (genvar a = 0; a < 5; a++) begin : g_age
     assign back_half[a] = job_enable[a] && (job_wrapped[a] || job_count[7*a +: 7] >= 7'(DELAY));
-    assign old_index[a] = job_count[7*a +: 6] - 6'(DELAY);
+    assign ring_index[a] = (job_count[7*a +: 7] >= 7'(DELAY_RING)) ? 6'(job_count[7*a +: 7] - 7'(DELAY_RING))
+                                                                   : job_count[7*a +: 6];
+    assign old_back[a] = 7'(ring_index[a]) - 7'(DELAY);
+    assign old_index[a] = old_back[a][6] ? 6'(old_back[a] + 7'(DELAY_RING)) : old_back[a][5:0];
   end
 
   assign write_now = event_at(job_valid, slot_cycle, T_WRITE);
@@ -92,35 +104,42 @@ module hrg_regen
   assign difference_now = event_at(back_half, slot_cycle, T_DIFFERENCE);
   assign r3_issue = event_at(back_half, slot_cycle, T_R3);
 
-  // DLY0: sample ring
+  // DLY0: sample ring and the I words of the CIC state
   always_comb begin
-    dly0_men = 1'b0;
-    dly0_wen = 1'b0;
-    dly0_addr = {job_station[3*(T_SAMPLE_READ/SLOT_CYCLES) +: 3], old_index[T_SAMPLE_READ/SLOT_CYCLES]};
-    dly0_din = head_sample;
+    dly0_men = state_men;
+    dly0_wen = state_wen;
+    dly0_addr = state_addr;
+    dly0_din = state_din_i;
     if (write_now) begin
       dly0_men = 1'b1;
       dly0_wen = 1'b1;
-      dly0_addr = {job_station[2:0], job_count[5:0]};
+      dly0_addr = {job_station[2:0], ring_index[0]};
+      dly0_din = head_sample;
     end else if (sample_read) begin
       dly0_men = 1'b1;
+      dly0_wen = 1'b0;
+      dly0_addr = {job_station[3*(T_SAMPLE_READ/SLOT_CYCLES) +: 3], old_index[T_SAMPLE_READ/SLOT_CYCLES]};
     end
   end
 
-  // DLY1: phase ring, read for R2 and again for R3
+  // DLY1: phase ring, read for R2 and again for R3, and the Q words of the CIC state
   always_comb begin
-    dly1_men = 1'b0;
-    dly1_wen = 1'b0;
-    dly1_addr = {job_station[3*(T_PHASE_READ/SLOT_CYCLES) +: 3], old_index[T_PHASE_READ/SLOT_CYCLES]};
-    dly1_din = {14'd0, head_phase};
+    dly1_men = state_men;
+    dly1_wen = state_wen;
+    dly1_addr = state_addr;
+    dly1_din = state_din_q;
     if (write_now) begin
       dly1_men = 1'b1;
       dly1_wen = 1'b1;
-      dly1_addr = {job_station[2:0], job_count[5:0]};
+      dly1_addr = {job_station[2:0], ring_index[0]};
+      dly1_din = {14'd0, head_phase};
     end else if (phase_read) begin
       dly1_men = 1'b1;
+      dly1_wen = 1'b0;
+      dly1_addr = {job_station[3*(T_PHASE_READ/SLOT_CYCLES) +: 3], old_index[T_PHASE_READ/SLOT_CYCLES]};
     end else if (phase_read_again) begin
       dly1_men = 1'b1;
+      dly1_wen = 1'b0;
       dly1_addr = {job_station[3*(T_PHASE_AGAIN/SLOT_CYCLES) +: 3], old_index[T_PHASE_AGAIN/SLOT_CYCLES]};
     end
   end

@@ -98,19 +98,22 @@ T        t      Unit   Operation
 63       6      hrg    R2 result, y = x[n-D] - r, second DLY1 read of theta18[n-D]
 65       8      hrg    R3 issued: rot(y, -theta18[n-D])
 83       7      hrg    R3 result, saturated to s18
-84       8      hrg    CIC integrators
-85       9      hrg    CIC combs, CIC state written
-86-88    10-12  hrg    R3 gain correction and rounding, I at T = 86..87, Q at T = 87..88
-89       13     hrg    dec_valid
+84-89    8-13   hrg    CIC state reads: i1, i2, i3 at T = 84..86, d1, d2, d3 at T = 87..89 (output jobs only)
+86-91    10-15  hrg    integrators at T = 86..88, combs at T = 89..91
+90-95    14-0   hrg    CIC state writes: i1, i2, i3 at T = 90..92, d1, d2, d3 at T = 93..95 (output jobs only)
+92-94    16-18  hrg    R3 gain correction and rounding, I at T = 92..93, Q at T = 93..94
+95       0      hrg    dec_valid
 =======  =====  =====  ==========================================================================================
 
 The four CORDIC operations issue at t = 1 (R1), 0 (V), 7 (R2) and 8 (R3), and their results appear at t = 0, 18, 6
 and 7. All are distinct modulo 19, so the jobs of consecutive slots never meet in the CORDIC. The memory ports are
-shared in the same way. DLY0 is written at t = 1 and read at t = 4. DLY1 is written at t = 1 and read at t = 5 and
-t = 6, the second read giving R3 its angle so that no register has to hold it across the next job. The ENV port is
-used by exactly one job in every cycle of the window T = 20 to 38, which is 19 cycles long.
+shared in the same way. DLY0 is written at t = 1 and read at t = 4 for the sample ring. DLY1 is written at t = 1 and
+read at t = 5 and t = 6 for the phase ring, the second read giving R3 its angle so that no register has to hold it
+across the next job. Both carry the CIC state of the job at t = 8 to 18 and 0. The ENV port is used by exactly one
+job in every cycle of the window T = 20 to 38, which is 19 cycles long.
 
-A job lives 90 cycles, so up to five jobs are in flight. ``agc_update`` is 1 in cycle T = 40 of the job of station
+A job lives 96 cycles, so up to six jobs are in flight. The scheduler keeps the records of the last five slots, and
+the CIC steps after T = 83 run from their own sequencer. ``agc_update`` is 1 in cycle T = 40 of the job of station
 7, which is offset 173 from its round's ``round_start``.
 
 7.2.3 Carrier-loop latency
@@ -136,16 +139,16 @@ Strobe      Offset  Group and reader                                      Reads 
 ==========  ======  ====================================================  ================  ======================
 apply_coef  21      COEF, by the MAC coefficient select                   T = 22 to 40      offset 21
 apply_fe    35      ST_CTRL, FE_REG, NCO_FREQ and nco_load, by the loop   T = 37            offset 18
-apply_be    86      SYM_POS and sym_load, by the decimated output         T = 88            offset 69
+apply_be    92      SYM_POS and sym_load, by the decimated output         T = 94            offset 75
 ==========  ======  ====================================================  ================  ======================
 
 The front end relies on two properties of the register file. A group takes its new values at the clock edge that
 ends its strobe cycle, so they are visible from the next cycle. A one-shot strobe (``nco_load``, ``sym_load``) is 1
 in the strobe cycle or in the next cycle. The front end keeps a pending flag per station for each one-shot and also
 looks at the strobe itself in the cycle it consumes the flag. An NCO_FREQ load is consumed by the station's next
-job at T = 37. A SYM_POS preset is consumed by the station's next decimated output at T = 88. BE_REG and HOST_CTRL
-change at offset 87, between the decimated outputs of frame k-1 (offset 70 at the latest) and those of frame k
-(offset 89 at the earliest), so a unit that samples ``be_reg`` with ``dec_valid`` sees the value of that sample's
+job at T = 37. A SYM_POS preset is consumed by the station's next decimated output at T = 94. BE_REG and HOST_CTRL
+change at offset 93, between the decimated outputs of frame k-1 (offset 76 at the latest) and those of frame k
+(offset 95 at the earliest), so a unit that samples ``be_reg`` with ``dec_valid`` sees the value of that sample's
 frame.
 
 7.3 CORDIC
@@ -268,9 +271,10 @@ symmetrically modulated host is the carrier level. The default REF of 11,107 put
 7.5.1 ENV layout and partial words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ENV holds the envelope history of each station in 32 words of four samples. Word w of station s is at address
-32 s + (w mod 32), and slice j (bits 16j + 15 to 16j) holds sample 4w + j. The sample count n of the station (section
-7.7) runs modulo 128, so the 32 words form a ring of 128 samples. ENV is written in whole words only.
+ENV holds the envelope history of each station in a ring of 24 words of four samples. The sample count n of the
+station (section 7.7) runs modulo 96, and word w = n >> 2 of station s is at address 32 s + w, with slice j (bits
+16j + 15 to 16j) holding sample 4w + j. Addresses 32 s + 24 to 32 s + 31 are not used. ENV is written in whole words
+only.
 
 The samples 4w to 4w + 2 of the word that is being filled wait in the station's partial-word register (48 bits,
 slice j for sample 4w + j). In cycle T = 20 of job n, with p = n mod 4, the current word C is formed: slices j < p come
@@ -283,13 +287,14 @@ fixed order.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The FIR of job n covers taps k = 0 to N - 1, where N = ENV_TAPS and tap k holds a[n - k]. The four MAC lanes take one
-word per cycle. MAC cycle r = 0 takes C, and MAC cycle r = 1..18 takes ENV word (n >> 2) - r. Lane j of cycle r then
-holds tap
+word per cycle. MAC cycle r = 0 takes C, and MAC cycle r = 1..18 takes ENV word ((n >> 2) - r) mod 24. Slice j of
+cycle r then holds tap
 
-* k = p - j for r = 0, and k = p + 4r - j for r >= 1.
+* k = p + 4r - j.
 
 A tap is used only if 0 <= k <= N - 1 and the sample exists, that is if k <= n or the station's count has wrapped
-since it was enabled (section 7.7). All other lanes contribute 0, whatever the memory returns. ENV word r is read
+since it was enabled (section 7.7). All other taps contribute 0, whatever the memory returns. Slice j goes to lane
+(p - j) mod 4, so that lane L only sees taps k = L mod 4 and selects its coefficient from a quarter of the bank. ENV word r is read
 only for r <= (N + 2 - p) / 4 (integer division), which gives at most 18 reads for N = 71. The write of a completed
 word takes the remaining cycle, and a job with p = 3 needs at most 17 reads, so the port window of 19 cycles is
 enough over the accepted range of ENV_TAPS.
@@ -324,9 +329,11 @@ are generated together by the coefficient script of the model, which writes the 
 7.6.1 Delay rings
 ~~~~~~~~~~~~~~~~~
 
-DLY0 and DLY1 each hold 64 words per station, a ring addressed by 64 s + (n mod 64). In cycle T = 1 of job n, DLY0
-is written with x[n] (I in bits 31:16, Q in 15:0) and DLY1 with theta18[n] in bits 17:0 and zeros in bits 31:18. Job
-n reads the words of sample n - D. D is at most 35, so the ring never overwrites a word before it is read.
+DLY0 and DLY1 each give a station 64 words at 64 s to 64 s + 63. The first 48 form a ring addressed by
+64 s + (n mod 48). In cycle T = 1 of job n, DLY0 is written with x[n] (I in bits 31:16, Q in 15:0) and DLY1 with
+theta18[n] in bits 17:0 and zeros in bits 31:18. Job n reads the words of sample n - D at 64 s + ((n - D) mod 48). D
+is at most 35, so the ring never overwrites a word before it is read. Words 48 to 53 hold the station's CIC state
+(section 7.6.3), and words 54 to 63 are not used.
 
 7.6.2 Subtraction and derotation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,7 +352,9 @@ the CIC output.
 ~~~~~~~~~~~~~~~~~~~
 
 Each station has a third-order CIC decimator by 16 for I and for Q, with three integrators i1, i2, i3 (s30) and
-three comb delays d1, d2, d3 (s22). In the back half of job n, with w the s18 input,
+three comb delays d1, d2, d3 (s22). The state of I is in DLY0 and that of Q in DLY1, at 64 s + 48 to 64 s + 53 in
+the order i1, i2, i3, d1, d2, d3, with the value in the low bits of the word and zeros above. In the back half of job
+n, with w the s18 input,
 
 * i1 = i1 + w, i2 = i2 + i1, i3 = i3 + i2, all modulo 2^30, each using the value just computed.
 
@@ -360,31 +369,36 @@ a w of amplitude A gives a decimated output of A / K. The output is on the scale
 input keeps 22 bits because the largest c3, 2,097,140, needs them. Dropping 8 bits adds an error of less than 0.3
 output LSB.
 
-Each station's state forms a ring of eight entries that advances once per job. A job with EN = 0 clears the
-station's entry, and a job whose back half does not run leaves it unchanged.
+The state is read, updated and written back in the job (section 7.2.2), integrators in every back half and comb
+delays only when an output is completed. The state is never cleared. Instead, the integrators read as 0 in the
+first back half after the station was enabled (n = D, count not wrapped), and the comb delays read as 0 in the first
+output (n = D + 15, count not wrapped). This gives the same result as clearing the state on enable, and needs no
+access to memory contents that the station has not written. A job whose back half does not run neither reads nor
+writes the state.
 
 7.6.4 Decimated output
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In cycle T = 89 of a job that completes a decimated output, ``dec_valid`` is 1 with ``dec_station``, ``dec_i`` and
+In cycle T = 95 of a job that completes a decimated output, ``dec_valid`` is 1 with ``dec_station``, ``dec_i`` and
 ``dec_q``. When a SYM_POS preset is pending for the station, ``dec_sym_load`` is 1 and ``dec_sym_pos`` is
-SYM_POS[s][8:0] as read at T = 88, and the pending flag is cleared. Since a job occupies one slot, ``dec_valid`` is 1
+SYM_POS[s][8:0] as read at T = 94, and the pending flag is cleared. Since a job occupies one slot, ``dec_valid`` is 1
 at most once in 19 cycles, and at most once in 16 jobs of a station.
 
 7.7 Station control
 -------------------
 
 Each station has a sample count n (7 bits) and a wrap flag, read by its job at T = 0 and updated at T = 37. A job
-with EN = 1 uses the count as its n and then increments it modulo 128, setting the wrap flag when it passes 127. A
+with EN = 1 uses the count as its n and then increments it modulo 96, setting the wrap flag when it passes 95. The
+modulus is a common multiple of the ENV ring (96 samples), the delay rings (48) and the decimation (16). A
 job with EN = 0 clears both, so a station that is enabled again starts from an empty history. The bits of
 ST_CTRL[s], read at T = 37, act as follows.
 
 =========  =====  =================================================================================================
 Bit        Name   Effect when 0
 =========  =====  =================================================================================================
-0          EN     The sample is popped and discarded. Phase and gain are held, the lock detector, sample count and
-                  CIC state are cleared, and no decimated output is produced. R1, V and the memory writes still
-                  run and their results are not used.
+0          EN     The sample is popped and discarded. Phase and gain are held, the lock detector and sample count
+                  are cleared, and no decimated output is produced. R1, V and the ring writes still run and their
+                  results are not used.
 1          LOOP   The phase error is not applied, so the NCO turns at the integrator's frequency, which NCO_FREQ
                   sets.
 2          AGC    The gain code is held.
@@ -417,10 +431,10 @@ The reset words are therefore 0x1208, 0x1C72, 0x2B63 and 0x0002. The package ``c
 7.9 Reset
 ---------
 
-``rst_n`` clears the scheduler, every job, the NCO phases and integrators, the lock detectors, the sample counts,
-the pending flags and the CIC state, and sets every gain accumulator to 0x8000 (code 32). The memory contents and
-the partial-word registers are not cleared, because no read of them is used before the station has written it
-(sections 7.5.2 and 7.6.2). While ``rst_n`` is low, ``link_pop``, ``round_start``, the apply strobes,
+``rst_n`` clears the scheduler, every job, the NCO phases and integrators, the lock detectors, the sample counts
+and the pending flags, and sets every gain accumulator to 0x8000 (code 32). The memory contents and the partial-word
+registers are not cleared, because no read of them is used before the station has written it (sections 7.5.2,
+7.6.2 and 7.6.3). While ``rst_n`` is low, ``link_pop``, ``round_start``, the apply strobes,
 ``agc_update``, ``st_lock``, ``dec_valid`` and every memory enable are 0, and ``agc_code`` shows code 32 for every
 station.
 
@@ -445,7 +459,7 @@ link_pop               out  pop one sample, in cycle T = 0 of every job
 round_start            out  cycle T = 0 of the job of station 0
 apply_fe               out  round offset 35
 apply_coef             out  round offset 21
-apply_be               out  round offset 86
+apply_be               out  round offset 92
 st_ctrl[127:0]         in   ST_CTRL[s] in bits 16s + 15 to 16s
 nco_freq[127:0]        in   NCO_FREQ[s]
 nco_load[7:0]          in   NCO_FREQ one-shot strobes
@@ -517,11 +531,12 @@ Capacity above nominal                5.3%                            160 / 152
 Carrier-loop latency                  41 cycles                       pop to theta written, margin 111 to 152
 ENV accesses in one job               at most 18 + 1 of 19            (N + 2 - p) / 4 reads at N = 71, p = 0
 MAC cycles in one job                 19 of 19                        1 current word + 18 older words at N = 71
-ENV history                           128 samples per station         32 words, N + 3 = 74 needed
-Delay D                               24 to 35 samples                (N - 1) / 2, ring of 64
+ENV history                           96 samples per station          24 words, 19 words live at N = 71
+DLY accesses in one slot              14 (DLY0) and 15 (DLY1) of 19   ring write and reads, 12 CIC state words
+Delay D                               24 to 35 samples                (N - 1) / 2, ring of 48
 FIR accumulator                       38 bits                         76 products of 2^30 at most
 CIC integrator                        30 bits                         18-bit input, gain 2^12
 CIC comb                              22 bits                         largest c3 of 2,097,140
 CORDIC operations per slot            4 of 19 issue cycles            R1, V, R2, R3
-Jobs in flight                        5                               90-cycle job, 19-cycle slot
+Jobs in flight                        6                               96-cycle job, 19-cycle slot
 ====================================  ==============================  ==============================================
