@@ -386,9 +386,9 @@ A packet attached to frame k (section 3.4) is applied between frame k - 1 and fr
 operation on samples of earlier frames uses the old register values, and every operation on samples of frame k and
 later frames uses the new values. For the back end, the settings of a symbol are those in effect for the frame whose
 decimated sample completes the symbol. The writes of a packet are applied in order, so that when two writes of one
-packet go to the same address the later one is the value that remains. NCO_FREQ and SYM_POS act once per write. A
-packet that writes NCO_FREQ[s] twice loads the NCO twice, and the second word remains. A register that no packet
-writes keeps its value indefinitely.
+packet go to the same address the later one is the value that remains. NCO_FREQ and SYM_POS act once per packet
+that writes them. A packet that writes NCO_FREQ[s] twice loads the NCO once, with the second word. A register that
+no packet writes keeps its value indefinitely.
 
 6.3 ST_CTRL
 -----------
@@ -451,7 +451,7 @@ as stated.
 Case                                             Outcome
 ===============================================  ==================================================================
 two writes of one packet to one address          applied in order, the later value remains, a one-shot register
-                                                 acts once per write
+                                                 acts once with the later value
 packet writing a register that the data path     the new value applies from the first sample of the frame the packet
 is using                                         is attached to, every earlier sample uses the old value
 packet while another waits to be attached        the older packet is lost and counted as a packet error

@@ -34,7 +34,7 @@ of its ``cdc_fifo`` instance ``u_fifo``.
 ==================================================  ===  =========  ==============================================
 Port                                                Dir  Domain     Connection
 ==================================================  ===  =========  ==============================================
-tnr_rx.test_enable                                  in   static     scan_en, clock gate test enable
+tnr_rx.test_enable                                  in   static     test_mode, clock gate test enable
 tnr_rx.tnr_data[7:0], tnr_frame                     in   tnr_clk    pads
 tnr_rx.frame_strobe                                 out  tnr_clk    tnr_agc_tx.frame_strobe
 tnr_rx.link_frame_avail, link_sample[31:0]          out  core_clk   crx
@@ -43,8 +43,8 @@ tnr_rx.link_pkt_valid, count, addr, data            out  core_clk   cfg_regs
 tnr_rx.ev_frame_drop, ev_frame_err, ev_pkt_err      out  core_clk   host_tx
 tnr_agc_tx.agc_code[47:0], agc_update               in   core_clk   crx
 tnr_agc_tx.tnr_agc                                  out  tnr_clk    pad
-cfg_regs.test_enable                                in   static     scan_en, clock gate test enable
-cfg_regs.round_start, apply_*                      in   core_clk   crx
+cfg_regs.test_enable                                in   static     test_mode, clock gate test enable
+cfg_regs.round_start, apply_*                       in   core_clk   crx
 host_tx.test_mode                                   in   static     test_mode pad, selects the boundary clock
 host_tx.sb_* other than sb_ready                    in   core_clk   back end stream
 host_tx.sb_ready                                    out  core_clk   back end stream
@@ -63,8 +63,9 @@ goes out as ``frame_strobe`` to the gain code serializer, so that both units see
 A slot counter from 0 to 49 and an alignment flag follow the strobe. A byte with the strobe sets the slot to 0 and
 the flag, and every other byte advances the slot. When the byte after slot 49 arrives without the strobe the flag is
 cleared and the receiver waits for the next strobe. The error cases of the interface specification (section 3.2)
-are decided from the previous slot number at the strobe. A strobe after slot 1 to 31 reports a frame error, and a
-strobe after slot 32 to 48 with a packet in progress reports a cut packet.
+are decided from the previous slot number at the strobe. A strobe that takes the place of slot 1 to 31 reports a
+frame error, because the payload is short, and a strobe that takes the place of slot 33 to 49 while a packet is in
+progress reports a cut packet.
 
 At slot 0 the receiver asks the FIFO for room. With room the frame is kept, and every fourth byte completes a sample,
 which is written to the entry of its station. Three bytes wait in a 24-bit assembly register for the fourth. At slot
@@ -139,29 +140,36 @@ word has been loaded after reset the output stays low.
 9.5 Configuration registers
 ---------------------------
 
-``cfg_regs`` latches the packet on ``round_start``, when the front end pops the first sample of a frame and the
-packet of that frame is on ``link_pkt_*``. A round start with a packet loads the 123-bit pending register and sets a
-pending flag for each of the three groups. A round start without a packet clears the flags, so no packet is applied
-to a later frame than its own.
+``cfg_regs`` keeps two copies of every register. The live copy drives the outputs, and the shadow copy collects the
+writes of a packet ahead of their application. On ``round_start`` with ``link_pkt_valid``, when the front end pops
+the first sample of a frame and the packet of that frame is on ``link_pkt_*``, the packet is latched in a 123-bit
+register. A sequencer then writes its writes 0 to n - 1 into the shadow copies in the next n cycles, one write a
+cycle, so that a later write to the same address wins. A write to an address outside the map is passed over in its
+cycle. A shadow write sets the dirty flag of its group.
 
-Each group has its own write port and sequencer. ``apply_fe``, ``apply_coef`` or ``apply_be`` with its flag set
-clears the flag and writes the packet's writes 0 to n - 1 to the group in consecutive cycles, one write a cycle, so
-that a later write to the same address wins. A write whose address belongs to another group, or to no register, is
-passed over in its cycle. With the strobe in cycle a, write i lands at the edge that ends cycle a + i and is seen on
-the outputs from cycle a + i + 1. The three sequencers are independent, because their registers are disjoint, so
-the strobes may come in any order and may overlap. The front end issues each strobe 1 to 146 cycles after its round
-start, so that the last write lands before the next round start at least 152 cycles later.
+``apply_fe``, ``apply_coef`` and ``apply_be`` copy the shadow of every register of their group into the live copy
+at the edge that ends the strobe cycle, when the group is dirty, and clear the flag. Outside the cycles between a
+shadow write and its strobe the two copies are equal, so copying the whole group changes only the registers that
+the packet wrote. Every new value of a group is on the outputs from the cycle after its strobe, all at once. The
+shadow writes end in the fifth cycle after the round start, so each strobe must come 6 to 152 cycles after its round
+start, before the next packet's writes begin. The front end's offsets of 13, 19 and 61 lie in this window, and the
+strobes may come in any order. A shadow write in the cycle of its group's strobe leaves the group dirty, so that
+write is applied by the next strobe.
 
-Every register is clocked through its own ``clk_gate``, enabled by the decoded address of its group's write port,
-and resets asynchronously to its reset value. Only defined bits are stored (4 bits of ST_CTRL, 9 of SYM_POS, 13 of
-HOST_CTRL), and the other output bits are 0. A write to NCO_FREQ[s] or SYM_POS[s] also sets a registered strobe,
-``nco_load[s]`` or ``sym_load[s]``, which is high in the first cycle in which the new value is on the output. The
-parameters are given below.
+A packet that writes NCO_FREQ[s] or SYM_POS[s] also sets a flag of that station, which the group's strobe turns into
+a registered strobe ``nco_load[s]`` or ``sym_load[s]``, high in the first cycle in which the new value is on the
+output. Two writes of one packet to such a register therefore give one strobe, with the later value.
+
+Every shadow and every live register is clocked through its own ``clk_gate``, enabled by its decoded address or by
+its group's strobe, and both copies reset asynchronously to the register's reset value. Only defined bits are
+stored (4 bits of ST_CTRL, 9 of SYM_POS, 13 of HOST_CTRL), and the other output bits are 0. The second copy costs
+about 1,000 flops. Applying five writes in the strobe cycle instead would put a five-way multiplexer on every
+register bit, about twice as many cells. The parameters are given below.
 
 ==============  ===========================  ==================================================================
 Parameter       Default                      Meaning
 ==============  ===========================  ==================================================================
-ENV_TAPS        63                           envelope filter length, odd, NCOEF = (ENV_TAPS + 1) / 2
+ENV_TAPS        65                           envelope filter length, odd, NCOEF = (ENV_TAPS + 1) / 2
 FE_RESET        0                            reset values of FE_REG[0..7], 16 bits each
 BE_RESET        0                            reset values of BE_REG[0..7], 16 bits each
 HOST_RESET      0x09FF                       reset value of HOST_CTRL
@@ -215,8 +223,8 @@ first stage of every synchronizer must not end a scan chain. ``clk_gate`` holds 
 
 The tuner-domain registers, the FIFO entries among them, are on tnr_clk in the functional mode and are put on
 scan_clk by the core's clock multiplexer in the shift mode. The host boundary registers are put on it by
-``u_launch_mux``. The clock gates of the FIFO and of ``cfg_regs`` take ``scan_en`` on their test enable, so that
-shift reaches every gated flop.
+``u_launch_mux``. The clock gates of the FIFO, the packet store and ``cfg_regs`` take ``test_mode`` on their test
+enable, so that shift and capture reach every gated flop.
 
 The crossings of the link are listed below for the constraints. Each is a register to register path between
 asynchronous clocks and is held to a maximum delay of 8.398 ns without clock latency, with its hold check removed.
