@@ -26,7 +26,11 @@ module dmap (
   output logic [2:0]  sb_station,
   output logic [7:0]  sb_symbol,
   output logic [3:0]  sb_nibble,
-  output logic        job_done
+  output logic        job_done,
+
+  output logic [15:0] demap_multiplicand,
+  output logic [15:0] demap_multiplier,
+  input  logic [31:0] product
 );
 
   // ==========================================================================
@@ -72,24 +76,19 @@ module dmap (
       last   <= carrier_last;
     end else if (busy) begin
       step <= step + 4'd1;
-      if (step == 4'd9) begin
+      if (step == 4'd11) begin
         busy <= 1'b0;
       end
     end
   end
 
   // ==========================================================================
-  // Multiplier, two stages
+  // Products on the shared multiplier, three cycles from issue
   // ==========================================================================
 
   logic signed [15:0] x_re;
   logic signed [15:0] x_im;
   logic signed [15:0] scale;
-  logic signed [15:0] multiplicand;
-  logic signed [15:0] multiplier;
-  logic signed [24:0] partial_low;
-  logic signed [23:0] partial_high;
-  logic signed [31:0] product;
 
   // 256 x 2^(-r/4) for the quarter-octave part of the weight
   always_comb begin
@@ -101,46 +100,34 @@ module dmap (
     endcase
   end
 
-  // Y.re H.re, Y.im H.im, Y.im H.re, Y.re H.im, then X.re c, X.im c
+  // Y.re H.re, Y.im H.im, Y.im H.re, Y.re H.im, then X.re c and X.im c
   always_comb begin
     case (step)
       4'd0: begin
-        multiplicand = y_re;
-        multiplier   = h_re;
+        demap_multiplicand = y_re;
+        demap_multiplier   = h_re;
       end
       4'd1: begin
-        multiplicand = y_im;
-        multiplier   = h_im;
+        demap_multiplicand = y_im;
+        demap_multiplier   = h_im;
       end
       4'd2: begin
-        multiplicand = y_im;
-        multiplier   = h_re;
+        demap_multiplicand = y_im;
+        demap_multiplier   = h_re;
       end
       4'd3: begin
-        multiplicand = y_re;
-        multiplier   = h_im;
+        demap_multiplicand = y_re;
+        demap_multiplier   = h_im;
       end
-      4'd5: begin
-        multiplicand = x_re;
-        multiplier   = scale;
+      4'd6: begin
+        demap_multiplicand = x_re;
+        demap_multiplier   = scale;
       end
       default: begin
-        multiplicand = x_im;
-        multiplier   = scale;
+        demap_multiplicand = x_im;
+        demap_multiplier   = scale;
       end
     endcase
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      partial_low  <= '0;
-      partial_high <= '0;
-      product      <= '0;
-    end else begin
-      partial_low  <= multiplicand * $signed({1'b0, multiplier[7:0]});
-      partial_high <= multiplicand * $signed(multiplier[15:8]);
-      product      <= 32'(partial_low) + (32'(partial_high) <<< 8);
-    end
   end
 
   // ==========================================================================
@@ -156,14 +143,14 @@ module dmap (
       z_value     <= '0;
     end else if (busy) begin
       case (step)
-        4'd2, 4'd4: begin
-          accumulator <= product;
+        4'd3, 4'd5: begin
+          accumulator <= $signed(product);
         end
-        4'd3: begin
-          z_value <= 33'(accumulator) + 33'(product);
+        4'd4: begin
+          z_value <= 33'(accumulator) + 33'($signed(product));
         end
-        4'd5: begin
-          z_value <= 33'(accumulator) - 33'(product);
+        4'd6: begin
+          z_value <= 33'(accumulator) - 33'($signed(product));
         end
         default: begin
         end
@@ -198,9 +185,9 @@ module dmap (
     if (!rst_n) begin
       x_re <= '0;
       x_im <= '0;
-    end else if (busy && (step == 4'd4)) begin
+    end else if (busy && (step == 4'd5)) begin
       x_re <= limited;
-    end else if (busy && (step == 4'd6)) begin
+    end else if (busy && (step == 4'd7)) begin
       x_im <= limited;
     end
   end
@@ -213,7 +200,7 @@ module dmap (
   logic [3:0]         soft_bit;
   logic [3:0]         soft_re;
 
-  assign rounded = (product + 32'sd32768) >>> 16;
+  assign rounded = ($signed(product) + 32'sd32768) >>> 16;
 
   always_comb begin
     if (rounded > 32'sd7) begin
@@ -228,7 +215,7 @@ module dmap (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_re <= '0;
-    end else if (busy && (step == 4'd7)) begin
+    end else if (busy && (step == 4'd9)) begin
       soft_re <= soft_bit;
     end
   end
@@ -243,7 +230,7 @@ module dmap (
   logic       push;
   logic       pop;
 
-  assign push = busy && (step == 4'd9);
+  assign push = busy && (step == 4'd11);
   assign pop = sb_valid && sb_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin

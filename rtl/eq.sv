@@ -77,7 +77,7 @@ module eq (
   assign equalizer_request = running && (step == 4'd0);
   assign equalizer_address = carrier[6:0];
   assign read_taken = equalizer_request && !buffer_stall;
-  assign handoff = running && (step == 4'd11) && (!carrier_valid || carrier_ready);
+  assign handoff = carrier_valid && carrier_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,6 +201,9 @@ module eq (
   // Estimate update, one adder deep per step
   // ==========================================================================
 
+  // In start mode the stored state is replaced by H = 0 and N = 2^NOISE_INIT
+  // when it is read, and the channel step is 1, so that a known carrier takes
+  // Hraw and the noise estimate keeps its start value.
   function automatic logic signed [16:0] rounded_shift(input logic signed [16:0] value,
                                                        input logic [2:0] amount);
     logic signed [17:0] biased;
@@ -216,24 +219,17 @@ module eq (
   logic signed [15:0] h_re;
   logic signed [15:0] h_im;
   logic        [15:0] noise;
-  logic signed [15:0] raw_re;
-  logic signed [15:0] raw_im;
-  logic signed [16:0] deviation_re;
-  logic signed [16:0] deviation_im;
-  logic signed [16:0] step_re;
-  logic signed [16:0] step_im;
+  logic signed [16:0] work_re;
+  logic signed [16:0] work_im;
   logic        [15:0] magnitude_re;
   logic        [15:0] magnitude_im;
-  logic signed [15:0] updated_re;
-  logic signed [15:0] updated_im;
-  logic        [15:0] amplitude;
-  logic signed [16:0] noise_error;
-  logic signed [16:0] noise_step;
-  logic        [15:0] updated_noise;
-
+  logic signed [16:0] noise_work;
+  logic        [2:0]  channel_step;
   logic signed [17:0] raw_sum_re;
   logic signed [17:0] raw_sum_im;
   logic        [16:0] amplitude_sum;
+
+  assign channel_step = job_init ? 3'd0 : job_mu_h;
 
   // Y conj(X) = (a' Yre + b' Yim) + j (a' Yim - b' Yre)
   assign raw_sum_re = (bit_a ? -18'(y_re) : 18'(y_re)) + (bit_b ? -18'(y_im) : 18'(y_im));
@@ -242,60 +238,61 @@ module eq (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      y_re          <= '0;
-      y_im          <= '0;
-      h_re          <= '0;
-      h_im          <= '0;
-      noise         <= '0;
-      raw_re        <= '0;
-      raw_im        <= '0;
-      deviation_re  <= '0;
-      deviation_im  <= '0;
-      step_re       <= '0;
-      step_im       <= '0;
-      magnitude_re  <= '0;
-      magnitude_im  <= '0;
-      updated_re    <= '0;
-      updated_im    <= '0;
-      amplitude     <= '0;
-      noise_error   <= '0;
-      noise_step    <= '0;
-      updated_noise <= '0;
+      y_re         <= '0;
+      y_im         <= '0;
+      h_re         <= '0;
+      h_im         <= '0;
+      noise        <= '0;
+      work_re      <= '0;
+      work_im      <= '0;
+      magnitude_re <= '0;
+      magnitude_im <= '0;
+      noise_work   <= '0;
     end else begin
       case (step)
         4'd3: begin
           {y_re, y_im} <= carrier[7] ? buffer_rdata[63:32] : buffer_rdata[31:0];
-          h_re  <= state_rdata[63:48];
-          h_im  <= state_rdata[47:32];
-          noise <= state_rdata[31:16];
+          if (job_init) begin
+            h_re  <= '0;
+            h_im  <= '0;
+            noise <= 16'd1 << job_noise_init;
+          end else begin
+            h_re  <= state_rdata[63:48];
+            h_im  <= state_rdata[47:32];
+            noise <= state_rdata[31:16];
+          end
         end
+        // Hraw
         4'd4: begin
-          raw_re <= 16'(raw_sum_re >>> 1);
-          raw_im <= 16'(raw_sum_im >>> 1);
+          work_re <= 17'(raw_sum_re >>> 1);
+          work_im <= 17'(raw_sum_im >>> 1);
         end
+        // D = Hraw - H
         4'd5: begin
-          deviation_re <= 17'(raw_re) - 17'(h_re);
-          deviation_im <= 17'(raw_im) - 17'(h_im);
+          work_re <= work_re - 17'(h_re);
+          work_im <= work_im - 17'(h_im);
         end
         4'd6: begin
-          step_re      <= rounded_shift(deviation_re, job_mu_h);
-          step_im      <= rounded_shift(deviation_im, job_mu_h);
-          magnitude_re <= 16'(deviation_re[16] ? -deviation_re : deviation_re);
-          magnitude_im <= 16'(deviation_im[16] ? -deviation_im : deviation_im);
+          work_re      <= rounded_shift(work_re, channel_step);
+          work_im      <= rounded_shift(work_im, channel_step);
+          magnitude_re <= 16'(work_re[16] ? -work_re : work_re);
+          magnitude_im <= 16'(work_im[16] ? -work_im : work_im);
         end
+        // H' and A
         4'd7: begin
-          updated_re <= 16'(17'(h_re) + step_re);
-          updated_im <= 16'(17'(h_im) + step_im);
-          amplitude  <= amplitude_sum[16] ? 16'hFFFF : amplitude_sum[15:0];
+          work_re    <= 17'(h_re) + work_re;
+          work_im    <= 17'(h_im) + work_im;
+          noise_work <= amplitude_sum[16] ? 17'h0FFFF : amplitude_sum;
         end
+        // N' = N + rs(A - N)
         4'd8: begin
-          noise_error <= $signed({1'b0, amplitude}) - $signed({1'b0, noise});
+          noise_work <= noise_work - $signed({1'b0, noise});
         end
         4'd9: begin
-          noise_step <= rounded_shift(noise_error, job_mu_n);
+          noise_work <= rounded_shift(noise_work, job_mu_n);
         end
         4'd10: begin
-          updated_noise <= 16'($signed({1'b0, noise}) + noise_step);
+          noise_work <= $signed({1'b0, noise}) + noise_work;
         end
         default: begin
         end
@@ -304,21 +301,20 @@ module eq (
   end
 
   // ==========================================================================
-  // Start mode, known and other carriers
+  // New state of the carrier
   // ==========================================================================
 
   always_comb begin
-    if (job_init) begin
-      final_h_re  = known ? raw_re : 16'd0;
-      final_h_im  = known ? raw_im : 16'd0;
-      final_noise = 16'd1 << job_noise_init;
-    end else if (known) begin
-      final_h_re  = updated_re;
-      final_h_im  = updated_im;
-      final_noise = updated_noise;
+    if (known) begin
+      final_h_re = work_re[15:0];
+      final_h_im = work_im[15:0];
     end else begin
-      final_h_re  = h_re;
-      final_h_im  = h_im;
+      final_h_re = h_re;
+      final_h_im = h_im;
+    end
+    if (known && !job_init) begin
+      final_noise = noise_work[15:0];
+    end else begin
       final_noise = noise;
     end
   end
@@ -351,27 +347,14 @@ module eq (
   assign final_weight = {leading_one, below_leading};
 
   // ==========================================================================
-  // Carrier to the demapper
+  // Carrier to the demapper, taken straight from the working registers
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      carrier_valid  <= 1'b0;
-      carrier_y      <= '0;
-      carrier_h      <= '0;
-      carrier_weight <= '0;
-      carrier_first  <= 1'b0;
-      carrier_last   <= 1'b0;
-    end else if (handoff) begin
-      carrier_valid  <= 1'b1;
-      carrier_y      <= {y_re, y_im};
-      carrier_h      <= {final_h_re, final_h_im};
-      carrier_weight <= final_weight;
-      carrier_first  <= (carrier == 8'd0);
-      carrier_last   <= (carrier == 8'd255);
-    end else if (carrier_ready) begin
-      carrier_valid <= 1'b0;
-    end
-  end
+  assign carrier_valid  = running && (step == 4'd11);
+  assign carrier_y      = {y_re, y_im};
+  assign carrier_h      = {final_h_re, final_h_im};
+  assign carrier_weight = final_weight;
+  assign carrier_first  = (carrier == 8'd0);
+  assign carrier_last   = (carrier == 8'd255);
 
 endmodule

@@ -20,7 +20,11 @@ module fft
   output logic [6:0]  transform_address,
   output logic [63:0] transform_wdata,
 
-  output logic        eq_start
+  output logic        eq_start,
+
+  input  logic [15:0] demap_multiplicand,
+  input  logic [15:0] demap_multiplier,
+  output logic [31:0] product
 );
 
   typedef enum logic [1:0] {
@@ -74,28 +78,42 @@ module fft
     end
   end
 
-  // W^e from the quarter cosine wave
+  // W^e from the quarter cosine wave, one lookup in step 2 and one in step 3.
+  // The indices are registered every cycle and settle in step 1 of a pair.
   logic        second_quarter;
   logic [6:0]  cosine_index;
   logic [6:0]  sine_index;
-  logic [15:0] cosine_value;
-  logic [15:0] sine_value;
+  logic [15:0] table_value;
   logic [15:0] twiddle_re;
   logic [15:0] twiddle_im;
 
-  assign second_quarter = (exponent > 7'd64);
-  assign cosine_index = second_quarter ? (7'd0 - exponent) : exponent;
-  assign sine_index = second_quarter ? (exponent - 7'd64) : (7'd64 - exponent);
-  assign cosine_value = {1'b0, quarter_cosine(cosine_index)};
-  assign sine_value = {1'b0, quarter_cosine(sine_index)};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_quarter <= 1'b0;
+      cosine_index   <= '0;
+      sine_index     <= '0;
+    end else begin
+      second_quarter <= (exponent > 7'd64);
+      if (exponent > 7'd64) begin
+        cosine_index <= 7'd0 - exponent;
+        sine_index   <= exponent - 7'd64;
+      end else begin
+        cosine_index <= exponent;
+        sine_index   <= 7'd64 - exponent;
+      end
+    end
+  end
+
+  assign table_value = {1'b0, quarter_cosine((step == 5'd2) ? cosine_index : sine_index)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       twiddle_re <= '0;
       twiddle_im <= '0;
-    end else begin
-      twiddle_re <= second_quarter ? (16'd0 - cosine_value) : cosine_value;
-      twiddle_im <= 16'd0 - sine_value;
+    end else if (step == 5'd2) begin
+      twiddle_re <= second_quarter ? (16'd0 - table_value) : table_value;
+    end else if (step == 5'd3) begin
+      twiddle_im <= 16'd0 - table_value;
     end
   end
 
@@ -134,11 +152,11 @@ module fft
                 step <= 5'd2;
               end
             end
-            5'd11: begin
-              step <= last_stage ? 5'd16 : 5'd12;
+            5'd13: begin
+              step <= last_stage ? 5'd18 : 5'd14;
             end
-            5'd16, 5'd17: begin
-              if (accepted && (last_stage || (step == 5'd17))) begin
+            5'd18, 5'd19: begin
+              if (accepted && (last_stage || (step == 5'd19))) begin
                 step <= '0;
                 pair <= pair + 7'd1;
                 if (last_pair) begin
@@ -150,7 +168,7 @@ module fft
                   end
                 end
               end else if (accepted) begin
-                step <= 5'd17;
+                step <= 5'd19;
               end
             end
             default: begin
@@ -176,37 +194,39 @@ module fft
   logic [63:0] upper_operand;
 
   assign transform_request = (state == RUN) &&
-                             ((step == 5'd0) || (step == 5'd1) || (step == 5'd16) || (step == 5'd17));
-  assign transform_write = step[4];
-  assign transform_address = ((step == 5'd1) || (step == 5'd17)) ? upper_word : lower_word;
-  assign transform_wdata = (step == 5'd17) ? upper_operand : lower_operand;
+                             ((step == 5'd0) || (step == 5'd1) || (step == 5'd18) || (step == 5'd19));
+  assign transform_write = (step >= 5'd18);
+  assign transform_address = ((step == 5'd1) || (step == 5'd19)) ? upper_word : lower_word;
+  assign transform_wdata = (step == 5'd19) ? upper_operand : lower_operand;
 
-  // read returns three cycles after its request is taken
-  logic [2:0] return_valid;
-  logic [2:0] return_upper;
+  // A read returns three cycles after its request is taken. The capture
+  // enables below form the third stage of this delay.
+  logic [1:0] return_valid;
+  logic [1:0] return_upper;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       return_valid <= '0;
       return_upper <= '0;
     end else begin
-      return_valid <= {return_valid[1:0], accepted && !transform_write};
-      return_upper <= {return_upper[1:0], step == 5'd1};
+      return_valid <= {return_valid[0], accepted && !transform_write};
+      return_upper <= {return_upper[0], step == 5'd1};
     end
   end
 
   // ==========================================================================
-  // Multiplier, two stages
+  // Multiplier, registered operands, product three cycles after issue
   // ==========================================================================
 
+  // The demapper uses the multiplier while the transform is not running,
+  // because the two phases of a job never overlap.
   logic [2:0]         issue;
   logic               issue_high_half;
   logic [31:0]        b_point;
   logic signed [15:0] multiplicand;
   logic signed [15:0] multiplier;
-  logic signed [24:0] partial_low;
-  logic signed [23:0] partial_high;
-  logic signed [31:0] product;
+  logic signed [15:0] operand_x;
+  logic signed [15:0] operand_y;
 
   assign issue = 3'(step - 5'd5);
   assign issue_high_half = issue[2];
@@ -245,15 +265,24 @@ module fft
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_low  <= '0;
-      partial_high <= '0;
-      product      <= '0;
+      operand_x <= '0;
+      operand_y <= '0;
+    end else if (state == RUN) begin
+      operand_x <= multiplicand;
+      operand_y <= multiplier;
     end else begin
-      partial_low  <= multiplicand * $signed({1'b0, multiplier[7:0]});
-      partial_high <= multiplicand * $signed(multiplier[15:8]);
-      product      <= 32'(partial_low) + (32'(partial_high) <<< 8);
+      operand_x <= demap_multiplicand;
+      operand_y <= demap_multiplier;
     end
   end
+
+  fft_multiplier u_multiplier (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .multiplicand (operand_x),
+    .multiplier   (operand_y),
+    .product      (product)
+  );
 
   // ==========================================================================
   // Twiddle product sums
@@ -261,52 +290,73 @@ module fft
 
   logic signed [31:0] accumulator;
   logic signed [31:0] twiddled;
+  logic               accumulate_step;
+  logic               sum_step;
+  logic               subtract_step;
+
+  // Steps 2 to 16 advance every cycle, so each flag is decoded one step early.
+  // accumulate in 8, 10, 12, 14, sum in 9, 11, 13, 15 (subtract in 9, 13)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulate_step <= 1'b0;
+      sum_step        <= 1'b0;
+      subtract_step   <= 1'b0;
+    end else begin
+      accumulate_step <= (step == 5'd7) || (step == 5'd9) || (step == 5'd11) || (step == 5'd13);
+      sum_step        <= (step == 5'd8) || (step == 5'd10) || ((step == 5'd12) && !last_stage) ||
+                         (step == 5'd14);
+      subtract_step   <= (step == 5'd8) || (step == 5'd12);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
       twiddled    <= '0;
-    end else begin
-      case (step)
-        5'd7, 5'd9, 5'd11, 5'd13: begin
-          accumulator <= product;
-        end
-        5'd8, 5'd12: begin
-          twiddled <= accumulator - product;
-        end
-        5'd10, 5'd14: begin
-          twiddled <= accumulator + product;
-        end
-        default: begin
-        end
-      endcase
+    end else if (accumulate_step) begin
+      accumulator <= $signed(product);
+    end else if (sum_step) begin
+      if (subtract_step) begin
+        twiddled <= accumulator - $signed(product);
+      end else begin
+        twiddled <= accumulator + $signed(product);
+      end
     end
   end
 
   // ==========================================================================
-  // Butterfly, one part per cycle
+  // Butterfly, one part per step: a term and sum in 9, 11, 13, 15, sums in
+  // 10, 12, 14, 16, limit and store in 11, 13, 15, 17
   // ==========================================================================
 
-  logic               butterfly;
-  logic               butterfly_high_half;
-  logic               butterfly_imaginary;
   logic               halve;
-  logic [5:0]         field_low;
+  logic               term_high_half;
+  logic               term_imaginary;
+  logic [5:0]         term_field;
+  logic [1:0]         term_index;
   logic signed [15:0] a_part;
-  logic signed [32:0] a_scaled;
-  logic signed [32:0] rounding;
+  logic signed [32:0] a_term;
+  logic               sums_step;
+  logic [3:0]         upper_to_lower_next;
+  logic [3:0]         lower_to_upper_next;
+  logic [3:0]         lower_to_lower_next;
+  logic [3:0]         upper_to_lower;
+  logic [3:0]         lower_to_upper;
+  logic [3:0]         lower_to_lower;
   logic signed [32:0] upper_sum;
   logic signed [32:0] lower_sum;
-  logic signed [32:0] upper_shifted;
-  logic signed [32:0] lower_shifted;
+  logic signed [18:0] upper_shifted;
+  logic signed [18:0] lower_shifted;
+  logic signed [18:0] upper_scaled;
+  logic signed [18:0] lower_scaled;
   logic signed [15:0] upper_result;
   logic signed [15:0] lower_result;
 
-  function automatic logic signed [15:0] saturate(input logic signed [32:0] value);
+  function automatic logic signed [15:0] saturate(input logic signed [18:0] value);
     logic signed [15:0] limited;
-    if (value > 33'sd32767) begin
+    if (value > 19'sd32767) begin
       limited = 16'sh7FFF;
-    end else if (value < -33'sd32768) begin
+    end else if (value < -19'sd32768) begin
       limited = 16'sh8000;
     end else begin
       limited = value[15:0];
@@ -314,42 +364,102 @@ module fft
     return limited;
   endfunction
 
-  // steps 9, 11, 13, 15: low re, low im, high re, high im
-  assign butterfly = (step == 5'd9) || (step == 5'd11) || (step == 5'd13) || (step == 5'd15);
-  assign butterfly_high_half = step[2];
-  assign butterfly_imaginary = step[1];
   assign halve = ({1'b0, stage} < job_fft_shift);
-  assign field_low = {butterfly_high_half, !butterfly_imaginary, 4'd0};
-  assign a_part = lower_operand[field_low +: 16];
-  assign a_scaled = 33'(a_part) <<< 14;
-  assign rounding = halve ? 33'sd16384 : 33'sd8192;
-  assign upper_sum = a_scaled + 33'(twiddled) + rounding;
-  assign lower_sum = a_scaled - 33'(twiddled) + rounding;
-  assign upper_shifted = halve ? (upper_sum >>> 15) : (upper_sum >>> 14);
-  assign lower_shifted = halve ? (lower_sum >>> 15) : (lower_sum >>> 14);
-  assign upper_result = saturate(upper_shifted);
-  assign lower_result = saturate(lower_shifted);
+
+  // a x 2^14 plus the rounding half
+  assign term_high_half = step[2];
+  assign term_imaginary = step[1];
+  assign term_field = {term_high_half, !term_imaginary, 4'd0};
+  assign term_index = term_field[5:4];
+  assign a_part = lower_operand[term_field +: 16];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_term <= '0;
+    end else if (sum_step) begin
+      if (halve) begin
+        a_term <= (33'(a_part) + 33'sd1) <<< 14;
+      end else begin
+        a_term <= (33'(a_part) <<< 14) + 33'sd8192;
+      end
+    end
+  end
+
+  assign upper_sum = a_term + 33'(twiddled);
+  assign lower_sum = a_term - 33'(twiddled);
+  // |sum| stays below 2^31, so 19 bits hold the shifted sum exactly
+  assign upper_shifted = 19'(halve ? (upper_sum >>> 15) : (upper_sum >>> 14));
+  assign lower_shifted = 19'(halve ? (lower_sum >>> 15) : (lower_sum >>> 14));
+
+  // Field enables, one flop per 16-bit field to keep each fanout small. In
+  // stage 7 the lower output goes to the high half of the same word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sums_step           <= 1'b0;
+      upper_to_lower_next <= '0;
+      lower_to_upper_next <= '0;
+      lower_to_lower_next <= '0;
+      upper_to_lower      <= '0;
+      lower_to_upper      <= '0;
+      lower_to_lower      <= '0;
+      upper_scaled        <= '0;
+      lower_scaled        <= '0;
+    end else begin
+      sums_step <= sum_step;
+      for (int field = 0; field < 4; field++) begin
+        upper_to_lower_next[field] <= sum_step && (int'(term_index) == field);
+        lower_to_upper_next[field] <= sum_step && !last_stage && (int'(term_index) == field);
+        lower_to_lower_next[field] <= sum_step && last_stage && (int'(term_index) + 2 == field);
+      end
+      upper_to_lower <= upper_to_lower_next;
+      lower_to_upper <= lower_to_upper_next;
+      lower_to_lower <= lower_to_lower_next;
+      if (sums_step) begin
+        upper_scaled <= upper_shifted;
+        lower_scaled <= lower_shifted;
+      end
+    end
+  end
+
+  assign upper_result = saturate(upper_scaled);
+  assign lower_result = saturate(lower_scaled);
 
   // ==========================================================================
   // Operand words, updated in place
   // ==========================================================================
 
+  // capture enables, one flop per field
+  logic [3:0] capture_lower;
+  logic [3:0] capture_upper;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_lower <= '0;
+      capture_upper <= '0;
+    end else begin
+      capture_lower <= {4{return_valid[1] && !return_upper[1]}};
+      capture_upper <= {4{return_valid[1] && return_upper[1]}};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lower_operand <= '0;
       upper_operand <= '0;
-    end else if (return_valid[2]) begin
-      if (return_upper[2]) begin
-        upper_operand <= buffer_rdata;
-      end else begin
-        lower_operand <= buffer_rdata;
-      end
-    end else if (butterfly) begin
-      lower_operand[field_low +: 16] <= upper_result;
-      if (last_stage) begin
-        lower_operand[field_low + 6'd32 +: 16] <= lower_result;
-      end else begin
-        upper_operand[field_low +: 16] <= lower_result;
+    end else begin
+      for (int field = 0; field < 4; field++) begin
+        if (capture_lower[field]) begin
+          lower_operand[16 * field +: 16] <= buffer_rdata[16 * field +: 16];
+        end else if (upper_to_lower[field]) begin
+          lower_operand[16 * field +: 16] <= upper_result;
+        end else if (lower_to_lower[field]) begin
+          lower_operand[16 * field +: 16] <= lower_result;
+        end
+        if (capture_upper[field]) begin
+          upper_operand[16 * field +: 16] <= buffer_rdata[16 * field +: 16];
+        end else if (lower_to_upper[field]) begin
+          upper_operand[16 * field +: 16] <= lower_result;
+        end
       end
     end
   end

@@ -126,7 +126,6 @@ module ofdm_buf (
 
   logic [8:0]  position [STATIONS];
   logic [7:0]  number   [STATIONS];
-  logic [31:0] hold     [STATIONS];
   logic [STATIONS-1:0] bank;
   logic [STATIONS-1:0] queued;
   logic [STATIONS-1:0] started;
@@ -179,14 +178,14 @@ module ofdm_buf (
 
   assign training = (in_train_log2 <= 4'd8) && ((symbol_number & training_mask) == 8'd0);
 
-  // odd point writes the word bitrev7(point / 2) with the held even point
+  // point 2m and point 2m + 1 share the word bitrev7(m)
   always_comb begin
     for (int bit_index = 0; bit_index < 7; bit_index++) begin
       write_word[bit_index] = point[7 - bit_index];
     end
   end
 
-  assign write_now = in_valid && in_symbol && point[0];
+  assign write_now = in_valid && in_symbol;
   assign write_macro = {bank[in_station], in_station[2]};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,7 +193,6 @@ module ofdm_buf (
       for (int s = 0; s < STATIONS; s++) begin
         position[s] <= '0;
         number[s]   <= '0;
-        hold[s]     <= '0;
       end
       bank <= '0;
     end else if (in_valid) begin
@@ -205,11 +203,32 @@ module ofdm_buf (
         position[in_station] <= sample_position + 9'd1;
         number[in_station]   <= symbol_number;
       end
-      if (in_symbol && !point[0]) begin
-        hold[in_station] <= in_sample;
-      end
       if (accept_job) begin
         bank[in_station] <= !bank[in_station];
+      end
+    end
+  end
+
+  // An odd point reads its word and writes it back three cycles later with
+  // the even point kept. The sample stays in in_sample until then, because
+  // the next sample comes 19 cycles later at the earliest.
+  logic [2:0] merge_delay;
+  logic       merge_now;
+  logic [1:0] merge_macro;
+  logic [8:0] merge_address;
+
+  assign merge_now = merge_delay[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_delay   <= '0;
+      merge_macro   <= '0;
+      merge_address <= '0;
+    end else begin
+      merge_delay <= {merge_delay[1:0], write_now && point[0]};
+      if (write_now && point[0]) begin
+        merge_macro   <= write_macro;
+        merge_address <= {in_station[1:0], write_word};
       end
     end
   end
@@ -316,9 +335,9 @@ module ofdm_buf (
   assign job_macro = {!bank[job_station], job_station[2]};
   assign engine_request = transform_request || equalizer_request;
 
-  // A sample in hand holds the engine whether or not it writes, so that one
+  // The writer's cycles hold the engine whatever macro they use, so that one
   // address and data register serves all four macros.
-  assign buffer_stall = in_valid;
+  assign buffer_stall = in_valid || merge_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -326,13 +345,19 @@ module ofdm_buf (
       port_write   <= 1'b0;
       port_address <= '0;
       port_data    <= '0;
+    end else if (merge_now) begin
+      port_enable <= '0;
+      port_enable[merge_macro] <= 1'b1;
+      port_write   <= 1'b1;
+      port_address <= merge_address;
+      port_data    <= {in_sample, buffer_rdata[31:0]};
     end else if (in_valid) begin
       port_enable <= '0;
       if (write_now) begin
         port_enable[write_macro] <= 1'b1;
-        port_write   <= 1'b1;
+        port_write   <= !point[0];
         port_address <= {in_station[1:0], write_word};
-        port_data    <= {in_sample, hold[in_station]};
+        port_data    <= {32'd0, in_sample};
       end
     end else if (engine_request) begin
       port_enable <= '0;
@@ -366,9 +391,13 @@ module ofdm_buf (
   assign fft2_din  = port_data;
   assign fft3_din  = port_data;
 
-  // read data of the running job's macro
+  // read data of the running job's macro, or of the writer's merge
+  logic [1:0] read_macro;
+
+  assign read_macro = merge_now ? merge_macro : job_macro;
+
   always_comb begin
-    case (job_macro)
+    case (read_macro)
       2'd0: buffer_rdata = fft0_dout;
       2'd1: buffer_rdata = fft1_dout;
       2'd2: buffer_rdata = fft2_dout;
