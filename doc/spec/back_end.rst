@@ -18,13 +18,15 @@ Unit      Clock        Function                                                 
 ========  ===========  ===============================================================  ================
 ofdm_buf  core_clk     input capture, symbol framing, buffer writer, job queue,         FFT0 to FFT3
                        parameter capture, FFT macro ports and arbitration, be_busy
-fft       gated clock  256-point radix-2 FFT in place, twiddle ROM, job sequencing      through ofdm_buf
+fft       gated clock  256-point radix-2 FFT in place, twiddle ROM, multiplier          through ofdm_buf
 eq        gated clock  known-value generator, channel and noise estimates, CSI weight   EQ0 to EQ3
 dmap      gated clock  weighted soft bits, soft-bit stream                              none
 ========  ===========  ===============================================================  ================
 
-The gated back-end clock is core_clk through a ``clk_gate`` in ``ratingen_core`` whose enable is ``be_busy``. The buffer writer is in ``ofdm_buf`` and therefore never stops, so that no decimated sample is lost
-while the engine sleeps.
+The gated back-end clock is core_clk through a ``clk_gate`` in ``ratingen_core`` whose enable is ``be_busy``. The
+buffer writer is in ``ofdm_buf`` and therefore never stops, so that no decimated sample is lost while the engine
+sleeps. The one multiplier of the back end sits in ``fft`` (``fft_multiplier``) and serves the demapper while no
+transform runs, because the two phases of a job never overlap.
 
 8.2 Rates and sizes
 -------------------
@@ -43,11 +45,11 @@ Buffer of one station                    128 words         256 points, two point
 Stations per FFT macro                   4                 4 x 128 = 512 words
 Carriers per EQ macro                    512               two stations of 256 carriers, one carrier a word
 Jobs per symbol period                   8                 one per station
-FFT of one symbol                        9,600 cycles      448 word pairs x 18 + 128 words x 12 (section 8.6)
-FFT with writer stalls                   10,134 cycles     at most one stall per 19 cycles
+FFT of one symbol                        10,753 cycles     448 word pairs x 20 + 128 words x 14 + 1 (section 8.6)
+FFT with writer stalls                   12,019 cycles     at most two stalls per 19 cycles
 Soft-bit output of one symbol            4,096 cycles      512 nibbles at one per host_clk period (8 cycles)
-Job, worst case                          14,532 cycles     FFT, equalizer start, output, one status packet
-Eight jobs                               116,256 cycles    17.7% of the shortest symbol
+Job, worst case                          16,417 cycles     FFT, equalizer start, output, one status packet
+Eight jobs                               131,336 cycles    20.0% of the shortest symbol
 =======================================  ================  =====================================================
 
 8.3 Decimated input
@@ -75,16 +77,16 @@ completes the symbol. The front end times ``apply_be`` so that this value belong
 8.4 Symbol framing
 ------------------
 
-Each station has a position counter (0 to 269), a symbol number (8 bits), a write bank (A or B) and a hold register
-(32 bits). Reset sets every counter and number to 0, every write bank to A and every hold register to 0. Each
-accepted sample of station s is handled in the following steps.
+Each station has a position counter (0 to 269), a symbol number (8 bits) and a write bank (A or B). Reset sets every
+counter and number to 0 and every write bank to A. Each accepted sample of station s is handled in the following
+steps.
 
 1. Position. The sample takes position p. With ``dec_sym_load`` high and ``dec_sym_pos`` below 270, p is
    ``dec_sym_pos`` and the station's symbol number is set to 0. Otherwise p is the position counter. A preset of
    270 or more is ignored.
 2. Prefix. Positions 0 to 13 are the cyclic prefix and are not stored.
-3. Store. Position p of 14 or more is point n = p - 14 of the symbol. An even point is kept in the hold register. An
-   odd point is written to the write bank together with the hold register, as given in section 8.5.
+3. Store. Position p of 14 or more is point n = p - 14 of the symbol. It is stored in the write bank as given in
+   section 8.5.
 4. Completion. Position 269 completes the symbol. If station s has no job queued or running, a job is queued with
    the symbol number and the captured settings (section 8.11), and the write bank changes over. Otherwise the
    symbol is discarded and the next symbol overwrites the same buffer. The symbol number then increments modulo
@@ -96,8 +98,9 @@ gap. Discards cannot occur at a steady symbol rate, because a job ends long befo
 (section 8.10). They occur only when presets shorten symbols below the job time.
 
 A preset to p also numbers the symbol being framed 0, so a preset aligns both the sample position and the training
-sequence (section 8.7) with the transmitter. Points of a buffer that were not written since it last changed over
-keep their old contents. After reset their contents are undefined.
+sequence (section 8.7) with the transmitter. Locations of a buffer that were not written since it last changed over
+keep their old contents, except as section 8.5 states for the high half of a word. After reset the contents are
+undefined.
 
 8.5 Symbol buffers
 ------------------
@@ -116,9 +119,13 @@ Bits     Content
 =======  ===========================================
 
 Point n of a symbol is written to location bitrev8(n), the 8-bit bit reversal of n. The even point 2m and the odd
-point 2m + 1 then share word bitrev7(m), the even point in the low half. The writer keeps the even point in the hold
-register and writes the whole word with the odd point, so that every write to the FFT macros is a whole word. The FFT
-of section 8.6 leaves carrier k (0 to 255) at location k, that is word k mod 128, half k / 128.
+point 2m + 1 then share word bitrev7(m), the even point in the low half. Writes to the macros are whole words, so the
+writer stores a pair in two steps. An even point is written at once as the low half of its word, with 0 in the high
+half. An odd point is merged: its word is read in the cycle in which the sample is handled and written back three
+cycles later, with the odd point in the high half and the low half as read. The sample stays in the input register
+until then, since the next sample comes at least 19 cycles later. When a preset starts a symbol at an odd point, the
+low half of that word keeps whatever the buffer held. The FFT of section 8.6 leaves carrier k (0 to 255) at location
+k, that is word k mod 128, half k / 128.
 
 8.6 FFT engine
 --------------
@@ -172,23 +179,29 @@ Each stage that does not halve raises the output by 6 dB.
 8.6.4 Schedule
 ~~~~~~~~~~~~~~
 
-The engine has one 16 x 16 multiplier in two pipeline stages and runs one word pair at a time. It issues its
-requests to ``ofdm_buf``, which presents them to the macro in the next cycle, and a read returns three cycles after
-its request. The schedule of one word pair of stages 0 to 6 is given below, in cycles from the first read request.
+The engine runs one word pair at a time through one 16 x 16 radix-4 Booth multiplier. The multiplier registers its
+operands, reduces the partial products to two rows in its first stage and adds them in its second, so a product is
+ready three cycles after its operands are chosen. The engine issues its buffer requests to ``ofdm_buf``, which
+presents them to the macro in the next cycle, and a read returns three cycles after its request. The schedule of one
+word pair of stages 0 to 6 is given below, in cycles from the first read request. Each butterfly part takes its sum
+in one cycle, its scaled upper and lower values in the next and is limited and stored in the third.
 
-=======  ==========================================================================================
-Cycle    Operation
-=======  ==========================================================================================
-0, 1     read requests, word w then word w + 2^t
-3, 4     word w, then word w + 2^t, captured
-5 to 12  eight products, low butterfly first: br wr, bi wi, br wi, bi wr
-8 to 15  sums tr and ti of each butterfly, then its upper and lower outputs
-16, 17   write requests, word w then word w + 2^t
-=======  ==========================================================================================
+=========  ========================================================================================
+Cycle      Operation
+=========  ========================================================================================
+0, 1       read requests, word w then word w + 2^t
+3, 4       word w, then word w + 2^t, captured
+5 to 12    operands of eight products, low butterfly first: br wr, bi wi, br wi, bi wr
+8 to 15    products, summed in pairs to tr and ti
+9 to 16    a x 16384 plus the rounding half, upper and lower sums, shift
+11 to 17   limit and store of the real and imaginary parts, low butterfly first
+18, 19     write requests, word w then word w + 2^t
+=========  ========================================================================================
 
-A word of stage 7 takes 12 cycles (read request, capture in cycle 3, four products, write request in cycle 11). The
-transform takes 7 x 64 x 18 + 128 x 12 = 9,600 cycles, plus one cycle of start. A request that meets a write of the
-buffer writer waits one cycle (section 8.9), which adds at most one cycle per 19, 10,134 cycles in all.
+A word of stage 7 takes 14 cycles (read request, capture in cycle 3, four products, write request in cycle 13). The
+transform takes 7 x 64 x 20 + 128 x 14 = 10,752 cycles, plus one cycle of start. A request that meets a cycle of
+the buffer writer waits one cycle (section 8.9). The writer takes at most two cycles in 19, so the transform takes
+at most 10,753 x 19 / 17 = 12,019 cycles.
 
 8.7 Equalizer
 -------------
@@ -251,10 +264,10 @@ its part of the EQ macros, whose contents are undefined at reset.
 8.7.4 CSI weight
 ~~~~~~~~~~~~~~~~
 
-The CSI weight is the logarithm of the noise power in quarter octaves, L = 8 k + f, where N0 = max(N', 1),
-k = floor(log2 N0) and f = floor(8 N0 / 2^k) - 8 is formed from the three bits below the leading one of N0. Then
-2^(-L/4) approximates 1 / N0^2 from above, by
-0 to 1.3 dB. L is written with N' and passed to the demapper with Y[k] and H'.
+The CSI weight is the logarithm of the noise power in quarter octaves, L = 8 k + f, where N0 = max(N', 1), k =
+floor(log2 N0) and f = floor(8 N0 / 2^k) - 8 is formed from the three bits below the leading one of N0. Then
+2^(-L/4) approximates 1 / N0^2 from above, by 0 to 1.3 dB. L is written with N' and passed to the demapper with Y[k]
+and H'.
 
 8.8 Demapper
 ------------
@@ -283,8 +296,9 @@ soft bit is the log-likelihood ratio times 2^(g-8) / 1.273. The default SOFT_GAI
 
 The FFT macros serve three requesters: the buffer writer, the FFT engine and the equalizer's read of the FFT
 output. ``ofdm_buf`` owns their ports. It registers one request a cycle into a shared address and data register and
-one enable per macro, so the macro sees it in the next cycle. The EQ macros serve only the equalizer, which owns
-their ports. Requests that meet are resolved as follows.
+one enable per macro, so the macro sees it in the next cycle. The writer uses the port in the cycle in which a sample
+is handled, and for an odd point once more three cycles later to write the merged word back. The EQ macros serve
+only the equalizer, which owns their ports. Requests that meet are resolved as follows.
 
 ============================  ================================================================================
 Requests in one cycle         Outcome
@@ -297,25 +311,28 @@ writer and the engine on the  cannot meet. A station's write bank changes over o
 same buffer                   queued or running, so the engine works only on the bank the writer left
 ============================  ================================================================================
 
-The engine is held in every cycle in which a decimated sample is being handled, whether or not that sample writes
-a word, and whatever macro the writer uses. The rule is one flop wide, costs at most one cycle in 19, and lets the
-four FFT macros share one address and data register. The writer itself is never delayed.
+The engine is held in every cycle in which a decimated sample is being handled or a merged word is written back,
+whatever macro the writer uses. The rule costs at most two cycles in 19 and lets the four FFT macros share one
+address and data register. The writer itself is never delayed. Its read returns in a cycle that the engine left
+free, because the engine was held when the read was issued, and the read data multiplexer follows the writer's macro
+in that cycle. When the last point of a symbol is merged, the write-back passes the port register before any request
+of the job that the symbol starts.
 
 8.10 Jobs and budget
 --------------------
 
 A queued job waits until the engine is free. The engine then takes the lowest-numbered station with a queued job.
 A job runs the FFT of section 8.6, then the equalizer over carriers 0 to 255, and ends when the last nibble of the
-symbol has been accepted by ``host_tx``. The equalizer needs 8 cycles per carrier and the demapper 11, so both run
-ahead of the host output at 16 cycles per carrier, and within a symbol ``sb_valid`` is never low at a host_clk edge
-on which the host link takes a nibble.
+symbol has been accepted by ``host_tx``. The equalizer needs 12 cycles per carrier and the demapper 13, so both
+run ahead of the host output at 16 cycles per carrier, and within a symbol ``sb_valid`` is never low at a host_clk
+edge on which the host link takes a nibble.
 
 A station's job must end before the station completes its next symbol, at least 656,640 cycles later. In the worst
 case all eight stations complete their symbols in the same round and the last station waits for seven jobs. A job
-takes at most 10,134 + 30 + 4,096 + 272 = 14,532 cycles, the last term being one status packet of 34 nibbles that
-``host_tx`` sends between data packets, so eight jobs take at most 116,256 cycles. The margin is 540,384 cycles, or
-5.6 times the need. The budget holds as long as ``host_tx`` takes the 4,096 nibbles of eight symbols within those
-540,384 cycles.
+takes at most 12,019 + 30 + 4,096 + 272 = 16,417 cycles, the last term being one status packet of 34 nibbles that
+``host_tx`` sends between data packets, so eight jobs take at most 131,336 cycles. The margin is 525,304 cycles, or
+5.0 times the need. The budget holds as long as ``host_tx`` takes the 4,096 nibbles of eight symbols within those
+525,304 cycles.
 
 8.11 Settings of a symbol
 -------------------------
@@ -352,21 +369,21 @@ it.
 -----------------
 
 ``be_busy`` is a flop in ``ofdm_buf``. It is high while a job is queued or running, and it rises in the cycle after
-the completing sample is handled, together with the queue entry. ``fft``, ``eq`` and ``dmap`` run on the gated clock. They are idle with their memory enables
-low and ``sb_valid`` low in the cycle in which the last nibble is accepted, and ``be_busy`` falls one cycle later.
-The gated units never hold state that the ungated side reads as an event, so no transfer is lost or repeated when
-the clock stops. The writer, the job queue, the FFT macro ports and ``be_busy`` itself run on core_clk.
+the completing sample is handled, together with the queue entry. ``fft``, ``eq`` and ``dmap`` run on the gated
+clock. They are idle with their memory enables low and ``sb_valid`` low in the cycle in which the last nibble is
+accepted, and ``be_busy`` falls one cycle later. The gated units never hold state that the ungated side reads as an
+event, so no transfer is lost or repeated when the clock stops. The writer, the job queue, the FFT macro ports and
+``be_busy`` itself run on core_clk.
 
 8.14 Reset
 ----------
 
 ``rst_n`` through its synchronizer resets every flop of the back end, and the same happens while MBIST owns the
-macros. After reset the position counters, symbol numbers and hold registers are 0, every write bank is A, no job
-is queued or running, every station's estimates are marked as not started, all memory enables are low, ``sb_valid``
-is low and ``be_busy`` is low. The macros keep their contents, which the back end treats as undefined (sections 8.4
-and 8.7.3). In the first cycle after release a decimated sample is accepted as position 0 of its station, or at its
-preset. The engine stays idle until a symbol completes, at least 270 samples of a station later or at once with a
-preset to 269.
+macros. After reset the position counters and symbol numbers are 0, every write bank is A, no job is queued or
+running, every station's estimates are marked as not started, all memory enables are low, ``sb_valid`` is low and
+``be_busy`` is low. The macros keep their contents, which the back end treats as undefined (sections 8.4 and 8.7.3).
+In the first cycle after release a decimated sample is accepted as position 0 of its station, or at its preset. The
+engine stays idle until a symbol completes, at least 270 samples of a station later or at once with a preset to 269.
 
 8.15 Registers
 --------------
@@ -420,13 +437,16 @@ transform_wdata        64     fft           ofdm_buf        write data
 equalizer_request      1      eq            ofdm_buf        read request to the job's buffer
 equalizer_address      7      eq            ofdm_buf        word in the buffer
 eq_start               1      fft           eq              the FFT has ended, one cycle
-carrier_valid          1      eq            dmap            a carrier is offered
+carrier_valid          1      eq            dmap            a carrier is offered, from the working registers
 carrier_ready          1      dmap          eq              the demapper takes it
 carrier_y              32     eq            dmap            Y, real part in 31:16
 carrier_h              32     eq            dmap            H', real part in 31:16
 carrier_weight         7      eq            dmap            L
 carrier_first          1      eq            dmap            carrier 0
 carrier_last           1      eq            dmap            carrier 255
+demap_multiplicand     16     dmap          fft             multiplier operand while no transform runs
+demap_multiplier       16     dmap          fft             multiplier operand while no transform runs
+product                32     fft           dmap            product, three cycles after its operands
 =====================  =====  ============  ==============  ===================================================
 
 ``ofdm_buf`` also takes the decimated input of section 8.3 and drives ``be_busy``. ``dmap`` drives the soft-bit
