@@ -217,8 +217,10 @@ module host_tx (
           shift <= {shift[115:0], 4'h0};
           remaining <= remaining - 5'd1;
           crc <= crc16_step(crc, shift[119:116]);
-          if (remaining == 5'd1) begin
-            state <= data_packet ? STREAM : CHECK;
+          if (remaining == 5'd1 && data_packet) begin
+            state <= STREAM;
+          end else if (remaining == 5'd1) begin
+            state <= CHECK;
             remaining <= 5'd4;
           end
         end else if (stream_take) begin

@@ -193,8 +193,8 @@ rise of host_clk after that. A nibble is decided 10 core cycles before it is sam
 on each side of the boundary capture, but static timing sees a single-cycle path from core_clk to the launch clock,
 whose hold is met by the delay that the tool adds on these five nets.
 
-The framer states are idle, header, stream and check. In idle a due status packet wins over a waiting soft-bit
-symbol. A status packet loads a 120-bit shift register with its header and fields and shifts it out a nibble at a
+The framer states are idle, shift, stream, check and discard. In idle a due status packet wins over a waiting
+soft-bit symbol. A status packet loads a 120-bit shift register with its header and fields and shifts it out a nibble at a
 time, and a data packet sends its 4-nibble header from the station and symbol number on the stream, then takes one
 nibble per period with ``sb_ready`` high in the phase-5 cycle until ``sb_last``. A CRC-16 register (polynomial
 0x1021, initial value 0xFFFF) takes each nibble as it is chosen and is shifted out as the last four nibbles. Nibbles
