@@ -214,6 +214,15 @@ module eq (
     return 17'(biased >>> amount);
   endfunction
 
+  function automatic logic signed [16:0] raw_limit(input logic signed [17:0] sum);
+    logic signed [17:0] half;
+    half = sum >>> 1;
+    if (half > 18'sd32767) begin
+      half = 18'sd32767;
+    end
+    return 17'(half);
+  endfunction
+
   logic signed [15:0] y_re;
   logic signed [15:0] y_im;
   logic signed [15:0] h_re;
@@ -262,10 +271,10 @@ module eq (
             noise <= state_rdata[31:16];
           end
         end
-        // Hraw
+        // Hraw, of which only Y = -32768 - 32768j can reach 32768
         4'd4: begin
-          work_re <= 17'(raw_sum_re >>> 1);
-          work_im <= 17'(raw_sum_im >>> 1);
+          work_re <= raw_limit(raw_sum_re);
+          work_im <= raw_limit(raw_sum_im);
         end
         // D = Hraw - H
         4'd5: begin

@@ -264,6 +264,7 @@ module ofdm_buf (
 
   logic [STATIONS-1:0] queued_next;
   logic                job_valid_next;
+  logic                busy;
   logic [2:0]          next_station;
   logic                dispatch;
 
@@ -297,11 +298,11 @@ module ofdm_buf (
       job_valid   <= 1'b0;
       job_station <= '0;
       started     <= '0;
-      be_busy     <= 1'b0;
+      busy        <= 1'b0;
     end else begin
       queued    <= queued_next;
       job_valid <= job_valid_next;
-      be_busy   <= job_valid_next || (queued_next != '0);
+      busy      <= job_valid_next || (queued_next != '0);
       if (dispatch) begin
         job_station <= next_station;
       end
@@ -310,6 +311,10 @@ module ofdm_buf (
       end
     end
   end
+
+  // The gated units are clocked through reset as well, so that they leave
+  // reset on a clock edge however the reset began.
+  assign be_busy = busy || !rst_n;
 
   assign job_symbol     = saved_symbol[job_station];
   assign job_fft_shift  = saved_fft_shift[job_station];

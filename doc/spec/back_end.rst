@@ -242,15 +242,15 @@ for m of 1 or more and rs(v, 0) = v, a known carrier in normal operation is upda
 
 ::
 
-    Hraw.re = floor( (a' Y.re + b' Y.im) / 2 )        a' = 1 - 2 a[k],  b' = 1 - 2 b[k]
-    Hraw.im = floor( (a' Y.im - b' Y.re) / 2 )        Hraw = Y conj(X) / 2
+    Hraw.re = min(32767, floor( (a' Y.re + b' Y.im) / 2 ))    a' = 1 - 2 a[k],  b' = 1 - 2 b[k]
+    Hraw.im = min(32767, floor( (a' Y.im - b' Y.re) / 2 ))    Hraw = Y conj(X) / 2
     D       = Hraw - H                                per part, 17 bits
     H'      = H + rs(D, MU_H)                         per part
     A       = min(65535, |D.re| + |D.im|)
     N'      = N + rs(A - N, MU_N)
 
-A carrier that is not known keeps H and N. H' lies between H and Hraw, and N' between N and A, so neither
-overflows. N is the mean absolute deviation of the known cells from the estimate. For Gaussian noise of power
+The limit of Hraw acts only for Y = -32768 - j 32768, which would give 32768. A carrier that is not known keeps H
+and N. H' lies between H and Hraw, and N' between N and A, so neither overflows. N is the mean absolute deviation of the known cells from the estimate. For Gaussian noise of power
 sigma^2 per carrier it settles at 0.798 sigma, so sigma^2 is about 1.571 N^2.
 
 8.7.3 Start of the estimates
@@ -368,12 +368,13 @@ it.
 8.13 Clock gating
 -----------------
 
-``be_busy`` is a flop in ``ofdm_buf``. It is high while a job is queued or running, and it rises in the cycle after
-the completing sample is handled, together with the queue entry. ``fft``, ``eq`` and ``dmap`` run on the gated
-clock. They are idle with their memory enables low and ``sb_valid`` low in the cycle in which the last nibble is
-accepted, and ``be_busy`` falls one cycle later. The gated units never hold state that the ungated side reads as an
-event, so no transfer is lost or repeated when the clock stops. The writer, the job queue, the FFT macro ports and
-``be_busy`` itself run on core_clk.
+``be_busy`` comes from a flop in ``ofdm_buf``. It is high while a job is queued or running, and it rises in the
+cycle after the completing sample is handled, together with the queue entry. ``fft``, ``eq`` and ``dmap`` run on the
+gated clock. They are idle with their memory enables low and ``sb_valid`` low in the cycle in which the last nibble
+is accepted, and ``be_busy`` falls one cycle later. The gated units never hold state that the ungated side reads as
+an event, so no transfer is lost or repeated when the clock stops. The writer, the job queue, the FFT macro ports
+and the ``be_busy`` flop run on core_clk. ``be_busy`` is also high while ``rst_n`` is low, so that the gated units
+are clocked in reset and leave it on a clock edge.
 
 8.14 Reset
 ----------
