@@ -19,7 +19,7 @@ Module         Clock               Function
 tnr_rx         tnr_clk, core_clk   port registers, slot counter, sample assembly, packet parser, holds cdc_fifo
 cdc_fifo       tnr_clk, core_clk   32 sample entries, four packet slots, pointer and event crossings
 tnr_agc_tx     core_clk, tnr_clk   gain code handshake and the tnr_agc serializer
-cfg_regs       core_clk            register map, packet latch, three apply sequencers, one-shot strobes
+cfg_regs       core_clk            register map with shadow copies, packet latch, write sequencer, strobes
 host_tx        core_clk            divider, packet framer, status counters, host boundary registers
 sync_2ff       any                 two-flop synchronizer per bit
 rst_sync       any                 reset synchronizer with test bypass
