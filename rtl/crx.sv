@@ -147,12 +147,10 @@ module crx
     if (!rst_n) begin
       env_sample <= 16'd0;
     end else if (v_issue) begin
-      if (envelope_scaled > 19'sd32767) begin
-        env_sample <= 16'h7FFF;
-      end else if (envelope_scaled < -19'sd32768) begin
-        env_sample <= 16'h8000;
-      end else begin
+      if (envelope_scaled[18:15] == {4{envelope_scaled[18]}}) begin
         env_sample <= envelope_scaled[15:0];
+      end else begin
+        env_sample <= {envelope_scaled[18], {15{~envelope_scaled[18]}}};
       end
     end
   end

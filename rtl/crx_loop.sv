@@ -52,14 +52,21 @@ module crx_loop (
   logic               s2_valid;
   logic [2:0]         s2_station;
   logic               s2_enable;
-  logic signed [27:0] s2_freq;
+  logic signed [27:0] s2_start;
+  logic signed [32:0] s2_sum;
   logic signed [23:0] s2_prop;
   logic [9:0]         s2_count;
 
   logic               s3_valid;
   logic [2:0]         s3_station;
   logic               s3_enable;
-  logic [23:0]        s3_step;
+  logic signed [27:0] s3_freq;
+  logic signed [23:0] s3_prop;
+
+  logic               s4_valid;
+  logic [2:0]         s4_station;
+  logic               s4_enable;
+  logic [23:0]        s4_step;
 
   // Phase for R1 and the delay ring
 
@@ -119,19 +126,8 @@ module crx_loop (
     end
   end
 
-  // Stage 2: integrator, lock count
+  // Stage 2: integrator sum, lock count
   assign freq_sum = 33'(s1_freq) + 33'(s1_integral);
-
-  always_comb begin
-    if (freq_sum > 33'sd134217727) begin
-      freq_new = 28'sh7FFFFFF;
-    end else if (freq_sum < -33'sd134217728) begin
-      freq_new = -28'sh8000000;
-    end else begin
-      freq_new = freq_sum[27:0];
-    end
-  end
-
   assign count_now = lock_count[s1_station];
 
   always_comb begin
@@ -149,7 +145,8 @@ module crx_loop (
       s2_valid <= 1'b0;
       s2_station <= 3'd0;
       s2_enable <= 1'b0;
-      s2_freq <= 28'sd0;
+      s2_start <= 28'sd0;
+      s2_sum <= 33'sd0;
       s2_prop <= 24'sd0;
       s2_count <= 10'd0;
     end else begin
@@ -157,7 +154,8 @@ module crx_loop (
       if (s1_valid) begin
         s2_station <= s1_station;
         s2_enable <= s1_enable;
-        s2_freq <= s1_enable ? freq_new : s1_freq;
+        s2_start <= s1_freq;
+        s2_sum <= freq_sum;
         s2_prop <= s1_prop;
         s2_count <= count_new;
       end
@@ -167,29 +165,39 @@ module crx_loop (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 8; s++) begin
-        freq[s] <= 28'sd0;
         lock_count[s] <= 10'd0;
       end
     end else if (s1_valid) begin
-      freq[s1_station] <= s1_enable ? freq_new : s1_freq;
       lock_count[s1_station] <= count_new;
     end
   end
 
-  // Stage 3: phase step, lock flag
+  // Stage 3: saturation, integrator written, lock flag
+  always_comb begin
+    if (!s2_enable) begin
+      freq_new = s2_start;
+    end else if (s2_sum[32:27] == {6{s2_sum[32]}}) begin
+      freq_new = s2_sum[27:0];
+    end else begin
+      freq_new = {s2_sum[32], {27{~s2_sum[32]}}};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
       s3_station <= 3'd0;
       s3_enable <= 1'b0;
-      s3_step <= 24'd0;
+      s3_freq <= 28'sd0;
+      s3_prop <= 24'sd0;
       st_lock <= 8'd0;
     end else begin
       s3_valid <= s2_valid;
       if (s2_valid) begin
         s3_station <= s2_station;
         s3_enable <= s2_enable;
-        s3_step <= 24'(s2_freq >>> 8) + s2_prop;
+        s3_freq <= freq_new;
+        s3_prop <= s2_prop;
         if (s2_count == 10'd1023) begin
           st_lock[s2_station] <= 1'b1;
         end else if (s2_count < 10'd512) begin
@@ -199,14 +207,41 @@ module crx_loop (
     end
   end
 
-  // Stage 4: phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 8; s++) begin
+        freq[s] <= 28'sd0;
+      end
+    end else if (s2_valid) begin
+      freq[s2_station] <= freq_new;
+    end
+  end
+
+  // Stage 4: phase step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+      s4_station <= 3'd0;
+      s4_enable <= 1'b0;
+      s4_step <= 24'd0;
+    end else begin
+      s4_valid <= s3_valid;
+      if (s3_valid) begin
+        s4_station <= s3_station;
+        s4_enable <= s3_enable;
+        s4_step <= 24'(s3_freq >>> 8) + s3_prop;
+      end
+    end
+  end
+
+  // Stage 5: phase
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 8; s++) begin
         phase[s] <= 24'd0;
       end
-    end else if (s3_valid && s3_enable) begin
-      phase[s3_station] <= phase[s3_station] + s3_step;
+    end else if (s4_valid && s4_enable) begin
+      phase[s4_station] <= phase[s4_station] + s4_step;
     end
   end
 

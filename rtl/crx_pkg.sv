@@ -29,7 +29,7 @@ package crx_pkg;
   // Strobes (cycles from round_start)
   localparam int ROUND_APPLY_COEF = 21;
   localparam int ROUND_APPLY_FE = 35;
-  localparam int ROUND_APPLY_BE = 92;
+  localparam int ROUND_APPLY_BE = 93;
 
   // FE_REG reset words
   localparam logic [15:0] FE_LOOP_RESET = 16'h1208;

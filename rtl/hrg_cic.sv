@@ -61,8 +61,8 @@ module hrg_cic
   logic               first_output;
   logic               step_used;
 
-  logic signed [17:0] input_i;
-  logic signed [17:0] input_q;
+  logic [29:0]        running_i;
+  logic [29:0]        running_q;
 
   logic [3:0]         arrive_step;
   logic               arrive_valid;
@@ -71,6 +71,13 @@ module hrg_cic
 
   logic [29:0]        read_i;
   logic [29:0]        read_q;
+  logic               add_valid;
+  logic [3:0]         add_step;
+  logic               combing;
+  logic [29:0]        operand_i;
+  logic [29:0]        operand_q;
+  logic [29:0]        sum_i;
+  logic [29:0]        sum_q;
   logic [29:0]        int1_i;
   logic [29:0]        int2_i;
   logic [29:0]        int3_i;
@@ -89,8 +96,9 @@ module hrg_cic
   logic               scale_done;
   logic [2:0]         scale_station;
   logic signed [21:0] scale_in;
-  logic signed [28:0] part_high;
-  logic signed [29:0] part_low;
+  logic signed [36:0] scale_wide;
+  logic signed [36:0] part_high;
+  logic signed [36:0] part_low;
   logic signed [36:0] scaled;
   logic signed [17:0] scaled_top;
   logic [15:0]        scaled_sat;
@@ -98,12 +106,21 @@ module hrg_cic
   logic [7:0]         sym_pending;
 
   function automatic logic signed [17:0] clamp18(input logic signed [18:0] value);
-    if (value > 19'sd131071) begin
-      return 18'sd131071;
-    end else if (value < -19'sd131072) begin
-      return -18'sd131072;
+    if (value[18] == value[17]) begin
+      return value[17:0];
     end
-    return value[17:0];
+    return {value[18], {17{~value[18]}}};
+  endfunction
+
+  // Carry-select adder: the upper half is formed for both carries to keep one 15-bit chain per cycle
+  function automatic logic [29:0] add_select(input logic [29:0] left, input logic [29:0] right, input logic carry);
+    logic [15:0] low;
+    logic [14:0] high_zero;
+    logic [14:0] high_one;
+    low = {1'b0, left[14:0]} + {1'b0, right[14:0]} + {15'd0, carry};
+    high_zero = left[29:15] + right[29:15];
+    high_one = left[29:15] + right[29:15] + 15'd1;
+    return {low[15] ? high_one : high_zero, low[14:0]};
   endfunction
 
   // Job role: runs once sample n-D exists, outputs when n-D is 15 mod 16
@@ -132,14 +149,17 @@ module hrg_cic
     end
   end
 
-  // R3 result, used two cycles later with the first state word
+  // Running value of the chain, starting from the R3 result
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_i <= 18'sd0;
-      input_q <= 18'sd0;
+      running_i <= 30'd0;
+      running_q <= 30'd0;
     end else if (run_now) begin
-      input_i <= clamp18(cordic_x);
-      input_q <= clamp18(cordic_y);
+      running_i <= 30'(clamp18(cordic_x));
+      running_q <= 30'(clamp18(cordic_y));
+    end else if (add_valid) begin
+      running_i <= (add_step == 4'd2) ? {8'd0, sum_i[29:8]} : sum_i;
+      running_q <= (add_step == 4'd2) ? {8'd0, sum_q[29:8]} : sum_q;
     end
   end
 
@@ -186,11 +206,17 @@ module hrg_cic
       late_step <= 4'd0;
       arrive_valid <= 1'b0;
       arrive_step <= 4'd0;
+      add_valid <= 1'b0;
+      add_step <= 4'd0;
+      combing <= 1'b0;
     end else begin
       late_valid <= seq_active && (seq_step <= 4'd2 || (job_output && seq_step <= 4'd5));
       late_step <= seq_step;
       arrive_valid <= late_valid;
       arrive_step <= late_step;
+      add_valid <= arrive_valid;
+      add_step <= arrive_step;
+      combing <= arrive_step >= 4'd3;
     end
   end
 
@@ -205,39 +231,50 @@ module hrg_cic
     end
   end
 
-  // Integrators, then combs on the top 22 bits
+  // Read word registered, inverted for the combs
   always_ff @(posedge clk) begin
     if (arrive_valid) begin
-      case (arrive_step)
+      operand_i <= read_i ^ {30{arrive_step >= 4'd3}};
+      operand_q <= read_q ^ {30{arrive_step >= 4'd3}};
+    end
+  end
+
+  // Integrators, then combs on the top 22 bits, through one adder per channel
+  assign sum_i = add_select(running_i, operand_i, combing);
+  assign sum_q = add_select(running_q, operand_q, combing);
+
+  always_ff @(posedge clk) begin
+    if (add_valid) begin
+      case (add_step)
         4'd0: begin
-          int1_i <= read_i + 30'(input_i);
-          int1_q <= read_q + 30'(input_q);
+          int1_i <= sum_i;
+          int1_q <= sum_q;
         end
         4'd1: begin
-          int2_i <= read_i + int1_i;
-          int2_q <= read_q + int1_q;
+          int2_i <= sum_i;
+          int2_q <= sum_q;
         end
         4'd2: begin
-          int3_i <= read_i + int2_i;
-          int3_q <= read_q + int2_q;
+          int3_i <= sum_i;
+          int3_q <= sum_q;
         end
         4'd3: begin
-          comb1_i <= int3_i[29:8] - read_i[21:0];
-          comb1_q <= int3_q[29:8] - read_q[21:0];
+          comb1_i <= sum_i[21:0];
+          comb1_q <= sum_q[21:0];
         end
         4'd4: begin
-          comb2_i <= comb1_i - read_i[21:0];
-          comb2_q <= comb1_q - read_q[21:0];
+          comb2_i <= sum_i[21:0];
+          comb2_q <= sum_q[21:0];
         end
         default: begin
-          comb3_i <= comb2_i - read_i[21:0];
-          comb3_q <= comb2_q - read_q[21:0];
+          comb3_i <= sum_i[21:0];
+          comb3_q <= sum_q[21:0];
         end
       endcase
     end
   end
 
-  // R3 gain correction, 19,898 = 77 * 256 + 186, I then Q through one multiplier
+  // R3 gain correction, I then Q through one multiplier
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_i <= 1'b0;
@@ -246,7 +283,7 @@ module hrg_cic
       scale_station <= 3'd0;
       hold_i <= 16'd0;
     end else begin
-      scale_i <= arrive_valid && arrive_step == 4'd5 && job_output;
+      scale_i <= add_valid && add_step == 4'd5 && job_output;
       scale_q <= scale_i;
       scale_done <= scale_q;
       if (scale_i) begin
@@ -260,21 +297,22 @@ module hrg_cic
 
   assign scale_in = scale_i ? comb3_i : comb3_q;
 
+  // 19,898 = 2^14 + 2^12 - 2^9 - 2^6 - 2^3 + 2^1, summed in two halves
+  assign scale_wide = 37'(scale_in);
+
   always_ff @(posedge clk) begin
-    part_high <= 29'(scale_in * 29'sd77);
-    part_low <= 30'(scale_in * 30'sd186) + 30'sd262144;
+    part_high <= (scale_wide <<< 14) + (scale_wide <<< 12) - (scale_wide <<< 9);
+    part_low <= (scale_wide <<< 1) - (scale_wide <<< 6) - (scale_wide <<< 3) + 37'sd262144;
   end
 
-  assign scaled = (37'(part_high) <<< 8) + 37'(part_low);
+  assign scaled = part_high + part_low;
   assign scaled_top = 18'(scaled >>> 19);
 
   always_comb begin
-    if (scaled_top > 18'sd32767) begin
-      scaled_sat = 16'h7FFF;
-    end else if (scaled_top < -18'sd32768) begin
-      scaled_sat = 16'h8000;
-    end else begin
+    if (scaled_top[17:15] == {3{scaled_top[17]}}) begin
       scaled_sat = scaled_top[15:0];
+    end else begin
+      scaled_sat = {scaled_top[17], {15{~scaled_top[17]}}};
     end
   end
 

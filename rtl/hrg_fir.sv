@@ -77,7 +77,7 @@ module hrg_fir
 
   logic               sum_valid;
   logic signed [37:0] lane_sum;
-  logic signed [37:0] rounded;
+  logic signed [18:0] rounded;
 
   // Coefficient of tap 4 step + lane, folded onto the symmetric bank
   function automatic logic [15:0] lane_coef(input int lane, input logic [4:0] step, input logic [NCOEF*16-1:0] bank);
@@ -264,18 +264,16 @@ module hrg_fir
     end
   end
 
-  assign rounded = (lane_sum + 38'sd262144) >>> 19;
+  assign rounded = 19'((lane_sum + 38'sd262144) >>> 19);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fir_out <= 16'sd0;
     end else if (sum_valid) begin
-      if (rounded > 38'sd32767) begin
-        fir_out <= 16'sh7FFF;
-      end else if (rounded < -38'sd32768) begin
-        fir_out <= -16'sh8000;
-      end else begin
+      if (rounded[18:15] == {4{rounded[18]}}) begin
         fir_out <= rounded[15:0];
+      end else begin
+        fir_out <= {rounded[18], {15{~rounded[18]}}};
       end
     end
   end

@@ -88,9 +88,10 @@ T        t      Unit   Operation
 21-38    2-0    hrg    ENV reads of older words (word r read at T = 20 + r, r = 1..18, as needed)
 22-40    3-2    hrg    MAC cycles r = 0..18, coefficients selected at T = 22 + r
 37       18     crx    V result, front-end registers read, loop, lock and AGC stage 1, sample count update
-38       0      crx    frequency integrator written, lock counter written
-39       1      crx    AGC gain written, lock flag written
-40       2      crx    theta[n+1] written (used from T = 41)
+38       0      crx    integrator sum, lock counter written
+39       1      crx    frequency integrator saturated and written, AGC gain written, lock flag written
+40       2      crx    phase step
+41       3      crx    theta[n+1] written (used from T = 42)
 43       5      hrg    lanes summed, DLY1 read of theta18[n-D]
 44       6      hrg    FIR output rounded and saturated
 45       7      hrg    R2 issued: rot((b[n], 0), +theta18[n-D])
@@ -99,10 +100,10 @@ T        t      Unit   Operation
 65       8      hrg    R3 issued: rot(y, -theta18[n-D])
 83       7      hrg    R3 result, saturated to s18
 84-89    8-13   hrg    CIC state reads: i1, i2, i3 at T = 84..86, d1, d2, d3 at T = 87..89 (output jobs only)
-86-91    10-15  hrg    integrators at T = 86..88, combs at T = 89..91
+87-92    11-16  hrg    integrators at T = 87..89, combs at T = 90..92
 90-95    14-0   hrg    CIC state writes: i1, i2, i3 at T = 90..92, d1, d2, d3 at T = 93..95 (output jobs only)
-92-94    16-18  hrg    R3 gain correction and rounding, I at T = 92..93, Q at T = 93..94
-95       0      hrg    dec_valid
+93-95    17-0   hrg    R3 gain correction and rounding, I at T = 93..94, Q at T = 94..95
+96       1      hrg    dec_valid
 =======  =====  =====  ==========================================================================================
 
 The four CORDIC operations issue at t = 1 (R1), 0 (V), 7 (R2) and 8 (R3), and their results appear at t = 0, 18, 6
@@ -112,7 +113,7 @@ read at t = 5 and t = 6 for the phase ring, the second read giving R3 its angle 
 across the next job. Both carry the CIC state of the job at t = 8 to 18 and 0. The ENV port is used by exactly one
 job in every cycle of the window T = 20 to 38, which is 19 cycles long.
 
-A job lives 96 cycles, so up to six jobs are in flight. The scheduler keeps the records of the last five slots, and
+A job lives 97 cycles, so up to six jobs are in flight. The scheduler keeps the records of the last five slots, and
 the CIC steps after T = 83 run from their own sequencer. ``agc_update`` is 1 in cycle T = 40 of the job of station
 7, which is offset 173 from its round's ``round_start``.
 
@@ -120,8 +121,8 @@ the CIC steps after T = 83 run from their own sequencer. ``agc_update`` is 1 in 
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The loop path of one station runs from the pop at T = 0 through R1 (T = 1 to 19) and V (T = 19 to 37) to the loop
-filter (T = 37 to 40). The new phase theta[n+1] is in its register from T = 41. The station's next sample is popped
-152 cycles after its last one at the earliest (back-to-back rounds), so the loop has 111 cycles of margin and every
+filter (T = 37 to 41). The new phase theta[n+1] is in its register from T = 42. The station's next sample is popped
+152 cycles after its last one at the earliest (back-to-back rounds), so the loop has 110 cycles of margin and every
 phase correction reaches the very next sample. The loop therefore has a delay of exactly one sample at any frame
 rate.
 
@@ -139,16 +140,16 @@ Strobe      Offset  Group and reader                                      Reads 
 ==========  ======  ====================================================  ================  ======================
 apply_coef  21      COEF, by the MAC coefficient select                   T = 22 to 40      offset 21
 apply_fe    35      ST_CTRL, FE_REG, NCO_FREQ and nco_load, by the loop   T = 37            offset 18
-apply_be    92      SYM_POS and sym_load, by the decimated output         T = 94            offset 75
+apply_be    93      SYM_POS and sym_load, by the decimated output         T = 95            offset 76
 ==========  ======  ====================================================  ================  ======================
 
 The front end relies on two properties of the register file. A group takes its new values at the clock edge that
 ends its strobe cycle, so they are visible from the next cycle. A one-shot strobe (``nco_load``, ``sym_load``) is 1
 in the strobe cycle or in the next cycle. The front end keeps a pending flag per station for each one-shot and also
 looks at the strobe itself in the cycle it consumes the flag. An NCO_FREQ load is consumed by the station's next
-job at T = 37. A SYM_POS preset is consumed by the station's next decimated output at T = 94. BE_REG and HOST_CTRL
-change at offset 93, between the decimated outputs of frame k-1 (offset 76 at the latest) and those of frame k
-(offset 95 at the earliest), so a unit that samples ``be_reg`` with ``dec_valid`` sees the value of that sample's
+job at T = 37. A SYM_POS preset is consumed by the station's next decimated output at T = 95. BE_REG and HOST_CTRL
+change at offset 94, between the decimated outputs of frame k-1 (offset 77 at the latest) and those of frame k
+(offset 96 at the earliest), so a unit that samples ``be_reg`` with ``dec_valid`` sees the value of that sample's
 frame.
 
 7.3 CORDIC
@@ -379,9 +380,9 @@ writes the state.
 7.6.4 Decimated output
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In cycle T = 95 of a job that completes a decimated output, ``dec_valid`` is 1 with ``dec_station``, ``dec_i`` and
+In cycle T = 96 of a job that completes a decimated output, ``dec_valid`` is 1 with ``dec_station``, ``dec_i`` and
 ``dec_q``. When a SYM_POS preset is pending for the station, ``dec_sym_load`` is 1 and ``dec_sym_pos`` is
-SYM_POS[s][8:0] as read at T = 94, and the pending flag is cleared. Since a job occupies one slot, ``dec_valid`` is 1
+SYM_POS[s][8:0] as read at T = 95, and the pending flag is cleared. Since a job occupies one slot, ``dec_valid`` is 1
 at most once in 19 cycles, and at most once in 16 jobs of a station.
 
 7.7 Station control
@@ -459,7 +460,7 @@ link_pop               out  pop one sample, in cycle T = 0 of every job
 round_start            out  cycle T = 0 of the job of station 0
 apply_fe               out  round offset 35
 apply_coef             out  round offset 21
-apply_be               out  round offset 92
+apply_be               out  round offset 93
 st_ctrl[127:0]         in   ST_CTRL[s] in bits 16s + 15 to 16s
 nco_freq[127:0]        in   NCO_FREQ[s]
 nco_load[7:0]          in   NCO_FREQ one-shot strobes
@@ -528,7 +529,7 @@ Quantity                              Value                           Derivation
 ====================================  ==============================  ==============================================
 Round length                          152 cycles                      8 slots of 19 cycles
 Capacity above nominal                5.3%                            160 / 152
-Carrier-loop latency                  41 cycles                       pop to theta written, margin 111 to 152
+Carrier-loop latency                  42 cycles                       pop to theta written, margin 110 to 152
 ENV accesses in one job               at most 18 + 1 of 19            (N + 2 - p) / 4 reads at N = 71, p = 0
 MAC cycles in one job                 19 of 19                        1 current word + 18 older words at N = 71
 ENV history                           96 samples per station          24 words, 19 words live at N = 71
@@ -538,5 +539,5 @@ FIR accumulator                       38 bits                         76 product
 CIC integrator                        30 bits                         18-bit input, gain 2^12
 CIC comb                              22 bits                         largest c3 of 2,097,140
 CORDIC operations per slot            4 of 19 issue cycles            R1, V, R2, R3
-Jobs in flight                        6                               96-cycle job, 19-cycle slot
+Jobs in flight                        6                               97-cycle job, 19-cycle slot
 ====================================  ==============================  ==============================================
