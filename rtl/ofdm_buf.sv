@@ -312,24 +312,42 @@ module ofdm_buf (
     end
   end
 
+  // settings of the job, fixed from its dispatch to its end, and the bank
+  // that the writer left
+  logic job_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_symbol     <= '0;
+      job_fft_shift  <= '0;
+      job_mu_h       <= '0;
+      job_mu_n       <= '0;
+      job_noise_init <= '0;
+      job_gain       <= '0;
+      job_train      <= 1'b0;
+      job_init       <= 1'b0;
+      job_bank       <= 1'b0;
+    end else if (dispatch) begin
+      job_bank       <= !bank[next_station];
+      job_symbol     <= saved_symbol[next_station];
+      job_fft_shift  <= saved_fft_shift[next_station];
+      job_mu_h       <= saved_mu_h[next_station];
+      job_mu_n       <= saved_mu_n[next_station];
+      job_noise_init <= saved_noise_init[next_station];
+      job_gain       <= saved_gain[next_station];
+      job_train      <= saved_train[next_station];
+      job_init       <= saved_eq_init[next_station] || !started[next_station];
+    end
+  end
+
   // The gated units are clocked through reset as well, so that they leave
   // reset on a clock edge however the reset began.
   assign be_busy = busy || !rst_n;
-
-  assign job_symbol     = saved_symbol[job_station];
-  assign job_fft_shift  = saved_fft_shift[job_station];
-  assign job_mu_h       = saved_mu_h[job_station];
-  assign job_mu_n       = saved_mu_n[job_station];
-  assign job_noise_init = saved_noise_init[job_station];
-  assign job_gain       = saved_gain[job_station];
-  assign job_train      = saved_train[job_station];
-  assign job_init       = saved_eq_init[job_station] || !started[job_station];
 
   // ==========================================================================
   // FFT macro ports
   // ==========================================================================
 
-  // The engine works on the bank that the writer left.
   logic [1:0]  job_macro;
   logic        engine_request;
   logic [3:0]  port_enable;
@@ -337,7 +355,7 @@ module ofdm_buf (
   logic [8:0]  port_address;
   logic [63:0] port_data;
 
-  assign job_macro = {!bank[job_station], job_station[2]};
+  assign job_macro = {job_bank, job_station[2]};
   assign engine_request = transform_request || equalizer_request;
 
   // The writer's cycles hold the engine whatever macro they use, so that one
