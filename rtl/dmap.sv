@@ -1,6 +1,6 @@
 // ============================================================================
 // dmap.sv
-// CSI-weighted 4-bit soft_bit bits and the soft_bit-bit stream
+// CSI-weighted 4-bit soft bits and the soft-bit stream
 // ============================================================================
 
 module dmap (

@@ -20,36 +20,28 @@ module eq (
   output logic        equalizer_request,
   output logic [6:0]  equalizer_address,
 
+  // The stored weight is formed again from the noise estimate, so bits 15:0
+  // of the read data are not used.
+  /* verilator lint_off UNUSEDSIGNAL */
   output logic        eq0_men,
   output logic        eq0_wen,
   output logic [8:0]  eq0_addr,
   output logic [63:0] eq0_din,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // the stored weight is formed again from the noise estimate
   input  logic [63:0] eq0_dout,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        eq1_men,
   output logic        eq1_wen,
   output logic [8:0]  eq1_addr,
   output logic [63:0] eq1_din,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // the stored weight is formed again from the noise estimate
   input  logic [63:0] eq1_dout,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        eq2_men,
   output logic        eq2_wen,
   output logic [8:0]  eq2_addr,
   output logic [63:0] eq2_din,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // the stored weight is formed again from the noise estimate
   input  logic [63:0] eq2_dout,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        eq3_men,
   output logic        eq3_wen,
   output logic [8:0]  eq3_addr,
   output logic [63:0] eq3_din,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // the stored weight is formed again from the noise estimate
   input  logic [63:0] eq3_dout,
   /* verilator lint_on UNUSEDSIGNAL */
 

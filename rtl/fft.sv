@@ -294,7 +294,7 @@ module fft
   logic               sum_step;
   logic               subtract_step;
 
-  // Steps 2 to 16 advance every cycle, so each flag is decoded one step early.
+  // Steps 2 to 17 advance every cycle, so each flag is decoded one step early.
   // accumulate in 8, 10, 12, 14, sum in 9, 11, 13, 15 (subtract in 9, 13)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
