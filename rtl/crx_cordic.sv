@@ -18,10 +18,26 @@ module crx_cordic (
   localparam int STAGES = 16;
 
   // atan(2^-i) in 2^-18 turn
-  localparam logic [17:0] ANGLE [0:15] = '{
-    18'd32768, 18'd19344, 18'd10221, 18'd5188, 18'd2604, 18'd1303, 18'd652, 18'd326,
-    18'd163,   18'd81,    18'd41,    18'd20,   18'd10,   18'd5,    18'd3,   18'd1
-  };
+  function automatic logic [17:0] angle(input int step);
+    case (step)
+      0:       return 18'd32768;
+      1:       return 18'd19344;
+      2:       return 18'd10221;
+      3:       return 18'd5188;
+      4:       return 18'd2604;
+      5:       return 18'd1303;
+      6:       return 18'd652;
+      7:       return 18'd326;
+      8:       return 18'd163;
+      9:       return 18'd81;
+      10:      return 18'd41;
+      11:      return 18'd20;
+      12:      return 18'd10;
+      13:      return 18'd5;
+      14:      return 18'd3;
+      default: return 18'd1;
+    endcase
+  endfunction
 
   logic signed [20:0] wide_x;
   logic signed [20:0] wide_y;
@@ -103,7 +119,7 @@ module crx_cordic (
   for (genvar j = 0; j < STAGES; j++) begin : g_stage
     crx_cordic_stage #(
       .SHIFT (j),
-      .ANGLE (ANGLE[j])
+      .ANGLE (angle(j))
     ) u_stage (
       .clk        (clk),
       .rst_n      (rst_n),

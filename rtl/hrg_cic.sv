@@ -43,12 +43,6 @@ module hrg_cic
   localparam int DELAY = (ENV_TAPS - 1) / 2;
   localparam int LAST_STEP = 11;
 
-  // Access order: read i1 i2 i3 d1 d2 d3, then write them back
-  localparam logic [2:0] WORD [0:11] = '{
-    3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5,
-    3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5
-  };
-
   logic               run_now;
   logic               output_now;
   logic [3:0]         old_phase;
@@ -60,6 +54,7 @@ module hrg_cic
   logic               first_run;
   logic               first_output;
   logic               step_used;
+  logic [2:0]         state_word;
 
   logic [29:0]        running_i;
   logic [29:0]        running_q;
@@ -168,7 +163,9 @@ module hrg_cic
                                                    && seq_step != 4'd9 && seq_step != 4'd10 && seq_step != 4'd11));
   assign state_men = step_used;
   assign state_wen = seq_step >= 4'd6;
-  assign state_addr = {job_station, 6'(DELAY_RING) + {3'd0, WORD[seq_step]}};
+  // Steps 0 to 5 read i1 i2 i3 d1 d2 d3, steps 6 to 11 write them back
+  assign state_word = (seq_step >= 4'd6) ? 3'(seq_step - 4'd6) : seq_step[2:0];
+  assign state_addr = {job_station, 6'(DELAY_RING) + {3'd0, state_word}};
 
   always_comb begin
     case (seq_step)

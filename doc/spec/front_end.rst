@@ -324,6 +324,12 @@ ENV_TAPS taps, quantized to s16 in units of 2^-19. At N = 65 its response is -0.
 -3.0 dB at 6 kHz and -9.5 dB at 10 kHz. The coefficients and the reset vector ``COEF_RESET`` of the register file
 are generated together by the coefficient script of the model, which writes the package ``hrg_coef_pkg``.
 
+The depth of host cancellation follows from this response, since the residual of each modulation component is
+1 - H(f) times that component. With 80% modulation the bit-exact model leaves -47 dBc of host at 1 kHz, -28 dBc at
+3 kHz and -20 dBc at 5 kHz. An unmodulated carrier is cancelled to -94 dBc on centre and to -78 dBc at 50 Hz offset,
+which is the floor set by the arithmetic and the loop's phase noise. A filter of 49 to 71 taps at this sample rate
+cannot be flat to 5 kHz and still reject 10 kHz, so the coefficients are a setting of the application.
+
 7.6 Regeneration and decimation
 -------------------------------
 
