@@ -295,10 +295,12 @@ cycle r then holds tap
 
 A tap is used only if 0 <= k <= N - 1 and the sample exists, that is if k <= n or the station's count has wrapped
 since it was enabled (section 7.7). All other taps contribute 0, whatever the memory returns. Slice j goes to lane
-(p - j) mod 4, so that lane L only sees taps k = L mod 4 and selects its coefficient from a quarter of the bank. ENV word r is read
-only for r <= (N + 2 - p) / 4 (integer division), which gives at most 18 reads for N = 71. The write of a completed
-word takes the remaining cycle, and a job with p = 3 needs at most 17 reads, so the port window of 19 cycles is
-enough over the accepted range of ENV_TAPS.
+(p - j) mod 4, so that lane L only sees taps with k mod 4 = L and selects its coefficient from a quarter of the
+bank.
+
+ENV word r is read only for r <= (N + 2 - p) / 4 (integer division), which gives at most 18 reads for N = 71. The
+write of a completed word takes the remaining cycle, and a job with p = 3 needs at most 17 reads, so the port window
+of 19 cycles is enough over the accepted range of ENV_TAPS.
 
 7.5.3 FIR arithmetic
 ~~~~~~~~~~~~~~~~~~~~
@@ -492,9 +494,9 @@ dec_i[15:0]            out  its in-phase part
 dec_q[15:0]            out  its quadrature part
 dec_sym_load           out  a SYM_POS preset applies to this sample
 dec_sym_pos[8:0]       out  the position of this sample in its symbol when dec_sym_load is 1
-env_*                  mem  ENV, 256 x 64, address {s, w[4:0]}
-dly0_*                 mem  DLY0, 512 x 32, address {s, n[5:0]}
-dly1_*                 mem  DLY1, 512 x 32, address {s, n[5:0]}
+env_*                  mem  ENV, 256 x 64, address {s, w[4:0]} (section 7.5.1)
+dly0_*                 mem  DLY0, 512 x 32, address {s, word[5:0]} (section 7.6.1)
+dly1_*                 mem  DLY1, 512 x 32, address {s, word[5:0]} (section 7.6.1)
 =====================  ===  =========================================================================================
 
 7.10.2 Between crx and hrg
