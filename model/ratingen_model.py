@@ -12,7 +12,7 @@ import link
 import registers as reg
 
 STATIONS = 8
-DEFAULT_TAPS = 65
+DEFAULT_TAPS = 49
 # A station's symbols must complete at least this many frames apart, so that
 # its previous job has surely ended and no symbol is discarded.
 JOB_GUARD_FRAMES = 800

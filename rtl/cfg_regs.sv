@@ -4,7 +4,7 @@
 // ============================================================================
 
 module cfg_regs #(
-  parameter int                       ENV_TAPS   = 65,
+  parameter int                       ENV_TAPS   = 49,
   parameter int                       NCOEF      = (ENV_TAPS + 1) / 2,
   parameter logic [8*16-1:0]          FE_RESET   = '0,
   parameter logic [8*16-1:0]          BE_RESET   = '0,

@@ -6,7 +6,7 @@
 module hrg_cic
   import crx_pkg::*;
 #(
-  parameter int ENV_TAPS = 65
+  parameter int ENV_TAPS = 49
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -6,7 +6,7 @@
 module hrg_fir
   import crx_pkg::*;
 #(
-  parameter int ENV_TAPS = 65,
+  parameter int ENV_TAPS = 49,
   parameter int NCOEF    = (ENV_TAPS + 1) / 2
 ) (
   input  logic               clk,

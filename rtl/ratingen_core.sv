@@ -4,7 +4,7 @@
 // ============================================================================
 
 module ratingen_core #(
-  parameter int ENV_TAPS = 65
+  parameter int ENV_TAPS = 49
 ) (
   input  logic       core_clk,
   input  logic       rst_n,

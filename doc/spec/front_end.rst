@@ -312,7 +312,7 @@ exactly in 38 bits, which no set of coefficients can overflow. The output is
 * b[n] = sat16((acc + 2^18) >>> 19).
 
 The filter has N odd, so its group delay D = (N - 1) / 2 is a whole number of samples (DR-8), and b[n] is the
-filtered envelope of sample n - D. D is 32 at the default N = 65 and 35 at N = 71.
+filtered envelope of sample n - D. D is 24 at the default N = 49 and 35 at N = 71.
 
 7.5.4 Default coefficients and host gain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,13 +322,12 @@ by K again in R2. The default coefficients set G = 1 / (0.375 K^2) = 0.983350, s
 host in the sample. Their sum is round(G 2^19) = 515,558, made exact by the centre tap.
 
 The default filter is a windowed sinc with a cutoff of 5 kHz at 744,187.5 S/s and a Kaiser window (beta = 2) of
-ENV_TAPS taps, quantized to s16 in units of 2^-19. At N = 65 its response is -0.5 dB at 2.5 kHz, -2.1 dB at 5 kHz,
--3.0 dB at 6 kHz and -9.5 dB at 10 kHz. The coefficients and the reset vector ``COEF_RESET`` of the register file
+ENV_TAPS taps, quantized to s16 in units of 2^-19. At N = 49 its response is -0.3 dB at 2.5 kHz, -1.2 dB at 5 kHz,
+-1.75 dB at 6 kHz, -5.2 dB at 10 kHz and -14.0 dB at 15 kHz. The coefficients and the reset vector ``COEF_RESET`` of the register file
 are generated together by the coefficient script of the model, which writes the package ``hrg_coef_pkg``.
 
 The depth of host cancellation follows from this response, since the residual of each modulation component is
-1 - H(f) times that component. With 80% modulation the bit-exact model leaves -47 dBc of host at 1 kHz, -28 dBc at
-3 kHz and -20 dBc at 5 kHz. An unmodulated carrier is cancelled to -94 dBc on centre and to -78 dBc at 50 Hz offset,
+1 - H(f) times that component. The model's figures at N = 49 are given in the verification chapter. An unmodulated carrier is cancelled to -94 dBc on centre and to -78 dBc at 50 Hz offset,
 which is the floor set by the arithmetic and the loop's phase noise. A filter of 49 to 71 taps at this sample rate
 cannot be flat to 5 kHz and still reject 10 kHz, so the coefficients are a setting of the application.
 
@@ -480,7 +479,7 @@ st_lock[7:0]           out  station carrier locked
 
 The ports of ``hrg`` towards the other units are listed below. The memory ports follow the wrapper convention, with
 a read issued in one cycle returning data two cycles later. ``hrg`` has the parameter ENV_TAPS (odd, 49 to 71,
-default 65).
+default 49, the odd value in the accepted range nearest the planned size).
 
 =====================  ===  =========================================================================================
 Port                   Dir  Function

@@ -169,7 +169,7 @@ register bit, about twice as many cells. The parameters are given below.
 ==============  ===========================  ==================================================================
 Parameter       Default                      Meaning
 ==============  ===========================  ==================================================================
-ENV_TAPS        65                           envelope filter length, odd, NCOEF = (ENV_TAPS + 1) / 2
+ENV_TAPS        49                           envelope filter length, odd, NCOEF = (ENV_TAPS + 1) / 2
 FE_RESET        0                            reset values of FE_REG[0..7], 16 bits each
 BE_RESET        0                            reset values of BE_REG[0..7], 16 bits each
 HOST_RESET      0x09FF                       reset value of HOST_CTRL

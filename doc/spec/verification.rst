@@ -226,18 +226,18 @@ carrier power and to the power of the host's two sidebands before subtraction.
 =======  ====================================  ==================  ================
 Station  Host                                  Residual, dBc       Sidebands, dB
 =======  ====================================  ==================  ================
-0        8,192, 50% at 5 kHz                   -22.6               -13.5
-1        8,192, 90% at 5 kHz                   -17.5               -13.5
-2        4,096, 50% at 2.5 kHz, -120 Hz        -34.0               -24.9
-3        16,384, 50% at 5 kHz, +50 Hz          -22.6               -13.5
+0        8,192, 50% at 5 kHz                   -26.9               -17.8
+1        8,192, 90% at 5 kHz                   -21.8               -17.8
+2        4,096, 50% at 2.5 kHz, -120 Hz        -38.5               -29.4
+3        16,384, 50% at 5 kHz, +50 Hz          -26.9               -17.8
 7        8,192, 50% at 5 kHz, REGEN_EN off     +0.6                +9.6
 =======  ====================================  ==================  ================
 
-The cancellation is set by the envelope filter's passband. With ENV_TAPS = 65 the filter is -2.1 dB at 5 kHz and
--0.5 dB at 2.5 kHz, which leaves 21.5% and 5.6% of the sidebands, exactly the -13.5 dB and -24.9 dB measured. The
+The cancellation is set by the envelope filter's passband. With ENV_TAPS = 49 the filter is -1.2 dB at 5 kHz and
+-0.3 dB at 2.5 kHz, which leaves 12.9% and 3.4% of the sidebands, the -17.8 dB and -29.4 dB measured. The
 whole-sample group delay (DR-8) therefore costs nothing measurable, and the offset and the level of the station
 change nothing. The largest envelope sample in the regen case is 28,617 against the stated bound of 28,618, and
-the largest component of y is 40,650 against 86,730 (DR-7).
+the largest component of y is 42,163 against 86,730 (DR-7).
 
 Carrier offset removal is measured on the two carrier-case stations with REGEN_EN cleared, from the NCO's frequency
 integrator after the last frame and from the phase of the last 64 decimated samples after R3.
@@ -300,25 +300,17 @@ case-file      one nibble of a committed data packet flipped        case files
 The points below are readings of the specification that the model had to choose. The model follows the reading
 given, which is what a user of the chip would expect.
 
-1. Late writes of a packet. The register file writes write i of a packet at the edge that ends cycle a + i after
-   its strobe in cycle a (section 9.5), while the front end's offsets (section 7.2.4) assume that a group takes all
-   its new values at the edge that ends the strobe cycle. With apply_fe at offset 35 and the loop read of station 0
-   at T = 37, writes 2 to 4 of a packet reach station 0 one frame late. With apply_be at 86 and the decimated output
-   of station 0 at T = 88 the same holds for SYM_POS and BE_REG. With apply_coef at 21 and the coefficient reads
-   of station 0 at T = 22 to 40, writes 1 to 4 land inside that job's filter window, so one output mixes old and
-   new coefficients. The interface specification (section 6.2) requires every write of the packet to apply from
-   the first sample of the attached frame, and the model does so. Frame 36 of the link case probes this. The apply
-   strobes would have to come at least four cycles earlier than the first read of the new frame and after the
-   last read of the old one, which for the coefficients leaves no room while rounds follow back to back.
-2. Frame error boundary. Section 9.2 reports a frame error for a strobe after slot 1 to 31, while the interface
-   specification (section 3.2) counts a strobe at slot 1 to 31 as an error and one at slot 32 to 49 as a new frame
-   after an accepted one. The two differ for a strobe on the byte after slot 0 and on the byte after slot 31. The
-   model follows the interface specification. Frames 20 and 22 of the link case cover both.
-3. FIR coefficient sum. Section 7.5.4 gives the sum as 515,562, while round(2^19 / (0.375 K^2)) with the K of
-   section 7.3.3 is 515,558, which is also what the coefficient script produces. The model uses the script's
-   coefficients.
-4. ENV_TAPS default. Section 9.5 lists 63 and section 7.10.1 lists 65. The cases are generated for 65, which is
-   position 8 of ``expect.mem``.
+1. Late writes of a packet. The register file writes a packet into its shadow copies in the five cycles after
+   round_start and copies each whole group on its strobe (section 9.5), and every strobe of the front end comes
+   at least 21 cycles after round_start. Every write of a packet therefore applies from the first sample of the
+   attached frame, as the interface specification requires and the model does. Frame 36 of the link case probes
+   this.
+2. Frame error boundary. The link chapter and the interface specification both count a strobe at slot 1 to 31 as
+   a frame error. Frames 20 and 22 of the link case cover the byte after slot 0 and the byte after slot 31.
+3. FIR coefficient sum. The sum is round(2^19 / (0.375 K^2)) = 515,558, which the coefficient script produces and
+   the model uses.
+4. ENV_TAPS default. The default is 49, the odd value in the accepted range nearest the planned size. The cases
+   are generated for 49, which is position 8 of ``expect.mem``.
 5. Gain control band. REF + (REF >> DB) exceeds 16 bits for large REF with a small DB. The model compares at full
    width. No case sets a REF above 30,000 with DB below 2, where both readings agree.
 6. LOCK_THR is read as unsigned. No case sets it above 32,767.
