@@ -8,7 +8,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/ratingen.toml
 
-.PHONY: all cases bench ci early own-checks check-mbist-fault signoff clean
+.PHONY: all cases bench ci early own-checks check-mbist-fault check-xprop signoff clean
 
 all: place
 
@@ -27,7 +27,10 @@ bench:
 check-mbist-fault:
 	scripts/check_mbist_fault.sh
 
-own-checks: check-mbist-fault
+check-xprop:
+	scripts/check_xprop.sh
+
+own-checks: check-mbist-fault check-xprop
 
 # ----------------------------------------------------------------------------
 # Physical flow (stages in flow/flow.mk)
