@@ -71,6 +71,10 @@
   "bench": {
     "top": "ratingen_tb",
     "files": [
+      "tb/link_driver.sv",
+      "tb/jtag_driver.sv",
+      "tb/host_monitor.sv",
+      "tb/agc_monitor.sv",
       "tb/ratingen_tb.sv"
     ],
     "inc": [],
