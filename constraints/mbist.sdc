@@ -1,0 +1,76 @@
+# ============================================================================
+# mbist.sdc
+# Memory BIST mode constraints, at speed on core_clk
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set core_period 8.398
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# MBIST is switched on by its TAP request register.
+set_case_analysis 1 [get_pins u_core.u_jtag_tap.request_q_reg/Q]
+
+# MBIST holds the tuner domain and the host output in reset for the whole
+# run, so tnr_clk is treated as stopped and both host divider outputs as low.
+set_case_analysis 0 [get_ports tnr_clk]
+set_case_analysis 0 [get_pins {u_core.u_host_tx.host_clk_q_reg/Q u_core.u_host_tx.launch_clk_q_reg/Q}]
+
+# ----------------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 0.252 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# jtag_tck
+# ----------------------------------------------------------------------------
+create_clock -name jtag_tck -period 100.0 [get_ports jtag_tck]
+set_clock_uncertainty -setup 3.000 [get_clocks jtag_tck]
+set_clock_uncertainty -hold 0.050 [get_clocks jtag_tck]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# ----------------------------------------------------------------------------
+# Board
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# TAP
+# ----------------------------------------------------------------------------
+set tap [at_mean_arrival jtag_tck]
+set_input_delay {*}$tap -max 40.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay {*}$tap -min 0.0 [get_ports {jtag_tms jtag_tdi}]
+set_output_delay {*}$tap -max 40.0 [get_ports jtag_tdo]
+set_output_delay {*}$tap -min 0.0 [get_ports jtag_tdo]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# MBIST control and status cross between jtag_tck and core_clk through
+# handshakes on synchronizers. Each path is bounded to one core period
+# without clock latency, and its hold check is removed.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_tck]
+set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks jtag_tck]
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------------
+# Both resets assert asynchronously and are released through synchronizers
+# (rst_n) or with TCK stopped (jtag_trst_n), so only a bound is kept.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n jtag_trst_n}]
+set_false_path -hold -from [get_ports {rst_n jtag_trst_n}]

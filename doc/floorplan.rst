@@ -1,0 +1,234 @@
+.. ============================================================================
+.. floorplan.rst
+.. Floorplan, power grid and clock structure of the chip
+.. ============================================================================
+
+=====================================
+Ratingen-IBOC floorplan and clocking
+=====================================
+
+The chip is one flat block in IHP SG13G2 inside a ring of 52 pads. Eleven SRAM macros stand in five bands on the east
+side of the core, with their pins facing the channels that hold the logic reading them, and the front end fills a
+macro-free strip along the west edge beside the tuner pads. Data flows from the west strip eastwards into the first
+band and then southwards through the channels. The figures below come from the synthesized netlist and the placed
+database, and the scripts in the flow compute each position from the same rules.
+
+1. Core and die
+===============
+
+1.1 Core area
+-------------
+
+The core is sized for 53% utilization, counting standard cells and macros over the core area. The standard cell area
+is taken from the synthesized netlist, with every flip-flop counted at the area of its scan equivalent
+(sg13g2_sdfrbp_1), because scan replacement follows the floorplan. The derivation from the current netlist is given
+below.
+
+=====================================  ==================  ================================================
+Quantity                               Value               Derivation
+=====================================  ==================  ================================================
+Standard cells, synthesized            947,830 um2         synthesis report, pads and macros excluded
+Flip-flops                             10,326              each 16.33 um2 larger as sg13g2_sdfrbp_1
+Scan growth                            168,619 um2         10,326 x 16.33 um2
+Macros                                 1,453,440 um2       1 x 256x64, 2 x 512x32, 8 x 512x64
+Sized area                             2,569,889 um2       sum of the three lines above
+Core side                              2,202 um            square root of sized area / 0.53
+=====================================  ==================  ================================================
+
+Repair buffers, tie cells and the clock tree come on top. The placed design is held to 53% with a tolerance of
+1.5 points (Section 7).
+
+1.2 Die
+-------
+
+Each die edge carries, from the outside in, the seal ring, the bond pad, the I/O cell and the core ring. The edge
+budget is listed below.
+
+=====================  ==========  =============================================================
+Item                   Width       Note
+=====================  ==========  =============================================================
+Seal ring              70 um       kit seal ring offset
+Bond pad               70 um       bondpad_70x70, 5 um inside the pad's width
+I/O cell               180 um      sg13g2_io cells and corner cells
+Core ring              20 um       4 um offset, two 6 um rings and 2 um between them, 2 um spare
+Total per edge         340 um
+=====================  ==========  =============================================================
+
+The die side is the core side plus twice 340 um, rounded up to the micron, which gives 2,883 um for a square die.
+
+2. Pad ring
+===========
+
+Each edge holds 13 pads on equal slots between the 180 um corner cells. The slot pitch is
+(2,883 um - 2 x 320 um) / 13 = 172.5 um, and each pad is centred on its slot. I/O fillers close the gaps, so supply pads
+never abut another pad. The output pads are sg13g2_IOPadOut30mA for the 10 pF board load and the inputs
+sg13g2_IOPadIn.
+
+The order on each edge follows the pad plan. North and south edges are listed from west to east, west and east edges
+from north to south.
+
+=====  ==============================================================================================================
+Edge   Pads in order
+=====  ==============================================================================================================
+North  IOVDD, core_clk, IOVSS, rst_n, VDD, VSS, IOVDD, IOVSS, VDD, VSS, IOVDD, IOVSS, IOVDD
+West   VDD, tnr_agc, tnr_frame, tnr_data[7], tnr_data[6], tnr_data[5], tnr_data[4], tnr_clk, tnr_data[3],
+       tnr_data[2], tnr_data[1], tnr_data[0], VSS
+East   VDD, IOVDD, IOVSS, host_frame, host_data[3], host_data[2], host_clk, host_data[1], host_data[0], IOVSS, IOVDD,
+       IOVSS, VSS
+South  scan_in[0], scan_in[1], scan_out[0], scan_out[1], scan_en, test_mode, VDD, VSS, jtag_trst_n, jtag_tck,
+       jtag_tms, jtag_tdi, jtag_tdo
+=====  ==============================================================================================================
+
+core_clk takes the second slot from the north-west corner, next to the west strip where its trunk starts. tnr_clk sits
+in the middle of the tuner pads, so that the tuner input flops lie at about equal distance from it. The host pads
+are centred on the east edge, level with the middle channel that holds host_tx. Each signal pad is found by the port
+that its pad pin carries, and each supply pad by its cell and the edge in its instance name.
+
+3. Macro bands and channels
+===========================
+
+3.1 Bands
+---------
+
+The macros are placed in five bands from north to south, each band against the east edge of the core and the macros
+of a band from west to east. None is rotated, so their Metal4 supply pins stay upright and Metal5 straps can cross
+them. Every macro has its pins on its bottom edge; R0 puts them to the south and MX to the north. The bands are
+listed below.
+
+====  ==================  ==============  ===========  =========  ===========================================
+Band  Macros, west first  Size, each      Orientation  Pins face  Logic that uses them
+====  ==================  ==============  ===========  =========  ===========================================
+A     ENV, DLY0, DLY1     784 x 119 um,   R0           south      envelope FIR lanes, delay alignment,
+                          417 x 191 um                            remodulation (channel A)
+B     FFT0, FFT1          784 x 191 um    R0           south      FFT engine, buffer writer (channel B)
+C     FFT2, FFT3          784 x 191 um    MX           north      FFT engine, buffer writer (channel B)
+D     EQ0, EQ1            784 x 191 um    R0           south      equalizer (channel D)
+E     EQ2, EQ3            784 x 191 um    MX           north      equalizer (channel D)
+====  ==================  ==============  ===========  =========  ===========================================
+
+Band A sits against the north edge of the core and band E against the south edge. The other bands are spread evenly
+between them on the row grid. Macros of one band are 20 um apart.
+
+3.2 Channels and keep-outs
+--------------------------
+
+The four channels between the bands share the core height that the bands leave. With a core height of 2,200 um and
+five bands of 191 um each channel is 307.6 um high. A keep-out of 40 um surrounds every macro. It cuts the rows and
+is also a hard placement blockage, because global placement does not respect cut rows alone. The keep-out is the
+macro's routing channel for its 64 data pins on each side, and leaves 227 um of rows in each channel for the capture
+flops and drivers.
+
+The channels and their contents are as follows.
+
+=========  ======================  =========================================================
+Channel    Between                 Contents
+=========  ======================  =========================================================
+A          band A pins, band B     hrg: FIR lanes under ENV, delay alignment, remodulation
+B          band B and C pins       ofdm_buf writer, FFT engine, FFT read captures
+Middle     band C and D backs      dmap, host_tx, cfg_regs, next to the host pads
+D          band D and E pins       eq datapath, EQ read captures
+=========  ======================  =========================================================
+
+The west strip is 544 um wide beside band A and 613 um beside the other bands. It holds tnr_rx, cdc_fifo,
+tnr_agc_tx and crx beside the tuner pads, and jtag_tap and mbist near the test pads in the south-west. Placement is
+timing driven and places each unit where its connections pull it, so the strip and channels are no fences.
+
+4. Power grid
+=============
+
+4.1 Structure
+-------------
+
+The grid is built as follows.
+
+==============  =====================  ========  ========  ==========================================
+Layer           Shape                  Width     Pitch     Connects
+==============  =====================  ========  ========  ==========================================
+TopMetal1/2     core ring, VDD and VSS 6 um      2 um gap  to the VDD and VSS pads on all four edges
+TopMetal1       upright straps         4 um      75.6 um   ring, TopMetal2, Metal5 macro straps
+TopMetal2       flat straps            4 um      75.6 um   ring, TopMetal1
+Metal1          rails on every row     0.44 um   3.78 um   TopMetal1 through a via stack
+Metal5          straps over macros     4 um      40 um     macro Metal4 pins, TopMetal1
+==============  =====================  ========  ========  ==========================================
+
+The Metal5 straps of a macro start 6 um from its origin and alternate VDD and VSS 20 um apart. The macros' VDD! pins
+reach only 38.8 um from the pin edge, so a VDD strap must lie within that height at the pin edge of either
+orientation: the first VDD strap at 6 um does so for R0 and the VDD strap at 166 um for MX. VDDARRAY! and VSS! run the
+full height and meet several straps each. Signals are routed on Metal1 to Metal5 only, so TopMetal1 and TopMetal2
+carry nothing but supply. Metal5 over the macros stays with the straps, and clock trunks use Metal5 only in the
+channels.
+
+4.2 Widths
+----------
+
+The widths are set by current density. The project's limit is 70% of the LEF DC limit derated to half, at 1.25 times
+the peak workload's current, which is 0.28 times the LEF limit at the workload's own current. The current used
+below is an estimate of 125 mA (150 mW at 1.2 V) for the peak workload, to be replaced by sign-off's power figure.
+
+===============  ==============  ==============  =====================================  ===========
+Segment          LEF limit       0.28 x limit    Current, estimate                      Use
+===============  ==============  ==============  =====================================  ===========
+Ring, TopMetal1  15 mA/um        4.2 mA/um       125 mA / 5 VDD pads / 2 ways = 12.5 mA  50%
+Ring, TopMetal2  16 mA/um        4.48 mA/um      12.5 mA in 6 um                        47%
+TopMetal1 strap  15 mA/um        4.2 mA/um       125 mA / 29 straps / 2 ends = 2.2 mA    13%
+Metal5 strap     2 mA/um         0.56 mA/um      one macro, 2 mA / 5 straps = 0.4 mA     18%
+===============  ==============  ==============  =====================================  ===========
+
+The static drop limit is 1.6% of the supply at the workload's power. A TopMetal1 strap fed from both ends with an
+evenly spread load drops I R / 8, which for 4.3 mA over 550 squares at about 0.02 ohm per square is 6 mV, a third of
+the 19 mV budget. The rails and via stacks take most of the rest. Both figures are estimates until the sign-off run
+reports current density and drop on the routed grid.
+
+5. Clock structure
+==================
+
+The clocks and the places where they enter are listed below.
+
+==========  ======================  =====================================================================
+Clock       Enters at               Tree
+==========  ======================  =====================================================================
+core_clk    north pad, slot 2       Metal4 spine down the west strip, east along the channels on Metal3
+                                    or Metal5, never across a macro
+tnr_clk     west pad, slot 8        local to tnr_rx, cdc_fifo write side and tnr_agc_tx in the west strip,
+                                    insertion under 3.5 ns from the pad
+jtag_tck    south pad, slot 10      local to jtag_tap
+host_clk    host_tx divider         forwarded to the east pad slot 7, the boundary registers on the
+                                    divider's second output (host_launch) one core cycle later
+scan_clk    core_clk pad            in shift mode, through the clock multiplexers to every chain register
+==========  ======================  =====================================================================
+
+Trunks of core_clk and tnr_clk, from the pad to the last level above the leaves, are routed on a double-width rule.
+The macro clock pins may be clocked early to help the read capture and the macros' input hold. The clock tree is
+built after placement, so this section states the plan that the floorplan leaves room for: the west strip and the
+channels are free of macros for the trunks.
+
+6. Scan
+=======
+
+Every register that shifts on scan_clk is replaced by sg13g2_sdfrbp_1 after the floorplan and before the power grid.
+Registers without a rising edge of scan_clk, the TAP's among them, keep their flip-flop. After global placement the
+scan registers are stitched into two chains of equal length, in bands of 40 um from south to north, alternately from
+west to east and back. Chain 0 runs from scan_in[0] to scan_out[0] over the southern half and chain 1 from scan_in[1]
+to scan_out[1] over the northern half. A register that samples another clock, a port or a constant is a
+synchronizer's first stage candidate and never ends a chain. The scan enable reaches every SCE pin, and the flow
+buffers it with scan_en left free of case analysis.
+
+7. Checks
+=========
+
+Two checks hold the database after global placement to this document. The flow's own gate fails on an unconstrained
+endpoint in the functional mode, an SDC line in any mode that names nothing, a macro outside the core, off the
+manufacturing grid or overlapping another, and a supply pin on no net or a macro supply pin that no grid via
+reaches. The floorplan check then reads the database and the flow settings. Its targets are listed below.
+
+========================  ==================================================================================
+Target                    Held to
+========================  ==================================================================================
+Utilization               0.53 +/- 0.015, cells and macros over the core
+Keep-outs                 no row and, once legal, no cell within 40 um of a macro; a blockage over each
+Macro orientation         R0 or MX as in Section 3.1, pins to the side given there
+Pads                      13 per edge, signals and supply counts per edge as in Section 2
+Signal layers             Metal1 to Metal5 in every set_routing_layers and in any signal wire
+Scan                      sg13g2_sdfrbp_1, two chains from scan_in to scan_out, every scan register on one,
+                          lengths within one register
+========================  ==================================================================================

@@ -1,0 +1,158 @@
+# ============================================================================
+# floorplan.tcl
+# Die, core, pad ring, macro bands and rows
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_physical_views
+read_verilog $build_dir/synth/$top.v
+link_design $top
+design_settings
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Core and die size
+# ----------------------------------------------------------------------------
+# The core holds the synthesized cells and the macros at the target
+# utilization. Every flip-flop is counted at the area of its scan equivalent,
+# because scan replacement follows the floorplan.
+set utilization 0.53
+set edge_margin 340.0
+
+proc master_area {master} {
+  expr {double([$master getWidth]) * [$master getHeight] / $::micron / $::micron}
+}
+
+set cell_area  0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[$master getName] eq $flop} {
+      incr flop_count
+    }
+  }
+}
+set scan_growth [expr {[master_area [[ord::get_db] findMaster $scan_flop]] - [master_area [[ord::get_db] findMaster $flop]]}]
+set sized_area  [expr {$cell_area + $flop_count * $scan_growth + $macro_area}]
+set core_side   [expr {sqrt($sized_area / $utilization)}]
+set die_side    [expr {ceil($core_side + 2 * $edge_margin)}]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $edge_margin $edge_margin [expr {$die_side - $edge_margin}] [expr {$die_side - $edge_margin}]] \
+  -site $site_name
+
+# Tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# ----------------------------------------------------------------------------
+# Pad ring
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/pads.tcl
+
+# ----------------------------------------------------------------------------
+# Macro bands
+# ----------------------------------------------------------------------------
+# Bands from north to south, macros from west to east. Pins face the channel
+# that holds the logic which reads them: R0 puts them on the south edge, MX on
+# the north edge. Band A sits on the north edge of the core, band E on the
+# south edge, and every band on the east edge.
+set bands {
+  {R0 ENV DLY0 DLY1}
+  {R0 FFT0 FFT1}
+  {MX FFT2 FFT3}
+  {R0 EQ0 EQ1}
+  {MX EQ2 EQ3}
+}
+set macro_gap  20.0
+set macro_halo 40.0
+
+set core     [$block getCoreArea]
+set core_x0  [expr {double([$core xMin]) / $micron}]
+set core_y0  [expr {double([$core yMin]) / $micron}]
+set core_x1  [expr {double([$core xMax]) / $micron}]
+set core_y1  [expr {double([$core yMax]) / $micron}]
+set site     [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $micron}]
+set row_height [expr {double([$site getHeight]) / $micron}]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {\.([A-Z]+[0-9]*)\.u_sram$} [$inst getName] -> name]} {
+    set macro($name) $inst
+  }
+}
+
+# Bands are spread evenly from the north edge of the core to the south edge,
+# each on the row grid, so the channels between them are equal to within a row.
+set last [expr {[llength $bands] - 1}]
+set channel [expr {$core_y1 - $core_y0}]
+set below ""
+for {set index $last} {$index >= 0} {incr index -1} {
+  set band [lindex $bands $index]
+  set height 0.0
+  foreach name [lrange $band 1 end] {
+    set height [expr {max($height, double([[$macro($name) getMaster] getHeight]) / $micron)}]
+  }
+  set room [expr {$core_y1 - $core_y0 - $height}]
+  set y [expr {$core_y0 + floor($room * ($last - $index) / $last / $row_height) * $row_height}]
+  if {$below ne ""} {
+    set channel [expr {min($channel, $y - $below)}]
+  }
+  set below [expr {$y + $height}]
+
+  set x $core_x1
+  foreach name [lreverse [lrange $band 1 end]] {
+    set width [expr {double([[$macro($name) getMaster] getWidth]) / $micron}]
+    set x [expr {$core_x0 + floor(($x - $width - $core_x0) / $site_width) * $site_width}]
+    place_macro -macro_name [$macro($name) getName] -location [list $x $y] -orientation [lindex $band 0] -exact
+    $macro($name) setPlacementStatus FIRM
+    set x [expr {$x - $macro_gap}]
+  }
+}
+
+# Keep-out around each macro, which is also its routing channel. Global
+# placement ignores cut rows, so the keep-out is also a placement blockage.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20.0
+set halo [expr {round($macro_halo * $micron)}]
+foreach name [array names macro] {
+  set box [$macro($name) getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# One tie cell serves up to the kit's fanout limit of neighbouring pins, since
+# every register without a reset holds RESET_B high through one.
+repair_tie_fanout -separation 5.0 -max_fanout 8 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 5.0 -max_fanout 8 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set report [open $build_dir/reports/floorplan.txt w]
+puts $report [format "%-28s %12.0f um2" "cell area (synthesized)" $cell_area]
+puts $report [format "%-28s %12d" "flip-flops" $flop_count]
+puts $report [format "%-28s %12.0f um2" "scan growth" [expr {$flop_count * $scan_growth}]]
+puts $report [format "%-28s %12.0f um2" "macro area" $macro_area]
+puts $report [format "%-28s %12.1f um" "core side (sized)" $core_side]
+puts $report [format "%-28s %12.1f um" "die side" $die_side]
+puts $report [format "%-28s %12.1f um" "narrowest channel" $channel]
+puts $report [format "%-28s %12.4f" "target utilization" $utilization]
+close $report
+
+write_db [stage_db floorplan]

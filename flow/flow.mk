@@ -1,0 +1,73 @@
+# ============================================================================
+# flow.mk
+# Physical flow targets from synthesis to detailed placement
+# ============================================================================
+
+FLOW_BUILD   ?= build/flow
+FLOW_THREADS ?= 4
+DESIGN_JSON  ?= design.json
+PYTHON       ?= python3
+
+design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
+FLOW_TOP     := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,d["top"]))
+RTL_FILES    := $(if $(wildcard $(DESIGN_JSON)),$(call design_field," ".join(d["files"])))
+CORE_PERIOD  := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,int(d["clocks"][0]["period_ns"] * 1000)))
+
+FLOW_COMMON  := flow/kit.tcl flow/setup.tcl
+FLOW_ENV     := TOP=$(FLOW_TOP) BUILD_DIR=$(FLOW_BUILD) THREADS=$(FLOW_THREADS)
+
+# The database that CI holds to the sign-off constraints and the floorplan targets
+FLOW_CI_ODB  := $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb
+
+# One OpenROAD stage: the script, its log, and the log's tail on failure
+define openroad_stage
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(2) \
+	  > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: synth floorplan place flow-ci flow-checks
+
+synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
+floorplan: $(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb
+place: $(FLOW_BUILD)/place/$(FLOW_TOP).odb
+flow-ci: flow-checks
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(FLOW_BUILD)/synth/$(FLOW_TOP).v: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/kit.tcl
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/synth
+	TOP=$(FLOW_TOP) OUT_DIR=$(FLOW_BUILD)/synth CORE_PERIOD_PS=$(CORE_PERIOD) RTL_FILES="$(RTL_FILES)" \
+	  yosys -q -c flow/synth.tcl -l $(FLOW_BUILD)/logs/synth.log > /dev/null \
+	  || { tail -20 $(FLOW_BUILD)/logs/synth.log; exit 1; }
+
+$(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb: $(FLOW_BUILD)/synth/$(FLOW_TOP).v flow/floorplan.tcl flow/pads.tcl $(FLOW_COMMON)
+	$(call openroad_stage,floorplan,flow/floorplan.tcl)
+
+$(FLOW_BUILD)/scan/$(FLOW_TOP).odb: $(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb flow/scan.tcl constraints/shift.sdc $(FLOW_COMMON)
+	$(call openroad_stage,scan,flow/scan.tcl)
+
+$(FLOW_BUILD)/pdn/$(FLOW_TOP).odb: $(FLOW_BUILD)/scan/$(FLOW_TOP).odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call openroad_stage,pdn,flow/pdn.tcl)
+
+$(FLOW_BUILD)/gpl/$(FLOW_TOP).odb: $(FLOW_BUILD)/pdn/$(FLOW_TOP).odb flow/gpl.tcl flow/chains.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,gpl,flow/gpl.tcl)
+
+$(FLOW_BUILD)/place/$(FLOW_TOP).odb: $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb flow/place.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,place,flow/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Gate after global placement
+# ----------------------------------------------------------------------------
+# Unconstrained endpoints, SDC lines that match nothing, illegal or
+# overlapping macros and unconnected supply pins, in every mode
+flow-checks: $(FLOW_CI_ODB) flow/checks.tcl constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
+	@for mode in func shift mbist; do \
+	  MODE=$$mode $(MAKE) --no-print-directory flow-check-mode || exit 1; \
+	done
+
+.PHONY: flow-check-mode
+flow-check-mode:
+	$(call openroad_stage,checks_$(MODE),flow/checks.tcl)
+	@grep "^CHECK" $(FLOW_BUILD)/logs/checks_$(MODE).log

@@ -1,0 +1,51 @@
+# ============================================================================
+# setup.tcl
+# Views, corners and run settings for the OpenROAD stages
+# ============================================================================
+
+source [file dirname [info script]]/kit.tcl
+
+set top       $::env(TOP)
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# Corners
+define_corners {*}$corner_names
+foreach corner $corner_names {
+  read_liberty -corner $corner $stdcell_lib($corner)
+  read_liberty -corner $corner $io_lib($corner)
+  foreach master $macro_masters {
+    read_liberty -corner $corner [macro_view $master lib $corner]
+  }
+}
+
+# Physical views, for a stage that starts from the netlist
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  read_lef $::stdcell_lef
+  foreach lef $::io_lefs {
+    read_lef $lef
+  }
+  foreach master $::macro_masters {
+    read_lef [macro_view $master lef]
+  }
+}
+# Settings that need the design, for every stage once it is loaded
+proc design_settings {} {
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+# The functional constraints, with scan_en left free so that the scan enable
+# net is buffered and shift paths are repaired with the functional ones
+proc read_constraints {} {
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock core_clk 0.0 [get_ports scan_en]
+}
+
+# Database of a stage, build/flow/STAGE/TOP.odb
+proc stage_db {stage} {
+  file mkdir $::build_dir/$stage
+  return $::build_dir/$stage/$::top.odb
+}

@@ -1,0 +1,281 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py
+# Placed design and flow settings against the floorplan targets
+# ============================================================================
+"""Usage: check_floorplan.py [DATABASE]  (default build/flow/gpl/ratingen.odb)
+
+Runs itself under `openroad -python` to read the database. Prints one line per
+finding and exits non-zero on any finding.
+"""
+
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+DEFAULT_DB = ROOT / "build/flow/gpl/ratingen.odb"
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+UTILIZATION = 0.53
+UTILIZATION_TOLERANCE = 0.015
+HALO_UM = 40.0
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SCAN_FLOP = "sg13g2_sdfrbp_1"
+CHAINS = 2
+
+MACRO_ORIENT = {
+    "ENV": "R0", "DLY0": "R0", "DLY1": "R0",
+    "FFT0": "R0", "FFT1": "R0", "FFT2": "MX", "FFT3": "MX",
+    "EQ0": "R0", "EQ1": "R0", "EQ2": "MX", "EQ3": "MX",
+}
+PIN_SIDE = {"R0": "south", "MX": "north"}
+
+PAD_SIGNALS = {
+    "north": {"core_clk", "rst_n"},
+    "west": {"tnr_clk", "tnr_frame", "tnr_agc"} | {f"tnr_data[{bit}]" for bit in range(8)},
+    "east": {"host_clk", "host_frame"} | {f"host_data[{bit}]" for bit in range(4)},
+    "south": {"jtag_tck", "jtag_tms", "jtag_tdi", "jtag_tdo", "jtag_trst_n", "test_mode", "scan_en",
+              "scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]"},
+}
+PAD_SUPPLIES = {
+    "north": {"sg13g2_IOPadVdd": 2, "sg13g2_IOPadVss": 2, "sg13g2_IOPadIOVdd": 4, "sg13g2_IOPadIOVss": 3},
+    "west": {"sg13g2_IOPadVdd": 1, "sg13g2_IOPadVss": 1},
+    "east": {"sg13g2_IOPadVdd": 1, "sg13g2_IOPadVss": 1, "sg13g2_IOPadIOVdd": 2, "sg13g2_IOPadIOVss": 3},
+    "south": {"sg13g2_IOPadVdd": 1, "sg13g2_IOPadVss": 1},
+}
+PADS_PER_EDGE = 13
+
+
+# ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+def check_settings(findings):
+    scripts = {path.name: path.read_text() for path in (ROOT / "flow").glob("*.tcl")}
+    for name, text in scripts.items():
+        for low, high in re.findall(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)", text):
+            if low not in SIGNAL_LAYERS or high not in SIGNAL_LAYERS:
+                findings.append(f"{name}: signals routed on {low}-{high}, outside {SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[-1]}")
+    settings = {
+        "utilization": (scripts.get("floorplan.tcl", ""), UTILIZATION),
+        "macro_halo": (scripts.get("floorplan.tcl", ""), HALO_UM),
+        "chain_count": (scripts.get("chains.tcl", ""), CHAINS),
+    }
+    for variable, (text, target) in settings.items():
+        found = re.search(rf"^set\s+{variable}\s+(\S+)", text, re.M)
+        if not found:
+            findings.append(f"flow setting {variable} not found")
+        elif abs(float(found[1]) - target) > 1e-9:
+            findings.append(f"flow setting {variable} is {found[1]}, target {target}")
+    found = re.search(r"^set\s+scan_flop\s+(\S+)", scripts.get("kit.tcl", ""), re.M)
+    if not found or found[1] != SCAN_FLOP:
+        findings.append(f"scan flip-flop is {found[1] if found else 'unset'}, target {SCAN_FLOP}")
+
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+def check_database(path, findings):
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, str(path))
+    block = db.getChip().getBlock()
+    micron = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    insts = list(block.getInsts())
+
+    def area(box):
+        return (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / micron / micron
+
+    # Utilization
+    macros = [inst for inst in insts if inst.getMaster().isBlock()]
+    cells = [inst for inst in insts if inst.getMaster().isCore()]
+    used = sum(area(inst.getBBox()) for inst in macros + cells)
+    utilization = used / area(core)
+    print(f"utilization {utilization:.4f} (target {UTILIZATION} +/- {UTILIZATION_TOLERANCE})")
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        findings.append(f"utilization {utilization:.4f}, target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+
+    # Macros: orientation, pin side, keep-out
+    halo = int(HALO_UM * micron)
+    seen = set()
+    keep_outs = []
+    for inst in macros:
+        found = re.search(r"\.([A-Z]+[0-9]*)\.u_sram$", inst.getName())
+        if not found or found[1] not in MACRO_ORIENT:
+            findings.append(f"macro {inst.getName()} is not in the plan")
+            continue
+        name, orient = found[1], inst.getOrient()
+        seen.add(name)
+        if orient != MACRO_ORIENT[name]:
+            findings.append(f"{name} placed {orient}, plan {MACRO_ORIENT[name]}")
+        box = inst.getBBox()
+        ys = [shape.yMin() for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL"
+              for shape in [iterm.getBBox()]]
+        side = "south" if all(y - box.yMin() < box.yMax() - y for y in ys) else \
+               "north" if all(y - box.yMin() > box.yMax() - y for y in ys) else "mixed"
+        if side != PIN_SIDE[MACRO_ORIENT[name]]:
+            findings.append(f"{name} pins face {side}, plan {PIN_SIDE[MACRO_ORIENT[name]]}")
+        keep_outs.append((name, box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+    for name in sorted(set(MACRO_ORIENT) - seen):
+        findings.append(f"macro {name} missing")
+
+    def inside(box, keep_out):
+        _, x0, y0, x1, y1 = keep_out
+        return box.xMin() < x1 and x0 < box.xMax() and box.yMin() < y1 and y0 < box.yMax()
+
+    for row in block.getRows():
+        for keep_out in keep_outs:
+            if inside(row.getBBox(), keep_out):
+                findings.append(f"row {row.getName()} inside the keep-out of {keep_out[0]}")
+
+    def covers(blockage, keep_out):
+        box = blockage.getBBox()
+        _, x0, y0, x1, y1 = keep_out
+        return (box.xMin() <= max(x0, core.xMin()) and box.yMin() <= max(y0, core.yMin())
+                and box.xMax() >= min(x1, core.xMax()) and box.yMax() >= min(y1, core.yMax()))
+
+    blockages = [blockage for blockage in block.getBlockages() if not blockage.isSoft()]
+    for keep_out in keep_outs:
+        if not any(covers(blockage, keep_out) for blockage in blockages):
+            findings.append(f"no placement blockage covers the keep-out of {keep_out[0]}")
+
+    # Cells are held to the keep-outs once they are legal, that is on rows.
+    row_ys = {row.getOrigin()[1] for row in block.getRows()}
+    legal = all(inst.getLocation()[1] in row_ys for inst in cells if inst.isPlaced())
+    if legal:
+        intruders = [(inst.getName(), keep_out[0]) for inst in cells if inst.isPlaced()
+                     for keep_out in keep_outs if inside(inst.getBBox(), keep_out)]
+        for name, macro in intruders[:10]:
+            findings.append(f"cell {name} inside the keep-out of {macro}")
+        if len(intruders) > 10:
+            findings.append(f"{len(intruders) - 10} more cells inside keep-outs")
+    else:
+        print("note: placement not legal yet, so keep-outs are judged by rows and blockages only")
+
+    # Pads: edge of every signal pad and supply counts
+    def edge_of(inst):
+        box = inst.getBBox()
+        x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+        distances = {"south": y - die.yMin(), "north": die.yMax() - y, "west": x - die.xMin(), "east": die.xMax() - x}
+        return min(distances, key=distances.get)
+
+    pads = [inst for inst in insts if inst.getMaster().getName().startswith("sg13g2_IOPad")]
+    counts = {edge: {} for edge in PAD_SIGNALS}
+    for inst in pads:
+        if not inst.isPlaced():
+            findings.append(f"pad {inst.getName()} is not placed")
+            continue
+        edge, master = edge_of(inst), inst.getMaster().getName()
+        counts[edge][master] = counts[edge].get(master, 0) + 1
+        term = inst.findITerm("pad")
+        if term is not None and term.getNet() is not None:
+            ports = {bterm.getName() for bterm in term.getNet().getBTerms()}
+            for port in ports:
+                wanted = [side for side, names in PAD_SIGNALS.items() if port in names]
+                if wanted != [edge]:
+                    findings.append(f"pad of {port} on the {edge} edge, plan {wanted}")
+    for edge in PAD_SIGNALS:
+        total = sum(counts[edge].values())
+        if total != PADS_PER_EDGE:
+            findings.append(f"{total} pads on the {edge} edge, plan {PADS_PER_EDGE}")
+        for master, number in PAD_SUPPLIES[edge].items():
+            if counts[edge].get(master, 0) != number:
+                findings.append(f"{counts[edge].get(master, 0)} {master} on the {edge} edge, plan {number}")
+
+    # Signal wiring stays on the signal layers
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.getSigType() in ("SIGNAL", "CLOCK") and wire is not None:
+            layers = {box.getTechLayer().getName() for box in wire.getGeometry() if box.getTechLayer() is not None}
+            if layers - set(SIGNAL_LAYERS) - {name.replace("Metal", "Via") for name in SIGNAL_LAYERS}:
+                findings.append(f"net {net.getName()} routed on {sorted(layers)}")
+
+    # Scan chains: from each scan_in pad through SCD and Q, over buffers, to its scan_out pad
+    def pad_core_net(port):
+        bterm = block.findBTerm(port)
+        for iterm in bterm.getNet().getITerms():
+            if iterm.getMTerm().getName() == "pad":
+                for pin in ("p2c", "c2p"):
+                    inner = iterm.getInst().findITerm(pin)
+                    if inner is not None:
+                        return inner.getNet()
+        return None
+
+    def loads(net):
+        """Scan inputs and pad inputs fed by the net, through buffers."""
+        found = []
+        for iterm in net.getITerms() if net is not None else []:
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith("sg13g2_buf") or master.startswith("sg13g2_dlygate"):
+                output = [term for term in inst.getITerms() if term.isOutputSignal()][0]
+                found += loads(output.getNet())
+            elif iterm.getMTerm().getName() in ("SCD", "c2p"):
+                found.append(iterm)
+        return found
+
+    scan_flops = {inst.getName() for inst in insts if inst.getMaster().getName() == SCAN_FLOP}
+    on_chain = set()
+    lengths = []
+    for chain in range(CHAINS):
+        net, length, end = pad_core_net(f"scan_in[{chain}]"), 0, None
+        while net is not None and length <= len(scan_flops):
+            scan_inputs = [iterm for iterm in loads(net) if iterm.getMTerm().getName() == "SCD"]
+            pad_inputs = [iterm for iterm in loads(net) if iterm.getMTerm().getName() == "c2p"]
+            if pad_inputs:
+                end = pad_inputs[0].getInst()
+            if len(scan_inputs) != 1:
+                if len(scan_inputs) > 1:
+                    findings.append(f"chain {chain} forks after {length} flip-flops")
+                break
+            inst = scan_inputs[0].getInst()
+            if inst.getName() in on_chain:
+                findings.append(f"{inst.getName()} on two chains or a loop")
+                break
+            on_chain.add(inst.getName())
+            length += 1
+            net = inst.findITerm("Q").getNet()
+        expected = pad_core_net(f"scan_out[{chain}]")
+        if end is None or expected is None or end.findITerm("c2p").getNet().getName() != expected.getName():
+            findings.append(f"chain {chain} does not reach scan_out[{chain}]")
+        lengths.append(length)
+    print(f"scan chains {lengths}, scan flip-flops {len(scan_flops)}")
+    if len(scan_flops) == 0:
+        findings.append("no scan flip-flops")
+    missing = scan_flops - on_chain
+    if missing:
+        findings.append(f"{len(missing)} scan flip-flops on no chain, e.g. {sorted(missing)[0]}")
+    if lengths and max(lengths) - min(lengths) > 1:
+        findings.append(f"chain lengths {lengths} differ by more than one")
+
+
+def main():
+    path = Path(sys.argv[1]) if len(sys.argv) > 1 else DEFAULT_DB
+    try:
+        import odb  # noqa: F401
+    except ImportError:
+        if not path.exists():
+            print(f"FLOORPLAN FAIL: {path} does not exist")
+            return 1
+        command = ["openroad", "-python", "-exit", __file__, str(path)]
+        return subprocess.run(command, check=False).returncode
+    findings = []
+    check_settings(findings)
+    check_database(path, findings)
+    for finding in findings:
+        print(f"FLOORPLAN FAIL {finding}")
+    print(f"FLOORPLAN {'FAIL' if findings else 'PASS'}: {len(findings)} findings in {path}")
+    return 1 if findings else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
