@@ -19,7 +19,6 @@ module host_monitor (
 
   typedef struct {
     realtime     time_ns;
-    int          epoch;
     logic [7:0]  sequence_number;
     logic [15:0] dropped;
     logic [15:0] frame_errors;
@@ -30,7 +29,6 @@ module host_monitor (
 
   typedef struct {
     realtime    time_ns;
-    int         epoch;
     int         station;
     logic [7:0] symbol;
     logic [3:0] nibbles[DATA_NIBBLES];
@@ -40,14 +38,14 @@ module host_monitor (
   data_t   data_q[$];
 
   int      errors = 0;
-  int      epoch = 0;
-  longint  nibble_count = 0;
-  longint  idle_count = 0;
+  logic    armed = 1'b0;
   int      cut_packets = 0;
   realtime first_rise_ns = -1.0;
   int      first_rise_edge = -1;
   int      expected_sequence = 0;
   realtime last_nibble_ns = -1.0;
+  realtime last_rise_ns = -1.0;
+  realtime last_fall_ns = -1.0;
 
   logic [3:0] packet[$];
   int         packet_length = 0;
@@ -105,7 +103,6 @@ module host_monitor (
     if (packet[0] == 4'h2) begin
       status_t status;
       status.time_ns         = packet_start_ns;
-      status.epoch           = epoch;
       status.sequence_number = 8'(field(packet, 2, 2));
       status.dropped         = field(packet, 4, 4);
       status.frame_errors    = field(packet, 8, 4);
@@ -124,7 +121,6 @@ module host_monitor (
     end else begin
       data_t data;
       data.time_ns = packet_start_ns;
-      data.epoch   = epoch;
       data.station = int'(packet[1]);
       data.symbol  = 8'(field(packet, 2, 2));
       for (int n = 0; n < DATA_NIBBLES; n++) begin
@@ -139,18 +135,21 @@ module host_monitor (
     packet_length = 0;
   endtask
 
-  // Reset and release bookkeeping
+  // Reset and release bookkeeping. Nothing is judged before the first
+  // reset, because the pins are undefined until then.
   always @(posedge domain_reset) begin
+    armed = 1'b1;
     if (packet_length > 0) begin
       cut_packets++;
     end
     packet.delete();
     packet_length = 0;
-    epoch++;
     expected_sequence = 0;
     first_rise_ns = -1.0;
     first_rise_edge = -1;
     last_nibble_ns = -1.0;
+    last_rise_ns = -1.0;
+    last_fall_ns = -1.0;
   end
 
   // Pin timing, judged on pin changes only
@@ -158,18 +157,16 @@ module host_monitor (
   // rises, host_clk is high for four core periods and low for four, or for
   // whole host periods more while a data packet waits for the back end.
   realtime    period_ns = 8.398;
-  realtime    last_rise_ns = -1.0;
-  realtime    last_fall_ns = -1.0;
   logic [3:0] last_data = 4'h0;
   logic       last_frame = 1'b0;
   logic       last_clk = 1'b0;
 
   always @(host_clk or host_data or host_frame) begin
-    if (domain_reset) begin
+    if (armed && domain_reset) begin
       if (host_clk !== 1'b0 || host_data !== 4'h0 || host_frame !== 1'b0) begin
         fail($sformatf("host pins not low in reset (clk %b data %h frame %b)", host_clk, host_data, host_frame));
       end
-    end else if (!restart_window && first_rise_ns >= 0.0) begin
+    end else if (armed && !restart_window && first_rise_ns >= 0.0) begin
       realtime since_rise;
       since_rise = $realtime - last_rise_ns;
       if (host_clk === 1'b1 && last_clk === 1'b0 && last_fall_ns >= 0.0) begin
@@ -182,21 +179,21 @@ module host_monitor (
           fail($sformatf("host_clk low for %0.2f core periods", low_periods));
         end
       end
-      if (host_clk === 1'b0 && last_clk === 1'b1) begin
+      if (host_clk === 1'b0 && last_clk === 1'b1 && last_rise_ns >= 0.0) begin
         if (since_rise < 3.5 * period_ns || since_rise > 4.5 * period_ns) begin
           fail($sformatf("host_clk high for %0.2f core periods", since_rise / period_ns));
         end
       end
-      if ((host_data !== last_data || host_frame !== last_frame) &&
+      if ((host_data !== last_data || host_frame !== last_frame) && last_rise_ns >= 0.0 &&
           (since_rise < 0.5 * period_ns || since_rise > 1.5 * period_ns)) begin
         fail($sformatf("host_data or host_frame changed %0.2f core periods after host_clk rose",
                        since_rise / period_ns));
       end
     end
-    if (host_clk === 1'b1 && host_clk !== last_clk) begin
+    if (!domain_reset && host_clk === 1'b1 && host_clk !== last_clk) begin
       last_rise_ns = $realtime;
     end
-    if (host_clk === 1'b0 && host_clk !== last_clk) begin
+    if (!domain_reset && host_clk === 1'b0 && host_clk !== last_clk) begin
       last_fall_ns = $realtime;
     end
     last_clk = host_clk;
@@ -220,14 +217,25 @@ module host_monitor (
     end
     packet.delete();
     packet_length = 0;
-    epoch++;
     expected_sequence = 0;
     first_rise_ns = -1.0;
+    last_rise_ns = -1.0;
+    last_fall_ns = -1.0;
   endtask
+
+  // Pin trace for debugging, +trace_ns=<end time>
+  realtime trace_ns = 0.0;
+
+  initial begin
+    void'($value$plusargs("trace_ns=%f", trace_ns));
+  end
 
   // Nibble capture
   always @(posedge host_clk) begin
-    if (!domain_reset) begin
+    if ($realtime < trace_ns) begin
+      $display("[%0.1f ns] host nibble %h frame %b", $realtime, host_data, host_frame);
+    end
+    if (armed && !domain_reset) begin
       if (restart_window && host_frame === 1'b1 && last_nibble_ns >= 0.0 &&
           $realtime - last_nibble_ns > 8.5 * period_ns) begin
         restart();
@@ -248,7 +256,6 @@ module host_monitor (
                          host_frame));
         end
       end
-      nibble_count++;
       if (host_frame === 1'b1) begin
         if (packet_length > 0) begin
           fail($sformatf("host_frame inside a packet of type %0d at nibble %0d", packet[0], packet_length));
@@ -270,27 +277,11 @@ module host_monitor (
           finish_packet();
         end
       end else begin
-        idle_count++;
         if (host_data !== 4'h0) begin
           fail($sformatf("idle nibble %h", host_data));
         end
       end
     end
   end
-
-  function automatic int data_count(input int station);
-    int count = 0;
-    foreach (data_q[i]) begin
-      if (data_q[i].station == station) begin
-        count++;
-      end
-    end
-    return count;
-  endfunction
-
-  task automatic clear();
-    status_q.delete();
-    data_q.delete();
-  endtask
 
 endmodule

@@ -18,7 +18,7 @@ module jtag_driver (
   initial begin
     jtag_tms    = 1'b1;
     jtag_tdi    = 1'b0;
-    jtag_trst_n = 1'b0;
+    jtag_trst_n = 1'b1;
   end
 
   // One TCK cycle

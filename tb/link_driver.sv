@@ -16,7 +16,6 @@ module link_driver (
   logic       auto_fill = 1'b0;
   longint     sent_words = 0;
   longint     sent_strobes = 0;
-  longint     starved_cycles = 0;
   int         fill_count = 0;
   int         fill_packet_every = 0;
   realtime    last_strobe_ns = 0.0;
@@ -42,7 +41,6 @@ module link_driver (
         end
       end else begin
         {tnr_frame, tnr_data} = 9'h000;
-        starved_cycles++;
       end
     end else begin
       {tnr_frame, tnr_data} = 9'h000;

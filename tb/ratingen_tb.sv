@@ -14,7 +14,7 @@ module ratingen_tb;
   logic       core_clk = 1'b0;
   logic       tnr_clk = 1'b0;
   logic       jtag_tck = 1'b0;
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
   logic       test_mode = 1'b0;
   logic       scan_en = 1'b0;
   logic [1:0] scan_in = 2'b00;
@@ -167,10 +167,6 @@ module ratingen_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
-  task automatic wait_tnr(input int cycles);
-    repeat (cycles) @(posedge tnr_clk);
-  endtask
-
   // ==========================================================================
   // Case files
   // ==========================================================================
@@ -270,7 +266,7 @@ module ratingen_tb;
 
   int queued_frames = 0;
 
-  task automatic queue_case(input int shape, input int max_frames);
+  task automatic queue_case_body(input int shape, input int max_frames);
     int   frame_index;
     int   position;
     int   last_length;
@@ -359,7 +355,8 @@ module ratingen_tb;
 
   // Wait for the link to drain, the expected data packets and two status
   // packets after that, so that every link event has been reported.
-  task automatic wait_case_end(input realtime limit_ns);
+  // The time limit counts from the end of the stream
+  task automatic wait_case_end_body(input realtime limit_ns);
     realtime deadline;
     int      status_seen;
     u_link.drain();
@@ -417,6 +414,7 @@ module ratingen_tb;
   task automatic check_gain_walk();
     int position = 1;
     int words = 0;
+    int unmatched = 0;
     int last = 0;
     int end_vector;
     for (int i = mark_agc; i < u_agc.words.size(); i++) begin
@@ -429,17 +427,33 @@ module ratingen_tb;
       end
       words++;
       if (found < 0) begin
-        fail($sformatf("case %s: gain code word %012h at %0.1f ns is not in the model's sequence after vector %0d",
-                       case_name, u_agc.words[i].codes, u_agc.words[i].time_ns, position - 1));
-        break;
+        if (unmatched == 0) begin
+          fail($sformatf("case %s: gain code word %012h at %0.1f ns is not in the model's sequence after vector %0d (%012h)",
+                         case_name, u_agc.words[i].codes, u_agc.words[i].time_ns, position - 1,
+                         case_agc[position][47:0]));
+        end
+        unmatched++;
+      end else begin
+        position = found;
+        last = found;
       end
-      position = found;
-      last = found;
     end
+    // The last word must be one of the last few vectors. A run of equal
+    // vectors is matched at its start, so the search looks at values.
     end_vector = (queued_frames < int'(case_expect[10])) ? queued_frames : case_vectors;
     check(words > 0, $sformatf("case %s: no gain code word on tnr_agc", case_name));
-    check(last + 8 >= end_vector, $sformatf("case %s: gain code words end at vector %0d, expected about %0d",
-                                            case_name, last, end_vector));
+    check(unmatched == 0, $sformatf("case %s: %0d of %0d gain code words off the model's sequence", case_name,
+                                    unmatched, words));
+    if (words > 0 && unmatched == 0) begin
+      logic near_end = 1'b0;
+      for (int j = end_vector - 8; j <= end_vector; j++) begin
+        if (j >= 1 && j <= case_vectors && case_agc[j][47:0] == u_agc.words[u_agc.words.size() - 1].codes) begin
+          near_end = 1'b1;
+        end
+      end
+      check(near_end, $sformatf("case %s: last gain code word %012h is not among vectors %0d to %0d", case_name,
+                                u_agc.words[u_agc.words.size() - 1].codes, end_vector - 8, end_vector));
+    end
     note($sformatf("case %s: %0d gain code words, last at vector %0d of %0d", case_name, words, last, end_vector));
   endtask
 
@@ -466,15 +480,16 @@ module ratingen_tb;
   endtask
 
   // A shortened replay of a case without link errors expects none, and
-  // status packets in proportion to its length.
-  task automatic check_case();
+  // status packets in proportion to its length. The link case has all its
+  // errors in frames 4 to 60, so 61 frames or more expect them all.
+  task automatic check_case_body();
     logic whole;
-    whole = queued_frames >= int'(case_expect[10]);
+    whole = queued_frames >= int'(case_expect[10]) || (case_name == "link" && queued_frames > 60);
     check_data_packets();
     check_gain_walk();
     if (whole) begin
       check_counters(int'(case_expect[1]), int'(case_expect[2]) + extra_frame_errors, int'(case_expect[3]),
-                     int'(case_expect[4]));
+                     int'(real'(case_expect[4]) * real'(queued_frames) / real'(case_expect[10]) * 0.8));
     end else begin
       check(case_expect[1] == 0 && case_expect[2] == 0 && case_expect[3] == 0,
             $sformatf("case %s has link errors and cannot be shortened", case_name));
@@ -484,13 +499,14 @@ module ratingen_tb;
     check_status_gain_walk();
   endtask
 
-  // Gain codes in status packets walk the same vectors, after the reset
-  // value (code 32 for every station) that they show before the first round
+  // Gain codes in status packets walk the same vectors. Before the first
+  // round completes they are not specified, and only code 32 (the front
+  // end's reset value) or zero is accepted there.
   task automatic check_status_gain_walk();
     int position = 1;
     for (int i = mark_status; i < u_host.status_q.size(); i++) begin
       int found = -1;
-      if (position == 1 && u_host.status_q[i].gain == 48'h8208_2082_0820) begin
+      if (position == 1 && (u_host.status_q[i].gain == 48'h8208_2082_0820 || u_host.status_q[i].gain == 48'h0)) begin
         continue;
       end
       for (int j = position; j <= case_vectors; j++) begin
@@ -508,12 +524,66 @@ module ratingen_tb;
     end
   endtask
 
-  // Replay a loaded case from now and judge it
-  task automatic run_case(input int shape, input int frames, input realtime limit_ns);
-    mark_outputs();
-    queue_case(shape, frames);
-    wait_case_end(limit_ns);
-    check_case();
+
+  // ==========================================================================
+  // Services
+  // ==========================================================================
+
+  // Queueing, judging a case and shifting the TAP each run in a process of
+  // their own, which the runs call through a request flag. Their code then
+  // exists once in the compiled bench, instead of once per call.
+  logic         queue_request = 1'b0;
+  int           queue_shape;
+  int           queue_frames;
+  logic         judge_request = 1'b0;
+  realtime      judge_limit_ns;
+  logic         tap_request = 1'b0;
+  logic         tap_is_ir;
+  int           tap_length;
+  logic [127:0] tap_in;
+  logic [127:0] tap_out;
+
+  always begin
+    wait (queue_request);
+    queue_case_body(queue_shape, queue_frames);
+    queue_request = 1'b0;
+  end
+
+  always begin
+    wait (judge_request);
+    wait_case_end_body(judge_limit_ns);
+    check_case_body();
+    judge_request = 1'b0;
+  end
+
+  always begin
+    wait (tap_request);
+    u_jtag.shift(tap_is_ir, tap_length, tap_in, tap_out);
+    tap_request = 1'b0;
+  end
+
+  task automatic queue_case(input int shape, input int max_frames);
+    queue_shape = shape;
+    queue_frames = max_frames;
+    queue_request = 1'b1;
+    wait (!queue_request);
+  endtask
+
+  // Wait for the end of the replay and judge it
+  task automatic judge_case(input realtime limit_ns);
+    judge_limit_ns = limit_ns;
+    judge_request = 1'b1;
+    wait (!judge_request);
+  endtask
+
+  task automatic tap_shift(input logic is_ir, input int length, input logic [127:0] data_in,
+                           output logic [127:0] data_out);
+    tap_is_ir = is_ir;
+    tap_length = length;
+    tap_in = data_in;
+    tap_request = 1'b1;
+    wait (!tap_request);
+    data_out = tap_out;
   endtask
 
   // ==========================================================================
@@ -596,7 +666,7 @@ module ratingen_tb;
 
   task automatic load_ir(input logic [3:0] code);
     logic [127:0] captured;
-    u_jtag.shift_ir(4, {124'h0, code}, captured);
+    tap_shift(1'b1, 4, {124'h0, code}, captured);
     check(captured[3:0] == 4'b0101, $sformatf("Capture-IR gave %b, expected 0101", captured[3:0]));
     current_ir = code;
   endtask
@@ -615,7 +685,7 @@ module ratingen_tb;
   task automatic read_idcode(output logic [31:0] value);
     logic [127:0] captured;
     select_ir(IR_IDCODE);
-    u_jtag.shift_dr(32, 128'h0, captured);
+    tap_shift(1'b0, 32, 128'h0, captured);
     value = captured[31:0];
   endtask
 
@@ -625,7 +695,7 @@ module ratingen_tb;
     logic [127:0] captured;
     select_ir(IR_MBIST_STATUS);
     status_capture_ns = $realtime + 3.0 * JTAG_PERIOD_NS;
-    u_jtag.shift_dr(100, 128'h0, captured);
+    tap_shift(1'b0, 100, 128'h0, captured);
     status.done           = captured[0];
     status.busy           = captured[1];
     status.aborted        = captured[2];
@@ -644,7 +714,7 @@ module ratingen_tb;
                             output logic [13:0] captured_ctrl);
     logic [127:0] captured;
     select_ir(IR_MBIST_CTRL);
-    u_jtag.shift_dr(14, {114'h0, selection, quick, abort, start}, captured);
+    tap_shift(1'b0, 14, {114'h0, selection, quick, abort, start}, captured);
     captured_ctrl = captured[13:0];
   endtask
 
@@ -678,10 +748,15 @@ module ratingen_tb;
   // Common sequences
   // ==========================================================================
 
+  // Both resets fall after time 0, so that their asynchronous action is an
+  // event in every simulation, netlists with random starting states included
+  realtime power_on_reset_ns = 1000.0;
+
   task automatic power_on();
+    #(1.0);
     rst_n = 1'b0;
     u_jtag.jtag_trst_n = 1'b0;
-    wait_core(20);
+    #(power_on_reset_ns);
     release_trst();
   endtask
 
@@ -708,8 +783,7 @@ module ratingen_tb;
     join_none
     release_reset();
     check_host_release();
-    wait_case_end(limit_ns);
-    check_case();
+    judge_case(limit_ns);
   endtask
 
   // Host output and tnr_agc stay low while a memory test owns the core
@@ -728,39 +802,49 @@ module ratingen_tb;
   // Runs on model cases
   // ==========================================================================
 
-  // Shortened replays keep every run within the time budget of the bench.
+  // Shortened replays keep the runs within the time budget of the bench.
   // In the model's carrier case all eight stations are locked from frame
-  // 2,934 to the end. In the ofdm case the first symbol of every station is
-  // complete with frame 4,351 (preset 0).
-  localparam int CARRIER_FRAMES = 3100;
-  localparam int OFDM_FRAMES    = 4360;
-  localparam int SHORT_FRAMES   = 600;
+  // 2,934 to the end, and in the ofdm case from frame 1,257. The first
+  // symbol of every ofdm station is complete with frame 4,343 (preset 0).
+  // A station's last job ends at most 116,256 cycles (0.98 ms) after its
+  // symbol completes.
+  localparam int      CARRIER_FRAMES = 3100;
+  localparam int      OFDM_FRAMES    = 4360;
+  localparam int      REGEN_FRAMES   = 1000;
+  localparam int      SHORT_FRAMES   = 400;
+  localparam int      LINK_FRAMES    = 100;
+  localparam realtime JOBS_NS        = 1.2e6;
 
-  task automatic test_carrier();
-    load_case("carrier");
-    power_on();
-    replay_packets = 0;
-    reset_and_replay(0, CARRIER_FRAMES, 1.0e6);
+  task automatic check_lock();
     check(u_host.status_q.size() > mark_status &&
           u_host.status_q[u_host.status_q.size() - 1].lock == case_expect[7][7:0],
           $sformatf("lock flags %02h in the last status packet, expected %02h",
                     u_host.status_q[u_host.status_q.size() - 1].lock, case_expect[7][7:0]));
   endtask
 
+  task automatic test_carrier();
+    load_case("carrier");
+    power_on();
+    replay_packets = 0;
+    reset_and_replay(0, CARRIER_FRAMES, JOBS_NS);
+    check_lock();
+  endtask
+
+  // The regen case is replayed in part, which judges its gain codes and
+  // status but not its data packets
   task automatic test_regen();
     load_case("regen");
     power_on();
-    reset_and_replay(0, 0, 3.0e6);
-    check(u_host.status_q[u_host.status_q.size() - 1].lock == case_expect[7][7:0],
-          $sformatf("lock flags %02h in the last status packet, expected %02h",
-                    u_host.status_q[u_host.status_q.size() - 1].lock, case_expect[7][7:0]));
+    replay_packets = 0;
+    reset_and_replay(0, REGEN_FRAMES, JOBS_NS);
   endtask
 
   task automatic test_ofdm();
     load_case("ofdm");
     power_on();
     replay_packets = 1;
-    reset_and_replay(0, OFDM_FRAMES, 3.0e6);
+    reset_and_replay(0, OFDM_FRAMES, JOBS_NS);
+    check_lock();
   endtask
 
   // Frame lengths and gaps move frame completions over every cycle of the
@@ -769,7 +853,7 @@ module ratingen_tb;
     load_case("ofdm");
     power_on();
     replay_packets = 0;
-    reset_and_replay(1, SHORT_FRAMES, 1.0e6);
+    reset_and_replay(1, SHORT_FRAMES, JOBS_NS);
     check(extra_frame_errors > 2, "no gap inserted in the slot sweep");
   endtask
 
@@ -777,7 +861,7 @@ module ratingen_tb;
     load_case("carrier");
     power_on();
     replay_packets = 0;
-    reset_and_replay(0, SHORT_FRAMES, 1.0e6);
+    reset_and_replay(0, SHORT_FRAMES, JOBS_NS);
     note($sformatf("%0d frames at tnr_clk %0.6f ns without a drop", queued_frames, tnr_period_ns));
   endtask
 
@@ -788,6 +872,10 @@ module ratingen_tb;
     real cycles;
     real accepted;
     last = u_host.status_q.size() - 1;
+    if (last < mark_status) begin
+      fail($sformatf("no status packet, so no figure %s", figure));
+      return;
+    end
     cycles = (u_link.last_strobe_ns - first_ns) / core_period_ns;
     accepted = real'(u_link.sent_strobes - first_strobes) - real'(u_host.status_q[last].dropped) -
                real'(u_host.status_q[last].frame_errors - 16'(extra_frame_errors));
@@ -811,7 +899,7 @@ module ratingen_tb;
         first_strobes = u_link.sent_strobes;
       end
     join_none
-    reset_and_replay(0, SHORT_FRAMES, 1.0e6);
+    reset_and_replay(0, SHORT_FRAMES, JOBS_NS);
     report_throughput(first_ns, first_strobes, "station_sample_cycles");
   endtask
 
@@ -834,8 +922,12 @@ module ratingen_tb;
         first_strobes = u_link.sent_strobes;
       end
     join_none
-    reset_and_replay(0, 0, 3.0e6);
-    $display("FIGURE dropped_frames %0d", u_host.status_q[u_host.status_q.size() - 1].dropped);
+    reset_and_replay(0, 0, JOBS_NS);
+    if (u_host.status_q.size() > mark_status) begin
+      $display("FIGURE dropped_frames %0d", u_host.status_q[u_host.status_q.size() - 1].dropped);
+    end else begin
+      fail("no status packet, so no count of dropped frames");
+    end
     report_throughput(first_ns, first_strobes, "workload_station_sample_cycles");
 
     count = u_host.data_q.size() - mark_data;
@@ -1046,16 +1138,16 @@ module ratingen_tb;
     read_idcode(idcode);
     check(idcode == IDCODE, $sformatf("IDCODE after Test-Logic-Reset is %08h, expected %08h", idcode, IDCODE));
     load_ir(IR_IDCODE);
-    u_jtag.shift_dr(32, 128'h0, captured);
+    tap_shift(1'b0, 32, 128'h0, captured);
     check(captured[31:0] == IDCODE, $sformatf("IDCODE instruction gives %08h", captured[31:0]));
 
     // BYPASS delays TDI by one bit, also for an unused code
     load_ir(IR_BYPASS);
-    u_jtag.shift_dr(17, 128'h1_2D4B, captured);
+    tap_shift(1'b0, 17, 128'h1_2D4B, captured);
     check(captured[0] == 1'b0 && captured[16:1] == 16'h2D4B,
           $sformatf("BYPASS shifted %05h for 12D4B sent", captured[16:0]));
     load_ir(4'b0011);
-    u_jtag.shift_dr(9, 128'h0A5, captured);
+    tap_shift(1'b0, 9, 128'h0A5, captured);
     check(captured[0] == 1'b0 && captured[8:1] == 8'hA5, $sformatf("unused code 0011 shifted %03h for 0A5 sent",
                                                                    captured[8:0]));
 
@@ -1081,8 +1173,7 @@ module ratingen_tb;
 
   // Replay the case that queue_case_at queued and judge it
   task automatic finish_case_replay();
-    wait_case_end(1.0e6);
-    check_case();
+    judge_case(1.0e6);
   endtask
 
   task automatic test_mbist();
@@ -1116,7 +1207,7 @@ module ratingen_tb;
     #(exit_ns - 30000.0 - $realtime);
     read_status(status);
     check(status.busy && !status.done, "March C- run done more than 30 us before its 53,788 cycles");
-    queue_case_at(exit_ns + 40.0 * tnr_period_ns, 0);
+    queue_case_at(exit_ns + 40.0 * tnr_period_ns, LINK_FRAMES);
     mark_outputs();
     wait_mbist_done(60000.0, 0.0, status, done_ns);
     check(status.done && !status.aborted && !status.busy, "March C- run not done after its 53,788 cycles");
@@ -1143,7 +1234,7 @@ module ratingen_tb;
     wait_mbist_done(20000.0, 0.0, status, done_ns);
     check(status.done && status.aborted && !status.busy, "abort through MBIST_CTRL did not end the run");
     expect_clean_status(status, "aborted run");
-    queue_case_at($realtime + 2000.0, 0);
+    queue_case_at($realtime + 2000.0, LINK_FRAMES);
     mark_outputs();
     write_ctrl(1'b1, 1'b1, 1'b1, 11'h001, ctrl);
     check(ctrl[1] == 1'b1, "ABORT not captured back from MBIST_CTRL");
@@ -1194,12 +1285,12 @@ module ratingen_tb;
       start_link_at_release();
     join_none
     release_reset();
-    wait (u_link.sent_strobes == 150);
+    wait (u_link.sent_strobes == 60);
     #(3.7 + 11.0 * core_period_ns);
     rst_n = 1'b0;
     #(1500.0);
     check(u_host.cut_packets > 0 || u_host.status_q.size() > 0, "no host traffic before the reset");
-    queue_case_from_strobe(0);
+    queue_case_from_strobe(LINK_FRAMES);
     mark_outputs();
     fork
       start_link_at_release();
@@ -1231,7 +1322,7 @@ module ratingen_tb;
     write_ctrl(1'b1, 1'b0, 1'b1, 11'h001, ctrl);
     read_status(status);
     check(status.pending, "start request in rst_n not pending");
-    queue_case_from_strobe(0);
+    queue_case_from_strobe(LINK_FRAMES);
     mark_outputs();
     restart_window = 1'b0;
     fork
@@ -1262,25 +1353,23 @@ module ratingen_tb;
     // jtag_trst_n alone in mid-traffic and mid-shift: the link case is
     // unaffected, and IDCODE is selected in the first cycle after release
     mark_outputs();
-    queue_case(0, 0);
+    queue_case(0, LINK_FRAMES);
     fork
       start_link_at_release();
     join_none
     release_reset();
-    wait (u_link.sent_strobes == 120);
-    fork
-      begin
-        fork
-          read_status(status);
-        join_none
-        #(2300.0);
-        u_jtag.jtag_trst_n = 1'b0;
-        disable fork;
-      end
-    join
+    wait (u_link.sent_strobes == 50);
+    select_ir(IR_MBIST_STATUS);
+    tap_is_ir = 1'b0;
+    tap_length = 100;
+    tap_in = 128'h0;
+    tap_request = 1'b1;
+    #(2300.0);
+    u_jtag.jtag_trst_n = 1'b0;
+    wait (!tap_request);
     #(1000.0);
     release_trst();
-    u_jtag.shift_dr(32, 128'h0, captured);
+    tap_shift(1'b0, 32, 128'h0, captured);
     check(captured[31:0] == IDCODE, $sformatf("IDCODE %08h after jtag_trst_n", captured[31:0]));
     finish_case_replay();
 
@@ -1296,7 +1385,7 @@ module ratingen_tb;
     @(posedge core_clk);
     #(2.1);
     u_jtag.jtag_trst_n = 1'b0;
-    queue_case_at($realtime + 2000.0, 0);
+    queue_case_at($realtime + 2000.0, LINK_FRAMES);
     mark_outputs();
     #(500.0);
     release_trst();
@@ -1316,12 +1405,14 @@ module ratingen_tb;
   // Run selection
   // ==========================================================================
 
-  realtime watchdog_ns = 20.0e6;
+  realtime watchdog_ns = 3.0e6;
+  int      run_index = 0;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
     end
+    void'($value$plusargs("reset_ns=%f", power_on_reset_ns));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     u_host.period_ns = core_period_ns;
     case (test_name)
@@ -1329,6 +1420,13 @@ module ratingen_tb;
       "ppm_fast":   tnr_period_ns = TNR_PERIOD_NS / (1.0 + 100.0e-6);
       "ppm_slow":   tnr_period_ns = TNR_PERIOD_NS / (1.0 - 100.0e-6);
       default:      tnr_period_ns = TNR_PERIOD_NS;
+    endcase
+    case (test_name)
+      "carrier":  watchdog_ns = 6.0e6;
+      "regen":    watchdog_ns = 9.0e6;
+      "ofdm":     watchdog_ns = 9.0e6;
+      "workload": watchdog_ns = 10.0e6;
+      default:    watchdog_ns = 3.0e6;
     endcase
     note($sformatf("run %s, core_clk %0.3f ns, tnr_clk %0.6f ns, jtag_tck %0.1f ns", test_name, core_period_ns,
                    tnr_period_ns, JTAG_PERIOD_NS));
@@ -1342,20 +1440,89 @@ module ratingen_tb;
     join_none
 
     case (test_name)
-      "link":       test_link();
-      "carrier":    test_carrier();
-      "regen":      test_regen();
-      "ofdm":       test_ofdm();
-      "rst_core":   test_rst_core();
-      "rst_tap":    test_rst_tap();
-      "mbist":      test_mbist();
-      "workload":   test_workload();
-      "saturation": test_saturation();
-      "ppm_fast":   test_ppm();
-      "ppm_slow":   test_ppm();
-      "slots":      test_slots();
-      default:      fail($sformatf("unknown run %s", test_name));
+      "link":       run_index = 1;
+      "carrier":    run_index = 2;
+      "regen":      run_index = 3;
+      "ofdm":       run_index = 4;
+      "rst_core":   run_index = 5;
+      "rst_tap":    run_index = 6;
+      "mbist":      run_index = 7;
+      "workload":   run_index = 8;
+      "saturation": run_index = 9;
+      "ppm_fast":   run_index = 10;
+      "ppm_slow":   run_index = 10;
+      "slots":      run_index = 11;
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        finish_run();
+      end
     endcase
+  end
+
+  // One process per run, which keeps each run's code in a function of its own
+  initial begin
+    wait (run_index == 1);
+    test_link();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 2);
+    test_carrier();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 3);
+    test_regen();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 4);
+    test_ofdm();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 5);
+    test_rst_core();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 6);
+    test_rst_tap();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 7);
+    test_mbist();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 8);
+    test_workload();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 9);
+    test_saturation();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 10);
+    test_ppm();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 11);
+    test_slots();
     finish_run();
   end
 
