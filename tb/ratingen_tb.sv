@@ -234,10 +234,29 @@ module ratingen_tb;
       case_expect[i] = 32'h0;
     end
     $readmemh({directory, "expect.mem"}, case_expect);
+    spoil_case();
     note($sformatf("case %s: %0d link words, %0d gain code vectors, data packets %0d %0d %0d %0d %0d %0d %0d %0d",
                    name, case_words, case_vectors, case_nibbles[0] / 520, case_nibbles[1] / 520,
                    case_nibbles[2] / 520, case_nibbles[3] / 520, case_nibbles[4] / 520, case_nibbles[5] / 520,
                    case_nibbles[6] / 520, case_nibbles[7] / 520));
+  endtask
+
+  // +spoil=<item> alters one expected value, to see the check that reads it
+  // fail: nibble (first data nibble of station 0), vector (first gain code
+  // vector), counter (frame errors) or lock (lock flags)
+  task automatic spoil_case();
+    string item;
+    if (!$value$plusargs("spoil=%s", item)) begin
+      return;
+    end
+    case (item)
+      "nibble":  case_host[1] = case_host[1] ^ 32'h1;
+      "vector":  case_agc[1] = case_agc[1] ^ 64'h1;
+      "counter": case_expect[2] = case_expect[2] + 1;
+      "lock":    case_expect[7] = case_expect[7] ^ 32'h1;
+      default:   fail($sformatf("unknown item %s to spoil", item));
+    endcase
+    note($sformatf("expected %s of case %s altered on purpose", item, case_name));
   endtask
 
   function automatic logic [3:0] expected_nibble(input int station, input int index);
