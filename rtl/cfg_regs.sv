@@ -110,9 +110,14 @@ module cfg_regs #(
 
   assign latch_enable = round_start && link_pkt_valid;
 
+  // Gated flops also take the clock in reset, so that they leave it on a clock edge with their reset value
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   clk_gate u_latch_gate (
     .clk         (clk),
-    .enable      (latch_enable),
+    .enable      (latch_enable || in_reset),
     .test_enable (test_enable),
     .gclk        (latch_clk)
   );
@@ -193,14 +198,14 @@ module cfg_regs #(
 
     clk_gate u_shadow_gate (
       .clk         (clk),
-      .enable      (hit[r]),
+      .enable      (hit[r] || in_reset),
       .test_enable (test_enable),
       .gclk        (shadow_clk)
     );
 
     clk_gate u_live_gate (
       .clk         (clk),
-      .enable      (apply[GROUP] && group_dirty[GROUP]),
+      .enable      ((apply[GROUP] && group_dirty[GROUP]) || in_reset),
       .test_enable (test_enable),
       .gclk        (live_clk)
     );

@@ -161,7 +161,9 @@ a registered strobe ``nco_load[s]`` or ``sym_load[s]``, high in the first cycle 
 output. Two writes of one packet to such a register therefore give one strobe, with the later value.
 
 Every shadow and every live register is clocked through its own ``clk_gate``, enabled by its decoded address or by
-its group's strobe, and both copies reset asynchronously to the register's reset value. Only defined bits are
+its group's strobe, and both copies reset asynchronously to the register's reset value. The gates of ``cfg_regs``
+are also enabled while ``rst_n`` is low, so that every register is clocked in reset and holds its reset value even
+in a simulator that starts the reset low without an edge. Only defined bits are
 stored (4 bits of ST_CTRL, 9 of SYM_POS, 13 of HOST_CTRL), and the other output bits are 0. The second copy costs
 about 1,000 flops. Applying five writes in the strobe cycle instead would put a five-way multiplexer on every
 register bit, about twice as many cells. The parameters are given below.
