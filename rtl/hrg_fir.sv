@@ -1,6 +1,6 @@
 // ============================================================================
 // hrg_fir.sv
-// Envelope FIR with partial words and four MAC lanes
+// Envelope FIR with partial words and MAC lanes
 // ============================================================================
 
 module hrg_fir
@@ -34,10 +34,46 @@ module hrg_fir
   localparam int CENTRE = (ENV_TAPS - 1) / 2;
   localparam int LAST_CYCLE = 18;
 
+  // Taps of lane L, k = 4 step + L
+  function automatic int lane_taps(input int lane);
+    return (ENV_TAPS - 1 - lane) / 4 + 1;
+  endfunction
+
+  // First free MAC cycle of lanes 1 to 3, whatever the phase
+  function automatic int drain_free(input int lane);
+    return lane_taps(lane) + 1;
+  endfunction
+
+  // Lane 0 steps taken over by lanes 1 to 3 in their free cycles, in order
+  function automatic int drain_start(input int lane);
+    int first;
+    first = 0;
+    for (int l = 1; l < lane; l++) begin
+      first = first + LAST_CYCLE + 1 - drain_free(l);
+    end
+    return (first < lane_taps(0)) ? first : lane_taps(0);
+  endfunction
+
+  function automatic int drain_length(input int lane);
+    int room;
+    room = LAST_CYCLE + 1 - drain_free(lane);
+    return (drain_start(lane) + room < lane_taps(0)) ? room : lane_taps(0) - drain_start(lane);
+  endfunction
+
+  function automatic int drain_position(input int lane);
+    return drain_free(lane) - 1 - drain_start(lane);
+  endfunction
+
+  // Lane 0 goes through a delay line when the free cycles of the other lanes hold all of its taps
+  localparam bit DEFER = drain_start(3) + drain_length(3) == lane_taps(0);
+  localparam int FIRST_MAC = DEFER ? 1 : 0;
+  localparam int DELAY_DEPTH = DEFER ? drain_position(1) + 1 : 1;
+
   logic [47:0]        partial [0:7];
   logic [63:0]        current_word;
   logic [1:0]         start_phase;
 
+  logic [15:0]        newest_hold;
   logic [63:0]        word_hold;
   logic [2:0]         job_station;
   logic [4:0]         job_word;
@@ -57,19 +93,21 @@ module hrg_fir
   logic [6:0]         lane_tap [0:3];
   logic [1:0]         lane_slice [0:3];
   logic               lane_used [0:3];
+  logic               lane_drain [0:3];
 
   logic               index_valid;
   logic               index_first;
   logic               index_last;
   logic [3:0]         index_used;
+  logic [3:0]         index_drain;
   logic [4:0]         index_step [0:3];
   logic [1:0]         index_slice [0:3];
 
+  logic signed [15:0] lane_sample [0:3];
+  logic signed [15:0] lane_operand_coef [0:3];
+  logic signed [15:0] history [0:DELAY_DEPTH-1];
   logic               data_valid;
-  logic               data_first;
   logic               data_last;
-  logic signed [15:0] data_sample [0:3];
-  logic signed [15:0] data_coef [0:3];
 
   logic               product_last;
   logic               acc_last;
@@ -79,16 +117,26 @@ module hrg_fir
   logic signed [37:0] lane_sum;
   logic signed [18:0] rounded;
 
-  // Coefficient of tap 4 step + lane, folded onto the symmetric bank
-  function automatic logic [15:0] lane_coef(input int lane, input logic [4:0] step, input logic [NCOEF*16-1:0] bank);
+  // Coefficient of tap 4 step + lane, or of lane 0 tap 4 step when draining, folded onto the symmetric bank
+  function automatic logic [15:0] lane_coef(input int lane, input logic [4:0] step, input logic drain,
+                                            input logic [NCOEF*16-1:0] bank);
     int tap;
     int index;
     lane_coef = 16'd0;
     for (int q = 0; q < 19; q++) begin
       tap = 4 * q + lane;
       index = (tap <= CENTRE) ? tap : ENV_TAPS - 1 - tap;
-      if (step == 5'(q) && index >= 0) begin
+      if (!drain && step == 5'(q) && index >= 0) begin
         lane_coef = bank[16*index +: 16];
+      end
+    end
+    if (DEFER && lane > 0) begin
+      for (int q = drain_start(lane); q < drain_start(lane) + drain_length(lane); q++) begin
+        tap = 4 * q;
+        index = (tap <= CENTRE) ? tap : ENV_TAPS - 1 - tap;
+        if (drain && step == 5'(q)) begin
+          lane_coef = bank[16*index +: 16];
+        end
       end
     end
   endfunction
@@ -119,10 +167,13 @@ module hrg_fir
     end
   end
 
+  // The newest ring entry holds the lower three slices of the current word until the next job starts
+  assign word_hold = {newest_hold, partial[7]};
+
   // Job registers and sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_hold <= 64'd0;
+      newest_hold <= 16'd0;
       job_station <= 3'd0;
       job_word <= 5'd0;
       job_phase <= 2'd0;
@@ -131,7 +182,7 @@ module hrg_fir
       seq_active <= 1'b0;
       seq_cycle <= 5'd0;
     end else if (start) begin
-      word_hold <= current_word;
+      newest_hold <= current_word[63:48];
       job_station <= start_station;
       job_word <= start_count[6:2];
       job_phase <= start_phase;
@@ -167,7 +218,8 @@ module hrg_fir
     end
   end
 
-  // Lane L takes the slice whose tap is L mod 4, so it only needs every fourth coefficient
+  // Lane L takes the slice whose tap is L mod 4, so it only needs every fourth coefficient.
+  // In its drain cycles a lane takes a lane 0 tap from the delay line instead.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_step[lane] = (lane > int'(job_phase)) ? seq_cycle - 5'd1 : seq_cycle;
@@ -176,6 +228,15 @@ module hrg_fir
       lane_used[lane] = !(lane > int'(job_phase) && seq_cycle == 5'd0)
                         && lane_tap[lane] <= 7'(ENV_TAPS - 1)
                         && (job_wrapped || lane_tap[lane] <= job_count);
+      lane_drain[lane] = 1'b0;
+      if (DEFER && lane > 0) begin
+        lane_drain[lane] = seq_active
+                           && seq_cycle >= 5'(drain_free(lane))
+                           && seq_cycle < 5'(drain_free(lane) + drain_length(lane));
+        if (lane_drain[lane]) begin
+          lane_step[lane] = seq_cycle - 5'(drain_free(lane) - drain_start(lane));
+        end
+      end
     end
   end
 
@@ -185,6 +246,7 @@ module hrg_fir
       index_first <= 1'b0;
       index_last <= 1'b0;
       index_used <= 4'd0;
+      index_drain <= 4'd0;
       for (int lane = 0; lane < 4; lane++) begin
         index_step[lane] <= 5'd0;
         index_slice[lane] <= 2'd0;
@@ -195,6 +257,7 @@ module hrg_fir
       index_last <= seq_active && seq_cycle == 5'(LAST_CYCLE);
       for (int lane = 0; lane < 4; lane++) begin
         index_used[lane] <= lane_used[lane];
+        index_drain[lane] <= lane_drain[lane];
         index_step[lane] <= lane_step[lane];
         index_slice[lane] <= lane_slice[lane];
       end
@@ -202,43 +265,64 @@ module hrg_fir
   end
 
   // Operands: current word first, then ENV words two cycles after their read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      data_valid <= 1'b0;
-      data_first <= 1'b0;
-      data_last <= 1'b0;
-      for (int lane = 0; lane < 4; lane++) begin
-        data_sample[lane] <= 16'sd0;
-        data_coef[lane] <= 16'sd0;
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (index_drain[lane]) begin
+        lane_sample[lane] = history[drain_position(lane)];
+      end else if (!index_used[lane]) begin
+        lane_sample[lane] = 16'sd0;
+      end else if (index_first) begin
+        lane_sample[lane] = word_hold[16*index_slice[lane] +: 16];
+      end else begin
+        lane_sample[lane] = env_dout[16*index_slice[lane] +: 16];
       end
-    end else begin
-      data_valid <= index_valid;
-      data_first <= index_first;
-      data_last <= index_last;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (!index_used[lane]) begin
-          data_sample[lane] <= 16'sd0;
-        end else if (index_first) begin
-          data_sample[lane] <= word_hold[16*index_slice[lane] +: 16];
-        end else begin
-          data_sample[lane] <= env_dout[16*index_slice[lane] +: 16];
-        end
-        data_coef[lane] <= lane_coef(lane, index_step[lane], coef);
-      end
+      lane_operand_coef[lane] = lane_coef(lane, index_step[lane], index_drain[lane], coef);
     end
   end
 
-  // MAC lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_valid <= 1'b0;
+      data_last <= 1'b0;
+    end else begin
+      data_valid <= index_valid;
+      data_last <= index_last;
+    end
+  end
+
+  // Lane 0 history, a delay line that shifts every cycle
+  if (DEFER) begin : g_history
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int i = 0; i < DELAY_DEPTH; i++) begin
+          history[i] <= 16'sd0;
+        end
+      end else begin
+        history[0] <= lane_sample[0];
+        for (int i = 1; i < DELAY_DEPTH; i++) begin
+          history[i] <= history[i-1];
+        end
+      end
+    end
+  end else begin : g_direct
+    assign history[0] = 16'sd0;
+  end
+
+  // MAC lanes, each registering its own operands
   for (genvar j = 0; j < 4; j++) begin : g_lane
-    hrg_mac u_mac (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (data_valid),
-      .in_first  (data_first),
-      .in_sample (data_sample[j]),
-      .in_coef   (data_coef[j]),
-      .acc       (lane_acc[j])
-    );
+    if (j >= FIRST_MAC) begin : g_mac
+      hrg_mac u_mac (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (index_valid),
+        .in_first  (index_first),
+        .in_sample (lane_sample[j]),
+        .in_coef   (lane_operand_coef[j]),
+        .acc       (lane_acc[j])
+      );
+    end else begin : g_deferred
+      assign lane_acc[j] = 36'sd0;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -296,7 +296,8 @@ cycle r then holds tap
 A tap is used only if 0 <= k <= N - 1 and the sample exists, that is if k <= n or the station's count has wrapped
 since it was enabled (section 7.7). All other taps contribute 0, whatever the memory returns. Slice j goes to lane
 (p - j) mod 4, so that lane L only sees taps with k mod 4 = L and selects its coefficient from a quarter of the
-bank.
+bank. Lane L holds n_L = (N - 1 - L) / 4 + 1 taps (integer division) and receives tap k = 4s + L in MAC cycle s, or
+in MAC cycle s + 1 if L > p.
 
 ENV word r is read only for r <= (N + 2 - p) / 4 (integer division), which gives at most 18 reads for N = 71. The
 write of a completed word takes the remaining cycle, and a job with p = 3 needs at most 17 reads, so the port window
@@ -305,11 +306,31 @@ of 19 cycles is enough over the accepted range of ENV_TAPS.
 7.5.3 FIR arithmetic
 ~~~~~~~~~~~~~~~~~~~~
 
-Tap k uses coefficient COEF[min(k, N - 1 - k)], so the (N + 1) / 2 registers hold a symmetric filter. Each lane
-multiplies its s16 sample by its s16 coefficient exactly, and the four lanes accumulate all products of the job
-exactly in 38 bits, which no set of coefficients can overflow. The output is
+Tap k uses coefficient COEF[min(k, N - 1 - k)], so the (N + 1) / 2 registers hold a symmetric filter. Each
+multiplier forms the exact product of an s16 sample and an s16 coefficient, and the lanes accumulate all products
+of the job exactly in 38 bits, which no set of coefficients can overflow. The output is
 
 * b[n] = sat16((acc + 2^18) >>> 19).
+
+Lanes 1 to 3 have a multiplier each, and lane 0 has its own only for N = 55 and above. For N = 49 to 53 the taps of
+lane 0 enter a delay line that shifts every cycle, and lanes 1 to 3 multiply them in their free MAC cycles n_L + 1
+to 18, which follow their own last tap. Each of these lanes takes a run of consecutive lane 0 steps from its first
+free cycle on, reading one fixed stage of the delay line, and lane 1 takes the first run. The tap of step s is in
+stage i during MAC cycle s + 1 + i. The runs at N = 49, where the delay line has 13 stages of 16 bits, are given
+below.
+
+====  ==============  =============  ==========  =====
+Lane  Own MAC cycles  Lane 0 steps   MAC cycles  Stage
+====  ==============  =============  ==========  =====
+1     0 to 12         0 to 5         13 to 18    12
+2     0 to 12         6 to 11        13 to 18    6
+3     0 to 12         12             13          0
+====  ==============  =============  ==========  =====
+
+Every coefficient is selected within MAC cycles 0 to 18, so the coefficient strobe of section 7.2.4 holds
+for every N. The symmetry is not used to add tap pairs ahead of the multipliers. The older tap of a pair arrives
+as many as 18 MAC cycles after the newer one, so the newer half of the window would have to be held, and at N = 71
+the 36 pair products would still fall into the last 10 MAC cycles.
 
 The filter has N odd, so its group delay D = (N - 1) / 2 is a whole number of samples (DR-8), and b[n] is the
 filtered envelope of sample n - D. D is 24 at the default N = 49 and 35 at N = 71.
