@@ -10,8 +10,16 @@ set core_period 8.398
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
+# The application ties test_mode low, so the clock multiplexers pass the
+# functional clocks and the reset synchronizers are not bypassed.
 set_case_analysis 0 [get_ports test_mode]
+
+# The application ties scan_en low, so every scan register takes its D input.
 set_case_analysis 0 [get_ports scan_en]
+
+# scan_in reaches only SCD pins, which a low scan_en deselects, so its value
+# is immaterial in this mode.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # ----------------------------------------------------------------------------
 # core_clk
@@ -83,13 +91,12 @@ set_output_delay {*}$tap -max 40.0 [get_ports jtag_tdo]
 set_output_delay {*}$tap -min 0.0 [get_ports jtag_tdo]
 
 # ----------------------------------------------------------------------------
-# Scan ports
+# Scan outputs
 # ----------------------------------------------------------------------------
-# The chains also run in this mode, so their ends get the shift budget on core_clk.
+# The chain ends are functional registers, and nothing outside samples them in
+# this mode. They are timed to the pin within the core period.
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 3.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 3.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------

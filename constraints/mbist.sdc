@@ -10,16 +10,26 @@ set core_period 8.398
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
+# test_mode and scan_en are low as in the application.
 set_case_analysis 0 [get_ports test_mode]
+
+# scan_en low deselects every SCD pin.
 set_case_analysis 0 [get_ports scan_en]
+
+# scan_in reaches only SCD pins, which a low scan_en deselects.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # MBIST is switched on by its TAP request register.
 set_case_analysis 1 [get_pins u_core.u_jtag_tap.request_q_reg/Q]
 
 # MBIST holds the tuner domain and the host output in reset for the whole
-# run, so tnr_clk is treated as stopped and both host divider outputs as low.
+# run, so tnr_clk is treated as stopped.
 set_case_analysis 0 [get_ports tnr_clk]
-set_case_analysis 0 [get_pins {u_core.u_host_tx.host_clk_q_reg/Q u_core.u_host_tx.launch_clk_q_reg/Q}]
+
+# The registers behind tnr_agc, host_clk, host_data and host_frame, and the
+# launch clock of the host boundary registers, stay low in that reset.
+set_case_analysis 0 [get_pins {u_core.u_tnr_agc_tx.tnr_agc_q_reg/Q u_core.u_host_tx.host_clk_q_reg/Q
+  u_core.u_host_tx.launch_clk_q_reg/Q u_core.u_host_tx.host_data_q*_reg/Q u_core.u_host_tx.host_frame_q_reg/Q}]
 
 # ----------------------------------------------------------------------------
 # core_clk
@@ -55,6 +65,15 @@ set_input_delay {*}$tap -max 40.0 [get_ports {jtag_tms jtag_tdi}]
 set_input_delay {*}$tap -min 0.0 [get_ports {jtag_tms jtag_tdi}]
 set_output_delay {*}$tap -max 40.0 [get_ports jtag_tdo]
 set_output_delay {*}$tap -min 0.0 [get_ports jtag_tdo]
+
+# ----------------------------------------------------------------------------
+# Scan outputs
+# ----------------------------------------------------------------------------
+# The chain ends are functional registers, and nothing outside samples them in
+# this mode. They are timed to the pin within the core period.
+set core [at_mean_arrival core_clk]
+set_output_delay {*}$core -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Crossings

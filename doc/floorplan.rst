@@ -35,8 +35,8 @@ Sized area                             2,569,889 um2       sum of the three line
 Core side                              2,202 um            square root of sized area / 0.53
 =====================================  ==================  ================================================
 
-Repair buffers, tie cells and the clock tree come on top. The placed design is held to 53% with a tolerance of
-1.5 points (Section 7).
+Tie cells and repair buffers come on top, most of them on the scan enable and reset trees. The placed design is
+held to between 52.5% and 56% (Section 7).
 
 1.2 Die
 -------
@@ -224,7 +224,7 @@ reaches. The floorplan check then reads the database and the flow settings. Its 
 ========================  ==================================================================================
 Target                    Held to
 ========================  ==================================================================================
-Utilization               0.53 +/- 0.015, cells and macros over the core
+Utilization               0.525 to 0.56, cells and macros over the core, sized at 0.53
 Keep-outs                 no row and, once legal, no cell within 40 um of a macro; a blockage over each
 Macro orientation         R0 or MX as in Section 3.1, pins to the side given there
 Pads                      13 per edge, signals and supply counts per edge as in Section 2

@@ -47,21 +47,26 @@ foreach cell [get_cells -filter "ref_name == $scan_flop" *] {
   dict set first_stage [sta::sta_to_db_inst $cell] $sampled
 }
 
-# Order along bands from south to north, east and west in turn
+# Order along bands from north to south, east and west in turn, so that the
+# last band runs westwards along the south edge towards the scan pads
 set placed {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_flop} continue
   lassign [$inst getLocation] x y
   set band [expr {int(($y / double($micron)) / $band_height)}]
-  set along [expr {$band % 2 ? -$x : $x}]
-  lappend placed [list $band $along $inst]
+  set along [expr {$band % 2 ? $x : -$x}]
+  lappend placed [list [expr {-$band}] $along $inst]
 }
 set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] { lindex $entry 2 }]
 
-# Stitch equal shares, keeping a synchronizer's first stage off every chain end
-set share [expr {int(ceil([llength $order] / double($chain_count)))}]
+# Registers are dealt to the chains in turn along that order, so both chains
+# follow the same path and end beside the scan pads. A synchronizer's first
+# stage is kept off every chain end.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lrange $order [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
+  set members {}
+  for {set index $chain} {$index < [llength $order]} {incr index $chain_count} {
+    lappend members [lindex $order $index]
+  }
   set last [expr {[llength $members] - 1}]
   while {[dict get $first_stage [lindex $members $last]]} {
     incr last -1

@@ -136,10 +136,35 @@ foreach name [array names macro] {
 # ----------------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------------
-# One tie cell serves up to the kit's fanout limit of neighbouring pins, since
-# every register without a reset holds RESET_B high through one.
-repair_tie_fanout -separation 5.0 -max_fanout 8 [lindex $tie_low 0]/[lindex $tie_low 1]
-repair_tie_fanout -separation 5.0 -max_fanout 8 [lindex $tie_high 0]/[lindex $tie_high 1]
+# Synthesis leaves one tie cell of each kind for the whole chip. Its loads are
+# shared out in name order, which keeps the bits of one register together, to
+# tie cells of at most eight loads each, the kit's fanout limit. Every
+# register without a reset holds RESET_B high through one of them.
+set tie_count 0
+foreach {master port} [concat $tie_low $tie_high] {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set net [[$inst findITerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm]
+      }
+    }
+    set tie_master [$inst getMaster]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set loads [lmap entry [lsort -index 0 $loads] { lindex $entry 1 }]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set tie [odb::dbInst_create $block $tie_master tie_[incr tie_count]]
+      set tie_net [odb::dbNet_create $block tie_net_$tie_count]
+      [$tie findITerm $port] connect $tie_net
+      foreach iterm [lrange $loads $first [expr {$first + 7}]] {
+        $iterm connect $tie_net
+      }
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Report
@@ -147,6 +172,7 @@ repair_tie_fanout -separation 5.0 -max_fanout 8 [lindex $tie_high 0]/[lindex $ti
 set report [open $build_dir/reports/floorplan.txt w]
 puts $report [format "%-28s %12.0f um2" "cell area (synthesized)" $cell_area]
 puts $report [format "%-28s %12d" "flip-flops" $flop_count]
+puts $report [format "%-28s %12d" "tie cells" $tie_count]
 puts $report [format "%-28s %12.0f um2" "scan growth" [expr {$flop_count * $scan_growth}]]
 puts $report [format "%-28s %12.0f um2" "macro area" $macro_area]
 puts $report [format "%-28s %12.1f um" "core side (sized)" $core_side]

@@ -1,6 +1,6 @@
 # ============================================================================
 # gpl.tcl
-# Timing-driven global placement and scan stitching
+# Global placement, electrical repair and scan stitching
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -10,7 +10,12 @@ design_settings
 read_constraints
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# The placer's timing-driven mode stops on an assertion in the timer on this
+# netlist, so placement is driven by wire length, and the electrical repair
+# follows at once for the timing-driven stages after it.
+global_placement -density 0.60 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+repair_electrical
 
 source [file dirname [info script]]/chains.tcl
 global_connect

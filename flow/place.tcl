@@ -11,14 +11,17 @@ read_constraints
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair and legal placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_electrical -slew_margin 20 -cap_margin 20
+detailed_placement
 
-# ----------------------------------------------------------------------------
-# Legal placement
-# ----------------------------------------------------------------------------
+# Setup repair stands in for the placer's timing-driven mode, which this
+# netlist cannot use. It sizes, swaps and clones only: its own buffering strung
+# chains of twenty buffers into the worst paths.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose

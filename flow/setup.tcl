@@ -36,16 +36,25 @@ proc design_settings {} {
   set_dont_use $::dont_use_cells
 }
 
-# The functional constraints, with scan_en left free so that the scan enable
-# net is buffered and shift paths are repaired with the functional ones
+# The functional constraints, with scan_en and scan_in left free so that the
+# scan enable net is buffered and shift paths are repaired with the others
 proc read_constraints {} {
   read_sdc constraints/func.sdc
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock core_clk 0.0 [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en scan_in[*]}]
+  set_input_delay -clock core_clk 0.0 [get_ports {scan_en scan_in[*]}]
 }
 
 # Database of a stage, build/flow/STAGE/TOP.odb
 proc stage_db {stage} {
   file mkdir $::build_dir/$stage
   return $::build_dir/$stage/$::top.odb
+}
+
+# Electrical repair. test_mode reaches every clock gate and reset bypass, and
+# the repair leaves a net under case analysis alone, so the case analysis is
+# lifted while the repair runs.
+proc repair_electrical {args} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports test_mode]
 }

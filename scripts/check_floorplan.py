@@ -21,8 +21,10 @@ DEFAULT_DB = ROOT / "build/flow/gpl/ratingen.odb"
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
+# The core is sized at 53% before repair, which then adds buffers on the scan
+# enable and reset trees: up to 3 points are allowed for them.
 UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.015
+UTILIZATION_RANGE = (0.525, 0.56)
 HALO_UM = 40.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_FLOP = "sg13g2_sdfrbp_1"
@@ -98,9 +100,10 @@ def check_database(path, findings):
     cells = [inst for inst in insts if inst.getMaster().isCore()]
     used = sum(area(inst.getBBox()) for inst in macros + cells)
     utilization = used / area(core)
-    print(f"utilization {utilization:.4f} (target {UTILIZATION} +/- {UTILIZATION_TOLERANCE})")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        findings.append(f"utilization {utilization:.4f}, target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+    low, high = UTILIZATION_RANGE
+    print(f"utilization {utilization:.4f} (sized at {UTILIZATION}, held to {low} to {high})")
+    if not low <= utilization <= high:
+        findings.append(f"utilization {utilization:.4f}, held to {low} to {high}")
 
     # Macros: orientation, pin side, keep-out
     halo = int(HALO_UM * micron)
@@ -130,10 +133,10 @@ def check_database(path, findings):
         _, x0, y0, x1, y1 = keep_out
         return box.xMin() < x1 and x0 < box.xMax() and box.yMin() < y1 and y0 < box.yMax()
 
-    for row in block.getRows():
-        for keep_out in keep_outs:
-            if inside(row.getBBox(), keep_out):
-                findings.append(f"row {row.getName()} inside the keep-out of {keep_out[0]}")
+    for keep_out in keep_outs:
+        rows = [row.getName() for row in block.getRows() if inside(row.getBBox(), keep_out)]
+        if rows:
+            findings.append(f"{len(rows)} rows inside the keep-out of {keep_out[0]}, first {rows[0]}")
 
     def covers(blockage, keep_out):
         box = blockage.getBBox()
