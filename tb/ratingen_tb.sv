@@ -639,6 +639,7 @@ module ratingen_tb;
     u_link.running = 1'b0;
     @(posedge rst_n);
     @(posedge tnr_clk);
+    @(posedge tnr_clk);
     #1.0;
     u_link.running = 1'b1;
   endtask
