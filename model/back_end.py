@@ -123,13 +123,16 @@ def soft_bit(z, gain, weight):
 
 
 class Station:
-    def __init__(self, number):
+    def __init__(self, number, cleared=False):
         self.number = number
         self.position = 0
         self.symbol = 0
         self.bank = 0
         self.hold = (0, 0)
         self.banks = [[UNDEFINED] * FFT_SIZE, [UNDEFINED] * FFT_SIZE]
+        # A quick memory test of FFT0 and FFT1 leaves bank A at zero
+        if cleared:
+            self.banks[0] = [(0, 0)] * FFT_SIZE
         self.started = False
         self.channel = [(0, 0)] * FFT_SIZE
         self.noise = [0] * FFT_SIZE

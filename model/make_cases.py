@@ -30,6 +30,11 @@ NCO_LSB_HZ = st.STATION_RATE / (1 << 20)
 TNR_PERIOD_NS = 26.874
 HOST_PERIOD_NS = 67.184
 LEAD_IN_WORDS = 6
+# Memory test selection (FFT0 and FFT1, bank A of every station) that a
+# case with early symbol presets needs before its replay
+BANK_A_MACROS = 0x018
+# A preset to this position completes symbol 0 after 32 points
+LATE_PRESET = back_end.SYMBOL - 32
 
 
 def nco_word(offset_hz):
@@ -152,13 +157,17 @@ def case_carrier():
     # offset removal after R3. Station 6 is switched off for 20 frames, which
     # empties its filter and CIC history, and two single-write packets change
     # envelope filter coefficients while the loops are locking.
+    # The loop runs at KP 5 and KI 16, four times the default bandwidth, so
+    # every NCO pulls in from zero frequency and locks within 1,130 frames.
+    # Status packets come every 64 host periods, so that a replay can end
+    # soon after its last frame.
     coefs = ratingen_model.default_coefficients(TAPS)
     packets = {
-        0: write_packet([st_ctrl(0, 0x7), st_ctrl(4, 0x7)]),
-        1000: write_packet([st_ctrl(6, 0x0)]),
-        1020: write_packet([st_ctrl(6, 0xF)]),
-        2000: write_packet([(reg.COEF + 10, (coefs[10] + 150) & 0xFFFF)]),
-        2002: write_packet([(reg.COEF + len(coefs) - 1, (coefs[-1] - 300) & 0xFFFF)]),
+        0: write_packet([st_ctrl(0, 0x7), st_ctrl(4, 0x7), (reg.FE_REG + 0, 0x1005), (reg.HOST_CTRL, 0x01FF)]),
+        60: write_packet([st_ctrl(6, 0x0)]),
+        80: write_packet([st_ctrl(6, 0xF)]),
+        600: write_packet([(reg.COEF + 10, (coefs[10] + 150) & 0xFFFF)]),
+        602: write_packet([(reg.COEF + len(coefs) - 1, (coefs[-1] - 300) & 0xFFFF)]),
     }
     return build_stream(signals, packets), {}
 
@@ -195,12 +204,20 @@ def case_regen():
     signals[6] = st.quantize(32767 * np.exp(1j * st.carrier_phase(frames, 1000.0)))
 
     # NCO preset on the known offsets. Station 7 keeps its host as reference
-    # and sends no data packets.
+    # and sends no data packets. Stations 5 and 6 complete a short symbol 0
+    # in frame 535 and stations 1 and 2 in frame 567, on a bank cleared by
+    # the memory test. The soft-bit scale is set for each pair through
+    # NOISE_INIT (5 for the full-scale inputs, 1 for the small residual of
+    # the regenerated hosts), so that neither pair's soft bits are all zero
+    # or all limited.
     packets = {
         0: write_packet([(reg.NCO_FREQ + s, nco_word(REGEN_STATIONS[s][3]) & 0xFFFF) for s in (2, 3)]
-                        + [st_ctrl(7, 0x7), (reg.HOST_CTRL, 0x097F)]),
+                        + [st_ctrl(7, 0x7), (reg.HOST_CTRL, 0x017F), (reg.BE_REG, 0x5328)]),
+        1: write_packet([(reg.SYM_POS + 5, LATE_PRESET), (reg.SYM_POS + 6, LATE_PRESET),
+                         (reg.SYM_POS + 1, LATE_PRESET - 2), (reg.SYM_POS + 2, LATE_PRESET - 2)]),
+        545: write_packet([(reg.BE_REG, 0x1328)]),
     }
-    return build_stream(signals, packets), {}
+    return build_stream(signals, packets), {"cleared": BANK_A_MACROS}
 
 
 # ----------------------------------------------------------------------------
@@ -280,20 +297,25 @@ def case_ofdm():
 # ----------------------------------------------------------------------------
 
 def case_workload():
-    # Every station completes symbol 0 in the same round, so the eight jobs
-    # queue back to back while the front end works on full-scale noise.
-    frames = first_dec_frame(st.SYMBOL - 1) + 800
+    # Every station is preset to complete a short symbol 0 in the same round,
+    # so the eight jobs queue back to back while the front end works on
+    # full-scale noise. Symbol 0 of the OFDM starts 4 decimated samples
+    # before the preset position, as in the ofdm case.
+    completion = first_dec_frame(st.SYMBOL - 1 - LATE_PRESET)
+    frames = completion + 880
+    start = 16 * (4 - LATE_PRESET)
     rng = st.generator(51)
     signals = []
     for s in range(8):
         cells = ofdm_cells(2, rng)
         amplitude = 3000.0 / np.sqrt(2.0 * back_end.FFT_SIZE) * back_end.FFT_SIZE
         waveform = st.ofdm_symbols(cells, amplitude)
-        body = np.zeros(frames, dtype=complex)
-        body[64:] = waveform[:frames - 64]
+        body = waveform[-start:frames - start]
         noise = st.uniform_noise(frames, 30000.0, rng)
         signals.append(st.quantize(body + noise))
-    return build_stream(signals, {}), {}
+    writes = [(reg.SYM_POS + s, LATE_PRESET) for s in range(8)] + [(reg.HOST_CTRL, 0x01FF)]
+    packets = {0: write_packet(writes[:5]), 1: write_packet(writes[5:])}
+    return build_stream(signals, packets), {"cleared": BANK_A_MACROS}
 
 
 CASES = {
@@ -319,7 +341,7 @@ def status_at_least(result, words):
     return max(1, int(0.9 * periods))
 
 
-def write_case(name, stream, result):
+def write_case(name, stream, result, cleared):
     directory = os.path.join(CASE_DIR, name)
     words = stream.words
     memfile.write_words(os.path.join(directory, "tnr.mem"), words, 3,
@@ -330,6 +352,16 @@ def write_case(name, stream, result):
         total_packets += len(result.packets[station])
         memfile.write_words(os.path.join(directory, "host_s%d.mem" % station), nibbles, 1,
                             "case %s, data packet nibbles of station %d" % (name, station), count_line=True)
+    completions = []
+    for station in range(8):
+        for symbol in result.symbols[station]:
+            if (result.host_ctrl[symbol["frame"]] >> station) & 1:
+                completions.append((station << 28) | symbol["frame"])
+    memfile.write_words(os.path.join(directory, "symbols.mem"), completions, 8,
+                        "case %s, {station, frame} completing each data packet's symbol, per station in order"
+                        % name, count_line=True)
+    memfile.write_words(os.path.join(directory, "lock.mem"), result.lock, 2,
+                        "case %s, carrier lock flags after each accepted frame" % name, count_line=True)
     memfile.write_words(os.path.join(directory, "agc.mem"), result.agc, 12,
                         "case %s, gain code vector after each round" % name, count_line=True, count_digits=12)
     decimated = []
@@ -354,11 +386,12 @@ def write_case(name, stream, result):
         TAPS,
         len(words),
         len(result.link.frame_starts),
+        cleared,
     ]
     memfile.write_words(os.path.join(directory, "expect.mem"), expect, 8,
                         "case %s, figures [0] accepted [1] dropped [2] frame errors [3] packet errors "
                         "[4] status packets at least [5] packets applied [6] data packets [7] lock flags "
-                        "[8] ENV_TAPS [9] tuner words [10] frame strobes" % name)
+                        "[8] ENV_TAPS [9] tuner words [10] frame strobes [11] macros to clear" % name)
     return expect
 
 
@@ -375,12 +408,13 @@ def main():
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
 
-    chip = ratingen_model.Chip(taps=TAPS)
     for name in args.cases:
         started = time.time()
         stream, notes = CASES[name]()
+        cleared = notes.get("cleared", 0)
+        chip = ratingen_model.Chip(taps=TAPS, cleared=cleared != 0)
         result = chip.run(stream.words, keep_trace=True)
-        expect = write_case(name, stream, result)
+        expect = write_case(name, stream, result, cleared)
         packets = [len(result.packets[s]) for s in range(8)]
         print("%-9s %5d frames accepted, %d dropped, %d frame errors, %d packet errors, data packets %s, "
               "lock %02x, %.0f kB, %.1f s"

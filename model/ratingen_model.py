@@ -33,8 +33,9 @@ class Result:
 
 
 class Chip:
-    def __init__(self, taps=DEFAULT_TAPS, coef_reset=None, room=None):
+    def __init__(self, taps=DEFAULT_TAPS, coef_reset=None, room=None, cleared=False):
         self.taps = taps
+        self.cleared = cleared
         self.delay = (taps - 1) // 2
         self.coef_reset = list(coef_reset) if coef_reset is not None else default_coefficients(taps)
         self.room = room
@@ -112,7 +113,7 @@ class Chip:
                     traces[station].append((run, trace))
 
         # Presets and back end
-        stations = [back_end.Station(s) for s in range(STATIONS)]
+        stations = [back_end.Station(s, self.cleared) for s in range(STATIONS)]
         packets = [[] for _ in range(STATIONS)]
         symbols = [[] for _ in range(STATIONS)]
         for station in range(STATIONS):

@@ -179,6 +179,8 @@ module ratingen_tb;
   logic [31:0] case_host[8 * HOST_MAX];
   logic [63:0] case_agc[AGC_MAX];
   logic [31:0] case_expect[16];
+  logic [31:0] case_symbols[8 * HOST_MAX / 520 + 1];
+  logic [7:0]  case_lock[TNR_MAX / 32];
   int          case_words = 0;
   int          case_nibbles[8];
   int          case_vectors = 0;
@@ -203,7 +205,8 @@ module ratingen_tb;
       case_tnr[i] = 16'hFFFF;
     end
     if (!file_exists({directory, "tnr.mem"}) || !file_exists({directory, "agc.mem"}) ||
-        !file_exists({directory, "expect.mem"})) begin
+        !file_exists({directory, "expect.mem"}) || !file_exists({directory, "symbols.mem"}) ||
+        !file_exists({directory, "lock.mem"})) begin
       fail($sformatf("case %s is incomplete in %s", name, directory));
       finish_run();
     end
@@ -234,6 +237,10 @@ module ratingen_tb;
       case_expect[i] = 32'h0;
     end
     $readmemh({directory, "expect.mem"}, case_expect);
+    case_symbols[0] = '1;
+    $readmemh({directory, "symbols.mem"}, case_symbols);
+    case_lock[0] = '1;
+    $readmemh({directory, "lock.mem"}, case_lock);
     spoil_case();
     note($sformatf("case %s: %0d link words, %0d gain code vectors, data packets %0d %0d %0d %0d %0d %0d %0d %0d",
                    name, case_words, case_vectors, case_nibbles[0] / 520, case_nibbles[1] / 520,
@@ -243,7 +250,7 @@ module ratingen_tb;
 
   // +spoil=<item> alters one expected value, to see the check that reads it
   // fail: nibble (first data nibble of station 0), vector (first gain code
-  // vector), counter (frame errors) or lock (lock flags)
+  // vector), counter (frame errors) or lock (lock flags of station 0)
   task automatic spoil_case();
     string item;
     if (!$value$plusargs("spoil=%s", item)) begin
@@ -253,7 +260,12 @@ module ratingen_tb;
       "nibble":  case_host[1] = case_host[1] ^ 32'h1;
       "vector":  case_agc[1] = case_agc[1] ^ 64'h1;
       "counter": case_expect[2] = case_expect[2] + 1;
-      "lock":    case_expect[7] = case_expect[7] ^ 32'h1;
+      "lock": begin
+        case_expect[7] = case_expect[7] ^ 32'h1;
+        foreach (case_lock[k]) begin
+          case_lock[k] = case_lock[k] ^ 8'h01;
+        end
+      end
       default:   fail($sformatf("unknown item %s to spoil", item));
     endcase
     note($sformatf("expected %s of case %s altered on purpose", item, case_name));
@@ -352,15 +364,24 @@ module ratingen_tb;
     return count;
   endfunction
 
-  // Data packets expected per station, all of the case or the first few of
-  // a shortened replay
-  int replay_packets = -1;
-
+  // Data packets expected per station: those whose symbol completes in a
+  // frame of the replay
   function automatic int expected_packets(input int station);
-    if (replay_packets < 0 || replay_packets > case_nibbles[station] / 520) begin
-      return case_nibbles[station] / 520;
+    int count = 0;
+    for (int i = 1; i <= int'(case_symbols[0]); i++) begin
+      if (int'(case_symbols[i][31:28]) == station && int'(case_symbols[i][27:0]) < queued_frames) begin
+        count++;
+      end
     end
-    return replay_packets;
+    return count;
+  endfunction
+
+  function automatic int expected_total();
+    int total = 0;
+    for (int s = 0; s < 8; s++) begin
+      total += expected_packets(s);
+    end
+    return total;
   endfunction
 
   function automatic logic all_packets_in();
@@ -796,6 +817,7 @@ module ratingen_tb;
     u_link.running = 1'b0;
     u_link.flush();
     wait_core(10);
+    restart_window = 1'b0;
     mark_outputs();
     queue_case(shape, frames);
     fork
@@ -818,69 +840,91 @@ module ratingen_tb;
     end
   endtask
 
+  // A case whose symbols start late reads buffer locations that it never
+  // wrote, so the quick memory test clears them first: March C- ends on
+  // background 0. The clear is left out when no symbol completes in the
+  // replay.
+  task automatic clear_banks();
+    mbist_status_t status;
+    logic [13:0]   ctrl;
+    realtime       done_ns;
+    if (case_expect[11][10:0] == 11'h0) begin
+      return;
+    end
+    restart_window = 1'b1;
+    if (!rst_n) begin
+      release_reset();
+    end
+    write_ctrl(1'b1, 1'b0, 1'b1, case_expect[11][10:0], ctrl);
+    #(5000.0 * real'($countones(case_expect[11][10:0])) * core_period_ns);
+    wait_mbist_done(100000.0, 2000.0, status, done_ns);
+    check(status.done && !status.aborted && status.fail_flags == 11'h0,
+          $sformatf("memory test of macros %03h before the case: done %b aborted %b flags %03h",
+                    case_expect[11][10:0], status.done, status.aborted, status.fail_flags));
+    note($sformatf("macros %03h cleared by the quick memory test", case_expect[11][10:0]));
+  endtask
+
   // ==========================================================================
   // Runs on model cases
   // ==========================================================================
 
   // Shortened replays keep the runs within the time budget of the bench.
   // In the model's carrier case all eight stations are locked from frame
-  // 2,934 to the end, and in the ofdm case from frame 1,257. The first
-  // symbol of every ofdm station is complete with frame 4,343 (preset 0).
-  // A station's last job ends at most 116,256 cycles (0.98 ms) after its
-  // symbol completes.
-  localparam int      CARRIER_FRAMES = 3100;
-  localparam int      OFDM_FRAMES    = 4360;
-  localparam int      REGEN_FRAMES   = 1000;
-  localparam int      SHORT_FRAMES   = 400;
+  // 1,130 to the end. The regen case completes the short symbols of its
+  // preset stations in frames 535 and 567, and their jobs end after the
+  // stream.
+  localparam int      CARRIER_FRAMES = 1180;
+  localparam int      REGEN_FRAMES   = 600;
+  localparam int      SHORT_FRAMES   = 200;
   localparam int      LINK_FRAMES    = 100;
   localparam realtime JOBS_NS        = 1.2e6;
 
+  // Lock flags of the last status packet against the model's after the last
+  // frame replayed, which must have held for the last 40 frames
   task automatic check_lock();
+    logic [7:0] expected;
+    logic       steady = 1'b1;
+    expected = case_lock[queued_frames];
+    if (queued_frames >= int'(case_expect[10])) begin
+      expected = case_expect[7][7:0];
+    end
+    for (int k = queued_frames - 40; k < queued_frames; k++) begin
+      if (case_lock[k + 1] != case_lock[queued_frames]) begin
+        steady = 1'b0;
+      end
+    end
+    check(steady, $sformatf("case %s: lock flags change within 40 frames of the end of the replay", case_name));
     check(u_host.status_q.size() > mark_status &&
-          u_host.status_q[u_host.status_q.size() - 1].lock == case_expect[7][7:0],
+          u_host.status_q[u_host.status_q.size() - 1].lock == expected,
           $sformatf("lock flags %02h in the last status packet, expected %02h",
-                    u_host.status_q[u_host.status_q.size() - 1].lock, case_expect[7][7:0]));
+                    u_host.status_q[u_host.status_q.size() - 1].lock, expected));
   endtask
 
   task automatic test_carrier();
     load_case("carrier");
     power_on();
-    replay_packets = 0;
     reset_and_replay(0, CARRIER_FRAMES, JOBS_NS);
     check_lock();
   endtask
 
-  // The regen case is replayed in part, which judges its gain codes and
-  // status but not its data packets
+  // The preset stations' short symbols carry the regenerated hosts, the
+  // full-scale tone and the corner samples to the host output. Frame
+  // lengths and gaps move frame completions over every cycle of the slot,
+  // with back-to-back rounds, idle slots and whole skipped rounds, so the
+  // same packets also show the tail of every round.
   task automatic test_regen();
     load_case("regen");
     power_on();
-    replay_packets = 0;
-    reset_and_replay(0, REGEN_FRAMES, JOBS_NS);
-  endtask
-
-  task automatic test_ofdm();
-    load_case("ofdm");
-    power_on();
-    replay_packets = 1;
-    reset_and_replay(0, OFDM_FRAMES, JOBS_NS);
-    check_lock();
-  endtask
-
-  // Frame lengths and gaps move frame completions over every cycle of the
-  // slot, with back-to-back rounds, idle slots and whole skipped rounds
-  task automatic test_slots();
-    load_case("ofdm");
-    power_on();
-    replay_packets = 0;
-    reset_and_replay(1, SHORT_FRAMES, JOBS_NS);
+    clear_banks();
+    reset_and_replay(1, REGEN_FRAMES, JOBS_NS);
     check(extra_frame_errors > 2, "no gap inserted in the slot sweep");
+    check(expected_total() == 4, $sformatf("%0d data packets expected in the regen replay, 4 planned",
+                                          expected_total()));
   endtask
 
   task automatic test_ppm();
     load_case("carrier");
     power_on();
-    replay_packets = 0;
     reset_and_replay(0, SHORT_FRAMES, JOBS_NS);
     note($sformatf("%0d frames at tnr_clk %0.6f ns without a drop", queued_frames, tnr_period_ns));
   endtask
@@ -911,7 +955,6 @@ module ratingen_tb;
     longint  first_strobes;
     load_case("workload");
     power_on();
-    replay_packets = 0;
     fork
       begin
         wait (u_link.sent_strobes > 0);
@@ -925,6 +968,7 @@ module ratingen_tb;
 
   // Peak workload: all stations on full-scale noise, every station completing
   // a symbol in the same round, so the FFT and equalizer run back to back.
+  // The eight data packets are the OFDM comparison of the bench.
   // The power window opens one transform before the first data packet of
   // that stretch and closes with its last packet.
   task automatic test_workload();
@@ -935,6 +979,7 @@ module ratingen_tb;
     int      count;
     load_case("workload");
     power_on();
+    clear_banks();
     fork
       begin
         wait (u_link.sent_strobes > 0);
@@ -1039,7 +1084,6 @@ module ratingen_tb;
     // Errors of the model's link case, counted and walked
     load_case("link");
     power_on();
-    replay_packets = 0;
     reset_and_replay(0, 0, 1.0e6);
 
     // The link went idle after the case: underflow, one alignment loss
@@ -1204,7 +1248,6 @@ module ratingen_tb;
     realtime       exit_ns;
 
     load_case("link");
-    replay_packets = 0;
     power_on();
     release_reset();
     check_tap_basics();
@@ -1295,7 +1338,6 @@ module ratingen_tb;
     logic [31:0]   idcode;
 
     load_case("link");
-    replay_packets = 0;
     power_on();
 
     // rst_n alone in mid-traffic, released into a frame and a TAP access
@@ -1367,7 +1409,6 @@ module ratingen_tb;
     logic [127:0]  captured;
 
     load_case("link");
-    replay_packets = 0;
     power_on();
 
     // jtag_trst_n alone in mid-traffic and mid-shift: the link case is
@@ -1442,10 +1483,9 @@ module ratingen_tb;
       default:      tnr_period_ns = TNR_PERIOD_NS;
     endcase
     case (test_name)
-      "carrier":  watchdog_ns = 6.0e6;
-      "regen":    watchdog_ns = 9.0e6;
-      "ofdm":     watchdog_ns = 9.0e6;
-      "workload": watchdog_ns = 10.0e6;
+      "carrier":  watchdog_ns = 3.0e6;
+      "regen":    watchdog_ns = 3.0e6;
+      "workload": watchdog_ns = 4.0e6;
       default:    watchdog_ns = 3.0e6;
     endcase
     note($sformatf("run %s, core_clk %0.3f ns, tnr_clk %0.6f ns, jtag_tck %0.1f ns", test_name, core_period_ns,
@@ -1463,15 +1503,13 @@ module ratingen_tb;
       "link":       run_index = 1;
       "carrier":    run_index = 2;
       "regen":      run_index = 3;
-      "ofdm":       run_index = 4;
-      "rst_core":   run_index = 5;
-      "rst_tap":    run_index = 6;
-      "mbist":      run_index = 7;
-      "workload":   run_index = 8;
-      "saturation": run_index = 9;
-      "ppm_fast":   run_index = 10;
-      "ppm_slow":   run_index = 10;
-      "slots":      run_index = 11;
+      "rst_core":   run_index = 4;
+      "rst_tap":    run_index = 5;
+      "mbist":      run_index = 6;
+      "workload":   run_index = 7;
+      "saturation": run_index = 8;
+      "ppm_fast":   run_index = 9;
+      "ppm_slow":   run_index = 9;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -1500,50 +1538,39 @@ module ratingen_tb;
 
   initial begin
     wait (run_index == 4);
-    test_ofdm();
-    finish_run();
-  end
-
-  initial begin
-    wait (run_index == 5);
     test_rst_core();
     finish_run();
   end
 
   initial begin
-    wait (run_index == 6);
+    wait (run_index == 5);
     test_rst_tap();
     finish_run();
   end
 
   initial begin
-    wait (run_index == 7);
+    wait (run_index == 6);
     test_mbist();
     finish_run();
   end
 
   initial begin
-    wait (run_index == 8);
+    wait (run_index == 7);
     test_workload();
     finish_run();
   end
 
   initial begin
-    wait (run_index == 9);
+    wait (run_index == 8);
     test_saturation();
     finish_run();
   end
 
   initial begin
-    wait (run_index == 10);
+    wait (run_index == 9);
     test_ppm();
     finish_run();
   end
 
-  initial begin
-    wait (run_index == 11);
-    test_slots();
-    finish_run();
-  end
 
 endmodule
