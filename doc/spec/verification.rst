@@ -42,7 +42,10 @@ The first half of each job (R1, V, loop, lock, AGC) is computed frame by frame. 
 is computed per station over each run of jobs with EN set, since a job with EN clear empties the station's history.
 The model stops with an error when a CORDIC vector leaves the s21 datapath, when a raw channel estimate leaves 16
 bits, when a symbol would read buffer points that were never written, or when a case would make an outcome depend
-on timing (section 11.4).
+on timing (section 11.4). A case that presets its symbols late reads bank A locations that it never wrote. Such a
+case names FFT0 and FFT1 in position 11 of ``expect.mem``, the testbench clears them with a quick memory test
+before the replay, and the model starts bank A at zero, which is background 0 that March C- leaves behind
+(section 10.1).
 
 11.2 Case files
 ---------------
@@ -62,6 +65,9 @@ agc.mem       count of vectors (48 bits), then the gain code vector after each r
 expect.mem    figures of the case, 32 bits each, positions below
 dec.mem       count of samples (36 bits), then every decimated sample in output order as {station[3:0], I[15:0],
               Q[15:0]}, for probing ``dec_valid`` inside the core
+symbols.mem   count of data packets, then {station[3:0], frame[27:0]} for each data packet, per station in the
+              order of ``host_s<N>.mem``, where frame is the accepted frame that completes the packet's symbol
+lock.mem      count of frames, then the carrier lock flags after each accepted frame, bit s for station s
 ============  ===============================================================================================
 
 The positions of ``expect.mem`` are as follows.
@@ -80,10 +86,15 @@ Position  Figure
 8         ENV_TAPS that the case was generated for
 9         tuner words in ``tnr.mem``
 10        frames started with tnr_frame
+11        macros to clear with a quick memory test before the replay, SELECT bits of MBIST_CTRL
 ========  ==========================================================================================
 
 Counters 1 to 3 are the final values that the last status packet must report. The lock flags are stable at the
 end of every case, so the last status packet must also carry position 7.
+
+A replay may stop after the first frames of a case. It then expects the data packets whose symbols complete within
+those frames (``symbols.mem``) and the lock flags after its last frame (``lock.mem``), which must not have changed
+in the 40 frames before.
 
 11.3 Cases
 ----------
@@ -95,12 +106,16 @@ the last jobs and packets, at most 116,256 cycles for eight jobs (section 8.10).
 ==========  ======  =======  ===========  =======  ==========================================================
 Case        Frames  Size kB  Core cycles  Packets  Content
 ==========  ======  =======  ===========  =======  ==========================================================
-link        316     68       50,800       0        frame and packet errors, register writes seen in gain codes
-carrier     5,600   1,201    896,000      8        eight stations at distinct offsets from 50 to 350 Hz, AGC
-regen       4,700   1,009    752,000      7        5 kHz and 2.5 kHz host, full-scale noise and corner samples
-ofdm        8,711   1,871    1,393,800    16       OFDM with reference subcarriers and training, two symbols
-workload    5,151   1,105    824,200      8        full-scale noise with OFDM on every station, eight jobs at once
+link        316     70       50,800       0        frame and packet errors, register writes seen in gain codes
+carrier     5,600   1,218    896,000      8        eight stations at distinct offsets from 50 to 350 Hz, AGC
+regen       4,700   1,023    752,000      7        5 kHz and 2.5 kHz host, full-scale noise and corner samples
+ofdm        8,711   1,896    1,393,800    16       OFDM with reference subcarriers and training, two symbols
+workload    1,415   315      226,400      8        full-scale noise with OFDM on every station, eight jobs at once
 ==========  ======  =======  ===========  =======  ==========================================================
+
+The testbench replays the link and workload cases whole, the first 1,180 frames of the carrier case and the first
+600 frames of the regen case. The ofdm case is replayed by no run, because its two full symbols take 6 ms of
+simulated time, and it serves the decoding figure of section 11.5.
 
 11.3.1 link
 ~~~~~~~~~~~
@@ -148,12 +163,13 @@ placed first in their packet.
 ~~~~~~~~~~~~~~
 
 The stations have offsets of +50, -120, +230, -300, +180, +350, -75 and +90 Hz, carrier levels from 3,000 to 20,000,
-30% AM at 600 Hz to 5 kHz and Gaussian noise of 60 LSB per component. The loops start from zero frequency and all
-eight are locked by the end. Stations 0 (+50 Hz) and 4 (+180 Hz) run with REGEN_EN cleared, so their carrier passes
-to the output and shows the offset removal of R3. Station 6 is switched off in frames 1,001 to 1,020, which clears
-its lock, filter history and CIC state and holds its phase. Two packets, in frames 2,000 and 2,002, each change one
-envelope filter coefficient (COEF[10] by +150, the centre tap by -300). Symbol 0 of every station completes between
-frames 4,351 and 4,420 and produces one data packet per station.
+30% AM at 600 Hz to 5 kHz and Gaussian noise of 60 LSB per component. The first packet sets KP to 5 and KI to 16 in
+FE_REG[0], which gives four times the default loop bandwidth, and STATUS_RATE to 0. The loops start from zero
+frequency and all eight are locked from frame 1,130 to the end. Stations 0 (+50 Hz) and 4 (+180 Hz) run with
+REGEN_EN cleared, so their carrier passes to the output and shows the offset removal of R3. Station 6 is switched
+off in frames 61 to 80, which clears its lock, filter history and CIC state and holds its phase. Two packets, in
+frames 600 and 602, each change one envelope filter coefficient (COEF[10] by +150, the centre tap by -300). Symbol 0
+of every station completes in frame 4,343 and produces one data packet per station.
 
 11.3.3 regen
 ~~~~~~~~~~~~
@@ -163,7 +179,12 @@ Stations 0, 1, 3 and 7 carry a host modulated at 5 kHz (50%, 90%, 50% at 16,384 
 start. Station 7 has REGEN_EN cleared as the reference. Station 4 carries uniform full-scale noise, station 5
 full-scale noise with I = Q = -32,768 on every seventh sample and I = 32,767, Q = -32,768 on every eleventh, and
 station 6 a full-scale tone of magnitude 32,767 at 1 kHz, which gives the largest envelope (DR-7). HOST_CTRL clears
-STATION_EN of station 7, which therefore sends no data packet.
+STATION_EN of station 7, which therefore sends no data packet, and sets STATUS_RATE to 0.
+
+SYM_POS presets make stations 5 and 6 complete a short symbol 0 of 32 points in frame 535 and stations 1 and 2 one
+of 34 points in frame 567, on bank A cleared by the memory test. NOISE_INIT is 5 for the first pair and 1 for the
+second, so that the soft bits of the full-scale inputs and of the small residual after regeneration both take many
+values. Stations 0, 3 and 4 complete symbol 0 in frame 4,343.
 
 11.3.4 ofdm
 ~~~~~~~~~~~
@@ -181,9 +202,11 @@ symbol 0 (training, start mode) and symbol 1.
 ~~~~~~~~~~~~~~~
 
 Every station carries uniform noise of +-30,000 per component plus OFDM at an RMS level of 3,000, clipped to 16 bits,
-and no carrier, so all loops keep acquiring. Without presets every station completes symbol 0 in frame 4,351, so
-the eight jobs queue at once and the FFT, equalizer and host output are busy back to back for about 116,000 cycles
-while the front end runs at full load. The case ends 800 frames after that.
+and no carrier, so all loops keep acquiring. Every SYM_POS is preset to 238, so every station completes a short
+symbol 0 of 32 points in frame 535 on bank A cleared by the memory test. The eight jobs then queue at once, and the
+FFT, equalizer and host output are busy back to back for about 116,000 cycles while the front end runs at full
+load. STATUS_RATE is 0. The case ends 880 frames after the symbols complete. These eight data packets are the
+testbench's comparison of the OFDM path.
 
 11.4 Outcomes that depend on timing
 -----------------------------------
@@ -245,13 +268,13 @@ integrator after the last frame and from the phase of the last 64 decimated samp
 =======  ========  ================  ============================  ==================
 Station  Offset    NCO integrator    Drift of the output after R3  Mean output phase
 =======  ========  ================  ============================  ==================
-0        +50 Hz    +49.798 Hz        -0.272 Hz                     +0.07 degrees
-4        +180 Hz   +180.032 Hz       -0.056 Hz                     0.00 degrees
+0        +50 Hz    +39.282 Hz        -0.213 Hz                     +0.22 degrees
+4        +180 Hz   +174.528 Hz       -0.260 Hz                     +0.11 degrees
 =======  ========  ================  ============================  ==================
 
-The drift is the tail of the loop's acquisition, whose phase error still decays with a time constant of about 640
-samples at the end of the case. A station 50 Hz off centre therefore enters the FFT centred to well below one
-carrier spacing (181.69 Hz).
+At four times the default bandwidth the integrator value after the last frame moves with the noise, and the drift of
+the output after R3 is the figure that shows the offset removal. A station 50 Hz off centre therefore enters the FFT
+centred to well below one carrier spacing (181.69 Hz).
 
 In the ofdm case every station decodes the data carriers 60 to 110 and -110 to -60 (204 soft bits a symbol) with no
 sign error and no zero soft bit, in symbol 0 and symbol 1. Carriers below about 10 kHz are partly removed with the
