@@ -87,15 +87,13 @@
       "+test=link",
       "+test=carrier",
       "+test=regen",
-      "+test=ofdm",
       "+test=rst_core",
       "+test=rst_tap",
       "+test=mbist",
       "+test=workload",
       "+test=saturation",
       "+test=ppm_fast",
-      "+test=ppm_slow",
-      "+test=slots"
+      "+test=ppm_slow"
     ]
   },
   "spec": "doc/spec.rst",

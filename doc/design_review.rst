@@ -1,6 +1,6 @@
-==========================
+===========================
 Ratingen-IBOC design review
-==========================
+===========================
 
 The plan was reviewed before any design work, from the requirements and the plan alone. Each finding was worked as
 a concrete case through the plan, and the plan was fixed before the RTL was written. A second review of the plan
@@ -18,8 +18,8 @@ Case   Severity  Failing case                                               Fix 
 DR-1   high      A 160-cycle round equals the nominal frame period, so a    Free-running grid of 19-cycle slots, rounds   bench runs ppm_fast and ppm_slow (no drop),
                  tuner clock 100 ppm fast fills the FIFO in about 50 ms     of 152 cycles that start only when a whole    saturation (station_sample_cycles)
                  and frames are dropped.                                    frame waits, 5% spare capacity.
-DR-2   high      A round's tail runs into the next round. A skipped round   Rounds start on slot boundaries only, every   bench run slots
-                 dropped it, and a round started off the grid collided      operation carries its own valid bit, a
+DR-2   high      A round's tail runs into the next round. A skipped round   Rounds start on slot boundaries only, every   bench run regen (every slot offset, skipped
+                 dropped it, and a round started off the grid collided      operation carries its own valid bit, a        rounds, data packets against the model)
                  R1 of station 1 with R2 of station 7.                      skipped round suppresses only its own head.
 DR-3   high      jtag_trst_n during an MBIST write switches A_BIST_EN       A_BIST_EN from a core_clk register, changed   bench run rst_tap
                  with no timing arc: runt clock or mixed write, and the     with both ports idle, abort finishes the
@@ -56,7 +56,7 @@ The cases of the second review are listed below.
 Case   Severity  Failing case                                               Fix                                           Covered by
 =====  ========  =========================================================  ============================================  ===========================================
 SR-1   high      A station 50 Hz off centre enters the FFT 0.275 of a       A fourth CORDIC operation (R3) rotates        model offset figure; bench runs carrier and
-                 carrier off, because the subtraction uses the raw          y[n-D] by -theta[n-D] before the CIC.         ofdm with off-centre stations
+                 carrier off, because the subtraction uses the raw          y[n-D] by -theta[n-D] before the CIC.         workload with off-centre stations
                  sample: about 5 dB signal to interference.
 SR-2   high      Scan capture is timed in no mode, so hold between the      Shift mode leaves scan_en free, so capture    sign-off timing, shift mode
                  tuner and core registers, which share the scan clock,      paths are timed on scan_clk, with no

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Ratingen-IBOC demodulator specification
-=====================================
+=======================================
 
 Ratingen-IBOC is an eight-station AM IBOC (HD Radio) demodulator in IHP SG13G2. It sits between a head unit's
 tuner, which channelizes eight AM stations, and the head unit's processor, which deinterleaves and decodes. For each
