@@ -14,6 +14,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import back_end
+import cordic
 import figures
 import host
 import link
@@ -296,11 +297,17 @@ def case_ofdm():
 # Case: workload
 # ----------------------------------------------------------------------------
 
+AXIS_LEVEL = 8000
+AGC_REF = 9643
+
+
 def case_workload():
     # Every station is preset to complete a short symbol 0 in the same round,
     # so the eight jobs queue back to back while the front end works on
-    # full-scale noise. Symbol 0 of the OFDM starts 4 decimated samples
-    # before the preset position, as in the ofdm case.
+    # full-scale noise in stations 0 to 6. Symbol 0 of the OFDM starts 4
+    # decimated samples before the preset position, as in the ofdm case.
+    # Stations 0 to 6 take NCO presets after the symbol presets, each
+    # consumed by the station's own job.
     completion = first_dec_frame(st.SYMBOL - 1 - LATE_PRESET)
     frames = completion + 880
     start = 16 * (4 - LATE_PRESET)
@@ -313,8 +320,24 @@ def case_workload():
         body = waveform[-start:frames - start]
         noise = st.uniform_noise(frames, 30000.0, rng)
         signals.append(st.quantize(body + noise))
-    writes = [(reg.SYM_POS + s, LATE_PRESET) for s in range(8)] + [(reg.HOST_CTRL, 0x01FF)]
-    packets = {0: write_packet(writes[:5]), 1: write_packet(writes[5:])}
+
+    # Station 7 runs with its loop open and no NCO preset, so its phase stays
+    # 0 and R1 leaves its samples where they are. From frame 1 it carries a
+    # constant sample on the positive Q axis, whose magnitude puts the AGC
+    # level one above the upper edge of the dead band (REF 9,643, DB 3), so
+    # its gain code must fall by one code every 64 samples (RATE 4). Frame 0,
+    # which runs before the packet applies, has a zero phase error, so the
+    # loop leaves the NCO at rest.
+    signals[7] = (np.zeros(frames, dtype=np.int64), np.full(frames, AXIS_LEVEL, dtype=np.int64))
+    signals[7][0][0] = 1000
+    signals[7][1][0] = 0
+    x_r1, y_r1 = cordic.rotate_scalar(0, AXIS_LEVEL, 0)
+    assert x_r1 == 0 and cordic.vector_scalar(x_r1, y_r1)[0] >> 1 == AGC_REF + (AGC_REF >> 3) + 1
+
+    writes = [st_ctrl(7, 0xD), (reg.FE_REG + 2, AGC_REF), (reg.FE_REG + 3, 0x0043)]
+    writes += [(reg.SYM_POS + s, LATE_PRESET) for s in range(8)] + [(reg.HOST_CTRL, 0x01FF)]
+    writes += [(reg.NCO_FREQ + s, nco_word(OFDM_OFFSETS[s]) & 0xFFFF) for s in range(7)]
+    packets = {index: write_packet(writes[5 * index:5 * index + 5]) for index in range((len(writes) + 4) // 5)}
     return build_stream(signals, packets), {"cleared": BANK_A_MACROS}
 
 
