@@ -15,6 +15,9 @@ module jtag_driver (
 
   realtime half_period = 50.0;
 
+  // Bits shifted before a stop of three cycles in Pause-IR or Pause-DR, 0 for none
+  int pause_after = 0;
+
   initial begin
     jtag_tms    = 1'b1;
     jtag_tdi    = 1'b0;
@@ -61,8 +64,13 @@ module jtag_driver (
     step(1'b0, 1'b0, bit_out);
     step(1'b0, 1'b0, bit_out);
     for (int i = 0; i < length; i++) begin
-      step(i == length - 1, data_in[i], bit_out);
+      step(i == length - 1 || i == pause_after - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
+      if (i == pause_after - 1 && i != length - 1) begin
+        idle(3);
+        step(1'b1, 1'b0, bit_out);
+        step(1'b0, 1'b0, bit_out);
+      end
     end
     step(1'b1, 1'b0, bit_out);
     step(1'b0, 1'b0, bit_out);

@@ -1205,6 +1205,14 @@ module ratingen_tb;
     tap_shift(1'b0, 32, 128'h0, captured);
     check(captured[31:0] == IDCODE, $sformatf("IDCODE instruction gives %08h", captured[31:0]));
 
+    // Both scans again with a stop in Pause-IR and Pause-DR
+    u_jtag.pause_after = 2;
+    load_ir(IR_IDCODE);
+    u_jtag.pause_after = 13;
+    tap_shift(1'b0, 32, 128'h0, captured);
+    u_jtag.pause_after = 0;
+    check(captured[31:0] == IDCODE, $sformatf("IDCODE read with a pause gives %08h", captured[31:0]));
+
     // BYPASS delays TDI by one bit, also for an unused code
     load_ir(IR_BYPASS);
     tap_shift(1'b0, 17, 128'h1_2D4B, captured);
