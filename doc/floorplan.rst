@@ -10,8 +10,8 @@ Ratingen-IBOC floorplan and clocking
 The chip is one flat block in IHP SG13G2 inside a ring of 52 pads. Eleven SRAM macros stand in five bands on the east
 side of the core, with their pins facing the channels that hold the logic reading them, and the front end fills a
 macro-free strip along the west edge beside the tuner pads. Data flows from the west strip eastwards into the first
-band and then southwards through the channels. The figures below come from the synthesized netlist and the placed
-database, and the scripts in the flow compute each position from the same rules.
+band and then southwards through the channels. The flow computes every size and position below from the synthesized
+netlist by the rules stated here, and the figures are those of the placement run recorded with the flow's runs.
 
 1. Core and die
 ===============
@@ -27,12 +27,12 @@ below.
 =====================================  ==================  ================================================
 Quantity                               Value               Derivation
 =====================================  ==================  ================================================
-Standard cells, synthesized            947,830 um2         synthesis report, pads and macros excluded
-Flip-flops                             10,326              each 16.33 um2 larger as sg13g2_sdfrbp_1
-Scan growth                            168,619 um2         10,326 x 16.33 um2
+Standard cells, synthesized            919,104 um2         synthesis report, pads and macros excluded
+Flip-flops                             10,391              each 16.33 um2 larger as sg13g2_sdfrbp_1
+Scan growth                            169,681 um2         10,391 x 16.33 um2
 Macros                                 1,453,440 um2       1 x 256x64, 2 x 512x32, 8 x 512x64
-Sized area                             2,569,889 um2       sum of the three lines above
-Core side                              2,202 um            square root of sized area / 0.53
+Sized area                             2,542,225 um2       sum of the three lines above
+Core side                              2,190 um            square root of sized area / 0.53
 =====================================  ==================  ================================================
 
 Tie cells and repair buffers come on top, most of them on the scan enable and reset trees. The placed design is
@@ -54,13 +54,13 @@ Core ring              20 um       4 um offset, two 6 um rings and 2 um between 
 Total per edge         340 um
 =====================  ==========  =============================================================
 
-The die side is the core side plus twice 340 um, rounded up to the micron, which gives 2,883 um for a square die.
+The die side is the core side plus twice 340 um, rounded up to the micron, which gives 2,871 um for a square die.
 
 2. Pad ring
 ===========
 
 Each edge holds 13 pads on equal slots between the 180 um corner cells. The slot pitch is
-(2,883 um - 2 x 320 um) / 13 = 172.5 um, and each pad is centred on its slot. I/O fillers close the gaps, so supply pads
+(2,871 um - 2 x 320 um) / 13 = 171.6 um, and each pad is centred on its slot. I/O fillers close the gaps, so supply pads
 never abut another pad. The output pads are sg13g2_IOPadOut30mA for the 10 pF board load and the inputs
 sg13g2_IOPadIn.
 
@@ -112,7 +112,7 @@ between them on the row grid. Macros of one band are 20 um apart.
 3.2 Channels and keep-outs
 --------------------------
 
-The four channels between the bands share the core height that the bands leave. With a core height of 2,200 um and
+The four channels between the bands share the core height that the bands leave. With a core height of 2,189 um and
 five bands of 191 um each channel is 307.6 um high. A keep-out of 40 um surrounds every macro. It cuts the rows and
 is also a hard placement blockage, because global placement does not respect cut rows alone. The keep-out is the
 macro's routing channel for its 64 data pins on each side, and leaves 227 um of rows in each channel for the capture
@@ -129,9 +129,9 @@ Middle     band C and D backs      dmap, host_tx, cfg_regs, next to the host pad
 D          band D and E pins       eq datapath, EQ read captures
 =========  ======================  =========================================================
 
-The west strip is 544 um wide beside band A and 613 um beside the other bands. It holds tnr_rx, cdc_fifo,
-tnr_agc_tx and crx beside the tuner pads, and jtag_tap and mbist near the test pads in the south-west. Placement is
-timing driven and places each unit where its connections pull it, so the strip and channels are no fences.
+The west strip is 532 um wide beside band A and 601 um beside the other bands. It holds tnr_rx, cdc_fifo,
+tnr_agc_tx and crx beside the tuner pads, and jtag_tap and mbist near the test pads in the south-west. Placement
+places each unit where its connections pull it, so the strip and channels are no fences.
 
 4. Power grid
 =============
@@ -207,11 +207,11 @@ channels are free of macros for the trunks.
 
 Every register that shifts on scan_clk is replaced by sg13g2_sdfrbp_1 after the floorplan and before the power grid.
 Registers without a rising edge of scan_clk, the TAP's among them, keep their flip-flop. After global placement the
-scan registers are stitched into two chains of equal length, in bands of 40 um from south to north, alternately from
-west to east and back. Chain 0 runs from scan_in[0] to scan_out[0] over the southern half and chain 1 from scan_in[1]
-to scan_out[1] over the northern half. A register that samples another clock, a port or a constant is a
-synchronizer's first stage candidate and never ends a chain. The scan enable reaches every SCE pin, and the flow
-buffers it with scan_en left free of case analysis.
+scan registers are ordered along bands of 40 um from north to south, alternately from west to east and back, with
+the southernmost band running westwards. They are dealt to the two chains in turn along that order, so both chains
+have the same length and end in the south-west corner beside scan_out[0] and scan_out[1]. A register that samples
+another clock, a port or a constant may be a synchronizer's first stage and never ends a chain. The scan enable
+reaches every SCE pin, and the flow buffers it with scan_en left free of case analysis.
 
 7. Checks
 =========

@@ -138,8 +138,9 @@ foreach name [array names macro] {
 # ----------------------------------------------------------------------------
 # Synthesis leaves one tie cell of each kind for the whole chip. Its loads are
 # shared out in name order, which keeps the bits of one register together, to
-# tie cells of at most eight loads each, the kit's fanout limit. Every
-# register without a reset holds RESET_B high through one of them.
+# tie cells of at most eight loads each, the kit's fanout limit. A macro's
+# pins get tie cells of their own, since a tie net is never repaired and must
+# stay short. Every register without a reset holds RESET_B high through one.
 set tie_count 0
 foreach {master port} [concat $tie_low $tie_high] {
   foreach inst [$block getInsts] {
@@ -154,14 +155,21 @@ foreach {master port} [concat $tie_low $tie_high] {
     set tie_master [$inst getMaster]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
-    set loads [lmap entry [lsort -index 0 $loads] { lindex $entry 1 }]
-    for {set first 0} {$first < [llength $loads]} {incr first 8} {
-      set tie [odb::dbInst_create $block $tie_master tie_[incr tie_count]]
-      set tie_net [odb::dbNet_create $block tie_net_$tie_count]
-      [$tie findITerm $port] connect $tie_net
-      foreach iterm [lrange $loads $first [expr {$first + 7}]] {
-        $iterm connect $tie_net
+    set owner ""
+    set members 8
+    foreach entry [lsort -index 0 $loads] {
+      set iterm [lindex $entry 1]
+      set load [$iterm getInst]
+      set load_macro [expr {[[$load getMaster] isBlock] ? [$load getName] : ""}]
+      if {$members == 8 || $load_macro ne $owner} {
+        set tie [odb::dbInst_create $block $tie_master tie_[incr tie_count]]
+        set tie_net [odb::dbNet_create $block tie_net_$tie_count]
+        [$tie findITerm $port] connect $tie_net
+        set members 0
+        set owner $load_macro
       }
+      $iterm connect $tie_net
+      incr members
     }
   }
 }

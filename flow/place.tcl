@@ -22,6 +22,7 @@ detailed_placement
 # chains of twenty buffers into the worst paths.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -skip_buffering
+repair_electrical -slew_margin 20 -cap_margin 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

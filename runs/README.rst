@@ -1,0 +1,34 @@
+.. ============================================================================
+.. README.rst
+.. Table of the flow's runs and their records
+.. ============================================================================
+
+========
+Runs
+========
+
+Each run that decided something has a short record beside this table. Timing is at the slow corner with ideal clocks
+and placement parasitics, hold at the fast corner before any hold repair. Area is the standard cell area with
+macros over the core, and no run has reached routing yet, so overflow and DRC counts are not available.
+
+The runs are listed below in the order in which they were made.
+
+=====================  ==================  =========  =========  =========  ==========  =====  ==========================
+Record                 Stage reached       WNS ns     TNS ns     Hold ns    Overflow    DRC    Area
+=====================  ==================  =========  =========  =========  ==========  =====  ==========================
+synthesis_count        synthesis           --         --         --         --          --     947,756 um2 cells, 53,857
+gpl_timing_driven      global placement,   --         --         --         stopped at  --     --
+                       stopped                                              0.634
+flow_gates             global placement    --         --         --         0.10        --     54.7% of the core
+sram_liberty           global placement,   --         --         --         --          --     --
+                       stopped
+early_signoff          global placement    --         --         --         0.10        --     --
+placement, run 1       detailed placement  -0.914     -32.78     -0.270     0.10        --     55%
+placement, run 2       detailed placement  -1.468     -52.39     -0.255     0.10        --     55%
+placement, run 3       detailed placement  -1.549     -69.10     -0.371     0.10        --     54.9%, 60,693 cells
+placement, run 4       detailed placement  -1.549     -69.10     -0.371     0.10        --     54.9%, 60,722 cells
+=====================  ==================  =========  =========  =========  ==========  =====  ==========================
+
+Runs 1 to 4 of the placement are described in ``placement.rst``. The RTL moved between them, so their figures
+differ by more than the flow's changes. The layout picture ``layout.png`` shows the last placement: pads in grey,
+macros in blue, standard cells in red and the TopMetal straps in yellow.
