@@ -29,6 +29,6 @@ placement, run 3       detailed placement  -1.549     -69.10     -0.371     0.10
 placement, run 4       detailed placement  -1.549     -69.10     -0.371     0.10        --     54.9%, 60,722 cells
 =====================  ==================  =========  =========  =========  ==========  =====  ==========================
 
-Runs 1 to 4 of the placement are described in ``placement.rst``. The RTL moved between them, so their figures
+Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
 differ by more than the flow's changes. The layout picture ``layout.png`` shows the last placement: pads in grey,
 macros in blue, standard cells in red and the TopMetal straps in yellow.
