@@ -123,16 +123,21 @@ def soft_bit(z, gain, weight):
 
 
 class Station:
-    def __init__(self, number, cleared=False):
+    def __init__(self, number, cleared=0):
         self.number = number
         self.position = 0
         self.symbol = 0
         self.bank = 0
         self.hold = (0, 0)
         self.banks = [[UNDEFINED] * FFT_SIZE, [UNDEFINED] * FFT_SIZE]
-        # A quick memory test of FFT0 and FFT1 leaves bank A at zero
-        if cleared:
+        # A quick memory test leaves its macros at zero. cleared holds the
+        # SELECT bits of the test, FFT0 and FFT1 for bank A, FFT2 and FFT3
+        # for bank B.
+        macro = 3 + number // 4
+        if cleared >> macro & 1:
             self.banks[0] = [(0, 0)] * FFT_SIZE
+        if cleared >> (macro + 2) & 1:
+            self.banks[1] = [(0, 0)] * FFT_SIZE
         self.started = False
         self.channel = [(0, 0)] * FFT_SIZE
         self.noise = [0] * FFT_SIZE

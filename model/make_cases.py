@@ -32,8 +32,10 @@ TNR_PERIOD_NS = 26.874
 HOST_PERIOD_NS = 67.184
 LEAD_IN_WORDS = 6
 # Memory test selection (FFT0 and FFT1, bank A of every station) that a
-# case with early symbol presets needs before its replay
+# case with early symbol presets needs before its replay, and FFT2 and FFT3
+# for bank B
 BANK_A_MACROS = 0x018
+BANK_B_MACROS = 0x060
 # A preset to this position completes symbol 0 after 32 points
 LATE_PRESET = back_end.SYMBOL - 32
 
@@ -299,6 +301,7 @@ def case_ofdm():
 
 AXIS_LEVEL = 8000
 AGC_REF = 9643
+SECOND_PRESET_FRAME = 830
 
 
 def case_workload():
@@ -338,7 +341,11 @@ def case_workload():
     writes += [(reg.SYM_POS + s, LATE_PRESET) for s in range(8)] + [(reg.HOST_CTRL, 0x01FF)]
     writes += [(reg.NCO_FREQ + s, nco_word(OFDM_OFFSETS[s]) & 0xFFFF) for s in range(7)]
     packets = {index: write_packet(writes[5 * index:5 * index + 5]) for index in range((len(writes) + 4) // 5)}
-    return build_stream(signals, packets), {"cleared": BANK_A_MACROS}
+
+    # A second late preset on stations 2 and 3 completes their symbol 1 in
+    # normal mode, from the estimates that symbol 0 left in EQ1
+    packets[SECOND_PRESET_FRAME] = write_packet([(reg.SYM_POS + s, LATE_PRESET) for s in (2, 3)])
+    return build_stream(signals, packets), {"cleared": BANK_A_MACROS | BANK_B_MACROS}
 
 
 CASES = {
@@ -435,7 +442,7 @@ def main():
         started = time.time()
         stream, notes = CASES[name]()
         cleared = notes.get("cleared", 0)
-        chip = ratingen_model.Chip(taps=TAPS, cleared=cleared != 0)
+        chip = ratingen_model.Chip(taps=TAPS, cleared=cleared)
         result = chip.run(stream.words, keep_trace=True)
         expect = write_case(name, stream, result, cleared)
         packets = [len(result.packets[s]) for s in range(8)]

@@ -33,7 +33,7 @@ class Result:
 
 
 class Chip:
-    def __init__(self, taps=DEFAULT_TAPS, coef_reset=None, room=None, cleared=False):
+    def __init__(self, taps=DEFAULT_TAPS, coef_reset=None, room=None, cleared=0):
         self.taps = taps
         self.cleared = cleared
         self.delay = (taps - 1) // 2

@@ -966,9 +966,9 @@ module ratingen_tb;
     report_throughput(first_ns, first_strobes, "station_sample_cycles");
   endtask
 
-  // Peak workload: all stations on full-scale noise, every station completing
-  // a symbol in the same round, so the FFT and equalizer run back to back.
-  // The eight data packets are the OFDM comparison of the bench.
+  // Peak workload: stations 0 to 6 on full-scale noise, every station
+  // completing a symbol in the same round, so the FFT and equalizer run back
+  // to back. The eight data packets are the OFDM comparison of the bench.
   // The power window opens one transform before the first data packet of
   // that stretch and closes with its last packet.
   task automatic test_workload();
@@ -995,11 +995,14 @@ module ratingen_tb;
     end
     report_throughput(first_ns, first_strobes, "workload_station_sample_cycles");
 
+    // The first eight packets are the symbols that complete together. The
+    // second symbols of stations 2 and 3 come 800 frames later.
     count = u_host.data_q.size() - mark_data;
-    check(count == 8, $sformatf("%0d data packets in the workload, expected one per station", count));
-    if (count > 0) begin
+    check(count == 10 && expected_total() == 10,
+          $sformatf("%0d data packets in the workload, expected %0d of 10 planned", count, expected_total()));
+    if (count >= 8) begin
       busy_start = u_host.data_q[mark_data].time_ns - 9600.0 * core_period_ns;
-      busy_end = u_host.data_q[u_host.data_q.size() - 1].time_ns + 520.0 * 8.0 * core_period_ns;
+      busy_end = u_host.data_q[mark_data + 7].time_ns + 520.0 * 8.0 * core_period_ns;
       check(busy_end <= u_link.last_strobe_ns, "the front end stopped before the power window ends");
       $display("FIGURE busy_start_ns %0.0f", busy_start);
       $display("FIGURE busy_end_ns %0.0f", busy_end);
