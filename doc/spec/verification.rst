@@ -42,9 +42,10 @@ The first half of each job (R1, V, loop, lock, AGC) is computed frame by frame. 
 is computed per station over each run of jobs with EN set, since a job with EN clear empties the station's history.
 The model stops with an error when a CORDIC vector leaves the s21 datapath, when a raw channel estimate leaves 16
 bits, when a symbol would read buffer points that were never written, or when a case would make an outcome depend
-on timing (section 11.4). A case that presets its symbols late reads bank A locations that it never wrote. Such a
-case names FFT0 and FFT1 in position 11 of ``expect.mem``, the testbench clears them with a quick memory test
-before the replay, and the model starts bank A at zero, which is background 0 that March C- leaves behind
+on timing (section 11.4). A case that presets its symbols late reads buffer locations that it never wrote. Such a
+case names the macros of those banks in position 11 of ``expect.mem`` (FFT0 and FFT1 for bank A, FFT2 and FFT3 for
+bank B), the testbench clears them with a quick memory test before the replay, and the model starts those banks at
+zero, which is background 0 that March C- leaves behind
 (section 10.1).
 
 11.2 Case files
@@ -110,7 +111,7 @@ link        316     70       50,800       0        frame and packet errors, regi
 carrier     5,600   1,218    896,000      8        eight stations at distinct offsets from 50 to 350 Hz, AGC
 regen       4,700   1,023    752,000      7        5 kHz and 2.5 kHz host, full-scale noise and corner samples
 ofdm        8,711   1,896    1,393,800    16       OFDM with reference subcarriers and training, two symbols
-workload    1,415   315      226,400      8        full-scale noise with OFDM on every station, eight jobs at once
+workload    1,415   317      226,400      10       full-scale noise with OFDM, eight jobs at once, AGC band edge
 ==========  ======  =======  ===========  =======  ==========================================================
 
 The testbench replays the link and workload cases whole, the first 1,180 frames of the carrier case and the first
@@ -201,12 +202,44 @@ symbol 0 (training, start mode) and symbol 1.
 11.3.5 workload
 ~~~~~~~~~~~~~~~
 
-Every station carries uniform noise of +-30,000 per component plus OFDM at an RMS level of 3,000, clipped to 16 bits,
-and no carrier, so all loops keep acquiring. Every SYM_POS is preset to 238, so every station completes a short
-symbol 0 of 32 points in frame 535 on bank A cleared by the memory test. The eight jobs then queue at once, and the
-FFT, equalizer and host output are busy back to back for about 116,000 cycles while the front end runs at full
-load. STATUS_RATE is 0. The case ends 880 frames after the symbols complete. These eight data packets are the
-testbench's comparison of the OFDM path.
+Stations 0 to 6 carry uniform noise of +-30,000 per component plus OFDM at an RMS level of 3,000, clipped to 16
+bits, and no carrier, so their loops keep acquiring. Their NCOs are preset with NCO_FREQ to the offsets of the ofdm
+case in the packets of frames 2 and 3, so stations 1 to 6 consume their loads in their own jobs after the job of
+station 0 in the same round. Every SYM_POS is preset to 238, so every station completes a short symbol 0 of 32 points in frame 535
+on bank A cleared by the memory test. The eight jobs then queue at once, and the FFT, equalizer and host output are
+busy back to back for about 116,000 cycles while the front end runs at full load. STATUS_RATE is 0. These eight data
+packets are the testbench's comparison of the OFDM path. A second preset of 238 in frame 830 completes symbol 1 of
+stations 2 and 3 in frame 1,335 on bank B, which the memory test clears as well. Symbol 1 is equalized in normal
+mode from the estimates that symbol 0 left in EQ1, so its data packets show the EQ reads. The case ends 880 frames
+after symbol 0 completes.
+
+Station 7 checks the vectoring on the boundary of its first two quadrants. Its loop is open (ST_CTRL 0xD) and its
+NCO is never loaded, so its phase stays 0 and R1 returns each sample exactly on the positive Q axis. From frame 1 the
+station carries the constant sample (0, 8,000), which R1 turns into (0, 13,175) and V into a magnitude of 21,698.
+With REF set to 9,643 and DB to 3 the upper band edge is 10,848, one below the level of 10,849, so the gain code of
+station 7 falls by one code every 64 samples (RATE 4). Frame 0 carries (1,000, 0), whose phase error is 0, so the
+open loop starts from rest.
+
+11.3.6 Memory test with a faulty macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second testbench of the chip, ``tests/extra/mbist_log_tb.sv``, replaces the ENV macro model with one whose word
+0x5C has bit 21 stuck at 0 and whose word 0xA3 has bit 50 stuck at 0, and the model of DLY0 and DLY1 with one whose
+word 0x1B7 has bit 9 stuck at 0. It reads IDCODE with three cycles in Pause-IR and in Pause-DR, starts quick runs
+through MBIST_CTRL and reads MBIST_STATUS, once with a pause after bit 47. With background 0 every stuck cell reads
+wrong first in element 2 (r1), and in ENV word 0x5C comes before word 0xA3, so the log must hold the failure of word
+0x5C. The runs and the expected status are listed below.
+
+==================  ======  ================================================================================
+Run (quick)         FAIL    Log
+==================  ======  ================================================================================
+ENV alone           0x001   VALID, macro 0, address 0x05C, background 0, element 2, operation 1, syndrome bit 21
+FFT0 alone          0x000   not valid, every field 0
+DLY1 alone          0x004   VALID, macro 2, address 0x1B7, background 0, element 2, operation 1, syndrome bit 9
+all macros          0x007   as for ENV alone
+==================  ======  ================================================================================
+
+``+spoil`` moves the expected address by one, and the testbench then fails.
 
 11.4 Outcomes that depend on timing
 -----------------------------------
