@@ -22,7 +22,7 @@ cases:
 # Functional sign-off groups that need only the sources
 # ----------------------------------------------------------------------------
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
 
 check-mbist-fault:
 	scripts/check_mbist_fault.sh
@@ -38,7 +38,7 @@ own-checks: check-mbist-fault check-xprop
 include flow/flow.mk
 
 early: flow-ci
-	$(SIGNOFF) run $(CONFIG) --early build/flow/place/ratingen.odb --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_CI_ODB) --out build/signoff/early
 
 # ----------------------------------------------------------------------------
 # Continuous integration and full sign-off

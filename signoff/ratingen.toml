@@ -62,6 +62,57 @@ name   = ["u_pad_tnr_agc/pad", "u_pad_host_clk/pad", "u_pad_host_frame/pad", "u_
 reason = "the 30 mA output pad's Liberty stops at about 2.6 pF, and the board budget is 10 pF on every output"
 
 # ----------------------------------------------------------------------------
+# Timing entries that the specification leaves to the implementation
+# ----------------------------------------------------------------------------
+# The host data launch clock is the second output of the host_clk divider.
+[[timing.clock]]
+name           = "host_launch"
+modes          = ["func"]
+period_ns      = 67.184
+uncertainty_ns = [0.05, 2.016]
+
+# TAP pins: 40% of the TCK period on the board, in both directions
+[[timing.port]]
+name     = "jtag_tms"
+modes    = ["func", "mbist"]
+input_ns = [0.0, 40.0]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name     = "jtag_tdi"
+modes    = ["func", "mbist"]
+input_ns = [0.0, 40.0]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "jtag_tdo"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 40.0]
+load_ff   = 10000
+
+# Chain outputs stay timed against core_clk outside the shift mode
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.0]
+load_ff   = 10000
+
+# Tester budget in the shift mode: 40% of the scan period on every pin
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10000
+
+# Every other pin: the board's driver and load
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10000
+
+# ----------------------------------------------------------------------------
 # Scan, added after synthesis
 # ----------------------------------------------------------------------------
 [[inserted]]
