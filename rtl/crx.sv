@@ -51,10 +51,11 @@ module crx
   output logic [18:0]  cordic_y
 );
 
-  localparam int AGE_R1 = T_R1 / SLOT_CYCLES;
-  localparam int CYC_R1 = T_R1 % SLOT_CYCLES;
-  localparam int AGE_V = T_V / SLOT_CYCLES;
-  localparam int CYC_V = T_V % SLOT_CYCLES;
+  // Issue flags are registered, so they are decoded one cycle ahead
+  localparam int AGE_R1 = (T_R1 - 1) / SLOT_CYCLES;
+  localparam int CYC_R1 = (T_R1 - 1) % SLOT_CYCLES;
+  localparam int AGE_V = (T_V - 1) / SLOT_CYCLES;
+  localparam int CYC_V = (T_V - 1) % SLOT_CYCLES;
   localparam int AGE_LOOP = T_LOOP / SLOT_CYCLES;
   localparam int CYC_LOOP = T_LOOP % SLOT_CYCLES;
 
@@ -104,8 +105,15 @@ module crx
   end
 
   // CORDIC issue
-  assign r1_issue = job_valid[AGE_R1] && slot_cycle == 5'(CYC_R1);
-  assign v_issue = job_valid[AGE_V] && slot_cycle == 5'(CYC_V);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r1_issue <= 1'b0;
+      v_issue <= 1'b0;
+    end else begin
+      r1_issue <= job_valid[AGE_R1] && slot_cycle == 5'(CYC_R1);
+      v_issue <= job_valid[AGE_V] && slot_cycle == 5'(CYC_V);
+    end
+  end
 
   always_comb begin
     cordic_vector = 1'b0;

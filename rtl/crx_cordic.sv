@@ -39,6 +39,11 @@ module crx_cordic (
     endcase
   endfunction
 
+  logic               operand_vector;
+  logic signed [17:0] operand_x;
+  logic signed [17:0] operand_y;
+  logic [17:0]        operand_z;
+
   logic signed [20:0] wide_x;
   logic signed [20:0] wide_y;
   logic signed [20:0] neg_x;
@@ -54,21 +59,33 @@ module crx_cordic (
   logic signed [20:0] stage_y [0:STAGES];
   logic [17:0]        stage_z [0:STAGES];
 
-  logic signed [18:0] round_x;
-  logic signed [18:0] round_y;
+  // Operand register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_vector <= 1'b0;
+    end else begin
+      operand_vector <= in_vector;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_x <= in_x;
+    operand_y <= in_y;
+    operand_z <= in_z;
+  end
 
   // Quadrant pre-rotation
-  assign wide_x = {in_x[17], in_x, 2'b00};
-  assign wide_y = {in_y[17], in_y, 2'b00};
+  assign wide_x = {operand_x[17], operand_x, 2'b00};
+  assign wide_y = {operand_y[17], operand_y, 2'b00};
   assign neg_x = -wide_x;
   assign neg_y = -wide_y;
 
   always_comb begin
-    if (in_x[17] == 1'b0 && (in_x != 18'sd0 || in_y == 18'sd0) && in_y[17] == 1'b0) begin
+    if (operand_x[17] == 1'b0 && (operand_x != 18'sd0 || operand_y == 18'sd0) && operand_y[17] == 1'b0) begin
       quadrant = 2'd0;
-    end else if (in_y[17] == 1'b0 && in_y != 18'sd0) begin
+    end else if (operand_y[17] == 1'b0 && operand_y != 18'sd0) begin
       quadrant = 2'd1;
-    end else if (in_x[17] == 1'b1) begin
+    end else if (operand_x[17] == 1'b1) begin
       quadrant = 2'd2;
     end else begin
       quadrant = 2'd3;
@@ -76,7 +93,7 @@ module crx_cordic (
   end
 
   // Vectoring turns back by the quadrant, rotation forward by z[17:16]
-  assign turn = in_vector ? -quadrant : in_z[17:16];
+  assign turn = operand_vector ? -quadrant : operand_z[17:16];
 
   always_comb begin
     case (turn)
@@ -99,13 +116,13 @@ module crx_cordic (
     endcase
   end
 
-  assign pre_z = in_vector ? {quadrant, 16'd0} : {2'b00, in_z[15:0]};
+  assign pre_z = operand_vector ? {quadrant, 16'd0} : {2'b00, operand_z[15:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_vector[0] <= 1'b0;
     end else begin
-      stage_vector[0] <= in_vector;
+      stage_vector[0] <= operand_vector;
     end
   end
 
@@ -115,11 +132,12 @@ module crx_cordic (
     stage_z[0] <= pre_z;
   end
 
-  // Micro-rotation stages
+  // Micro-rotation stages, the last one adding the rounding bias
   for (genvar j = 0; j < STAGES; j++) begin : g_stage
     crx_cordic_stage #(
       .SHIFT (j),
-      .ANGLE (angle(j))
+      .ANGLE (angle(j)),
+      .BIAS  ((j == STAGES - 1) ? 2 : 0)
     ) u_stage (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -134,14 +152,9 @@ module crx_cordic (
     );
   end
 
-  // Rounding, (v + 2) >>> 2
-  assign round_x = stage_x[STAGES][20:2] + {18'd0, stage_x[STAGES][1]};
-  assign round_y = stage_y[STAGES][20:2] + {18'd0, stage_y[STAGES][1]};
-
-  always_ff @(posedge clk) begin
-    out_x <= round_x;
-    out_y <= round_y;
-    out_z <= stage_z[STAGES];
-  end
+  // Result, (v + 2) >>> 2 with the bias from the last stage
+  assign out_x = stage_x[STAGES][20:2];
+  assign out_y = stage_y[STAGES][20:2];
+  assign out_z = stage_z[STAGES];
 
 endmodule

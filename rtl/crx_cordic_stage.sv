@@ -5,7 +5,8 @@
 
 module crx_cordic_stage #(
   parameter int          SHIFT = 0,
-  parameter logic [17:0] ANGLE = 18'd0
+  parameter logic [17:0] ANGLE = 18'd0,
+  parameter int          BIAS = 0
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -41,8 +42,8 @@ module crx_cordic_stage #(
   end
 
   always_ff @(posedge clk) begin
-    out_x <= in_x + y_term + {20'd0, turn};
-    out_y <= in_y + x_term + {20'd0, ~turn};
+    out_x <= in_x + y_term + {20'd0, turn} + 21'(BIAS);
+    out_y <= in_y + x_term + {20'd0, ~turn} + 21'(BIAS);
     out_z <= in_z + (turn ? -ANGLE : ANGLE);
   end
 

@@ -156,9 +156,11 @@ frame.
 ----------
 
 One pipelined CORDIC in ``crx`` serves all four operations. It accepts one operation per cycle and has a latency
-of L = 18 cycles: a pre-rotation stage, sixteen stages of one micro-rotation each and a rounding stage. One
+of L = 18 cycles: an operand register, a pre-rotation stage and sixteen stages of one micro-rotation each. One
 micro-rotation a stage keeps a single 21-bit adder between registers. Two would chain two adders through the turn
-decision, which does not close at 8.398 ns at the slow corner with ripple-carry adders.
+decision, which does not close at 8.398 ns at the slow corner with ripple-carry adders. The operand register keeps
+the operand select apart from the quadrant decision and the negations of the pre-rotation. The last stage adds the
+rounding bias of 2 as a third adder input, so the result is taken from its register without a further adder.
 
 7.3.1 Pre-rotation
 ~~~~~~~~~~~~~~~~~~
