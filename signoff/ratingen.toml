@@ -122,6 +122,14 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 # ----------------------------------------------------------------------------
+# Memory test with faulty macro models
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "mbist_log_tb"
+files    = ["tb/jtag_driver.sv", "tests/extra/faulty_sram_256x64.sv", "tests/extra/faulty_sram_512x32.sv", "tests/extra/mbist_log_tb.sv"]
+plusargs = ["+test=mbist_log"]
+
+# ----------------------------------------------------------------------------
 # Power workload: the peak window of the workload run
 # ----------------------------------------------------------------------------
 [power]
