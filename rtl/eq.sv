@@ -108,6 +108,7 @@ module eq (
   logic       second_bit;
   logic       bit_a;
   logic       bit_b;
+  logic       reference;
   logic       known;
 
   assign first_bit = prbs[8] ^ prbs[4];
@@ -127,7 +128,22 @@ module eq (
     end
   end
 
-  assign known = (carrier[3:0] == REFERENCE_OFFSET) || job_train;
+  // Reference carrier flag kept beside the carrier count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference <= 1'b0;
+    end else if (!running) begin
+      if (eq_start) begin
+        reference <= 1'b0;
+      end
+    end else if (step == 4'd11) begin
+      if (handoff) begin
+        reference <= (carrier[3:0] == REFERENCE_OFFSET - 4'd1);
+      end
+    end
+  end
+
+  assign known = reference || job_train;
 
   // ==========================================================================
   // EQ macro ports
@@ -320,32 +336,36 @@ module eq (
     end
   end
 
-  // CSI weight: 8 floor(log2 N) plus the three bits below the leading one
-  logic [15:0] weight_noise;
-  logic [3:0]  leading_one;
-  logic [2:0]  below_leading;
-
-  assign weight_noise = (final_noise == 16'd0) ? 16'd1 : final_noise;
-
-  always_comb begin
-    leading_one = '0;
+  // CSI weight: 8 floor(log2 N) plus the three bits below the leading one.
+  // Both candidates are weighted before the select, and the leading one is
+  // found as a one-hot word, to keep the path from the registers short.
+  function automatic logic [6:0] csi_weight(input logic [15:0] value);
+    logic [15:0] word;
+    logic [15:0] leading;
+    logic [15:0] position_mask;
+    logic [6:0]  weight;
+    word = (value == 16'd0) ? 16'd1 : value;
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      if (weight_noise[bit_index]) begin
-        leading_one = 4'(bit_index);
-      end
+      leading[bit_index] = word[bit_index] && ((word >> (bit_index + 1)) == 16'd0);
     end
-  end
-
-  always_comb begin
-    below_leading = '0;
-    for (int bit_index = 0; bit_index < 3; bit_index++) begin
-      if (int'(leading_one) >= 3 - bit_index) begin
-        below_leading[bit_index] = weight_noise[int'(leading_one) - 3 + bit_index];
+    for (int weight_bit = 0; weight_bit < 4; weight_bit++) begin
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        position_mask[bit_index] = bit_index[weight_bit];
       end
+      weight[3 + weight_bit] = |(leading & position_mask);
     end
-  end
+    for (int weight_bit = 0; weight_bit < 3; weight_bit++) begin
+      weight[weight_bit] = |(leading & (word << (3 - weight_bit)));
+    end
+    return weight;
+  endfunction
 
-  assign final_weight = {leading_one, below_leading};
+  logic [6:0] work_weight;
+  logic [6:0] state_weight;
+
+  assign work_weight = csi_weight(noise_work[15:0]);
+  assign state_weight = csi_weight(noise);
+  assign final_weight = (known && !job_init) ? work_weight : state_weight;
 
   // ==========================================================================
   // Carrier to the demapper, taken straight from the working registers
