@@ -35,8 +35,8 @@ Sized area                             2,542,225 um2       sum of the three line
 Core side                              2,190 um            square root of sized area / 0.53
 =====================================  ==================  ================================================
 
-Tie cells and repair buffers come on top, most of them on the scan enable and reset trees. The placed design is
-held to between 52.5% and 56% (Section 7).
+Tie cells and repair buffers come on top. Most of them drive the scan enable and reset trees, and the rest break up
+every net slower than 0.5 ns. The placed design is held to between 52.5% and 57% (Section 7).
 
 1.2 Die
 -------
@@ -141,15 +141,15 @@ places each unit where its connections pull it, so the strip and channels are no
 
 The grid is built as follows.
 
-==============  =====================  ========  ========  ==========================================
-Layer           Shape                  Width     Pitch     Connects
-==============  =====================  ========  ========  ==========================================
-TopMetal1/2     core ring, VDD and VSS 6 um      2 um gap  to the VDD and VSS pads on all four edges
-TopMetal1       upright straps         4 um      75.6 um   ring, TopMetal2, Metal5 macro straps
-TopMetal2       flat straps            4 um      75.6 um   ring, TopMetal1
-Metal1          rails on every row     0.44 um   3.78 um   TopMetal1 through a via stack
-Metal5          straps over macros     4 um      40 um     macro Metal4 pins, TopMetal1
-==============  =====================  ========  ========  ==========================================
+==============  =======================  ========  ========  ==========================================
+Layer           Shape                    Width     Pitch     Connects
+==============  =======================  ========  ========  ==========================================
+TopMetal1/2     core ring, VDD and VSS   6 um      2 um gap  to the VDD and VSS pads on all four edges
+TopMetal1       upright straps           4 um      75.6 um   ring, TopMetal2, Metal5 macro straps
+TopMetal2       flat straps              4 um      75.6 um   ring, TopMetal1
+Metal1          rails on every row       0.44 um   3.78 um   TopMetal1 through a via stack
+Metal5          straps over macros       4 um      40 um     macro Metal4 pins, TopMetal1
+==============  =======================  ========  ========  ==========================================
 
 The Metal5 straps of a macro start 6 um from its origin and alternate VDD and VSS 20 um apart. The macros' VDD! pins
 reach only 38.8 um from the pin edge, so a VDD strap must lie within that height at the pin edge of either
@@ -165,14 +165,14 @@ The widths are set by current density. The project's limit is 70% of the LEF DC 
 the peak workload's current, which is 0.28 times the LEF limit at the workload's own current. The current used
 below is an estimate of 125 mA (150 mW at 1.2 V) for the peak workload, to be replaced by sign-off's power figure.
 
-===============  ==============  ==============  =====================================  ===========
-Segment          LEF limit       0.28 x limit    Current, estimate                      Use
-===============  ==============  ==============  =====================================  ===========
-Ring, TopMetal1  15 mA/um        4.2 mA/um       125 mA / 5 VDD pads / 2 ways = 12.5 mA  50%
-Ring, TopMetal2  16 mA/um        4.48 mA/um      12.5 mA in 6 um                        47%
-TopMetal1 strap  15 mA/um        4.2 mA/um       125 mA / 29 straps / 2 ends = 2.2 mA    13%
-Metal5 strap     2 mA/um         0.56 mA/um      one macro, 2 mA / 5 straps = 0.4 mA     18%
-===============  ==============  ==============  =====================================  ===========
+===============  ==============  ==============  =======================================  ===========
+Segment          LEF limit       0.28 x limit    Current, estimate                        Use
+===============  ==============  ==============  =======================================  ===========
+Ring, TopMetal1  15 mA/um        4.2 mA/um       125 mA / 5 VDD pads / 2 ways = 12.5 mA   50%
+Ring, TopMetal2  16 mA/um        4.48 mA/um      12.5 mA in 6 um                          47%
+TopMetal1 strap  15 mA/um        4.2 mA/um       125 mA / 29 straps / 2 ends = 2.2 mA     13%
+Metal5 strap     2 mA/um         0.56 mA/um      one macro, 2 mA / 5 straps = 0.4 mA      18%
+===============  ==============  ==============  =======================================  ===========
 
 The static drop limit is 1.6% of the supply at the workload's power. A TopMetal1 strap fed from both ends with an
 evenly spread load drops I R / 8, which for 4.3 mA over 550 squares at about 0.02 ohm per square is 6 mV, a third of
@@ -224,7 +224,7 @@ reaches. The floorplan check then reads the database and the flow settings. Its 
 ========================  ==================================================================================
 Target                    Held to
 ========================  ==================================================================================
-Utilization               0.525 to 0.56, cells and macros over the core, sized at 0.53
+Utilization               0.525 to 0.57, cells and macros over the core, sized at 0.53
 Keep-outs                 no row and, once legal, no cell within 40 um of a macro; a blockage over each
 Macro orientation         R0 or MX as in Section 3.1, pins to the side given there
 Pads                      13 per edge, signals and supply counts per edge as in Section 2

@@ -26,7 +26,7 @@ define openroad_stage
 	  > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place flow-ci flow-checks
+.PHONY: synth floorplan place flow-ci flow-checks layout-image
 
 synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 floorplan: $(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb
@@ -56,6 +56,10 @@ $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb: $(FLOW_BUILD)/pdn/$(FLOW_TOP).odb flow/gpl.tc
 
 $(FLOW_BUILD)/place/$(FLOW_TOP).odb: $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb flow/place.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,place,flow/place.tcl)
+
+# Picture of the placed database for the run records
+layout-image: $(FLOW_BUILD)/place/$(FLOW_TOP).odb flow/image.py
+	openroad -python -no_splash flow/image.py $< runs/layout.png 640
 
 # ----------------------------------------------------------------------------
 # Gate after global placement

@@ -53,7 +53,13 @@ proc stage_db {stage} {
 # Electrical repair. test_mode reaches every clock gate and reset bypass, and
 # the repair leaves a net under case analysis alone, so the case analysis is
 # lifted while the repair runs.
+#
+# Nets are held to 0.5 ns transition, far below the Liberty limit of 2.5 ns.
+# Setup repair cannot buffer (its buffering strings long chains), and a
+# single-strength gate (nand4_1, a22oi_1) on a few hundred microns of wire
+# otherwise stays at 1 ns slew and 1 ns delay.
 proc repair_electrical {args} {
+  set_max_transition 0.5 [current_design]
   unset_case_analysis [get_ports test_mode]
   repair_design {*}$args
   set_case_analysis 0 [get_ports test_mode]

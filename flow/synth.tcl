@@ -30,7 +30,9 @@ synth -top $top -run :fine
 flatten
 opt_clean
 
-synth -top $top -run fine:check
+# Adders and comparators as Kogge-Stone trees, since the ripple carry of the
+# CORDIC and CIC stage adders alone fills most of a cycle
+synth -top $top -extra-map +/choices/kogge-stone.v -run fine:check
 yosys rename -wire -suffix _reg t:*DFF*
 
 # Mapping
@@ -41,8 +43,17 @@ foreach cell [concat $dont_use_cells $scan_flop] {
 dfflibmap -liberty $slow_lib {*}$dont_use
 opt
 setundef -zero
-abc -liberty $slow_lib {*}$dont_use -D $::env(CORE_PERIOD_PS) \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
+# ABC's own delay script with a load and a driver, which adds buffering and
+# sizing. Its target is the period less 1.2 ns for clock to output, setup and
+# uncertainty, and less a fifth of the rest for placed wire, because ABC
+# sees no wire and maps a path for area once it meets the target.
+set abc_constraints $out_dir/abc.constr
+set constraints_file [open $abc_constraints w]
+puts $constraints_file "set_driving_cell sg13g2_buf_4"
+puts $constraints_file "set_load 6.0"
+close $constraints_file
+set abc_target [expr {int(($::env(CORE_PERIOD_PS) - 1200) * 0.8)}]
+abc -liberty $slow_lib {*}$dont_use -constr $abc_constraints -D $abc_target
 opt_clean -purge
 
 # Count by unit

@@ -13,22 +13,31 @@ macros over the core, and no run has reached routing yet, so overflow and DRC co
 
 The runs are listed below in the order in which they were made.
 
-=====================  ==================  =========  =========  =========  ==========  =====  ==========================
-Record                 Stage reached       WNS ns     TNS ns     Hold ns    Overflow    DRC    Area
-=====================  ==================  =========  =========  =========  ==========  =====  ==========================
-synthesis_count        synthesis           --         --         --         --          --     947,756 um2 cells, 53,857
-gpl_timing_driven      global placement,   --         --         --         stopped at  --     --
-                       stopped                                              0.634
-flow_gates             global placement    --         --         --         0.10        --     54.7% of the core
-sram_liberty           global placement,   --         --         --         --          --     --
+=====================  ==================  =======  =======  =======  ========  ====  ====================  =========
+Record                 Stage reached       WNS ns   TNS ns   Hold ns  Overflow  DRC   Area                  Commit
+=====================  ==================  =======  =======  =======  ========  ====  ====================  =========
+synthesis_count        synthesis           --       --       --       --        --    947,756 um2 cells,    --
+                                                                                      53,857
+gpl_timing_driven      global placement,   --       --       --       stopped   --    --                    --
+                       stopped                                        at 0.634
+flow_gates             global placement    --       --       --       0.10      --    54.7% of the core     --
+sram_liberty           global placement,   --       --       --       --        --    --                    --
                        stopped
-early_signoff          global placement    --         --         --         0.10        --     --
-placement, run 1       detailed placement  -0.914     -32.78     -0.270     0.10        --     55%
-placement, run 2       detailed placement  -1.468     -52.39     -0.255     0.10        --     55%
-placement, run 3       detailed placement  -1.549     -69.10     -0.371     0.10        --     54.9%, 60,693 cells
-placement, run 4       detailed placement  -1.549     -69.10     -0.371     0.10        --     54.9%, 60,722 cells
-=====================  ==================  =========  =========  =========  ==========  =====  ==========================
+early_signoff          global placement    --       --       --       0.10      --    --                    --
+placement, run 1       detailed placement  -0.914   -32.78   -0.270   0.10      --    55%                   --
+placement, run 2       detailed placement  -1.468   -52.39   -0.255   0.10      --    55%                   --
+placement, run 3       detailed placement  -1.549   -69.10   -0.371   0.10      --    54.9%, 60,693 cells   --
+placement, run 4       detailed placement  -1.549   -69.10   -0.371   0.10      --    54.9%, 60,722 cells   e77aace
+synthesis_delay,       detailed placement  -3.224   -79.17   -0.387   0.10      --    55%, 54,994 cells     6b328e8
+run 5                                                                                                       with
+                                                                                                            changes
+synthesis_delay and    detailed placement  +0.027   0        -0.487   0.10      --    56.4%, 62,078 cells   65a307b
+repair_slew, run 6                                                                                          with
+                                                                                                            changes
+=====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
-differ by more than the flow's changes. The layout picture ``layout.png`` shows the last placement: pads in grey,
-macros in blue, standard cells in red and the TopMetal straps in yellow.
+differ by more than the flow's changes. The commit is that of the checkout a run started from. Runs 5 and 6 ran with
+flow changes not yet committed at the time, and run 6 with a pending CIC change as well, as their records describe.
+The layout picture ``layout.png`` shows the last placement: pads in grey, macros in blue, standard cells in red and
+the TopMetal straps in yellow.

@@ -22,9 +22,10 @@ DEFAULT_DB = ROOT / "build/flow/gpl/ratingen.odb"
 # Targets
 # ----------------------------------------------------------------------------
 # The core is sized at 53% before repair, which then adds buffers on the scan
-# enable and reset trees: up to 3 points are allowed for them.
+# enable and reset trees and on every net slower than 0.5 ns: up to 4 points
+# are allowed for them.
 UTILIZATION = 0.53
-UTILIZATION_RANGE = (0.525, 0.56)
+UTILIZATION_RANGE = (0.525, 0.57)
 HALO_UM = 40.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_FLOP = "sg13g2_sdfrbp_1"
