@@ -91,10 +91,25 @@ module hrg_cic
   logic               scale_done;
   logic [2:0]         scale_station;
   logic signed [21:0] scale_in;
-  logic signed [36:0] scale_wide;
-  logic signed [36:0] part_high;
-  logic signed [36:0] part_low;
-  logic signed [36:0] scaled;
+  logic [36:0]        scale_wide;
+  logic [36:0]        sum_a;
+  logic [36:0]        carry_a;
+  logic [36:0]        sum_b;
+  logic [36:0]        carry_b;
+  logic [36:0]        sum_c;
+  logic [36:0]        carry_c;
+  logic [36:0]        sum_d;
+  logic [36:0]        carry_d;
+  logic [36:0]        sum_e;
+  logic [36:0]        carry_e;
+  // Bits below 19 are dropped by the scaling, only their carry is kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [27:0]        tree_low;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [9:0]         top_sum;
+  logic [9:0]         top_carry;
+  logic [7:0]         top_low;
+  logic               low_carry;
   logic signed [17:0] scaled_top;
   logic [15:0]        scaled_sat;
   logic [15:0]        hold_i;
@@ -105,6 +120,14 @@ module hrg_cic
       return value[17:0];
     end
     return {value[18], {17{~value[18]}}};
+  endfunction
+
+  // Carry-save step: three words to a sum and a carry word
+  function automatic logic [73:0] compress(input logic [36:0] first, input logic [36:0] second,
+                                           input logic [36:0] third);
+    logic [35:0] carry;
+    carry = (first[35:0] & second[35:0]) | (first[35:0] & third[35:0]) | (second[35:0] & third[35:0]);
+    return {first ^ second ^ third, carry, 1'b0};
   endfunction
 
   // Carry-select adder: the upper half is formed for both carries to keep one 15-bit chain per cycle
@@ -294,16 +317,26 @@ module hrg_cic
 
   assign scale_in = scale_i ? comb3_i : comb3_q;
 
-  // 19,898 = 2^14 + 2^12 - 2^9 - 2^6 - 2^3 + 2^1, summed in two halves
+  // 19,898 = 2^14 + 2^12 - 2^9 - 2^6 - 2^3 + 2^1, with the rounding bias 2^18.
+  // The six terms are reduced to two words, whose low 27 bits are added at once
+  // and whose top 10 bits are added in the next cycle with that carry. A
+  // subtracted term enters inverted, its +1 going into the constant.
   assign scale_wide = 37'(scale_in);
+  assign {sum_a, carry_a} = compress(scale_wide << 14, scale_wide << 12, ~(scale_wide << 9));
+  assign {sum_b, carry_b} = compress(scale_wide << 1, ~(scale_wide << 6), ~(scale_wide << 3));
+  assign {sum_c, carry_c} = compress(sum_a, carry_a, sum_b);
+  assign {sum_d, carry_d} = compress(sum_c, carry_c, carry_b);
+  assign {sum_e, carry_e} = compress(sum_d, carry_d, 37'd262147);
+  assign tree_low = {1'b0, sum_e[26:0]} + {1'b0, carry_e[26:0]};
 
   always_ff @(posedge clk) begin
-    part_high <= (scale_wide <<< 14) + (scale_wide <<< 12) - (scale_wide <<< 9);
-    part_low <= (scale_wide <<< 1) - (scale_wide <<< 6) - (scale_wide <<< 3) + 37'sd262144;
+    top_sum <= sum_e[36:27];
+    top_carry <= carry_e[36:27];
+    top_low <= tree_low[26:19];
+    low_carry <= tree_low[27];
   end
 
-  assign scaled = part_high + part_low;
-  assign scaled_top = 18'(scaled >>> 19);
+  assign scaled_top = {top_sum + top_carry + {9'd0, low_carry}, top_low};
 
   always_comb begin
     if (scaled_top[17:15] == {3{scaled_top[17]}}) begin
