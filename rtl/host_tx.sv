@@ -207,7 +207,6 @@ module host_tx (
           state <= SHIFT;
         end else if (data_start) begin
           nibble_q <= TYPE_DATA;
-          shift <= {1'b0, sb_station, sb_symbol, 108'd0};
           remaining <= 5'd3;
           data_packet <= 1'b1;
           crc <= crc16_step(16'hFFFF, TYPE_DATA);
@@ -239,6 +238,13 @@ module host_tx (
           end
         end else if (!stall) begin
           nibble_q <= 4'h0;
+        end
+
+        // The data header is loaded at every idle decision, so that the shift
+        // register does not wait for the stream's start decision. It is read
+        // only in SHIFT, which is always entered with a fresh load.
+        if ((state == IDLE) && !status_start) begin
+          shift <= {1'b0, sb_station, sb_symbol, 108'd0};
         end
       end
     end
