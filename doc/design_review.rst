@@ -44,6 +44,10 @@ DR-11  medium    The instance estimate of 39,000 to 41,000 exceeds the      Esti
                  32,000 of the requirements.                                synthesis decides ENV_TAPS, never padding.
 =====  ========  =========================================================  ============================================  ===========================================
 
+The runs named for DR-1 to DR-4, DR-6 to DR-8 and DR-11 pass, and the floorplan check of DR-9 passes on the
+placed database. The scan shift simulation of DR-5 is not written yet, and the sign-off timing of DR-10 has not run,
+because the layout has no clock tree yet.
+
 One point was not taken. Clock insertion does not cancel out of the tuner port budgets, because the budgets at pads
 are timed against the clock at its pin and the requirements count the clock tree inside the tuner's 35%.
 
@@ -68,3 +72,7 @@ SR-4   high      MBIST resets the core side of the link FIFO while the      The 
                  tuner side keeps writing; old entries are read as new      through its own synchronizer.                 traffic)
                  after MBIST.
 =====  ========  =========================================================  ============================================  ===========================================
+
+The runs named for SR-1 and SR-4 pass. The shift-mode timing of SR-2 and the power and IR analysis of SR-3 belong to
+the full sign-off run, which has not been made yet. The early sign-off already holds the shift-mode constraints to
+their limits, with scan_en free.
