@@ -27,12 +27,12 @@ below.
 =====================================  ==================  ================================================
 Quantity                               Value               Derivation
 =====================================  ==================  ================================================
-Standard cells, synthesized            919,104 um2         synthesis report, pads and macros excluded
-Flip-flops                             10,391              each 16.33 um2 larger as sg13g2_sdfrbp_1
-Scan growth                            169,681 um2         10,391 x 16.33 um2
+Standard cells, synthesized            926,708 um2         synthesis report, pads and macros excluded
+Flip-flops                             10,371              each 16.33 um2 larger as sg13g2_sdfrbp_1
+Scan growth                            169,354 um2         10,371 x 16.33 um2
 Macros                                 1,453,440 um2       1 x 256x64, 2 x 512x32, 8 x 512x64
-Sized area                             2,542,225 um2       sum of the three lines above
-Core side                              2,190 um            square root of sized area / 0.53
+Sized area                             2,549,502 um2       cells, scan growth and macros
+Core side                              2,193 um            square root of sized area / 0.53
 =====================================  ==================  ================================================
 
 Tie cells and repair buffers come on top. Most of them drive the scan enable and reset trees, and the rest break up
@@ -54,13 +54,13 @@ Core ring              20 um       4 um offset, two 6 um rings and 2 um between 
 Total per edge         340 um
 =====================  ==========  =============================================================
 
-The die side is the core side plus twice 340 um, rounded up to the micron, which gives 2,871 um for a square die.
+The die side is the core side plus twice 340 um, rounded up to the micron, which gives 2,874 um for a square die.
 
 2. Pad ring
 ===========
 
 Each edge holds 13 pads on equal slots between the 180 um corner cells. The slot pitch is
-(2,871 um - 2 x 320 um) / 13 = 171.6 um, and each pad is centred on its slot. I/O fillers close the gaps, so supply pads
+(2,874 um - 2 x 320 um) / 13 = 171.8 um, and each pad is centred on its slot. I/O fillers close the gaps, so supply pads
 never abut another pad. The output pads are sg13g2_IOPadOut30mA for the 10 pF board load and the inputs
 sg13g2_IOPadIn.
 
@@ -112,11 +112,11 @@ between them on the row grid. Macros of one band are 20 um apart.
 3.2 Channels and keep-outs
 --------------------------
 
-The four channels between the bands share the core height that the bands leave. With a core height of 2,189 um and
-five bands of 191 um each channel is 307.6 um high. A keep-out of 40 um surrounds every macro. It cuts the rows and
-is also a hard placement blockage, because global placement does not respect cut rows alone. The keep-out is the
-macro's routing channel for its 64 data pins on each side, and leaves 227 um of rows in each channel for the capture
-flops and drivers.
+The four channels between the bands share the core height that the bands leave. With a core height of 2,192 um and
+five bands of 191 um each channel is at least 307.6 um high. A keep-out of 40 um surrounds every macro. It cuts the
+rows and is also a hard placement blockage, because global placement does not respect cut rows alone. The keep-out is
+the macro's routing channel for its 64 data pins on each side, and leaves 227 um of rows in each channel for the
+capture flops and drivers.
 
 The channels and their contents are as follows.
 
@@ -129,7 +129,7 @@ Middle     band C and D backs      dmap, host_tx, cfg_regs, next to the host pad
 D          band D and E pins       eq datapath, EQ read captures
 =========  ======================  =========================================================
 
-The west strip is 532 um wide beside band A and 601 um beside the other bands. It holds tnr_rx, cdc_fifo,
+The west strip is 535 um wide beside band A and 604 um beside the other bands. It holds tnr_rx, cdc_fifo,
 tnr_agc_tx and crx beside the tuner pads, and jtag_tap and mbist near the test pads in the south-west. Placement
 places each unit where its connections pull it, so the strip and channels are no fences.
 

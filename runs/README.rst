@@ -31,13 +31,24 @@ placement, run 4       detailed placement  -1.549   -69.10   -0.371   0.10      
 synthesis_delay,       detailed placement  -3.224   -79.17   -0.387   0.10      --    55%, 54,994 cells     6b328e8
 run 5                                                                                                       with
                                                                                                             changes
+repair_slew, trial     detailed placement  -1.375   --       --       0.10      --    55%, 55,532 cells     6b328e8
+with buffering in                                                                                           with
+setup repair                                                                                                changes
+repair_slew, trial     detailed placement  -1.689   -27.84   -0.419   0.10      --    57%, 62,813 cells     6b328e8
+with 0.5 ns limit                                                                                           with
+                                                                                                            changes
 synthesis_delay and    detailed placement  +0.027   0        -0.487   0.10      --    56.4%, 62,078 cells   65a307b
 repair_slew, run 6                                                                                          with
                                                                                                             changes
+synthesis_delay,       detailed placement  -0.585   -1.469   -0.509   0.10      --    56%, 60,722 cells     65a307b
+trial without ABC                                                                                           with
+buffering                                                                                                   changes
+placed_timing, run 7   detailed placement  -0.309   -0.806   -0.506   0.10      --    56.4%, 62,000 cells   d035328
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
-differ by more than the flow's changes. The commit is that of the checkout a run started from. Runs 5 and 6 ran with
-flow changes not yet committed at the time, and run 6 with a pending CIC change as well, as their records describe.
-The layout picture ``layout.png`` shows the last placement: pads in grey, macros in blue, standard cells in red and
-the TopMetal straps in yellow.
+differ by more than the flow's changes. The commit is that of the checkout a run started from. Runs 5 and 6 and the
+trials ran with flow changes not yet committed at the time, and run 6 and the last trial with a pending CIC change as
+well, as their records describe. The two repair trials started from the global placement of run 5 and ran the
+placement stage only. The layout picture ``layout.png`` shows the last placement: pads in grey, macros in blue,
+standard cells in red and the TopMetal straps in yellow.

@@ -58,4 +58,6 @@ Placed TNS, ns                 -69.10       -79.17       0
 =============================  ===========  ===========  ===========
 
 The tighter target costs 2,169 cells and 17,000 um2 against run 5. The synthesized count is now close to 1.5 times
-the planned 32,000 instances, which is the sign-off bound for synthesized cells.
+the planned 32,000 instances, which is the sign-off bound for synthesized cells. ABC's buffering step alone puts
+2,250 sg13g2_buf_1 into the netlist. A trial on the RTL of run 6 without that step came to 45,107 cells, but left
+the dmap accumulator at -0.585 ns after placement against +0.054 ns with it, so the step stays.
