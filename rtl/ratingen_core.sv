@@ -65,8 +65,13 @@ module ratingen_core #(
   logic tnr_rst_n;
   logic host_rst_n;
 
-  // MBIST ownership holds the functional core, the tuner domain and the host output in reset
-  assign func_rst_in_n = rst_n & ~func_hold;
+  // MBIST ownership holds the functional core, the tuner domain and the host output in reset.
+  // The hold is masked in test mode, where the synchronizers pass this input straight through
+  // and a hold flop on a chain would otherwise reset the domains in the middle of a shift.
+  logic func_hold_active;
+
+  assign func_hold_active = func_hold & ~test_mode;
+  assign func_rst_in_n = rst_n & ~func_hold_active;
 
   rst_sync u_core_rst_sync (
     .clk       (core_clk),
