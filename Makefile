@@ -8,7 +8,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/ratingen.toml
 
-.PHONY: all cases bench ci early own-checks check-mbist-fault check-xprop signoff clean
+.PHONY: all cases bench ci early own-checks check-mbist-fault check-xprop check-scan-shift signoff clean
 
 all: place
 
@@ -30,7 +30,10 @@ check-mbist-fault:
 check-xprop:
 	scripts/check_xprop.sh
 
-own-checks: check-mbist-fault check-xprop
+check-scan-shift:
+	scripts/check_scan_shift.sh $(FLOW_CI_ODB) $(FLOW_BUILD)/reports/chains.txt
+
+own-checks: check-mbist-fault check-xprop check-scan-shift
 
 # ----------------------------------------------------------------------------
 # Physical flow (stages in flow/flow.mk)

@@ -44,11 +44,13 @@ synthesis_delay,       detailed placement  -0.585   -1.469   -0.509   0.10      
 trial without ABC                                                                                           with
 buffering                                                                                                   changes
 placed_timing, run 7   detailed placement  -0.309   -0.806   -0.506   0.10      --    56.4%, 62,000 cells   d035328
+scan_shift, run 8      detailed placement  -0.019   -0.025   -0.492   0.10      --    56%, 62,045 cells     88f3748
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
 differ by more than the flow's changes. The commit is that of the checkout a run started from. Runs 5 and 6 and the
 trials ran with flow changes not yet committed at the time, and run 6 and the last trial with a pending CIC change as
 well, as their records describe. The two repair trials started from the global placement of run 5 and ran the
-placement stage only. The layout picture ``layout.png`` shows the last placement: pads in grey, macros in blue,
+placement stage only. Run 8 rebuilt the flow from synthesis after the MBIST hold was masked in test mode, and its globally placed
+netlist passes the shift simulation of the scan shift record. The layout picture ``layout.png`` shows run 8: pads in grey, macros in blue,
 standard cells in red and the TopMetal straps in yellow.

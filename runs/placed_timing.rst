@@ -59,3 +59,25 @@ the target allows, and both would gain most from a register in the RTL.
 
 Not yet run: clock tree synthesis, hold repair, routing and extraction. Hold is shown at the fast corner before any
 hold repair.
+
+Run 8
+-----
+
+Run 8 is the flow rebuilt from synthesis on commit 88f3748, which masks the MBIST hold in test mode and changes no
+functional path. It gives WNS -0.019 ns and TNS -0.025 ns at the slow corner, hold -0.492 ns at the fast corner
+before repair, 47,430 synthesized and 62,045 placed cells and 56% utilization. The worst endpoint of each unit is
+listed below.
+
+.. code-block:: text
+
+   unit              slack_ns  startpoint -> endpoint
+   u_dmap              -0.019  u_core.u_dmap.step[0]_reg/Q -> u_core.u_dmap.z_value[32]_reg/D
+   u_hrg               -0.007  u_core.u_hrg.u_cic.scale_i_reg/Q -> u_core.u_hrg.u_cic.low_carry_reg/D
+   u_crx                0.077  u_core.u_crx.u_loop.s4_station[0]_reg/Q -> u_core.u_crx.u_loop.phase[112]_reg/D
+   u_ofdm_buf           0.096  u_core.u_ofdm_buf.in_station[2]_reg/Q -> u_core.u_ofdm_buf.port_enable[1]_reg/D
+   u_eq                 0.145  u_core.u_ofdm_buf.job_init_reg/Q -> u_core.u_eq.work_re[13]_reg/D
+   u_fft                0.228  u_core.u_fft.twiddled[13]_reg/Q -> u_core.u_fft.lower_scaled[16]_reg/D
+   FFT1                 0.364  u_core.FFT1.u_sram/A_DOUT[59] -> u_core.FFT1.dout[59]_reg/D
+
+The dmap accumulator is again the worst path, 0.29 ns better than in run 7 with placement alone, which confirms that
+it needs a register in the RTL rather than another flow setting.
