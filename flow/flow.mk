@@ -26,11 +26,12 @@ define openroad_stage
 	  > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place flow-ci flow-checks layout-image
+.PHONY: synth floorplan place cts flow-ci flow-checks layout-image
 
 synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 floorplan: $(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb
 place: $(FLOW_BUILD)/place/$(FLOW_TOP).odb
+cts: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
 flow-ci: flow-checks
 
 # ----------------------------------------------------------------------------
@@ -56,6 +57,9 @@ $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb: $(FLOW_BUILD)/pdn/$(FLOW_TOP).odb flow/gpl.tc
 
 $(FLOW_BUILD)/place/$(FLOW_TOP).odb: $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb flow/place.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,place,flow/place.tcl)
+
+$(FLOW_BUILD)/cts/$(FLOW_TOP).odb: $(FLOW_BUILD)/place/$(FLOW_TOP).odb flow/cts.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,cts,flow/cts.tcl)
 
 # Picture of the placed database for the run records
 layout-image: $(FLOW_BUILD)/place/$(FLOW_TOP).odb flow/image.py

@@ -37,11 +37,13 @@ proc design_settings {} {
 }
 
 # The functional constraints, with scan_en and scan_in left free so that the
-# scan enable net is buffered and shift paths are repaired with the others
+# scan enable net is buffered and shift paths are repaired with the others.
+# Their budget counts from the mean register clock arrival, as the shift
+# mode's does once the tree is built.
 proc read_constraints {} {
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports {scan_en scan_in[*]}]
-  set_input_delay -clock core_clk 0.0 [get_ports {scan_en scan_in[*]}]
+  set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports {scan_en scan_in[*]}]
 }
 
 # Database of a stage, build/flow/STAGE/TOP.odb

@@ -136,25 +136,36 @@ module dmap (
 
   logic signed [31:0] accumulator;
   logic signed [32:0] z_value;
+  logic               z_add;
+  logic               z_subtract;
+
+  // The sum and difference steps are decoded a cycle ahead, so that the
+  // 33-bit adder starts from a register and not from the step decoder.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z_add      <= 1'b0;
+      z_subtract <= 1'b0;
+    end else begin
+      z_add      <= busy && (step == 4'd3);
+      z_subtract <= busy && (step == 4'd5);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
-      z_value     <= '0;
-    end else if (busy) begin
-      case (step)
-        4'd3, 4'd5: begin
-          accumulator <= $signed(product);
-        end
-        4'd4: begin
-          z_value <= 33'(accumulator) + 33'($signed(product));
-        end
-        4'd6: begin
-          z_value <= 33'(accumulator) - 33'($signed(product));
-        end
-        default: begin
-        end
-      endcase
+    end else if (busy && ((step == 4'd3) || (step == 4'd5))) begin
+      accumulator <= $signed(product);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z_value <= '0;
+    end else if (z_add) begin
+      z_value <= 33'(accumulator) + 33'($signed(product));
+    end else if (z_subtract) begin
+      z_value <= 33'(accumulator) - 33'($signed(product));
     end
   end
 

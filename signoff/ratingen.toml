@@ -7,10 +7,14 @@ include = "signoff/ratingen.limits.toml"
 design  = "design.json"
 patience = 4
 
+# Flow build folder; a trial run names its own with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/ratingen.v"
-odb   = "build/flow/final/ratingen.odb"
-gds   = "build/flow/final/ratingen.gds"
+synth = "$flow/synth/ratingen.v"
+odb   = "$flow/final/ratingen.odb"
+gds   = "$flow/final/ratingen.gds"
 
 # ----------------------------------------------------------------------------
 # Corners: the I/O pads' own Liberty beside the kit's cells
