@@ -39,6 +39,8 @@ own-checks: check-mbist-fault check-xprop check-scan-shift
 # Physical flow (stages in flow/flow.mk)
 # ----------------------------------------------------------------------------
 include flow/flow.mk
+-include flow/gds.mk
+-include scripts/checks.mk
 
 early: flow-ci
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_CI_ODB) --out build/signoff/early
@@ -50,8 +52,14 @@ ci: bench flow-ci early
 	$(PYTHON) scripts/check_floorplan.py
 	$(MAKE) own-checks
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/ratingen
+# From a clean checkout to GDS and the hand-off views, then every check of the
+# sign-off command and the project's own checks of the targets it leaves out.
+# Both parts run, and the target fails if either fails.
+signoff: $(FLOW_BUILD)/final/$(FLOW_TOP).gds views
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/ratingen || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -19,24 +19,27 @@ netlist by the rules stated here, and the figures are those of the placement run
 1.1 Core area
 -------------
 
-The core is sized for 53% utilization, counting standard cells and macros over the core area. The standard cell area
-is taken from the synthesized netlist, with every flip-flop counted at the area of its scan equivalent
-(sg13g2_sdfrbp_1), because scan replacement follows the floorplan. The derivation from the current netlist is given
-below.
+The core is sized for 53% utilization of the finished layout, counting standard cells and macros over the core area.
+The standard cell area is taken from the synthesized netlist, with every flip-flop counted at the area of its scan
+equivalent (sg13g2_sdfrbp_1), because scan replacement follows the floorplan. Repair buffers, hold buffers and the
+clock trees then add about a third to the cell area. Run 9 measured 31% after the clock tree (1,430,807 um2 of cells
+against 1,096,095 um2 synthesized with scan growth), so the cell area is counted at 1.33 times its synthesized value.
+The derivation from the current netlist is given below.
 
 =====================================  ==================  ================================================
 Quantity                               Value               Derivation
 =====================================  ==================  ================================================
-Standard cells, synthesized            926,708 um2         synthesis report, pads and macros excluded
-Flip-flops                             10,371              each 16.33 um2 larger as sg13g2_sdfrbp_1
-Scan growth                            169,354 um2         10,371 x 16.33 um2
+Standard cells, synthesized            927,010 um2         synthesis report, pads and macros excluded
+Flip-flops                             10,373              each 16.33 um2 larger as sg13g2_sdfrbp_1
+Scan growth                            169,387 um2         10,373 x 16.33 um2
+Finished cells                         1,458,154 um2       1.33 x (cells and scan growth)
 Macros                                 1,453,440 um2       1 x 256x64, 2 x 512x32, 8 x 512x64
-Sized area                             2,549,502 um2       cells, scan growth and macros
-Core side                              2,193 um            square root of sized area / 0.53
+Sized area                             2,911,594 um2       finished cells and macros
+Core side                              2,344 um            square root of sized area / 0.53
 =====================================  ==================  ================================================
 
-Tie cells and repair buffers come on top. Most of them drive the scan enable and reset trees, and the rest break up
-every net slower than 0.5 ns. The placed design is held to between 52.5% and 57% (Section 7).
+Before the clock tree the placed design stands near 50%. The repair buffers of placement drive the scan enable and
+reset trees and break up every net slower than 0.5 ns. The clock trees and the hold buffers bring it to 53%.
 
 1.2 Die
 -------
@@ -54,13 +57,14 @@ Core ring              20 um       4 um offset, two 6 um rings and 2 um between 
 Total per edge         340 um
 =====================  ==========  =============================================================
 
-The die side is the core side plus twice 340 um, rounded up to the micron, which gives 2,874 um for a square die.
+The die side is the core side plus twice 340 um, rounded up to the micron, which gives 3,024 um for a square die
+(die area 9,144,576 um2).
 
 2. Pad ring
 ===========
 
 Each edge holds 13 pads on equal slots between the 180 um corner cells. The slot pitch is
-(2,874 um - 2 x 320 um) / 13 = 171.8 um, and each pad is centred on its slot. I/O fillers close the gaps, so supply pads
+(3,024 um - 2 x 320 um) / 13 = 183.4 um, and each pad is centred on its slot. I/O fillers close the gaps, so supply pads
 never abut another pad. The output pads are sg13g2_IOPadOut30mA for the 10 pF board load and the inputs
 sg13g2_IOPadIn.
 
@@ -107,15 +111,20 @@ E     EQ2, EQ3            784 x 191 um    MX           north      equalizer (cha
 ====  ==================  ==============  ===========  =========  ===========================================
 
 Band A sits against the north edge of the core and band E against the south edge. The other bands are spread evenly
-between them on the row grid. Macros of one band are 20 um apart.
+between them on the row grid. Macros of one band are 100 um apart. Because the macros block Metal1 to Metal4 and
+Metal4 is the highest vertical signal layer, a band is a wall to north-south wires, and the gap is the vertical
+routing corridor through it. Run 9, with 20 um gaps, left 27,600 gcells of vertical overflow at global routing, all
+of it over macros.
 
 3.2 Channels and keep-outs
 --------------------------
 
-The four channels between the bands share the core height that the bands leave. With a core height of 2,192 um and
-five bands of 191 um each channel is at least 307.6 um high. A keep-out of 40 um surrounds every macro. It cuts the
+The four channels between the bands share the core height that the bands leave. With a core height of 2,343 um and
+five bands of 191 um each channel is at least 334.1 um high. Each band is moved by up to two rows so that the 7.2 um
+global-routing cell crossed by its pin edge lies at least 4.3 um outside the macro, because the router counts only
+that part as capacity for the pins. A keep-out of 40 um surrounds every macro. It cuts the
 rows and is also a hard placement blockage, because global placement does not respect cut rows alone. The keep-out is
-the macro's routing channel for its 64 data pins on each side, and leaves 227 um of rows in each channel for the
+the macro's routing channel for its 64 data pins on each side, and leaves at least 254 um of rows in each channel for the
 capture flops and drivers.
 
 The channels and their contents are as follows.
@@ -129,7 +138,7 @@ Middle     band C and D backs      dmap, host_tx, cfg_regs, next to the host pad
 D          band D and E pins       eq datapath, EQ read captures
 =========  ======================  =========================================================
 
-The west strip is 535 um wide beside band A and 604 um beside the other bands. It holds tnr_rx, cdc_fifo,
+The west strip is 525 um wide beside band A and 674 um beside the other bands. It holds tnr_rx, cdc_fifo,
 tnr_agc_tx and crx beside the tuner pads, and jtag_tap and mbist near the test pads in the south-west. Placement
 places each unit where its connections pull it, so the strip and channels are no fences.
 

@@ -81,6 +81,16 @@ foreach net [get_nets -hierarchical *] {
     incr trunk_count
   }
 }
+
+# The net from the tuner clock pad to its multiplexer carries no clock type,
+# so the nets behind both clock pads are taken from the pads.
+foreach pad {u_pad_core_clk u_pad_tnr_clk} {
+  set pad_net [[[[ord::get_db_block] findInst $pad] findITerm p2c] getNet]
+  if {[$pad_net getNonDefaultRule] eq "NULL"} {
+    assign_ndr -ndr clock_trunk -net [$pad_net getName]
+    incr trunk_count
+  }
+}
 puts "CTS trunk nets on the double-width rule: $trunk_count"
 
 global_connect

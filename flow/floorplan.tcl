@@ -16,10 +16,13 @@ set micron [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Core and die size
 # ----------------------------------------------------------------------------
-# The core holds the synthesized cells and the macros at the target
+# The core holds the finished cells and the macros at the target
 # utilization. Every flip-flop is counted at the area of its scan equivalent,
-# because scan replacement follows the floorplan.
+# because scan replacement follows the floorplan. Repair, hold buffers and the
+# clock trees then add a third to the cell area (31% after the tree in run 9),
+# so the synthesized cells are counted at 1.33 times their area.
 set utilization 0.53
+set cell_growth 1.33
 set edge_margin 340.0
 
 proc master_area {master} {
@@ -41,7 +44,7 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_growth [expr {[master_area [[ord::get_db] findMaster $scan_flop]] - [master_area [[ord::get_db] findMaster $flop]]}]
-set sized_area  [expr {$cell_area + $flop_count * $scan_growth + $macro_area}]
+set sized_area  [expr {($cell_area + $flop_count * $scan_growth) * $cell_growth + $macro_area}]
 set core_side   [expr {sqrt($sized_area / $utilization)}]
 set die_side    [expr {ceil($core_side + 2 * $edge_margin)}]
 
@@ -69,6 +72,11 @@ source [file dirname [info script]]/pads.tcl
 # that holds the logic which reads them: R0 puts them on the south edge, MX on
 # the north edge. Band A sits on the north edge of the core, band E on the
 # south edge, and every band on the east edge.
+#
+# Macros block Metal1 to Metal4, and Metal4 is the highest vertical signal
+# layer, so a band is a wall to north-south wires. A gap of 100 um between the
+# macros of a band leaves a vertical routing corridor of 20 um beyond the
+# keep-outs through every band, beside the west strip.
 set bands {
   {R0 ENV DLY0 DLY1}
   {R0 FFT0 FFT1}
@@ -76,7 +84,7 @@ set bands {
   {R0 EQ0 EQ1}
   {MX EQ2 EQ3}
 }
-set macro_gap  20.0
+set macro_gap  100.0
 set macro_halo 40.0
 
 set core     [$block getCoreArea]
@@ -94,8 +102,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Part of a 7.2 um gcell (15 Metal2 tracks, from the die origin) that lies
+# outside a macro whose 0.26 um pins sit on the edge at y
+proc pin_gcell_room {edge orientation} {
+  set gcell 7.2
+  if {$orientation eq "R0"} {
+    set pin_centre [expr {$edge + 0.13}]
+    return [expr {$edge - floor($pin_centre / $gcell) * $gcell}]
+  }
+  set pin_centre [expr {$edge - 0.13}]
+  return [expr {(floor($pin_centre / $gcell) + 1) * $gcell - $edge}]
+}
+
 # Bands are spread evenly from the north edge of the core to the south edge,
-# each on the row grid, so the channels between them are equal to within a row.
+# each on the row grid, so the channels between them are equal to within a
+# few rows.
 set last [expr {[llength $bands] - 1}]
 set channel [expr {$core_y1 - $core_y0}]
 set below ""
@@ -107,6 +128,25 @@ for {set index $last} {$index >= 0} {incr index -1} {
   }
   set room [expr {$core_y1 - $core_y0 - $height}]
   set y [expr {$core_y0 + floor($room * ($last - $index) / $last / $row_height) * $row_height}]
+
+  # Global routing counts a gcell's capacity by the part of it outside any
+  # macro, and the pins lie in the gcell that the pin edge crosses. The band
+  # moves by up to two rows, inside the core, to leave most of that gcell
+  # outside.
+  set orientation [lindex $band 0]
+  set best_room -1.0
+  foreach rows {0 -1 1 -2 2} {
+    set trial [expr {$y + $rows * $row_height}]
+    if {$trial < $core_y0 || $trial + $height > $core_y1} {
+      continue
+    }
+    set edge_room [pin_gcell_room [expr {$orientation eq "R0" ? $trial : $trial + $height}] $orientation]
+    if {$edge_room > $best_room} {
+      set best_room $edge_room
+      set best_y $trial
+    }
+  }
+  set y $best_y
   if {$below ne ""} {
     set channel [expr {min($channel, $y - $below)}]
   }

@@ -5,6 +5,7 @@
 
 FLOW_BUILD   ?= build/flow
 FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
 DESIGN_JSON  ?= design.json
 PYTHON       ?= python3
 
@@ -14,24 +15,28 @@ RTL_FILES    := $(if $(wildcard $(DESIGN_JSON)),$(call design_field," ".join(d["
 CORE_PERIOD  := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,int(d["clocks"][0]["period_ns"] * 1000)))
 
 FLOW_COMMON  := flow/kit.tcl flow/setup.tcl
-FLOW_ENV     := TOP=$(FLOW_TOP) BUILD_DIR=$(FLOW_BUILD) THREADS=$(FLOW_THREADS)
+FLOW_ENV     = TOP=$(FLOW_TOP) BUILD_DIR=$(FLOW_BUILD) THREADS=$(or $(3),$(FLOW_THREADS))
 
 # The database that CI holds to the sign-off constraints and the floorplan targets
 FLOW_CI_ODB  := $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb
 
-# One OpenROAD stage: the script, its log, and the log's tail on failure
+# One OpenROAD stage: the script, its log, and the log's tail on failure. A
+# third argument sets the thread count.
 define openroad_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	$(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(2) \
+	$(FLOW_ENV) openroad -no_init -no_splash -threads $(or $(3),$(FLOW_THREADS)) -exit $(2) \
 	  > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts flow-ci flow-checks layout-image
+.PHONY: synth floorplan place cts grt route final views flow-ci flow-checks layout-image
 
 synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 floorplan: $(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb
 place: $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 cts: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
+grt: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb
+route: $(FLOW_BUILD)/route/$(FLOW_TOP).odb
+final: $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 flow-ci: flow-checks
 
 # ----------------------------------------------------------------------------
@@ -60,6 +65,23 @@ $(FLOW_BUILD)/place/$(FLOW_TOP).odb: $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb flow/plac
 
 $(FLOW_BUILD)/cts/$(FLOW_TOP).odb: $(FLOW_BUILD)/place/$(FLOW_TOP).odb flow/cts.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,cts,flow/cts.tcl)
+
+$(FLOW_BUILD)/grt/$(FLOW_TOP).odb: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb flow/grt.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,grt,flow/grt.tcl)
+
+$(FLOW_BUILD)/route/$(FLOW_TOP).odb: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb flow/route.tcl $(FLOW_COMMON)
+	$(call openroad_stage,route,flow/route.tcl,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/final/$(FLOW_TOP).def: $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+$(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_BUILD)/route/$(FLOW_TOP).odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,final,flow/final.tcl)
+
+# Hand-off views: netlist, abstract, constraints, and Liberty and SPEF per corner
+VIEWS := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(FLOW_BUILD)/views/$(FLOW_TOP).$(corner).lib)
+views: $(VIEWS) $(FLOW_BUILD)/final/$(FLOW_TOP).gds
+$(FLOW_BUILD)/views/$(FLOW_TOP).%.lib: export VIEW_CORNER = $(if $(findstring slow,$*),slow,fast)
+$(FLOW_BUILD)/views/$(FLOW_TOP).%.lib: $(FLOW_BUILD)/final/$(FLOW_TOP).odb flow/views.tcl $(FLOW_COMMON)
+	$(call openroad_stage,views_$*,flow/views.tcl)
 
 # Picture of the placed database for the run records
 layout-image: $(FLOW_BUILD)/place/$(FLOW_TOP).odb flow/image.py

@@ -8,6 +8,9 @@ set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # Corners
 set corner_names {slow fast}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner_names $::env(VIEW_CORNER)
+}
 set corner_suffix(slow) {slow_1p08V_125C}
 set corner_suffix(fast) {fast_1p32V_m40C}
 set io_suffix(slow)     {slow_1p08V_3p0V_125C}

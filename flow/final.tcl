@@ -1,0 +1,32 @@
+# ============================================================================
+# final.tcl
+# Final database, DEF and routed timing estimate
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db [stage_db route]
+design_settings
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+write_db [stage_db final]
+write_def $build_dir/final/$top.def
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+set reports $build_dir/reports
+report_checks -corner slow -path_delay max -group_path_count 20 -digits 3 > $reports/final_setup.txt
+report_checks -corner fast -path_delay min -group_path_count 20 -digits 3 > $reports/final_hold.txt
+report_tns -digits 3 > $reports/final_summary.txt
+report_wns -digits 3 >> $reports/final_summary.txt
+report_worst_slack -max -digits 3 >> $reports/final_summary.txt
+report_worst_slack -min -digits 3 >> $reports/final_summary.txt
+report_design_area >> $reports/final_summary.txt
