@@ -22,7 +22,7 @@ cases:
 # Functional sign-off groups that need only the sources
 # ----------------------------------------------------------------------------
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 check-mbist-fault:
 	scripts/check_mbist_fault.sh
