@@ -39,8 +39,8 @@ own-checks: check-mbist-fault check-xprop check-scan-shift
 # Physical flow (stages in flow/flow.mk)
 # ----------------------------------------------------------------------------
 include flow/flow.mk
--include flow/gds.mk
--include scripts/checks.mk
+include flow/gds.mk
+include scripts/checks.mk
 
 early: flow-ci
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_CI_ODB) --out build/signoff/early
@@ -54,10 +54,11 @@ ci: bench flow-ci early
 
 # From a clean checkout to GDS and the hand-off views, then every check of the
 # sign-off command and the project's own checks of the targets it leaves out.
-# Both parts run, and the target fails if either fails.
+# Both parts run, and the target fails if either fails. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
 signoff: $(FLOW_BUILD)/final/$(FLOW_TOP).gds views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/ratingen || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/ratingen $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 

@@ -111,10 +111,11 @@ E     EQ2, EQ3            784 x 191 um    MX           north      equalizer (cha
 ====  ==================  ==============  ===========  =========  ===========================================
 
 Band A sits against the north edge of the core and band E against the south edge. The other bands are spread evenly
-between them on the row grid. Macros of one band are 100 um apart. Because the macros block Metal1 to Metal4 and
-Metal4 is the highest vertical signal layer, a band is a wall to north-south wires, and the gap is the vertical
-routing corridor through it. Run 9, with 20 um gaps, left 27,600 gcells of vertical overflow at global routing, all
-of it over macros.
+between them on the row grid. Because the macros block Metal1 to Metal4 and Metal4 is the highest vertical signal
+layer, a band is a wall to north-south wires. The macros of bands B to E are therefore 250 um apart, and the gap is
+the vertical routing corridor through the band. Up to 450 nets cross the busiest band east of the west strip, and a
+corridor of 250 um holds about 730 vertical tracks on Metal2 and Metal4 after the router's reserve. Nothing crosses
+band A, which lies against the north edge of the core, so its macros are 20 um apart.
 
 3.2 Channels and keep-outs
 --------------------------
@@ -138,9 +139,12 @@ Middle     band C and D backs      dmap, host_tx, cfg_regs, next to the host pad
 D          band D and E pins       eq datapath, EQ read captures
 =========  ======================  =========================================================
 
-The west strip is 525 um wide beside band A and 674 um beside the other bands. It holds tnr_rx, cdc_fifo,
-tnr_agc_tx and crx beside the tuner pads, and jtag_tap and mbist near the test pads in the south-west. Placement
-places each unit where its connections pull it, so the strip and channels are no fences.
+The west strip is 685 um wide beside band A and 524 um beside the other bands. It holds tnr_rx, cdc_fifo,
+tnr_agc_tx and crx beside the tuner pads, and jtag_tap and mbist near the test pads in the south-west.
+
+Placement places each unit where its connections pull it, so the strip and channels are no fences. Wire length alone
+puts the FFT engine partly in the middle channel, away from the pins of its macros, and the MBIST controller, the TAP
+and the AGC sender in the middle as well, so their nets cross a band through the corridors.
 
 4. Power grid
 =============

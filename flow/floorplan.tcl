@@ -74,9 +74,11 @@ source [file dirname [info script]]/pads.tcl
 # south edge, and every band on the east edge.
 #
 # Macros block Metal1 to Metal4, and Metal4 is the highest vertical signal
-# layer, so a band is a wall to north-south wires. A gap of 100 um between the
-# macros of a band leaves a vertical routing corridor of 20 um beyond the
-# keep-outs through every band, beside the west strip.
+# layer, so a band is a wall to north-south wires. A gap of 250 um between the
+# macros of a band is the vertical routing corridor through it, beside the
+# west strip. Up to 450 nets cross the busiest band east of the strip. Band A
+# lies against the north edge of the core, so nothing crosses it, and its
+# macros keep 20 um between them.
 set bands {
   {R0 ENV DLY0 DLY1}
   {R0 FFT0 FFT1}
@@ -84,7 +86,8 @@ set bands {
   {R0 EQ0 EQ1}
   {MX EQ2 EQ3}
 }
-set macro_gap  100.0
+set macro_gap  250.0
+set edge_band_gap 20.0
 set macro_halo 40.0
 
 set core     [$block getCoreArea]
@@ -158,7 +161,7 @@ for {set index $last} {$index >= 0} {incr index -1} {
     set x [expr {$core_x0 + floor(($x - $width - $core_x0) / $site_width) * $site_width}]
     place_macro -macro_name [$macro($name) getName] -location [list $x $y] -orientation [lindex $band 0] -exact
     $macro($name) setPlacementStatus FIRM
-    set x [expr {$x - $macro_gap}]
+    set x [expr {$x - ($index == 0 ? $edge_band_gap : $macro_gap)}]
   }
 }
 

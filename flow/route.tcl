@@ -15,7 +15,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 set reports $build_dir/reports
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+detailed_route -output_drc $reports/route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1
 
 # Diodes added after detailed routing cost one more incremental pass each.
@@ -26,7 +26,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 }
 global_connect
 write_db [stage_db route]

@@ -3,10 +3,13 @@
 # check_floorplan.py
 # Placed design and flow settings against the floorplan targets
 # ============================================================================
-"""Usage: check_floorplan.py [DATABASE]  (default build/flow/gpl/ratingen.odb)
+"""Usage: check_floorplan.py [--final [--selftest]] [DATABASE]  (default build/flow/gpl/ratingen.odb)
 
 Runs itself under `openroad -python` to read the database. Prints one line per
-finding and exits non-zero on any finding.
+finding and exits non-zero on any finding. --final reads the finished database
+(default build/flow/final/ratingen.odb), holds utilization to the upper end of
+the range only, and writes build/checks/floorplan_final.txt. --selftest lowers
+that bound below the measured utilization and must fail.
 """
 
 import os
@@ -17,15 +20,19 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 DEFAULT_DB = ROOT / "build/flow/gpl/ratingen.odb"
+FINAL_DB = ROOT / "build/flow/final/ratingen.odb"
+FINAL_REPORT = ROOT / "build/checks/floorplan_final.txt"
+SELFTEST_REPORT = ROOT / "build/checks/selftest/floorplan_final.txt"
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-# The core is sized at 53% before repair, which then adds buffers on the scan
-# enable and reset trees and on every net slower than 0.5 ns: up to 4 points
-# are allowed for them.
+# The core is sized for 53% of the finished layout. Before the clock tree and
+# hold repair the placed design stands 3 to 6 points lower, and the finished
+# layout is held within 2 points of the target.
 UTILIZATION = 0.53
-UTILIZATION_RANGE = (0.525, 0.57)
+UTILIZATION_RANGE = (0.47, 0.53)
+FINAL_RANGE = (0.51, 0.55)
 HALO_UM = 40.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_FLOP = "sg13g2_sdfrbp_1"
@@ -82,7 +89,7 @@ def check_settings(findings):
 # ----------------------------------------------------------------------------
 # Database
 # ----------------------------------------------------------------------------
-def check_database(path, findings):
+def check_database(path, findings, final=False, report=None, selftest=False):
     import odb
 
     db = odb.dbDatabase.create()
@@ -96,15 +103,37 @@ def check_database(path, findings):
     def area(box):
         return (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / micron / micron
 
-    # Utilization
+    # Utilization, without fill and decap cells
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
-    cells = [inst for inst in insts if inst.getMaster().isCore()]
-    used = sum(area(inst.getBBox()) for inst in macros + cells)
-    utilization = used / area(core)
+    cells = [inst for inst in insts if inst.getMaster().isCore()
+             and inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")]
+    cell_area = sum(area(inst.getBBox()) for inst in cells)
+    macro_area = sum(area(inst.getBBox()) for inst in macros)
+    utilization = (cell_area + macro_area) / area(core)
     low, high = UTILIZATION_RANGE
-    print(f"utilization {utilization:.4f} (sized at {UTILIZATION}, held to {low} to {high})")
-    if not low <= utilization <= high:
-        findings.append(f"utilization {utilization:.4f}, held to {low} to {high}")
+    if final:
+        report.append(f"Utilization and pads of {path}")
+        low, high = FINAL_RANGE
+        if selftest:
+            high = round(0.9 * utilization, 4)
+            report.append(f"selftest: utilization held to at most {high}")
+        report += [
+            f"{'quantity':<24} {'value':>14}",
+            f"{'standard cells':<24} {len(cells):>14,}",
+            f"{'cell area, um2':<24} {cell_area:>14,.0f}",
+            f"{'macro area, um2':<24} {macro_area:>14,.0f}",
+            f"{'core area, um2':<24} {area(core):>14,.0f}",
+            f"{'utilization':<24} {utilization:>14.4f}",
+            f"{'ratio to target':<24} {utilization / UTILIZATION:>14.3f}",
+            f"{'target':<24} {UTILIZATION:>14.3f}",
+            f"{'held to':<24} {low:>6.3f} to {high:.3f}",
+        ]
+        if not low <= utilization <= high:
+            findings.append(f"utilization {utilization:.4f}, held to {low} to {high}")
+    else:
+        print(f"utilization {utilization:.4f} (sized at {UTILIZATION}, held to {low} to {high})")
+        if not low <= utilization <= high:
+            findings.append(f"utilization {utilization:.4f}, held to {low} to {high}")
 
     # Macros: orientation, pin side, keep-out
     halo = int(HALO_UM * micron)
@@ -185,6 +214,14 @@ def check_database(path, findings):
                 wanted = [side for side, names in PAD_SIGNALS.items() if port in names]
                 if wanted != [edge]:
                     findings.append(f"pad of {port} on the {edge} edge, plan {wanted}")
+    if final:
+        report += ["", f"{'edge':<8} {'pads':>5} {'VDD':>5} {'VSS':>5} {'IOVDD':>6} {'IOVSS':>6}"]
+        for edge in PAD_SIGNALS:
+            number = counts[edge].get
+            report.append(f"{edge:<8} {sum(counts[edge].values()):>5} {number('sg13g2_IOPadVdd', 0):>5} "
+                          f"{number('sg13g2_IOPadVss', 0):>5} {number('sg13g2_IOPadIOVdd', 0):>6} "
+                          f"{number('sg13g2_IOPadIOVss', 0):>6}")
+        report.append(f"{'total':<8} {len(pads):>5}")
     for edge in PAD_SIGNALS:
         total = sum(counts[edge].values())
         if total != PADS_PER_EDGE:
@@ -260,19 +297,44 @@ def check_database(path, findings):
         findings.append(f"{len(missing)} scan flip-flops on no chain, e.g. {sorted(missing)[0]}")
     if lengths and max(lengths) - min(lengths) > 1:
         findings.append(f"chain lengths {lengths} differ by more than one")
+    return utilization
+
+
+def write_report(report, status, path=FINAL_REPORT):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(report) + "\n")
+    print("\n".join(report))
+    return status
 
 
 def main():
-    path = Path(sys.argv[1]) if len(sys.argv) > 1 else DEFAULT_DB
+    arguments = sys.argv[1:]
+    final = "--final" in arguments
+    selftest = final and "--selftest" in arguments
+    arguments = [argument for argument in arguments if argument not in ("--final", "--selftest")]
+    path = Path(arguments[0]) if arguments else FINAL_DB if final else DEFAULT_DB
     try:
         import odb  # noqa: F401
     except ImportError:
         if not path.exists():
             print(f"FLOORPLAN FAIL: {path} does not exist")
             return 1
-        command = ["openroad", "-python", "-exit", __file__, str(path)]
+        options = (["--final"] if final else []) + (["--selftest"] if selftest else [])
+        command = ["openroad", "-python", "-exit", __file__] + options + [str(path)]
         return subprocess.run(command, check=False).returncode
     findings = []
+    report = []
+    if final:
+        try:
+            check_settings(findings)
+            utilization = check_database(path, findings, final, report, selftest)
+        except Exception as error:  # a crash must fail, never pass
+            report.append(f"FLOORPLAN FAIL cannot run: {type(error).__name__}: {error}")
+            return write_report(report, 2, SELFTEST_REPORT if selftest else FINAL_REPORT)
+        report += ["", f"FIGURE utilization_pct {100 * utilization:.2f}"]
+        report += [f"FLOORPLAN FAIL {finding}" for finding in findings]
+        report.append(f"FLOORPLAN {'FAIL' if findings else 'PASS'}: {len(findings)} findings in {path}")
+        return write_report(report, 1 if findings else 0, SELFTEST_REPORT if selftest else FINAL_REPORT)
     check_settings(findings)
     check_database(path, findings)
     for finding in findings:

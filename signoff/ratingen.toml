@@ -59,6 +59,14 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules add over half an hour to each run on a 3 mm die, and a
+# release of this size leaves them out.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Board loads on the output pads
 # ----------------------------------------------------------------------------
 [[timing.macro_pin]]

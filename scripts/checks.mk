@@ -1,0 +1,68 @@
+# ============================================================================
+# checks.mk
+# Own checks of the finished layout and their self-tests
+# ============================================================================
+
+CHECK_ODB     ?= $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+CHECK_SIGNOFF ?= build/signoff/ratingen
+CHECK_DIR     := build/checks
+CHECK_TCL     := openroad -no_init -no_splash -exit
+
+.PHONY: signoff-checks own-checks-selftest check-current-density check-tnr-insertion \
+        check-clock-trunks check-utilization
+
+# One check: its log, then its report, or the log's tail when no report was written
+define own_check
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/$(1).txt
+	@status=0; $(2) > $(CHECK_DIR)/$(1).log 2>&1 || status=$$?; \
+	if [ -f $(CHECK_DIR)/$(1).txt ]; then cat $(CHECK_DIR)/$(1).txt; else tail -20 $(CHECK_DIR)/$(1).log; fi; \
+	exit $$status
+endef
+
+# One self-test: the check must exit non-zero and print the finding that the mutation causes
+define own_selftest
+	@mkdir -p $(CHECK_DIR)/selftest
+	@status=0; $(2) > $(CHECK_DIR)/selftest/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q -E '$(3)' $(CHECK_DIR)/selftest/$(1).log; then \
+	  echo "SELFTEST PASS $(1): failed on the mutated input"; \
+	else \
+	  tail -20 $(CHECK_DIR)/selftest/$(1).log; echo "SELFTEST FAIL $(1): exit status $$status"; exit 1; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Checks of the finished layout
+# ----------------------------------------------------------------------------
+signoff-checks:
+	@status=0; \
+	for check in check-current-density check-tnr-insertion check-clock-trunks check-utilization; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+check-current-density:
+	$(call own_check,current_density,$(PYTHON) scripts/check_current_density.py --odb $(CHECK_ODB) $(CHECK_SIGNOFF))
+
+check-tnr-insertion:
+	$(call own_check,tnr_insertion,CHECK_ODB=$(CHECK_ODB) CHECK_SIGNOFF=$(CHECK_SIGNOFF) \
+	  $(CHECK_TCL) scripts/check_tnr_insertion.tcl)
+
+check-clock-trunks:
+	$(call own_check,clock_trunks,CHECK_ODB=$(CHECK_ODB) $(CHECK_TCL) scripts/check_clock_trunks.tcl)
+
+check-utilization:
+	$(call own_check,floorplan_final,$(PYTHON) scripts/check_floorplan.py --final $(CHECK_ODB))
+
+# ----------------------------------------------------------------------------
+# Self-tests
+# ----------------------------------------------------------------------------
+own-checks-selftest:
+	$(call own_selftest,current_density,$(PYTHON) scripts/check_current_density.py --selftest --odb $(CHECK_ODB) $(CHECK_SIGNOFF),^selftest: caught)
+	$(call own_selftest,tnr_insertion,CHECK_ODB=$(CHECK_ODB) CHECK_SELFTEST=limit \
+	  $(CHECK_TCL) scripts/check_tnr_insertion.tcl,^TNR_INSERTION FAIL: .* over the limit)
+	$(call own_selftest,clock_trunks_rule,CHECK_ODB=$(CHECK_ODB) CHECK_SELFTEST=rule \
+	  $(CHECK_TCL) scripts/check_clock_trunks.tcl,^selftest: caught)
+	$(call own_selftest,clock_trunks_macro,CHECK_ODB=$(CHECK_ODB) CHECK_SELFTEST=macro \
+	  $(CHECK_TCL) scripts/check_clock_trunks.tcl,^selftest: caught)
+	$(call own_selftest,utilization,$(PYTHON) scripts/check_floorplan.py --final --selftest $(CHECK_ODB),^selftest: utilization)
