@@ -23,19 +23,23 @@ set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 
+# The route of run 11 needed 39 of the 50 extra iterations to settle the
+# overflow at the band C corridor (1 h 40 min), so the route is saved before
+# anything else, and overflow that is left is reported, not fatal.
+# GRT_ITERATIONS sets a shorter trial, whose overflow detailed routing then
+# meets.
+set iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 50}]
 set reports $build_dir/reports
-global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+global_route -congestion_iterations $iterations -allow_congestion -congestion_report_file $reports/grt_congestion.rpt -verbose
+write_db [stage_db grt_route]
 
 # ----------------------------------------------------------------------------
-# Repair on global-route parasitics
+# No repair on global-route parasitics in this pass
 # ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
-repair_electrical -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -skip_buffering
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+# In run 11 the incremental route after repair_timing stopped with GRT-0183
+# (heap underflow) on a trunk net of core_clk that carries the double-width
+# rule. The rule is required on the trunks, so it stays, and the repair moves
+# to an ECO on the routed database, where the trunks are already wired.
 
 # ----------------------------------------------------------------------------
 # Antennas

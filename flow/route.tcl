@@ -15,7 +15,8 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 set reports $build_dir/reports
-detailed_route -output_drc $reports/route_drc.rpt \
+# The iterations are capped, because the global route arrives with overflow.
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 \
   -drc_report_iter_step 10 -verbose 1
 
 # Diodes added after detailed routing cost one more incremental pass each.
@@ -26,7 +27,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
 }
 global_connect
 write_db [stage_db route]

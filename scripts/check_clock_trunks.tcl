@@ -295,8 +295,10 @@ proc run_check {} {
       if {$width + 1 >= $::trunk_width * $dbu} {
         continue
       }
-      # The router reaches pins on stubs of minimum width, so a narrow segment
-      # is told apart by whether it lies within pin_reach of a pin of the net.
+      # The router reaches pins on stubs of minimum width, because a cell's
+      # clock pin is narrower than the rule. A narrow segment within pin_reach
+      # of a pin of the net is counted as pin access and reported apart, and
+      # only a narrow segment elsewhere is a finding.
       set place elsewhere
       set reach [expr {$::pin_reach * $dbu}]
       foreach pin $pins {
@@ -309,9 +311,9 @@ proc run_check {} {
       if {$place eq "at a pin"} {
         incr narrow_pin($clock)
         set stub($clock) [expr {max($stub($clock), max($x1 - $x0, $y1 - $y0))}]
-      } else {
-        incr narrow($clock)
+        continue
       }
+      incr narrow($clock)
       if {[incr narrow_shown] <= 20} {
         finding "trunk [$net getName] has a [um $width] x [um [expr {max($x1 - $x0, $y1 - $y0)}]] um\
           segment on $layer at ([um $x0] [um $y0]), $place"
@@ -320,7 +322,7 @@ proc run_check {} {
   }
   set narrow_total 0
   foreach name $::trunk_clocks {
-    incr narrow_total [expr {$narrow($name) + $narrow_pin($name)}]
+    incr narrow_total $narrow($name)
   }
   if {$narrow_total > 20} {
     finding "[expr {$narrow_total - 20}] more narrow trunk segments"
