@@ -7,9 +7,11 @@
 Runs
 ========
 
-Each run that decided something has a short record beside this table. Timing is at the slow corner with ideal clocks
-and placement parasitics, hold at the fast corner before any hold repair. Area is the standard cell area with
-macros over the core, and no run has reached routing yet, so overflow and DRC counts are not available.
+Each run that decided something has a short record beside this table. Timing is at the slow corner on placement
+parasitics, hold at the fast corner. Up to run 8 clocks are ideal and hold is before any hold repair. Runs 9 to 11
+give the figures after the clock tree stage and its hold repair. Area is the standard cell area with macros over the
+core. Overflow is the placer's up to run 8 and the global router's from run 9 on, after two congestion iterations
+unless the route ended. No run has reached detailed routing, so DRC counts are not available.
 
 The runs are listed below in the order in which they were made.
 
@@ -45,6 +47,15 @@ trial without ABC                                                               
 buffering                                                                                                   changes
 placed_timing, run 7   detailed placement  -0.309   -0.806   -0.506   0.10      --    56.4%, 62,000 cells   d035328
 scan_shift, run 8      detailed placement  -0.019   -0.025   -0.492   0.10      --    56%, 62,045 cells     88f3748
+routing_corridors,     global route,       -0.309   -0.849   -1.481   51,471    --    60.0%, 67,654 cells   be7b5d5
+run 9                  stopped
+routing_corridors,     global route,       -0.043   --       --       26,716    --    52%                   d7ed6b2
+run 10                 two iterations                                                                       with
+                                                                                                            changes
+first_pass, run 11     global route,       -0.171   -0.604   -1.631   11,445,   --    52.56%, 67,641 cells  63c4242
+                       lost at repair                                 0 at end
+first_pass, run 12     global route,       -0.171   -0.604   -1.631   not       --    52.56%, 67,641 cells  b59e698
+                       not ended                                      ended
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -52,5 +63,5 @@ differ by more than the flow's changes. The commit is that of the checkout a run
 trials ran with flow changes not yet committed at the time, and run 6 and the last trial with a pending CIC change as
 well, as their records describe. The two repair trials started from the global placement of run 5 and ran the
 placement stage only. Run 8 rebuilt the flow from synthesis after the MBIST hold was masked in test mode, and its globally placed
-netlist passes the shift simulation of the scan shift record. The layout picture ``layout.png`` shows run 8: pads in grey, macros in blue,
-standard cells in red and the TopMetal straps in yellow.
+netlist passes the shift simulation of the scan shift record. Run 12 reused the tree database of run 11. The layout picture ``layout.png`` shows the detailed placement of run 11:
+pads in grey, macros in blue, standard cells in red and the TopMetal straps in yellow.

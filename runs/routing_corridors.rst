@@ -106,3 +106,5 @@ to 524 um. The global router's layer reserves were lowered from 0.65, 0.50, 0.15
 0.50, 0.40, 0.10 and 0.10, since Metal2 and Metal4 carry every corridor wire. A trial with 0.30, 0.30, 0.05 and 0.05
 on the run 10 database gave 20,997 of overflow after two iterations against 26,716, so the reserves alone do not
 remove the walls.
+
+The tree and the global route of run 11 are described in the first pass record.

@@ -8,9 +8,10 @@ channel state to the head unit's processor on a 4-bit output with a forwarded cl
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the detailed placement of run 8: pads in grey, macros in blue, standard cells in red, TopMetal straps in
-yellow. The design is **not signed off**. It has been placed, but the clock tree, routing, GDS and the full sign-off
-run are still to come, so most targets below are not yet measured.
+The picture shows the detailed placement of run 11 (commit 63c4242): pads in grey, macros in blue, standard cells in
+red, TopMetal straps in yellow. The design is **not signed off**. It has been placed and its clock trees built, and
+global routing has ended once without overflow, but no detailed route, GDS or full sign-off run exists yet, so
+several targets below are not yet measured.
 
 ## Targets and measured results
 
@@ -20,10 +21,12 @@ that the run started from. Run records are in `runs/`.
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
 | Core clock, slow corner, placed | 8.398 ns (119.07 MHz), WNS within 5% (-0.42 ns) before the tree | WNS -0.019 ns, TNS -0.025 ns, ideal clocks, placement parasitics | 88f3748, placement run 8 (`runs/placed_timing.rst`) |
-| Hold, fast corner | met after the tree | -0.492 ns before any hold repair | 88f3748, placement run 8 |
+| Core clock, slow corner, after the tree | met | WNS -0.171 ns, TNS -0.604 ns (one hrg MAC lane), placement parasitics | 63c4242, run 11 (`runs/first_pass.rst`) |
+| Hold, fast corner | met after the tree | -1.631 ns after hold repair, on host_launch paths that a two-corner session mistimes (not yet measured by the sign-off) | 63c4242, run 11 |
 | Instances | about 32,000 | 47,430 cells synthesized, 62,045 placed before the clock tree (missed, see below) | 88f3748, placement run 8 |
-| Utilization | 53% | core sized at 53%, 56% placed with repair buffers | 88f3748, placement run 8 |
-| Die | about core + 680 um | 2,874 um square | 88f3748, floorplan of run 8 (`doc/floorplan.rst`) |
+| Utilization | 53% | 52.56% after the tree, 67,641 cells (`scripts/check_floorplan.py --final` on the tree database) | 63c4242, run 11 |
+| Die | about core + 680 um | 3,024 um square, core 2,343 um | 63c4242, floorplan of run 11 (`doc/floorplan.rst`) |
+| Global route | no overflow | 0 after about 140 congestion iterations (1 h 40 min), two trunk nets taken off the double-width rule by the router | 63c4242, run 11 (`runs/first_pass.rst`) |
 | Dropped frames, peak workload | 0 | 0 (`bench_dropped_frames`) | 88f3748, `signoff --only design,bench` |
 | Core cycles per station-sample, tuner 4% fast | at most 20 | 19.231 (`bench_station_sample_cycles`) | 88f3748, `signoff --only design,bench` |
 | Bench runs on RTL | at most 12 runs, under 40 s together | 10 runs, all pass, 26.3 s together | d035328, `signoff --only design,bench` |
@@ -32,7 +35,8 @@ that the run started from. Run records are in `runs/`.
 | Scan shift through both chains | every bit through 5,107 and 5,106 flip-flops | pass, 64 bits each | 88f3748, `scripts/check_scan_shift.sh` on run 8 |
 | Static IR drop per rail | 1.6% at the workload's power | not yet measured | |
 | Supply current density | 0.28 of the LEF DC limit | not yet measured | |
-| Tuner clock insertion | under 3.5 ns | not yet measured (no clock tree) | |
+| Tuner clock insertion | under 3.5 ns | 3.421 ns, estimate on placement parasitics (`scripts/check_tnr_insertion.tcl` on the tree database) | 63c4242, run 11 |
+| Double-width trunks | every trunk of core_clk and tnr_clk | 925 and 226 trunk nets carry the rule after the tree; not yet measured on routed wires | 63c4242, run 11 |
 | DRC, LVS | clean | not yet measured (no GDS) | |
 
 The instance count is about 1.5 times the planned 32,000 at synthesis. ENV_TAPS is set to 49, the odd value in the
@@ -45,7 +49,7 @@ are the largest units. Repair adds about 9,000 buffers, most of them on the scan
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off command's lock, design,
 bench and mutant checks, the flow through global placement (`make flow-ci`), the early sign-off of the placed
 database in every mode, the floorplan check, the MBIST fault-injection check, the four-state reset check and the
-shift simulation through both scan chains. It took 17 minutes on a clean clone at commit 2eb4177. `make place` runs the flow through detailed placement, and `make signoff` runs every
+shift simulation through both scan chains. It took 15 minutes on a clean clone at commit 63c4242. `make place` runs the flow through detailed placement, and `make signoff` runs every
 check of the sign-off command on the finished layout.
 
 The project needs these installed tools: `signoff` (the project's sign-off command, whose verdict SIGNOFF PASS is
@@ -54,9 +58,14 @@ with NumPy, and the IHP SG13G2 PDK with its SRAM and I/O libraries.
 
 ## Open items
 
-No check that has run is failing, so `signoff/pending` is empty. Not done yet: clock tree synthesis with the double-width
-trunks, routing, antenna repair, fill, GDS with the seal ring, the hand-off views, the full sign-off run in every
-mode, current density, tuner clock insertion and the pad plan check.
+No full sign-off run has been made yet, so `signoff/pending` holds no sign-off misses. Global routing of run 11 ended
+without overflow but was lost when the incremental route after timing repair stopped (GRT-0183), and run 12, which
+routes the same tree database without repair, had not ended at the landing. Still to come are detailed routing,
+antenna repair, fill, GDS with the seal ring, the hand-off views, the full sign-off run in every mode, the current
+density check on the sign-off run's currents, and the shift and MBIST simulations on the final netlist. The setup
+misses of one hrg MAC lane after the tree wait for an ECO on the routed database, since an extra MAC stage broke the
+bench's regen run and was withdrawn (`runs/first_pass.rst`). RTL freeze is not yet declared. It waits for the first
+full sign-off run, so that the RTL changes that run calls for are made first.
 The bench's regen run compares data packets of four stations only, and the full MBIST with all seven backgrounds is
 not run by the bench (the quick solid-background run covers all 11 macros).
 
