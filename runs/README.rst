@@ -54,8 +54,7 @@ run 10                 two iterations                                           
                                                                                                             changes
 first_pass, run 11     global route,       -0.171   -0.604   -1.631   11,445,   --    52.56%, 67,641 cells  63c4242
                        lost at repair                                 0 at end
-first_pass, run 12     global route,       -0.171   -0.604   -1.631   not       --    52.56%, 67,641 cells  b59e698
-                       not ended                                      ended
+first_pass, run 12     global route        -0.171   -0.604   -1.631   0         --    52.56%, 67,641 cells  b59e698
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures

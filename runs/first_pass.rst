@@ -67,10 +67,10 @@ ECO on the routed database, where the trunks are already wired.
 
 Run 12 repeated the global route on the same tree database at commit b59e698. A trial beside it with 10 iterations
 a round instead of 50 was stopped after 2 h: it had run 268 iterations and taken the rule off 37 trunk nets, so
-shorter rounds only make the router give up the rule sooner. Run 12 itself had run 126 iterations after 2 h 10 min,
-slower than run 11 while the trial and a placement shared the machine, and had taken the rule off the same two nets.
-It had not ended when this record was written, and the session's runs stop at the landing, so no routed database
-exists yet.
+shorter rounds only make the router give up the rule sooner. Run 12 itself ended after 2 h 26 min (slower than run 11 while the trial and a placement shared the machine) with
+the same route as run 11: no overflow, 616,220 vias, 8,646,825 um of wire, and the rule taken off the same two nets.
+Its route is saved as the stage's first database, and antenna repair was running at the landing, which stops the
+session's runs. The detailed route starts from that database.
 
 3. Extra MAC stage, tried and withdrawn
 ---------------------------------------

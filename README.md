@@ -26,7 +26,7 @@ that the run started from. Run records are in `runs/`.
 | Instances | about 32,000 | 47,430 cells synthesized, 62,045 placed before the clock tree (missed, see below) | 88f3748, placement run 8 |
 | Utilization | 53% | 52.56% after the tree, 67,641 cells (`scripts/check_floorplan.py --final` on the tree database) | 63c4242, run 11 |
 | Die | about core + 680 um | 3,024 um square, core 2,343 um | 63c4242, floorplan of run 11 (`doc/floorplan.rst`) |
-| Global route | no overflow | 0 after about 140 congestion iterations (1 h 40 min), two trunk nets taken off the double-width rule by the router | 63c4242, run 11 (`runs/first_pass.rst`) |
+| Global route | no overflow | 0 after about 140 congestion iterations (1 h 40 min), two trunk nets taken off the double-width rule by the router; run 12 gave the same route in 2 h 26 min | 63c4242, run 11; b59e698, run 12 (`runs/first_pass.rst`) |
 | Dropped frames, peak workload | 0 | 0 (`bench_dropped_frames`) | 88f3748, `signoff --only design,bench` |
 | Core cycles per station-sample, tuner 4% fast | at most 20 | 19.231 (`bench_station_sample_cycles`) | 88f3748, `signoff --only design,bench` |
 | Bench runs on RTL | at most 12 runs, under 40 s together | 10 runs, all pass, 26.3 s together | d035328, `signoff --only design,bench` |
@@ -60,7 +60,8 @@ with NumPy, and the IHP SG13G2 PDK with its SRAM and I/O libraries.
 
 No full sign-off run has been made yet, so `signoff/pending` holds no sign-off misses. Global routing of run 11 ended
 without overflow but was lost when the incremental route after timing repair stopped (GRT-0183), and run 12, which
-routes the same tree database without repair, had not ended at the landing. Still to come are detailed routing,
+routed the same tree database without repair, ended with the same route and saved it, with antenna repair still
+running at the landing. Still to come are detailed routing,
 antenna repair, fill, GDS with the seal ring, the hand-off views, the full sign-off run in every mode, the current
 density check on the sign-off run's currents, and the shift and MBIST simulations on the final netlist. The setup
 misses of one hrg MAC lane after the tree wait for an ECO on the routed database, since an extra MAC stage broke the
