@@ -69,8 +69,22 @@ Run 12 repeated the global route on the same tree database at commit b59e698. A 
 a round instead of 50 was stopped after 2 h: it had run 268 iterations and taken the rule off 37 trunk nets, so
 shorter rounds only make the router give up the rule sooner. Run 12 itself ended after 2 h 26 min (slower than run 11 while the trial and a placement shared the machine) with
 the same route as run 11: no overflow, 616,220 vias, 8,646,825 um of wire, and the rule taken off the same two nets.
-Its route is saved as the stage's first database, and antenna repair was running at the landing, which stops the
-session's runs. The detailed route starts from that database.
+Its route is saved as the stage's first database. Antenna repair then inserted 213 diodes and 262 jumpers in three
+rounds and ended with no violation, and the stage database was written. The stage's reports stopped at the area
+report with a Tcl error, after the timing summary, which reads on global-route parasitics:
+
+.. code-block:: text
+
+   tns max -1255.413
+   wns max -3.530
+   worst slack min -2.355
+   u_core.FFT1.u_sram/A_BIST_DIN[5]        0.60    4.69   -4.10 (VIOLATED)
+   fanout8346/A                            2.51    4.97   -2.46 (VIOLATED)
+
+The route's detours around the macro bands lengthen the nets far beyond the placement estimate, 184 pins break the
+slew limit, and the MBIST and memory data nets are among the worst. Without the repair that run 11 lost, this route is
+not fit for detailed routing: the repair has to run on it first, with the trunk nets kept out of the incremental
+route, or the floorplan has to shorten the detours.
 
 3. Extra MAC stage, tried and withdrawn
 ---------------------------------------

@@ -60,8 +60,8 @@ with NumPy, and the IHP SG13G2 PDK with its SRAM and I/O libraries.
 
 No full sign-off run has been made yet, so `signoff/pending` holds no sign-off misses. Global routing of run 11 ended
 without overflow but was lost when the incremental route after timing repair stopped (GRT-0183), and run 12, which
-routed the same tree database without repair, ended with the same route and saved it, with antenna repair still
-running at the landing. Still to come are detailed routing,
+routed the same tree database without repair, ended with the same route, but on global-route parasitics it reads WNS -3.53 ns, TNS -1,255 ns
+and 184 slew misses, so it needs the repair before detailed routing. Still to come are detailed routing,
 antenna repair, fill, GDS with the seal ring, the hand-off views, the full sign-off run in every mode, the current
 density check on the sign-off run's currents, and the shift and MBIST simulations on the final netlist. The setup
 misses of one hrg MAC lane after the tree wait for an ECO on the routed database, since an extra MAC stage broke the
