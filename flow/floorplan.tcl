@@ -121,6 +121,7 @@ proc pin_gcell_room {edge orientation} {
 # each on the row grid, so the channels between them are equal to within a
 # few rows.
 set last [expr {[llength $bands] - 1}]
+set corridors {}
 set channel [expr {$core_y1 - $core_y0}]
 set below ""
 for {set index $last} {$index >= 0} {incr index -1} {
@@ -156,11 +157,16 @@ for {set index $last} {$index >= 0} {incr index -1} {
   set below [expr {$y + $height}]
 
   set x $core_x1
+  set east_edge ""
   foreach name [lreverse [lrange $band 1 end]] {
     set width [expr {double([[$macro($name) getMaster] getWidth]) / $micron}]
     set x [expr {$core_x0 + floor(($x - $width - $core_x0) / $site_width) * $site_width}]
     place_macro -macro_name [$macro($name) getName] -location [list $x $y] -orientation [lindex $band 0] -exact
     $macro($name) setPlacementStatus FIRM
+    if {$index > 0 && $east_edge ne ""} {
+      lappend corridors [list [expr {$x + $width}] $y $east_edge [expr {$y + $height}]]
+    }
+    set east_edge $x
     set x [expr {$x - ($index == 0 ? $edge_band_gap : $macro_gap)}]
   }
 }
@@ -174,6 +180,18 @@ foreach name [array names macro] {
   odb::dbBlockage_create $block \
     [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
     [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
+
+# The corridors between the macros of a band carry the north-south wires
+# between the channels. Cells placed in them took the tracks that those wires
+# need, and the global route of run 11 spent about 140 congestion iterations
+# there, so the corridors are kept free of cells over the band's height and
+# its keep-out.
+foreach corridor $corridors {
+  lassign $corridor x0 y0 x1 y1
+  odb::dbBlockage_create $block \
+    [expr {round($x0 * $micron)}] [expr {round(($y0 - $macro_halo) * $micron)}] \
+    [expr {round($x1 * $micron)}] [expr {round(($y1 + $macro_halo) * $micron)}]
 }
 
 # ----------------------------------------------------------------------------
