@@ -16,6 +16,59 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal4
 source $platform_dir/setRC.tcl
 
 # ----------------------------------------------------------------------------
+# Tuner clock multiplexer
+# ----------------------------------------------------------------------------
+# Placement pulls the multiplexer toward the core clock pad, its shift-mode
+# input. In run 13 it sat about a millimetre from the tuner clock pad and
+# drove the 0.15 pF wire to the tree's root itself, which cost 1.26 ns of the
+# 3.5 ns insertion budget in the pad's output and the multiplexer. It is
+# fixed at the core edge beside the pad's core-side pin, and a strong driver
+# beside it takes the wire to the root.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set pad_pin [[$block findInst u_pad_tnr_clk] findITerm p2c]
+set clock_mux [$block findInst u_core.u_tnr_clk_mux.u_cell]
+set pad_y [[$pad_pin getBBox] yCenter]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  if {$row_y <= $pad_y && $pad_y < $row_y + [[$row getSite] getHeight]} {
+    break
+  }
+}
+set site_width [[$row getSite] getWidth]
+set mux_x [expr {$row_x + 4 * $site_width}]
+$clock_mux setOrient [$row getOrient]
+$clock_mux setLocation $mux_x $row_y
+$clock_mux setPlacementStatus FIRM
+
+# The driver is a pair of inverters, since the tree builder leaves a net
+# alone that a buffer already drives (CTS-0105).
+set mux_net [[$clock_mux findITerm X] getNet]
+set x [expr {$mux_x + [[$clock_mux getMaster] getWidth]}]
+foreach {name master} {tnr_clk_pad_inverter sg13g2_inv_4 tnr_clk_pad_driver sg13g2_inv_16} {
+  set x [expr {$x + 2 * $site_width}]
+  set inverter($name) [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inverter($name) setOrient [$row getOrient]
+  $inverter($name) setLocation $x $row_y
+  $inverter($name) setPlacementStatus FIRM
+  set x [expr {$x + [[$inverter($name) getMaster] getWidth]}]
+}
+set mux_drive [odb::dbNet_create $block tnr_clk_mux_drive]
+set inverted  [odb::dbNet_create $block tnr_clk_inverted]
+[$clock_mux findITerm X] disconnect
+[$clock_mux findITerm X] connect $mux_drive
+[$inverter(tnr_clk_pad_inverter) findITerm A] connect $mux_drive
+[$inverter(tnr_clk_pad_inverter) findITerm Y] connect $inverted
+[$inverter(tnr_clk_pad_driver) findITerm A] connect $inverted
+[$inverter(tnr_clk_pad_driver) findITerm Y] connect $mux_net
+foreach net [list $mux_drive $inverted $mux_net] {
+  $net setSigType CLOCK
+}
+global_connect
+detailed_placement
+puts "CTS tuner clock multiplexer at [$clock_mux getLocation], driver at [$inverter(tnr_clk_pad_driver) getLocation]"
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
@@ -30,6 +83,38 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets \
   -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# Root buffers of gated trees
+# ----------------------------------------------------------------------------
+# The tree builder puts the root buffer of a gated tree at the centre of its
+# sinks, so the clock gate, the weakest cell of the tree, drove the wire to
+# it: 0.75 ns with a 0.97 ns slew in run 13. Each root buffer that is the
+# only load of a clock gate is moved beside the gate.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set root [lindex $loads 0]
+  if {[llength $loads] != 1 || ![string match clkbuf_* [$root getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  $root setLocation [expr {$gate_x + [[$inst getMaster] getWidth]}] $gate_y
+  incr moved
+}
+puts "CTS root buffers moved beside their clock gates: $moved"
 detailed_placement
 
 # ----------------------------------------------------------------------------
