@@ -114,8 +114,12 @@ Band A sits against the north edge of the core and band E against the south edge
 between them on the row grid. Because the macros block Metal1 to Metal4 and Metal4 is the highest vertical signal
 layer, a band is a wall to north-south wires. The macros of bands B to E are therefore 250 um apart, and the gap is
 the vertical routing corridor through the band. Up to 450 nets cross the busiest band east of the west strip, and a
-corridor of 250 um holds about 730 vertical tracks on Metal2 and Metal4 after the router's reserve. Nothing crosses
-band A, which lies against the north edge of the core, so its macros are 20 um apart.
+corridor of 250 um holds about 730 vertical tracks on Metal2 and Metal4 after the router's reserve. Each corridor is
+a hard placement blockage over the band's height and its keep-out, because cells placed in it take the tracks that the
+crossing wires need. With cells in the corridors the global route needed about 140 congestion iterations, and without
+them 23. At both mouths of each corridor a band of the channel 100 um deep is a partial placement blockage at 50%
+density, because the crossing wires meet the channel's cells there and detailed routing left most of its last faults
+at the mouths of the band C corridor. Nothing crosses band A, which lies against the north edge of the core, so its macros are 20 um apart.
 
 3.2 Channels and keep-outs
 --------------------------
@@ -211,9 +215,15 @@ scan_clk    core_clk pad            in shift mode, through the clock multiplexer
 ==========  ======================  =====================================================================
 
 Trunks of core_clk and tnr_clk, from the pad to the last level above the leaves, are routed on a double-width rule.
-The macro clock pins may be clocked early to help the read capture and the macros' input hold. The clock tree is
-built after placement, so this section states the plan that the floorplan leaves room for: the west strip and the
+The macro clock pins may be clocked early to help the read capture and the macros' input hold. The west strip and the
 channels are free of macros for the trunks.
+
+The tnr_clk multiplexer, which puts the tuner registers on scan_clk in shift mode, is fixed at the core edge beside
+the tuner clock pad, and a pair of inverters (sg13g2_inv_4, then sg13g2_inv_16) beside it drives the wire to the tree's
+root. Placement otherwise pulls the multiplexer toward the core clock pad, and the single-strength multiplexer drove
+the root wire itself. The tree builder puts the root buffer of each gated tree at the centre of its sinks, so after
+the tree is built each root buffer that is the only load of a clock gate is moved beside the gate. The gate then
+drives a short net, and the buffer drives the long one.
 
 6. Scan
 =======

@@ -34,12 +34,44 @@ global_route -congestion_iterations $iterations -allow_congestion -congestion_re
 write_db [stage_db grt_route]
 
 # ----------------------------------------------------------------------------
-# No repair on global-route parasitics in this pass
+# Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-# In run 11 the incremental route after repair_timing stopped with GRT-0183
-# (heap underflow) on a trunk net of core_clk that carries the double-width
-# rule. The rule is required on the trunks, so it stays, and the repair moves
-# to an ECO on the routed database, where the trunks are already wired.
+# In run 11 the incremental route after repair stopped with GRT-0183 (heap
+# underflow) on a trunk net with the double-width rule, after legalization had
+# moved clock buffers and so sent their nets back to the router. The cells on
+# the trunk nets are locked while the repair runs, so the trunks keep their
+# route and their rule, and only nets whose pins the repair moves are routed
+# again.
+set block [ord::get_db_block]
+set locked {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+puts "GRT cells locked on trunk nets: [llength $locked]"
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_electrical -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.0 -skip_buffering
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -congestion_iterations $iterations -allow_congestion \
+  -congestion_report_file $reports/grt_incremental_congestion.rpt
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+write_db [stage_db grt_repair]
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -55,6 +55,11 @@ run 10                 two iterations                                           
 first_pass, run 11     global route,       -0.171   -0.604   -1.631   11,445,   --    52.56%, 67,641 cells  63c4242
                        lost at repair                                 0 at end
 first_pass, run 12     global route        -0.171   -0.604   -1.631   0         --    52.56%, 67,641 cells  b59e698
+second_pass, run 13    clock tree          -0.169   -0.267   -1.542   --        --    52.66%                b6b3794
+second_pass, run 13    global route,       -5.252   -107.8   -1.671   0         --    --                    b6b3794
+                       after repair                                                                         with
+                                                                                                            changes
+second_pass, run 14    clock tree          -0.171   -2.522   -1.557   --        --    --                    2512cc0
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures

@@ -9,7 +9,7 @@ CHECK_DIR     := build/checks
 CHECK_TCL     := openroad -no_init -no_splash -exit
 
 .PHONY: signoff-checks own-checks-selftest check-current-density check-tnr-insertion \
-        check-clock-trunks check-utilization
+        check-clock-trunks check-utilization check-scan-shift-final
 
 # One check: its log, then its report, or the log's tail when no report was written
 define own_check
@@ -36,7 +36,7 @@ endef
 # ----------------------------------------------------------------------------
 signoff-checks:
 	@status=0; \
-	for check in check-current-density check-tnr-insertion check-clock-trunks check-utilization; do \
+	for check in check-current-density check-tnr-insertion check-clock-trunks check-utilization check-scan-shift-final; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -53,6 +53,9 @@ check-clock-trunks:
 
 check-utilization:
 	$(call own_check,floorplan_final,$(PYTHON) scripts/check_floorplan.py --final $(CHECK_ODB))
+
+check-scan-shift-final:
+	scripts/check_scan_shift.sh $(CHECK_ODB) $(FLOW_BUILD)/reports/chains.txt
 
 # ----------------------------------------------------------------------------
 # Self-tests

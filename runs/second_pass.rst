@@ -1,0 +1,166 @@
+.. ============================================================================
+.. second_pass.rst
+.. Corridor blockages, tuner clock root and detailed routing
+.. ============================================================================
+
+===================================================
+Second pass, corridor blockages and the tuner clock
+===================================================
+
+1. Corridor blockages, run 13
+-----------------------------
+
+The placement of run 11 filled the corridors between the macros of bands B to E with cells, as its layout picture
+shows, and the global route then spent about 140 congestion iterations (1 h 40 min) moving the crossing wires through
+them. Run 13 rebuilt the flow from synthesis at commit b6b3794, in which each corridor is a hard placement blockage over
+its band's height and keep-out. Nothing else in the floorplan changed: die 3,024 um, core 2,343 um, corridors 250 um.
+The global route ended without overflow at its first attempt:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   Metal2          692356        231675           33.46%             0 /  0 /  0
+   Metal4         1285457        175788           13.68%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 8302161 um
+   [INFO GRT-0303] Global routing runtime = 00:04:32
+
+The router took the double-width rule off no trunk net (no GRT-0273), against two in runs 11 and 12.
+
+=============================  ====================  ====================
+Figure                         Run 11 (63c4242)      Run 13 (b6b3794)
+=============================  ====================  ====================
+Congestion iterations          about 140             23
+Global route time              1 h 40 min            4 min 32 s
+Wire length                    8,646,825 um          8,302,161 um
+Trunk nets off the rule        2                     0
+Setup WNS after the tree       -0.171 ns             -0.169 ns
+Utilization after the tree     52.56%                52.66%
+=============================  ====================  ====================
+
+2. Repair on the global route
+-----------------------------
+
+The incremental route after repair in run 11 stopped with GRT-0183 on a trunk net, after legalization had moved the
+clock buffers on it. The stage now locks every cell on a net with the double-width rule before the repair (3,179 in
+run 13) and releases them after the incremental route, so the trunk nets keep their route. Run 13's repair and its
+incremental route ran without error. On global-route parasitics, read in a session of their own:
+
+=============================  =====================  ====================
+Figure                         Before repair          After repair
+=============================  =====================  ====================
+Setup WNS, slow corner         -2.332 ns              -5.252 ns
+Setup TNS                      -513.5 ns              -107.8 ns
+Slew and capacitance misses    133                    82
+=============================  =====================  ====================
+
+The repair inserted 702 buffers and resized 999 cells for slew, and setup repair left 38 endpoints. TNS fell to a
+fifth, but the worst path grew. On it a buffer of the repair (wire16552) sat 500 um from both its driver and its
+loads, at the foot of the band C corridor, because legalization had moved it out of the keep-out where the repair put
+it. Its net then ran round the band:
+
+.. code-block:: text
+
+   Net net16552
+    Wire capacitance: 0.730
+   Driver pins
+    wire16552/X output (sg13g2_buf_8) (1882, 1367)
+   Load pins
+    _52258_/B input (sg13g2_xnor2_1) 0.005-0.005 (2365, 1741)
+   2.939    9.460 ^ _52258_/Y (sg13g2_xnor2_1)
+
+A second electrical repair on the new routes was tried in run 14 (section 3). Antenna repair after the route inserted
+284 diodes and 238 jumpers and ended with no violation.
+
+3. Tuner clock insertion, run 14
+--------------------------------
+
+The own check of the tnr_clk insertion read 3.621 ns on run 13's tree, over the limit of 3.5 ns. Two cells that drove
+long wires took most of it:
+
+.. code-block:: text
+
+     1    0.211    0.554    0.288    0.585 ^ u_pad_tnr_clk/p2c (sg13g2_IOPadIn)
+     2    0.150    0.482    0.968    1.553 ^ u_core.u_tnr_clk_mux.u_cell/X (sg13g2_mux2_2)
+     1    0.155    0.970    0.752    2.584 ^ u_core.u_tnr_rx.u_fifo.g_slot[2].u_gate.u_cell/GCLK (sg13g2_slgcp_1)
+
+Placement had left the tnr_clk multiplexer about a millimetre from its pad, and it drove the wire to the tree's root.
+The tree builder put the root buffer of each gated tree at the centre of its sinks, so each clock gate drove the wire
+to it. The tree stage now fixes the multiplexer beside the pad with a pair of inverters after it, and moves each root
+buffer that is a clock gate's only load beside the gate (151 of them). A single buffer after the multiplexer did not
+serve, because the tree builder leaves a net alone that a buffer already drives (CTS-0105), and built no tnr_clk tree.
+Run 14 repeated the tree stage on run 13's placement at commit 2512cc0:
+
+=============================  ====================  ====================
+Figure                         Run 13                Run 14
+=============================  ====================  ====================
+tnr_clk insertion, latest      3.621 ns              3.168 ns
+tnr_clk insertion, mean        3.144 ns              2.683 ns
+Setup WNS, TNS after the tree  -0.169, -0.267 ns     -0.171, -2.522 ns
+Trunk nets on the rule         1,210                 1,219
+=============================  ====================  ====================
+
+The insertion figures are estimates on placement parasitics.
+
+Run 14 then repeated the global route at commit 2512cc0, with a second electrical repair on the routes that the
+first repair had changed. The route again ended without overflow (5 min 2 s), and antenna
+repair inserted 234 diodes and 223 jumpers. Its timing was worse than run 13's, so run 13's database went on to
+detailed routing:
+
+=============================  ====================  ====================
+Figure, global route           Run 13                Run 14
+=============================  ====================  ====================
+Setup WNS, slow corner         -5.252 ns             -5.753 ns
+Setup TNS                      -107.8 ns             -377.6 ns
+Hold WNS, fast corner          -1.671 ns             -2.684 ns
+Slew and capacitance misses    82                    104
+=============================  ====================  ====================
+
+Run 13's setup misses lie mostly in the CORDIC stages of crx (63 endpoints, down to -5.252 ns), the read captures of
+FFT1 to FFT3 (-1.728 ns) and the hrg MAC lanes (-1.041 ns). Run 14 has misses in more units, down to -5.753 ns in eq
+and -5.278 ns in ofdm_buf, on nets whose repair buffers again sat far from their loads. The second repair round does
+not remove that cause, which lies in legalization, so it was taken out again, and the cure belongs in placement
+(section 5). Run 14's tree changes stay, since they meet the tuner clock target. The hold figures include the host_launch paths, which a session with
+both corners mistimes.
+
+4. Detailed routing of run 13
+-----------------------------
+
+Run 13's global route went into detailed routing on 8 threads with at most 30 iterations. The violations fell quickly
+at first and slowly after the eighth iteration, at 4 to 8 minutes an iteration:
+
+=========  ==========  =========  ==========  =========  ==========
+Iteration  Violations  Iteration  Violations  Iteration  Violations
+=========  ==========  =========  ==========  =========  ==========
+0          36,292      5          327         10         183
+1          9,610       6          270         11         125
+2          8,429       7          239         12         115
+3          1,000       8          226         13         111
+4          506         9          190         14         106
+=========  ==========  =========  ==========  =========  ==========
+
+Most of what is left is Metal2 spacing and shorts. Of the 183 markers after iteration 10, 142 lie in two 100 um
+squares at the south mouth of the band C corridor (x 1,700 to 1,900 um, y 1,300 to 1,400 um), and 24 more at its north
+mouth, where the repair's displaced buffers and the channel's cells meet the wires that cross the band. At this rate the
+route would not end before the session's landing, so no final database, GDS or sign-off run was made from it.
+
+5. Corridor mouths
+------------------
+
+The floorplan now also holds a band of the channel 100 um deep at each mouth of a corridor to 50% density with a
+partial placement blockage. The change was judged at global placement (build flowC from run 13's netlist), by the
+cell area density in each mouth band:
+
+===============================  ============  ============
+Mouth band                       Run 13        Trial
+===============================  ============  ============
+Band B corridor, north           0.50          0.27
+Band B corridor, south           0.50          0.28
+Band C corridor, north           0.55          0.28
+Band C corridor, south           0.46          0.30
+Band D corridor, north           0.54          0.27
+Band D corridor, south           0.59          0.30
+Beside the band C south mouth    0.56, 0.58    0.54, 0.52
+===============================  ============  ============
+
+The placer honours the partial blockage, and the cells beside the mouths stay as dense as before. Whether it shortens
+detailed routing is not yet measured.

@@ -8,10 +8,10 @@ channel state to the head unit's processor on a 4-bit output with a forwarded cl
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the detailed placement of run 11 (commit 63c4242): pads in grey, macros in blue, standard cells in
-red, TopMetal straps in yellow. The design is **not signed off**. It has been placed and its clock trees built, and
-global routing has ended once without overflow, but no detailed route, GDS or full sign-off run exists yet, so
-several targets below are not yet measured.
+The picture shows run 13 after the clock tree stage (commit b6b3794), with the corridors between the macros kept free
+of cells: pads in grey, macros in blue, standard cells in red, TopMetal straps in yellow. The design is **not signed
+off**. It has been placed, its clock trees built and globally routed without overflow, and detailed routing has been
+run, but no routed database, GDS or full sign-off run exists yet, so several targets below are not yet measured.
 
 ## Targets and measured results
 
@@ -21,22 +21,25 @@ that the run started from. Run records are in `runs/`.
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
 | Core clock, slow corner, placed | 8.398 ns (119.07 MHz), WNS within 5% (-0.42 ns) before the tree | WNS -0.019 ns, TNS -0.025 ns, ideal clocks, placement parasitics | 88f3748, placement run 8 (`runs/placed_timing.rst`) |
-| Core clock, slow corner, after the tree | met | WNS -0.171 ns, TNS -0.604 ns (one hrg MAC lane), placement parasitics | 63c4242, run 11 (`runs/first_pass.rst`) |
-| Hold, fast corner | met after the tree | -1.631 ns after hold repair, on host_launch paths that a two-corner session mistimes (not yet measured by the sign-off) | 63c4242, run 11 |
+| Core clock, slow corner, after the tree | met | WNS -0.169 ns, TNS -0.267 ns (one hrg MAC lane), placement parasitics | b6b3794, run 13 (`runs/second_pass.rst`) |
+| Core clock, slow corner, global route | met | WNS -5.252 ns, TNS -107.8 ns after repair (CORDIC stages, FFT read captures, hrg MAC lanes), global-route parasitics | b6b3794 with the repair of `flow/grt.tcl`, run 13 (`runs/second_pass.rst`) |
+| Hold, fast corner | met after the tree | -1.542 ns after hold repair, on host_launch paths that a two-corner session mistimes (not yet measured by the sign-off) | b6b3794, run 13 |
 | Instances | about 32,000 | 47,430 cells synthesized, 62,045 placed before the clock tree (missed, see below) | 88f3748, placement run 8 |
-| Utilization | 53% | 52.56% after the tree, 67,641 cells (`scripts/check_floorplan.py --final` on the tree database) | 63c4242, run 11 |
-| Die | about core + 680 um | 3,024 um square, core 2,343 um | 63c4242, floorplan of run 11 (`doc/floorplan.rst`) |
-| Global route | no overflow | 0 after about 140 congestion iterations (1 h 40 min), two trunk nets taken off the double-width rule by the router; run 12 gave the same route in 2 h 26 min | 63c4242, run 11; b59e698, run 12 (`runs/first_pass.rst`) |
+| Utilization | 53% | 52.66% after the tree (`scripts/check_floorplan.py --final` on the tree database) | b6b3794, run 13 |
+| Die | about core + 680 um | 3,024 um square, core 2,343 um | b6b3794, floorplan of run 13 (`doc/floorplan.rst`) |
+| Global route | no overflow | 0 after 23 congestion iterations (4 min 32 s), every trunk net on the double-width rule | b6b3794, run 13 (`runs/second_pass.rst`) |
+| Detailed route | no violation | 106 after 14 of at most 30 iterations, most on Metal2 at the mouths of the band C corridor; the route had not ended at the landing | b6b3794, run 13 (`runs/second_pass.rst`) |
 | Dropped frames, peak workload | 0 | 0 (`bench_dropped_frames`) | 88f3748, `signoff --only design,bench` |
 | Core cycles per station-sample, tuner 4% fast | at most 20 | 19.231 (`bench_station_sample_cycles`) | 88f3748, `signoff --only design,bench` |
 | Bench runs on RTL | at most 12 runs, under 40 s together | 10 runs, all pass, 26.3 s together | d035328, `signoff --only design,bench` |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 with the extra bench (25 of 30 and 18 of 20 by the main bench alone) | d035328, `signoff --only mutants` |
 | Coverage | 90% lines and branches | 98.3% lines, 96.9% branches | d035328, `signoff --only coverage` |
-| Scan shift through both chains | every bit through 5,107 and 5,106 flip-flops | pass, 64 bits each | 88f3748, `scripts/check_scan_shift.sh` on run 8 |
+| Scan shift through both chains | every bit through both chains | pass, 64 bits each through 5,108 and 5,107 flip-flops, on the globally placed netlist | 2512cc0, `scripts/check_scan_shift.sh` in `make ci` on a clean clone |
+| Bench on the synthesized netlist | every run passes | all 10 items of the synthesized netlist pass from three random starts and from all ones; the final netlist is not yet built | 2512cc0, `signoff --only gatesim` |
 | Static IR drop per rail | 1.6% at the workload's power | not yet measured | |
 | Supply current density | 0.28 of the LEF DC limit | not yet measured | |
-| Tuner clock insertion | under 3.5 ns | 3.421 ns, estimate on placement parasitics (`scripts/check_tnr_insertion.tcl` on the tree database) | 63c4242, run 11 |
-| Double-width trunks | every trunk of core_clk and tnr_clk | 925 and 226 trunk nets carry the rule after the tree; not yet measured on routed wires | 63c4242, run 11 |
+| Tuner clock insertion | under 3.5 ns | 3.168 ns, estimate on placement parasitics (`scripts/check_tnr_insertion.tcl` on the tree database); 3.621 ns in run 13 before the tree's root change | 2512cc0, run 14 (`runs/second_pass.rst`) |
+| Double-width trunks | every trunk of core_clk and tnr_clk | 1,219 trunk nets carry the rule after the tree, none taken off by the global router; not yet measured on routed wires | 2512cc0, run 14 |
 | DRC, LVS | clean | not yet measured (no GDS) | |
 
 The instance count is about 1.5 times the planned 32,000 at synthesis. ENV_TAPS is set to 49, the odd value in the
@@ -49,7 +52,7 @@ are the largest units. Repair adds about 9,000 buffers, most of them on the scan
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off command's lock, design,
 bench and mutant checks, the flow through global placement (`make flow-ci`), the early sign-off of the placed
 database in every mode, the floorplan check, the MBIST fault-injection check, the four-state reset check and the
-shift simulation through both scan chains. It took 15 minutes on a clean clone at commit 63c4242. `make place` runs the flow through detailed placement, and `make signoff` runs every
+shift simulation through both scan chains. It took 9 minutes on a clean clone at commit 2512cc0. `make place` runs the flow through detailed placement, and `make signoff` runs every
 check of the sign-off command on the finished layout.
 
 The project needs these installed tools: `signoff` (the project's sign-off command, whose verdict SIGNOFF PASS is
@@ -58,13 +61,16 @@ with NumPy, and the IHP SG13G2 PDK with its SRAM and I/O libraries.
 
 ## Open items
 
-No full sign-off run has been made yet, so `signoff/pending` holds no sign-off misses. Global routing of run 11 ended
-without overflow but was lost when the incremental route after timing repair stopped (GRT-0183), and run 12, which
-routed the same tree database without repair, ended with the same route, but on global-route parasitics it reads WNS -3.53 ns, TNS -1,255 ns
-and 184 slew misses, so it needs the repair before detailed routing. Still to come are detailed routing,
-antenna repair, fill, GDS with the seal ring, the hand-off views, the full sign-off run in every mode, the current
-density check on the sign-off run's currents, and the shift and MBIST simulations on the final netlist. The setup
-misses of one hrg MAC lane after the tree wait for an ECO on the routed database, since an extra MAC stage broke the
+No full sign-off run has been made yet, so `signoff/pending` holds no sign-off misses. With the corridors kept free of
+cells, global routing ends without overflow in under five minutes, and the repair on global-route parasitics runs
+with the trunk cells locked, so the trunks keep their route and rule. That repair leaves the worst paths longer than
+before it (WNS -5.252 ns), on nets whose buffers legalization moved far from their loads, and detailed routing of run
+13 still had 106 violations after 14 iterations, most at the mouths of the band C corridor. The floorplan now holds
+each corridor mouth to half density, a change judged at global placement only. Still to come are a detailed route
+without violations, an ECO stage on the routed database for the remaining setup misses, GDS with the seal ring and
+fill, the hand-off views, the full sign-off run in every mode, the current density check on the sign-off run's
+currents, and the shift and MBIST simulations on the final netlist (`make signoff-checks` now includes the shift
+simulation on the final database). The hrg MAC lane misses wait for that ECO, since an extra MAC stage broke the
 bench's regen run and was withdrawn (`runs/first_pass.rst`). RTL freeze is not yet declared. It waits for the first
 full sign-off run, so that the RTL changes that run calls for are made first.
 The bench's regen run compares data packets of four stations only, and the full MBIST with all seven backgrounds is
