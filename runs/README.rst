@@ -11,7 +11,7 @@ Each run that decided something has a short record beside this table. Timing is 
 parasitics, hold at the fast corner. Up to run 8 clocks are ideal and hold is before any hold repair. Runs 9 to 11
 give the figures after the clock tree stage and its hold repair. Area is the standard cell area with macros over the
 core. Overflow is the placer's up to run 8 and the global router's from run 9 on, after two congestion iterations
-unless the route ended. No run has reached detailed routing, so DRC counts are not available.
+unless the route ended. The DRC count is the detailed router's violation count at its last finished iteration.
 
 The runs are listed below in the order in which they were made.
 
@@ -59,7 +59,13 @@ second_pass, run 13    clock tree          -0.169   -0.267   -1.542   --        
 second_pass, run 13    global route,       -5.252   -107.8   -1.671   0         --    --                    b6b3794
                        after repair                                                                         with
                                                                                                             changes
+second_pass, run 13    detailed route,     --       --       --       0         106   --                    b6b3794
+                       stopped at the                                                                       with
+                       landing                                                                              changes
 second_pass, run 14    clock tree          -0.171   -2.522   -1.557   --        --    --                    2512cc0
+second_pass, run 14    global route,       -5.753   -377.6   -2.684   0         --    --                    2512cc0
+                       after repair                                                                         with
+                                                                                                            changes
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
