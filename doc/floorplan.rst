@@ -117,9 +117,7 @@ the vertical routing corridor through the band. Up to 450 nets cross the busiest
 corridor of 250 um holds about 730 vertical tracks on Metal2 and Metal4 after the router's reserve. Each corridor is
 a hard placement blockage over the band's height and its keep-out, because cells placed in it take the tracks that the
 crossing wires need. With cells in the corridors the global route needed about 140 congestion iterations, and without
-them 23. At both mouths of each corridor a band of the channel 100 um deep is a partial placement blockage at 50%
-density, because the crossing wires meet the channel's cells there and detailed routing left most of its last faults
-at the mouths of the band C corridor. Nothing crosses band A, which lies against the north edge of the core, so its macros are 20 um apart.
+them 23. Nothing crosses band A, which lies against the north edge of the core, so its macros are 20 um apart.
 
 3.2 Channels and keep-outs
 --------------------------

@@ -187,25 +187,11 @@ foreach name [array names macro] {
 # need, and the global route of run 11 spent about 140 congestion iterations
 # there, so the corridors are kept free of cells over the band's height and
 # its keep-out.
-#
-# At both mouths of a corridor the crossing wires meet the channel's cells.
-# With the channel as dense there as elsewhere, detailed routing of run 13
-# left most of its last spacing faults and shorts on Metal2 at the mouths of
-# the band C corridor, so a band of the channel at each mouth is held to half
-# the density.
-set mouth_depth   100.0
-set mouth_density 50.0
 foreach corridor $corridors {
   lassign $corridor x0 y0 x1 y1
-  set south [expr {max($y0 - $macro_halo, $core_y0)}]
-  set north [expr {min($y1 + $macro_halo, $core_y1)}]
-  create_blockage -region [list $x0 $south $x1 $north]
-  if {$south - $mouth_depth >= $core_y0} {
-    create_blockage -max_density $mouth_density -region [list $x0 [expr {$south - $mouth_depth}] $x1 $south]
-  }
-  if {$north + $mouth_depth <= $core_y1} {
-    create_blockage -max_density $mouth_density -region [list $x0 $north $x1 [expr {$north + $mouth_depth}]]
-  }
+  odb::dbBlockage_create $block \
+    [expr {round($x0 * $micron)}] [expr {round(($y0 - $macro_halo) * $micron)}] \
+    [expr {round($x1 * $micron)}] [expr {round(($y1 + $macro_halo) * $micron)}]
 }
 
 # ----------------------------------------------------------------------------

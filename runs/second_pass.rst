@@ -143,12 +143,12 @@ squares at the south mouth of the band C corridor (x 1,700 to 1,900 um, y 1,300 
 mouth, where the repair's displaced buffers and the channel's cells meet the wires that cross the band. At this rate the
 route would not end before the session's landing, so no final database, GDS or sign-off run was made from it.
 
-5. Corridor mouths
-------------------
+5. Corridor mouths, tried and dropped
+-------------------------------------
 
-The floorplan now also holds a band of the channel 100 um deep at each mouth of a corridor to 50% density with a
-partial placement blockage. The change was judged at global placement (build flowC from run 13's netlist), by the
-cell area density in each mouth band:
+A band of the channel 100 um deep at each mouth of a corridor was held to 50% density with a partial placement
+blockage, and the flow was run from run 13's netlist to the tree stage (build flowC). The placer honours the partial
+blockage. The cell area density in each mouth band at global placement was:
 
 ===============================  ============  ============
 Mouth band                       Run 13        Trial
@@ -162,5 +162,24 @@ Band D corridor, south           0.59          0.30
 Beside the band C south mouth    0.56, 0.58    0.54, 0.52
 ===============================  ============  ============
 
-The placer honours the partial blockage, and the cells beside the mouths stay as dense as before. Whether it shortens
-detailed routing is not yet measured.
+The placement as a whole came out worse, though:
+
+=============================  ====================  ====================
+Figure, slow corner            Run 13                Trial
+=============================  ====================  ====================
+Setup WNS, TNS after placement -0.124, -0.128 ns     -1.301, -27.27 ns
+Setup WNS, TNS after the tree  -0.169, -0.267 ns     -3.480, -956.5 ns
+=============================  ====================  ====================
+
+The worst placed paths moved to the crx loop filter and to dmap, through chains of long-wire buffers, so the units
+were spread further. The change was dropped before the global route, and the mouths need another cure, such as
+keeping the repair's buffers inside the channels.
+
+6. What follows
+---------------
+
+Run 13's detailed route was still running at the landing (section 4), and its database is lost with the session.
+The next pass starts from commit 2512cc0's flow, which meets the tuner clock target at the tree, and needs a repair
+that keeps its buffers near their nets, so that neither the global-route timing nor the corridor mouths suffer. The
+routed database then goes through final, GDS and the full sign-off run, and the remaining setup misses go to an ECO
+stage on the routed database.

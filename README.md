@@ -65,8 +65,9 @@ No full sign-off run has been made yet, so `signoff/pending` holds no sign-off m
 cells, global routing ends without overflow in under five minutes, and the repair on global-route parasitics runs
 with the trunk cells locked, so the trunks keep their route and rule. That repair leaves the worst paths longer than
 before it (WNS -5.252 ns), on nets whose buffers legalization moved far from their loads, and detailed routing of run
-13 still had 106 violations after 14 iterations, most at the mouths of the band C corridor. The floorplan now holds
-each corridor mouth to half density, a change judged at global placement only. Still to come are a detailed route
+13 still had 106 violations after 14 iterations, most at the mouths of the band C corridor. Holding
+each corridor mouth to half density spread the units and cost 1.2 ns of setup slack at placement, so it was dropped
+(`runs/second_pass.rst`). Still to come are a detailed route
 without violations, an ECO stage on the routed database for the remaining setup misses, GDS with the seal ring and
 fill, the hand-off views, the full sign-off run in every mode, the current density check on the sign-off run's
 currents, and the shift and MBIST simulations on the final netlist (`make signoff-checks` now includes the shift
