@@ -62,6 +62,9 @@ second_pass, run 13    global route,       -5.252   -107.8   -1.671   0         
 second_pass, run 13    detailed route,     --       --       --       0         106   --                    b6b3794
                        stopped at the                                                                       with
                        landing                                                                              changes
+second_pass, trial     clock tree          -3.480   -956.5   --       --        --    --                    2512cc0
+with corridor mouths                                                                                        with
+                                                                                                            changes
 second_pass, run 14    clock tree          -0.171   -2.522   -1.557   --        --    --                    2512cc0
 second_pass, run 14    global route,       -5.753   -377.6   -2.684   0         --    --                    2512cc0
                        after repair                                                                         with

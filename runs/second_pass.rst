@@ -54,9 +54,10 @@ Slew and capacitance misses    133                    82
 =============================  =====================  ====================
 
 The repair inserted 702 buffers and resized 999 cells for slew, and setup repair left 38 endpoints. TNS fell to a
-fifth, but the worst path grew. On it a buffer of the repair (wire16552) sat 500 um from both its driver and its
-loads, at the foot of the band C corridor, because legalization had moved it out of the keep-out where the repair put
-it. Its net then ran round the band:
+fifth, but the worst path grew. On it a buffer of the repair (wire16552) sits at the foot of the band C corridor, on
+the way from its driver in the middle channel to its loads in channel B, 340 um to the north beyond band C. The
+incremental route after the repair found the corridor full and took the net west through the west strip and back,
+so its 208 route guides span x 439 to 2,376 um:
 
 .. code-block:: text
 
@@ -117,9 +118,8 @@ Slew and capacitance misses    82                    104
 
 Run 13's setup misses lie mostly in the CORDIC stages of crx (63 endpoints, down to -5.252 ns), the read captures of
 FFT1 to FFT3 (-1.728 ns) and the hrg MAC lanes (-1.041 ns). Run 14 has misses in more units, down to -5.753 ns in eq
-and -5.278 ns in ofdm_buf, on nets whose repair buffers again sat far from their loads. The second repair round does
-not remove that cause, which lies in legalization, so it was taken out again, and the cure belongs in placement
-(section 5). Run 14's tree changes stay, since they meet the tuner clock target. The hold figures include the host_launch paths, which a session with
+and -5.278 ns in ofdm_buf. Their nets were not traced. The second repair round did not help, so it was taken out
+again. Run 14's tree changes stay, since they meet the tuner clock target. The hold figures include the host_launch paths, which a session with
 both corners mistimes.
 
 4. Detailed routing of run 13
@@ -164,22 +164,23 @@ Beside the band C south mouth    0.56, 0.58    0.54, 0.52
 
 The placement as a whole came out worse, though:
 
-=============================  ====================  ====================
-Figure, slow corner            Run 13                Trial
-=============================  ====================  ====================
-Setup WNS, TNS after placement -0.124, -0.128 ns     -1.301, -27.27 ns
-Setup WNS, TNS after the tree  -0.169, -0.267 ns     -3.480, -956.5 ns
-=============================  ====================  ====================
+================================  ====================  ====================
+Figure, slow corner               Run 13                Trial
+================================  ====================  ====================
+Setup WNS, TNS after placement    -0.124, -0.128 ns     -1.301, -27.27 ns
+Setup WNS, TNS after the tree     -0.169, -0.267 ns     -3.480, -956.5 ns
+================================  ====================  ====================
 
 The worst placed paths moved to the crx loop filter and to dmap, through chains of long-wire buffers, so the units
-were spread further. The change was dropped before the global route, and the mouths need another cure, such as
-keeping the repair's buffers inside the channels.
+were spread further. The change was dropped before the global route.
 
 6. What follows
 ---------------
 
 Run 13's detailed route was still running at the landing (section 4), and its database is lost with the session.
-The next pass starts from commit 2512cc0's flow, which meets the tuner clock target at the tree, and needs a repair
-that keeps its buffers near their nets, so that neither the global-route timing nor the corridor mouths suffer. The
+The next pass starts from commit 2512cc0's flow, which meets the tuner clock target at the tree. Both the worst
+global-route paths and the last routing faults come from the band C corridor, which is full once the repair adds its
+nets: a second corridor through band C, or FFT2 and FFT3 moved so that fewer nets cross it, comes next, judged at the
+global route by the timing after repair. The
 routed database then goes through final, GDS and the full sign-off run, and the remaining setup misses go to an ECO
 stage on the routed database.
