@@ -94,8 +94,8 @@ that its pad pin carries, and each supply pad by its cell and the edge in its in
 3.1 Bands
 ---------
 
-The macros are placed in five bands from north to south, each band against the east edge of the core and the macros
-of a band from west to east. None is rotated, so their Metal4 supply pins stay upright and Metal5 straps can cross
+The macros are placed in five bands from north to south, each band against the east edge of the core except band C,
+and the macros of a band from west to east. None is rotated, so their Metal4 supply pins stay upright and Metal5 straps can cross
 them. Every macro has its pins on its bottom edge; R0 puts them to the south and MX to the north. The bands are
 listed below.
 
@@ -117,7 +117,10 @@ the vertical routing corridor through the band. Up to 450 nets cross the busiest
 corridor of 250 um holds about 730 vertical tracks on Metal2 and Metal4 after the router's reserve. Each corridor is
 a hard placement blockage over the band's height and its keep-out, because cells placed in it take the tracks that the
 crossing wires need. With cells in the corridors the global route needed about 140 congestion iterations, and without
-them 23. Nothing crosses band A, which lies against the north edge of the core, so its macros are 20 um apart.
+them 23. Band C, which most nets cross, has a second corridor of 150 um between FFT3 and the east edge of the core.
+With one corridor there, the nets that the repair on the global route added found it full and were routed round
+through the west strip, up to 3 mm out of their way. Nothing crosses band A, which lies against the north edge of the
+core, so its macros are 20 um apart.
 
 3.2 Channels and keep-outs
 --------------------------
@@ -141,7 +144,7 @@ Middle     band C and D backs      dmap, host_tx, cfg_regs, next to the host pad
 D          band D and E pins       eq datapath, EQ read captures
 =========  ======================  =========================================================
 
-The west strip is 685 um wide beside band A and 524 um beside the other bands. It holds tnr_rx, cdc_fifo,
+The west strip is 685 um wide beside band A, 374 um beside band C and 524 um beside the other bands. It holds tnr_rx, cdc_fifo,
 tnr_agc_tx and crx beside the tuner pads, and jtag_tap and mbist near the test pads in the south-west.
 
 Placement places each unit where its connections pull it, so the strip and channels are no fences. Wire length alone

@@ -71,7 +71,7 @@ source [file dirname [info script]]/pads.tcl
 # Bands from north to south, macros from west to east. Pins face the channel
 # that holds the logic which reads them: R0 puts them on the south edge, MX on
 # the north edge. Band A sits on the north edge of the core, band E on the
-# south edge, and every band on the east edge.
+# south edge, and every band but C on the east edge.
 #
 # Macros block Metal1 to Metal4, and Metal4 is the highest vertical signal
 # layer, so a band is a wall to north-south wires. A gap of 250 um between the
@@ -88,6 +88,12 @@ set bands {
 }
 set macro_gap  250.0
 set edge_band_gap 20.0
+
+# Band C carries the most crossing nets. In run 13 its one corridor filled
+# once the repair on the global route had added its buffers, and those nets
+# went round through the west strip, so it gets a second corridor between
+# FFT3 and the east edge of the core.
+set east_corridor(FFT3) 150.0
 set macro_halo 40.0
 
 set core     [$block getCoreArea]
@@ -156,8 +162,9 @@ for {set index $last} {$index >= 0} {incr index -1} {
   }
   set below [expr {$y + $height}]
 
-  set x $core_x1
-  set east_edge ""
+  set east_name [lindex $band end]
+  set x [expr {$core_x1 - ([info exists east_corridor($east_name)] ? $east_corridor($east_name) : 0.0)}]
+  set east_edge [expr {$x < $core_x1 ? $core_x1 : ""}]
   foreach name [lreverse [lrange $band 1 end]] {
     set width [expr {double([[$macro($name) getMaster] getWidth]) / $micron}]
     set x [expr {$core_x0 + floor(($x - $width - $core_x0) / $site_width) * $site_width}]

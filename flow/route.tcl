@@ -15,18 +15,26 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 set reports $build_dir/reports
-# The iterations are capped, because the global route arrives with overflow.
+# The iterations are capped to bound the run. Run 13 ended its 30 iterations
+# with 7 violations after about 2 h 30 min on 8 threads.
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 \
   -drc_report_iter_step 10 -verbose 1
+write_db [stage_db route_drt]
 
 # Diodes added after detailed routing cost one more incremental pass each.
+# The fill cells leave no free site, so they come out for the diodes and go
+# back in after: in run 13 the diodes could not be legalized (DPL-0036) and
+# the stage ended without its database.
 for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $reports/route_antennas_$round.txt]
   puts "ROUTE antenna round $round: $violations nets over the ratio"
   if {$violations == 0} {
     break
   }
+  remove_fillers
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
 }
 global_connect

@@ -59,14 +59,20 @@ second_pass, run 13    clock tree          -0.169   -0.267   -1.542   --        
 second_pass, run 13    global route,       -5.252   -107.8   -1.671   0         --    --                    b6b3794
                        after repair                                                                         with
                                                                                                             changes
-second_pass, run 13    detailed route,     --       --       --       0         106   --                    b6b3794
-                       stopped at the                                                                       with
-                       landing                                                                              changes
+second_pass, run 13    detailed route,     --       --       --       0         7     --                    b6b3794
+                       lost at antenna                                                                      with
+                       repair                                                                               changes
 second_pass, trial     clock tree          -3.480   -956.5   --       --        --    --                    2512cc0
 with corridor mouths                                                                                        with
                                                                                                             changes
 second_pass, run 14    clock tree          -0.171   -2.522   -1.557   --        --    --                    2512cc0
 second_pass, run 14    global route,       -5.753   -377.6   -2.684   0         --    --                    2512cc0
+                       after repair                                                                         with
+                                                                                                            changes
+second_pass, run 15    clock tree          -0.333   -0.740   -1.293   --        --    52.88%                2512cc0
+                                                                                                            with
+                                                                                                            changes
+second_pass, run 15    global route,       -1.249   -100.4   -1.452   0         --    --                    2512cc0
                        after repair                                                                         with
                                                                                                             changes
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========

@@ -126,22 +126,47 @@ both corners mistimes.
 -----------------------------
 
 Run 13's global route went into detailed routing on 8 threads with at most 30 iterations. The violations fell quickly
-at first and slowly after the eighth iteration, at 4 to 8 minutes an iteration:
+at first, slowly after the eighth iteration at 4 to 8 minutes an iteration, and rose twice when the router changed its
+rip-up settings:
 
 =========  ==========  =========  ==========  =========  ==========
 Iteration  Violations  Iteration  Violations  Iteration  Violations
 =========  ==========  =========  ==========  =========  ==========
-0          36,292      5          327         10         183
-1          9,610       6          270         11         125
-2          8,429       7          239         12         115
-3          1,000       8          226         13         111
-4          506         9          190         14         106
+0          36,292      9          190         18         97
+1          9,610       10         183         19         60
+2          8,429       11         125         20         57
+3          1,000       12         115         21         42
+4          506         13         111         22 to 24   41
+5          327         14         106         25         175
+6          270         15         100         26         7
+7          239         16         87
+8          226         17         396
 =========  ==========  =========  ==========  =========  ==========
 
-Most of what is left is Metal2 spacing and shorts. Of the 183 markers after iteration 10, 142 lie in two 100 um
-squares at the south mouth of the band C corridor (x 1,700 to 1,900 um, y 1,300 to 1,400 um), and 24 more at its north
-mouth, where the repair's displaced buffers and the channel's cells meet the wires that cross the band. At this rate the
-route would not end before the session's landing, so no final database, GDS or sign-off run was made from it.
+Of the 183 markers after iteration 10, 142 lay in two 100 um squares at the south mouth of the band C corridor (x
+1,700 to 1,900 um, y 1,300 to 1,400 um), and 24 more at its north mouth. The route ended after 2 h 34 min with 7
+violations and 6,879,772 um of wire:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7.
+   Viol/Layer      Metal2 Metal3
+   Metal Spacing        2      0
+   Short                4      1
+   [INFO DRT-0267] cpu time = 06:43:59, elapsed time = 02:33:54, memory = 4288.27 (MB), peak = 6409.44 (MB)
+
+The stage then found 59 nets over the antenna ratio and stopped in the diode repair, which could not place its diodes,
+because the fill cells had taken every free site:
+
+.. code-block:: text
+
+   ROUTE antenna round 1: 59 nets over the ratio
+   [INFO DPL-0035]  ANTENNA_294
+   [ERROR DPL-0036] Detailed placement failed.
+
+The stage wrote its database only at its end, so the route was lost. It now writes the routed database before the
+antenna check, and takes the fill cells out for the diodes and puts them back before the incremental route. No final
+database, GDS or sign-off run was made in this pass.
 
 5. Corridor mouths, tried and dropped
 -------------------------------------
@@ -174,13 +199,37 @@ Setup WNS, TNS after the tree     -0.169, -0.267 ns     -3.480, -956.5 ns
 The worst placed paths moved to the crx loop filter and to dmap, through chains of long-wire buffers, so the units
 were spread further. The change was dropped before the global route.
 
-6. What follows
+6. Second corridor at band C, run 15
+------------------------------------
+
+The worst net of run 13's global route went round through the west strip because the band C corridor was full (section
+2). Run 15 gives band C a second corridor of 150 um between FFT3 and the east edge of the core, which narrows the west
+strip beside band C to 374 um, and ran from run 13's netlist through the global route with the tree stage of commit
+2512cc0 (build flowD). The global route ended without overflow after 10 congestion iterations in 1 min 16 s. On
+global-route parasitics after the repair, read in a session of their own:
+
+=============================  ====================  ====================
+Figure                         Run 13                Run 15
+=============================  ====================  ====================
+Setup WNS after placement      -0.124 ns             -0.259 ns
+Setup WNS after the tree       -0.169 ns             -0.333 ns
+Global route time              4 min 32 s            1 min 16 s
+Wire length, global route      8,302,161 um          7,890,372 um
+Setup WNS, global route        -5.252 ns             -1.249 ns
+Setup TNS, global route        -107.8 ns             -100.4 ns
+Hold WNS, global route         -1.671 ns             -1.452 ns
+Slew and capacitance misses    82                    36
+Utilization after the tree     52.66%                52.88%
+tnr_clk insertion, latest      3.621 ns              3.199 ns
+=============================  ====================  ====================
+
+The worst paths are now those of the hrg MAC lanes alone (33 endpoints, down to -1.249 ns). Most of the remaining TNS
+is many small misses on the tuner side (568 FIFO entry registers at up to -0.229 ns, 84 FIFO slot registers, 49 in
+tnr_rx), which were not traced yet. The tnr_clk insertion is an estimate on placement parasitics.
+
+7. What follows
 ---------------
 
-Run 13's detailed route was still running at the landing (section 4), and its database is lost with the session.
-The next pass starts from commit 2512cc0's flow, which meets the tuner clock target at the tree. Both the worst
-global-route paths and the last routing faults come from the band C corridor, which is full once the repair adds its
-nets: a second corridor through band C, or FFT2 and FFT3 moved so that fewer nets cross it, comes next, judged at the
-global route by the timing after repair. The
-routed database then goes through final, GDS and the full sign-off run, and the remaining setup misses go to an ECO
-stage on the routed database.
+Run 15's floorplan and tree are the flow now. Its global route is the start of the next pass: detailed routing (about
+2.5 hours on 8 threads in run 13), antenna repair, final, GDS and the full sign-off run, with the setup misses of the
+hrg MAC lanes and the tuner FIFO going to an ECO stage on the routed database.
