@@ -65,7 +65,8 @@ with NumPy, and the IHP SG13G2 PDK with its SRAM and I/O libraries.
 No full sign-off run has been made yet, so `signoff/pending` holds no sign-off misses. With the corridors kept free of
 cells and a second corridor through band C, global routing ends without overflow in under two minutes, and the repair
 on global-route parasitics runs with the trunk cells locked, so the trunks keep their route and rule. After that
-repair the worst paths are those of the hrg MAC lanes (-1.249 ns), and many small misses remain on the tuner FIFO
+repair the worst paths are those of the hrg MAC lanes (-1.249 ns), and many small misses remain on the tuner FIFO, of which the
+one traced is the free scan enable under the core-to-tuner crossing bound, which the flow alone times
 (`runs/second_pass.rst`). Run 13's detailed route ended with 7 violations after 2 h 34 min and was then lost in the
 antenna repair, whose diodes found no free site among the fill cells. The route stage now saves the routed database
 first and takes the fill cells out for the diodes. Still to come are the detailed route of the current flow, an ECO
