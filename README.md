@@ -53,7 +53,7 @@ are the largest units. Repair adds about 9,000 buffers, most of them on the scan
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off command's lock, design,
 bench and mutant checks, the flow through global placement (`make flow-ci`), the early sign-off of the placed
 database in every mode, the floorplan check, the MBIST fault-injection check, the four-state reset check and the
-shift simulation through both scan chains. It took 9 minutes on a clean clone at commit 2512cc0. `make place` runs the flow through detailed placement, and `make signoff` runs every
+shift simulation through both scan chains. It took 7 minutes on a clean clone at commit b8af0c7. `make place` runs the flow through detailed placement, and `make signoff` runs every
 check of the sign-off command on the finished layout.
 
 The project needs these installed tools: `signoff` (the project's sign-off command, whose verdict SIGNOFF PASS is
