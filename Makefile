@@ -8,7 +8,8 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/ratingen.toml
 
-.PHONY: all cases bench ci early own-checks check-mbist-fault check-xprop check-scan-shift signoff clean
+.PHONY: all cases bench ci early own-checks check-mbist-fault check-xprop check-scan-shift check-mac-csa \
+        check-mac-csa-selftest signoff clean
 
 all: place
 
@@ -33,7 +34,20 @@ check-xprop:
 check-scan-shift:
 	scripts/check_scan_shift.sh $(FLOW_CI_ODB) $(FLOW_BUILD)/reports/chains.txt
 
-own-checks: check-mbist-fault check-xprop check-scan-shift
+# The envelope FIR MAC lane's carry-save accumulation: SAT proof against the
+# two-adder form, and a Verilator bench of the lane. The self-test runs both on
+# a copy whose carry word is not shifted, and passes only if the check fails.
+check-mac-csa:
+	scripts/check_mac_csa.sh
+
+check-mac-csa-selftest:
+	@if scripts/check_mac_csa.sh --selftest; then \
+	  echo "SELFTEST FAIL mac_csa: the check passed on a broken carry word"; exit 1; \
+	else \
+	  echo "SELFTEST PASS mac_csa: the check failed on a broken carry word"; \
+	fi
+
+own-checks: check-mbist-fault check-xprop check-scan-shift check-mac-csa check-mac-csa-selftest
 
 # ----------------------------------------------------------------------------
 # Physical flow (stages in flow/flow.mk)

@@ -35,7 +35,11 @@ module hrg_mac (
   logic               product_first;
   logic signed [23:0] product_low;
   logic signed [23:0] product_high;
-  logic signed [31:0] product;
+  logic signed [35:0] addend_high;
+  logic signed [35:0] addend_low;
+  logic signed [35:0] addend_acc;
+  logic signed [35:0] csa_sum;
+  logic signed [35:0] csa_carry;
 
   // Sum of Booth rows starting at digit FIRST, modulo 2^24.
   // Each row has its sign bit inverted and the sign extensions fold into one constant.
@@ -113,14 +117,23 @@ module hrg_mac (
     end
   end
 
-  // Stage B: combine and accumulate
-  assign product = (32'(product_high) <<< 8) + 32'(product_low);
+  // Stage B: combine and accumulate. The two partial products and the
+  // accumulator are first reduced to a sum and a carry word by one row of full
+  // adders, so that one carry chain remains instead of two in series (the
+  // combining add ahead of the accumulating add was the core's longest path at
+  // global route). Both partial products are exact in 24 signed bits, so their
+  // sign extensions to 36 bits sum to the 32-bit product's.
+  assign addend_high = 36'(product_high) <<< 8;
+  assign addend_low = 36'(product_low);
+  assign addend_acc = product_first ? 36'sd0 : acc;
+  assign csa_sum = addend_high ^ addend_low ^ addend_acc;
+  assign csa_carry = ((addend_high & addend_low) | (addend_high & addend_acc) | (addend_low & addend_acc)) << 1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc <= 36'sd0;
     end else if (product_valid) begin
-      acc <= product_first ? 36'(product) : acc + 36'(product);
+      acc <= csa_sum + csa_carry;
     end
   end
 
