@@ -69,7 +69,8 @@ module hrg_fir
   localparam int FIRST_MAC = DEFER ? 1 : 0;
   localparam int DELAY_DEPTH = DEFER ? drain_position(1) + 1 : 1;
 
-  logic [47:0]        partial [0:7];
+  // Packed, so that synthesis keeps the ring as registers under the RTL's names
+  logic [7:0][47:0]   partial;
   logic [63:0]        current_word;
   logic [1:0]         start_phase;
 

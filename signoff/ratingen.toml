@@ -125,6 +125,109 @@ driver  = "sg13g2_buf_4"
 load_ff = 10000
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+# Link FIFO write pointer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_tnr_rx.u_fifo.write_gray[*]_reg"]
+reason = "cdc_fifo write pointer in Gray code, moved only by whole frames and registered a tuner cycle after the frame's last entry and its packet slot are written, so one bit changes per publish; u_write_sync (sync_2ff) on core_clk"
+
+# Link FIFO read pointer
+# Synthesis shares read_pointer[5] with the top Gray bit, which equals it.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_tnr_rx.u_fifo.read_gray[*]_reg", "u_core.u_tnr_rx.u_fifo.read_pointer[5]_reg"]
+reason = "cdc_fifo read pointer in Gray code, at most one step per core cycle; u_read_sync (sync_2ff) on tnr_clk"
+
+# Link event toggles
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_tnr_rx.u_fifo.event_toggle[*]_reg"]
+reason = "frame drop, frame error and packet error pulses cross as one toggle each, with each level held for a tuner cycle (over three core cycles); u_event_sync (sync_2ff) and an edge detector on core_clk"
+
+# Gain code handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_tnr_agc_tx.request_reg", "u_core.u_tnr_agc_tx.acknowledge_reg"]
+reason = "two-phase request and acknowledge toggles of tnr_agc_tx, each through its own sync_2ff: u_request_sync on tnr_clk, u_acknowledge_sync on core_clk"
+
+# MBIST start and abort
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_jtag_tap.request_q_reg", "u_core.u_jtag_tap.abort_q_reg"]
+reason = "four-phase start request, dropped by the TAP on the synchronized acknowledge, and the abort level; u_sync_control (sync_2ff) on core_clk"
+
+# MBIST status
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_mbist.acknowledge_q_reg", "u_core.u_mbist.done_q_reg", "u_core.u_mbist.busy_q_reg",
+          "u_core.u_mbist.aborted_q_reg", "u_core.u_mbist.fail_q[*]_reg"]
+reason = "start acknowledge, done, busy, aborted and the sticky per-macro fail flags, each a level through its own flop pair of u_sync_status (sync_2ff) on jtag_tck; the flags are final at least five core cycles before done rises"
+
+# Link FIFO sample entries
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_tnr_rx.u_fifo.g_entry[*].value[*]_reg"]
+to     = ["u_core.u_crx.head_sample[*]_reg"]
+reason = "FIFO words, written a tuner cycle before the write pointer publishes their frame, and rewritten only after the tuner side has seen the read pointer pass them (a frame starts only with room for all of it); the read select and link_pop follow from u_write_sync"
+
+# Link FIFO packet slots
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_tnr_rx.u_fifo.g_slot[*].valid_reg", "u_core.u_tnr_rx.u_fifo.g_slot[*].count[*]_reg",
+          "u_core.u_tnr_rx.u_fifo.g_slot[*].addr[*]_reg", "u_core.u_tnr_rx.u_fifo.g_slot[*].data[*]_reg"]
+to     = ["u_core.u_cfg_regs.packet_count[*]_reg", "u_core.u_cfg_regs.packet_addr[*]_reg",
+          "u_core.u_cfg_regs.packet_data[*]_reg", "u_core.u_cfg_regs.sequence_busy_reg",
+          "u_core.u_cfg_regs.sequence_index[*]_reg", "u_core.u_cfg_regs.u_latch_gate.u_cell.GATE"]
+reason = "configuration packet slot of a frame group, written with the frame's publish a tuner cycle before the write pointer moves, and rewritten four frames later; cfg_regs takes it only at the start of a frame that the core sees as published, since link_pkt_valid needs the read count from u_write_sync"
+
+# Gain code holding register
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_tnr_agc_tx.hold[*]_reg"]
+to     = ["u_core.u_tnr_agc_tx.word[*]_reg", "u_core.u_tnr_agc_tx.tnr_agc_q_reg"]
+reason = "hold is loaded together with the request toggle and only once the previous request has been acknowledged, so it is still whenever the tuner side takes it; the take enable follows from u_request_sync"
+
+# MBIST selection
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_jtag_tap.select_q[*]_reg", "u_core.u_jtag_tap.quick_q_reg"]
+to     = ["u_core.u_mbist.select_q[*]_reg", "u_core.u_mbist.quick_q_reg"]
+reason = "SELECT and QUICK change at Update-DR only with no request pending, and stay still through the start handshake; mbist copies them on accept, which follows from the request out of u_sync_control. jtag_trst_n may clear them at any time, but it raises the abort with them, and a run so started stops before it reaches a macro"
+
+# MBIST first-fail log
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_mbist.log_valid_q_reg", "u_core.u_mbist.log_macro_q[*]_reg", "u_core.u_mbist.log_address_q[*]_reg",
+          "u_core.u_mbist.log_background_q[*]_reg", "u_core.u_mbist.log_element_q[*]_reg",
+          "u_core.u_mbist.log_operation_q_reg", "u_core.u_mbist.log_syndrome_q[*]_reg"]
+to     = ["u_core.u_jtag_tap.dr_shift_q[*]_reg"]
+reason = "held bus, final at least five core cycles before done rises and still while done is high; the TAP captures it only with the done out of u_sync_status high and no start handshake pending"
+
+# Functional resets
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "mbist"]
+from   = ["rst_n", "u_core.u_mbist.hold_q_reg"]
+reason = "rst_n and the MBIST hold assert at once and release through rst_sync, two flops on each domain's own clock: core, func and host on core_clk, tuner on tnr_clk"
+
+# TAP reset
+[[crossing]]
+scheme = "other"
+modes  = ["func", "mbist"]
+from   = ["jtag_trst_n"]
+reason = "TRST of IEEE Std 1149.1, resetting only the TAP. In Test-Logic-Reset every TAP register's next state is its reset value, and the only step out (to Run-Test/Idle) changes state bit 0 alone, so a release at a jtag_tck edge ends in one of two legal states; the u_sync_status pairs resolve as synchronizers"
+
+# Scan resets
+# test_mode bypasses every rst_sync here, so the reset scheme has no structure to check.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n"]
+reason = "with test_mode high rst_n resets every register and opens the reset clock gates directly, so scan shift cannot clear a domain; it is a tester pin in this mode, held high through shift"
+
+# ----------------------------------------------------------------------------
 # Scan, added after synthesis
 # ----------------------------------------------------------------------------
 [[inserted]]
