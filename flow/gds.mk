@@ -24,7 +24,7 @@ GDS_LAYOUTS  := $(GDS_KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                 $(foreach macro,$(GDS_MACROS),$(GDS_SRAM)/gds/$(macro).gds)
 
 # Cells that get no fill inside their outline
-GDS_HARD     := 'RM_IHPSG13_*' 'sg13g2_IOPad*' 'sg13g2_Filler*' 'sg13g2_Corner' 'bondpad_*'
+GDS_HARD     := 'RM_IHPSG13_*' 'sg13g2_IOPad*' 'bondpad_*'
 
 # Width of the seal-ring band at the die edge, from the pad ring plan
 GDS_SEAL_BAND := $(shell sed -n 's/^set seal_ring *//p' flow/pads.tcl)

@@ -46,8 +46,9 @@ def def_section(name):
 
 
 via_names = set(re.findall(r"^\s*-\s+(\S+)", def_section("VIAS"), re.M))
+# The kit's technology LEF writes the keyword as "Via".
 for lef in args.lef:
-    via_names |= set(re.findall(r"^VIA\s+(\S+)", open(lef).read(), re.M))
+    via_names |= set(re.findall(r"^VIA\s+(\S+)", open(lef).read(), re.M | re.I))
 
 def_vias = 0
 def_layers = set()

@@ -234,7 +234,12 @@ def check_database(path, findings, final=False, report=None, selftest=False):
     for net in block.getNets():
         wire = net.getWire()
         if net.getSigType() in ("SIGNAL", "CLOCK") and wire is not None:
-            layers = {box.getTechLayer().getName() for box in wire.getGeometry() if box.getTechLayer() is not None}
+            layers = set()
+            decoder = odb.dbWireDecoder()
+            decoder.begin(wire)
+            while decoder.next() != odb.dbWireDecoder.END_DECODE:
+                if decoder.getLayer() is not None:
+                    layers.add(decoder.getLayer().getName())
             if layers - set(SIGNAL_LAYERS) - {name.replace("Metal", "Via") for name in SIGNAL_LAYERS}:
                 findings.append(f"net {net.getName()} routed on {sorted(layers)}")
 

@@ -26,10 +26,17 @@ chain1=$(awk '$1 == "chain" && $2 == "1" {print $3}' "$chains")
 SCAN_ODB=$odb SCAN_NETLIST=$out/ratingen.v openroad -no_init -no_splash -exit tests/scan_shift/write_netlist.tcl \
   > "$out/netlist.log" 2>&1 || { tail -20 "$out/netlist.log"; exit 1; }
 
+# Unit delay on the flip-flops' outputs. With zero delays Icarus orders the
+# events of one clock edge by delta cycles, so a flop a few tree buffers down
+# samples the new value of the flop ahead of it in the chain.
+sed -E '/^module sg13g2_(s?dfrbpq?|sdfbbp)_[0-9]/,/^endmodule/ s/^([[:space:]]*)buf \((Q|Q_N), /\1buf #1 (\2, /' \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$out/sg13g2_stdcell_q_delay.v"
+grep -q "buf #1 (Q, " "$out/sg13g2_stdcell_q_delay.v" || { echo "check_scan_shift: no flop output delay applied" >&2; exit 1; }
+
 # Gate-level simulation with the kit's cell, pad and memory models
 iverilog -g2012 -DFUNCTIONAL -o "$out/scan_shift.vvp" -s scan_shift_tb "${@:3}" \
   "$out/ratingen.v" tests/scan_shift/scan_shift_tb.v \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$out/sg13g2_stdcell_q_delay.v" \
   "$kit/sg13g2_io/verilog/sg13g2_io.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
