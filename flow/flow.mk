@@ -24,11 +24,11 @@ FLOW_CI_ODB  := $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb
 # third argument sets the thread count.
 define openroad_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	$(FLOW_ENV) openroad -no_init -no_splash -threads $(or $(3),$(FLOW_THREADS)) -exit $(2) \
+	$(4) $(FLOW_ENV) openroad -no_init -no_splash -threads $(or $(3),$(FLOW_THREADS)) -exit $(2) \
 	  > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts grt route final views flow-ci flow-checks layout-image
+.PHONY: synth floorplan place cts grt route eco final views flow-ci flow-checks layout-image
 
 synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 floorplan: $(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb
@@ -36,6 +36,7 @@ place: $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 cts: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
 grt: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb
 route: $(FLOW_BUILD)/route/$(FLOW_TOP).odb
+eco: $(FLOW_BUILD)/eco/$(FLOW_TOP).odb
 final: $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 flow-ci: flow-checks
 
@@ -72,8 +73,22 @@ $(FLOW_BUILD)/grt/$(FLOW_TOP).odb: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb flow/grt.tc
 $(FLOW_BUILD)/route/$(FLOW_TOP).odb: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb flow/route.tcl $(FLOW_COMMON)
 	$(call openroad_stage,route,flow/route.tcl,$(ROUTE_THREADS))
 
+# The ECO times the routed database with the sign-off extraction, which the
+# command writes for a database that it finds as final/TOP.odb in its flow
+# folder.
+ECO_SPEF := $(FLOW_BUILD)/eco_parasitics/parasitics
+$(ECO_SPEF)/slow_1p08V_125C.spef: $(FLOW_BUILD)/route/$(FLOW_TOP).odb
+	@mkdir -p $(FLOW_BUILD)/eco_source/final $(FLOW_BUILD)/eco_source/synth
+	ln -sfn ../../route/$(FLOW_TOP).odb $(FLOW_BUILD)/eco_source/final/$(FLOW_TOP).odb
+	ln -sfn ../../synth/$(FLOW_TOP).v $(FLOW_BUILD)/eco_source/synth/$(FLOW_TOP).v
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD)/eco_source --only parasitics --out $(FLOW_BUILD)/eco_parasitics \
+	  > $(FLOW_BUILD)/logs/eco_parasitics.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/eco_parasitics.log; exit 1; }
+
+$(FLOW_BUILD)/eco/$(FLOW_TOP).odb: $(FLOW_BUILD)/route/$(FLOW_TOP).odb $(ECO_SPEF)/slow_1p08V_125C.spef flow/eco.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,eco,flow/eco.tcl,$(ROUTE_THREADS),ECO_SPEF=$(ECO_SPEF))
+
 $(FLOW_BUILD)/final/$(FLOW_TOP).def: $(FLOW_BUILD)/final/$(FLOW_TOP).odb
-$(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_BUILD)/route/$(FLOW_TOP).odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
+$(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco/$(FLOW_TOP).odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,final,flow/final.tcl)
 
 # Hand-off views: netlist, abstract, constraints, and Liberty and SPEF per corner
