@@ -141,8 +141,11 @@ global_route -end_incremental -allow_congestion
 report_eco repaired
 
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
+write_db [stage_db eco_route]
 
-# Antennas, as in the route stage
+# Antennas, as in the route stage. On run 15 the detailed route after the
+# first round stopped with DRT-0352 (congested guides), since the incremental
+# global route allows congestion, and the stage ended without its database.
 for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $reports/eco_antennas_$round.txt]
   puts "ECO antenna round $round: $violations nets over the ratio"

@@ -5,7 +5,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_db [stage_db eco]
+read_db [stage_db route]
 design_settings
 global_connect
 check_placement -verbose

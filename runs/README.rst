@@ -11,7 +11,9 @@ Each run that decided something has a short record beside this table. Timing is 
 parasitics, hold at the fast corner. Up to run 8 clocks are ideal and hold is before any hold repair. Runs 9 to 11
 give the figures after the clock tree stage and its hold repair. Area is the standard cell area with macros over the
 core. Overflow is the placer's up to run 8 and the global router's from run 9 on, after two congestion iterations
-unless the route ended. The DRC count is the detailed router's violation count at its last finished iteration.
+unless the route ended. The DRC count is the detailed router's violation count at its last finished iteration. From
+run 15's sign-off on, timing and hold are the sign-off command's worst figures over every mode and corner, on its own
+extraction, and TNS is the functional setup total at the slow corner.
 
 The runs are listed below in the order in which they were made.
 
@@ -75,6 +77,16 @@ second_pass, run 15    clock tree          -0.333   -0.740   -1.293   --        
 second_pass, run 15    global route,       -1.249   -100.4   -1.452   0         --    --                    2512cc0
                        after repair                                                                         with
                                                                                                             changes
+third_pass, run 15     detailed route      --       --       --       --        0     --                    b8af0c7
+third_pass, run 15     sign-off, all       -0.849   -6.7     -1.510   --        --    53.31%                b8af0c7
+                       modes                                                                                with
+                                                                                                            changes
+third_pass, run 15     ECO, sign-off       -1.532   -39.5    -1.318   --        0     --                    697d150
+                       timing, 396 opens
+third_pass, run 16     global route,       -1.010   -46.3    -1.606   0         --    53%                   4bd09c3
+                       after repair
+third_pass, run 16     sign-off, timing    -1.115   -33.7    -1.049   --        0     --                    4bd09c3
+                       groups
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -82,5 +94,5 @@ differ by more than the flow's changes. The commit is that of the checkout a run
 trials ran with flow changes not yet committed at the time, and run 6 and the last trial with a pending CIC change as
 well, as their records describe. The two repair trials started from the global placement of run 5 and ran the
 placement stage only. Run 8 rebuilt the flow from synthesis after the MBIST hold was masked in test mode, and its globally placed
-netlist passes the shift simulation of the scan shift record. Run 12 reused the tree database of run 11. The layout picture ``layout.png`` shows the detailed placement of run 11:
+netlist passes the shift simulation of the scan shift record. Run 12 reused the tree database of run 11. The layout picture ``layout.png`` shows run 15 routed, before the ECO:
 pads in grey, macros in blue, standard cells in red and the TopMetal straps in yellow.
