@@ -50,7 +50,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs t
 bench and mutant checks, the flow through global placement (`make flow-ci`), the early sign-off of the placed
 database in every mode, the floorplan check, the MBIST fault-injection check, the four-state reset check and the
 shift simulation through both scan chains, and the proof and bench of the MAC lane's accumulation with its self-test
-(`make check-mac-csa`). It took 7 minutes on a clean clone at commit b8af0c7. `make place` runs the flow through
+(`make check-mac-csa`). It took 8 min 41 s on a clean clone at commit 4ff7cc7. `make place` runs the flow through
 detailed placement. `make signoff` rebuilds to GDS and runs every check of the sign-off command and the own checks of the finished
 layout. `make eco` runs the ECO stage on the routed database with the sign-off command's own extraction; it is not yet
 part of the chain to GDS, since its route left clock nets open in run 15.
