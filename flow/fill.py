@@ -213,11 +213,68 @@ def metal_allowed(drawing, space, trans_space):
     return allowed.merged()
 
 
+# Gap fill for Metal1 to Metal5, after the units. The routed core leaves many
+# gaps of 1 to 2 um between wires, where no unit fits. What remains of the
+# allowed region, 0.42 um off the units (MFil.b), is cut by a lattice of
+# 4.78 um squares on a 5.2 pitch (MFil.a2 5.0 max) and opened by 1.0 um
+# (MFil.a1). The opening is clipped to the room again, because sizing
+# squares off the corners at the diagonal edges of the corner cells. It can
+# also leave narrow necks and notches where the room narrows, so pieces
+# under 1.0 um wide or 0.42 um apart are dropped. The tiles are whole
+# lattice cells, and no piece crosses a tile edge.
+# Only tiles whose coverage is still under 40% take gap fill, which keeps
+# Metal3 to Metal5 clear of the 60% global limit (Mn.k).
+GAP_PITCH = 5.2
+GAP_SQUARE = 4.78
+GAP_WIDTH = 1.0
+GAP_SPACE = 0.42
+GAP_TARGET = 0.40
+lattice_x = db.Region()
+lattice_y = db.Region()
+for step in range(int(die.right * layout.dbu / GAP_PITCH) + 1):
+    low = round(step * GAP_PITCH * um)
+    high = low + round(GAP_SQUARE * um)
+    lattice_x.insert(db.Box(low, die.bottom, high, die.top))
+    lattice_y.insert(db.Box(die.left, low, die.right, high))
+gap_lattice = lattice_x & lattice_y
+
+
+def gap_fill(allowed, drawing, layer, label):
+    processor = db.TilingProcessor()
+    processor.threads = args.threads
+    processor.dbu = layout.dbu
+    processor.tile_origin(0, 0)
+    processor.tile_size(50 * GAP_PITCH, 50 * GAP_PITCH)
+    processor.tile_border(2, 2)
+    processor.input("allowed", allowed)
+    processor.input("lattice", gap_lattice)
+    processor.input("metal", layout, top.cell_index(), layout.layer(*drawing))
+    processor.input("fill", layout, top.cell_index(), layout.layer(*layer))
+    pieces = db.Region()
+    processor.output("pieces", pieces)
+    processor.var("space", round(GAP_SPACE * um))
+    processor.var("width", round(GAP_WIDTH * um))
+    processor.var("half", round(GAP_WIDTH * um / 2))
+    processor.var("target", GAP_TARGET)
+    processor.queue("var covered = ((metal + fill) & _tile).merged.area;"
+                    "var room = (allowed & _tile) - fill.sized(space);"
+                    "var cut = room & lattice;"
+                    "var open = cut.sized(-half).sized(half) & cut;"
+                    "var marks = open.width_check(width).edges + open.space_check(space).edges;"
+                    "_output(pieces, covered < target * _tile.area ? open.not_interacting(marks) : Region.new)")
+    processor.execute(f"gap fill {layer[0]}")
+    top.shapes(layout.layer(*layer)).insert(pieces)
+    fill_counts[layer] = fill_counts.get(layer, 0) + pieces.count()
+    log(f"{label} gaps: {pieces.count()} shapes on {layer[0]}/{layer[1]}")
+
+
 for name, drawing, space, trans_space, pattern in metal_layers:
     allowed = metal_allowed(drawing, space, trans_space)
     units = [unit_cell(f"FILL_{name.upper()}_{step}", pitch, [((drawing[0], 22), box)])
              for step, (pitch, box) in enumerate(metal_patterns[pattern])]
     place_fill(allowed, units, name)
+    if pattern != "top":
+        gap_fill(allowed, drawing, (drawing[0], 22), name)
 
 # A few units still land off the grid where a polygon's origin is taken from a
 # diagonal edge, and those are dropped.
