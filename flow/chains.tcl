@@ -4,8 +4,9 @@
 # ============================================================================
 
 # Sourced after global placement, with the functional constraints loaded.
-set chain_count 2
-set band_height 40.0
+set chain_count  2
+set band_height  40.0
+set lockup_latch sg13g2_dllrq_1
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -26,11 +27,13 @@ proc pad_core_pin {port} {
 }
 
 # Registers that sample another clock, a port or a constant: a synchronizer's
-# first stage among them must not end a chain.
+# first stage among them must not end a chain. The tuner registers are those
+# on tnr_clk.
 proc clock_names {pin} {
   lsort [lmap clock [get_property $pin clocks] { get_name $clock }]
 }
 set first_stage [dict create]
+set tuner [dict create]
 foreach cell [get_cells -filter "ref_name == $scan_flop" *] {
   set clocks [clock_names [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
   set data [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == D"]]
@@ -44,7 +47,9 @@ foreach cell [get_cells -filter "ref_name == $scan_flop" *] {
       set sampled 1
     }
   }
-  dict set first_stage [sta::sta_to_db_inst $cell] $sampled
+  set inst [sta::sta_to_db_inst $cell]
+  dict set first_stage $inst $sampled
+  dict set tuner $inst [expr {$clocks eq "tnr_clk"}]
 }
 
 # Order along bands from north to south, east and west in turn, so that the
@@ -59,28 +64,117 @@ foreach inst [$block getInsts] {
 }
 set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] { lindex $entry 2 }]
 
-# Registers are dealt to the chains in turn along that order, so both chains
-# follow the same path and end beside the scan pads. A synchronizer's first
-# stage is kept off every chain end.
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members {}
-  for {set index $chain} {$index < [llength $order]} {incr index $chain_count} {
-    lappend members [lindex $order $index]
+# Tuner segment, in the same order, and the core registers around it
+set core_order {}
+set segment {}
+set segment_position 0
+foreach inst $order {
+  if {[dict get $tuner $inst]} {
+    if {![llength $segment]} {
+      set segment_position [llength $core_order]
+    }
+    lappend segment $inst
+  } else {
+    lappend core_order $inst
   }
+}
+
+# The tuner registers span over a millimetre from north to south. The segment
+# runs south through the half on the side of its first register and back
+# north through the other, so that it rejoins the core path near its entry.
+if {[llength $segment]} {
+  set segment_x [lmap inst $segment { lindex [$inst getLocation] 0 }]
+  set middle [lindex [lsort -integer $segment_x] [expr {[llength $segment_x] / 2}]]
+  set first_west [expr {[lindex [[lindex $segment 0] getLocation] 0] < $middle}]
+  set outward {}
+  set homeward {}
+  foreach inst $segment {
+    if {([lindex [$inst getLocation] 0] < $middle) == $first_west} {
+      lappend outward $inst
+    } else {
+      lappend homeward $inst
+    }
+  }
+  set segment [concat $outward [lreverse $homeward]]
+}
+
+# Chain lengths, chain 0 holding the tuner segment
+set total [llength $order]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set quota($chain) [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+  set core_members($chain) {}
+}
+incr quota(0) -[llength $segment]
+
+# Core registers are dealt along the path to the chain that is furthest behind
+# its quota, so every chain follows the same path and ends beside the scan
+# pads. The segment enters chain 0 where its first register falls on the path.
+set segment_index 0
+set dealt 0
+foreach inst $core_order {
+  set next 0
+  for {set chain 1} {$chain < $chain_count} {incr chain} {
+    if {[llength $core_members($chain)] * $quota($next) < [llength $core_members($next)] * $quota($chain)} {
+      set next $chain
+    }
+  }
+  lappend core_members($next) $inst
+  if {[incr dealt] <= $segment_position} {
+    set segment_index [llength $core_members(0)]
+  }
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members $core_members($chain)
+
+  # A synchronizer's first stage is kept off every chain end
   set last [expr {[llength $members] - 1}]
   while {[dict get $first_stage [lindex $members $last]]} {
     incr last -1
   }
   set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
+  # The segment has a core register on each side. Its exit needs no latch,
+  # because the late tuner clock launches into the early core clock there.
+  # That adds the tuner insertion delay to the hold margin and takes it from
+  # the 40 ns shift period, which has room for it.
+  set entry -1
+  if {$chain == 0 && [llength $segment]} {
+    set entry [expr {min(max($segment_index, 1), [llength $members] - 1)}]
+    set members [linsert $members $entry {*}$segment]
+  }
+
   set previous [[pad_core_pin scan_in\[$chain\]] getNet]
+  set index 0
   foreach inst $members {
+    # Lockup latch into the segment. In shift mode the tuner registers take
+    # scan_clk through the tuner clock multiplexer and their own tree, over a
+    # nanosecond after the core registers. The latch is open while the core
+    # clock is low, so the data reaches the segment half a period after its
+    # launch. It clears with its launching register.
+    if {$index == $entry} {
+      set launch [lindex $members [expr {$index - 1}]]
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_latch] scan_lockup_$chain]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+      [$latch findITerm RESET_B] connect [[$launch findITerm RESET_B] getNet]
+      set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
+      [$latch findITerm Q] connect $previous
+      lassign [$inst getLocation] x y
+      $latch setOrient [$inst getOrient]
+      $latch setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+      $latch setPlacementStatus PLACED
+      puts "Chain $chain: tuner segment of [llength $segment] registers from [$inst getName],\
+        [$latch getName] after [$launch getName]"
+    }
+
     [$inst findITerm SCD] connect $previous
     set output [$inst findITerm Q]
     if {[$output getNet] eq "NULL"} {
       $output connect [odb::dbNet_create $block [$inst getName]_scan]
     }
     set previous [$output getNet]
+    incr index
   }
 
   # The chain output replaces whatever drove the scan_out pad

@@ -236,6 +236,11 @@ ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "lockup latch ahead of the tuner registers on scan chain 0, open while the core clock is low, so that shift data reaches the later tuner clock half a period after its launch; it lies on the scan path only"
+
 # ----------------------------------------------------------------------------
 # Memory test with faulty macro models
 # ----------------------------------------------------------------------------
