@@ -28,13 +28,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # The ring takes the pads' current on TopMetal1 and TopMetal2. The straps
 # carry it over the whole core, macros included, down to the Metal1 rails.
+#
+# The rails stop at the core edge. Joined to the ring they took the supply
+# pads' current into the core and ran at 1.5 times their current density
+# limit next to the pads. The 10 um TopMetal2 straps keep the rest of that
+# current off the rails, and the TopMetal1 pitch of 37.8 um bounds the rail
+# current beside clusters of large clock buffers. The stacks from the rails
+# up to TopMetal1 are two cuts wide, which leaves the vertical Metal2 and
+# Metal4 tracks under the straps free and keeps every cut well under its
+# limit.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 6.0 -spacings 2.0 \
   -core_offsets 4.0 -connect_to_pads
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 37.8 -offset 13.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------
