@@ -11,6 +11,59 @@ read_constraints
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # ----------------------------------------------------------------------------
+# Macro output buffers
+# ----------------------------------------------------------------------------
+# The SRAM data outputs may drive 64 fF. Repair on placement parasitics left
+# their wires up to 270 um long, which sign-off extraction reads 1.1 to 1.4
+# times higher, and loads that global placement put behind a macro are reached
+# only round it. Run 15 signed off at up to 134.6 fF (FFT2 A_DOUT[37]).
+# So every macro output with a load more than 100 um away gets a buffer at
+# its pin edge, which detailed placement moves onto the first row outside the
+# keep-out. The buffers are don't-touch so that timing repair keeps them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach 100.0
+set clear [expr {5 * $dbu}]
+set macro_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set far 0
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] found load_x load_y
+      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$far < $reach * $dbu} {
+      continue
+    }
+
+    # Just outside the nearest macro edge
+    set edges [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clear}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clear}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clear}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clear}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance buffer_x buffer_y
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    lappend macro_buffers [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+      -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+      -buffer_name macro_out_buf]
+  }
+}
+if {[llength $macro_buffers]} {
+  set_dont_touch $macro_buffers
+}
+puts "Macro output buffers: [llength $macro_buffers]"
+
+# ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
