@@ -3,8 +3,6 @@
 # Functional mode constraints
 # ============================================================================
 
-source /opt/signoff/sdc.tcl
-
 set core_period 8.398
 
 # ----------------------------------------------------------------------------
@@ -69,11 +67,10 @@ set_load 10.0 [all_outputs]
 # ----------------------------------------------------------------------------
 # Tuner link
 # ----------------------------------------------------------------------------
-set tuner [at_mean_arrival tnr_clk]
-set_input_delay {*}$tuner -max 17.5 [get_ports {tnr_data[*] tnr_frame}]
-set_input_delay {*}$tuner -min 0.0 [get_ports {tnr_data[*] tnr_frame}]
-set_output_delay {*}$tuner -max 17.5 [get_ports tnr_agc]
-set_output_delay {*}$tuner -min 0.0 [get_ports tnr_agc]
+set_input_delay -clock tnr_clk -max 17.5 [get_ports {tnr_data[*] tnr_frame}]
+set_input_delay -clock tnr_clk -min 0.0 [get_ports {tnr_data[*] tnr_frame}]
+set_output_delay -clock tnr_clk -max 17.5 [get_ports tnr_agc]
+set_output_delay -clock tnr_clk -min 0.0 [get_ports tnr_agc]
 
 # ----------------------------------------------------------------------------
 # Host output
@@ -84,20 +81,18 @@ set_output_delay -clock host_clk -min 0.0 [get_ports {host_data[*] host_frame}]
 # ----------------------------------------------------------------------------
 # TAP
 # ----------------------------------------------------------------------------
-set tap [at_mean_arrival jtag_tck]
-set_input_delay {*}$tap -max 40.0 [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}$tap -min 0.0 [get_ports {jtag_tms jtag_tdi}]
-set_output_delay {*}$tap -max 40.0 [get_ports jtag_tdo]
-set_output_delay {*}$tap -min 0.0 [get_ports jtag_tdo]
+set_input_delay -clock jtag_tck -max 40.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay -clock jtag_tck -min 0.0 [get_ports {jtag_tms jtag_tdi}]
+set_output_delay -clock jtag_tck -max 40.0 [get_ports jtag_tdo]
+set_output_delay -clock jtag_tck -min 0.0 [get_ports jtag_tdo]
 
 # ----------------------------------------------------------------------------
 # Scan outputs
 # ----------------------------------------------------------------------------
 # The chain ends are functional registers, and nothing outside samples them in
 # this mode. They are timed to the pin within the core period.
-set core [at_mean_arrival core_clk]
-set_output_delay {*}$core -max 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Crossings

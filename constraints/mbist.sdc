@@ -3,8 +3,6 @@
 # Memory BIST mode constraints, at speed on core_clk
 # ============================================================================
 
-source /opt/signoff/sdc.tcl
-
 set core_period 8.398
 
 # ----------------------------------------------------------------------------
@@ -60,20 +58,18 @@ set_load 10.0 [all_outputs]
 # ----------------------------------------------------------------------------
 # TAP
 # ----------------------------------------------------------------------------
-set tap [at_mean_arrival jtag_tck]
-set_input_delay {*}$tap -max 40.0 [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}$tap -min 0.0 [get_ports {jtag_tms jtag_tdi}]
-set_output_delay {*}$tap -max 40.0 [get_ports jtag_tdo]
-set_output_delay {*}$tap -min 0.0 [get_ports jtag_tdo]
+set_input_delay -clock jtag_tck -max 40.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay -clock jtag_tck -min 0.0 [get_ports {jtag_tms jtag_tdi}]
+set_output_delay -clock jtag_tck -max 40.0 [get_ports jtag_tdo]
+set_output_delay -clock jtag_tck -min 0.0 [get_ports jtag_tdo]
 
 # ----------------------------------------------------------------------------
 # Scan outputs
 # ----------------------------------------------------------------------------
 # The chain ends are functional registers, and nothing outside samples them in
 # this mode. They are timed to the pin within the core period.
-set core [at_mean_arrival core_clk]
-set_output_delay {*}$core -max 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Crossings

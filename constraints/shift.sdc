@@ -3,8 +3,6 @@
 # Scan mode constraints, shift and capture on scan_clk
 # ============================================================================
 
-source /opt/signoff/sdc.tcl
-
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
@@ -37,20 +35,19 @@ set_load 10.0 [all_outputs]
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-set scan [at_mean_arrival scan_clk]
-set_input_delay {*}$scan -max 16.0 [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$scan -min 0.0 [get_ports {scan_in[*] scan_en}]
-set_output_delay {*}$scan -max 16.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -max 16.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*] scan_en}]
+set_output_delay -clock scan_clk -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Functional ports
 # ----------------------------------------------------------------------------
 # The tester strobes every output and drives every input on scan_clk in capture.
-set_input_delay {*}$scan -max 16.0 [get_ports {tnr_data[*] tnr_frame jtag_tms jtag_tdi}]
-set_input_delay {*}$scan -min 0.0 [get_ports {tnr_data[*] tnr_frame jtag_tms jtag_tdi}]
-set_output_delay {*}$scan -max 16.0 [get_ports {tnr_agc host_clk host_data[*] host_frame jtag_tdo}]
-set_output_delay {*}$scan -min 0.0 [get_ports {tnr_agc host_clk host_data[*] host_frame jtag_tdo}]
+set_input_delay -clock scan_clk -max 16.0 [get_ports {tnr_data[*] tnr_frame jtag_tms jtag_tdi}]
+set_input_delay -clock scan_clk -min 0.0 [get_ports {tnr_data[*] tnr_frame jtag_tms jtag_tdi}]
+set_output_delay -clock scan_clk -max 16.0 [get_ports {tnr_agc host_clk host_data[*] host_frame jtag_tdo}]
+set_output_delay -clock scan_clk -min 0.0 [get_ports {tnr_agc host_clk host_data[*] host_frame jtag_tdo}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs

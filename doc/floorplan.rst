@@ -163,11 +163,16 @@ The grid is built as follows.
 Layer           Shape                    Width     Pitch     Connects
 ==============  =======================  ========  ========  ==========================================
 TopMetal1/2     core ring, VDD and VSS   6 um      2 um gap  to the VDD and VSS pads on all four edges
-TopMetal1       upright straps           4 um      75.6 um   ring, TopMetal2, Metal5 macro straps
-TopMetal2       flat straps              4 um      75.6 um   ring, TopMetal1
-Metal1          rails on every row       0.44 um   3.78 um   TopMetal1 through a via stack
+TopMetal1       upright straps           4 um      37.8 um   ring, TopMetal2, Metal5 macro straps
+TopMetal2       flat straps              10 um     75.6 um   ring, TopMetal1
+Metal1          rails on every row       0.44 um   3.78 um   TopMetal1 through a via stack two cuts wide
 Metal5          straps over macros       4 um      40 um     macro Metal4 pins, TopMetal1
 ==============  =======================  ========  ========  ==========================================
+
+The rails end at the core edge and take their current only from the straps above them. Joined to the ring, as in
+run 15, they carried the supply pads' current into the core and ran at up to 1.5 times the current density limit
+next to the pads. The via stacks from the rails are two cuts wide, so that each blocks 0.7 um of the upright Metal2
+and Metal4 tracks under a strap rather than its full 4 um.
 
 The Metal5 straps of a macro start 6 um from its origin and alternate VDD and VSS 20 um apart. The macros' VDD! pins
 reach only 38.8 um from the pin edge, so a VDD strap must lie within that height at the pin edge of either
@@ -215,9 +220,21 @@ host_clk    host_tx divider         forwarded to the east pad slot 7, the bounda
 scan_clk    core_clk pad            in shift mode, through the clock multiplexers to every chain register
 ==========  ======================  =====================================================================
 
+The core clock tree follows the macro bands. The core is cut into the four channels between the bands and four
+slabs of the west strip beside them. A root buffer at the pad drives a hub halfway down the strip, the hub drives one
+spine buffer level with each channel, and each spine buffer drives two taps: one at the west end of its channel and
+one in the strip. Every register and macro clock pin hangs on the tap of its region, and the tree builder makes a
+tree below each tap alone, so no clock net has pins on both sides of a band. A macro's clock pin counts to the
+channel that its pin edge faces. The clock gates of a region hang on a tap of their own off the spine, so that the
+gate and its gated tree take the place of the region tree's lower levels. A gated clock whose registers lie in two
+channels is moved into the strip between them and drives a buffer at the west end of each.
+
+The taps are then balanced at the slow corner. Each tap's mean register latency is measured, and the taps earlier
+than the latest get a chain of buffers in front of them, one buffer a row so that no rail feeds two of them.
+
 Trunks of core_clk and tnr_clk, from the pad to the last level above the leaves, are routed on a double-width rule.
-The macro clock pins may be clocked early to help the read capture and the macros' input hold. The west strip and the
-channels are free of macros for the trunks.
+The macro clock pins are clocked 0.8 to 1.0 ns early, since they hang on the taps above the register trees, which
+helps the read capture and the macros' input hold.
 
 The tnr_clk multiplexer, which puts the tuner registers on scan_clk in shift mode, is fixed at the core edge beside
 the tuner clock pad, and a pair of inverters (sg13g2_inv_4, then sg13g2_inv_16) beside it drives the wire to the tree's
@@ -226,16 +243,28 @@ the root wire itself. The tree builder puts the root buffer of each gated tree a
 the tree is built each root buffer that is the only load of a clock gate is moved beside the gate. The gate then
 drives a short net, and the buffer drives the long one.
 
+The TDO register launches on the falling edge of TCK into an output pad that takes 5 ns to drive the board's 10 pF,
+within the 10 ns that the TAP port budget leaves. It is placed beside the TDO pad, above band E, and its clock
+inverter (sg13g2_inv_8) sits at the TCK pad ahead of the TCK tree, which a buffer at the pad drives.
+
 6. Scan
 =======
 
 Every register that shifts on scan_clk is replaced by sg13g2_sdfrbp_1 after the floorplan and before the power grid.
 Registers without a rising edge of scan_clk, the TAP's among them, keep their flip-flop. After global placement the
 scan registers are ordered along bands of 40 um from north to south, alternately from west to east and back, with
-the southernmost band running westwards. They are dealt to the two chains in turn along that order, so both chains
-have the same length and end in the south-west corner beside scan_out[0] and scan_out[1]. A register that samples
+the southernmost band running westwards. The core registers are dealt to the two chains along that order, so both
+chains have the same length within one register and end in the south-west corner beside scan_out[0] and
+scan_out[1]. The 1,778 tuner registers form one segment of chain 0, entered where its first register falls on the
+path. In shift mode they take scan_clk through the tuner clock multiplexer, over a nanosecond after the core
+registers, so a lockup latch (sg13g2_dllrq_1, open while the core clock is low) sits at the segment's entry and
+passes the data half a period after its launch. The segment's exit needs no latch, since the late tuner clock
+launches there into the early core clock. A register that samples
 another clock, a port or a constant may be a synchronizer's first stage and never ends a chain. The scan enable
-reaches every SCE pin, and the flow buffers it with scan_en left free of case analysis.
+reaches every SCE pin, and the flow buffers it with scan_en left free of case analysis. The tester drives scan_en
+against scan_clk at its pin, while the clock reaches the registers after the whole tree, so a chain of delay cells
+(sg13g2_dlygate4sd3_1) at the scan_en pad delays the whole net until its hold clears at the fast corner. The shift
+stage of the flow adds them one at a time and then repairs the remaining shift-mode hold paths.
 
 7. Checks
 =========

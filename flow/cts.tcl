@@ -69,11 +69,267 @@ detailed_placement
 puts "CTS tuner clock multiplexer at [$clock_mux getLocation], driver at [$inverter(tnr_clk_pad_driver) getLocation]"
 
 # ----------------------------------------------------------------------------
+# Regions between the macro bands
+# ----------------------------------------------------------------------------
+# Macros block Metal2 to Metal4, the clock layers, so a clock net whose pins
+# lie on both sides of a band is routed round it: in run 16 one such net
+# carried 0.785 pF and gave 1.64 ns. The core is cut into a channel between
+# each pair of bands and four slabs of the west strip, each gets a tree of its
+# own, and a spine in the strip feeds them.
+set halo 40.0
+set core [$block getCoreArea]
+proc um {value} { return [expr {double($value) / $::micron}] }
+
+set band_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set y0 [um [$box yMin]]
+  set found 0
+  for {set index 0} {$index < [llength $band_boxes]} {incr index} {
+    lassign [lindex $band_boxes $index] bx0 by0 bx1 by1
+    if {abs($by0 - $y0) < 1.0} {
+      lset band_boxes $index [list [expr {min($bx0, [um [$box xMin]])}] $by0 [expr {max($bx1, [um [$box xMax]])}] [expr {max($by1, [um [$box yMax]])}]]
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend band_boxes [list [um [$box xMin]] $y0 [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+set band_boxes [lsort -real -decreasing -index 1 $band_boxes]
+
+set channels {}
+set slab_tops {}
+for {set index 0} {$index < [llength $band_boxes] - 1} {incr index} {
+  lassign [lindex $band_boxes $index] ax0 ay0 ax1 ay1
+  lassign [lindex $band_boxes [expr {$index + 1}]] bx0 by0 bx1 by1
+  lappend channels [list [expr {min($ax0, $bx0) - $halo}] [expr {$by1 + $halo}] [expr {$ay0 - $halo}]]
+  lappend slab_tops [expr {($by0 + $by1) / 2.0}]
+}
+set spine_x [expr {[tcl::mathfunc::min {*}[lmap channel $channels { lindex $channel 0 }]] - 30.0}]
+set strip_x [expr {0.5 * ([um [$core xMin]] + [tcl::mathfunc::min {*}[lmap channel $channels { lindex $channel 0 }]])}]
+
+# Region of a point: c<N> inside channel N, s<N> in the strip beside it
+proc clock_region {x y} {
+  for {set index 0} {$index < [llength $::channels]} {incr index} {
+    lassign [lindex $::channels $index] x0 y0 y1
+    if {$x >= $x0 && $y >= $y0 && $y <= $y1} {
+      return c$index
+    }
+  }
+  set slab 0
+  foreach top $::slab_tops {
+    if {$y >= $top} break
+    incr slab
+  }
+  return s[expr {min($slab, [llength $::channels] - 1)}]
+}
+
+# A macro's clock pin lies on its pin edge, in the channel that it faces
+proc iterm_region {iterm} {
+  set box [$iterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[[$iterm getInst] isBlock]} {
+    for {set index 0} {$index < [llength $::channels]} {incr index} {
+      lassign [lindex $::channels $index] x0 y0 y1
+      if {$y >= $y0 - $::halo - 1.0 && $y <= $y1 + $::halo + 1.0} {
+        return c$index
+      }
+    }
+  }
+  return [clock_region $x $y]
+}
+
+proc region_point {region} {
+  set index [string range $region 1 end]
+  lassign [lindex $::channels $index] x0 y0 y1
+  set y [expr {($y0 + $y1) / 2.0}]
+  if {[string index $region 0] eq "c"} {
+    return [list [expr {$x0 + 10.0}] $y]
+  }
+  return [list $::strip_x $y]
+}
+
+# Placement of a new cell on the nearest row to a point
+proc place_cell {inst x y} {
+  set dbu_x [expr {round($x * $::micron)}]
+  set dbu_y [expr {round($y * $::micron)}]
+  set best ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$dbu_x < [$box xMin] || $dbu_x >= [$box xMax]} continue
+    set distance [expr {abs([$box yMin] - $dbu_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    set box [$best getBBox]
+    set site_width [[$best getSite] getWidth]
+    set dbu_x [expr {[$box xMin] + ($dbu_x - [$box xMin]) / $site_width * $site_width}]
+    set dbu_y [$box yMin]
+    $inst setOrient [$best getOrient]
+  }
+  $inst setLocation $dbu_x $dbu_y
+  $inst setPlacementStatus PLACED
+}
+
+proc clock_buffer {name master input x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  place_cell $inst $x $y
+  return $output
+}
+
+# Clock pins of registers, clock gates and macros
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] ne "POWER" && [$iterm getSigType] ne "GROUND"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# ----------------------------------------------------------------------------
+# Gated and local clocks
+# ----------------------------------------------------------------------------
+# A gated clock whose registers lie in more than one channel is moved into the
+# strip between them and drives a buffer at the west end of each channel.
+# Registers in the strip stay on the gate's own net.
+set clock_nets {}
+# The TAP's TDO register launches on the falling edge into an output pad that
+# takes 5 ns to drive the board's 10 pF, so its clock inverter sits at the
+# TCK pad, ahead of the tree, and a driver at the pad takes the tree.
+set tck_pad_net [[[$block findInst u_pad_jtag_tck] findITerm p2c] getNet]
+set tdo_clock [[$block findInst u_core.u_jtag_tap.tdo_q_reg] findITerm CLK]
+set tdo_inverter [[[$tdo_clock getNet] getFirstOutput] getInst]
+set tck_root [odb::dbNet_create $block jtag_tck_root]
+$tck_root setSigType CLOCK
+foreach iterm [clock_loads $tck_pad_net] {
+  if {[$iterm getInst] ne $tdo_inverter} {
+    $iterm disconnect
+    $iterm connect $tck_root
+  }
+}
+set pad_box [[[$block findInst u_pad_jtag_tck] findITerm p2c] getBBox]
+set tck_driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] jtag_tck_driver]
+[$tck_driver findITerm A] connect $tck_pad_net
+[$tck_driver findITerm X] connect $tck_root
+set tck_x [um [$pad_box xMin]]
+set tck_y [expr {[um [$core yMin]] + 10.0}]
+foreach box $band_boxes {
+  lassign $box x0 y0 x1 y1
+  if {$tck_x >= $x0 - $halo && $tck_x <= $x1 + $halo && $tck_y >= $y0 - $halo && $tck_y <= $y1 + $halo} {
+    set tck_y [expr {$y1 + $halo + 2.0}]
+  }
+}
+place_cell $tck_driver $tck_x $tck_y
+
+$tdo_inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_8]
+place_cell $tdo_inverter [expr {$tck_x + 25.0}] $tck_y
+$tck_driver setPlacementStatus FIRM
+$tdo_inverter setPlacementStatus FIRM
+
+set local_roots [list $tck_root $mux_net]
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    lappend local_roots [[$inst findITerm GCLK] getNet]
+  }
+}
+set split_count 0
+foreach net $local_roots {
+  if {$net eq "NULL"} continue
+  lappend clock_nets [$net getName]
+  set groups [dict create]
+  foreach iterm [clock_loads $net] {
+    set region [iterm_region $iterm]
+    if {[string index $region 0] eq "c"} {
+      dict lappend groups $region $iterm
+    }
+  }
+  if {[dict size $groups] < 2} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match *lgcp* [[$driver getMaster] getName]]} {
+    set gate_y [expr {([tcl::mathfunc::min {*}[lmap region [dict keys $groups] { lindex [region_point $region] 1 }]] \
+                      + [tcl::mathfunc::max {*}[lmap region [dict keys $groups] { lindex [region_point $region] 1 }]]) / 2.0}]
+    place_cell $driver [expr {$spine_x + 20.0}] $gate_y
+  }
+  dict for {region iterms} $groups {
+    lassign [region_point $region] x y
+    set branch [clock_buffer [$net getName]_$region sg13g2_buf_8 $net [expr {$x + 10.0}] $y]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lappend clock_nets [$branch getName]
+    incr split_count
+  }
+}
+puts "CTS clock nets split across channels: $split_count"
+
+# ----------------------------------------------------------------------------
+# Spine
+# ----------------------------------------------------------------------------
+set pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set pad_box [[[$block findInst u_pad_core_clk] findITerm p2c] getBBox]
+set top_y [expr {[um [$core yMax]] - 20.0}]
+set first_y [lindex [region_point c0] 1]
+set last_y [lindex [region_point c[expr {[llength $channels] - 1}]] 1]
+set hub_y [expr {($first_y + $last_y) / 2.0}]
+
+set root_loads [clock_loads $pad_net]
+set root [clock_buffer core_clk_root sg13g2_buf_16 $pad_net [um [$pad_box xMin]] $top_y]
+set hub [clock_buffer core_clk_hub sg13g2_buf_16 $root $spine_x $hub_y]
+
+for {set index 0} {$index < [llength $channels]} {incr index} {
+  set y [lindex [region_point c$index] 1]
+  set spine_net($index) [clock_buffer core_clk_spine_$index sg13g2_buf_16 $hub $spine_x $y]
+  foreach kind {c s} {
+    lassign [region_point $kind$index] x y
+    set region_tap($kind$index) [clock_buffer core_clk_tap_$kind$index sg13g2_buf_16 $spine_net($index) $x $y]
+    lappend clock_nets [$region_tap($kind$index) getName]
+  }
+}
+
+# Clock gates hang on a tap of their own beside the region's tap, off the
+# spine, so that the gate and its tree below make up for the region's tree.
+# The tuner clock multiplexer's scan input joins the spine beside it.
+foreach iterm $root_loads {
+  $iterm disconnect
+  set master [[$iterm getInst] getMaster]
+  set region [iterm_region $iterm]
+  set index [string range $region 1 end]
+  if {[string match *lgcp* [$master getName]]} {
+    if {![info exists gate_tap($region)]} {
+      lassign [region_point $region] x y
+      set gate_tap($region) [clock_buffer core_clk_gate_tap_$region sg13g2_buf_16 $spine_net($index) $x [expr {$y + 8.0}]]
+      lappend clock_nets [$gate_tap($region) getName]
+    }
+    $iterm connect $gate_tap($region)
+  } elseif {[$master isSequential] || [$master isBlock]} {
+    $iterm connect $region_tap($region)
+  } else {
+    $iterm connect $spine_net($index)
+  }
+}
+detailed_placement
+
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
 # at most eight sinks.
 clock_tree_synthesis \
+  -clk_nets [join $clock_nets " "] \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
@@ -81,8 +337,102 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 \
   -balance_levels \
+  -obstruction_aware \
   -repair_clock_nets \
   -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# Tap balance
+# ----------------------------------------------------------------------------
+# Each tree is built alone, so a tap whose registers see less latency than
+# the latest tap's, at the slow corner, gets a chain of buffers in front of it.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [clock_loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match *lgcp* [$master getName]]} continue
+    if {[$master isBlock] || [$master isSequential]} {
+      lappend sinks $iterm
+    } elseif {[regexp {_(buf|inv)_} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc pin_latency {pin} {
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set latency 0.0
+  while {[$paths has_next]} {
+    set latency [expr {max($latency, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return $latency
+}
+
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc tap_latencies {} {
+  sta::worst_slack_cmd max
+  set clock_pins [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set clock_pins [iterm_name $iterm] $pin
+    }
+  }
+  set result [dict create]
+  foreach region [lsort [array names ::region_tap]] {
+    set total 0.0
+    set count 0
+    foreach iterm [tree_sinks $::region_tap($region)] {
+      if {[dict exists $clock_pins [iterm_name $iterm]]} {
+        set total [expr {$total + [pin_latency [dict get $clock_pins [iterm_name $iterm]]]}]
+        incr count
+      }
+    }
+    dict set result $region [expr {$total / max(1, $count)}]
+  }
+  return $result
+}
+
+set latencies [tap_latencies]
+set target [tcl::mathfunc::max {*}[dict values $latencies]]
+set stage_delay 90e-12
+dict for {region latency} $latencies {
+  set count [expr {int(round(($target - $latency) / $stage_delay))}]
+  puts [format "CTS tap %s latency %.3f ns, %d delay buffers" $region [expr {$latency * 1e9}] $count]
+  if {$count == 0} continue
+  set tap_inst [$block findInst core_clk_tap_$region]
+  set tap_input [$tap_inst findITerm A]
+  set net [$tap_input getNet]
+  # One buffer a row, so that no rail feeds more than one of them
+  lassign [$tap_inst getLocation] x y
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set row_y [expr {$y + ($stage % 2 ? 1 : -1) * (($stage + 1) / 2) * $row_height}]
+    set net [clock_buffer core_clk_delay_${region}_$stage sg13g2_buf_8 $net [um [expr {$x - 10 * $micron}]] [um $row_y]]
+  }
+  $tap_input disconnect
+  $tap_input connect $net
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {region latency} [tap_latencies] {
+  puts [format "CTS tap %s latency %.3f ns after balance" $region [expr {$latency * 1e9}]]
+}
+
 
 # ----------------------------------------------------------------------------
 # Root buffers of gated trees
@@ -127,12 +477,15 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Hold is repaired with 50 ps of margin at the fast corner. The session holds
+# Setup is repaired with 0.2 ns of margin, since sign-off extraction of run
+# 15 read its 301 worst endpoints 0.31 ns worse on average than placement
+# parasitics, and the MAC lanes 0.5 ns worse. Hold is repaired with 50 ps of
+# margin at the fast corner. The session holds
 # both corners, so a divided clock carries the slow latency up to its divider
 # at the fast corner as well, which repairs a little more than sign-off needs.
 estimate_parasitics -placement
 repair_electrical -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -skip_buffering
+repair_timing -setup -setup_margin 0.2 -skip_buffering
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement
 optimize_mirroring
@@ -179,7 +532,7 @@ foreach pad {u_pad_core_clk u_pad_tnr_clk} {
 puts "CTS trunk nets on the double-width rule: $trunk_count"
 
 global_connect
-write_db [stage_db cts]
+write_db [stage_db cts_tree]
 
 # ----------------------------------------------------------------------------
 # Reports

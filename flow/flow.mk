@@ -64,8 +64,11 @@ $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb: $(FLOW_BUILD)/pdn/$(FLOW_TOP).odb flow/gpl.tc
 $(FLOW_BUILD)/place/$(FLOW_TOP).odb: $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb flow/place.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,place,flow/place.tcl)
 
-$(FLOW_BUILD)/cts/$(FLOW_TOP).odb: $(FLOW_BUILD)/place/$(FLOW_TOP).odb flow/cts.tcl constraints/func.sdc $(FLOW_COMMON)
+$(FLOW_BUILD)/cts_tree/$(FLOW_TOP).odb: $(FLOW_BUILD)/place/$(FLOW_TOP).odb flow/cts.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,cts,flow/cts.tcl)
+
+$(FLOW_BUILD)/cts/$(FLOW_TOP).odb: $(FLOW_BUILD)/cts_tree/$(FLOW_TOP).odb flow/shift_hold.tcl constraints/shift.sdc $(FLOW_COMMON)
+	$(call openroad_stage,shift_hold,flow/shift_hold.tcl)
 
 $(FLOW_BUILD)/grt/$(FLOW_TOP).odb: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb flow/grt.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,grt,flow/grt.tcl)

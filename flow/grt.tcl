@@ -58,10 +58,12 @@ foreach net [$block getNets] {
 }
 puts "GRT cells locked on trunk nets: [llength $locked]"
 
+# Setup is repaired with 0.3 ns of margin: sign-off extraction of run 15 read
+# its worst endpoints 0.3 to 0.5 ns worse than the flow's estimates.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_electrical -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -skip_buffering
+repair_timing -setup -setup_margin 0.3 -skip_buffering
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_iterations $iterations -allow_congestion \

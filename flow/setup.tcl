@@ -38,12 +38,18 @@ proc design_settings {} {
 
 # The functional constraints, with scan_en and scan_in left free so that the
 # scan enable net is buffered and shift paths are repaired with the others.
-# Their budget counts from the mean register clock arrival, as the shift
-# mode's does once the tree is built.
+# Their hold against the clock at the pin, and their paths to the registers
+# that scan_clk reaches only in shift, belong to the shift stage. Once the
+# trees are built, every stage times them propagated.
 proc read_constraints {} {
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports {scan_en scan_in[*]}]
-  set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports {scan_en scan_in[*]}]
+  set_input_delay -clock core_clk 0.0 [get_ports {scan_en scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_en scan_in[*]}]
+  set_false_path -from [get_ports {scan_en scan_in[*]}] -to [get_clocks {tnr_clk host_launch jtag_tck}]
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Database of a stage, build/flow/STAGE/TOP.odb

@@ -102,6 +102,11 @@ modes     = ["func", "mbist"]
 output_ns = [0.0, 40.0]
 load_ff   = 10000
 
+# The TDO register takes TCK ahead of the TAP's tree
+[[timing.offset]]
+name   = ["u_core.u_jtag_tap.tdo_q_reg"]
+reason = "the TDO register takes TCK from the pad through an inverter of its own, ahead of the TCK tree, since it launches on the falling edge into an output pad that takes 5 ns to drive the board's 10 pF within the 10 ns that the port budget leaves"
+
 # Chain outputs stay timed against core_clk outside the shift mode
 [[timing.port]]
 name      = "scan_out*"
