@@ -243,7 +243,7 @@ def check_database(path, findings, final=False, report=None, selftest=False):
             if layers - set(SIGNAL_LAYERS) - {name.replace("Metal", "Via") for name in SIGNAL_LAYERS}:
                 findings.append(f"net {net.getName()} routed on {sorted(layers)}")
 
-    # Scan chains: from each scan_in pad through SCD and Q, over buffers, to its scan_out pad
+    # Scan chains: from each scan_in pad through SCD and Q, over buffers and lockup latches, to its scan_out pad
     def pad_core_net(port):
         bterm = block.findBTerm(port)
         for iterm in bterm.getNet().getITerms():
@@ -255,14 +255,15 @@ def check_database(path, findings, final=False, report=None, selftest=False):
         return None
 
     def loads(net):
-        """Scan inputs and pad inputs fed by the net, through buffers."""
+        """Scan inputs and pad inputs fed by the net, through buffers and lockup latches."""
         found = []
         for iterm in net.getITerms() if net is not None else []:
             if iterm.isOutputSignal():
                 continue
             inst = iterm.getInst()
             master = inst.getMaster().getName()
-            if master.startswith("sg13g2_buf") or master.startswith("sg13g2_dlygate"):
+            lockup = master.startswith("sg13g2_dllrq") and iterm.getMTerm().getName() == "D"
+            if master.startswith("sg13g2_buf") or master.startswith("sg13g2_dlygate") or lockup:
                 output = [term for term in inst.getITerms() if term.isOutputSignal()][0]
                 found += loads(output.getNet())
             elif iterm.getMTerm().getName() in ("SCD", "c2p"):
