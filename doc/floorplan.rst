@@ -244,8 +244,11 @@ the tree is built each root buffer that is the only load of a clock gate is move
 drives a short net, and the buffer drives the long one.
 
 The TDO register launches on the falling edge of TCK into an output pad that takes 5 ns to drive the board's 10 pF,
-within the 10 ns that the TAP port budget leaves. It is placed beside the TDO pad, above band E, and its clock
-inverter (sg13g2_inv_8) sits at the TCK pad ahead of the TCK tree, which a buffer at the pad drives.
+within the 10 ns that the TAP port budget leaves. It is fixed beside the TDO pad, above band E, before global
+placement, and its clock inverter (sg13g2_inv_8) sits at the TCK pad ahead of the TCK tree, which a buffer at the
+pad drives. The tuner AGC register is fixed beside its pad in the same way. The two registers at the ends of the scan
+chains are timed to the scan_out pins within the core period outside the shift mode, so their clock pins hang on
+their region's tap, about 0.9 ns ahead of the register tree.
 
 6. Scan
 =======

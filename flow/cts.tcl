@@ -435,6 +435,30 @@ dict for {region latency} [tap_latencies] {
 
 
 # ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+# Outside the shift mode the chain ends are functional registers timed to the
+# scan_out pins within the core period, and the output pad takes 4.5 to 5 ns
+# into the board's 10 pF. Their clock pins move up to their region's tap,
+# about 0.9 ns ahead of the register trees below it.
+foreach port {scan_out[0] scan_out[1]} {
+  set pad [$block findInst u_pad_[string map {[ _ ] {}} $port]]
+  set driver [[[$pad findITerm c2p] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+    error "no register drives $port"
+  }
+  set chain_end [$driver getInst]
+  set clock [$chain_end findITerm CLK]
+  set region [iterm_region $clock]
+  $clock disconnect
+  $clock connect $region_tap($region)
+  puts "CTS chain end [$chain_end getName] on core_clk_tap_$region"
+}
+
+# ----------------------------------------------------------------------------
 # Root buffers of gated trees
 # ----------------------------------------------------------------------------
 # The tree builder puts the root buffer of a gated tree at the centre of its

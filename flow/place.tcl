@@ -64,25 +64,6 @@ if {[llength $macro_buffers]} {
 puts "Macro output buffers: [llength $macro_buffers]"
 
 # ----------------------------------------------------------------------------
-# TDO register
-# ----------------------------------------------------------------------------
-# The TAP's TDO register launches on the falling edge of TCK into an output
-# pad that takes 5 ns to drive the board's 10 pF, within 10 ns of the pin
-# edge, so it sits beside its pad, above any macro in the way.
-set tdo_register [$block findInst u_core.u_jtag_tap.tdo_q_reg]
-set tdo_pin [[$block findInst u_pad_jtag_tdo] findITerm c2p]
-set tdo_x [[$tdo_pin getBBox] xMin]
-set tdo_y [expr {[[$block getCoreArea] yMin] + 10 * $dbu}]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && $tdo_x >= [$box xMin] && $tdo_x <= [$box xMax]
-      && $tdo_y >= [$box yMin] - 40 * $dbu && $tdo_y <= [$box yMax] + 40 * $dbu} {
-    set tdo_y [expr {[$box yMax] + 42 * $dbu}]
-  }
-}
-$tdo_register setLocation $tdo_x $tdo_y
-
-# ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
