@@ -417,12 +417,15 @@ dict for {region latency} $latencies {
   set tap_inst [$block findInst core_clk_tap_$region]
   set tap_input [$tap_inst findITerm A]
   set net [$tap_input getNet]
-  # One buffer a row, so that no rail feeds more than one of them
+  # One buffer a row, stepping up and to the west, so that no rail feeds two
+  # of them and each link crosses its own gcell edges. A chain that zigzagged
+  # about the tap put 15 links on the double-width rule through one gcell
+  # edge, and the global router stopped on it (GRT-0229).
   lassign [$tap_inst getLocation] x y
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   for {set stage 1} {$stage <= $count} {incr stage} {
-    set row_y [expr {$y + ($stage % 2 ? 1 : -1) * (($stage + 1) / 2) * $row_height}]
-    set net [clock_buffer core_clk_delay_${region}_$stage sg13g2_buf_8 $net [um [expr {$x - 10 * $micron}]] [um $row_y]]
+    set net [clock_buffer core_clk_delay_${region}_$stage sg13g2_buf_8 $net \
+      [um [expr {$x - (10 + 8 * $stage) * $micron}]] [um [expr {$y + $stage * $row_height}]]]
   }
   $tap_input disconnect
   $tap_input connect $net
