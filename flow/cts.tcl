@@ -179,7 +179,7 @@ proc place_cell {inst x y} {
 
 proc clock_buffer {name master input x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output

@@ -7,6 +7,25 @@ source [file dirname [info script]]/setup.tcl
 
 read_db [stage_db route]
 design_settings
+
+# The repairs' don't-touch marks go, since global_connect passes over marked
+# cells (run 17 left the 362 macro output buffers without supply). A net that
+# bears an instance's name stops the netlist readers of sign-off, so it is
+# renamed.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+set renamed 0
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "FINAL nets renamed apart from instances: $renamed"
 global_connect
 check_placement -verbose
 foreach net {VDD VSS} {

@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
       -buffer_name macro_out_buf]
   }
 }
+global_connect
 if {[llength $macro_buffers]} {
   set_dont_touch $macro_buffers
 }

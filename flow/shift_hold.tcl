@@ -43,7 +43,7 @@ while {[scan_enable_hold] < 0.1 && $stage < 12} {
   incr stage
   set net [$pad_pin getNet]
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] scan_en_delay_$stage]
-  set delayed [odb::dbNet_create $block scan_en_delay_$stage]
+  set delayed [odb::dbNet_create $block scan_en_delayed_$stage]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
