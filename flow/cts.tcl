@@ -342,6 +342,50 @@ clock_tree_synthesis \
   -apply_ndr none
 
 # ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+# The tree builder left the root buffer of one tuner clock branch with 16
+# loads in run 17, against the kit's fanout limit of 8. The loads of such a
+# net are cut into groups of eight by position, each behind a buffer of its
+# own at the group's centre.
+set fanout_limit 8
+set fanout_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [clock_loads $net]
+  if {[llength $loads] <= $fanout_limit} continue
+  set loads [lsort -command {apply {{a b} {
+    lassign [[$a getInst] getLocation] ax ay
+    lassign [[$b getInst] getLocation] bx by
+    expr {$ax == $bx ? $ay - $by : $ax - $bx}
+  }}} $loads]
+  set group_count [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  if {$group_count > $fanout_limit} {
+    error "clock net [$net getName] has [llength $loads] loads, too many for one level of split"
+  }
+  for {set group 0} {$group < $group_count} {incr group} {
+    set members [lrange $loads [expr {$group * $fanout_limit}] [expr {($group + 1) * $fanout_limit - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set branch [clock_buffer [$net getName]_split_$group sg13g2_buf_8 $net \
+      [um [expr {$sum_x / [llength $members]}]] [um [expr {$sum_y / [llength $members]}]]]
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  puts "CTS clock net [$net getName] with [llength $loads] loads split into $group_count"
+  incr fanout_splits
+}
+puts "CTS clock nets split for fanout: $fanout_splits"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Tap balance
 # ----------------------------------------------------------------------------
 # Each tree is built alone, so a tap whose registers see less latency than
@@ -402,7 +446,11 @@ proc tap_latencies {} {
         incr count
       }
     }
-    dict set result $region [expr {$total / max(1, $count)}]
+    # A tap with no register pins has no latency to balance; a mean of zero
+    # gave run 18's empty south strip tap a chain of 39 buffers.
+    if {$count > 0} {
+      dict set result $region [expr {$total / $count}]
+    }
   }
   return $result
 }
@@ -421,11 +469,18 @@ dict for {region latency} $latencies {
   # of them and each link crosses its own gcell edges. A chain that zigzagged
   # about the tap put 15 links on the double-width rule through one gcell
   # edge, and the global router stopped on it (GRT-0229).
+  # The chain stays inside the core: a step that would leave it keeps the
+  # column of the last buffer that fits.
   lassign [$tap_inst getLocation] x y
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_box [$block getCoreArea]
+  set x_min [expr {[$core_box xMin] + 2 * $micron}]
+  set y_max [expr {[$core_box yMax] - 2 * $row_height}]
   for {set stage 1} {$stage <= $count} {incr stage} {
+    set buffer_x [expr {max($x_min, $x - (10 + 8 * $stage) * $micron)}]
+    set buffer_y [expr {min($y_max, $y + $stage * $row_height)}]
     set net [clock_buffer core_clk_delay_${region}_$stage sg13g2_buf_8 $net \
-      [um [expr {$x - (10 + 8 * $stage) * $micron}]] [um [expr {$y + $stage * $row_height}]]]
+      [um $buffer_x] [um $buffer_y]]
   }
   $tap_input disconnect
   $tap_input connect $net
@@ -564,11 +619,15 @@ write_db [stage_db cts_tree]
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# The reports take the worst of both corners and name neither. In run 19 the
+# timer failed to find the slow corner by name at this point (STA-0134, a
+# scene that get_scenes still listed), and the stage stopped after its
+# database was written.
 estimate_parasitics -placement
 set reports $build_dir/reports
 report_clock_skew -digits 3 > $reports/cts_skew.txt
-report_checks -corner slow -path_delay max -group_path_count 20 -digits 3 > $reports/cts_setup.txt
-report_checks -corner fast -path_delay min -group_path_count 20 -digits 3 > $reports/cts_hold.txt
+report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/cts_hold.txt
 report_tns -digits 3 > $reports/cts_summary.txt
 report_wns -digits 3 >> $reports/cts_summary.txt
 report_worst_slack -max -digits 3 >> $reports/cts_summary.txt

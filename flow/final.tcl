@@ -42,8 +42,8 @@ read_constraints
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 set reports $build_dir/reports
-report_checks -corner slow -path_delay max -group_path_count 20 -digits 3 > $reports/final_setup.txt
-report_checks -corner fast -path_delay min -group_path_count 20 -digits 3 > $reports/final_hold.txt
+report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/final_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/final_hold.txt
 report_tns -digits 3 > $reports/final_summary.txt
 report_wns -digits 3 >> $reports/final_summary.txt
 report_worst_slack -max -digits 3 >> $reports/final_summary.txt

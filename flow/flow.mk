@@ -103,8 +103,8 @@ $(FLOW_BUILD)/views/$(FLOW_TOP).%.lib: export VIEW_CORNER = $(if $(findstring sl
 $(FLOW_BUILD)/views/$(FLOW_TOP).%.lib: $(FLOW_BUILD)/final/$(FLOW_TOP).odb flow/views.tcl $(FLOW_COMMON)
 	$(call openroad_stage,views_$*,flow/views.tcl)
 
-# Picture of the placed database for the run records
-layout-image: $(FLOW_BUILD)/place/$(FLOW_TOP).odb flow/image.py
+# Picture of the routed database for the run records
+layout-image: $(FLOW_BUILD)/final/$(FLOW_TOP).odb flow/image.py
 	openroad -python -no_splash flow/image.py $< runs/layout.png 640
 
 # ----------------------------------------------------------------------------

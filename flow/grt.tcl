@@ -59,12 +59,14 @@ foreach net [$block getNets] {
 puts "GRT cells locked on trunk nets: [llength $locked]"
 
 # Setup is repaired with 0.3 ns of margin: sign-off extraction of run 15 read
-# its worst endpoints 0.3 to 0.5 ns worse than the flow's estimates.
+# its worst endpoints 0.3 to 0.5 ns worse than the flow's estimates. Hold
+# takes 0.1 ns, since run 17 signed off two configuration register paths at
+# -0.012 ns after a repair to 0.05 ns here.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_electrical -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -skip_buffering
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_iterations $iterations -allow_congestion \
   -congestion_report_file $reports/grt_incremental_congestion.rpt
@@ -87,8 +89,8 @@ write_db [stage_db grt]
 # Reports
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-report_checks -corner slow -path_delay max -group_path_count 20 -digits 3 > $reports/grt_setup.txt
-report_checks -corner fast -path_delay min -group_path_count 20 -digits 3 > $reports/grt_hold.txt
+report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/grt_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/grt_hold.txt
 report_tns -digits 3 > $reports/grt_summary.txt
 report_wns -digits 3 >> $reports/grt_summary.txt
 report_worst_slack -max -digits 3 >> $reports/grt_summary.txt

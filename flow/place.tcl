@@ -91,9 +91,9 @@ write_db [stage_db place]
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 set reports $build_dir/reports
-report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $reports/place_setup.txt
-report_checks -corner fast -path_delay min -group_path_count 20 -digits 3 > $reports/place_hold.txt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/place_hold.txt
 report_tns -digits 3 > $reports/place_summary.txt
 report_wns -digits 3 >> $reports/place_summary.txt
 report_worst_slack -max -digits 3 >> $reports/place_summary.txt
@@ -103,7 +103,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 
 # Worst setup endpoint of each unit, named by the instance below the core
 set worst [dict create]
-foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.5] {
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.5] {
   set end [get_full_name [get_property $path endpoint]]
   set unit [lindex [split $end ./] 1]
   if {![dict exists $worst $unit] || [get_property $path slack] < [lindex [dict get $worst $unit] 0]} {

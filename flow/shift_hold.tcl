@@ -34,7 +34,7 @@ set delay_x [expr {min(max($pin_x, [$core xMin] + 10 * $micron), [$core xMax] - 
 set delay_y [expr {min(max($pin_y, [$core yMin] + 10 * $micron), [$core yMax] - 10 * $micron)}]
 
 proc scan_enable_hold {} {
-  set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min -corner fast] 0]
+  set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min] 0]
   return [get_property $path slack]
 }
 
@@ -69,5 +69,5 @@ write_db [stage_db cts]
 # Reports
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-report_checks -corner fast -path_delay min -group_path_count 20 -digits 3 > $build_dir/reports/cts_shift_hold.txt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $build_dir/reports/cts_shift_hold.txt
 report_worst_slack -min -digits 3 >> $build_dir/reports/cts_summary.txt
