@@ -320,6 +320,17 @@ foreach iterm $root_loads {
     $iterm connect $spine_net($index)
   }
 }
+
+# Taps without loads
+foreach region [array names region_tap] {
+  set net $region_tap($region)
+  if {[llength [clock_loads $net]] > 0} continue
+  set clock_nets [lsearch -all -inline -not -exact $clock_nets [$net getName]]
+  odb::dbInst_destroy [[$net getFirstOutput] getInst]
+  odb::dbNet_destroy $net
+  unset region_tap($region)
+  puts "CTS tap $region removed, since its region holds no register"
+}
 detailed_placement
 
 
@@ -340,6 +351,7 @@ clock_tree_synthesis \
   -obstruction_aware \
   -repair_clock_nets \
   -apply_ndr none
+check_corners "the tap balance"
 
 # ----------------------------------------------------------------------------
 # Clock fanout

@@ -52,8 +52,22 @@ proc read_constraints {} {
   }
 }
 
+# Both corners must still be known to the timer. In run 19 the clock and
+# global-route stages lost the slow corner part way (STA-0134 at their
+# reports), so their balance and setup repair ran at the fast corner alone.
+# The loss did not recur in three reruns of the clock stage, so every repair
+# and every database write looks for it and stops the stage.
+proc check_corners {step} {
+  foreach corner $::corner_names {
+    if {[sta::find_scene $corner] eq "NULL"} {
+      error "the timer lost the $corner corner before $step"
+    }
+  }
+}
+
 # Database of a stage, build/flow/STAGE/TOP.odb
 proc stage_db {stage} {
+  check_corners "writing the $stage database"
   file mkdir $::build_dir/$stage
   return $::build_dir/$stage/$::top.odb
 }
@@ -67,6 +81,7 @@ proc stage_db {stage} {
 # single-strength gate (nand4_1, a22oi_1) on a few hundred microns of wire
 # otherwise stays at 1 ns slew and 1 ns delay.
 proc repair_electrical {args} {
+  check_corners repair
   set_max_transition 0.5 [current_design]
   unset_case_analysis [get_ports test_mode]
   repair_design {*}$args
