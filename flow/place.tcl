@@ -24,6 +24,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach 100.0
 set clear [expr {5 * $dbu}]
+
+# Point just outside the macro edge nearest to a pin, in microns
+proc edge_point {box x y} {
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $::clear}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $::clear}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $::clear}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $::clear}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] distance point_x point_y
+  return [list [expr {double($point_x) / $::dbu}] [expr {double($point_y) / $::dbu}]]
+}
+
 set macro_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -45,24 +57,56 @@ foreach inst [$block getInsts] {
       continue
     }
 
-    # Just outside the nearest macro edge
-    set edges [list \
-      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clear}] $y] \
-      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clear}] $y] \
-      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clear}]] \
-      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clear}]]]
-    lassign [lindex [lsort -real -index 0 $edges] 0] distance buffer_x buffer_y
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     lappend macro_buffers [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
-      -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
-      -buffer_name macro_out_buf]
+      -location [edge_point $box $x $y] -buffer_name macro_out_buf]
   }
 }
+puts "Macro output buffers: [llength $macro_buffers]"
+
+# ----------------------------------------------------------------------------
+# Macro input buffers
+# ----------------------------------------------------------------------------
+# Run 19 signed off the BIST data inputs of FFT3 at up to 1.025 ns of slew
+# (limit 0.595 ns). The repair had put their buffers below the mirrored
+# macro, and each wire ran round it to the pins on its top edge. So every
+# macro input whose driver lies more than 100 um away gets a buffer of its
+# own at its pin edge. These buffers are not marked don't-touch, since the
+# electrical repair stops (RSZ-3006) on a net whose load it may not move.
+set input_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    if {[string match *CLK* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) < $reach * $dbu} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [edge_point $box $x $y] -buffer_name macro_in_buf -net_name macro_in_net
+    incr input_count
+  }
+}
+puts "Macro input buffers: $input_count"
 global_connect
 if {[llength $macro_buffers]} {
   set_dont_touch $macro_buffers
 }
-puts "Macro output buffers: [llength $macro_buffers]"
 
 # ----------------------------------------------------------------------------
 # Repair and legal placement
