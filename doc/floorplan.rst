@@ -230,7 +230,9 @@ gate and its gated tree take the place of the region tree's lower levels. A gate
 channels is moved into the strip between them and drives a buffer at the west end of each.
 
 The taps are then balanced at the slow corner. Each tap's mean register latency is measured, and the taps earlier
-than the latest get a chain of buffers in front of them, one buffer a row so that no rail feeds two of them.
+than the latest get a chain of buffers in front of them, one buffer a row so that no rail feeds two of them. A region
+that holds no register (the south slab of the strip) gets no tap. Any clock net that the tree builder leaves with more
+than eight loads, the kit's fanout limit, is split into groups of eight by position, each behind a buffer of its own.
 
 Trunks of core_clk and tnr_clk, from the pad to the last level above the leaves, are routed on a double-width rule.
 The macro clock pins are clocked 0.8 to 1.0 ns early, since they hang on the taps above the register trees, which

@@ -87,6 +87,14 @@ third_pass, run 16     global route,       -1.010   -46.3    -1.606   0         
                        after repair
 third_pass, run 16     sign-off, timing    -1.115   -33.7    -1.049   --        0     --                    4bd09c3
                        groups
+fourth_pass, run 17    sign-off, groups    -0.702   --       -0.012   0         0     52.53%                2071fc3
+fourth_pass, run 18    clock tree          +0.037   0        --       --        --    --                    40bcf70
+fourth_pass, run 19    global route,       --       --       --       0         --    --                    e62ed10
+                       fast corner only
+fourth_pass, run 19    sign-off, groups    -0.559   -8.87    -0.038   --        0     52.35%, 67,181 cells  e62ed10
+fourth_pass, run 20    clock tree          +0.051   0        --       --        --    52%                   3db303b
+fourth_pass, run 20    global route,       -0.469   -2.65    --       0         --    --                    3db303b
+                       after repair
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -94,5 +102,7 @@ differ by more than the flow's changes. The commit is that of the checkout a run
 trials ran with flow changes not yet committed at the time, and run 6 and the last trial with a pending CIC change as
 well, as their records describe. The two repair trials started from the global placement of run 5 and ran the
 placement stage only. Run 8 rebuilt the flow from synthesis after the MBIST hold was masked in test mode, and its globally placed
-netlist passes the shift simulation of the scan shift record. Run 12 reused the tree database of run 11. The layout picture ``layout.png`` shows run 15 routed, before the ECO:
-pads in grey, macros in blue, standard cells in red and the TopMetal straps in yellow.
+netlist passes the shift simulation of the scan shift record. Run 12 reused the tree database of run 11. Runs 17 and 18 ran on a machine that was replaced before their logs were kept, and run 19 was the first on the
+replaced one, whose OpenROAD lost the slow corner in two of its stages (``fourth_pass.rst``, section 8). The layout
+picture ``layout.png`` shows run 19's final database: pads in grey, macros in blue, standard cells in red and the
+TopMetal straps in yellow.
