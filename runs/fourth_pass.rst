@@ -229,8 +229,8 @@ The diagnosis of each:
 
 Every other check that was run passed, among them the clock checks (port skew and slew, which run 17 had missed in
 shift), sdc, rtl, equiv, crossings, structure, gatesim (the MBIST run on all 11 macros included), placement, grid,
-macros, power and ir. The rows of rtl, sdc and clocks were removed from the pending list, since nothing failed under
-them.
+macros, power and ir. The rows of rtl, sdc, clocks, record and current_density were removed from the pending list,
+since nothing failed under them.
 
 ===============================  ================================  ===================================
 Quantity                         Run 19                            Source
@@ -250,7 +250,18 @@ The trunk net without wire is the output of the tap of the south strip slab, whi
 no longer builds such a tap. The current density passes with the grid of section 3 on run 19's own currents, where
 run 15 was 1.49 times over.
 
-DRCLVS
+The DRC and LVS groups ran on run 19's GDS side by side with the other groups and run 20's route:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2675 s
+           fail pending/*: nothing fails under the pending row ratingen:drc: remove the row
+           note: not counted: 751 markers inside black boxes, where a bond pad meets its I/O cell
+   PASS  lvs          23 of 23 items passed, 2423 s
+
+The kit's deck finds no marker in the layout outside the kit's own cells, with the fill of section 5, so the drc row
+was removed. Its extra rules are not run at this size.
+
 
 10. Run 20
 ----------
@@ -269,6 +280,6 @@ its sign-off is the next step.
 - One antenna net, by the ECO stage once that stage keeps the clock nets whole.
 - The top_layer item of the routing check, a tool row.
 - The DRC and LVS of run 20's GDS.
-- runs/signoff.csv holds the bench figures only. The layout and timing figures are recorded with the first run whose
-  repairs see both corners.
+- runs/signoff.csv holds the bench figures of fed95e5 only, on which the record check passes. The layout and timing
+  figures are recorded with the first run whose repairs see both corners.
 - The loss of the slow corner in run 19 was not explained. The check in every repair makes a stage stop on it.

@@ -44,8 +44,8 @@ that the run started from. Run records are in `runs/`.
 | Supply current density | 0.28 of the LEF DC limit | 0.661 of the allowed figure at worst (a Metal1 rail) | e62ed10, run 19, `scripts/check_current_density.py` |
 | Tuner clock insertion | under 3.5 ns | 2.370 ns (placement parasitics on the final database, an estimate) | e62ed10, run 19, `scripts/check_tnr_insertion.tcl` |
 | Double-width trunks | every trunk of core_clk and tnr_clk | 852 core_clk and 236 tnr_clk trunk nets on the rule; missed by one trunk net without wire, the tap of a strip slab that holds no register, no longer built since 3db303b | e62ed10, run 19, `scripts/check_clock_trunks.tcl` |
-| DRC | clean | DRCROW | e62ed10, run 19 GDS, `signoff --only drc` |
-| LVS | clean | LVSROW | e62ed10, run 19 GDS, `signoff --only lvs` |
+| DRC | clean | clean: the kit's deck finds no marker outside the kit's own cells (44 min 35 s); its extra rules are not run at this size | e62ed10, run 19 GDS, `signoff --only drc` |
+| LVS | clean | pass, 23 of 23 items (40 min 23 s) | e62ed10, run 19 GDS, `signoff --only lvs` |
 
 ## Building and testing
 
@@ -53,7 +53,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs t
 bench and mutant checks, the flow through global placement (`make flow-ci`), the early sign-off of the placed
 database in every mode, the floorplan check, the MBIST fault-injection check, the four-state reset check and the
 shift simulation through both scan chains, and the proof and bench of the MAC lane's accumulation with its self-test
-(`make check-mac-csa`). It took 8 min 41 s on a clean clone at commit 4ff7cc7. `make place` runs the flow through
+(`make check-mac-csa`). It took 15 min 28 s on a clean clone at commit a93901f, beside two flow runs on the same machine. `make place` runs the flow through
 detailed placement. `make signoff` rebuilds to GDS and runs every check of the sign-off command and the own checks of the finished
 layout. `make eco` runs the ECO stage on the routed database with the sign-off command's own extraction; it is not yet
 part of the chain to GDS, since its route left clock nets open in run 15.
@@ -78,8 +78,8 @@ open items are:
 - The `routing` check's top_layer item counts the 30 signal pads' bond connections on TopMetal2, which the kit's pads
   draw there. It was tried again on run 19 with the same result. The pending row gives the reason, and the core's
   signal and clock routing is held to Metal2 to Metal5 by the flow's own checks.
-- `runs/signoff.csv` holds the bench figures only. The layout and timing figures are recorded with the first run whose
-  repairs see both corners.
+- `runs/signoff.csv` holds the bench figures only (the record check passes on them). The layout and timing figures are
+  recorded with the first run whose repairs see both corners.
 - The mutant score by the design's own bench alone is 25 of 30, against 26 at a release. Four survivors change no
   output under inputs that the specification allows (`runs/third_pass.rst`, section 7).
 
