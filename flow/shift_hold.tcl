@@ -58,8 +58,11 @@ while {[scan_enable_hold] < 0.1 && $stage < 12} {
 }
 puts [format "Scan enable delay cells: %d, hold %.3f ns at the fast corner" $stage [scan_enable_hold]]
 detailed_placement
+# Hold is repaired to 0.1 ns, since run 19 signed off six shift paths from
+# the tuner FIFO's write pointer into its synchronizer at -0.038 ns after a
+# repair to 0.05 ns here.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 global_connect
