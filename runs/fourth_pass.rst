@@ -216,8 +216,9 @@ The diagnosis of each:
   clock stage's repair at the slow corner held in run 20's tree (worst +0.051 ns at placement parasitics). Run 19's
   repairs never saw the slow corner.
 - Shift hold. In shift mode the tuner FIFO's write pointer and the core-side synchronizer behind it share scan_clk,
-  and the pointer's register is clocked late through the tuner clock multiplexer. The shift stage repairs hold to
-  0.05 ns at placement parasitics, which the extracted wires of these six paths took back.
+  and the pointer's register is clocked late through the tuner clock multiplexer. The shift stage repaired hold to
+  0.05 ns at placement parasitics, which the extracted wires of these six paths took back. It now repairs to
+  0.1 ns (commit 1f5b8b8), which has not yet been run.
 - Slew. The repair had put the buffers of FFT3's BIST data inputs below the mirrored macro, so each wire runs round it
   to the pins on its top edge, up to 1.025 ns of slew where the macro allows 0.595 ns. The placement stage now gives
   every macro input whose driver lies over 100 um away a buffer of its own at its pin edge (1,170 buffers on run 20's
