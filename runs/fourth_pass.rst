@@ -270,8 +270,9 @@ was removed. Its extra rules are not run at this size.
 Run 20 (commit 3db303b) started from run 19's placement. Its clock stage kept both corners, balanced the taps on
 slow-corner latencies and met setup at placement parasitics (worst +0.051 ns). Its global route had no overflow, and
 after repair its setup read -0.469 ns on global-route parasitics (41 endpoints, equalizer), which sign-off extraction
-has read better than the global-route estimate so far. It was in detailed routing when this record was written, and
-its sign-off is the next step.
+has read better than the global-route estimate so far. It was routed with no violation (three antenna rounds left 62,
+7 and 5 nets over the ratio) and streamed to GDS with its views, but its sign-off was not run before this record, so
+it is the next step.
 
 11. Open items
 --------------

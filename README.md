@@ -13,7 +13,7 @@ TopMetal straps in yellow. The design is **not signed off**. Run 19 was routed w
 seal ring and fill, and signed off in groups of checks in every mode (`runs/fourth_pass.rst`). Its clock and
 global-route stages lost the slow corner in the timer and repaired setup at the fast corner only, so its setup figure
 is not the flow's. Its misses stand in `signoff/pending`. Run 20, from the same placement with both corners held, was
-in detailed routing at the time of this record. RTL freeze was declared at commit 06872dd.
+routed and streamed to GDS, and its sign-off has not been run. RTL freeze was declared at commit 06872dd.
 
 ## Targets and measured results
 
