@@ -242,11 +242,24 @@ module eq (
   logic        [15:0] magnitude_im;
   logic signed [16:0] noise_work;
   logic        [2:0]  channel_step;
+  logic        [2:0]  noise_step;
   logic signed [17:0] raw_sum_re;
   logic signed [17:0] raw_sum_im;
   logic        [16:0] amplitude_sum;
 
-  assign channel_step = job_init ? 3'd0 : job_mu_h;
+  // The job settings come from the OFDM buffer's job registers, up to 1.2 ns
+  // of wire away (run 20 sign-off, -0.574 ns at the slow corner through the
+  // shifters), so they are registered here. They hold from dispatch to the end
+  // of the job, and the first update step comes six cycles after the start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_step <= '0;
+      noise_step   <= '0;
+    end else begin
+      channel_step <= job_init ? 3'd0 : job_mu_h;
+      noise_step   <= job_mu_n;
+    end
+  end
 
   // Y conj(X) = (a' Yre + b' Yim) + j (a' Yim - b' Yre)
   assign raw_sum_re = (bit_a ? -18'(y_re) : 18'(y_re)) + (bit_b ? -18'(y_im) : 18'(y_im));
@@ -306,7 +319,7 @@ module eq (
           noise_work <= noise_work - $signed({1'b0, noise});
         end
         4'd9: begin
-          noise_work <= rounded_shift(noise_work, job_mu_n);
+          noise_work <= rounded_shift(noise_work, noise_step);
         end
         4'd10: begin
           noise_work <= $signed({1'b0, noise}) + noise_work;

@@ -108,3 +108,8 @@ max = 20.0
 [[goal]]
 figure = "bench_dropped_frames"
 max = 0
+
+# outline at RTL freeze: core for 53% utilization, die 3,023 um square
+[[goal]]
+figure = "die_area_um2"
+max = 9139000
