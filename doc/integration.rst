@@ -1,56 +1,404 @@
+.. ============================================================================
+.. integration.rst
+.. Board, reset, test and known limits of the chip
+.. ============================================================================
+
 ===============================
 Ratingen-IBOC integration notes
 ===============================
 
-Ratingen-IBOC is delivered as a complete chip with its pad ring, seal ring and fill. These notes cover what a board
-and a head-unit processor need beyond the interface specification (Ratingen-IBOC interface specification).
+Ratingen-IBOC is delivered as a complete chip in IHP SG13G2, 3,023 um square, with its ring of 52 pads, seal ring and
+fill. The board supplies a 119.07 MHz core clock, the tuner's link clock, 1.2 V for the core and 3.3 V for the pads.
+These notes give what a board, a head-unit processor and a tester need beyond the ports and registers of the
+interface specification (Ratingen-IBOC interface specification). Pad numbers are those of the pinout (Ratingen-IBOC
+pinout). Layout and timing figures are those of run 20 (final database of commit 3db303b, signed off in groups with
+the installed sign-off command) unless another run is named.
 
-1. Supplies
-===========
+1. Supplies and pads
+====================
 
-The core runs from VDD at 1.2 V nominal (1.08 V to 1.32 V) and the pads from IOVDD at 3.3 V. Five VDD and five VSS
-pads feed the core ring, at least one pair on every edge, and the I/O ring has its own IOVDD and IOVSS pads on the
-north and east edges. Every supply pad must be bonded, because the static IR-drop and current-density sign-off
-assumes current from all of them.
+1.1 Supplies
+------------
 
-The table below lists the supply pads by edge.
+The chip has a core supply and an I/O supply. Their levels and pads are listed below. The per-edge placement of the
+supply pads is given in the demodulator specification (Ratingen-IBOC demodulator specification, section 4).
 
-=====  ===  ===  =====  =====
-Edge   VDD  VSS  IOVDD  IOVSS
-=====  ===  ===  =====  =====
-North  2    2    4      3
-West   1    1    0      0
-East   1    1    2      3
-South  1    1    0      0
-=====  ===  ===  =====  =====
+============  =======  ================  ======  ================  ============================================
+Supply        Nominal  Signed-off range  Pads    Edges             Feeds
+============  =======  ================  ======  ================  ============================================
+VDD, VSS      1.2 V    1.08 V to 1.32 V  5 + 5   all four          core ring and grid, logic, macros, pad logic
+IOVDD, IOVSS  3.3 V    3.0 V to 3.6 V    6 + 6   north and east    drivers and receivers of all signal pads
+============  =======  ================  ======  ================  ============================================
+
+Timing is signed off at the slow corner (1.08 V, 3.0 V, 125 °C) and the fast corner (1.32 V, 3.6 V, -40 °C), and
+power at the typical corner (1.2 V, 3.3 V, 25 °C). The part is specified for 125 °C junction temperature over 15
+years. Every supply pad must be bonded, because the core ring joins the VDD and VSS pads of all four edges and the
+IR-drop and current density analyses feed each rail from all five of its pads. No order between VDD and IOVDD at
+power-up has been analysed.
+
+The supply figures at the peak workload (all eight stations acquiring on full-scale noise, FFT and equalizer busy)
+are listed below.
+
+=================================  ================================================  =============================
+Figure                             Value                                             Run
+=================================  ================================================  =============================
+Core power, typical corner         101.81 mW (clock 42.15 mW, macros 7.31 mW, pad    run 20 sign-off, power
+                                   cells 4.83 mW, leakage 0.03 mW)
+Static IR drop, VDD                0.966% (11.6 mV), limit 1.6%                      run 20 sign-off, ir
+Static IR drop, VSS                0.855% (10.3 mV), limit 1.6%                      run 20 sign-off, ir
+Current density, worst             0.661 of the allowed figure (Metal1 rail)         run 19, own check
+=================================  ================================================  =============================
+
+The power activity comes from a simulation without cell delays, so glitch power is left out. The IR analysis leaves
+out the pads' own current and does not cover IOVDD and IOVSS, which feed no core cell.
+
+1.2 Pad cells
+-------------
+
+The signal pads use two cells of the kit's I/O library. The cells and their counts are listed below.
+
+=====================================  =====  =================================================================
+Cell                                   Count  Use
+=====================================  =====  =================================================================
+sg13g2_IOPadIn                         20     all inputs, clocks and resets included
+sg13g2_IOPadOut30mA                    10     all outputs, specified into 10 pF
+sg13g2_IOPadVdd, sg13g2_IOPadVss       5, 5   core supply
+sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss   6, 6   I/O supply
+=====================================  =====  =================================================================
+
+Signal pins swing between IOVSS and IOVDD. The input pad has no pull-up or pull-down, so each input must be driven
+or tied on the board, the unused test inputs included. No pin is bidirectional, and jtag_tdo is driven at all times.
+
+The output pad's Liberty limits its load to about 2.6 pF, while the board budget is 10 pF on each output. Sign-off
+lists the ten output pad pins with that reason and reads their delay tables at 10 pF, inside the tables' index but
+beyond the stated limit. At the slow corner the pad takes 4.3 to 5 ns into 10 pF, and the edge at the pin reaches
+2.54 ns (host_clk, run 20). A board load above 10 pF is not covered.
 
 2. Clocks
 =========
 
-``core_clk`` must be 119.07 MHz from a board oscillator, 2,560 times the OFDM sample rate. The chip makes no clock
-of its own beyond ``host_clk``, which is core_clk divided by 8. ``tnr_clk`` (37.21 MHz) and ``jtag_tck`` (up to
-10 MHz) are asynchronous to core_clk and to each other. The front end has 5.3% of capacity above the nominal frame
-rate, so a tuner clock up to about 5% fast is absorbed without frame loss.
+The chip takes three clocks from the board and forwards one. Their pads, frequencies and requirements are listed
+below.
+
+==========  ===============  ============  ==================================================================
+Clock       Pad              Frequency     Requirement
+==========  ===============  ============  ==================================================================
+core_clk    51, north        119.07 MHz    board oscillator, no faster than 119.07 MHz
+tnr_clk     8, west          37.21 MHz     from the tuner, asynchronous to core_clk
+jtag_tck    23, south        10 MHz        asynchronous to the other clocks
+host_clk    33, east         14.884 MHz    output, core_clk divided by 8, forwarded with host_data
+scan_clk    51 (core_clk)    25 MHz        scan test only
+==========  ===============  ============  ==================================================================
+
+core_clk is 2,560 times the OFDM sample rate. Setup is signed off with 3% of each period as uncertainty (0.252 ns on
+core_clk), and the board oscillator's period jitter must stay within it. The constraints take each input clock at a
+50% duty cycle.
+
+The front end takes a tuner frame in 152 core cycles, against the 160 core cycles of a nominal frame (1.344 us).
+Frames are therefore taken without loss with tnr_clk up to 5% fast against core_clk (interface specification,
+section 2.1). The same ratio means that core_clk cannot be lowered below about 113.1 MHz (152 cycles in 1.344 us) at
+the nominal tuner rate. The sign-off bench passes with tnr_clk 100 ppm fast and slow and with tnr_clk 4% fast, where
+it measures 19.231 core cycles per station-sample against a limit of 20 (run 20 sign-off, function group).
+
+The port timing is signed off at the nominal tnr_clk period. A tuner clock 5% fast shortens the period by 1.28 ns.
+The slow-corner slack of run 20 (+2.04 ns on tnr_agc, +4.08 ns on the inputs, section 4) covers that by calculation
+if the tuner keeps to its 17.5 ns, but no sign-off has been run at that period.
+
+tnr_clk reaches the ten tuner port registers 1.82 ns after its pin on average at the slow corner (run 20 sign-off),
+against the specification's limit of 3.5 ns. The furthest of them lies 0.33 ns from that mean. jtag_tdo leaves on
+the falling edge of jtag_tck with the least setup slack of any port (section 4), so jtag_tck must not run faster than
+10 MHz or stay high for more than half its period.
 
 3. Reset and start-up
 =====================
 
-``rst_n`` must be held low for at least 4 cycles of core_clk and of tnr_clk while both clocks run. After release
-every register holds its reset value, the eight stations are enabled, and the chip starts demodulating as soon as
-whole frames arrive. ``jtag_trst_n`` may be tied low on a board that does not use the TAP. It resets only the TAP.
+rst_n resets the core, tuner and host-output domains. It asserts at once and is released in each domain by its own
+two-flop synchronizer on the domain's clock. jtag_trst_n resets the test access port alone. Both are asynchronous
+pins, which the constraints bound by a maximum delay only, so neither has a setup or hold time to a clock at the
+board. The domains and the first cycles after each release are specified in the interface specification (section
+2.2).
 
-``test_mode`` and ``scan_en`` must be tied low in the application.
+The power-up sequence is as follows.
 
-4. Board loads and timing
-=========================
+1. Hold rst_n and jtag_trst_n low, and jtag_tck low, while VDD and IOVDD come up.
+2. Start core_clk and tnr_clk. Hold rst_n low for at least 10 core_clk cycles with both clocks running. The reset
+   asserts asynchronously, so its length is not timed, and 10 cycles is the shortest pulse that the testbench applies.
+3. Release rst_n. Each domain leaves reset on the second or third rising edge of its own clock.
+4. Let the tuner send frames. The first frame starts with tnr_frame high, and the bytes before it are ignored
+   without a count. tnr_agc stays low until the first gain code vector has crossed from the core.
+5. Take the first status packet. host_clk first rises on the 16th core_clk edge of the host-output domain, with the
+   first nibble of a status packet whose sequence number is 0.
+6. Write the configuration. After reset all eight stations are enabled (ST_CTRL at 0x000F, HOST_CTRL at 0x09FF). The
+   processor's settings reach the chip as configuration packets in slots 32 to 49 of the tuner link, and a packet
+   received in frame k is applied with frame k + 1 at the earliest.
+7. Release jtag_trst_n while jtag_tck is low. The first rising edge of jtag_tck with jtag_tms low enters
+   Run-Test/Idle with IDCODE selected.
 
-Every output is specified for 10 pF. The host side samples ``host_data`` and ``host_frame`` on the rising edge of
-``host_clk`` with 30 ns of outside delay. The tuner samples ``tnr_agc`` and drives ``tnr_data`` and ``tnr_frame``
-on tnr_clk, with 17.5 ns of outside delay in both directions.
+A reset in operation acts as at power-up. Frames and packets in flight are lost without a count, the counters restart
+from zero, the host output stops low and restarts with a status packet of sequence number 0, and the configuration
+must be written again. The memory test has the same effect on the three domains (section 5).
+
+In the application the test pins are held as listed below.
+
+===============================  ===================================================================================
+Pin                              Application
+===============================  ===================================================================================
+test_mode                        tied low
+scan_en                          tied low
+scan_in[1:0]                     tied low or high
+scan_out[1:0]                    left open, their level is not specified in functional use
+jtag_trst_n                      tied low on a board without the TAP, otherwise driven from the test connector
+jtag_tck, jtag_tms, jtag_tdi     tied on a board without the TAP
+jtag_tdo                         left open on a board without the TAP
+===============================  ===================================================================================
+
+With jtag_trst_n held low the TAP stays in Test-Logic-Reset with its abort raised, so no memory test can start.
+
+4. Board timing
+===============
+
+The link budgets are set in the constraints against each clock at its pin, with a minimum outside delay of 0 ns. They
+are derived in the link chapter of the demodulator specification (section 9.8). The table lists them with the worst
+slack that sign-off measured on run 20 in the functional mode, over the slow, typical and fast corners. Setup slack is
+the margin left within the outside delay, and hold slack the margin against a change at 0 ns.
+
+============================  ================  =======  ==================  ==========  ==========
+Pins                          Clock at the pin  Outside  Board               Setup       Hold
+============================  ================  =======  ==================  ==========  ==========
+tnr_data[7:0], tnr_frame      tnr_clk, rise     17.5 ns  sg13g2_buf_4 drive  +4.078 ns   +0.847 ns
+tnr_agc                       tnr_clk, rise     17.5 ns  10 pF               +2.037 ns   +2.149 ns
+host_data[3:0], host_frame    host_clk, rise    30 ns    10 pF               +24.297 ns  +7.455 ns
+jtag_tms, jtag_tdi            jtag_tck, rise    40 ns    sg13g2_buf_4 drive  +54.507 ns  +0.205 ns
+jtag_tdo                      jtag_tck, rise    40 ns    10 pF               +0.596 ns   +52.058 ns
+scan_out[1:0]                 core_clk, rise    0 ns     10 pF               +0.833 ns   +2.476 ns
+============================  ================  =======  ==================  ==========  ==========
+
+The tuner may change tnr_data and tnr_frame from 0 ns after a rising edge of tnr_clk and must hold them stable from
+17.5 ns after it. It samples tnr_agc with the same 17.5 ns of outside delay. The host samples host_data and
+host_frame on the rising edge of host_clk, and they change one core_clk period after that edge at the pins. The TAP
+pins have 40% of the jtag_tck period on the board in both directions. The scan outputs are timed against core_clk
+within one period outside the scan test only to keep the chain ends constrained, and nothing on the board samples
+them.
+
+The specification's margins are estimates made before layout, and the measured figures above stand (section 8). The
+output slacks rest on the pad delay tables read beyond their load limit (section 1.2), and the inputs are timed with
+the edge of an sg13g2_buf_4 at the pin.
 
 5. Memory test
 ==============
 
-MBIST is started through the TAP (Ratingen-IBOC specification, section 10). While it runs, the data path, the link
-and the host output are held in reset, so the processor sees no packet and the tuner sees no gain code word. A full
-run of all 11 memories takes 3.1 ms.
+5.1 Registers
+-------------
+
+The eleven macros are tested at speed by a March C- controller on core_clk, which is started and read through the
+test access port. The port follows IEEE Std 1149.1 without a boundary-scan register. Its 4-bit instruction register
+captures 0101, and all registers shift least significant bit first. The instructions and the fields that the
+procedure uses are listed below. Their full definitions are in the demodulator specification (sections 10.8 and
+10.9).
+
+============  ====  ======  ===================================================================================
+Instruction   Code  Length  Fields
+============  ====  ======  ===================================================================================
+IDCODE        0001  32      0x11B0_C001, selected in Test-Logic-Reset
+MBIST_CTRL    1000  14      START (bit 0), ABORT (bit 1), QUICK (bit 2), SELECT (bits 13:3, bit 3 + i selects
+                            macro i)
+MBIST_STATUS  1001  100     DONE (bit 0), BUSY (1), ABORTED (2), PENDING (3), FAIL (14:4, bit 4 + i for macro i),
+                            LOG_VALID (15), first-fail log (99:16)
+BYPASS        1111  1       also selected by any code not listed
+============  ====  ======  ===================================================================================
+
+The macro index i is 0 for ENV, 1 and 2 for DLY0 and DLY1, 3 to 6 for FFT0 to FFT3 and 7 to 10 for EQ0 to EQ3,
+which is also the order of the test. The control words of the usual runs are listed below.
+
+======================================================  ==========  ================  ============
+Run                                                     MBIST_CTRL  Core cycles       Time
+======================================================  ==========  ================  ============
+all 11 macros, seven backgrounds (six on DLY0, DLY1)    0x3FF9      366,108           3.075 ms
+all 11 macros, quick (background 0 only)                0x3FFD      53,788            451.7 us
+EQ2 alone                                               0x1001      35,868            301.2 us
+abort, keeping the selection                            0x3FFA      none              none
+clear the abort                                         0x3FF8      none              none
+======================================================  ==========  ================  ============
+
+The times are counted at 119.07 MHz from the acceptance of the start to done. The time of each macro is given in
+the demodulator specification (section 10.3).
+
+5.2 Procedure
+-------------
+
+A memory test is run as follows.
+
+1. Bring the chip out of reset (section 3) with core_clk at 119.07 MHz. rst_n must have been high for at least one
+   jtag_tck period before the start, because a request in the first two core cycles after its release is ignored.
+2. Reset the TAP with jtag_trst_n low, or with five jtag_tck cycles with jtag_tms high, and move to Run-Test/Idle. As
+   a check, shift the 32 bits of IDCODE, which reset selects, and compare them with 0x11B0_C001.
+3. Shift MBIST_CTRL (1000) into the instruction register.
+4. Shift the 14-bit control word and pass Update-DR. A request is raised only while PENDING is 0, and a word written
+   while a request is pending changes only ABORT. When the request is accepted, the core, tuner and host-output
+   domains are put into reset at once. The host output stops low, tnr_agc stays low and the link is ignored.
+5. Shift MBIST_STATUS (1001) into the instruction register and poll it. The register is read only, so each poll may
+   shift just its low 16 bits. Wait until DONE reads 1, which takes the time given in the table above.
+6. With DONE at 1, shift all 100 bits. A FAIL bit set marks a failing macro. With LOG_VALID set, the log gives the
+   first failing read (macro, address, background, March element, operation and 64-bit syndrome). ABORTED set means
+   that the run did not complete. A status with DONE at 1 is final for the run.
+7. Resume operation. The three domains leave reset through their synchronizers, all registers hold their reset
+   values and the data path starts empty. The host output restarts with a status packet of sequence number 0, and the
+   processor must write its configuration again.
+
+A run is aborted by writing ABORT (0x3FFA), by taking the TAP through Test-Logic-Reset or by holding jtag_trst_n
+low. The access in flight completes, the macros are released as at the end of a run, and DONE rises with ABORTED
+set. The log and the fail flags keep what the run had found. ABORT holds off new runs until it is written back to 0
+(0x3FF8). A low rst_n during a run resets the controller at once, and the TAP reads DONE and BUSY at 0 within three
+jtag_tck cycles. No run restarts after either reset.
+
+The RTL fault-injection check runs all seven backgrounds with faults in EQ2 and passes (demodulator specification,
+section 10.12). On run 20's synthesized and final netlists the sign-off bench runs the quick test of all 11 macros
+through the TAP and passes. The full run with all backgrounds has not been simulated on a netlist, and the
+behavioural SRAM model has no timing.
+
+6. Scan test
+============
+
+The chip has full scan in two chains of sg13g2_sdfrbp_1, stitched after global placement. With test_mode high the
+core_clk pad clocks all chain registers as scan_clk, the tuner registers through the tuner clock multiplexer and the
+host boundary registers through the launch clock multiplexer. The clock gates are held open, the reset synchronizers are
+bypassed so that rst_n reaches each register directly, and the memory test hold is masked. The 158 flip-flops of
+the TAP have no edge of scan_clk and are off the chains.
+
+The pins are set as follows during the scan test.
+
+======================  =============================  ==================================================
+Pin                     Shift                          Capture
+======================  =============================  ==================================================
+test_mode               high                           high
+scan_en                 high                           low
+core_clk                scan_clk, at most 25 MHz       scan_clk, at most 25 MHz
+scan_in[1:0]            chain data                     don't care
+rst_n                   high                           as the pattern sets it
+jtag_tck                low                            low
+jtag_trst_n             low                            low
+tnr_clk                 held at a constant level       held at a constant level
+other inputs            as the pattern sets them       as the pattern sets them
+======================  =============================  ==================================================
+
+The tester drives each input between 0 and 16 ns after the rising edge of scan_clk at the pin, and strobes each
+output within the last 16 ns before the next rising edge, with 10 pF on each output. On run 20 the shift mode leaves
++0.411 ns of hold on the inputs (tnr_data[1], +0.548 ns on scan_in[1]) and +13.17 ns of setup on the outputs, at the
+worst corner of each. scan_en reaches the registers through six delay cells (sg13g2_dlygate4sd3_1) at its pad,
+which clear its hold at the fast corner (+0.117 ns at placement parasitics in the flow's shift stage, +0.799 ns at
+sign-off).
+
+The chains as built in run 20 are listed below. They were traced through the final netlist from each scan_in pad to
+its scan_out pad.
+
+=====  ============  =============  =========  =====================================================================
+Chain  Input         Output         Registers  Contents
+=====  ============  =============  =========  =====================================================================
+0      scan_in[0]    scan_out[0]    5,108      3,330 core registers, with the 1,778 tuner registers behind the lockup
+                                               latch scan_lockup_0 after the 251st, ending at u_core.EQ2.dout[18]_reg
+1      scan_in[1]    scan_out[1]    5,107      core registers, ending at u_core.EQ2.dout[20]_reg
+=====  ============  =============  =========  =====================================================================
+
+The lockup latch is open while core_clk is low and adds no shift cycle. A pattern is therefore loaded and unloaded in
+5,108 scan_clk cycles (204.3 us at 25 MHz), and the pattern of chain 1 needs one leading pad bit.
+
+A scan test is run as follows.
+
+1. Set test_mode high, jtag_tck and jtag_trst_n low and rst_n high.
+2. Set scan_en high and shift the first pattern in with 5,108 cycles of scan_clk.
+3. Set scan_en low, apply the pattern's inputs and give the capture cycles.
+4. Set scan_en high and shift the response out while the next pattern is shifted in.
+5. Repeat from step 3, and end with a last unload.
+
+Capture is timed at 25 MHz only, so the scan test does not cover the core's delay faults at speed. The three
+first-stage synchronizer registers of the link event toggles (u_core.u_tnr_rx.u_fifo.u_event_sync.stage1[2:0]) miss
+hold in capture on run 20 (section 7.1) and should be masked by the pattern set until that is repaired. The shift
+simulation through both chains passed on run 19's final netlist (64 bits each through 5,108 and 5,107 registers) and
+has not been run on run 20. The sign-off comparison of RTL and netlists holds scan_en at 0, so the scan path rests on
+the shift simulation alone.
+
+7. Known limits
+===============
+
+7.1 Open sign-off items
+-----------------------
+
+The design is not signed off. The items that sign-off found open are listed below with their figures, and each
+stands in the pending list under the key given.
+
+=================  ========================================================  ===============  ===================
+Item               Figure on run 20                                          Run 19           Pending key
+=================  ========================================================  ===============  ===================
+Setup, func and    -0.574 ns at the slow corner, 12 of 22,243 endpoints in   -0.559 ns,       ratingen:slack
+mbist              func, u_core.u_ofdm_buf.job_init_reg into                 36 endpoints
+                   u_core.u_eq.noise_work[9]_reg
+Hold, shift        -0.102 ns at the slow corner, -0.068 ns typical,          -0.038 ns,       ratingen:slack
+                   -0.064 ns fast, 3 endpoints, link event toggles into      6 endpoints
+                   u_event_sync.stage1
+SRAM input slew    1 pin over in all modes at the slow corner, FFT2 A_MEN    21 pins, worst   ratingen:electrical
+                   at 0.623 ns against 0.595 ns                              1.025 ns
+Antenna            5 Metal2 nets over the ratio, worst net5991 at 290.15     1 net, 250.5     ratingen:antenna
+                   against 200
+Routing top layer  30 nets counted above Metal5, which are the bond          the same 30      ratingen:routing:
+                   connections that the kit's signal pads draw on                             top_layer
+                   TopMetal2. No routed wire lies on TopMetal1 or
+                   TopMetal2.
+Clock trunks       not run                                                   one trunk net    clock_trunks
+                                                                             without wire
+=================  ========================================================  ===============  ===================
+
+The trunk net of run 19 was the tap of an empty strip slab, which the clock stage no longer builds. The setup miss
+means that 119.07 MHz is not met at 1.08 V and 125 °C. Since core_clk cannot be lowered far without losing frames
+(section 2), a slower board clock is no workaround. Run 20 was started from commit 3db303b, before the
+flow began buffering distant macro inputs at placement and repairing shift hold to 0.1 ns. Both changes wait for run
+21.
+
+The sign-off of run 20 ran in groups, and its DRC, LVS, current density, double-width trunk, tuner insertion and scan
+shift checks have not been run. On run 19 the DRC found no marker outside the kit's own cells with the kit's extra
+rules left out, LVS passed 23 of 23 items, and the checks of current density and scan shift passed.
+
+7.2 Limits of the design
+------------------------
+
+The limits below hold for the design as built, apart from the sign-off items.
+
+=================================  ===================================================================================
+Limit                              Effect
+=================================  ===================================================================================
+No boundary-scan register          EXTEST and SAMPLE/PRELOAD are not provided, so board interconnect cannot be tested
+                                   through the TAP.
+Scan capture at 25 MHz             Delay faults in the logic are not covered. Only the memories are tested at speed.
+TDO margin                         jtag_tdo has the least setup slack of any port at 10 MHz (section 4).
+Output pad loads                   The 10 pF loads are beyond the pad Liberty's load limit (section 1.2).
+Tuner clock tolerance              Port timing is signed off at the nominal tnr_clk period only (section 2).
+Instance count                     67,836 cells placed in run 20, against about 32,000 in the requirements.
+Bench coverage                     The regeneration run compares the data packets of four stations, and the netlist
+                                   benches run the quick memory test only.
+Mutants                            25 of 30 (83.3%) are killed by the design's own bench alone on run 20's sign-off,
+                                   against 26 at a release, and 26 with the extra memory-test bench.
+Netlist comparison                 The RTL and netlists are compared with scan_en at 0. On run 20, 80 of 34,260 compare
+                                   points rest on 20,000 random cycles instead of a proof.
+=================================  ===================================================================================
+
+8. Differences between the documents
+====================================
+
+Where the documents differ from each other or from what was built, the design follows the RTL and the constraints.
+The differences are listed below.
+
+============================  ==========================================================  ==========================
+Subject                       Documents                                                   Design as built
+============================  ==========================================================  ==========================
+Domains held by the memory    Ratingen-IBOC demodulator specification, section 10.4:      core, tuner and host
+test                          core and tuner domains. Ratingen-IBOC interface             output (ratingen_core)
+                              specification, section 2.3: core, tuner and host output
+scan_en in the shift mode     Ratingen-IBOC architecture plan, section 4: scan_en high.   scan_en free, shift and
+                              Demodulator specification, section 3.4: scan_en free        capture both timed
+                                                                                          (shift.sdc)
+Signal pins                   interface specification, section 1: 25 signal pins          30 signal pads, 20 in and
+                                                                                          10 out (ratingen.sv)
+Host output setup margin      demodulator specification: 28.8 ns (section 3.1) and        +24.30 ns measured on
+                              26.0 ns (section 9.8)                                       run 20
+Die side                      Ratingen-IBOC floorplan and clocking, section 1.2:          3,023 um (run 20)
+                              3,024 um
+============================  ==========================================================  ==========================

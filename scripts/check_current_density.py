@@ -3,18 +3,22 @@
 # check_current_density.py
 # Supply current density against the derated LEF DC limits
 # ============================================================================
-"""Usage: check_current_density.py [--odb DATABASE] [--lef LEF] [--selftest] [FOLDER]
+"""Usage: check_current_density.py [--odb DATABASE] [--lef LEF] [--report TEXT] [--json FILE]
+                                [--selftest] [FOLDER]
 
 FOLDER is a sign-off output folder (default build/signoff/ratingen) with
 ir/VDD.current.csv and ir/VSS.current.csv. Widths and cut counts come from
 DATABASE (default FOLDER/layout/final.odb), the one the currents were solved on.
---selftest raises one row of the real currents over the limit in a small copy of
-the files and must fail.
+The report gives the worst row of every metal and cut layer and of the pad
+connections at 1.25 times the solved current. --json writes the same rows for
+scripts/emir_report.py. --selftest raises one row of the real currents over the
+limit in a small copy of the files and must fail.
 """
 
 import argparse
 import collections
 import csv
+import json
 import math
 import os
 import re
@@ -33,10 +37,16 @@ SELFTEST_DIR = ROOT / "build/checks/selftest"
 # ----------------------------------------------------------------------------
 # 70% of the LEF limit, halved for 125 C over 15 years, at 1.25 times the peak
 # power, is 0.28 of the LEF limit at the workload's own current.
-DERATING = 0.7 * 0.5 / 1.25
+SCALE = 1.25
+ALLOWED = 0.7 * 0.5
+DERATING = ALLOWED / SCALE
 NETS = ("VDD", "VSS")
 COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
            "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+
+
+Row = collections.namedtuple("Row", "ratio density limit unit net kind name layer "
+                                    "layer0 x0 y0 layer1 x1 y1 current")
 
 
 class CheckError(Exception):
@@ -122,8 +132,8 @@ class Shapes:
         self.dbu = dbu
         self.bins = collections.defaultdict(lambda: collections.defaultdict(list))
 
-    def add(self, layer, box, kind, cuts=0):
-        entry = (box, kind, cuts)
+    def add(self, layer, box, kind, cuts=0, name=""):
+        entry = (box, kind, cuts, name)
         size = self.BIN_UM * self.dbu
         for column in range(int(box[0] // size), int(box[2] // size) + 1):
             for row in range(int(box[1] // size), int(box[3] // size) + 1):
@@ -168,7 +178,11 @@ class Shapes:
         return high - low
 
 
+SHAPE_NAMES = {"STRIPE": "strap", "FOLLOWPIN": "rail", "RING": "ring"}
+
+
 def read_shapes(odb, path, nets):
+    """Supply shapes by net: grid wires and vias, links of the grid to pad pins, and pins."""
     db = odb.dbDatabase.create()
     odb.read_db(db, str(path))
     block = db.getChip().getBlock()
@@ -179,38 +193,68 @@ def read_shapes(odb, path, nets):
         if net is None:
             raise CheckError(f"net {name} is not in {path}")
         found = Shapes(dbu)
+
+        # Pins first, so that grid shapes on a pad pin can be told apart
+        for iterm in net.getITerms():
+            instance = iterm.getInst()
+            master = instance.getMaster()
+            kind = "macro" if master.isBlock() else "cell" if master.isCore() else "pad"
+            label = f"{instance.getName()} ({master.getName()})" if kind != "cell" else instance.getName()
+            for layer, rect in iterm.getGeometries():
+                if layer is None:
+                    continue
+                box = (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                found.add(layer.getName(), box, kind, 1 if layer.getType() == "CUT" else 0, label)
+
+        def on_pad(layer, box):
+            return any(entry[1] == "pad" for entry in found.near(layer, box[0], box[1], box[2], box[3], 0))
+
         for swire in net.getSWires():
             for box in swire.getWires():
+                shape = SHAPE_NAMES.get(box.getWireShapeType(), box.getWireShapeType().lower())
                 if box.isVia():
                     via = box.getBlockVia() or box.getTechVia()
                     x, y = box.getViaXY()
                     cuts = collections.Counter()
+                    metals = []
                     for part in via.getBoxes():
                         layer = part.getTechLayer()
                         if layer.getType() == "CUT":
                             cuts[layer.getName()] += 1
                         else:
-                            found.add(layer.getName(), (x + part.xMin(), y + part.yMin(), x + part.xMax(),
-                                                        y + part.yMax()), "grid")
+                            metals.append((layer.getName(), (x + part.xMin(), y + part.yMin(), x + part.xMax(),
+                                                             y + part.yMax())))
+                    kind = "link" if any(on_pad(*metal) for metal in metals) else "grid"
+                    label = f"{shape} via {via.getName()}"
+                    for layer, part in metals:
+                        found.add(layer, part, kind, 0, label)
                     for layer, count in cuts.items():
-                        found.add(layer, (box.xMin(), box.yMin(), box.xMax(), box.yMax()), "grid", count)
+                        found.add(layer, (box.xMin(), box.yMin(), box.xMax(), box.yMax()), kind, count,
+                                  f"{label}, {count} cuts")
                 else:
-                    found.add(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()), "grid")
-        for iterm in net.getITerms():
-            master = iterm.getInst().getMaster()
-            kind = "macro" if master.isBlock() else "cell" if master.isCore() else "pad"
-            for layer, rect in iterm.getGeometries():
-                if layer is None:
-                    continue
-                box = (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
-                found.add(layer.getName(), box, kind, 1 if layer.getType() == "CUT" else 0)
+                    layer = box.getTechLayer().getName()
+                    rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                    kind = "link" if on_pad(layer, rect) else "grid"
+                    label = (f"{shape} ({rect[0] / dbu:.2f} {rect[1] / dbu:.2f})-"
+                             f"({rect[2] / dbu:.2f} {rect[3] / dbu:.2f})")
+                    found.add(layer, rect, kind, 0, label)
         shapes[name] = found
     return shapes, dbu
 
 
+KIND_ORDER = ("link", "grid", "pad", "macro", "cell")
+
+
 def kind_of(entries):
-    kinds = {entry[1] for entry in entries}
-    return "grid" if "grid" in kinds else sorted(kinds)[0]
+    """Kind of a row and the shape it is named by, grid wires ahead of via enclosures."""
+    kind = min(entries, key=lambda entry: KIND_ORDER.index(entry[1]))[1]
+    grid = [entry for entry in entries if entry[1] in ("grid", "link")]
+    named = [entry for entry in grid if " via " not in entry[3]] or grid or \
+        [entry for entry in entries if entry[1] == kind]
+    name = named[0][3]
+    if kind == "link":
+        name += "".join(f" on {pad}" for pad in sorted({entry[3] for entry in entries if entry[1] == "pad"}))
+    return kind, name
 
 
 def wire_width(shapes, layer, x0, y0, x1, y1):
@@ -218,14 +262,14 @@ def wire_width(shapes, layer, x0, y0, x1, y1):
     xm, ym = (x0 + x1) / 2, (y0 + y1) / 2
     holding = shapes.at(layer, xm, ym)
     if not holding:
-        return None, ""
+        return None, "", ""
     widths = []
     if y0 == y1 or x0 != x1:
         widths.append(shapes.run_across(layer, xm, ym, vertical=True))
     if x0 == x1 or y0 != y1:
         widths.append(shapes.run_across(layer, xm, ym, vertical=False))
     widths = [width for width in widths if width]
-    return (min(widths) if widths else None), kind_of(holding)
+    return (min(widths) if widths else None), *kind_of(holding)
 
 
 def via_cuts(shapes, cut, x0, y0, x1, y1):
@@ -242,13 +286,14 @@ def via_cuts(shapes, cut, x0, y0, x1, y1):
 
     for margin in (0, 2 * shapes.dbu):
         candidates = [entry for entry in shapes.near(cut, x0, y0, x1, y1, margin) if entry[2] > 0]
-        grid = [entry for entry in candidates if entry[1] == "grid"]
+        grid = [entry for entry in candidates if entry[1] in ("grid", "link")]
         if grid:
-            return min(grid, key=distance)[2], "grid"
+            nearest = min(grid, key=distance)
+            return nearest[2], nearest[1], nearest[3]
         if candidates:
             # Cuts drawn in a pin count one by one.
-            return len(candidates), kind_of(candidates)
-    return None, ""
+            return len(candidates), *kind_of(candidates)
+    return None, "", ""
 
 
 # ----------------------------------------------------------------------------
@@ -262,8 +307,9 @@ def judge(folder, odb_path, lef_path, odb):
         raise CheckError(f"{odb_path} does not exist")
     shapes, dbu = read_shapes(odb, odb_path, NETS)
 
-    result = {"layers": layers, "worst": {}, "inside": {}, "over": collections.Counter(),
-              "rows": collections.Counter(), "fallback": collections.Counter(), "over_rows": []}
+    result = {"layers": layers, "worst": {}, "pad": {}, "inside": {}, "over": collections.Counter(),
+              "rows": collections.Counter(), "pad_rows": collections.Counter(),
+              "fallback": collections.Counter(), "over_rows": []}
     for net in NETS:
         for number, (layer0, x0, y0, layer1, x1, y1, current) in enumerate(currents[net], 2):
             points = [round(value * dbu) for value in (x0, y0, x1, y1)]
@@ -271,10 +317,10 @@ def judge(folder, odb_path, lef_path, odb):
                 layer = layer0
                 if layer not in by_name or by_name[layer]["type"] != "ROUTING":
                     raise CheckError(f"{net} row {number}: unknown layer {layer}")
-                width, kind = wire_width(shapes[net], layer, *points)
+                width, kind, name = wire_width(shapes[net], layer, *points)
                 if width is None:
                     # Width unknown: held at the layer's minimum, the narrowest it can be.
-                    width, kind = by_name[layer]["width"] * dbu, "unresolved"
+                    width, kind, name = by_name[layer]["width"] * dbu, "unresolved", name
                     result["fallback"][layer] += 1
                 density = abs(current) * 1000 / (width / dbu)
                 unit = "mA/um"
@@ -282,9 +328,9 @@ def judge(folder, odb_path, lef_path, odb):
                 layer = cut_between(layers, layer0, layer1)
                 if layer is None:
                     raise CheckError(f"{net} row {number}: no cut layer between {layer0} and {layer1}")
-                cuts, kind = via_cuts(shapes[net], layer, *points)
+                cuts, kind, name = via_cuts(shapes[net], layer, *points)
                 if cuts is None:
-                    cuts, kind = 1, "unresolved"
+                    cuts, kind, name = 1, "unresolved", ""
                     result["fallback"][layer] += 1
                 density = abs(current) * 1000 / cuts
                 unit = "mA/cut"
@@ -292,12 +338,17 @@ def judge(folder, odb_path, lef_path, odb):
                 raise CheckError(f"no DCCURRENTDENSITY for {layer} in {lef_path}")
             limit = DERATING * by_name[layer]["limit"]
             ratio = density / limit
-            entry = (ratio, density, limit, unit, net, kind, layer0, x0, y0, layer1, x1, y1, current)
+            entry = Row(ratio, density, limit, unit, net, kind, name, layer, layer0, x0, y0, layer1, x1, y1,
+                        current)
             # Pins of cells and macros are the libraries' own metal and are not held here.
-            table = "inside" if kind in ("cell", "macro") else "worst"
-            if layer not in result[table] or ratio > result[table][layer][0]:
-                result[table][layer] = entry
-            if table == "worst":
+            tables = ["inside"] if kind in ("cell", "macro") else ["worst"]
+            if kind in ("pad", "link"):
+                tables.append("pad")
+                result["pad_rows"][layer] += 1
+            for table in tables:
+                if layer not in result[table] or ratio > result[table][layer].ratio:
+                    result[table][layer] = entry
+            if tables[0] == "worst":
                 result["rows"][layer] += 1
                 if ratio > 1.0:
                     result["over"][layer] += 1
@@ -325,8 +376,27 @@ def compare_lefs(flow_lef, kit_lef):
 
 
 def describe(entry):
-    _, _, _, _, net, kind, layer0, x0, y0, layer1, x1, y1, current = entry
-    return f"{net} {kind} {layer0} ({x0:.2f} {y0:.2f}) {layer1} ({x1:.2f} {y1:.2f}) {current * 1000:.3f} mA"
+    return (f"{entry.net} {entry.kind} {entry.layer0} ({entry.x0:.2f} {entry.y0:.2f}) {entry.layer1} "
+            f"({entry.x1:.2f} {entry.y1:.2f}) {entry.current * 1000:.3f} mA")
+
+
+def table_lines(layers, rows, counts, result=None):
+    """One line per layer at 1.25 times the solved current, then the shape of each worst row."""
+    lines = [f"{'layer':<10} {'rows':>8} {'x1.25':>9} {'allowed':>9} {'unit':<7} {'ratio':>6}"
+             + (f" {'over':>6} {'min-w':>6}" if result else "") + "  worst segment"]
+    names = []
+    for layer in layers:
+        name = layer["name"]
+        if name not in rows:
+            continue
+        entry = rows[name]
+        line = (f"{name:<10} {counts[name]:>8} {entry.density * SCALE:>9.4f} {entry.limit * SCALE:>9.4f} "
+                f"{entry.unit:<7} {entry.ratio:>6.3f}")
+        if result:
+            line += f" {result['over'][name]:>6} {result['fallback'][name]:>6}"
+        lines.append(f"{line}  {describe(entry)}")
+        names.append(f"{name:<10} {entry.name or 'no shape in the database'}")
+    return lines + ["", f"{'layer':<10} shape of the worst segment"] + names
 
 
 def report_lines(folder, odb_path, lef_path, result):
@@ -334,29 +404,41 @@ def report_lines(folder, odb_path, lef_path, result):
         f"Currents of {folder / 'ir'} on {odb_path}.",
         f"DC limits from {lef_path}, the flow's technology LEF (flow/kit.tcl).",
         compare_lefs(lef_path, KIT_LEF),
-        f"Allowed: {DERATING:.2f} x the LEF limit, in mA per um of width on wires and mA per cut on vias.",
+        f"Allowed: {ALLOWED:.2f} x the LEF limit at {SCALE} times the solved current, in mA per um of width on "
+        f"wires and mA per cut on vias ({DERATING:.2f} x the limit at the solved current).",
         "",
-        f"{'layer':<10} {'rows':>8} {'worst':>9} {'allowed':>9} {'unit':<7} {'ratio':>6} {'over':>6} "
-        f"{'min-w':>6}  worst segment",
+        "Every held row: straps, rails, rings, their vias and the pad connections.",
     ]
-    for layer in result["layers"]:
-        name = layer["name"]
-        if name in result["worst"]:
-            ratio, density, limit, unit = result["worst"][name][:4]
-            lines.append(f"{name:<10} {result['rows'][name]:>8} {density:>9.4f} {limit:>9.4f} {unit:<7} "
-                         f"{ratio:>6.3f} {result['over'][name]:>6} {result['fallback'][name]:>6}  "
-                         f"{describe(result['worst'][name])}")
-    lines += ["", "Grid rows are straps, rails and their vias, pad rows the pads' supply pins. Rows counted "
-              "under min-w had no width or via in the database and are held at the layer's minimum width or "
-              "one cut."]
+    lines += table_lines(result["layers"], result["worst"], result["rows"], result)
+    lines += ["", "Grid rows are straps, rails, rings and their vias. Link rows are grid shapes that meet a pad "
+              "pin, pad rows lie in the supply pins of the bond pads and I/O cells. Rows counted under min-w had "
+              "no width or via in the database and are held at the layer's minimum width or one cut."]
+    if result["pad"]:
+        lines += ["", "Pad connections: rows in pad pins and in the grid shapes that meet them."]
+        lines += table_lines(result["layers"], result["pad"], result["pad_rows"])
     if result["inside"]:
         lines += ["", "Not held: the worst rows inside cell and macro supply pins.",
                   f"{'layer':<10} {'ratio':>6}  row"]
         for layer in result["layers"]:
             if layer["name"] in result["inside"]:
                 entry = result["inside"][layer["name"]]
-                lines.append(f"{layer['name']:<10} {entry[0]:>6.3f}  {describe(entry)}")
+                lines.append(f"{layer['name']:<10} {entry.ratio:>6.3f}  {describe(entry)}, {entry.name}")
+    lines += ["", "Macro currents come from the SRAM abstracts' Liberty, so rows that carry them are estimates."]
     return lines
+
+
+def write_json(path, folder, odb_path, lef_path, result, status):
+    def rows(table):
+        return [dict(entry._asdict(), density_scaled=entry.density * SCALE, allowed_scaled=entry.limit * SCALE,
+                     type=layer["type"], rows=(result["pad_rows"] if table == "pad" else result["rows"])
+                     [layer["name"]], over=result["over"][layer["name"]] if table == "worst" else None)
+                for layer in result["layers"] if (entry := result[table].get(layer["name"]))]
+    data = {"folder": str(folder), "odb": str(odb_path), "lef": str(lef_path), "scale": SCALE,
+            "allowed": ALLOWED, "status": status, "worst": rows("worst"), "pad": rows("pad"),
+            "inside": rows("inside"), "over_rows": len(result["over_rows"]),
+            "unresolved": sum(result["fallback"].values())}
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(json.dumps(data, indent=1) + "\n")
 
 
 def run(arguments):
@@ -368,37 +450,46 @@ def run(arguments):
     output = []
     marked = None
     if arguments.selftest:
-        folder, marked = make_selftest(folder, odb_path, lef_path, odb, output)
+        place = Path(arguments.report).parent / "selftest" if arguments.report else SELFTEST_DIR
+        folder, marked = make_selftest(folder, odb_path, lef_path, odb, output, place)
 
     result = judge(folder, odb_path, lef_path, odb)
     output += report_lines(folder, odb_path, lef_path, result)
-    over_rows = sorted(result["over_rows"], key=lambda entry: -entry[0])
-    highest = max(entry[0] for entry in result["worst"].values())
+    over_rows = sorted(result["over_rows"], key=lambda entry: -entry.ratio)
+    highest = max(entry.ratio for entry in result["worst"].values())
     output += ["", f"FIGURE current_density_ratio {highest:.4f}"]
     if marked is not None:
-        caught = any(entry[4:5] + entry[6:12] == marked for entry in over_rows)
+        caught = any(key(entry) == marked for entry in over_rows)
         output.append(f"selftest: {'caught' if caught else 'missed'} the raised row")
     for entry in over_rows[:20]:
-        ratio, density, limit, unit = entry[:4]
-        output.append(f"CURRENT_DENSITY FAIL {describe(entry)}: {density:.4f} {unit}, "
-                      f"{ratio:.3f} of the allowed {limit:.4f}")
+        output.append(f"CURRENT_DENSITY FAIL {describe(entry)}: {entry.density * SCALE:.4f} {entry.unit} at "
+                      f"{SCALE} x, {entry.ratio:.3f} of the allowed {entry.limit * SCALE:.4f}")
+    status = 1 if over_rows else 0
+    if arguments.json:
+        write_json(Path(arguments.json), folder, odb_path, lef_path, result, "fail" if over_rows else "pass")
     if over_rows:
-        output.append(f"CURRENT_DENSITY FAIL: {len(over_rows)} rows over {DERATING:.2f} x the LEF limit")
-        return 1, output
-    output.append(f"CURRENT_DENSITY PASS: worst {highest:.3f} of {DERATING:.2f} x the LEF limit")
-    return 0, output
+        output.append(f"CURRENT_DENSITY FAIL: {len(over_rows)} rows over {ALLOWED:.2f} x the LEF limit at "
+                      f"{SCALE} x the solved current")
+        return status, output
+    output.append(f"CURRENT_DENSITY PASS: worst {highest:.3f} of {ALLOWED:.2f} x the LEF limit at "
+                  f"{SCALE} x the solved current")
+    return status, output
+
+
+def key(entry):
+    return (entry.net, entry.layer0, entry.x0, entry.y0, entry.layer1, entry.x1, entry.y1)
 
 
 # ----------------------------------------------------------------------------
 # Self-test input
 # ----------------------------------------------------------------------------
-def make_selftest(folder, odb_path, lef_path, odb, output):
+def make_selftest(folder, odb_path, lef_path, odb, output, place):
     """Small copy of the currents, the largest rows of each net, one of them raised over the limit."""
     result = judge(folder, odb_path, lef_path, odb)
-    worst = max(result["worst"].values())
-    ratio, net, current = worst[0], worst[4], worst[12]
-    marked = (net,) + worst[6:12]
-    target = SELFTEST_DIR / "ir"
+    worst = max(result["worst"].values(), key=lambda entry: entry.ratio)
+    ratio, net, current = worst.ratio, worst.net, worst.current
+    marked = key(worst)
+    target = place / "ir"
     target.mkdir(parents=True, exist_ok=True)
     for name in NETS:
         rows = read_currents(folder / "ir" / f"{name}.current.csv")
@@ -410,7 +501,7 @@ def make_selftest(folder, odb_path, lef_path, odb, output):
             writer.writerow(COLUMNS)
             writer.writerows(keep)
     output += [f"selftest: {describe(worst)} raised to 1.5 times the allowed in {target}", ""]
-    return SELFTEST_DIR, marked
+    return place, marked
 
 
 def main():
@@ -418,6 +509,8 @@ def main():
     parser.add_argument("folder", nargs="?", default=str(ROOT / "build/signoff/ratingen"))
     parser.add_argument("--odb")
     parser.add_argument("--lef", default=str(FLOW_LEF))
+    parser.add_argument("--report")
+    parser.add_argument("--json")
     parser.add_argument("--selftest", action="store_true")
     arguments = parser.parse_args()
 
@@ -433,7 +526,8 @@ def main():
         status, output = 2, [f"CURRENT_DENSITY FAIL cannot run: {error}"]
     except Exception as error:  # a crash must fail, never pass
         status, output = 2, [f"CURRENT_DENSITY FAIL cannot run: {type(error).__name__}: {error}"]
-    report = SELFTEST_DIR / "current_density.txt" if arguments.selftest else REPORT
+    report = Path(arguments.report) if arguments.report else \
+        SELFTEST_DIR / "current_density.txt" if arguments.selftest else REPORT
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join(output) + "\n")
     print("\n".join(output))

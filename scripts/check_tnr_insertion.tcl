@@ -54,13 +54,18 @@ proc run_check {} {
   source $::platform_dir/setRC.tcl
 
   # Parasitics ahead of the constraints, which compute the mean clock arrival
+  # A sign-off folder without the slow extraction fails the check, since the
+  # limit holds on the routed database. Only a run without a sign-off folder,
+  # as in the self-test, times the tree on placement estimates.
   set spef [file join $::signoff_dir parasitics $::spef_name]
   if {$::signoff_dir ne "" && [file isfile $spef]} {
     read_spef $spef
     set parasitics "extracted, $spef"
+  } elseif {$::signoff_dir ne ""} {
+    error "no $::spef_name in $::signoff_dir/parasitics"
   } else {
     estimate_parasitics -placement
-    set parasitics "estimated from placement (no $::spef_name in [expr {$::signoff_dir eq "" ? "CHECK_SIGNOFF" : $::signoff_dir}])"
+    set parasitics "estimated from placement (no CHECK_SIGNOFF folder)"
   }
   say "parasitics: $parasitics"
 

@@ -57,6 +57,53 @@ check-utilization:
 check-scan-shift-final:
 	scripts/check_scan_shift.sh $(CHECK_ODB) $(FLOW_BUILD)/reports/chains.txt
 
+# Pinout of the finished layout against the pad plan, rewriting its document
+# and picture only when they agree. PINOUT_RUN names the run in both.
+PINOUT_RUN ?=
+
+.PHONY: pinout
+pinout:
+	$(call own_check,pinout,$(PYTHON) scripts/pinout.py --odb $(CHECK_ODB) --run "$(PINOUT_RUN)" \
+	  --report $(CHECK_DIR)/pinout.txt --doc doc/pinout.rst --picture doc/pinout.png)
+
+# Static IR drop and current density at 1.25 times the workload's power, as
+# tables for a run record. EMIR_RECORD, when set, gets the tables in place.
+EMIR_DIR    := build/emir
+EMIR_POWER  ?= $(if $(wildcard $(CHECK_SIGNOFF)/power/report.json),$(CHECK_SIGNOFF)/power,$(CHECK_SIGNOFF))
+EMIR_RUN    ?= $(FLOW_BUILD)
+EMIR_RECORD ?=
+
+.PHONY: emir-report emir-report-selftest
+emir-report:
+	@mkdir -p $(EMIR_DIR)
+	@rm -f $(EMIR_DIR)/current_density.json
+	@status=0; $(PYTHON) scripts/check_current_density.py --odb $(CHECK_ODB) --report $(EMIR_DIR)/current_density.txt \
+	  --json $(EMIR_DIR)/current_density.json $(EMIR_POWER) > $(EMIR_DIR)/current_density.log 2>&1 || status=$$?; \
+	if [ $$status -gt 1 ]; then tail -5 $(EMIR_DIR)/current_density.log; exit $$status; fi
+	$(PYTHON) scripts/emir_report.py --odb $(CHECK_ODB) --density $(EMIR_DIR)/current_density.json --run "$(EMIR_RUN)" \
+	  --output $(EMIR_DIR)/emir_tables.rst $(if $(EMIR_RECORD),--into $(EMIR_RECORD)) $(EMIR_POWER)
+
+# Run after emir-report, whose current density it reuses
+emir-report-selftest:
+	@status=0; $(PYTHON) scripts/emir_report.py --selftest --odb $(CHECK_ODB) --density $(EMIR_DIR)/current_density.json \
+	  $(EMIR_POWER) > $(EMIR_DIR)/selftest.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^selftest: caught' $(EMIR_DIR)/selftest.log; then \
+	  echo "SELFTEST PASS emir_report: failed on the raised drop"; \
+	else \
+	  tail -20 $(EMIR_DIR)/selftest.log; echo "SELFTEST FAIL emir_report: exit status $$status"; exit 1; \
+	fi
+
+# Hand-off views read back in OpenSTA, OpenROAD and KLayout. The self-test
+# breaks one view at a time and passes only if the check fails on it.
+VIEWS_CHECK_ARGS = $(FLOW_BUILD)/views $(FLOW_BUILD)/final/$(FLOW_TOP).def
+
+.PHONY: check-views check-views-selftest
+check-views:
+	scripts/check_views.sh $(VIEWS_CHECK_ARGS)
+
+check-views-selftest:
+	scripts/check_views.sh --selftest $(VIEWS_CHECK_ARGS)
+
 # ----------------------------------------------------------------------------
 # Self-tests
 # ----------------------------------------------------------------------------
@@ -69,3 +116,5 @@ own-checks-selftest:
 	$(call own_selftest,clock_trunks_macro,CHECK_ODB=$(CHECK_ODB) CHECK_SELFTEST=macro \
 	  $(CHECK_TCL) scripts/check_clock_trunks.tcl,^selftest: caught)
 	$(call own_selftest,utilization,$(PYTHON) scripts/check_floorplan.py --final --selftest $(CHECK_ODB),^selftest: utilization)
+	$(call own_selftest,pinout,$(PYTHON) scripts/pinout.py --selftest --odb $(CHECK_ODB) \
+	  --report $(CHECK_DIR)/pinout.txt,^selftest: caught)
