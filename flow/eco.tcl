@@ -1,20 +1,21 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO on the routed database
+# Timing and antenna ECO on the routed database
 # ============================================================================
 # Timing comes from the sign-off extraction of the routed database (SPEF per
 # corner in ECO_SPEF), since the flow's own extraction read the worst setup
-# path of run 15 1.8 ns better than sign-off. Both corners are loaded and the
-# functional constraints read: electrical, setup and hold repair.
+# path of run 15 1.8 ns better than sign-off. The shift-mode session before
+# this one has placed its hold buffers and unrouted their nets.
 #
-# Only what changed is placed and routed again. The fill cells come out, cells
-# whose master did not change are LOCKED while the new and resized ones are
-# legalized, every net whose pins changed or moved loses its wires, and the
-# router reroutes those nets from the incremental global route.
+# Only what changed is placed and routed again. Cells whose master did not
+# change are LOCKED while the new and resized ones are legalized, every net
+# whose pins changed or moved loses its wires, and the router reroutes those
+# nets from the incremental global route.
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/eco_procs.tcl
 
-read_db [stage_db route]
+read_db [stage_db eco_shift]
 design_settings
 set ::clock_tree_built 1
 read_constraints
@@ -34,127 +35,132 @@ set reports $build_dir/reports
 set block [ord::get_db_block]
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-proc report_eco {label} {
-  set setup [sta::worst_slack -max]
-  set hold [sta::worst_slack -min]
-  set tns [sta::total_negative_slack -max]
-  puts [format "ECO %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $setup $tns $hold]
-  report_checks -path_delay max -group_path_count 10 -digits 3 > $::reports/eco_setup_$label.txt
-  report_checks -path_delay min -group_path_count 10 -digits 3 > $::reports/eco_hold_$label.txt
-}
-
-# Pins, masters and places of a net, to find what the repair touched
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                    [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list PORT [$bterm getName]]
-  }
-  return [lsort $pins]
-}
+set channel [open $build_dir/eco_shift/unrouted.txt]
+set unrouted_before [split [string trim [read $channel]] \n]
+close $channel
 
 report_eco before
-remove_fillers
+set old_masters [masters]
+set old_signatures [signatures]
 
-array set old_master {}
-foreach inst [$block getInsts] {
-  set old_master([$inst getName]) [[$inst getMaster] getName]
+# ----------------------------------------------------------------------------
+# Antenna gates
+# ----------------------------------------------------------------------------
+# Run 20's route stage placed up to four diodes on each of five nets and left
+# them over the ratio (Metal2 at 256 to 290 against 200): the router joined
+# the diodes through Metal3, above the long Metal2 run that breaks the rule.
+# A larger gate on the violating pin raises the metal area it may carry, so
+# each such gate takes the largest drive of its family up to 8.
+proc antenna_gates {report} {
+  set gates {}
+  set pin ""
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)/\S+\s} $line -> inst]} {
+      set pin $inst
+    } elseif {[string match "Net:*" [string trim $line]]} {
+      set pin ""
+    } elseif {$pin ne "" && [string match "*VIOLATED*" $line]} {
+      lappend gates $pin
+    }
+  }
+  close $channel
+  return [lsort -unique $gates]
 }
-array set old_signature {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+
+set violations [check_antennas -report_file $reports/eco_antennas_routed.txt]
+puts "ECO antennas on the routed database: $violations nets over the ratio"
+set upsized 0
+foreach name [antenna_gates $reports/eco_antennas_routed.txt] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^(sg13g2_.+_)([0-9]+)$} [[$inst getMaster] getName] -> family drive]} {
     continue
   }
-  set old_signature([$net getName]) [net_signature $net]
-}
-
-# The clock tree stays as built
-set frozen_clock {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  set on_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+  }
+  if {$on_clock} {
     continue
   }
-  lappend frozen_clock $net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend frozen_clock [$iterm getInst]
+  foreach size {8 4 2} {
+    set master [[ord::get_db] findMaster $family$size]
+    set usable [expr {$size > $drive && $master ne "NULL"}]
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $family$size]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      puts "ECO antenna gate $name: [[$inst getMaster] getName] to $family$size"
+      $inst swapMaster $master
+      incr upsized
+      break
     }
   }
 }
-foreach object $frozen_clock {
+puts "ECO antenna gates upsized: $upsized"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set frozen [clock_objects]
+foreach object $frozen {
   $object setDoNotTouch 1
 }
+puts "ECO clock nets and cells held: [llength $frozen]"
 
-# Repair
 global_route -start_incremental
 repair_electrical -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -max_buffer_percent 2
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+repair_timing -setup -setup_margin 0.05 -max_buffer_percent 2 -skip_gate_cloning
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
-foreach object $frozen_clock {
+foreach object $frozen {
   $object setDoNotTouch 0
 }
-
-# Legalize the new and resized cells around the others
-set locked {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  if {[info exists old_master($name)] && $old_master($name) eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    incr changed
-  }
-}
-puts "ECO: $changed new or resized cells"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Reroute what changed
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![info exists old_signature($name)] || $old_signature($name) ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-puts "ECO: $rerouted nets to reroute"
-global_route -end_incremental -allow_congestion
+restore_clock_sinks $old_masters
 report_eco repaired
+legalize_changes $old_masters
 
+# ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
+destroy_changed_wires $old_signatures
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
 write_db [stage_db eco_route]
 
-# Antennas, as in the route stage. On run 15 the detailed route after the
-# first round stopped with DRT-0352 (congested guides), since the incremental
-# global route allows congestion, and the stage ended without its database.
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# As in the route stage, and checked once more after the last repair
 for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $reports/eco_antennas_$round.txt]
   puts "ECO antenna round $round: $violations nets over the ratio"
   if {$violations == 0} {
     break
   }
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
 }
+set violations [check_antennas -report_file $reports/eco_antennas_final.txt]
+puts "ECO antennas at the end: $violations nets over the ratio"
+
+# ----------------------------------------------------------------------------
+# Open nets
+# ----------------------------------------------------------------------------
+set open_nets {}
+foreach name [unrouted_nets] {
+  if {$name ni $unrouted_before} {
+    lappend open_nets $name
+  }
+}
+if {[llength $open_nets] > 0} {
+  error "ECO left [llength $open_nets] nets without wires: [lrange $open_nets 0 9]"
+}
+
 filler_placement $fill_masters
 global_connect
 write_db [stage_db eco]

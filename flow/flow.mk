@@ -78,9 +78,7 @@ $(FLOW_BUILD)/route/$(FLOW_TOP).odb: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb flow/rout
 
 # The ECO times the routed database with the sign-off extraction, which the
 # command writes for a database that it finds as final/TOP.odb in its flow
-# folder. Its result left 396 nets open in run 15, most of them clock nets, so
-# the final stage still reads the routed database and the ECO is a target of
-# its own until that is mended.
+# folder. The final stage reads the ECO's database.
 ECO_SPEF := $(FLOW_BUILD)/eco_parasitics/parasitics
 $(ECO_SPEF)/slow_1p08V_125C.spef: $(FLOW_BUILD)/route/$(FLOW_TOP).odb
 	@mkdir -p $(FLOW_BUILD)/eco_source/final $(FLOW_BUILD)/eco_source/synth
@@ -89,19 +87,45 @@ $(ECO_SPEF)/slow_1p08V_125C.spef: $(FLOW_BUILD)/route/$(FLOW_TOP).odb
 	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD)/eco_source --only parasitics --out $(FLOW_BUILD)/eco_parasitics \
 	  > $(FLOW_BUILD)/logs/eco_parasitics.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/eco_parasitics.log; exit 1; }
 
-$(FLOW_BUILD)/eco/$(FLOW_TOP).odb: $(FLOW_BUILD)/route/$(FLOW_TOP).odb $(ECO_SPEF)/slow_1p08V_125C.spef flow/eco.tcl constraints/func.sdc $(FLOW_COMMON)
+$(FLOW_BUILD)/eco_shift/$(FLOW_TOP).odb: $(FLOW_BUILD)/route/$(FLOW_TOP).odb $(ECO_SPEF)/slow_1p08V_125C.spef \
+    flow/eco_shift.tcl flow/eco_procs.tcl constraints/shift.sdc $(FLOW_COMMON)
+	$(call openroad_stage,eco_shift,flow/eco_shift.tcl,,ECO_SPEF=$(ECO_SPEF))
+
+$(FLOW_BUILD)/eco/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco_shift/$(FLOW_TOP).odb $(ECO_SPEF)/slow_1p08V_125C.spef \
+    flow/eco.tcl flow/eco_procs.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,eco,flow/eco.tcl,$(ROUTE_THREADS),ECO_SPEF=$(ECO_SPEF))
 
 $(FLOW_BUILD)/final/$(FLOW_TOP).def: $(FLOW_BUILD)/final/$(FLOW_TOP).odb
-$(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_BUILD)/route/$(FLOW_TOP).odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
+$(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco/$(FLOW_TOP).odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,final,flow/final.tcl)
 
-# Hand-off views: netlist, abstract, constraints, and Liberty and SPEF per corner
-VIEWS := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(FLOW_BUILD)/views/$(FLOW_TOP).$(corner).lib)
-views: $(VIEWS) $(FLOW_BUILD)/final/$(FLOW_TOP).gds
-$(FLOW_BUILD)/views/$(FLOW_TOP).%.lib: export VIEW_CORNER = $(if $(findstring slow,$*),slow,fast)
-$(FLOW_BUILD)/views/$(FLOW_TOP).%.lib: $(FLOW_BUILD)/final/$(FLOW_TOP).odb flow/views.tcl $(FLOW_COMMON)
-	$(call openroad_stage,views_$*,flow/views.tcl)
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Liberty and SPEF per corner, netlist and abstract LEF, SDC per mode, and a
+# link to the GDS. Every OpenROAD session writes one corner or one mode.
+VIEWS_DIR    := $(FLOW_BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES   := func shift mbist
+VIEWS        := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(FLOW_TOP).$(corner).lib) \
+                $(VIEWS_DIR)/$(FLOW_TOP).v $(VIEWS_DIR)/$(FLOW_TOP).lef \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(FLOW_TOP).$(mode).sdc) \
+                $(VIEWS_DIR)/$(FLOW_TOP).gds
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(FLOW_TOP).%.lib: $(FLOW_BUILD)/final/$(FLOW_TOP).odb flow/views.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,views_$*,flow/views.tcl,,VIEW=timing VIEW_CORNER=$(firstword $(subst _, ,$*)))
+
+$(VIEWS_DIR)/$(FLOW_TOP).lef: $(VIEWS_DIR)/$(FLOW_TOP).v
+$(VIEWS_DIR)/$(FLOW_TOP).v: $(FLOW_BUILD)/final/$(FLOW_TOP).odb flow/views.tcl $(FLOW_COMMON)
+	$(call openroad_stage,views_design,flow/views.tcl,,VIEW=design VIEW_CORNER=typ)
+
+$(VIEWS_DIR)/$(FLOW_TOP).%.sdc: $(FLOW_BUILD)/final/$(FLOW_TOP).odb flow/views.tcl constraints/%.sdc $(FLOW_COMMON)
+	$(call openroad_stage,views_$*,flow/views.tcl,,VIEW=constraints VIEW_CORNER=typ VIEW_MODE=$*)
+
+$(VIEWS_DIR)/$(FLOW_TOP).gds: $(FLOW_BUILD)/final/$(FLOW_TOP).gds
+	@mkdir -p $(@D)
+	ln -sfn ../final/$(FLOW_TOP).gds $@
 
 # Picture of the routed database for the run records
 layout-image: $(FLOW_BUILD)/final/$(FLOW_TOP).odb flow/image.py

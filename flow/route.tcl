@@ -37,5 +37,10 @@ for {set round 1} {$round <= 3} {incr round} {
   global_connect
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
 }
+
+# The last round's repair is checked too, which runs 19 and 20 left to
+# sign-off. Nets still over the ratio go to the ECO stage.
+set violations [check_antennas -report_file $reports/route_antennas_final.txt]
+puts "ROUTE antennas at the end: $violations nets over the ratio"
 global_connect
 write_db [stage_db route]

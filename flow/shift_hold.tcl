@@ -58,11 +58,12 @@ while {[scan_enable_hold] < 0.1 && $stage < 12} {
 }
 puts [format "Scan enable delay cells: %d, hold %.3f ns at the fast corner" $stage [scan_enable_hold]]
 detailed_placement
-# Hold is repaired to 0.2 ns. Run 20 repaired to 0.05 ns here and signed off
-# three shift paths from the tuner FIFO's event toggles into their
-# synchronizer at -0.102 ns, so the routed tree takes about 0.15 ns of it.
+# Hold is repaired to 0.1 ns. A margin of 0.2 ns put 10,208 scan paths
+# under it and stopped at the buffer limit (RSZ-0060, run 21), so what the
+# routed tree takes from the margin is left to the ECO stage, which repairs
+# shift hold on the sign-off extraction.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.2 -max_buffer_percent 5
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,0 +1,155 @@
+# ============================================================================
+# eco_procs.tcl
+# Procedures shared by the two ECO sessions
+# ============================================================================
+
+proc report_eco {label} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set tns [sta::total_negative_slack -max]
+  puts [format "ECO %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $setup $tns $hold]
+  report_checks -path_delay max -group_path_count 10 -digits 3 > $::reports/eco_setup_$label.txt
+  report_checks -path_delay min -group_path_count 10 -digits 3 > $::reports/eco_hold_$label.txt
+}
+
+# Pins, masters and places of a net, to find what the repair touched
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                    [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PORT [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc signatures {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set result [$net getName] [net_signature $net]
+    }
+  }
+  return $result
+}
+
+# Nets of two pins or more without wires, such as the pad nets of the ports
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return [lsort $names]
+}
+
+# Clock nets and the cells that drive them are held as they are. Run 15's
+# ECO left 396 nets open, most of them clock nets: the repair resized
+# registers, legalization moved them, and the clock nets on their pins lost
+# their wires, which the incremental route did not restore under the trunk
+# rule. The clock pins' cells cannot be held too, since hold buffers at
+# their data pins then fail (RSZ-3009, run 20), so restore_clock_sinks puts
+# back the master of every resized one.
+proc clock_objects {} {
+  set objects {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend objects $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend objects [$iterm getInst]
+      }
+    }
+  }
+  return [lsort -unique $objects]
+}
+
+proc restore_clock_sinks {old_masters} {
+  set restored 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {![dict exists $old_masters $name]} {
+        error "ECO added [$inst getName] on clock net [$net getName]"
+      }
+      if {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $old_masters $name]]
+        incr restored
+      }
+    }
+  }
+  puts "ECO clock sinks restored to their masters: $restored"
+}
+
+# Legalize new and resized cells around the others, which stay LOCKED
+proc legalize_changes {old_masters} {
+  set locked {}
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      incr changed
+    }
+  }
+  puts "ECO: $changed new or resized cells"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc masters {} {
+  set result [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set result [$inst getName] [[$inst getMaster] getName]
+  }
+  return $result
+}
+
+# Wires of every net whose pins changed or moved are removed. A clock net
+# among them stops the stage.
+proc destroy_changed_wires {old_signatures} {
+  set count 0
+  set clock_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $old_signatures $name] && [dict get $old_signatures $name] eq [net_signature $net]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $name
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  if {[llength $clock_nets] > 0} {
+    error "ECO changed [llength $clock_nets] clock nets: [lrange $clock_nets 0 9]"
+  }
+  puts "ECO: $count nets to reroute"
+}
