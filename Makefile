@@ -8,8 +8,8 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/ratingen.toml
 
-.PHONY: all cases bench ci early own-checks check-mbist-fault check-xprop check-scan-shift check-mac-csa \
-        check-mac-csa-selftest signoff clean
+.PHONY: all cases bench ci early own-checks check-mbist-fault check-mbist-netlist check-mbist-netlist-selftest \
+        check-xprop check-scan-shift check-mac-csa check-mac-csa-selftest signoff clean
 
 all: place
 
@@ -27,6 +27,15 @@ bench:
 
 check-mbist-fault:
 	scripts/check_mbist_fault.sh
+
+# March C- of all eleven macros on the final netlist through the TAP, clean
+# and with one stuck bit in FFT2. It runs for a long time, so it is in
+# neither ci nor own-checks.
+check-mbist-netlist:
+	scripts/check_mbist_netlist.sh $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+
+check-mbist-netlist-selftest:
+	scripts/check_mbist_netlist.sh --selftest $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 
 check-xprop:
 	scripts/check_xprop.sh
