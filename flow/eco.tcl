@@ -112,8 +112,16 @@ foreach object $frozen {
 }
 puts "ECO clock nets and cells held: [llength $frozen]"
 
+# Electrical repair holds the limits that sign-off judges, the Liberty limits
+# with the SRAM inputs' 0.595 ns among them, and not the flow's own 0.5 ns
+# rule. With that rule, the ECO of run 20 changed 479 nets and left the
+# router 8,344 violations after its first pass.
+routing_capacity
 global_route -start_incremental
-repair_electrical -slew_margin 10 -cap_margin 10
+check_corners repair
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.05 -max_buffer_percent 2 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
@@ -127,23 +135,28 @@ legalize_changes $old_masters
 # ----------------------------------------------------------------------------
 # Reroute
 # ----------------------------------------------------------------------------
+# The router is held to two passes. Read afresh, run 20's routed database
+# gave it 2,656 spacing violations with nothing changed (2,401 on Metal2),
+# where the route stage had ended with none and sign-off's routing check
+# found none. Thirty passes of the first ECO form chased them for over an
+# hour (3,217, then 2,724). The changed nets are routed in the first pass.
 destroy_changed_wires $old_signatures
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 1 -verbose 1
 write_db [stage_db eco_route]
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 # As in the route stage, and checked once more after the last repair
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   set violations [check_antennas -report_file $reports/eco_antennas_$round.txt]
   puts "ECO antenna round $round: $violations nets over the ratio"
   if {$violations == 0} {
     break
   }
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 1 -verbose 1
 }
 set violations [check_antennas -report_file $reports/eco_antennas_final.txt]
 puts "ECO antennas at the end: $violations nets over the ratio"

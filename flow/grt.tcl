@@ -11,17 +11,7 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal4
 
-# ----------------------------------------------------------------------------
-# Capacity
-# ----------------------------------------------------------------------------
-# Metal2 is held back most, since pin access and the followpin vias crowd it
-# and a crowded Metal2 slows detailed routing most. Metal2 and Metal4 also
-# carry every wire through the corridors between the macros, so they are held
-# back less than the stock figures for a design without macro walls.
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.40
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.10
+routing_capacity
 
 # The route of run 11 needed 39 of the 50 extra iterations to settle the
 # overflow at the band C corridor (1 h 40 min), so the route is saved before

@@ -65,6 +65,20 @@ proc check_corners {step} {
   }
 }
 
+# Global-route capacity. Metal2 is held back most, since pin access and the
+# followpin vias crowd it and a crowded Metal2 slows detailed routing most.
+# Metal2 and Metal4 also carry every wire through the corridors between the
+# macros, so they are held back less than the stock figures for a design
+# without macro walls. The ECO stage routes with the same figures, since
+# guides from other figures sent the detailed router of run 20's ECO round
+# wires that had not changed (3,217 violations after its first pass).
+proc routing_capacity {} {
+  set_global_routing_layer_adjustment Metal2 0.50
+  set_global_routing_layer_adjustment Metal3 0.40
+  set_global_routing_layer_adjustment Metal4 0.10
+  set_global_routing_layer_adjustment Metal5 0.10
+}
+
 # Database of a stage, build/flow/STAGE/TOP.odb
 proc stage_db {stage} {
   check_corners "writing the $stage database"

@@ -95,6 +95,14 @@ fourth_pass, run 19    sign-off, groups    -0.559   -8.87    -0.038   --        
 fourth_pass, run 20    clock tree          +0.051   0        --       --        --    52%                   3db303b
 fourth_pass, run 20    global route,       -0.469   -2.65    --       0         --    --                    3db303b
                        after repair
+fifth_pass, run 20     sign-off, groups    -0.574   -3.36    -0.102   0         0     52.63%, 67,836 cells  3db303b
+                       without DRC, LVS
+fifth_pass, run 21     clock tree          -0.017   -0.017   --       --        --    --                    57a738c
+                                                                                                            with
+                                                                                                            changes
+fifth_pass, run 21     global route,       -0.324   -0.588   --       0         --    53%                   57a738c
+                       after repair                                                                         with
+                                                                                                            changes
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
