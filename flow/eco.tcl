@@ -139,7 +139,9 @@ legalize_changes $old_masters
 # gave it 2,656 spacing violations with nothing changed (2,401 on Metal2),
 # where the route stage had ended with none and sign-off's routing check
 # found none. Thirty passes of the first ECO form chased them for over an
-# hour (3,217, then 2,724). The changed nets are routed in the first pass.
+# hour (3,217, then 2,724). After two passes sign-off found 635 markers,
+# 571 of them neighbours of clock nets at less than the trunk rule's
+# spacing, so this reroute is not yet fit for the chain to GDS.
 destroy_changed_wires $old_signatures
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 1 -verbose 1

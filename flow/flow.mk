@@ -78,7 +78,10 @@ $(FLOW_BUILD)/route/$(FLOW_TOP).odb: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb flow/rout
 
 # The ECO times the routed database with the sign-off extraction, which the
 # command writes for a database that it finds as final/TOP.odb in its flow
-# folder. The final stage reads the ECO's database.
+# folder. Its result on run 20 held hold, slew and antennas but broke the
+# clock nets' double spacing in its reroute (571 of 635 routing violations at
+# sign-off), so the final stage still reads the routed database and the ECO
+# is a target of its own until that is mended.
 ECO_SPEF := $(FLOW_BUILD)/eco_parasitics/parasitics
 $(ECO_SPEF)/slow_1p08V_125C.spef: $(FLOW_BUILD)/route/$(FLOW_TOP).odb
 	@mkdir -p $(FLOW_BUILD)/eco_source/final $(FLOW_BUILD)/eco_source/synth
@@ -96,7 +99,7 @@ $(FLOW_BUILD)/eco/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco_shift/$(FLOW_TOP).odb $(ECO
 	$(call openroad_stage,eco,flow/eco.tcl,$(ROUTE_THREADS),ECO_SPEF=$(ECO_SPEF))
 
 $(FLOW_BUILD)/final/$(FLOW_TOP).def: $(FLOW_BUILD)/final/$(FLOW_TOP).odb
-$(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco/$(FLOW_TOP).odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
+$(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_BUILD)/route/$(FLOW_TOP).odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,final,flow/final.tcl)
 
 # ----------------------------------------------------------------------------

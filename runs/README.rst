@@ -103,6 +103,11 @@ fifth_pass, run 21     clock tree          -0.017   -0.017   --       --        
 fifth_pass, run 21     global route,       -0.324   -0.588   --       0         --    53%                   57a738c
                        after repair                                                                         with
                                                                                                             changes
+fifth_pass, run 20     ECO stage,          -0.573   -3.39    +0.052   --        635   --                    aa6435a
+with the ECO           sign-off groups                                                                      scripts
+fifth_pass, run 21     detailed route      --       --       --       --        0     --                    57a738c
+                       before antennas                                                                      with
+                                                                                                            changes
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -113,4 +118,6 @@ placement stage only. Run 8 rebuilt the flow from synthesis after the MBIST hold
 netlist passes the shift simulation of the scan shift record. Run 12 reused the tree database of run 11. Runs 17 and 18 ran on a machine that was replaced before their logs were kept, and run 19 was the first on the
 replaced one, whose OpenROAD lost the slow corner in two of its stages (``fourth_pass.rst``, section 8). The layout
 picture ``layout.png`` shows run 19's final database: pads in grey, macros in blue, standard cells in red and the
-TopMetal straps in yellow.
+TopMetal straps in yellow. For run 20 with the ECO the DRC column gives the sign-off routing check's markers, of
+which 58 are shorts. The EM and IR record of run 20 is ``emir_run20.rst``, and the netlist MBIST simulation of run 20
+is ``mbist_netlist.rst``.

@@ -159,3 +159,77 @@ host_data[0] to [2]) are those ports' centres, which the pinout of run 20 gives 
 therefore the bond connections of the 30 signal pads, which the kit's pad cells draw on TopMetal2. The own check
 ``scripts/check_floorplan.py --final`` finds every routed signal and clock wire of run 20 on Metal1 to Metal5 and their
 vias (0 findings), so the row stays a tool row.
+
+8. Run 20 with the ECO stage
+----------------------------
+
+The ECO stage was run on run 20's routed database (commit aa6435a for its scripts), and the final, GDS and view stages
+and the sign-off groups were run again on its result. DRC and LVS were started and stopped once the routing check had
+failed. The table compares the two sign-offs.
+
+==================================  =============================  =============================
+Item                                Run 20                         Run 20 with the ECO
+==================================  =============================  =============================
+Setup, func and mbist, slow         -0.574 ns (12 endpoints)       -0.573 ns (13 endpoints)
+Hold, shift, slow / typ / fast      -0.102 / -0.068 / -0.064 ns    +0.143 / +0.089 / +0.052 ns
+Hold, func and mbist, fast          +0.041 ns                      +0.052 ns
+SRAM input slew                     1 pin, 0.623 ns                3 pins, up to 2.22 ns
+Antennas                            5 nets                         none
+Routing rules, shorts               none                           635 rule markers, 58 shorts
+Power at the peak workload          101.81 mW                      101.74 mW
+==================================  =============================  =============================
+
+The ECO's own figures were setup -0.574 ns before and -0.188 ns after its repair, hold +0.055 ns after the shift
+session (3 hold buffers) and 63 nets to reroute. Three of its results hold at sign-off: the shift-mode hold is met in
+every corner, no net breaks an antenna ratio (two gates upsized from buf_2 to buf_8 and one diode round), and no clock
+net was rerouted or left open. Three do not:
+
+- Routing. 571 of the 635 markers of the sign-off routing check pair a clock net with a neighbour at the spacing of the
+  plain rule, where the clock nets carry the double-spacing trunk rule (``Metal Spacing/Metal2: VSS and
+  clknet_4_4__leaf_core_clk_gate_tap_c1_clock at 655.947 1844.640 um``). The router read afresh moves neighbours of the
+  clock nets without the trunk rule's spacing, which is also what its 2,656 markers on the unchanged database were.
+  Held to two passes, it left them. This is the fault that run 15 saw as open clock nets.
+- Slew. The electrical repair split the fanout of net6433 (one of the antenna nets) with a buf_1 that drives loads
+  900 um apart. Its new net had no extracted parasitics in the session, so the repair did not see the 311 fF that
+  sign-off finds, nor the 2.22 ns that reaches EQ0's and EQ2's A_BIST_DIN[24].
+- Setup. The repair's gain rested on the same missing parasitics of changed nets. Sign-off reads -0.573 ns. The cause
+  of these paths is removed in the RTL of run 21 (section 2), which this database predates.
+
+The rtl check failed on this run (51 registers of eq differ), since run 20 was synthesized before the equalizer change
+of commit 57a738c and the check compares the netlist with the current RTL. The final stage reads the routed database
+again, and the ECO is a target of its own (``make eco``) until its reroute keeps the trunk rule and a second round
+times the changed nets on their own extraction.
+
+9. Run 21
+---------
+
+Run 21 started from synthesis at commit 57a738c, with the equalizer change and every flow change since run 19 (macro
+input buffers at the pin edge, shift hold margin 0.1 ns, clock fanout split, empty-tap removal, both-corner guard).
+
+=====================  ==========================================================================================
+Stage                  Result
+=====================  ==========================================================================================
+Floorplan              die 3,023 um square (9,138,529 um2, within the 9,139,000 um2 goal), 10,379 flip-flops
+Placement              1,164 macro input buffers, 339 macro output buffers, worst setup +0.023 ns
+Clock tree             tap latencies 3.453 to 3.713 ns after balance, worst setup -0.017 ns
+Shift hold             0.1 ns margin, 471 buffers (the 0.2 ns trial stopped at RSZ-0060, section 3)
+Global route           0 overflow; worst setup -0.757 ns before repair and -0.324 ns after (23 endpoints, worst
+                       u_core.u_hrg.u_fir.g_lane[3].g_mac.u_mac.product_low[23]), no antenna violation
+Detailed route         0 violations after about 3 h on 8 threads (16:50 to 19:48), the last tiles on one thread
+Antenna rounds         round 1 found 24 nets; not finished when this record was written
+=====================  ==========================================================================================
+
+The worst paths at global route are no longer the equalizer's. The OFDM buffer's job registers into the equalizer's
+shifters, which were every failing endpoint of run 20's sign-off, do not appear among them. Run 21 was not routed to
+the end, streamed or signed off in this pass.
+
+10. Open items
+--------------
+
+- Run 21: the route stage's antenna rounds, the final and GDS stages and the whole sign-off, DRC and LVS included.
+- ECO stage: a reroute that keeps the clock nets' double spacing, and a second round that times the nets it changed on
+  their own extraction, before it returns to the chain.
+- The SRAM input slew is held by no stage on the routed wires. The placement stage's pin-edge buffers do not survive
+  the electrical repair (section 4).
+- The tap balance still undershoots the strip taps by 0.1 to 0.2 ns, and the lost slow corner of run 19 is not
+  explained.

@@ -9,11 +9,14 @@ channel state to the head unit's processor on a 4-bit output with a forwarded cl
 ![Routed layout](runs/layout.png)
 
 The picture shows run 19's final database (commit e62ed10): pads in grey, macros in blue, standard cells in red,
-TopMetal straps in yellow. The design is **not signed off**. Run 19 was routed without violation, streamed with the
-seal ring and fill, and signed off in groups of checks in every mode (`runs/fourth_pass.rst`). Its clock and
-global-route stages lost the slow corner in the timer and repaired setup at the fast corner only, so its setup figure
-is not the flow's. Its misses stand in `signoff/pending`. Run 20, from the same placement with both corners held, was
-routed and streamed to GDS, and its sign-off has not been run. RTL freeze was declared at commit 06872dd.
+TopMetal straps in yellow. The design is **not signed off**. The latest sign-off of a database that the chain to GDS
+builds is that of run 20 (commit 3db303b, `runs/fifth_pass.rst`, section 1), in groups of checks without DRC and
+LVS. Its misses stand in `signoff/pending`. They are 12 setup endpoints from the OFDM buffer's job registers into the
+equalizer, which the RTL now registers at the equalizer (commit 57a738c), three shift-mode hold paths, one SRAM input
+slew and five antenna nets. The ECO stage met the hold and antenna misses on run 20 but broke the clock nets' spacing
+in its reroute, so it stays outside the chain (section 8). Run 21, from synthesis with every change, was routed with
+no violation and had not finished its antenna rounds at the end of this pass (section 9). RTL freeze was declared at
+commit 06872dd, and the equalizer change after it cites run 20's setup report.
 
 ## Targets and measured results
 
@@ -22,30 +25,32 @@ that the run started from. Run records are in `runs/`.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | met at sign-off | missed: -0.559 ns in func and mbist at the slow corner (36 endpoints, OFDM buffer job control into the equalizer's work registers), with setup repaired at the fast corner only; shift +0.304 ns | e62ed10, run 19 sign-off (`runs/fourth_pass.rst`, section 9) |
-| Core clock, setup after the tree, both corners held | met before routing | +0.051 ns at placement parasitics after the clock stage; -0.469 ns on global-route parasitics after repair (41 endpoints) | 3db303b, run 20 |
-| Hold, every mode and corner | met at sign-off | missed in shift only: -0.038 ns at the fast corner (6 endpoints, tuner FIFO write pointer into its synchronizer); func +0.057 ns and mbist +0.080 ns at the fast corner | e62ed10, run 19 sign-off |
-| Instances | about 32,000 | 47,421 cells synthesized, 67,181 placed in the routed database (missed, see the synthesis count record) | e62ed10, run 19 sign-off (`size`, `placement`) |
-| Utilization | 53% | 52.35% on the routed database (`scripts/check_floorplan.py --final`) | e62ed10, run 19 final |
-| Die | about core + 680 um | 3,023 um square (die_area_um2 9,138,529), core 2,342 by 2,340 um | e62ed10, run 19 sign-off (`placement`) |
-| Global route | no overflow | 0 | e62ed10 run 19; 3db303b run 20 |
-| Detailed route | no violation | 0 after three antenna rounds (1 h 45 min on 8 threads); the sign-off routing check finds no rule violation, open or short | e62ed10, run 19 |
-| Antennas | none | missed by one Metal2 net (ratio 250.5 against 200) that the route stage's own check passed | e62ed10, run 19 sign-off (`antenna`) |
-| Slew at the SRAM inputs | the macros' 0.595 ns | missed: 21 pins, worst FFT3 A_BIST_DIN[34] at 1.025 ns | e62ed10, run 19 sign-off (`electrical`) |
-| Clock slew and port skew | 150 ps at typical; port registers near their mean | met in every mode | e62ed10, run 19 sign-off (`clocks`) |
+| Core clock, setup, every mode and corner | met at sign-off | missed: -0.574 ns in func and mbist at the slow corner (12 endpoints, OFDM buffer job registers into the equalizer's shifters); shift +1.076 ns | 3db303b, run 20 sign-off (`runs/fifth_pass.rst`, section 1) |
+| Core clock, setup at global route, RTL change in | met before routing | -0.324 ns after repair (23 endpoints, envelope FIR MAC lane 3), 0 overflow; the equalizer paths are gone | 57a738c, run 21 global route (section 9) |
+| Hold, every mode and corner | met at sign-off | missed in shift only: -0.102 ns at the slow corner (3 endpoints, tuner FIFO event toggles into their synchronizer); func +0.041 ns and mbist +0.049 ns at the fast corner. The ECO stage met shift hold on run 20 (+0.052 ns at worst), outside the chain | 3db303b, run 20 sign-off; aa6435a, run 20 with the ECO (section 8) |
+| Instances | about 32,000 | 47,421 cells synthesized, 67,836 placed in the routed database (missed, see the synthesis count record) | 3db303b, run 20 sign-off (`size`, `placement`) |
+| Utilization | 53% | 52.63% on the routed database (`scripts/check_floorplan.py --final`) | 3db303b, run 20 final |
+| Die | at most 9,139,000 um2 (the locked outline) | 3,023 um square (die_area_um2 9,138,529), core 2,342 by 2,340 um; the goals check passes | 3db303b, run 20 sign-off (`placement`, `goals`) |
+| Global route | no overflow | 0 | 3db303b run 20; 57a738c run 21 |
+| Detailed route | no violation | 0; the sign-off routing check finds no rule violation, open or short on run 20. Run 21: 0 after its main route (about 3 h on 8 threads) | 3db303b, run 20; 57a738c, run 21 |
+| Antennas | none | missed by 5 Metal2 nets (worst ratio 290.15 against 200), left by the route stage's last round; none after the ECO stage, outside the chain | 3db303b, run 20 sign-off; aa6435a, run 20 with the ECO |
+| Slew at the SRAM inputs | the macros' 0.595 ns | missed: 1 pin, FFT2 A_MEN at 0.623 ns | 3db303b, run 20 sign-off (`electrical`) |
+| Clock slew and port skew | 150 ps at typical; port registers near their mean | met in every mode | 3db303b, run 20 sign-off (`clocks`) |
 | Dropped frames, peak workload | 0 | 0 (`bench_dropped_frames`) | fed95e5, `signoff --only lock,design,bench,coverage,mutants` |
 | Core cycles per station-sample, tuner 4% fast | at most 20 | 19.231 (`bench_station_sample_cycles`) | fed95e5, same run |
 | Mutants | 26 of 30, 14 of 20 | 86.7% and 95.0% (26 of 30, 19 of 20) | fed95e5, same run |
 | Coverage | 90% lines and branches | 98.9% lines, 97.4% branches | fed95e5, same run |
-| Scan shift through both chains | every bit through both chains | pass on run 19's final netlist, 64 bits each through 5,108 and 5,107 flip-flops | e62ed10, `scripts/check_scan_shift.sh` on run 19 |
-| Bench on the netlists | every run passes | `gatesim` passes on run 19's synthesized and final netlists (the MBIST run on all 11 macros included) | e62ed10, run 19 sign-off |
-| Power at the peak workload | reported | 101.77 mW (clock 42.3 mW) | e62ed10, run 19 sign-off (`power`) |
-| Static IR drop per rail | 1.6% at the workload's power | 0.962% (11.55 mV) | e62ed10, run 19 sign-off (`ir`) |
-| Supply current density | 0.28 of the LEF DC limit | 0.661 of the allowed figure at worst (a Metal1 rail) | e62ed10, run 19, `scripts/check_current_density.py` |
-| Tuner clock insertion | under 3.5 ns | 2.370 ns (placement parasitics on the final database, an estimate) | e62ed10, run 19, `scripts/check_tnr_insertion.tcl` |
-| Double-width trunks | every trunk of core_clk and tnr_clk | 852 core_clk and 236 tnr_clk trunk nets on the rule; missed by one trunk net without wire, the tap of a strip slab that holds no register, no longer built since 3db303b | e62ed10, run 19, `scripts/check_clock_trunks.tcl` |
-| DRC | clean | clean: the kit's deck finds no marker outside the kit's own cells (44 min 35 s); its extra rules are not run at this size | e62ed10, run 19 GDS, `signoff --only drc` |
-| LVS | clean | pass, 23 of 23 items (40 min 23 s) | e62ed10, run 19 GDS, `signoff --only lvs` |
+| Scan shift through both chains | every bit through both chains | pass on run 20's final netlist, 64 bits each through 5,108 and 5,107 flip-flops | 3db303b, `scripts/check_scan_shift.sh` on run 20 |
+| Bench on the netlists | every run passes | `gatesim` passes on run 20's synthesized and final netlists (20 of 20); the full March C- on all 11 macros of the final netlist through the TAP passes, and a stuck bit in FFT2 is logged with its macro, address, operation and syndrome (`make check-mbist-netlist`, 6,562 s, `runs/mbist_netlist.rst`) | 3db303b, run 20 |
+| Power at the peak workload | reported | 101.81 mW (clock network 42.15 mW) | 3db303b, run 20 sign-off (`power`, `runs/emir_run20.rst`) |
+| Static IR drop per rail | 2% per rail at 1.25 times the workload's power | VDD 0.966%, VSS 0.855% at the workload's power; 1.208% and 1.068% scaled to 1.25 times (`runs/emir_run20.rst`) | 3db303b, run 20 sign-off (`ir`) |
+| Supply current density | 0.28 of the LEF DC limit at the workload's current | 0.583 of the allowed figure at worst (a Metal1 rail); worst pad connection 0.581 | 3db303b, run 20, `scripts/check_current_density.py` |
+| Tuner clock insertion | under 3.5 ns | 2.119 ns on the sign-off extraction of the routed database | 3db303b, run 20, `scripts/check_tnr_insertion.tcl` |
+| Double-width trunks | every trunk of core_clk and tnr_clk | 867 core_clk and 235 tnr_clk trunk nets on the rule, none unrouted | 3db303b, run 20, `scripts/check_clock_trunks.tcl` |
+| DRC | clean | clean on run 19: the kit's deck finds no marker outside the kit's own cells (44 min 35 s); its extra rules are not run at this size. Not run on run 20 | e62ed10, run 19 GDS, `signoff --only drc` |
+| LVS | clean | pass on run 19, 23 of 23 items (40 min 23 s). Not run on run 20 | e62ed10, run 19 GDS, `signoff --only lvs` |
+| Pinout | all 52 pads as planned | generated from the final database and held to the pad plan, 52 of 52 (`make pinout`, `doc/pinout.rst`) | 3db303b, run 20 |
+| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode | built and read back in OpenSTA, OpenROAD and KLayout (`make views`, `make check-views`, `doc/views.rst`) | 3db303b, run 20 |
 
 ## Building and testing
 
@@ -55,8 +60,7 @@ database in every mode, the floorplan check, the MBIST fault-injection check, th
 shift simulation through both scan chains, and the proof and bench of the MAC lane's accumulation with its self-test
 (`make check-mac-csa`). It took 15 min 28 s on a clean clone at commit a93901f, beside two flow runs on the same machine. `make place` runs the flow through
 detailed placement. `make signoff` rebuilds to GDS and runs every check of the sign-off command and the own checks of the finished
-layout. `make eco` runs the ECO stage on the routed database with the sign-off command's own extraction; it is not yet
-part of the chain to GDS, since its route left clock nets open in run 15.
+layout. `make eco` runs the ECO stage on the routed database with the sign-off command's own extraction, a shift-mode hold session and a functional session. It is not part of the chain to GDS, since its reroute of run 20 broke the clock nets' double spacing (`runs/fifth_pass.rst`, section 8).
 
 The project needs these installed tools: `signoff` (the project's sign-off command, whose verdict SIGNOFF PASS is
 the only sign-off), Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3
@@ -64,27 +68,31 @@ with NumPy, and the IHP SG13G2 PDK with its SRAM and I/O libraries.
 
 ## Open items
 
-The latest sign-off was made on run 19 and is recorded in `runs/fourth_pass.rst`. Every check that it failed stands
-in `signoff/pending` with its figure, and each own check that missed stands there under a key of its own. The main
-open items are:
+The latest sign-off of a database that the chain builds was made on run 20 and is recorded in `runs/fifth_pass.rst`.
+Every check that it failed stands in `signoff/pending` with its figure. The main open items are:
 
-- Setup at sign-off on a run whose repairs see both corners. The OpenROAD of the replaced machine lost the slow corner
-  in run 19's clock and global-route stages (STA-0134), for a reason not found. Every repair and database write now
-  checks for both corners, and run 20 kept them.
-- Shift-mode hold on six paths from the tuner FIFO's write pointer into its core-side synchronizer (-0.038 ns).
-- SRAM input slew. The placement stage now buffers every macro input whose driver lies over 100 um away at the macro's
-  pin edge. That change has been run through the placement stage only.
-- One antenna net, and the ECO stage, whose route left clock nets open in run 15. It stays outside the chain to GDS.
+- Run 21, from synthesis with the equalizer change and every flow change, is routed with no violation but has not
+  finished its antenna rounds, final, GDS or sign-off stages. Its global route reads -0.324 ns after repair.
+- Setup at sign-off (run 20: -0.574 ns, 12 endpoints). The failing paths' cause is registered at the equalizer since
+  commit 57a738c, and run 21 has to show it at sign-off.
+- Shift-mode hold (run 20: -0.102 ns, 3 endpoints) and five antenna nets. The ECO stage met both on run 20.
+- The ECO stage. Its reroute moves the neighbours of clock nets to the plain spacing where the trunk rule asks for
+  double (571 of 635 routing markers), and its repair sees no parasitics on the nets it changes, which gave one SRAM
+  data input 2.22 ns of slew. It stays a target of its own until both are mended.
+- SRAM input slew (run 20: FFT2 A_MEN, 0.623 ns). The pin-edge buffers of the placement stage do not survive the
+  electrical repair.
 - The `routing` check's top_layer item counts the 30 signal pads' bond connections on TopMetal2, which the kit's pads
-  draw there. It was tried again on run 19 with the same result. The pending row gives the reason, and the core's
-  signal and clock routing is held to Metal2 to Metal5 by the flow's own checks.
-- `runs/signoff.csv` holds the bench figures only (the record check passes on them). The layout and timing figures are
-  recorded with the first run whose repairs see both corners.
+  draw there. It was tried again on run 20 with the same result, and the items are exactly the 30 signal ports' bond
+  pads (section 7). The core's signal and clock routing is held to Metal1 to Metal5 by the flow's own checks.
+- `runs/signoff.csv` holds the bench figures only. The layout and timing figures are recorded with the first run that
+  signs off.
+- DRC and LVS were last run on run 19 (clean, 23 of 23).
 - The mutant score by the design's own bench alone is 25 of 30, against 26 at a release. Four survivors change no
   output under inputs that the specification allows (`runs/third_pass.rst`, section 7).
+- Release 1.0 is not tagged, since the design is not signed off.
 
-The bench's regen run compares data packets of four stations only, and the full MBIST with all seven backgrounds is
-not run by the bench (the quick solid-background run covers all 11 macros).
+The bench's regen run compares data packets of four stations only. The full MBIST with all backgrounds runs on the
+final netlist in `make check-mbist-netlist`, outside CI, and the bench itself runs the quick solid-background test.
 
 ## Layout of the repository
 
