@@ -108,6 +108,9 @@ with the ECO           sign-off groups                                          
 fifth_pass, run 21     detailed route      --       --       --       --        0     --                    57a738c
                        before antennas                                                                      with
                                                                                                             changes
+fifth_pass, run 21     sign-off, timing    +0.069   0        +0.058   0         0     53%                   57a738c
+                       group only                                                                           with
+                                                                                                            changes
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures

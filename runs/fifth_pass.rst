@@ -216,17 +216,46 @@ Shift hold             0.1 ns margin, 471 buffers (the 0.2 ns trial stopped at R
 Global route           0 overflow; worst setup -0.757 ns before repair and -0.324 ns after (23 endpoints, worst
                        u_core.u_hrg.u_fir.g_lane[3].g_mac.u_mac.product_low[23]), no antenna violation
 Detailed route         0 violations after about 3 h on 8 threads (16:50 to 19:48), the last tiles on one thread
-Antenna rounds         round 1 found 24 nets; not finished when this record was written
+Antenna rounds         24, then 2 nets; the check after the last round leaves 1 (net1095, ratio 263.55); 0 violations
+Final                  written from the routed database at 20:47; not streamed to GDS
 =====================  ==========================================================================================
 
-The worst paths at global route are no longer the equalizer's. The OFDM buffer's job registers into the equalizer's
-shifters, which were every failing endpoint of run 20's sign-off, do not appear among them. Run 21 was not routed to
-the end, streamed or signed off in this pass.
+The timing group of the sign-off command was run on run 21's final database. The table gives its worst setup and
+hold slack of each mode and corner.
+
+==========  =====================  ==================  ==================
+Mode        Corner                 Setup (ns)          Hold (ns)
+==========  =====================  ==================  ==================
+func        slow, 1.08 V, 125 C    +0.069              +0.241
+func        typical                +3.132              +0.132
+func        fast, 1.32 V, -40 C    +4.009              +0.066
+shift       slow, 1.08 V, 125 C    +1.110              +0.241
+shift       typical                +4.058              +0.132
+shift       fast, 1.32 V, -40 C    +5.658              +0.058
+mbist       slow, 1.08 V, 125 C    +0.069              +0.241
+mbist       typical                +3.132              +0.132
+mbist       fast, 1.32 V, -40 C    +4.009              +0.066
+==========  =====================  ==================  ==================
+
+Setup and hold are met in every mode and corner, and the electrical check finds no SRAM input or other pin over its
+limit. The equalizer change removed every failing endpoint of run 20, and the 0.1 ns shift margin held the tuner
+FIFO's synchronizer paths. The clocks check failed on three items, which run 20 had passed:
+
+.. code-block:: text
+
+   fail port_skew/func/slow_1p08V_125C/core_clk: 0.67728 ns (at most 0.5), u_core.EQ2.dout[23]_reg/CLK at 2.017,
+        mean 2.694; 1 of 1 port registers over
+   fail slew/func/typ_1p20V_25C: 151.39 ps (at most 150), u_core.u_hrg.u_fir.fir_out[2]_reg/CLK; 1 of 10380 pins over
+   fail port_skew/shift/slow_1p08V_125C/scan_clk: 1.2865 ns (at most 1.2), u_core.u_host_tx.host_data_q[0]_reg/CLK
+        at 1.391, mean 2.677; 5 of 10219 port registers over
+
+The layout, power, logic, gatesim, DRC and LVS groups and the own checks were not run on run 21 in this pass.
 
 10. Open items
 --------------
 
-- Run 21: the route stage's antenna rounds, the final and GDS stages and the whole sign-off, DRC and LVS included.
+- Run 21: the GDS stage and every sign-off group but timing, DRC and LVS included, and the own checks. Its clock
+  port skew and one clock slew pin (section 9), and its one antenna net.
 - ECO stage: a reroute that keeps the clock nets' double spacing, and a second round that times the nets it changed on
   their own extraction, before it returns to the chain.
 - The SRAM input slew is held by no stage on the routed wires. The placement stage's pin-edge buffers do not survive

@@ -15,7 +15,9 @@ LVS. Its misses stand in `signoff/pending`. They are 12 setup endpoints from the
 equalizer, which the RTL now registers at the equalizer (commit 57a738c), three shift-mode hold paths, one SRAM input
 slew and five antenna nets. The ECO stage met the hold and antenna misses on run 20 but broke the clock nets' spacing
 in its reroute, so it stays outside the chain (section 8). Run 21, from synthesis with every change, was routed with
-no violation and had not finished its antenna rounds at the end of this pass (section 9). RTL freeze was declared at
+no violation, and the sign-off command's timing group on it meets setup and hold in every mode and corner (+0.069 ns
+at worst) with no SRAM slew miss. It misses clock port skew and one clock slew pin, and its other groups, GDS, DRC and
+LVS have not been run (section 9). RTL freeze was declared at
 commit 06872dd, and the equalizer change after it cites run 20's setup report.
 
 ## Targets and measured results
@@ -26,7 +28,10 @@ that the run started from. Run records are in `runs/`.
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
 | Core clock, setup, every mode and corner | met at sign-off | missed: -0.574 ns in func and mbist at the slow corner (12 endpoints, OFDM buffer job registers into the equalizer's shifters); shift +1.076 ns | 3db303b, run 20 sign-off (`runs/fifth_pass.rst`, section 1) |
-| Core clock, setup at global route, RTL change in | met before routing | -0.324 ns after repair (23 endpoints, envelope FIR MAC lane 3), 0 overflow; the equalizer paths are gone | 57a738c, run 21 global route (section 9) |
+| Core clock, setup, RTL change in | met at sign-off | met: +0.069 ns in func and mbist at the slow corner, shift +1.110 ns (timing group only; -0.324 ns at global route after repair) | 57a738c with changes, run 21 (section 9) |
+| Hold, RTL change in | met at sign-off | met in every mode and corner: shift +0.058 ns, func +0.066 ns at the fast corner (timing group only) | 57a738c with changes, run 21 |
+| Slew at the SRAM inputs, run 21 | the macros' 0.595 ns | met: no pin over its limit (timing group only) | 57a738c with changes, run 21 |
+| Clock port skew and slew, run 21 | port registers near their mean; 150 ps at typical | missed: core_clk port skew 0.677 ns (limit 0.5 ns, EQ2.dout[23]), scan_clk 1.287 ns (limit 1.2 ns), one clock pin at 151.39 ps | 57a738c with changes, run 21 |
 | Hold, every mode and corner | met at sign-off | missed in shift only: -0.102 ns at the slow corner (3 endpoints, tuner FIFO event toggles into their synchronizer); func +0.041 ns and mbist +0.049 ns at the fast corner. The ECO stage met shift hold on run 20 (+0.052 ns at worst), outside the chain | 3db303b, run 20 sign-off; aa6435a, run 20 with the ECO (section 8) |
 | Instances | about 32,000 | 47,421 cells synthesized, 67,836 placed in the routed database (missed, see the synthesis count record) | 3db303b, run 20 sign-off (`size`, `placement`) |
 | Utilization | 53% | 52.63% on the routed database (`scripts/check_floorplan.py --final`) | 3db303b, run 20 final |
@@ -68,19 +73,20 @@ with NumPy, and the IHP SG13G2 PDK with its SRAM and I/O libraries.
 
 ## Open items
 
-The latest sign-off of a database that the chain builds was made on run 20 and is recorded in `runs/fifth_pass.rst`.
-Every check that it failed stands in `signoff/pending` with its figure. The main open items are:
+The latest full sign-off in groups was made on run 20, and run 21 has had its timing group. Both are recorded in
+`runs/fifth_pass.rst`. Every check that still fails stands in `signoff/pending` with its figure. The main open items
+are:
 
-- Run 21, from synthesis with the equalizer change and every flow change, is routed with no violation but has not
-  finished its antenna rounds, final, GDS or sign-off stages. Its global route reads -0.324 ns after repair.
-- Setup at sign-off (run 20: -0.574 ns, 12 endpoints). The failing paths' cause is registered at the equalizer since
-  commit 57a738c, and run 21 has to show it at sign-off.
-- Shift-mode hold (run 20: -0.102 ns, 3 endpoints) and five antenna nets. The ECO stage met both on run 20.
+- Run 21 meets setup and hold in every mode and corner at sign-off timing. Its clock port skew (core_clk 0.677 ns,
+  scan_clk 1.287 ns) and one clock slew pin miss, one antenna net is left after its route stage, and its GDS, layout,
+  power, logic, gatesim, DRC and LVS groups and own checks have not been run.
+- Run 20's misses (setup, shift hold, SRAM slew, antennas) are met on run 21's timing or by the ECO stage, except
+  the antenna net of run 21, which its layout group has yet to judge.
 - The ECO stage. Its reroute moves the neighbours of clock nets to the plain spacing where the trunk rule asks for
   double (571 of 635 routing markers), and its repair sees no parasitics on the nets it changes, which gave one SRAM
   data input 2.22 ns of slew. It stays a target of its own until both are mended.
-- SRAM input slew (run 20: FFT2 A_MEN, 0.623 ns). The pin-edge buffers of the placement stage do not survive the
-  electrical repair.
+- SRAM input slew is met on run 21 (run 20: FFT2 A_MEN, 0.623 ns), but no stage holds it on the routed wires. The
+  pin-edge buffers of the placement stage do not survive the electrical repair.
 - The `routing` check's top_layer item counts the 30 signal pads' bond connections on TopMetal2, which the kit's pads
   draw there. It was tried again on run 20 with the same result, and the items are exactly the 30 signal ports' bond
   pads (section 7). The core's signal and clock routing is held to Metal1 to Metal5 by the flow's own checks.
