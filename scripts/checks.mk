@@ -9,7 +9,7 @@ CHECK_DIR     := build/checks
 CHECK_TCL     := openroad -no_init -no_splash -exit
 
 .PHONY: signoff-checks own-checks-selftest check-current-density check-tnr-insertion \
-        check-clock-trunks check-utilization check-scan-shift-final
+        check-clock-trunks check-utilization check-scan-shift-final check-chain-ends
 
 # One check: its log, then its report, or the log's tail when no report was written
 define own_check
@@ -36,7 +36,8 @@ endef
 # ----------------------------------------------------------------------------
 signoff-checks:
 	@status=0; \
-	for check in check-current-density check-tnr-insertion check-clock-trunks check-utilization check-scan-shift-final; do \
+	for check in check-current-density check-tnr-insertion check-clock-trunks check-utilization check-scan-shift-final \
+	    check-chain-ends; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -56,6 +57,11 @@ check-utilization:
 
 check-scan-shift-final:
 	scripts/check_scan_shift.sh $(CHECK_ODB) $(FLOW_BUILD)/reports/chains.txt
+
+# The chain ends that the clock tree stage moved to their taps, against the
+# sign-off configuration's clock offsets
+check-chain-ends:
+	$(call own_check,chain_ends,$(PYTHON) scripts/check_chain_ends.py $(FLOW_BUILD)/logs/cts.log $(CONFIG))
 
 # Pinout of the finished layout against the pad plan, rewriting its document
 # and picture only when they agree. PINOUT_RUN names the run in both.
@@ -115,6 +121,8 @@ own-checks-selftest:
 	  $(CHECK_TCL) scripts/check_clock_trunks.tcl,^selftest: caught)
 	$(call own_selftest,clock_trunks_macro,CHECK_ODB=$(CHECK_ODB) CHECK_SELFTEST=macro \
 	  $(CHECK_TCL) scripts/check_clock_trunks.tcl,^selftest: caught)
+	$(call own_selftest,chain_ends,$(PYTHON) scripts/check_chain_ends.py --selftest \
+	  $(FLOW_BUILD)/logs/cts.log $(CONFIG),^selftest: caught)
 	$(call own_selftest,utilization,$(PYTHON) scripts/check_floorplan.py --final --selftest $(CHECK_ODB),^selftest: utilization)
 	$(call own_selftest,pinout,$(PYTHON) scripts/pinout.py --selftest --odb $(CHECK_ODB) \
 	  --report $(CHECK_DIR)/pinout.txt,^selftest: caught)

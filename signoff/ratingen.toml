@@ -108,9 +108,10 @@ name   = ["u_core.u_jtag_tap.tdo_q_reg"]
 reason = "the TDO register takes TCK from the pad through an inverter of its own, ahead of the TCK tree, since it launches on the falling edge into an output pad that takes 5 ns to drive the board's 10 pF within the 10 ns that the port budget leaves"
 
 # The chain ends take core_clk from their region's tap. The flow picks them
-# by place, so the names follow the run.
+# by place, so the names follow the run: 'make check-chain-ends' compares
+# them with the clock tree stage's log.
 [[timing.offset]]
-name   = ["u_core.EQ2.dout[18]_reg", "u_core.EQ2.dout[20]_reg"]
+name   = ["u_core.EQ2.dout[18]_reg", "u_core.EQ2.dout[23]_reg"]
 reason = "the registers at the ends of the scan chains are timed to the scan_out pins within the core period outside the shift mode, and the output pad takes 4.5 to 5 ns into the board's 10 pF, so they are clocked from their region's tap, about 0.9 ns ahead of the register tree below it"
 
 # Chain outputs stay timed against core_clk outside the shift mode
