@@ -57,14 +57,15 @@ Core ring              20 um       4 um offset, two 6 um rings and 2 um between 
 Total per edge         340 um
 =====================  ==========  =============================================================
 
-The die side is the core side plus twice 340 um, rounded up to the micron, which gives 3,024 um for a square die
-(die area 9,144,576 um2).
+The die side is the core side plus twice 340 um, rounded up to the micron. The core side follows the synthesized
+cell area, so the die follows the netlist: runs 20 and 21 gave 3,023 um for a square die (die area 9,138,529 um2,
+within the goal of 9,139,000 um2); earlier netlists gave 3,024 um.
 
 2. Pad ring
 ===========
 
 Each edge holds 13 pads on equal slots between the 180 um corner cells. The slot pitch is
-(3,024 um - 2 x 320 um) / 13 = 183.4 um, and each pad is centred on its slot. I/O fillers close the gaps, so supply pads
+(3,023 um - 2 x 320 um) / 13 = 183.3 um, and each pad is centred on its slot. I/O fillers close the gaps, so supply pads
 never abut another pad. The output pads are sg13g2_IOPadOut30mA for the 10 pF board load and the inputs
 sg13g2_IOPadIn.
 

@@ -12,7 +12,7 @@ demodulator specification.
 1. Ports
 ========
 
-The chip has 25 signal pins. Every pin is listed below with its clock, the section that gives its timing, and its
+The chip has 30 signal pins on 18 rows below. Every pin is listed below with its clock, the section that gives its timing, and its
 state while the logic behind it is in reset. Inputs are sampled on the rising edge of their clock, and every output
 is launched from a register on the rising edge of its clock.
 

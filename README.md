@@ -55,7 +55,7 @@ that the run started from. Run records are in `runs/`.
 | DRC | clean | clean on run 19: the kit's deck finds no marker outside the kit's own cells (44 min 35 s); its extra rules are not run at this size. Not run on run 20 | e62ed10, run 19 GDS, `signoff --only drc` |
 | LVS | clean | pass on run 19, 23 of 23 items (40 min 23 s). Not run on run 20 | e62ed10, run 19 GDS, `signoff --only lvs` |
 | Pinout | all 52 pads as planned | generated from the final database and held to the pad plan, 52 of 52 (`make pinout`, `doc/pinout.rst`) | 3db303b, run 20 |
-| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode | built and read back in OpenSTA, OpenROAD and KLayout (`make views`, `make check-views`, `doc/views.rst`) | 3db303b, run 20 |
+| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode | built and read back in OpenSTA, OpenROAD and KLayout (`make views`, `make check-views`, integration notes section 9) | 3db303b, run 20 |
 
 ## Building and testing
 
