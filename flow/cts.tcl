@@ -78,7 +78,7 @@ puts "CTS tuner clock multiplexer at [$clock_mux getLocation], driver at [$inver
 # own, and a spine in the strip feeds them.
 set halo 40.0
 set core [$block getCoreArea]
-proc um {value} { return [expr {double($value) / $::micron}] }
+source [file dirname [info script]]/clock_procs.tcl
 
 set band_boxes {}
 foreach inst [$block getInsts] {
@@ -150,52 +150,6 @@ proc region_point {region} {
     return [list [expr {$x0 + 10.0}] $y]
   }
   return [list $::strip_x $y]
-}
-
-# Placement of a new cell on the nearest row to a point
-proc place_cell {inst x y} {
-  set dbu_x [expr {round($x * $::micron)}]
-  set dbu_y [expr {round($y * $::micron)}]
-  set best ""
-  foreach row [$::block getRows] {
-    set box [$row getBBox]
-    if {$dbu_x < [$box xMin] || $dbu_x >= [$box xMax]} continue
-    set distance [expr {abs([$box yMin] - $dbu_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $row
-      set best_distance $distance
-    }
-  }
-  if {$best ne ""} {
-    set box [$best getBBox]
-    set site_width [[$best getSite] getWidth]
-    set dbu_x [expr {[$box xMin] + ($dbu_x - [$box xMin]) / $site_width * $site_width}]
-    set dbu_y [$box yMin]
-    $inst setOrient [$best getOrient]
-  }
-  $inst setLocation $dbu_x $dbu_y
-  $inst setPlacementStatus PLACED
-}
-
-proc clock_buffer {name master input x y} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $::block ${name}_clock]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  place_cell $inst $x $y
-  return $output
-}
-
-# Clock pins of registers, clock gates and macros
-proc clock_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getSigType] ne "POWER" && [$iterm getSigType] ne "GROUND"} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
 }
 
 # ----------------------------------------------------------------------------
@@ -407,38 +361,6 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc tree_sinks {net} {
-  set sinks {}
-  foreach iterm [clock_loads $net] {
-    set master [[$iterm getInst] getMaster]
-    if {[string match *lgcp* [$master getName]]} continue
-    if {[$master isBlock] || [$master isSequential]} {
-      lappend sinks $iterm
-    } elseif {[regexp {_(buf|inv)_} [$master getName]]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend sinks {*}[tree_sinks [$output getNet]]
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
-proc pin_latency {pin} {
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  set latency 0.0
-  while {[$paths has_next]} {
-    set latency [expr {max($latency, [[$paths next] arrival])}]
-  }
-  $paths finish
-  return $latency
-}
-
-proc iterm_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
 proc tap_latencies {} {
   sta::worst_slack_cmd max
   set clock_pins [dict create]
@@ -465,6 +387,43 @@ proc tap_latencies {} {
     }
   }
   return $result
+}
+
+# ----------------------------------------------------------------------------
+# Far register clock pins
+# ----------------------------------------------------------------------------
+# The pocket between the ENV macro's top edge and the core's lies in no
+# channel, so its registers fall to the west strip's tree, whose leaf drove
+# u_core.u_hrg.u_fir.fir_out[2]_reg from 800 um away in run 21: 235 ps of
+# clock slew at the slow corner on placement parasitics here, and 151.39 ps
+# at typical on the routed wires, against sign-off's 150 ps. The next
+# register pins read 164 ps and less. A register whose clock pin reads more
+# than 180 ps gets a buffer of its own beside it. Macro clock pins keep their
+# leaves: their read paths bind, and run 21 met the limit on every one.
+set far_limit 0.18
+set far_pins {}
+sta::worst_slack_cmd max
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew > $far_limit} {
+    lappend far_pins $iterm
+    puts [format "CTS far clock pin %s at %.3f ns" [iterm_name $iterm] $slew]
+  }
+}
+set far_count 0
+foreach iterm $far_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set branch [clock_buffer clock_far_$far_count sg13g2_buf_4 [$iterm getNet] [um $x] [um $y]]
+  $iterm disconnect
+  $iterm connect $branch
+  incr far_count
+}
+puts "CTS far register clock pins on a buffer of their own: $far_count"
+if {$far_count > 0} {
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 set latencies [tap_latencies]

@@ -64,10 +64,10 @@ $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb: $(FLOW_BUILD)/pdn/$(FLOW_TOP).odb flow/gpl.tc
 $(FLOW_BUILD)/place/$(FLOW_TOP).odb: $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb flow/place.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,place,flow/place.tcl)
 
-$(FLOW_BUILD)/cts_tree/$(FLOW_TOP).odb: $(FLOW_BUILD)/place/$(FLOW_TOP).odb flow/cts.tcl constraints/func.sdc $(FLOW_COMMON)
+$(FLOW_BUILD)/cts_tree/$(FLOW_TOP).odb: $(FLOW_BUILD)/place/$(FLOW_TOP).odb flow/cts.tcl flow/clock_procs.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,cts,flow/cts.tcl)
 
-$(FLOW_BUILD)/cts/$(FLOW_TOP).odb: $(FLOW_BUILD)/cts_tree/$(FLOW_TOP).odb flow/shift_hold.tcl constraints/shift.sdc $(FLOW_COMMON)
+$(FLOW_BUILD)/cts/$(FLOW_TOP).odb: $(FLOW_BUILD)/cts_tree/$(FLOW_TOP).odb flow/shift_hold.tcl flow/clock_procs.tcl constraints/shift.sdc $(FLOW_COMMON)
 	$(call openroad_stage,shift_hold,flow/shift_hold.tcl)
 
 $(FLOW_BUILD)/grt/$(FLOW_TOP).odb: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb flow/grt.tcl constraints/func.sdc $(FLOW_COMMON)
@@ -78,10 +78,10 @@ $(FLOW_BUILD)/route/$(FLOW_TOP).odb: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb flow/rout
 
 # The ECO times the routed database with the sign-off extraction, which the
 # command writes for a database that it finds as final/TOP.odb in its flow
-# folder. Its result on run 20 held hold, slew and antennas but broke the
-# clock nets' double spacing in its reroute (571 of 635 routing violations at
-# sign-off), so the final stage still reads the routed database and the ECO
-# is a target of its own until that is mended.
+# folder. It changes the database only where that extraction shows a miss;
+# with none, the routed database passes through it unchanged. Its reroute
+# broke the clock nets' double spacing on run 20 (571 of 635 routing
+# violations at sign-off), which stays open.
 ECO_SPEF := $(FLOW_BUILD)/eco_parasitics/parasitics
 $(ECO_SPEF)/slow_1p08V_125C.spef: $(FLOW_BUILD)/route/$(FLOW_TOP).odb
 	@mkdir -p $(FLOW_BUILD)/eco_source/final $(FLOW_BUILD)/eco_source/synth
@@ -99,7 +99,7 @@ $(FLOW_BUILD)/eco/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco_shift/$(FLOW_TOP).odb $(ECO
 	$(call openroad_stage,eco,flow/eco.tcl,$(ROUTE_THREADS),ECO_SPEF=$(ECO_SPEF))
 
 $(FLOW_BUILD)/final/$(FLOW_TOP).def: $(FLOW_BUILD)/final/$(FLOW_TOP).odb
-$(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_BUILD)/route/$(FLOW_TOP).odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
+$(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco/$(FLOW_TOP).odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,final,flow/final.tcl)
 
 # ----------------------------------------------------------------------------

@@ -24,8 +24,10 @@ write_db [stage_db route_drt]
 # Diodes added after detailed routing cost one more incremental pass each.
 # The fill cells leave no free site, so they come out for the diodes and go
 # back in after: in run 13 the diodes could not be legalized (DPL-0036) and
-# the stage ended without its database.
-for {set round 1} {$round <= 3} {incr round} {
+# the stage ended without its database. Run 21's three rounds took 24 nets
+# to 2 and then 1 (net1095 at a ratio of 263.55), so up to five are run; a
+# round with no net over the ratio ends the loop.
+for {set round 1} {$round <= 5} {incr round} {
   set violations [check_antennas -report_file $reports/route_antennas_$round.txt]
   puts "ROUTE antenna round $round: $violations nets over the ratio"
   if {$violations == 0} {

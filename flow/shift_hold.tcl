@@ -19,14 +19,98 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 3
 
 # ----------------------------------------------------------------------------
+# Scan leg of the host launch clock
+# ----------------------------------------------------------------------------
+# In the test modes the host data registers take scan_clk through the launch
+# clock multiplexer, whose scan input hangs on the spine, ahead of the region
+# taps and the trees below them. Sign-off holds the registers on port paths
+# within 3% of the scan period (1.2 ns) of their mean arrival; run 21's host
+# data registers came 1.29 ns early (u_core.u_host_tx.host_data_q[0]_reg at
+# 1.391 ns against a mean of 2.677 ns at the slow corner). A chain of buffers
+# ahead of the multiplexer's scan input brings their mean arrival to the mean
+# of every register on scan_clk. The functional and MBIST modes select the
+# other input, so they do not see the chain.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+source [file dirname [info script]]/clock_procs.tcl
+
+proc register_latencies {} {
+  sta::worst_slack_cmd max
+  set result [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set result [iterm_name $iterm] [pin_latency $pin]
+    }
+  }
+  return $result
+}
+
+proc launch_deficit {mux} {
+  set latencies [register_latencies]
+  set total 0.0
+  foreach latency [dict values $latencies] {
+    set total [expr {$total + $latency}]
+  }
+  set mean [expr {$total / [dict size $latencies]}]
+  set launch_total 0.0
+  set launch_count 0
+  foreach iterm [tree_sinks [[$mux findITerm X] getNet]] {
+    if {[dict exists $latencies [iterm_name $iterm]]} {
+      set launch_total [expr {$launch_total + [dict get $latencies [iterm_name $iterm]]}]
+      incr launch_count
+    }
+  }
+  if {$launch_count == 0} {
+    error "no register clock pin behind [$mux getName]"
+  }
+  set launch_mean [expr {$launch_total / $launch_count}]
+  puts [format "SHIFT launch registers %d, mean arrival %.3f ns against %.3f ns for all %d" \
+    $launch_count [expr {$launch_mean * 1e9}] [expr {$mean * 1e9}] [dict size $latencies]]
+  return [expr {$mean - $launch_mean}]
+}
+
+set launch_mux [$block findInst u_core.u_host_tx.u_launch_mux.u_cell]
+set launch_input [$launch_mux findITerm A1]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  error "the clock trunk rule is missing from the clock tree database"
+}
+# A buf_8 stage of the chain adds about 100 ps at the slow corner (16 stages
+# added 1.63 ns on run 21's tree)
+set stage_delay 100e-12
+set launch_stages 0
+lassign [$launch_mux getLocation] launch_x launch_y
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_box [$block getCoreArea]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set deficit [launch_deficit $launch_mux]
+  set count [expr {int(round($deficit / $stage_delay))}]
+  if {$count <= 0} break
+  # One buffer a row, stepping away from the multiplexer, as the tap chains do
+  set net [$launch_input getNet]
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    incr launch_stages
+    set buffer_x [expr {max([$core_box xMin] + 2 * $micron, $launch_x - (10 + 4 * $launch_stages) * $micron)}]
+    set buffer_y [expr {min([$core_box yMax] - 2 * $row_height, $launch_y + $launch_stages * $row_height)}]
+    set net [clock_buffer host_launch_scan_delay_$launch_stages sg13g2_buf_8 $net [um $buffer_x] [um $buffer_y]]
+    $net setNonDefaultRule $trunk_rule
+  }
+  $launch_input disconnect
+  $launch_input connect $net
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "SHIFT launch scan leg: %d delay buffers, %.3f ns short of the mean" $launch_stages \
+  [expr {[launch_deficit $launch_mux] * 1e9}]]
+
+# ----------------------------------------------------------------------------
 # Scan enable delay
 # ----------------------------------------------------------------------------
 # scan_en reaches every scan flip-flop through its buffer tree sooner than the
 # clock does through its own, and every pin would take a hold buffer of its
 # own. Delay cells at the pad delay the whole net instead, one at a time until
 # the fast corner clears with margin.
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set pad_pin [[$block findInst u_pad_scan_en] findITerm p2c]
 lassign [$pad_pin getAvgXY] found pin_x pin_y
