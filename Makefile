@@ -81,7 +81,7 @@ ci: bench flow-ci early
 # renews runs/signoff.csv after a change that moves the main figures.
 signoff: $(FLOW_BUILD)/final/$(FLOW_TOP).gds views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/ratingen $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) --out build/signoff/ratingen $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 

@@ -104,6 +104,39 @@ foreach name [antenna_gates $reports/eco_antennas_routed.txt] {
 puts "ECO antenna gates upsized: $upsized"
 
 # ----------------------------------------------------------------------------
+# Need of repair
+# ----------------------------------------------------------------------------
+# The stage changes the routed database only where the sign-off extraction
+# shows a miss: a shift hold repair in the session before, an antenna gate,
+# negative setup or hold slack, or a slew, capacitance or fanout limit. With
+# none, the database passes on unchanged and no net is rerouted, since the
+# reroute is what breaks the trunk rule's spacing (run 20's ECO).
+set channel [open $build_dir/eco_shift/changed.txt]
+set shift_changed [string trim [read $channel]]
+close $channel
+set misses [dict create \
+  shift_hold_repair $shift_changed \
+  antennas $violations \
+  antenna_gates $upsized \
+  setup [expr {[sta::worst_slack -max] < 0.0}] \
+  hold [expr {[sta::worst_slack -min] < 0.0}] \
+  slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count] \
+  fanout [sta::max_fanout_violation_count]]
+puts "ECO misses on the sign-off extraction: $misses"
+set repair 0
+dict for {kind count} $misses {
+  if {$count != 0} {
+    set repair 1
+  }
+}
+if {!$repair} {
+  puts "ECO nothing to repair: the routed database passes on unchanged"
+  write_db [stage_db eco]
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 set frozen [clock_objects]
@@ -141,7 +174,8 @@ legalize_changes $old_masters
 # found none. Thirty passes of the first ECO form chased them for over an
 # hour (3,217, then 2,724). After two passes sign-off found 635 markers,
 # 571 of them neighbours of clock nets at less than the trunk rule's
-# spacing, so this reroute is not yet fit for the chain to GDS.
+# spacing. That stays open: the stage reaches this reroute only when the
+# sign-off extraction shows a miss.
 destroy_changed_wires $old_signatures
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 1 -verbose 1

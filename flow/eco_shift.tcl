@@ -32,6 +32,20 @@ set channel [open $build_dir/eco_shift/unrouted.txt w]
 puts $channel [join [unrouted_nets] \n]
 close $channel
 
+# With shift hold met on the sign-off extraction, the routed database passes
+# on unchanged and the functional session knows that no net was unrouted.
+set shift_hold [sta::worst_slack -min]
+set channel [open $build_dir/eco_shift/changed.txt w]
+if {$shift_hold >= 0.0} {
+  puts $channel 0
+  close $channel
+  puts [format "ECO shift: hold %.3f ns met on the sign-off extraction, nothing to repair" $shift_hold]
+  write_db [stage_db eco_shift]
+  exit
+}
+puts $channel 1
+close $channel
+
 remove_fillers
 set old_masters [masters]
 set old_signatures [signatures]

@@ -5,7 +5,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_db [stage_db route]
+read_db [stage_db eco]
 design_settings
 
 # The repairs' don't-touch marks go, since global_connect passes over marked
