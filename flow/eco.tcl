@@ -107,10 +107,11 @@ puts "ECO antenna gates upsized: $upsized"
 # Need of repair
 # ----------------------------------------------------------------------------
 # The stage changes the routed database only where the sign-off extraction
-# shows a miss: a shift hold repair in the session before, an antenna gate,
-# negative setup or hold slack, or a slew, capacitance or fanout limit. With
-# none, the database passes on unchanged and no net is rerouted, since the
-# reroute is what breaks the trunk rule's spacing (run 20's ECO).
+# shows a miss: a shift hold repair in the session before, an antenna,
+# negative setup or hold slack, or a slew, capacitance or fanout limit as
+# sign-off counts them (electrical_misses). With none, the database passes on
+# unchanged and no net is rerouted, since the reroute is what breaks the
+# trunk rule's spacing (run 20's ECO).
 set channel [open $build_dir/eco_shift/changed.txt]
 set shift_changed [string trim [read $channel]]
 close $channel
@@ -120,9 +121,7 @@ set misses [dict create \
   antenna_gates $upsized \
   setup [expr {[sta::worst_slack -max] < 0.0}] \
   hold [expr {[sta::worst_slack -min] < 0.0}] \
-  slew [sta::max_slew_violation_count] \
-  capacitance [sta::max_capacitance_violation_count] \
-  fanout [sta::max_fanout_violation_count]]
+  electrical [electrical_misses $reports/eco_electrical.txt]]
 puts "ECO misses on the sign-off extraction: $misses"
 set repair 0
 dict for {kind count} $misses {

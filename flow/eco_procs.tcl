@@ -153,3 +153,57 @@ proc destroy_changed_wires {old_signatures} {
   }
   puts "ECO: $count nets to reroute"
 }
+
+# Electrical misses as sign-off counts them: pins over a slew or capacitance
+# limit of the Liberty or the SDC, and nets with more than eight loads. The
+# pads' outside pins are left out, since sign-off holds them to their tables'
+# range at the board's load, and antenna diodes are no load. The pins go to
+# the report; the count is returned. OpenSTA's own fanout count stopped this
+# OpenROAD with a segmentation fault (CheckFanouts), so fanout is counted on
+# the database.
+proc electrical_misses {report} {
+  set block [ord::get_db_block]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set misses {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set pin [lindex [split [string trim $line]] 0]
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isPad]} {
+      continue
+    }
+    if {$inst ne "NULL" && [string match bondpad* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend misses $pin
+  }
+  close $channel
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      lappend misses "[$net getName] ($loads loads)"
+    }
+  }
+  set channel [open $report a]
+  puts $channel "\nElectrical misses as counted for the ECO: [llength $misses]"
+  foreach miss $misses {
+    puts $channel "  $miss"
+  }
+  close $channel
+  return [llength $misses]
+}
