@@ -14,6 +14,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/eco_procs.tcl
+source [file dirname [info script]]/antenna_procs.tcl
 
 read_db [stage_db eco_shift]
 design_settings
@@ -46,62 +47,10 @@ set old_signatures [signatures]
 # ----------------------------------------------------------------------------
 # Antenna gates
 # ----------------------------------------------------------------------------
-# Run 20's route stage placed up to four diodes on each of five nets and left
-# them over the ratio (Metal2 at 256 to 290 against 200): the router joined
-# the diodes through Metal3, above the long Metal2 run that breaks the rule.
-# A larger gate on the violating pin raises the metal area it may carry, so
-# each such gate takes the largest drive of its family up to 8.
-proc antenna_gates {report} {
-  set gates {}
-  set pin ""
-  set channel [open $report]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*Pin:\s+(\S+)/\S+\s} $line -> inst]} {
-      set pin $inst
-    } elseif {[string match "Net:*" [string trim $line]]} {
-      set pin ""
-    } elseif {$pin ne "" && [string match "*VIOLATED*" $line]} {
-      lappend gates $pin
-    }
-  }
-  close $channel
-  return [lsort -unique $gates]
-}
-
+# Gates of the pins over the ratio take a larger drive (flow/antenna_procs.tcl)
 set violations [check_antennas -report_file $reports/eco_antennas_routed.txt]
 puts "ECO antennas on the routed database: $violations nets over the ratio"
-set upsized 0
-foreach name [antenna_gates $reports/eco_antennas_routed.txt] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![regexp {^(sg13g2_.+_)([0-9]+)$} [[$inst getMaster] getName] -> family drive]} {
-    continue
-  }
-  set on_clock 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set on_clock 1
-    }
-  }
-  if {$on_clock} {
-    continue
-  }
-  foreach size {8 4 2} {
-    set master [[ord::get_db] findMaster $family$size]
-    set usable [expr {$size > $drive && $master ne "NULL"}]
-    foreach pattern $dont_use_cells {
-      if {[string match $pattern $family$size]} {
-        set usable 0
-      }
-    }
-    if {$usable} {
-      puts "ECO antenna gate $name: [[$inst getMaster] getName] to $family$size"
-      $inst swapMaster $master
-      incr upsized
-      break
-    }
-  }
-}
-puts "ECO antenna gates upsized: $upsized"
+set upsized [upsize_antenna_gates $reports/eco_antennas_routed.txt ECO]
 
 # ----------------------------------------------------------------------------
 # Need of repair
@@ -148,14 +97,22 @@ puts "ECO clock nets and cells held: [llength $frozen]"
 # with the SRAM inputs' 0.595 ns among them, and not the flow's own 0.5 ns
 # rule. With that rule, the ECO of run 20 changed 479 nets and left the
 # router 8,344 violations after its first pass.
+# Each repair runs only for its own kind of miss, so that an antenna gate
+# alone changes only its own nets.
 routing_capacity
 global_route -start_incremental
 check_corners repair
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.05 -max_buffer_percent 2 -skip_gate_cloning
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+if {[dict get $misses electrical] > 0} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {[dict get $misses setup]} {
+  repair_timing -setup -setup_margin 0.05 -max_buffer_percent 2 -skip_gate_cloning
+}
+if {[dict get $misses hold]} {
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+}
 
 foreach object $frozen {
   $object setDoNotTouch 0

@@ -73,7 +73,7 @@ $(FLOW_BUILD)/cts/$(FLOW_TOP).odb: $(FLOW_BUILD)/cts_tree/$(FLOW_TOP).odb flow/s
 $(FLOW_BUILD)/grt/$(FLOW_TOP).odb: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb flow/grt.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,grt,flow/grt.tcl)
 
-$(FLOW_BUILD)/route/$(FLOW_TOP).odb: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb flow/route.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/route/$(FLOW_TOP).odb: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb flow/route.tcl flow/antenna_procs.tcl $(FLOW_COMMON)
 	$(call openroad_stage,route,flow/route.tcl,$(ROUTE_THREADS))
 
 # The ECO times the routed database with the sign-off extraction, which the
@@ -95,7 +95,7 @@ $(FLOW_BUILD)/eco_shift/$(FLOW_TOP).odb: $(FLOW_BUILD)/route/$(FLOW_TOP).odb $(E
 	$(call openroad_stage,eco_shift,flow/eco_shift.tcl,,ECO_SPEF=$(ECO_SPEF))
 
 $(FLOW_BUILD)/eco/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco_shift/$(FLOW_TOP).odb $(ECO_SPEF)/slow_1p08V_125C.spef \
-    flow/eco.tcl flow/eco_procs.tcl constraints/func.sdc $(FLOW_COMMON)
+    flow/eco.tcl flow/eco_procs.tcl flow/antenna_procs.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,eco,flow/eco.tcl,$(ROUTE_THREADS),ECO_SPEF=$(ECO_SPEF))
 
 $(FLOW_BUILD)/final/$(FLOW_TOP).def: $(FLOW_BUILD)/final/$(FLOW_TOP).odb
