@@ -163,7 +163,7 @@ proc destroy_changed_wires {old_signatures} {
 # the database.
 proc electrical_misses {report} {
   set block [ord::get_db_block]
-  report_check_types -max_slew -max_capacitance -violators > $report
+  report_check_types -max_slew -max_capacitance -violators -digits 4 > $report
   set misses {}
   set channel [open $report]
   while {[gets $channel line] >= 0} {
@@ -206,4 +206,114 @@ proc electrical_misses {report} {
   }
   close $channel
   return [llength $misses]
+}
+
+# Drivers of the pins over their slew limit take the next larger drive of
+# their family, up to 16, while the pin stays over. A larger driver changes
+# no net, so every net keeps the sign-off extraction and the new slew is
+# timed on it. Run 20's ECO split such a net by repair_design instead, and
+# the new net, without parasitics, left EQ0 A_BIST_DIN[24] at 2.22 ns.
+proc upsize_slew_drivers {report} {
+  set upsized 0
+  set limits [dict create]
+  set pins {}
+  set section ""
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[string trim $line] in {"max slew" "max capacitance"}} {
+      set section [string trim $line]
+    } elseif {$section eq "max slew" && [regexp {^(\S+/\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit]} {
+      dict set limits $pin $limit
+    } elseif {[regexp {^\s+(\S+/\S+)$} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  foreach pin_name $pins {
+    if {![dict exists $limits $pin_name]} {
+      continue
+    }
+    set limit [dict get $limits $pin_name]
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    while {[get_property $pin slew_max] > $limit - 0.02} {
+      if {![regexp {^(sg13g2_.+_)([0-9]+)$} [[$inst getMaster] getName] -> family drive]} {
+        break
+      }
+      set next ""
+      foreach size {2 4 8 16} {
+        if {$size > $drive && $next eq "" && [[ord::get_db] findMaster $family$size] ne "NULL"} {
+          set next $family$size
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      incr upsized
+      puts [format "ECO slew driver %s for %s: %s%d to %s, %.3f ns against %.3f ns" [$inst getName] $pin_name \
+        $family $drive $next [get_property $pin slew_max] $limit]
+    }
+  }
+  return $upsized
+}
+
+# Non-default rules are taken off every net for the reroute and given back
+# after it. Read afresh, the routed database shows the router 2,613 spacing
+# markers with nothing changed (run 21, rebuilt), 2,606 of them on the trunk
+# rule's nets and 2,021 of those within one net, where the route stage ended
+# with none and sign-off's checker of the technology rules finds none. With
+# the rule off, 677 markers remain, all within single trunk nets, and three
+# passes clear them. Run 20's ECO chased the markers with the rule on and
+# left 635 for sign-off.
+proc ndr_off {} {
+  set rules [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "ECO: non-default rule taken off [dict size $rules] nets for the reroute"
+  return $rules
+}
+
+proc ndr_on {rules} {
+  set block [ord::get_db_block]
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  puts "ECO: non-default rule given back to [dict size $rules] nets"
+}
+
+# Length and extent of the wires of every clock net, to count the clock nets
+# that the reroute touched
+proc clock_wires {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    set box [$wire getBBox]
+    if {$box eq "NULL" || $box eq ""} {
+      set extent {}
+    } else {
+      set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set result [$net getName] [list [$wire getLength] $extent]
+  }
+  return $result
 }
