@@ -298,8 +298,8 @@ proc ndr_on {rules} {
   puts "ECO: non-default rule given back to [dict size $rules] nets"
 }
 
-# Length and extent of the wires of every clock net, to count the clock nets
-# that the reroute touched
+# Wire length and entry count of every clock net, to count the clock nets
+# that the reroute touched (a change that kept both would go uncounted)
 proc clock_wires {} {
   set result [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -307,13 +307,7 @@ proc clock_wires {} {
       continue
     }
     set wire [$net getWire]
-    set box [$wire getBBox]
-    if {$box eq "NULL" || $box eq ""} {
-      set extent {}
-    } else {
-      set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    dict set result [$net getName] [list [$wire getLength] $extent]
+    dict set result [$net getName] [list [$wire length] [$wire count]]
   }
   return $result
 }
