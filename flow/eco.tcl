@@ -131,15 +131,16 @@ legalize_changes $old_masters
 # ----------------------------------------------------------------------------
 # Reroute
 # ----------------------------------------------------------------------------
-# The router runs with the non-default rules off (ndr_off in
-# flow/eco_procs.tcl gives the cause) until no marker is left, and the rules
-# are given back after it. The clock nets that it touched are counted.
+# The router runs with the trunk rule's spacing at the technology's
+# (trunk_spacing_off in flow/eco_procs.tcl gives the cause) until no marker is
+# left, and the spacing is given back after it. The clock nets that it
+# touched are counted.
 set clock_before [clock_wires]
 destroy_changed_wires $old_signatures
 global_route -end_incremental -allow_congestion
-set rules [ndr_off]
+set rules [trunk_spacing_off]
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
-ndr_on $rules
+trunk_spacing_on $rules
 set touched {}
 dict for {name wire} [clock_wires] {
   if {![dict exists $clock_before $name] || [dict get $clock_before $name] ne $wire} {
@@ -147,6 +148,9 @@ dict for {name wire} [clock_wires] {
   }
 }
 puts "ECO clock nets whose wires the reroute changed: [llength $touched] [lrange $touched 0 19]"
+set clock_after [clock_wires]
+puts "ECO trunk wire segments narrower than the rule: [narrow_trunk_segments $clock_before] before the reroute,\
+  [narrow_trunk_segments $clock_after] after it"
 write_db [stage_db eco_route]
 
 # ----------------------------------------------------------------------------
@@ -160,9 +164,9 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  set rules [ndr_off]
+  set rules [trunk_spacing_off]
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
-  ndr_on $rules
+  trunk_spacing_on $rules
 }
 set violations [check_antennas -report_file $reports/eco_antennas_final.txt]
 puts "ECO antennas at the end: $violations nets over the ratio"

@@ -269,45 +269,89 @@ proc upsize_slew_drivers {report} {
   return $upsized
 }
 
-# Non-default rules are taken off every net for the reroute and given back
-# after it. Read afresh, the routed database shows the router 2,613 spacing
-# markers with nothing changed (run 21, rebuilt), 2,606 of them on the trunk
-# rule's nets and 2,021 of those within one net, where the route stage ended
-# with none and sign-off's checker of the technology rules finds none. With
-# the rule off, 677 markers remain, all within single trunk nets, and three
-# passes clear them. Run 20's ECO chased the markers with the rule on and
-# left 635 for sign-off.
-proc ndr_off {} {
-  set rules [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      dict set rules [$net getName] $rule
-      $net setNonDefaultRule NULL
+# The trunk rule keeps its double width through the reroute, but its spacing
+# drops to the technology's for the reroute and comes back after it. Read
+# afresh, the routed database shows the router 2,613 spacing markers with
+# nothing changed (run 21, rebuilt), 2,606 of them on the trunk rule's nets
+# and 2,021 of those within one net, where the route stage ended with none and
+# sign-off's checker, which holds such nets to the technology's spacing, finds
+# none. Run 20's ECO chased them with the rule in force and left 635 markers
+# for sign-off. With the rule's spacing at the technology's, 688 markers
+# remain on run 22, all within single trunk nets. Taking the rule off the nets
+# instead lost the double width: the router rewrote 1,060 trunk nets at the
+# single width (run 22).
+proc trunk_spacing_off {} {
+  set saved {}
+  foreach rule [[ord::get_db_block] getNonDefaultRules] {
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL" || [$layer_rule getSpacing] <= [$layer getSpacing]} {
+        continue
+      }
+      lappend saved [list $layer_rule [$layer_rule getSpacing]]
+      $layer_rule setSpacing [$layer getSpacing]
     }
   }
-  puts "ECO: non-default rule taken off [dict size $rules] nets for the reroute"
-  return $rules
+  puts "ECO: non-default spacing at the technology's on [llength $saved] layers for the reroute"
+  return $saved
 }
 
-proc ndr_on {rules} {
-  set block [ord::get_db_block]
-  dict for {name rule} $rules {
-    [$block findNet $name] setNonDefaultRule $rule
+proc trunk_spacing_on {saved} {
+  foreach item $saved {
+    lassign $item layer_rule spacing
+    $layer_rule setSpacing $spacing
   }
-  puts "ECO: non-default rule given back to [dict size $rules] nets"
+  puts "ECO: non-default spacing given back on [llength $saved] layers"
 }
 
-# Wire length and entry count of every clock net, to count the clock nets
-# that the reroute touched (a change that kept both would go uncounted)
+# Wire shapes of every clock net, to count the clock nets that the reroute
+# touched, and the trunk nets' wire segments narrower than their rule
 proc clock_wires {} {
   set result [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
       continue
     }
-    set wire [$net getWire]
-    dict set result [$net getName] [list [$wire length] [$wire count]]
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set shapes {}
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set layer [$shape getTechLayer]
+        lappend shapes [list [expr {$layer eq "NULL" ? "via" : [$layer getName]}] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    dict set result [$net getName] [lsort $shapes]
   }
   return $result
+}
+
+# Wire segments of trunk-rule nets narrower than the rule's width
+proc narrow_trunk_segments {wires} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name shapes} $wires {
+    set rule [[$block findNet $name] getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      continue
+    }
+    foreach shape $shapes {
+      lassign $shape layer_name x0 y0 x1 y1
+      if {$layer_name eq "via"} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule [[[ord::get_db] getTech] findLayer $layer_name]]
+      if {$layer_rule ne "NULL" && min($x1 - $x0, $y1 - $y0) < [$layer_rule getWidth]} {
+        incr count
+      }
+    }
+  }
+  return $count
 }
