@@ -133,14 +133,17 @@ legalize_changes $old_masters
 # ----------------------------------------------------------------------------
 # The router runs with the trunk rule's spacing at the technology's
 # (trunk_spacing_off in flow/eco_procs.tcl gives the cause) until no marker is
-# left, and the spacing is given back after it. The clock nets that it
-# touched are counted.
+# left, and the spacing is given back after it. Every net that the ECO did not
+# change then gets its own wires back (backup_wires), and the clock nets that
+# the router had touched are counted.
 set clock_before [clock_wires]
 destroy_changed_wires $old_signatures
+set copies [backup_wires]
 global_route -end_incremental -allow_congestion
 set rules [trunk_spacing_off]
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
 trunk_spacing_on $rules
+restore_wires $copies
 set touched {}
 dict for {name wire} [clock_wires] {
   if {![dict exists $clock_before $name] || [dict get $clock_before $name] ne $wire} {
@@ -163,10 +166,13 @@ for {set round 1} {$round <= 2} {incr round} {
   if {$violations == 0} {
     break
   }
+  set round_signatures [signatures]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  set copies [backup_wires [changed_nets $round_signatures]]
   set rules [trunk_spacing_off]
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
   trunk_spacing_on $rules
+  restore_wires $copies
 }
 set violations [check_antennas -report_file $reports/eco_antennas_final.txt]
 puts "ECO antennas at the end: $violations nets over the ratio"

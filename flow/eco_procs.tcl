@@ -355,3 +355,59 @@ proc narrow_trunk_segments {wires} {
   }
   return $count
 }
+
+# Copies of the wires of every net that keeps its wires through the reroute.
+# Read afresh, the routed database shows the router markers on the trunk
+# rule's nets that neither the route stage nor sign-off's checker finds
+# (trunk_spacing_off), and the router rewrites the trunk nets while it clears
+# them: on run 22 it touched 1,051 clock nets and left 145 of them with open
+# or partial wires for sign-off's extraction. So every net that the ECO did
+# not change gets its own wires back after the reroute (restore_wires).
+proc backup_wires {{except {}}} {
+  set block [ord::get_db_block]
+  set copies [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [$net getName] in $except} {
+      continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set copies [$net getName] [list $copy [[$net getWire] length] [[$net getWire] count]]
+  }
+  puts "ECO: wires of [dict size $copies] nets kept aside"
+  return $copies
+}
+
+proc restore_wires {copies} {
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name item} $copies {
+    lassign $item copy length count
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$wire length] == $length && [$wire count] == $count} {
+      odb::dbWire_destroy $copy
+      continue
+    }
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $copy attach $net
+    incr restored
+  }
+  puts "ECO: wires given back to $restored nets that the router had changed"
+  return $restored
+}
+
+# Nets whose pins changed since the signatures were taken
+proc changed_nets {old_signatures} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && (![dict exists $old_signatures $name]
+        || [dict get $old_signatures $name] ne [net_signature $net])} {
+      lappend names $name
+    }
+  }
+  return $names
+}
