@@ -362,7 +362,10 @@ proc narrow_trunk_segments {wires} {
 # (trunk_spacing_off), and the router rewrites the trunk nets while it clears
 # them: on run 22 it touched 1,051 clock nets and left 145 of them with open
 # or partial wires for sign-off's extraction. So every net that the ECO did
-# not change gets its own wires back after the reroute (restore_wires).
+# not change gets its own wires back after the reroute (restore_wires), all
+# of them: on run 22 a test of length and entry count let through wires that
+# the router had moved, and sign-off found five spacing markers between them
+# and clock wires.
 proc backup_wires {{except {}}} {
   set block [ord::get_db_block]
   set copies [dict create]
@@ -380,23 +383,21 @@ proc backup_wires {{except {}}} {
 
 proc restore_wires {copies} {
   set block [ord::get_db_block]
-  set restored 0
+  set differed 0
   dict for {name item} $copies {
     lassign $item copy length count
     set net [$block findNet $name]
     set wire [$net getWire]
-    if {$wire ne "NULL" && [$wire length] == $length && [$wire count] == $count} {
-      odb::dbWire_destroy $copy
-      continue
+    if {$wire eq "NULL" || [$wire length] != $length || [$wire count] != $count} {
+      incr differed
     }
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     $copy attach $net
-    incr restored
   }
-  puts "ECO: wires given back to $restored nets that the router had changed"
-  return $restored
+  puts "ECO: wires given back to [dict size $copies] nets, $differed of them changed in length or count"
+  return $differed
 }
 
 # Nets whose pins changed since the signatures were taken
