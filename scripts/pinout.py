@@ -131,9 +131,12 @@ def read_plan():
 
     # Supplies as the board sees them
     integration = ROOT / "doc/integration.rst"
-    core = search(r"VDD at ([\d.]+) V nominal \(([\d.]+) V to ([\d.]+) V\)", integration)
-    pads = search(r"from IOVDD at ([\d.]+) V", integration)
-    plan["voltages"] = {"VDD": f"{core[1]} V, {core[2]} to {core[3]} V", "IOVDD": f"{pads[1]} V, range not stated"}
+    supply_rows = {row[0]: row for row in rst_table(integration, r"Supply\s+Nominal\s+Signed-off range")}
+    for name in ("VDD, VSS", "IOVDD, IOVSS"):
+        if name not in supply_rows:
+            raise ValueError(f"doc/integration.rst has no supply row {name}")
+    core, pads = supply_rows["VDD, VSS"], supply_rows["IOVDD, IOVSS"]
+    plan["voltages"] = {"VDD": f"{core[1]}, {core[2]}", "IOVDD": f"{pads[1]}, {pads[2]}"}
 
     # Other statements of the same plan
     signals = {edge: {name for name in names if name not in masters} for edge, names in edges.items()}
@@ -167,11 +170,11 @@ def read_plan():
             findings.append(f"doc/spec.rst gives {stated} supply pads on the {edge} edge, "
                             f"flow/pads.tcl {supplies.get(edge)}")
 
-    for edge, *counts in rst_table(integration, r"Edge\s+VDD\s+VSS\s+IOVDD\s+IOVSS"):
-        stated = dict(zip(SUPPLIES, map(int, counts)))
-        if stated != supplies.get(edge.lower()):
-            findings.append(f"doc/integration.rst gives {stated} supply pads on the {edge.lower()} edge, "
-                            f"flow/pads.tcl {supplies.get(edge.lower())}")
+    for row, kinds in ((core, ("VDD", "VSS")), (pads, ("IOVDD", "IOVSS"))):
+        stated = [int(number) for number in re.findall(r"\d+", row[3])]
+        built = [sum(counts.get(kind, 0) for counts in supplies.values()) for kind in kinds]
+        if stated != built:
+            findings.append(f"doc/integration.rst gives {stated} pads for {row[0]}, flow/pads.tcl {built}")
 
     sys.path.insert(0, str(ROOT / "scripts"))
     import check_floorplan
