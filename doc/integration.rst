@@ -11,8 +11,9 @@ Ratingen-IBOC is delivered as a complete chip in IHP SG13G2, 3,023 um square, wi
 fill. The board supplies a 119.07 MHz core clock, the tuner's link clock, 1.2 V for the core and 3.3 V for the pads.
 These notes give what a board, a head-unit processor and a tester need beyond the ports and registers of the
 interface specification (Ratingen-IBOC interface specification). Pad numbers are those of the pinout (Ratingen-IBOC
-pinout). Layout and timing figures are those of run 20 (final database of commit 3db303b, signed off in groups with
-the installed sign-off command) unless another run is named.
+pinout). Figures are those of the run named beside them: run 23 (final database of commit 0a61283, signed off by the
+installed sign-off command's whole run) for supplies, scan and the open items, and run 20 (commit 3db303b) where the
+board timing and the hand-off views still give its figures.
 
 1. Supplies and pads
 ====================
@@ -42,11 +43,12 @@ are listed below.
 =================================  ================================================  =============================
 Figure                             Value                                             Run
 =================================  ================================================  =============================
-Core power, typical corner         101.81 mW (clock 42.15 mW, macros 7.31 mW, pad    run 20 sign-off, power
+Core power, typical corner         101.01 mW (clock 41.28 mW, macros 7.31 mW, pad    run 23 sign-off, power
                                    cells 4.83 mW, leakage 0.03 mW)
-Static IR drop, VDD                0.966% (11.6 mV), limit 1.6%                      run 20 sign-off, ir
-Static IR drop, VSS                0.855% (10.3 mV), limit 1.6%                      run 20 sign-off, ir
-Current density, worst             0.661 of the allowed figure (Metal1 rail)         run 19, own check
+Static IR drop, VDD                0.962% (11.5 mV), limit 1.6%                      run 23 sign-off, ir
+Static IR drop, VSS                0.836% (10.0 mV), limit 1.6%                      run 23 sign-off, ir
+Current density, worst             0.577 of the allowed figure (Metal5, east VDD     run 23, own check
+                                   pad connection)
 =================================  ================================================  =============================
 
 The power activity comes from a simulation without cell delays, so glitch power is left out. The IR analysis leaves
@@ -288,34 +290,33 @@ worst corner of each. scan_en reaches the registers through six delay cells (sg1
 which clear its hold at the fast corner (+0.117 ns at placement parasitics in the flow's shift stage, +0.799 ns at
 sign-off).
 
-The chains as built in run 20 are listed below. They were traced through the final netlist from each scan_in pad to
-its scan_out pad.
+The chains as built in run 23 are listed below. Their lengths were traced through the final netlist from each
+scan_in pad to its scan_out pad by the shift simulation, and their ends are those that the clock tree stage logs.
 
 =====  ============  =============  =========  =====================================================================
 Chain  Input         Output         Registers  Contents
 =====  ============  =============  =========  =====================================================================
-0      scan_in[0]    scan_out[0]    5,108      3,330 core registers, with the 1,778 tuner registers behind the lockup
-                                               latch scan_lockup_0 after the 251st, ending at u_core.EQ2.dout[18]_reg
-1      scan_in[1]    scan_out[1]    5,107      core registers, ending at u_core.EQ2.dout[20]_reg
+0      scan_in[0]    scan_out[0]    5,111      3,333 core registers, with the 1,778 tuner registers behind the lockup
+                                               latch scan_lockup_0, ending at u_core.EQ2.dout[23]_reg
+1      scan_in[1]    scan_out[1]    5,110      core registers, ending at u_core.EQ2.dout[18]_reg
 =====  ============  =============  =========  =====================================================================
 
 The lockup latch is open while core_clk is low and adds no shift cycle. A pattern is therefore loaded and unloaded in
-5,108 scan_clk cycles (204.3 us at 25 MHz), and the pattern of chain 1 needs one leading pad bit.
+5,111 scan_clk cycles (204.4 us at 25 MHz), and the pattern of chain 1 needs one leading pad bit.
 
 A scan test is run as follows.
 
 1. Set test_mode high, jtag_tck and jtag_trst_n low and rst_n high.
-2. Set scan_en high and shift the first pattern in with 5,108 cycles of scan_clk.
+2. Set scan_en high and shift the first pattern in with 5,111 cycles of scan_clk.
 3. Set scan_en low, apply the pattern's inputs and give the capture cycles.
 4. Set scan_en high and shift the response out while the next pattern is shifted in.
 5. Repeat from step 3, and end with a last unload.
 
-Capture is timed at 25 MHz only, so the scan test does not cover the core's delay faults at speed. The three
-first-stage synchronizer registers of the link event toggles (u_core.u_tnr_rx.u_fifo.u_event_sync.stage1[2:0]) miss
-hold in capture on run 20 (section 7.1) and should be masked by the pattern set until that is repaired. The shift
-simulation through both chains passed on run 19's final netlist (64 bits each through 5,108 and 5,107 registers) and
-has not been run on run 20. The sign-off comparison of RTL and netlists holds scan_en at 0, so the scan path rests on
-the shift simulation alone.
+Capture is timed at 25 MHz only, so the scan test does not cover the core's delay faults at speed. Shift and
+capture meet hold in every corner on run 23 (+0.059 ns at worst, at the fast corner), the link event toggles'
+synchronizer paths that missed on run 20 among them. The shift simulation through both chains passed on run 23's
+final netlist (64 bits each through 5,111 and 5,110 registers). The sign-off comparison of RTL and netlists holds
+scan_en at 0, so the scan path rests on the shift simulation alone.
 
 7. Known limits
 ===============
@@ -323,39 +324,23 @@ the shift simulation alone.
 7.1 Open sign-off items
 -----------------------
 
-The design is not signed off. The items that sign-off found open are listed below with their figures, and each
-stands in the pending list under the key given.
+The figures of these notes are those of run 23 (commit 0a61283) unless a row names another run. The sign-off
+command's whole run on run 23's final database ends SIGNOFF OPEN, with 28 checks passed. The one item it leaves open stands in the
+pending list:
 
-=================  ========================================================  ===============  ===================
-Item               Figure on run 20                                          Run 19           Pending key
-=================  ========================================================  ===============  ===================
-Setup, func and    -0.574 ns at the slow corner, 12 of 22,243 endpoints in   -0.559 ns,       ratingen:slack
-mbist              func, u_core.u_ofdm_buf.job_init_reg into                 36 endpoints
-                   u_core.u_eq.noise_work[9]_reg
-Hold, shift        -0.102 ns at the slow corner, -0.068 ns typical,          -0.038 ns,       ratingen:slack
-                   -0.064 ns fast, 3 endpoints, link event toggles into      6 endpoints
-                   u_event_sync.stage1
-SRAM input slew    1 pin over in all modes at the slow corner, FFT2 A_MEN    21 pins, worst   ratingen:electrical
-                   at 0.623 ns against 0.595 ns                              1.025 ns
-Antenna            5 Metal2 nets over the ratio, worst net5991 at 290.15     1 net, 250.5     ratingen:antenna
-                   against 200
-Routing top layer  30 nets counted above Metal5, which are the bond          the same 30      ratingen:routing:
-                   connections that the kit's signal pads draw on                             top_layer
+=================  ========================================================  ===================
+Item               Figure on run 23                                          Pending key
+=================  ========================================================  ===================
+Routing top layer  30 nets counted above Metal5, which are the bond          ratingen:routing:
+                   connections that the kit's signal pads draw on            top_layer
                    TopMetal2. No routed wire lies on TopMetal1 or
-                   TopMetal2.
-Clock trunks       not run                                                   one trunk net    clock_trunks
-                                                                             without wire
-=================  ========================================================  ===============  ===================
+                   TopMetal2. The row is a fault of the command.
+=================  ========================================================  ===================
 
-The trunk net of run 19 was the tap of an empty strip slab, which the clock stage no longer builds. The setup miss
-means that 119.07 MHz is not met at 1.08 V and 125 °C. Since core_clk cannot be lowered far without losing frames
-(section 2), a slower board clock is no workaround. Run 20 was started from commit 3db303b, before the
-flow began buffering distant macro inputs at placement and repairing shift hold to 0.1 ns. Both changes wait for run
-21.
-
-The sign-off of run 20 ran in groups, and its DRC, LVS, current density, double-width trunk, tuner insertion and scan
-shift checks have not been run. On run 19 the DRC found no marker outside the kit's own cells with the kit's extra
-rules left out, LVS passed 23 of 23 items, and the checks of current density and scan shift passed.
+The project's own check of the double-width clock trunks fails on run 23: every trunk net is on its rule and
+routed, but one SRAM clock leaf of the top macro band runs on Metal5 along the macros' pin edge, 9 shapes up to
+0.5 um inside the ENV, DLY0 and DLY1 outlines. DRC and the sign-off routing check find no violation there. The
+full MBIST simulation on the final netlist was last run on run 20.
 
 7.2 Limits of the design
 ------------------------
@@ -371,12 +356,13 @@ Scan capture at 25 MHz             Delay faults in the logic are not covered. On
 TDO margin                         jtag_tdo has the least setup slack of any port at 10 MHz (section 4).
 Output pad loads                   The 10 pF loads are beyond the pad Liberty's load limit (section 1.2).
 Tuner clock tolerance              Port timing is signed off at the nominal tnr_clk period only (section 2).
-Instance count                     67,836 cells placed in run 20, against about 32,000 in the requirements.
+Instance count                     68,624 standard cells in run 23's final database, against about 32,000 in the
+                                   requirements.
 Bench coverage                     The regeneration run compares the data packets of four stations, and the netlist
                                    benches run the quick memory test only.
-Mutants                            25 of 30 (83.3%) are killed by the design's own bench alone on run 20's sign-off,
+Mutants                            25 of 30 (83.3%) are killed by the design's own bench alone on run 23's sign-off,
                                    against 26 at a release, and 26 with the extra memory-test bench.
-Netlist comparison                 The RTL and netlists are compared with scan_en at 0. On run 20, 80 of 34,260 compare
+Netlist comparison                 The RTL and netlists are compared with scan_en at 0. On run 23, 74 of 34,278 compare
                                    points rest on 20,000 random cycles instead of a proof.
 =================================  ===================================================================================
 

@@ -111,6 +111,14 @@ fifth_pass, run 21     detailed route      --       --       --       --        
 fifth_pass, run 21     sign-off, timing    +0.069   0        +0.058   0         0     53%                   57a738c
                        group only                                                                           with
                                                                                                             changes
+sixth_pass, run 21     sign-off, groups    +0.069   0        +0.058   0         0     53%                   74d7da4
+rebuilt                with DRC, LVS
+sixth_pass, run 22     sign-off, timing    +0.076   0        +0.059   0         0     --                    a42d511
+                       group, routed
+sixth_pass, run 22     sign-off, timing    +0.076   0        +0.060   --        5     --                    cd3f745
+with the ECO           and layout groups
+sixth_pass, run 23     sign-off, whole     +0.076   0        +0.059   0         0     52.90%, 68,624 cells  0a61283
+                       run
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -120,7 +128,8 @@ well, as their records describe. The two repair trials started from the global p
 placement stage only. Run 8 rebuilt the flow from synthesis after the MBIST hold was masked in test mode, and its globally placed
 netlist passes the shift simulation of the scan shift record. Run 12 reused the tree database of run 11. Runs 17 and 18 ran on a machine that was replaced before their logs were kept, and run 19 was the first on the
 replaced one, whose OpenROAD lost the slow corner in two of its stages (``fourth_pass.rst``, section 8). The layout
-picture ``layout.png`` shows run 19's final database: pads in grey, macros in blue, standard cells in red and the
-TopMetal straps in yellow. For run 20 with the ECO the DRC column gives the sign-off routing check's markers, of
-which 58 are shorts. The EM and IR record of run 20 is ``emir_run20.rst``, and the netlist MBIST simulation of run 20
-is ``mbist_netlist.rst``.
+picture ``layout.png`` shows run 23's final database: pads in grey, macros in blue, standard cells in red and the
+TopMetal straps in yellow. Run 23 took run 22's global route, and run 22 took run 21's placement (sixth pass).
+For run 22 with the ECO the DRC column gives the sign-off routing check's markers. For run 20 with the ECO the DRC column gives the sign-off routing check's markers, of
+which 58 are shorts. The EM and IR records of runs 20 and 23 are ``emir_run20.rst`` and ``emir_run23.rst``, and the netlist MBIST
+simulation of run 20 is ``mbist_netlist.rst``.

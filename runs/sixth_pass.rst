@@ -114,7 +114,20 @@ not change given its own wires back
 5. Run 22 with the ECO
 ----------------------
 
-RUN22_ECO
+The ECO stage on run 22's routed database, with the trunk rule's spacing at the technology's for the reroute and
+every unchanged net given its wires back where their length or entry count had moved (commit cd3f745): the antenna
+gate wire495 (buf_2 to buf_8) and the slew driver fanout1542 (buf_4 to buf_8; 0.319 ns on the ECO's timing against
+0.595 ns) changed 4 nets; the router's passes read 753, 688, 688, 25, 9, 7, 7 and 0 markers; 1,178 nets got their
+wires back; no clock net's wires differed after it, and the trunk nets kept 3,990 segments under the rule's width,
+as routed (pin stubs). Sign-off on its final database, timing and layout groups:
+
+- timing: parasitics, electrical, slack, clocks, corners, sdc, constrained and exceptions all pass (every net
+  extracted, no SRAM input over its limit, no clock miss);
+- layout: antenna, placement, grid and macros pass; routing found five spacing markers between clock wires and
+  signal wires (net4571, net4256 and u_core.u_jtag_tap.fail_sync[8]) besides the top_layer tool row.
+
+net4571's wire had moved by 0.84 um with the same length and entry count, so the test let it through and its old
+place was taken by the restored clock wire. The ECO now gives every unchanged net its wires back (commit 0a61283).
 
 6. Run 23
 ---------
@@ -124,9 +137,108 @@ Run 23 (flow folder flowE) took run 22's global route and ran the route stage wi
 routing session, where the router takes up the change as it does the diodes. Round 3 upsized wire495 (buf_2 to
 buf_8), and round 4 found no net over the ratio; the stage ended with none (22:11 to 02:00).
 
-RUN23
+The chain then ran on, as ``make`` runs it: the sign-off extraction of the routed database, the shift ECO session
+(hold +0.059 ns met, nothing to repair) and the functional ECO session. That session found one miss, the SRAM input
+of section 3, and upsized its driver fanout1542 (buf_4 to buf_8; 0.319 ns on the ECO's timing against 0.595 ns).
+The router's passes over the two changed nets read 729, 688, 688, 27, 7, 6, 6 and 0 markers; the wires of all
+69,493 other nets were given back (1,176 of them had changed in length or entry count), no clock net's wires
+differed after it, the trunk nets kept their 3,990 narrow segments as routed, and no net was over the antenna ratio.
+Final, GDS (with seal ring and fill) and the hand-off views followed (02:27 to 02:50).
+
+The sign-off command's whole run on it (``signoff run signoff/ratingen.toml -D flow=build/flowE --out
+build/signoff/ratingen --record``, the first part of ``make signoff``; the views were built by the same ``make``):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  bench        15 of 15 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  placement    3 of 3 items passed, 36 s
+   PASS  antenna      1 of 1 items passed, 82 s
+   PASS  grid         11 of 11 items passed, 133 s
+   PASS  equiv        6 of 6 items passed, 134 s
+   PASS  crossings    20 of 20 items passed, 153 s
+   PASS  parasitics   3 of 3 items passed, 155 s
+   PASS  electrical   28 of 28 items passed, 160 s
+   PASS  slack        60 of 60 items passed, 163 s
+   PASS  corners      15 of 15 items passed, 163 s
+   PASS  coverage     3 of 3 items passed, 185 s
+   PASS  macros       15 of 15 items passed, 213 s
+   PASS  clocks       21 of 21 items passed, 226 s
+   PASS  constrained  26 of 26 items passed, 226 s
+   PASS  exceptions   3 of 3 items passed, 226 s
+   PASS  sdc          34 of 34 items passed, 226 s
+   PASS  gatesim      20 of 20 items passed, 257 s
+   PASS  mutants      2 of 2 items passed, 318 s
+   PASS  power        5 of 5 items passed, 532 s
+   OPEN  routing      4 of 5 items passed, 602 s
+   fail top_layer: 30 nets above Metal5: core_clk on TopMetal2 at 595.000 2918.000 um, host_clk on TopM ...
+   PASS  ir           2 of 2 items passed, 664 s
+   PASS  rtl          7 of 7 items passed, 824 s
+   PASS  drc          3 of 3 items passed, 1306 s
+   PASS  lvs          23 of 23 items passed, 1413 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ratingen (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, fault
+
+==========  =====================  ==================  ==================
+Mode        Corner                 Setup (ns)          Hold (ns)
+==========  =====================  ==================  ==================
+func        slow, 1.08 V, 125 C    +0.076              +0.210
+func        typical                +3.014              +0.116
+func        fast, 1.32 V, -40 C    +4.009              +0.060
+shift       slow, 1.08 V, 125 C    +1.092              +0.210
+shift       typical                +4.022              +0.116
+shift       fast, 1.32 V, -40 C    +5.635              +0.059
+mbist       slow, 1.08 V, 125 C    +0.076              +0.210
+mbist       typical                +3.014              +0.116
+mbist       fast, 1.32 V, -40 C    +4.009              +0.060
+==========  =====================  ==================  ==================
+
+The verdict is SIGNOFF OPEN: 28 checks pass, the only open one is the routing check's top_layer item, whose pending
+row is a fault of the command (the 30 signal pads' bond connections, drawn by the kit's pad cells on TopMetal2), and
+frozen, rebuilt, levels, faults and record have nothing to judge. The run wrote its 18 main figures to
+``runs/signoff.csv`` (``--record``), so the record check compares them from the next run on. The release bars
+(``--release``) were not run, since an open item fails them.
+
+The project's own checks of the finished layout (the second part of ``make signoff``) on run 23:
+
+================================  ==========================================================================
+Check                             Result
+================================  ==========================================================================
+current density                   pass: worst 0.577 of the allowed figure (Metal5 at the east VDD pad's
+                                  connection, 5.81 mA); rows inside cell supply pins are listed, not held
+tnr_clk insertion                 pass: 2.112 ns at the slow corner on the sign-off extraction (limit 3.5)
+utilization                       pass: 52.90%, 68,624 standard cells, 0 findings
+scan shift, final netlist         pass: 64 bits through chain 0 (5,111 flip-flops) and chain 1 (5,110)
+chain ends                        pass: EQ2.dout[23] and dout[18], each with its offset
+double-width trunks               fail: 867 core_clk and 191 tnr_clk trunk nets on the rule, none
+                                  unrouted; 9 Metal5 shapes of the SRAM clock leaf nets
+                                  clknet_1_0_1_core_clk_tap_c0_clock and clknet_1_1_1_core_clk_tap_c0_clock
+                                  lie up to 0.5 um inside the ENV, DLY0 and DLY1 outlines along their pin
+                                  edge. The same shapes stand in run 21 rebuilt and in run 22's route.
+================================  ==========================================================================
+
+Beyond the chain, ``make pinout`` (52 of 52 pads as planned), ``make layout-image`` and ``make emir-report``
+(``runs/emir_run23.rst``) ran on run 23. ``make check-views`` read run 23's hand-off views back in OpenSTA,
+OpenROAD and KLayout and passed.
 
 7. Open items
 -------------
 
-OPEN
+- The double-width trunk check fails on the Metal5 shapes of section 6. The clock nets are held to Metal2 to
+  Metal4 at global route, yet the detailed router ran the SRAM clock leaf of the top band along its pin edge on
+  Metal5. DRC and sign-off's routing check find no violation there. A routing blockage over the macro outlines for
+  clock nets, or a guide that keeps that leaf in the channel, is the next step.
+- The ECO stage's reroute now keeps every unchanged net as routed, but the router still reads afresh the markers of
+  section 4 on the trunk rule's nets and spends its passes on them (about 15 minutes for two nets).
+- No stage holds SRAM input slew on the routed wires; the ECO stage mends it after the route.
+- The netlist MBIST simulation (March C- on all 11 macros through the TAP) was last run on run 20's final netlist.
+- The tap balance still undershoots the strip taps by 0.1 to 0.2 ns at placement, which the sign-off clocks check
+  does not see on run 23.

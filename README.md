@@ -8,17 +8,15 @@ channel state to the head unit's processor on a 4-bit output with a forwarded cl
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run 19's final database (commit e62ed10): pads in grey, macros in blue, standard cells in red,
-TopMetal straps in yellow. The design is **not signed off**. The latest sign-off of a database that the chain to GDS
-builds is that of run 20 (commit 3db303b, `runs/fifth_pass.rst`, section 1), in groups of checks without DRC and
-LVS. Its misses stand in `signoff/pending`. They are 12 setup endpoints from the OFDM buffer's job registers into the
-equalizer, which the RTL now registers at the equalizer (commit 57a738c), three shift-mode hold paths, one SRAM input
-slew and five antenna nets. The ECO stage met the hold and antenna misses on run 20 but broke the clock nets' spacing
-in its reroute, so it stays outside the chain (section 8). Run 21, from synthesis with every change, was routed with
-no violation, and the sign-off command's timing group on it meets setup and hold in every mode and corner (+0.069 ns
-at worst) with no SRAM slew miss. It misses clock port skew and one clock slew pin, and its other groups, GDS, DRC and
-LVS have not been run (section 9). RTL freeze was declared at
-commit 06872dd, and the equalizer change after it cites run 20's setup report.
+The picture shows run 23's final database (commit 0a61283): pads in grey, macros in blue, standard cells in red,
+TopMetal straps in yellow. Run 23 was built through the whole chain to GDS with the ECO stage in it, and the
+sign-off command's whole run on it ends SIGNOFF OPEN: 28 checks pass, and the only one open is the routing check (section 6 of the sixth pass record in `runs/`). The one
+row left in `signoff/pending` is the `routing` check's top_layer item, a fault of the command stated with its
+evidence: it counts the 30 signal pads' bond connections, which the kit's pad cells draw on TopMetal2, as routing
+above Metal5. The project's own checks pass on run 23 except the double-width trunk check, which finds one SRAM
+clock leaf net of the top macro band on Metal5 along the macros' pin edge, 9 shapes up to 0.5 um inside the ENV,
+DLY0 and DLY1 outlines (open items). RTL freeze was declared at commit 06872dd, and the equalizer change after it
+(commit 57a738c) cites run 20's setup report.
 
 ## Targets and measured results
 
@@ -27,35 +25,31 @@ that the run started from. Run records are in `runs/`.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | met at sign-off | missed: -0.574 ns in func and mbist at the slow corner (12 endpoints, OFDM buffer job registers into the equalizer's shifters); shift +1.076 ns | 3db303b, run 20 sign-off (`runs/fifth_pass.rst`, section 1) |
-| Core clock, setup, RTL change in | met at sign-off | met: +0.069 ns in func and mbist at the slow corner, shift +1.110 ns (timing group only; -0.324 ns at global route after repair) | 57a738c with changes, run 21 (section 9) |
-| Hold, RTL change in | met at sign-off | met in every mode and corner: shift +0.058 ns, func +0.066 ns at the fast corner (timing group only) | 57a738c with changes, run 21 |
-| Slew at the SRAM inputs, run 21 | the macros' 0.595 ns | met: no pin over its limit (timing group only) | 57a738c with changes, run 21 |
-| Clock port skew and slew, run 21 | port registers near their mean; 150 ps at typical | missed: core_clk port skew 0.677 ns (limit 0.5 ns, EQ2.dout[23]), scan_clk 1.287 ns (limit 1.2 ns), one clock pin at 151.39 ps | 57a738c with changes, run 21 |
-| Hold, every mode and corner | met at sign-off | missed in shift only: -0.102 ns at the slow corner (3 endpoints, tuner FIFO event toggles into their synchronizer); func +0.041 ns and mbist +0.049 ns at the fast corner. The ECO stage met shift hold on run 20 (+0.052 ns at worst), outside the chain | 3db303b, run 20 sign-off; aa6435a, run 20 with the ECO (section 8) |
-| Instances | about 32,000 | 47,421 cells synthesized, 67,836 placed in the routed database (missed, see the synthesis count record) | 3db303b, run 20 sign-off (`size`, `placement`) |
-| Utilization | 53% | 52.63% on the routed database (`scripts/check_floorplan.py --final`) | 3db303b, run 20 final |
-| Die | at most 9,139,000 um2 (the locked outline) | 3,023 um square (die_area_um2 9,138,529), core 2,342 by 2,340 um; the goals check passes | 3db303b, run 20 sign-off (`placement`, `goals`) |
-| Global route | no overflow | 0 | 3db303b run 20; 57a738c run 21 |
-| Detailed route | no violation | 0; the sign-off routing check finds no rule violation, open or short on run 20. Run 21: 0 after its main route (about 3 h on 8 threads) | 3db303b, run 20; 57a738c, run 21 |
-| Antennas | none | missed by 5 Metal2 nets (worst ratio 290.15 against 200), left by the route stage's last round; none after the ECO stage, outside the chain | 3db303b, run 20 sign-off; aa6435a, run 20 with the ECO |
-| Slew at the SRAM inputs | the macros' 0.595 ns | missed: 1 pin, FFT2 A_MEN at 0.623 ns | 3db303b, run 20 sign-off (`electrical`) |
-| Clock slew and port skew | 150 ps at typical; port registers near their mean | met in every mode | 3db303b, run 20 sign-off (`clocks`) |
-| Dropped frames, peak workload | 0 | 0 (`bench_dropped_frames`) | fed95e5, `signoff --only lock,design,bench,coverage,mutants` |
-| Core cycles per station-sample, tuner 4% fast | at most 20 | 19.231 (`bench_station_sample_cycles`) | fed95e5, same run |
-| Mutants | 26 of 30, 14 of 20 | 86.7% and 95.0% (26 of 30, 19 of 20) | fed95e5, same run |
-| Coverage | 90% lines and branches | 98.9% lines, 97.4% branches | fed95e5, same run |
-| Scan shift through both chains | every bit through both chains | pass on run 20's final netlist, 64 bits each through 5,108 and 5,107 flip-flops | 3db303b, `scripts/check_scan_shift.sh` on run 20 |
-| Bench on the netlists | every run passes | `gatesim` passes on run 20's synthesized and final netlists (20 of 20); the full March C- on all 11 macros of the final netlist through the TAP passes, and a stuck bit in FFT2 is logged with its macro, address, operation and syndrome (`make check-mbist-netlist`, 6,562 s, `runs/mbist_netlist.rst`) | 3db303b, run 20 |
-| Power at the peak workload | reported | 101.81 mW (clock network 42.15 mW) | 3db303b, run 20 sign-off (`power`, `runs/emir_run20.rst`) |
-| Static IR drop per rail | 2% per rail at 1.25 times the workload's power | VDD 0.966%, VSS 0.855% at the workload's power; 1.208% and 1.068% scaled to 1.25 times (`runs/emir_run20.rst`) | 3db303b, run 20 sign-off (`ir`) |
-| Supply current density | 0.28 of the LEF DC limit at the workload's current | 0.583 of the allowed figure at worst (a Metal1 rail); worst pad connection 0.581 | 3db303b, run 20, `scripts/check_current_density.py` |
-| Tuner clock insertion | under 3.5 ns | 2.119 ns on the sign-off extraction of the routed database | 3db303b, run 20, `scripts/check_tnr_insertion.tcl` |
-| Double-width trunks | every trunk of core_clk and tnr_clk | 867 core_clk and 235 tnr_clk trunk nets on the rule, none unrouted | 3db303b, run 20, `scripts/check_clock_trunks.tcl` |
-| DRC | clean | clean on run 19: the kit's deck finds no marker outside the kit's own cells (44 min 35 s); its extra rules are not run at this size. Not run on run 20 | e62ed10, run 19 GDS, `signoff --only drc` |
-| LVS | clean | pass on run 19, 23 of 23 items (40 min 23 s). Not run on run 20 | e62ed10, run 19 GDS, `signoff --only lvs` |
-| Pinout | all 52 pads as planned | generated from the final database and held to the pad plan, 52 of 52 (`make pinout`, `doc/pinout.rst`) | 3db303b, run 20 |
-| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode | built and read back in OpenSTA, OpenROAD and KLayout (`make views`, `make check-views`, integration notes section 9) | 3db303b, run 20 |
+| Core clock, setup, every mode and corner | met at sign-off | met: +0.076 ns in func and mbist at the slow corner, shift +1.092 ns; typical +3.014 ns, fast +4.009 ns | 0a61283, run 23 sign-off |
+| Hold, every mode and corner | met at sign-off | met: shift +0.059 ns and func +0.060 ns at the fast corner, +0.116 ns typical, +0.210 ns slow | 0a61283, run 23 sign-off |
+| Clock slew and port skew | 150 ps at typical; port registers near their mean | met in every mode and corner (`clocks`, 21 of 21); run 21's misses are mended at their causes (sixth pass record, section 2) | 0a61283, run 23 sign-off |
+| Electrical, SRAM input slew among it | Liberty and SDC limits, the macros' 0.595 ns | met (`electrical`, 28 of 28); the ECO stage upsized the driver of EQ1 A_BIST_DIN[51] (0.620 ns on the routed database) | 0a61283, run 23 sign-off |
+| Instances | about 32,000 | 47,021 cells synthesized, 68,624 standard cells in the final database (missed, see the synthesis count record) | 0a61283, run 23 sign-off (`size`), own utilization check |
+| Utilization | 53% | 52.90% on the final database (`scripts/check_floorplan.py --final`) | 0a61283, run 23 |
+| Die | at most 9,139,000 um2 (the locked outline) | 3,023 um square (die_area_um2 9,138,529); the goals check passes | 0a61283, run 23 sign-off (`goals`) |
+| Global route | no overflow | 0 | 0a61283, run 23 (from run 22's global route, a42d511) |
+| Detailed route | no violation | 0 after the route stage and after the ECO stage's reroute; the sign-off routing check finds no rule violation, open or short | 0a61283, run 23 sign-off (`routing`) |
+| Antennas | none | none: the route stage's fourth round upsized the last gate (wire495, buf_2 to buf_8) | 0a61283, run 23 sign-off (`antenna`) |
+| Dropped frames, peak workload | 0 | 0 (`bench_dropped_frames`) | 0a61283, run 23 sign-off (`bench`) |
+| Core cycles per station-sample, tuner 4% fast | at most 20 | 19.231 (`bench_station_sample_cycles`) | 0a61283, run 23 sign-off (`bench`) |
+| Mutants | 26 of 30, 14 of 20 | pass (`mutants`, 2 of 2) | 0a61283, run 23 sign-off |
+| Coverage | 90% lines and branches | pass (`coverage`, 3 of 3) | 0a61283, run 23 sign-off |
+| Scan shift through both chains | every bit through both chains | pass on run 23's final netlist, 64 bits through 5,111 and 5,110 flip-flops | 0a61283, run 23, `scripts/check_scan_shift.sh` |
+| Bench on the netlists | every run passes | `gatesim` passes on run 23's synthesized and final netlists (20 of 20). The full March C- on all 11 macros through the TAP, with a stuck bit in FFT2 logged by macro, address, operation and syndrome, passed on run 20's final netlist (`make check-mbist-netlist`, 6,562 s, `runs/mbist_netlist.rst`); it was not run on run 23 | 0a61283, run 23; 3db303b, run 20 |
+| Power at the peak workload | reported | 101.01 mW (clock network 41.28 mW, SRAM macros 7.31 mW as an estimate) | 0a61283, run 23 sign-off (`power`, `runs/emir_run23.rst`) |
+| Static IR drop per rail | 2% per rail at 1.25 times the workload's power | VDD 0.96%, VSS 0.84% at the workload's power; 1.202% and 1.045% scaled to 1.25 times (`runs/emir_run23.rst`) | 0a61283, run 23 sign-off (`ir`) |
+| Supply current density | 0.28 of the LEF DC limit at the workload's current | 0.577 of the allowed figure at worst (Metal5 at a VDD pad connection) | 0a61283, run 23, `scripts/check_current_density.py` |
+| Tuner clock insertion | under 3.5 ns | 2.112 ns on the sign-off extraction of the final database | 0a61283, run 23, `scripts/check_tnr_insertion.tcl` |
+| Double-width trunks | every trunk of core_clk and tnr_clk | 867 core_clk and 191 tnr_clk trunk nets on the rule, none unrouted, none off the rule; the check fails on 9 Metal5 shapes of one SRAM clock leaf net inside the top band's macro outlines (runs 21 to 23) | 0a61283, run 23, `scripts/check_clock_trunks.tcl` |
+| DRC | clean | clean: 3 of 3 items, the kit's deck finds no marker outside the kit's own cells (1,306 s); its extra rules are not run at this size | 0a61283, run 23 sign-off (`drc`) |
+| LVS | clean | pass, 23 of 23 items (1,413 s) | 0a61283, run 23 sign-off (`lvs`) |
+| Pinout | all 52 pads as planned | generated from the final database and held to the pad plan, 52 of 52 (`make pinout`, `doc/pinout.rst`) | 0a61283, run 23 |
+| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode | built from run 23's final database (`make views`) and read back in OpenSTA, OpenROAD and KLayout: pass (`make check-views`, integration notes section 9) | 0a61283, run 23 |
 
 ## Building and testing
 
@@ -63,9 +57,12 @@ The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs t
 bench and mutant checks, the flow through global placement (`make flow-ci`), the early sign-off of the placed
 database in every mode, the floorplan check, the MBIST fault-injection check, the four-state reset check and the
 shift simulation through both scan chains, and the proof and bench of the MAC lane's accumulation with its self-test
-(`make check-mac-csa`). It took 15 min 28 s on a clean clone at commit a93901f, beside two flow runs on the same machine. `make place` runs the flow through
+(`make check-mac-csa`). It took about 12 minutes on a clean clone at commit 0a61283, beside a flow run on the same machine. `make place` runs the flow through
 detailed placement. `make signoff` rebuilds to GDS and runs every check of the sign-off command and the own checks of the finished
-layout. `make eco` runs the ECO stage on the routed database with the sign-off command's own extraction, a shift-mode hold session and a functional session. It is not part of the chain to GDS, since its reroute of run 20 broke the clock nets' double spacing (`runs/fifth_pass.rst`, section 8).
+layout. The chain to GDS runs the ECO stage after the route: on the sign-off command's own extraction of the routed
+database it repairs only what that extraction shows missed (shift hold, antennas, setup, hold, slew, capacitance or
+fanout), reroutes only the nets it changed, and gives every other net its own wires back; with nothing missed the
+routed database passes through unchanged (`runs/sixth_pass.rst`, section 4).
 
 The project needs these installed tools: `signoff` (the project's sign-off command, whose verdict SIGNOFF PASS is
 the only sign-off), Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3
@@ -73,29 +70,26 @@ with NumPy, and the IHP SG13G2 PDK with its SRAM and I/O libraries.
 
 ## Open items
 
-The latest full sign-off in groups was made on run 20, and run 21 has had its timing group. Both are recorded in
-`runs/fifth_pass.rst`. Every check that still fails stands in `signoff/pending` with its figure. The main open items
-are:
+Run 23 is recorded in `runs/sixth_pass.rst`. The sign-off command's whole run on it ends SIGNOFF OPEN, the one open
+check standing in `signoff/pending` as a fault of the command. The open items are:
 
-- Run 21 meets setup and hold in every mode and corner at sign-off timing. Its clock port skew (core_clk 0.677 ns,
-  scan_clk 1.287 ns) and one clock slew pin miss, one antenna net is left after its route stage, and its GDS, layout,
-  power, logic, gatesim, DRC and LVS groups and own checks have not been run.
-- Run 20's misses (setup, shift hold, SRAM slew, antennas) are met on run 21's timing or by the ECO stage, except
-  the antenna net of run 21, which its layout group has yet to judge.
-- The ECO stage. Its reroute moves the neighbours of clock nets to the plain spacing where the trunk rule asks for
-  double (571 of 635 routing markers), and its repair sees no parasitics on the nets it changes, which gave one SRAM
-  data input 2.22 ns of slew. It stays a target of its own until both are mended.
-- SRAM input slew is met on run 21 (run 20: FFT2 A_MEN, 0.623 ns), but no stage holds it on the routed wires. The
-  pin-edge buffers of the placement stage do not survive the electrical repair.
 - The `routing` check's top_layer item counts the 30 signal pads' bond connections on TopMetal2, which the kit's pads
-  draw there. It was tried again on run 20 with the same result, and the items are exactly the 30 signal ports' bond
-  pads (section 7). The core's signal and clock routing is held to Metal1 to Metal5 by the flow's own checks.
-- `runs/signoff.csv` holds the bench figures only. The layout and timing figures are recorded with the first run that
-  signs off.
-- DRC and LVS were last run on run 19 (clean, 23 of 23).
-- The mutant score by the design's own bench alone is 25 of 30, against 26 at a release. Four survivors change no
-  output under inputs that the specification allows (`runs/third_pass.rst`, section 7).
-- Release 1.0 is not tagged, since the design is not signed off.
+  draw there. It was tried again on run 23 with the same 30 items, and the project's floorplan check finds every
+  routed signal and clock wire on Metal1 to Metal5 (0 findings on run 23).
+- The double-width trunk check fails on run 23 (and on runs 21 and 22): one SRAM clock leaf of the top macro band
+  runs on Metal5 along the macros' pin edge, 9 shapes up to 0.5 um inside the ENV, DLY0 and DLY1 outlines. Every
+  trunk net is on its rule and routed, and DRC and the routing check find nothing there.
+- The ECO stage's router reads the routed database afresh and chases markers on the trunk rule's nets that neither
+  the route stage nor sign-off's checker finds (2,613 on run 21 rebuilt). The stage now gives every unchanged net its
+  wires back, but those passes cost about 15 minutes.
+- No stage before the ECO holds SRAM input slew on the routed wires; the ECO stage upsized one driver on run 23.
+- The full March C- simulation on the final netlist (`make check-mbist-netlist`) was last run on run 20.
+- The integration notes' board timing and hand-off view figures are still run 20's.
+- The mutant score by the design's own bench alone is 25 of 30 (83.3%), against 26 at a release. Four survivors
+  change no output under inputs that the specification allows (`runs/third_pass.rst`, section 7).
+- Release 1.0 is not tagged: the release bars fail on any open item, and the top_layer row is one.
+- Run 23 was built by `make` in a flow folder that took run 22's global route and run 21's placement, whose inputs
+  are those of commit 0a61283; a `make signoff` from a clean checkout of that commit has not been run.
 
 The bench's regen run compares data packets of four stations only. The full MBIST with all backgrounds runs on the
 final netlist in `make check-mbist-netlist`, outside CI, and the bench itself runs the quick solid-background test.
