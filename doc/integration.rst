@@ -11,8 +11,8 @@ Ratingen-IBOC is delivered as a complete chip in IHP SG13G2, 3,023 um square, wi
 fill. The board supplies a 119.07 MHz core clock, the tuner's link clock, 1.2 V for the core and 3.3 V for the pads.
 These notes give what a board, a head-unit processor and a tester need beyond the ports and registers of the
 interface specification (Ratingen-IBOC interface specification). Pad numbers are those of the pinout (Ratingen-IBOC
-pinout). Figures are those of the run named beside them: run 23 (final database of commit 0a61283, signed off by the
-installed sign-off command's whole run) for supplies, scan and the open items, and run 20 (commit 3db303b) where the
+pinout). Figures are those of the run named beside them: run 23 (final database of commit 0a61283, judged by the
+installed sign-off command's whole run, SIGNOFF OPEN) for supplies, scan and the open items, and run 20 (commit 3db303b) where the
 board timing and the hand-off views still give its figures.
 
 1. Supplies and pads
@@ -325,8 +325,8 @@ scan_en at 0, so the scan path rests on the shift simulation alone.
 -----------------------
 
 The figures of these notes are those of run 23 (commit 0a61283) unless a row names another run. The sign-off
-command's whole run on run 23's final database ends SIGNOFF OPEN, with 28 checks passed. The one item it leaves open stands in the
-pending list:
+command's whole run on run 23's final database ends SIGNOFF OPEN, with 28 checks passed, so the design is not
+signed off. The one item it leaves open stands in the pending list:
 
 =================  ========================================================  ===================
 Item               Figure on run 23                                          Pending key

@@ -9,8 +9,8 @@ channel state to the head unit's processor on a 4-bit output with a forwarded cl
 ![Routed layout](runs/layout.png)
 
 The picture shows run 23's final database (commit 0a61283): pads in grey, macros in blue, standard cells in red,
-TopMetal straps in yellow. Run 23 was built through the whole chain to GDS with the ECO stage in it, and the
-sign-off command's whole run on it ends SIGNOFF OPEN: 28 checks pass, and the only one open is the routing check (section 6 of the sixth pass record in `runs/`). The one
+TopMetal straps in yellow. The design is **not signed off**, since only SIGNOFF PASS is. Run 23 was built through
+the whole chain to GDS with the ECO stage in it, and the sign-off command's whole run on it ends SIGNOFF OPEN: 28 checks pass, and the only one open is the routing check (section 6 of the sixth pass record in `runs/`). The one
 row left in `signoff/pending` is the `routing` check's top_layer item, a fault of the command stated with its
 evidence: it counts the 30 signal pads' bond connections, which the kit's pad cells draw on TopMetal2, as routing
 above Metal5. The project's own checks pass on run 23 except the double-width trunk check, which finds one SRAM
