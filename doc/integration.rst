@@ -324,7 +324,7 @@ scan_en at 0, so the scan path rests on the shift simulation alone.
 7.1 Open sign-off items
 -----------------------
 
-The figures of these notes are those of run 23 (commit 0a61283) unless a row names another run. The sign-off
+The figures of this section are those of run 23 (commit 0a61283) unless a row names another run. The sign-off
 command's whole run on run 23's final database ends SIGNOFF OPEN, with 28 checks passed, so the design is not
 signed off. The one item it leaves open stands in the pending list:
 
