@@ -26,6 +26,14 @@ foreach net [$block getNets] {
   }
 }
 puts "FINAL nets renamed apart from instances: $renamed"
+
+# Routing keep-outs of the global route stage
+set keepouts 0
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+  incr keepouts
+}
+puts "FINAL routing keep-outs removed: $keepouts"
 global_connect
 check_placement -verbose
 foreach net {VDD VSS} {

@@ -11,6 +11,24 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal4
 
+# ----------------------------------------------------------------------------
+# Metal5 keep-out over the macros
+# ----------------------------------------------------------------------------
+# The clock layer range binds only nets that drive clock buffers. Runs 21 to
+# 23 routed the leaf net of the top band's SRAM clock pins on Metal5 along the
+# pin row, up to 0.5 um inside the ENV, DLY0 and DLY1 outlines. Metal5 over
+# the macros belongs to the straps, so routing is kept off it there. Run 23
+# had only 23 Metal5 signal shapes over macros (6 nets). The final stage
+# removes the keep-out before the layout is written.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] $metal5 \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 routing_capacity
 
 # The route of run 11 needed 39 of the 50 extra iterations to settle the

@@ -28,9 +28,29 @@ file mkdir $views
 # multiplexer, so the model would carry an arc from host_clk to itself, which
 # OpenSTA flags on reading (STA-1212). Both clocks are removed for the model
 # alone, and the host port timing is handed off in the SDC.
+#
+# write_timing_model counts an input's driving cell into every arc from that
+# input, so the board driver would be counted twice once the integrator sets
+# its own. The model is written from the func constraints without it.
 if {$::env(VIEW) eq "timing"} {
   set corner $corner_suffix($::env(VIEW_CORNER))
-  read_sdc constraints/func.sdc
+  set source [open constraints/func.sdc]
+  set model_sdc $build_dir/reports/func_model.$corner.sdc
+  set target [open $model_sdc w]
+  set dropped 0
+  foreach line [split [read $source] \n] {
+    if {[string match "set_driving_cell *" $line]} {
+      incr dropped
+      continue
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  if {$dropped == 0} {
+    error "no set_driving_cell line found in constraints/func.sdc"
+  }
+  read_sdc $model_sdc
   set_propagated_clock [all_clocks]
 
   define_process_corner -ext_model_index 0 X
