@@ -99,6 +99,14 @@ emir-report-selftest:
 	  tail -20 $(EMIR_DIR)/selftest.log; echo "SELFTEST FAIL emir_report: exit status $$status"; exit 1; \
 	fi
 
+# Board timing table of the integration notes, worst over the corners, on the
+# sign-off command's extraction
+.PHONY: board-timing
+board-timing:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/board_timing.py $(CHECK_ODB) $(CHECK_SIGNOFF) > $(CHECK_DIR)/board_timing.txt
+	@cat $(CHECK_DIR)/board_timing.txt
+
 # Hand-off views read back in OpenSTA, OpenROAD and KLayout. The self-test
 # breaks one view at a time and passes only if the check fails on it.
 VIEWS_CHECK_ARGS = $(FLOW_BUILD)/views $(FLOW_BUILD)/final/$(FLOW_TOP).def

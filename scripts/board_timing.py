@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+# ============================================================================
+# board_timing.py
+# Board timing table of the integration notes
+# ============================================================================
+"""Usage: scripts/board_timing.py DATABASE SIGNOFF_FOLDER
+
+Runs scripts/board_timing.tcl once for each corner on the sign-off command's
+extraction and prints the table of the integration notes, section 4, with the
+worst slack over the corners. Any missing slack stops it with an error.
+"""
+
+import os
+import re
+import subprocess
+import sys
+
+CORNERS = ["slow", "typ", "fast"]
+
+# Table rows: group of board_timing.tcl, pins, clock, outside delay, board
+ROWS = [
+    ("tnr_in", "tnr_data[7:0], tnr_frame", "tnr_clk, rise", "17.5 ns", "sg13g2_buf_4 drive"),
+    ("tnr_agc", "tnr_agc", "tnr_clk, rise", "17.5 ns", "10 pF"),
+    ("host", "host_data[3:0], host_frame", "host_clk, rise", "30 ns", "10 pF"),
+    ("jtag_in", "jtag_tms, jtag_tdi", "jtag_tck, rise", "40 ns", "sg13g2_buf_4 drive"),
+    ("jtag_tdo", "jtag_tdo", "jtag_tck, rise", "40 ns", "10 pF"),
+    ("scan_out", "scan_out[1:0]", "core_clk, rise", "0 ns", "10 pF"),
+]
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__.strip().splitlines()[0])
+    database, signoff = sys.argv[1:]
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+    sessions = {}
+    for corner in CORNERS:
+        env = dict(os.environ, BOARD_ODB=os.path.abspath(database), BOARD_SIGNOFF=os.path.abspath(signoff),
+                   VIEW_CORNER=corner)
+        sessions[corner] = subprocess.Popen(
+            ["openroad", "-no_init", "-no_splash", "-exit", "scripts/board_timing.tcl"],
+            cwd=root, env=env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+
+    slack = {}
+    errors = []
+    for corner, session in sessions.items():
+        output, _ = session.communicate()
+        for line in output.splitlines():
+            match = re.fullmatch(r"BOARD (\w+) (\w+) (max|min) (-?[\d.]+)", line.strip())
+            if match:
+                slack[match.group(2), match.group(3), match.group(1)] = float(match.group(4))
+            elif line.startswith("BOARD"):
+                errors.append(f"{corner}: {line.strip()}")
+        if session.returncode != 0:
+            errors.append(f"{corner}: openroad exited with {session.returncode}")
+    for group, *_ in ROWS:
+        for kind in ("max", "min"):
+            for corner in CORNERS:
+                if (group, kind, corner) not in slack:
+                    errors.append(f"{corner}: no {kind} slack for {group}")
+    if errors:
+        sys.exit("board_timing: " + "; ".join(errors))
+
+    widths = (28, 16, 7, 18, 10, 10)
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print(f"{'Pins':<28}  {'Clock at the pin':<16}  {'Outside':<7}  {'Board':<18}  {'Setup':<10}  Hold")
+    print(rule)
+    for group, pins, clock, outside, board in ROWS:
+        setup = min(slack[group, "max", corner] for corner in CORNERS)
+        hold = min(slack[group, "min", corner] for corner in CORNERS)
+        setup_text = f"{setup:+.3f} ns"
+        print(f"{pins:<28}  {clock:<16}  {outside:<7}  {board:<18}  {setup_text:<10}  {hold:+.3f} ns")
+    print(rule)
+    print()
+    print("Worst corner of each figure:")
+    for group, pins, *_ in ROWS:
+        setup = min(CORNERS, key=lambda corner: slack[group, "max", corner])
+        hold = min(CORNERS, key=lambda corner: slack[group, "min", corner])
+        print(f"  {pins}: setup {setup}, hold {hold}")
+
+
+if __name__ == "__main__":
+    main()
