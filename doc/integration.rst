@@ -452,7 +452,10 @@ without connections, so that every pad cell appears in it.
 
 The timing model is written by write_timing_model on the functional constraints, with the clocks propagated and the
 wires extracted. Only that corner's libraries are loaded, because with two corners in one session the fast model
-takes the slow clock-to-output. The model's arcs are listed below.
+takes the slow clock-to-output. The constraints' driving cell on the inputs (sg13g2_buf_4) is left out of the
+model's session, because write_timing_model would count it into every arc from an input, and the integrator's own
+driver would then be counted twice. On run 23 it had added 0.24 to 0.36 ns to the slow model's input arcs. The
+model's arcs are listed below.
 
 ===========================  ============  ==============================================================
 Pins                         Related pin   Arcs
