@@ -52,8 +52,11 @@ sdc  = ["constraints/mbist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# DLY0 and DLY1 take the testbench's model, the PDK's with a cell fault that
+# the memory test run switches on
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_512x32_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1319,7 +1319,60 @@ module ratingen_tb;
     restart_window = 1'b0;
     finish_case_replay();
     u_link.fill_packet_every = 0;
+
+    check_stuck_cell();
     note("full March C- with all seven backgrounds (366,108 cycles) is not run here, for the time budget");
+  endtask
+
+  // Stuck-at-1 cell in the DLY model, armed for one run
+  localparam logic [8:0]  STUCK_ADDRESS = 9'h16B;
+  localparam int          STUCK_BIT     = 27;
+  localparam logic [10:0] DLY_MACROS    = 11'h006;
+
+  // The cell reads 1 first in r0 of element 1 in DLY0, before any read of
+  // DLY1. Elements 3 and 5 fail at the same word, so a log that took a later
+  // failure would show their element.
+  task automatic check_stuck_cell();
+    mbist_status_t status;
+    logic [13:0]   ctrl;
+    realtime       done_ns;
+
+    sram_fault_pkg::address = STUCK_ADDRESS;
+    sram_fault_pkg::position = STUCK_BIT;
+    sram_fault_pkg::value = 1'b1;
+    sram_fault_pkg::armed = 1'b1;
+    restart_window = 1'b1;
+    write_ctrl(1'b1, 1'b0, 1'b1, DLY_MACROS, ctrl);
+    #(10240.0 * core_period_ns);
+    wait_mbist_done(40000.0, 0.0, status, done_ns);
+    check(status.done && !status.busy && !status.aborted,
+          $sformatf("run with a stuck cell: done %b busy %b aborted %b", status.done, status.busy, status.aborted));
+    check(status.fail_flags == DLY_MACROS,
+          $sformatf("run with a stuck cell: fail flags %03h, expected %03h", status.fail_flags, DLY_MACROS));
+    check(status.log_valid, "run with a stuck cell: no failing read logged");
+    check(status.log_macro == 4'd1, $sformatf("stuck cell logged in macro %0d, expected 1 (DLY0)", status.log_macro));
+    check(status.log_address == STUCK_ADDRESS, $sformatf("stuck cell logged at address %03h, expected %03h",
+                                                         status.log_address, STUCK_ADDRESS));
+    check(status.log_background == 3'd0, $sformatf("stuck cell logged in background %0d, expected 0",
+                                                   status.log_background));
+    check(status.log_element == 3'd1, $sformatf("stuck cell logged in element %0d, expected 1", status.log_element));
+    check(status.log_operation == 1'b0, $sformatf("stuck cell logged with operation %0d, expected 0 (r0)",
+                                                  status.log_operation));
+    check(status.log_syndrome == 64'h1 << STUCK_BIT, $sformatf("stuck cell logged with syndrome %016h, expected %016h",
+                                                              status.log_syndrome, 64'h1 << STUCK_BIT));
+    note($sformatf("stuck cell logged: macro %0d, address %03h, element %0d, syndrome %016h", status.log_macro,
+                   status.log_address, status.log_element, status.log_syndrome));
+
+    // The next run clears the flags and VALID, and rewrites the word
+    sram_fault_pkg::armed = 1'b0;
+    write_ctrl(1'b1, 1'b0, 1'b1, DLY_MACROS, ctrl);
+    #(10240.0 * core_period_ns);
+    wait_mbist_done(40000.0, 0.0, status, done_ns);
+    check(status.done && !status.busy && !status.aborted,
+          $sformatf("run after the stuck cell: done %b busy %b aborted %b", status.done, status.busy, status.aborted));
+    expect_clean_status(status, "run after the stuck cell");
+    wait_core(200);
+    restart_window = 1'b0;
   endtask
 
   // ==========================================================================
