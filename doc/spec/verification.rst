@@ -241,6 +241,25 @@ all macros          0x007   as for ENV alone
 
 ``+spoil`` moves the expected address by one, and the testbench then fails.
 
+11.3.7 Stuck cell in the mbist run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench of the chip simulates DLY0 and DLY1 with ``tb/sram_512x32_model.sv``, which the sign-off configuration
+names as the model of their macro. It is the PDK's behavioural core with one cell fault that the testbench sets
+through the package ``sram_fault_pkg``, and with the fault off it behaves as the PDK's model. The mbist run switches
+the fault on for one quick run of DLY0 and DLY1, with bit 27 of word 0x16B stuck at 1 in both macros. With
+background 0 the w0 of element 0 leaves that cell at 1, so the r0 of element 1 in DLY0 is the first failing read.
+The r0 reads of elements 3 and 5 fail at the same word, and DLY1 fails after all of DLY0, so none of them may
+replace the log. The next run has the fault off and must clear the flags and the log. The two runs and the expected
+status are listed below.
+
+==========================  ======  ===================================================================================
+Run (quick, DLY0 and DLY1)  FAIL    Log
+==========================  ======  ===================================================================================
+word 0x16B, bit 27 stuck    0x006   VALID, macro 1, address 0x16B, background 0, element 1, operation 0, syndrome bit 27
+fault off                   0x000   not valid, every field 0
+==========================  ======  ===================================================================================
+
 11.4 Outcomes that depend on timing
 -----------------------------------
 

@@ -85,8 +85,9 @@ check standing in `signoff/pending` as a fault of the command. The open items ar
 - No stage before the ECO holds SRAM input slew on the routed wires; the ECO stage upsized one driver on run 23.
 - The full March C- simulation on the final netlist (`make check-mbist-netlist`) was last run on run 20.
 - The integration notes' board timing and hand-off view figures are still run 20's.
-- The mutant score by the design's own bench alone is 25 of 30 (83.3%), against 26 at a release. Four survivors
-  change no output under inputs that the specification allows (`runs/third_pass.rst`, section 7).
+- The design's own bench alone kills 26 of 30 mutants (86.7%), the 26 that a release needs, and 19 of 20 in control
+  logic, since its mbist run checks the first-fail log of a stuck DLY cell. The four survivors change no output
+  under inputs that the specification allows (`runs/third_pass.rst`, section 7), so the score has no margin.
 - Release 1.0 is not tagged: the release bars fail on any open item, and the top_layer row is one.
 - Run 23 was built by `make` in a flow folder that took run 22's global route and run 21's placement, whose inputs
   are those of commit 0a61283; a `make signoff` from a clean checkout of that commit has not been run.
@@ -99,7 +100,7 @@ final netlist in `make check-mbist-netlist`, outside CI, and the bench itself ru
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | self-checking testbench |
+| tb/ | self-checking testbench, and the DLY macro model with a cell fault that it switches on |
 | model/ | bit-accurate reference model and case generator |
 | tests/cases/ | generated test cases |
 | tests/extra/, tests/mbist_fault/, tests/xprop/ | extra bench with faulty memories, MBIST fault-injection and four-state checks |
