@@ -112,8 +112,11 @@ if {[dict get $misses electrical] > 0} {
     set_case_analysis 0 [get_ports test_mode]
   }
 }
+# Setup is repaired by sizing and pin swaps only. On run 24 the buffering
+# moves stopped the stage (RSZ-0074), since they build their trees from
+# global routes that a routed database read afresh holds only in part.
 if {[dict get $misses setup]} {
-  repair_timing -setup -setup_margin 0.05 -max_buffer_percent 2 -skip_gate_cloning
+  repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 }
 if {[dict get $misses hold]} {
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
