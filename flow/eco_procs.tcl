@@ -362,10 +362,10 @@ proc narrow_trunk_segments {wires} {
 # (trunk_spacing_off), and the router rewrites the trunk nets while it clears
 # them: on run 22 it touched 1,051 clock nets and left 145 of them with open
 # or partial wires for sign-off's extraction. So every net that the ECO did
-# not change gets its own wires back after the reroute (restore_wires), all
-# of them: on run 22 a test of length and entry count let through wires that
-# the router had moved, and sign-off found five spacing markers between them
-# and clock wires.
+# not change gets its own wires back after the reroute (restore_wires), even
+# where length and entry count agree: on run 22 that test let through wires
+# that the router had moved, and sign-off found five spacing markers between
+# them and clock wires.
 proc backup_wires {{except {}}} {
   set block [ord::get_db_block]
   set copies [dict create]
@@ -381,23 +381,118 @@ proc backup_wires {{except {}}} {
   return $copies
 }
 
-proc restore_wires {copies} {
+# Bounding box of a wire in database units, or {} for none
+proc wire_box {wire} {
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set box {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {$box eq {}} {
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$shape xMin])}] [expr {min($y0, [$shape yMin])}] \
+          [expr {max($x1, [$shape xMax])}] [expr {max($y1, [$shape yMax])}]]
+      }
+    }
+  }
+  return $box
+}
+
+proc boxes_meet {box others margin} {
+  if {$box eq {}} {
+    return 0
+  }
+  lassign $box x0 y0 x1 y1
+  foreach other $others {
+    lassign $other a0 b0 a1 b1
+    if {$x0 <= $a1 + $margin && $a0 <= $x1 + $margin && $y0 <= $b1 + $margin && $b0 <= $y1 + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Every unchanged net gets its own wires back, except where the router moved
+# it around a rerouted net. On run 24 the two kinds met: original wires given
+# back beside three rerouted nets left a short and 7 spacing violations at
+# sign-off. A net whose new or old wire lies within margin of a rerouted net's
+# wire, or of a net already kept so, keeps the router's wire. Trunk-rule nets
+# are given back in any case.
+proc restore_wires {copies {margin_um 5.0}} {
   set block [ord::get_db_block]
-  set differed 0
+  set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+
+  set kept_boxes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && ![dict exists $copies [$net getName]]} {
+      lappend kept_boxes [wire_box [$net getWire]]
+    }
+  }
+  set rerouted [llength $kept_boxes]
+
+  set differed {}
   dict for {name item} $copies {
     lassign $item copy length count
-    set net [$block findNet $name]
-    set wire [$net getWire]
+    set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL" || [$wire length] != $length || [$wire count] != $count} {
-      incr differed
+      lappend differed $name [list [wire_box $wire] [wire_box $copy]]
     }
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  }
+
+  # Trunk-rule nets always get their own wires back (see above)
+  set trunk_nets {}
+  foreach name [dict keys $differed] {
+    if {[[$block findNet $name] getNonDefaultRule] ne "NULL"} {
+      lappend trunk_nets $name
+    }
+  }
+
+  set kept [dict create]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set added {}
+    dict for {name boxes} $differed {
+      if {[dict exists $kept $name] || $name in $trunk_nets} {
+        continue
+      }
+      lassign $boxes new_box old_box
+      if {[boxes_meet $new_box $kept_boxes $margin] || [boxes_meet $old_box $kept_boxes $margin]} {
+        dict set kept $name 1
+        lappend added $new_box
+        set grown 1
+      }
+    }
+    foreach box $added {
+      if {$box ne {}} {
+        lappend kept_boxes $box
+      }
+    }
+  }
+
+  dict for {name item} $copies {
+    lassign $item copy length count
+    if {[dict exists $kept $name]} {
+      odb::dbWire_destroy $copy
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
     $copy attach $net
   }
-  puts "ECO: wires given back to [dict size $copies] nets, $differed of them changed in length or count"
-  return $differed
+  puts "ECO: $rerouted nets rerouted; of [dict size $copies] others, [llength [dict keys $differed]] changed by the router,\
+    [dict size $kept] of them kept as rerouted beside a rerouted net, the rest given their own wires back"
+  return [llength [dict keys $differed]]
 }
 
 # Nets whose pins changed since the signatures were taken
