@@ -381,40 +381,56 @@ proc backup_wires {{except {}}} {
   return $copies
 }
 
-# Bounding box of a wire in database units, or {} for none
-proc wire_box {wire} {
+# Shapes of a wire as {x0 y0 x1 y1} in database units, vias included
+proc wire_rects {wire} {
+  set rects {}
   if {$wire eq "NULL"} {
-    return {}
+    return $rects
   }
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
-  set box {}
   $paths begin $wire
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
-      if {$box eq {}} {
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      } else {
-        lassign $box x0 y0 x1 y1
-        set box [list [expr {min($x0, [$shape xMin])}] [expr {min($y0, [$shape yMin])}] \
-          [expr {max($x1, [$shape xMax])}] [expr {max($y1, [$shape yMax])}]]
+      lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $rects
+}
+
+# Kept shapes in bins of 20 um, each entered in every bin within the margin
+proc bin_rects {binsName rects margin} {
+  upvar $binsName bins
+  set step 20000
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    for {set i [expr {($x0 - $margin) / $step}]} {$i <= ($x1 + $margin) / $step} {incr i} {
+      for {set j [expr {($y0 - $margin) / $step}]} {$j <= ($y1 + $margin) / $step} {incr j} {
+        lappend bins($i,$j) $rect
       }
     }
   }
-  return $box
 }
 
-proc boxes_meet {box others margin} {
-  if {$box eq {}} {
-    return 0
-  }
-  lassign $box x0 y0 x1 y1
-  foreach other $others {
-    lassign $other a0 b0 a1 b1
-    if {$x0 <= $a1 + $margin && $a0 <= $x1 + $margin && $y0 <= $b1 + $margin && $b0 <= $y1 + $margin} {
-      return 1
+proc rects_meet {binsName rects margin} {
+  upvar $binsName bins
+  set step 20000
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
+      for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
+        if {![info exists bins($i,$j)]} {
+          continue
+        }
+        foreach other $bins($i,$j) {
+          lassign $other a0 b0 a1 b1
+          if {$x0 <= $a1 + $margin && $a0 <= $x1 + $margin && $y0 <= $b1 + $margin && $b0 <= $y1 + $margin} {
+            return 1
+          }
+        }
+      }
     }
   }
   return 0
@@ -423,35 +439,29 @@ proc boxes_meet {box others margin} {
 # Every unchanged net gets its own wires back, except where the router moved
 # it around a rerouted net. On run 24 the two kinds met: original wires given
 # back beside three rerouted nets left a short and 7 spacing violations at
-# sign-off. A net whose new or old wire lies within margin of a rerouted net's
-# wire, or of a net already kept so, keeps the router's wire. Trunk-rule nets
-# are given back in any case.
-proc restore_wires {copies {margin_um 5.0}} {
+# sign-off. A net that the router changed keeps the router's wire when its new
+# or old wire comes within 2 um of a rerouted net's wire or of a wire already
+# kept so, until no more net does. Any conflict then lies between two wires of
+# the router's own result or of the original layout, and both were clean.
+proc restore_wires {copies {margin_um 2.0}} {
   set block [ord::get_db_block]
   set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
 
-  set kept_boxes {}
+  array set bins {}
+  set rerouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && ![dict exists $copies [$net getName]]} {
-      lappend kept_boxes [wire_box [$net getWire]]
+      bin_rects bins [wire_rects [$net getWire]] $margin
+      incr rerouted
     }
   }
-  set rerouted [llength $kept_boxes]
 
-  set differed {}
+  set differed [dict create]
   dict for {name item} $copies {
     lassign $item copy length count
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL" || [$wire length] != $length || [$wire count] != $count} {
-      lappend differed $name [list [wire_box $wire] [wire_box $copy]]
-    }
-  }
-
-  # Trunk-rule nets always get their own wires back (see above)
-  set trunk_nets {}
-  foreach name [dict keys $differed] {
-    if {[[$block findNet $name] getNonDefaultRule] ne "NULL"} {
-      lappend trunk_nets $name
+      dict set differed $name [list [wire_rects $wire] [wire_rects $copy]]
     }
   }
 
@@ -459,40 +469,39 @@ proc restore_wires {copies {margin_um 5.0}} {
   set grown 1
   while {$grown} {
     set grown 0
-    set added {}
-    dict for {name boxes} $differed {
-      if {[dict exists $kept $name] || $name in $trunk_nets} {
+    dict for {name rects} $differed {
+      if {[dict exists $kept $name]} {
         continue
       }
-      lassign $boxes new_box old_box
-      if {[boxes_meet $new_box $kept_boxes $margin] || [boxes_meet $old_box $kept_boxes $margin]} {
+      lassign $rects new_rects old_rects
+      if {[rects_meet bins $new_rects $margin] || [rects_meet bins $old_rects $margin]} {
         dict set kept $name 1
-        lappend added $new_box
+        bin_rects bins $new_rects $margin
         set grown 1
-      }
-    }
-    foreach box $added {
-      if {$box ne {}} {
-        lappend kept_boxes $box
       }
     }
   }
 
+  set kept_trunks 0
   dict for {name item} $copies {
     lassign $item copy length count
+    set net [$block findNet $name]
     if {[dict exists $kept $name]} {
       odb::dbWire_destroy $copy
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        incr kept_trunks
+      }
       continue
     }
-    set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     $copy attach $net
   }
-  puts "ECO: $rerouted nets rerouted; of [dict size $copies] others, [llength [dict keys $differed]] changed by the router,\
-    [dict size $kept] of them kept as rerouted beside a rerouted net, the rest given their own wires back"
-  return [llength [dict keys $differed]]
+  puts "ECO: $rerouted nets rerouted; of [dict size $copies] others, [dict size $differed] changed by the router,\
+    [dict size $kept] of them kept as rerouted beside a rerouted net ($kept_trunks on the trunk rule),\
+    the rest given their own wires back"
+  return [dict size $differed]
 }
 
 # Nets whose pins changed since the signatures were taken
