@@ -362,10 +362,14 @@ proc narrow_trunk_segments {wires} {
 # (trunk_spacing_off), and the router rewrites the trunk nets while it clears
 # them: on run 22 it touched 1,051 clock nets and left 145 of them with open
 # or partial wires for sign-off's extraction. So every net that the ECO did
-# not change gets its own wires back after the reroute (restore_wires), even
-# where length and entry count agree: on run 22 that test let through wires
-# that the router had moved, and sign-off found five spacing markers between
-# them and clock wires.
+# not change gets its own wires back after the reroute (restore_wires), all
+# of them: on run 22 a test of length and entry count let through wires that
+# the router had moved, and sign-off found five spacing markers between them
+# and clock wires. This fails where the router made room for a rerouted net
+# by moving a neighbour: on run 24 the given-back neighbours of three rerouted
+# nets met their new wires (1 short, 7 spacing violations). Keeping the
+# router's wires for such neighbours did not serve, since the router's trunk
+# wires are broken (132 open nets at sign-off when they were kept).
 proc backup_wires {{except {}}} {
   set block [ord::get_db_block]
   set copies [dict create]
@@ -381,127 +385,23 @@ proc backup_wires {{except {}}} {
   return $copies
 }
 
-# Shapes of a wire as {x0 y0 x1 y1} in database units, vias included
-proc wire_rects {wire} {
-  set rects {}
-  if {$wire eq "NULL"} {
-    return $rects
-  }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return $rects
-}
-
-# Kept shapes in bins of 20 um, each entered in every bin within the margin
-proc bin_rects {binsName rects margin} {
-  upvar $binsName bins
-  set step 20000
-  foreach rect $rects {
-    lassign $rect x0 y0 x1 y1
-    for {set i [expr {($x0 - $margin) / $step}]} {$i <= ($x1 + $margin) / $step} {incr i} {
-      for {set j [expr {($y0 - $margin) / $step}]} {$j <= ($y1 + $margin) / $step} {incr j} {
-        lappend bins($i,$j) $rect
-      }
-    }
-  }
-}
-
-proc rects_meet {binsName rects margin} {
-  upvar $binsName bins
-  set step 20000
-  foreach rect $rects {
-    lassign $rect x0 y0 x1 y1
-    for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
-      for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
-        if {![info exists bins($i,$j)]} {
-          continue
-        }
-        foreach other $bins($i,$j) {
-          lassign $other a0 b0 a1 b1
-          if {$x0 <= $a1 + $margin && $a0 <= $x1 + $margin && $y0 <= $b1 + $margin && $b0 <= $y1 + $margin} {
-            return 1
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# Every unchanged net gets its own wires back, except where the router moved
-# it around a rerouted net. On run 24 the two kinds met: original wires given
-# back beside three rerouted nets left a short and 7 spacing violations at
-# sign-off. A net that the router changed keeps the router's wire when its new
-# or old wire comes within 2 um of a rerouted net's wire or of a wire already
-# kept so, until no more net does. Any conflict then lies between two wires of
-# the router's own result or of the original layout, and both were clean.
-proc restore_wires {copies {margin_um 2.0}} {
+proc restore_wires {copies} {
   set block [ord::get_db_block]
-  set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
-
-  array set bins {}
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && ![dict exists $copies [$net getName]]} {
-      bin_rects bins [wire_rects [$net getWire]] $margin
-      incr rerouted
-    }
-  }
-
-  set differed [dict create]
-  dict for {name item} $copies {
-    lassign $item copy length count
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || [$wire length] != $length || [$wire count] != $count} {
-      dict set differed $name [list [wire_rects $wire] [wire_rects $copy]]
-    }
-  }
-
-  set kept [dict create]
-  set grown 1
-  while {$grown} {
-    set grown 0
-    dict for {name rects} $differed {
-      if {[dict exists $kept $name]} {
-        continue
-      }
-      lassign $rects new_rects old_rects
-      if {[rects_meet bins $new_rects $margin] || [rects_meet bins $old_rects $margin]} {
-        dict set kept $name 1
-        bin_rects bins $new_rects $margin
-        set grown 1
-      }
-    }
-  }
-
-  set kept_trunks 0
+  set differed 0
   dict for {name item} $copies {
     lassign $item copy length count
     set net [$block findNet $name]
-    if {[dict exists $kept $name]} {
-      odb::dbWire_destroy $copy
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        incr kept_trunks
-      }
-      continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire length] != $length || [$wire count] != $count} {
+      incr differed
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
     $copy attach $net
   }
-  puts "ECO: $rerouted nets rerouted; of [dict size $copies] others, [dict size $differed] changed by the router,\
-    [dict size $kept] of them kept as rerouted beside a rerouted net ($kept_trunks on the trunk rule),\
-    the rest given their own wires back"
-  return [dict size $differed]
+  puts "ECO: wires given back to [dict size $copies] nets, $differed of them changed in length or count"
+  return $differed
 }
 
 # Nets whose pins changed since the signatures were taken
