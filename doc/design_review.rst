@@ -29,9 +29,9 @@ DR-4   high      A strobe one byte early or missing shifts every later      Writ
                                                                             discarded before any write.
 DR-5   medium    Reset synchronizers on the chains clear a domain in the    Synchronized resets bypassed to the rst_n     scan shift simulation (own script) on run 23's
                  middle of scan shift.                                      pad when test_mode is high.                   final netlist, 64 bits through both chains
-DR-6   medium    TAP capture in the cycle where done rises reads "done,     Start is one acknowledged request cleared by  bench runs rst_core, rst_tap; MBIST fault
-                 no fail"; rst_n during a run leaves a pending start.       either reset; log frozen before done; done    injection check (own script)
-                                                                            and fail flags through sync_2ff.
+DR-6   medium    TAP capture in the cycle where done rises reads "done,     Start is one acknowledged request cleared by  bench runs rst_core, rst_tap, mbist (stuck
+                 no fail"; rst_n during a run leaves a pending start.       either reset; log frozen before done; done    DLY cell logged); MBIST fault injection
+                                                                            and fail flags through sync_2ff.              check (own script)
 DR-7   medium    Full-scale input gives a CORDIC in-phase output of         Envelope scaled before ENV; the K-squared     model cancellation figure; bench runs regen
                  76,313, and R1 with R2 scale the host by K squared.        gain corrected in the data path.              and workload against the model
 DR-8   medium    An even tap count has a half-sample group delay that the   ENV_TAPS is odd.                              model cancellation figure at 5 kHz

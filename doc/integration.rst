@@ -12,8 +12,9 @@ fill. The board supplies a 119.07 MHz core clock, the tuner's link clock, 1.2 V 
 These notes give what a board, a head-unit processor and a tester need beyond the ports and registers of the
 interface specification (Ratingen-IBOC interface specification). Pad numbers are those of the pinout (Ratingen-IBOC
 pinout). Figures are those of the run named beside them: run 23 (final database of commit 0a61283, judged by the
-installed sign-off command's whole run, SIGNOFF OPEN) for supplies, scan and the open items, and run 20 (commit 3db303b) where the
-board timing and the hand-off views still give its figures.
+installed sign-off command's whole run, SIGNOFF OPEN) for supplies, scan, board timing, hand-off views and the open
+items, run 24 (commit 2695a98, not signed off) for the memory test on the final netlist, and run 20 (commit 3db303b)
+where a paragraph names it.
 
 1. Supplies and pads
 ====================
@@ -74,7 +75,7 @@ or tied on the board, the unused test inputs included. No pin is bidirectional, 
 The output pad's Liberty limits its load to about 2.6 pF, while the board budget is 10 pF on each output. Sign-off
 lists the ten output pad pins with that reason and reads their delay tables at 10 pF, inside the tables' index but
 beyond the stated limit. At the slow corner the pad takes 4.3 to 5 ns into 10 pF, and the edge at the pin reaches
-2.54 ns (host_clk, run 20). A board load above 10 pF is not covered.
+2.54 ns (host_clk, run 23). A board load above 10 pF is not covered.
 
 2. Clocks
 =========
@@ -100,14 +101,14 @@ The front end takes a tuner frame in 152 core cycles, against the 160 core cycle
 Frames are therefore taken without loss with tnr_clk up to 5% fast against core_clk (interface specification,
 section 2.1). The same ratio means that core_clk cannot be lowered below about 113.1 MHz (152 cycles in 1.344 us) at
 the nominal tuner rate. The sign-off bench passes with tnr_clk 100 ppm fast and slow and with tnr_clk 4% fast, where
-it measures 19.231 core cycles per station-sample against a limit of 20 (run 20 sign-off, function group).
+it measures 19.231 core cycles per station-sample against a limit of 20 (run 23 sign-off, function group).
 
 The port timing is signed off at the nominal tnr_clk period. A tuner clock 5% fast shortens the period by 1.28 ns.
-The slow-corner slack of run 20 (+2.04 ns on tnr_agc, +4.08 ns on the inputs, section 4) covers that by calculation
+The slow-corner slack of run 23 (+2.01 ns on tnr_agc, +4.00 ns on the inputs, section 4) covers that by calculation
 if the tuner keeps to its 17.5 ns, but no sign-off has been run at that period.
 
-tnr_clk reaches the ten tuner port registers 1.82 ns after its pin on average at the slow corner (run 20 sign-off),
-against the specification's limit of 3.5 ns. The furthest of them lies 0.33 ns from that mean. jtag_tdo leaves on
+tnr_clk reaches its 1,778 register clock pins between 1.589 and 2.112 ns after its pin at the slow corner (mean
+1.929 ns, run 23, on the sign-off extraction), against the specification's limit of 3.5 ns. jtag_tdo leaves on
 the falling edge of jtag_tck with the least setup slack of any port (section 4), so jtag_tck must not run faster than
 10 MHz or stay high for more than half its period.
 
@@ -161,18 +162,19 @@ With jtag_trst_n held low the TAP stays in Test-Logic-Reset with its abort raise
 
 The link budgets are set in the constraints against each clock at its pin, with a minimum outside delay of 0 ns. They
 are derived in the link chapter of the demodulator specification (section 9.8). The table lists them with the worst
-slack that sign-off measured on run 20 in the functional mode, over the slow, typical and fast corners. Setup slack is
+slack on run 23 in the functional mode, over the slow, typical and fast corners, as ``make board-timing`` reads it
+on the sign-off command's extraction (one corner a session). Setup slack is
 the margin left within the outside delay, and hold slack the margin against a change at 0 ns.
 
 ============================  ================  =======  ==================  ==========  ==========
 Pins                          Clock at the pin  Outside  Board               Setup       Hold
 ============================  ================  =======  ==================  ==========  ==========
-tnr_data[7:0], tnr_frame      tnr_clk, rise     17.5 ns  sg13g2_buf_4 drive  +4.078 ns   +0.847 ns
-tnr_agc                       tnr_clk, rise     17.5 ns  10 pF               +2.037 ns   +2.149 ns
-host_data[3:0], host_frame    host_clk, rise    30 ns    10 pF               +24.297 ns  +7.455 ns
-jtag_tms, jtag_tdi            jtag_tck, rise    40 ns    sg13g2_buf_4 drive  +54.507 ns  +0.205 ns
-jtag_tdo                      jtag_tck, rise    40 ns    10 pF               +0.596 ns   +52.058 ns
-scan_out[1:0]                 core_clk, rise    0 ns     10 pF               +0.833 ns   +2.476 ns
+tnr_data[7:0], tnr_frame      tnr_clk, rise     17.5 ns  sg13g2_buf_4 drive  +3.998 ns   +0.868 ns
+tnr_agc                       tnr_clk, rise     17.5 ns  10 pF               +2.013 ns   +2.149 ns
+host_data[3:0], host_frame    host_clk, rise    30 ns    10 pF               +24.591 ns  +7.364 ns
+jtag_tms, jtag_tdi            jtag_tck, rise    40 ns    sg13g2_buf_4 drive  +54.131 ns  +0.178 ns
+jtag_tdo                      jtag_tck, rise    40 ns    10 pF               +0.564 ns   +52.078 ns
+scan_out[1:0]                 core_clk, rise    0 ns     10 pF               +0.694 ns   +2.539 ns
 ============================  ================  =======  ==================  ==========  ==========
 
 The tuner may change tnr_data and tnr_frame from 0 ns after a rising edge of tnr_clk and must hold them stable from
@@ -254,9 +256,11 @@ set. The log and the fail flags keep what the run had found. ABORT holds off new
 jtag_tck cycles. No run restarts after either reset.
 
 The RTL fault-injection check runs all seven backgrounds with faults in EQ2 and passes (demodulator specification,
-section 10.12). On run 20's synthesized and final netlists the sign-off bench runs the quick test of all 11 macros
-through the TAP and passes. The full run with all backgrounds has not been simulated on a netlist, and the
-behavioural SRAM model has no timing.
+section 10.12). On run 24's synthesized and final netlists the sign-off bench runs the quick test of all 11 macros
+through the TAP and passes, and its mbist run logs a stuck DLY cell by macro, address, element, operation and
+syndrome. The full run with every background passed on run 24's final netlist through the TAP, clean and with a bit
+of FFT2 stuck at 0, whose log equals the injected fault (``make check-mbist-netlist``, about 40 minutes). That
+simulation has no cell, wire or macro delays, and the behavioural SRAM model has no timing.
 
 6. Scan test
 ============
@@ -340,7 +344,9 @@ Routing top layer  30 nets counted above Metal5, which are the bond          rat
 The project's own check of the double-width clock trunks fails on run 23: every trunk net is on its rule and
 routed, but one SRAM clock leaf of the top macro band runs on Metal5 along the macros' pin edge, 9 shapes up to
 0.5 um inside the ENV, DLY0 and DLY1 outlines. DRC and the sign-off routing check find no violation there. The
-full MBIST simulation on the final netlist was last run on run 20.
+global route stage now keeps Metal5 routing off the macro outlines, and the check passed on the routed database of
+run 24, whose ECO stage, however, left routing violations (run record of the seventh pass), so run 23 remains the
+reference database.
 
 7.2 Limits of the design
 ------------------------
@@ -383,8 +389,8 @@ test                          core and tuner domains. Ratingen-IBOC interface   
 scan_en in the shift mode     Ratingen-IBOC architecture plan, section 4: scan_en high.   scan_en free, shift and
                               Demodulator specification, section 3.4: scan_en free        capture both timed
                                                                                           (shift.sdc)
-Host output setup margin      demodulator specification: 28.8 ns (section 3.1) and        +24.30 ns measured on
-                              26.0 ns (section 9.8)                                       run 20
+Host output setup margin      demodulator specification: 28.8 ns (section 3.1) and        +24.59 ns measured on
+                              26.0 ns (section 9.8)                                       run 23
 ============================  ==========================================================  ==========================
 
 9. Hand-off views
@@ -395,7 +401,8 @@ instead of the layout: an abstract LEF, a Liberty timing model at each of the th
 parasitics at each corner and the constraints of each mode. ``make views`` writes them from the final database into
 the views folder of the flow build, with one OpenROAD session for each corner and each mode. ``make check-views``
 reads every view back in OpenSTA, OpenROAD and KLayout. Both targets take the flow build as FLOW_BUILD. The figures
-below are those of run 20 (final database of commit 3db303b).
+below are those of run 23 (final database of commit 0a61283), whose timing models and SPEF files were written
+again by the views stage of commit 2695a98, without the driving cell (section 9.2).
 
 9.1 Views
 ---------
@@ -423,13 +430,13 @@ Timing model  ratingen.slow_1p08V_125C.lib,   each corner,    Input capacitance 
                                                               with propagated clocks and
                                                               extracted wires.
 Netlist       ratingen.v                      none            The flat gate-level netlist of the  Core fill, pad fillers and
-                                                              layout with 67,899 instances,       corners, bond pads and supply
-                                                              which are 67,836 standard cells     connections. Run 20 places no
+                                                              layout with 68,687 instances,       corners, bond pads and supply
+                                                              which are 68,624 standard cells     connections. Run 23 places no
                                                               (antenna diodes, tie cells and      decap cell, and the kit has no
                                                               clock buffers included), 11         tap cell.
                                                               memories and 52 pad cells.
 Parasitics    ratingen.slow_1p08V_125C.spef,  each corner     Resistance, ground and coupling     The 30 nets from a pad to its
-              ratingen.typ_1p20V_25C.spef,                    capacitance of 68,547 routed nets,  bond pad, which meet by overlap
+              ratingen.typ_1p20V_25C.spef,                    capacitance of 69,495 routed nets,  bond pad, which meet by overlap
               ratingen.fast_1p32V_m40C.spef                   extracted with OpenRCX.             and carry no wire. The wires'
                                                                                                   change with the corner.
 Constraints   ratingen.func.sdc,              each mode       The project's constraints of the    Comments and Tcl variables only.
@@ -489,32 +496,32 @@ and they rest on the output pad's delay tables read beyond their load limit (sec
 ===========  ==============  ========  ========  ========
 Output       Clock edge      Slow      Typical   Fast
 ===========  ==============  ========  ========  ========
-host_clk     core_clk, rise  4.665 ns  2.877 ns  2.041 ns
-tnr_agc      tnr_clk, rise   4.298 ns  2.640 ns  1.891 ns
-jtag_tdo     jtag_tck, fall  4.180 ns  2.563 ns  1.835 ns
-scan_out[0]  core_clk, rise  3.431 ns  2.101 ns  1.509 ns
-scan_out[1]  core_clk, rise  3.338 ns  2.041 ns  1.467 ns
+host_clk     core_clk, rise  4.875 ns  3.008 ns  2.132 ns
+tnr_agc      tnr_clk, rise   4.280 ns  2.629 ns  1.883 ns
+jtag_tdo     jtag_tck, fall  4.185 ns  2.567 ns  1.837 ns
+scan_out[0]  core_clk, rise  3.611 ns  2.214 ns  1.588 ns
+scan_out[1]  core_clk, rise  3.518 ns  2.155 ns  1.547 ns
 ===========  ==============  ========  ========  ========
 
 9.3 Read-back
 -------------
 
 ``make check-views`` reads each view as an integrator would and fails on any warning or error of the reading tool, on
-a missing file and on every finding below. The checks and their results on run 20 are listed below.
+a missing file and on every finding below. The checks and their results on run 23 are listed below.
 
 ============  ========================================================  ===========================================
-View          Check                                                     Run 20
+View          Check                                                     Run 23
 ============  ========================================================  ===========================================
-Netlist       Linked in OpenSTA against the kit's typical libraries.    67,899 instances, 52 pad cells, 30 ports.
+Netlist       Linked in OpenSTA against the kit's typical libraries.    68,687 instances, 52 pad cells, 30 ports.
 Timing model  Read in OpenSTA. The library name and the nominal         34 pins (30 ports and 4 supplies) and 41
               voltage and temperature match the corner, the pins match  arcs at each corner. Clock-to-output falls
               the netlist's ports, every arc of section 9.2 is present  from slow to fast on all 5 timed outputs.
               and none starts at an output. The model is then timed in
               a wrapper, and each clock-to-output must fall from slow
               to typical to fast.
-Parasitics    Read in OpenSTA with the netlist and the kit's libraries  68,547 nets annotated, no driver partly
-              of the corner. Every driver with a load must be           annotated. Of 10,013 drivers without
-              annotated, unless its net joins a pad to its bond pad.    parasitics, 9,983 have no load and 30 drive
+Parasitics    Read in OpenSTA with the netlist and the kit's libraries  69,495 nets annotated, no driver partly
+              of the corner. Every driver with a load must be           annotated. Of 9,983 drivers without
+              annotated, unless its net joins a pad to its bond pad.    parasitics, 9,953 have no load and 30 drive
                                                                         pad-to-bond-pad nets.
 Constraints   Read in OpenSTA against the netlist, then timed without   Equal in func (5 clocks), shift (1) and
               wires beside the project's own file of the mode. Clocks,  mbist (2).
@@ -532,4 +539,4 @@ Layout        Read in KLayout. The only top cell is ratingen, and its   Top cell
 the check fails on that view. The broken files are a Liberty file cut short, the slow model renamed as the fast one,
 a SPEF file cut in the middle of a net, a SPEF file cut after a whole net, a netlist with an unknown cell, an SDC file
 with a pin name changed, a LEF macro 23 um too narrow and a GDS file whose ratingen cell is 3,000 um square. All
-eight were caught on run 20's views.
+eight were caught on run 20's views, and the self-test was not run again on run 23's.

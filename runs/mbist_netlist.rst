@@ -1,11 +1,11 @@
 .. ============================================================================
 .. mbist_netlist.rst
-.. Memory test on the final netlist of run 20
+.. Memory test on the final netlists of runs 20 and 24
 .. ============================================================================
 
-==========================================
-Memory test on the final netlist of run 20
-==========================================
+=====================================================
+Memory test on the final netlists of runs 20 and 24
+=====================================================
 
 1. Set-up
 ---------
@@ -132,3 +132,23 @@ acceptance to done of section 10.3, as in the full run (366,100 against 366,108)
 
 The abort, the resets during a run, the quick run and faults other than a single stuck bit are covered only by the
 RTL fault-injection check. The simulation has no cell, wire or macro delays.
+
+6. Run 24
+---------
+
+The check ran again on run 24's final netlist, through ``make check-mbist-netlist`` in the clean checkout of that
+run (record of the seventh pass), with the same testbench, models and commands. It was started on the final
+database of the first ECO attempt (commit 2736790). The ECO stage was then run three more times, with the same repair, and the
+last run, at commit 2695a98, rebuilt that first attempt's database: the netlist that the check writes from it equals
+the one simulated, line for line. Both runs passed, side by side beside the layout jobs:
+
+=============================  =========  ===========  ===============  ===============================================
+Run                            Selection  Wall time    DONE seen        Result
+=============================  =========  ===========  ===============  ===============================================
+clean                          all        2,364 s      3,086.5 us       pass, no fail flag, no log, 18 checks
+fault, FFT2 bit 44 of 0x16D    all        2,430 s      3,086.5 us       pass, log equals the injected fault, 19 checks
+stuck at 0
+=============================  =========  ===========  ===============  ===============================================
+
+The status lines and the operations at each macro's pins equal those of run 20 (section 4) to the tenth of a
+nanosecond. The self-test was not run again.
