@@ -134,29 +134,33 @@ legalize_changes $old_masters
 # ----------------------------------------------------------------------------
 # Reroute
 # ----------------------------------------------------------------------------
-# The router runs with the trunk rule's spacing at the technology's
-# (trunk_spacing_off in flow/eco_procs.tcl gives the cause) until no marker is
-# left, and the spacing is given back after it. Every net that the ECO did not
-# change then gets its own wires back (backup_wires), and the clock nets that
-# the router had touched are counted.
+# The changed nets are routed in a scratch session in which every other net
+# is held as a special net (reroute_held in flow/eco_procs.tcl), so that the
+# router cannot move a neighbour or a clock trunk; their new wires are then
+# copied into this database. The clock nets' wires are compared before and
+# after, and a changed one that the scratch session did not release stops
+# the stage.
 set clock_before [clock_wires]
 destroy_changed_wires $old_signatures
-set copies [backup_wires]
 global_route -end_incremental -allow_congestion
-set rules [trunk_spacing_off]
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
-trunk_spacing_on $rules
-restore_wires $copies
+set released [reroute_held route $unrouted_before]
 set touched {}
 dict for {name wire} [clock_wires] {
   if {![dict exists $clock_before $name] || [dict get $clock_before $name] ne $wire} {
     lappend touched $name
   }
 }
-puts "ECO clock nets whose wires the reroute changed: [llength $touched] [lrange $touched 0 19]"
-set clock_after [clock_wires]
-puts "ECO trunk wire segments narrower than the rule: [narrow_trunk_segments $clock_before] before the reroute,\
-  [narrow_trunk_segments $clock_after] after it"
+set unexpected {}
+foreach name $touched {
+  if {$name ni $released} {
+    lappend unexpected $name
+  }
+}
+if {[llength $unexpected] > 0} {
+  error "ECO reroute changed the wires of [llength $unexpected] clock nets that it did not release: [lrange $unexpected 0 9]"
+}
+puts "ECO held nets released to the router: [llength $released] $released"
+puts "ECO clock nets whose wires the reroute changed: [llength $touched] $touched"
 write_db [stage_db eco_route]
 
 # ----------------------------------------------------------------------------
@@ -170,12 +174,18 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   set round_signatures [signatures]
+  set round_masters [masters]
+  global_route -start_incremental
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  set copies [backup_wires [changed_nets $round_signatures]]
-  set rules [trunk_spacing_off]
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
-  trunk_spacing_on $rules
-  restore_wires $copies
+  legalize_changes $round_masters
+  foreach name [changed_nets $round_signatures] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  reroute_held antenna_$round $unrouted_before
 }
 set violations [check_antennas -report_file $reports/eco_antennas_final.txt]
 puts "ECO antennas at the end: $violations nets over the ratio"

@@ -3,6 +3,8 @@
 # Procedures shared by the two ECO sessions
 # ============================================================================
 
+set ::eco_procs_dir [file dirname [file normalize [info script]]]
+
 proc report_eco {label} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
@@ -269,46 +271,7 @@ proc upsize_slew_drivers {report} {
   return $upsized
 }
 
-# The trunk rule keeps its double width through the reroute, but its spacing
-# drops to the technology's for the reroute and comes back after it. Read
-# afresh, the routed database shows the router 2,613 spacing markers with
-# nothing changed (run 21, rebuilt), 2,606 of them on the trunk rule's nets
-# and 2,021 of those within one net, where the route stage ended with none and
-# sign-off's checker, which holds such nets to the technology's spacing, finds
-# none. Run 20's ECO chased them with the rule in force and left 635 markers
-# for sign-off. With the rule's spacing at the technology's, 688 markers
-# remain on run 22, all within single trunk nets. Taking the rule off the nets
-# instead lost the double width: the router rewrote 1,060 trunk nets at the
-# single width (run 22).
-proc trunk_spacing_off {} {
-  set saved {}
-  foreach rule [[ord::get_db_block] getNonDefaultRules] {
-    foreach layer [[[ord::get_db] getTech] getLayers] {
-      if {[$layer getType] ne "ROUTING"} {
-        continue
-      }
-      set layer_rule [$rule getLayerRule $layer]
-      if {$layer_rule eq "NULL" || [$layer_rule getSpacing] <= [$layer getSpacing]} {
-        continue
-      }
-      lappend saved [list $layer_rule [$layer_rule getSpacing]]
-      $layer_rule setSpacing [$layer getSpacing]
-    }
-  }
-  puts "ECO: non-default spacing at the technology's on [llength $saved] layers for the reroute"
-  return $saved
-}
-
-proc trunk_spacing_on {saved} {
-  foreach item $saved {
-    lassign $item layer_rule spacing
-    $layer_rule setSpacing $spacing
-  }
-  puts "ECO: non-default spacing given back on [llength $saved] layers"
-}
-
-# Wire shapes of every clock net, to count the clock nets that the reroute
-# touched, and the trunk nets' wire segments narrower than their rule
+# Wire shapes of every clock net, to show that the reroute touched none
 proc clock_wires {} {
   set result [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -333,77 +296,6 @@ proc clock_wires {} {
   return $result
 }
 
-# Wire segments of trunk-rule nets narrower than the rule's width
-proc narrow_trunk_segments {wires} {
-  set block [ord::get_db_block]
-  set count 0
-  dict for {name shapes} $wires {
-    set rule [[$block findNet $name] getNonDefaultRule]
-    if {$rule eq "NULL"} {
-      continue
-    }
-    foreach shape $shapes {
-      lassign $shape layer_name x0 y0 x1 y1
-      if {$layer_name eq "via"} {
-        continue
-      }
-      set layer_rule [$rule getLayerRule [[[ord::get_db] getTech] findLayer $layer_name]]
-      if {$layer_rule ne "NULL" && min($x1 - $x0, $y1 - $y0) < [$layer_rule getWidth]} {
-        incr count
-      }
-    }
-  }
-  return $count
-}
-
-# Copies of the wires of every net that keeps its wires through the reroute.
-# Read afresh, the routed database shows the router markers on the trunk
-# rule's nets that neither the route stage nor sign-off's checker finds
-# (trunk_spacing_off), and the router rewrites the trunk nets while it clears
-# them: on run 22 it touched 1,051 clock nets and left 145 of them with open
-# or partial wires for sign-off's extraction. So every net that the ECO did
-# not change gets its own wires back after the reroute (restore_wires), all
-# of them: on run 22 a test of length and entry count let through wires that
-# the router had moved, and sign-off found five spacing markers between them
-# and clock wires. This fails where the router made room for a rerouted net
-# by moving a neighbour: on run 24 the given-back neighbours of three rerouted
-# nets met their new wires (1 short, 7 spacing violations). Keeping the
-# router's wires for such neighbours did not serve, since the router's trunk
-# wires are broken (132 open nets at sign-off when they were kept).
-proc backup_wires {{except {}}} {
-  set block [ord::get_db_block]
-  set copies [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [$net getName] in $except} {
-      continue
-    }
-    set copy [odb::dbWire_create $block]
-    $copy append [$net getWire]
-    dict set copies [$net getName] [list $copy [[$net getWire] length] [[$net getWire] count]]
-  }
-  puts "ECO: wires of [dict size $copies] nets kept aside"
-  return $copies
-}
-
-proc restore_wires {copies} {
-  set block [ord::get_db_block]
-  set differed 0
-  dict for {name item} $copies {
-    lassign $item copy length count
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$wire length] != $length || [$wire count] != $count} {
-      incr differed
-    }
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    $copy attach $net
-  }
-  puts "ECO: wires given back to [dict size $copies] nets, $differed of them changed in length or count"
-  return $differed
-}
-
 # Nets whose pins changed since the signatures were taken
 proc changed_nets {old_signatures} {
   set names {}
@@ -415,4 +307,111 @@ proc changed_nets {old_signatures} {
     }
   }
   return $names
+}
+
+# Reroute of the changed nets with every other net held (flow/eco_reroute.tcl
+# gives the cause). The nets to route are those of two pins or more without
+# wires that had wires before the stage; the pad nets of the ports, which
+# have none by design, are left out. The patched layout goes out as DEF with
+# the global routes as guides, a scratch session routes the nets, and their
+# new wires are copied into this session's database. Where the router cannot
+# clear a violation against a held net, as at a resized cell's pin beside a
+# held wire (three such pairs on run 24), that held net loses its wire here
+# too and a new scratch session routes it with the others, up to three
+# sessions. Nothing else in this database changes. The held nets that had to
+# be routed again are returned.
+proc reroute_held {label unrouted_before} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach name [unrouted_nets] {
+    if {$name ni $unrouted_before} {
+      lappend names $name
+    }
+  }
+  if {[llength $names] == 0} {
+    puts "ECO reroute $label: no net to route"
+    return {}
+  }
+  set changed $names
+  set dir $::build_dir/eco_reroute
+  file mkdir $dir
+  set env_names {ECO_DEF ECO_GUIDES ECO_NETS ECO_OUT ECO_OFFENDERS ECO_DRC}
+  # Global routes of every net: a held net that is routed again needs its own
+  write_guides $dir/$label.guide
+  set ::env(ECO_GUIDES) $dir/$label.guide
+  set script [file join $::eco_procs_dir eco_reroute.tcl]
+  for {set session 1} {1} {incr session} {
+    set stem $dir/${label}_$session
+    set channel [open $stem.nets w]
+    puts $channel [join $names \n]
+    close $channel
+    write_def $stem.def
+    set log $::build_dir/logs/eco_reroute_${label}_$session.log
+    set ::env(ECO_DEF) $stem.def
+    set ::env(ECO_NETS) $stem.nets
+    set ::env(ECO_OUT) $stem.odb
+    set ::env(ECO_OFFENDERS) $stem.offenders
+    set ::env(ECO_DRC) $::reports/eco_reroute_${label}_${session}_drc.rpt
+    file delete $stem.odb $stem.offenders
+    puts "ECO reroute $label: session $session routes [llength $names] nets (log $log)"
+    set failed [catch {exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $script >& $log} message]
+    foreach line [split [exec grep {^ECO reroute} $log] \n] {
+      puts "  $line"
+    }
+    if {!$failed && [file exists $stem.odb]} {
+      break
+    }
+    set offenders {}
+    if {[file exists $stem.offenders]} {
+      set channel [open $stem.offenders]
+      set offenders [split [string trim [read $channel]] \n]
+      close $channel
+    }
+    if {[llength $offenders] == 0 || $session == 3} {
+      foreach name $env_names {
+        unset -nocomplain ::env($name)
+      }
+      set channel [open $log]
+      set lines [split [string trim [read $channel]] \n]
+      close $channel
+      error "ECO reroute $label: session $session failed ($message): [join [lrange $lines end-9 end] \n]"
+    }
+    foreach name $offenders {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend names $name
+    }
+  }
+  foreach name $env_names {
+    unset -nocomplain ::env($name)
+  }
+
+  # The new wires go into this database. Both databases read the same
+  # technology and cell views in the same order, so that the wires' layers
+  # and vias mean the same in both.
+  set scratch [odb::dbDatabase_create]
+  odb::read_db $scratch $stem.odb
+  set scratch_block [[$scratch getChip] getBlock]
+  set copied 0
+  foreach name $names {
+    set source [$scratch_block findNet $name]
+    if {$source eq "NULL" || [$source getWire] eq "NULL"} {
+      error "ECO reroute $label: net $name has no wire in the scratch database"
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      error "ECO reroute $label: net $name has a wire already"
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append [$source getWire]
+    if {[$wire length] != [[$source getWire] length] || [$wire count] != [[$source getWire] count]} {
+      error "ECO reroute $label: the wire of $name differs after the copy"
+    }
+    incr copied
+  }
+  odb::dbDatabase_destroy $scratch
+  puts "ECO reroute $label: wires of $copied nets taken from the scratch session"
+  return [lrange $names [llength $changed] end]
 }

@@ -95,7 +95,7 @@ $(FLOW_BUILD)/eco_shift/$(FLOW_TOP).odb: $(FLOW_BUILD)/route/$(FLOW_TOP).odb $(E
 	$(call openroad_stage,eco_shift,flow/eco_shift.tcl,,ECO_SPEF=$(ECO_SPEF))
 
 $(FLOW_BUILD)/eco/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco_shift/$(FLOW_TOP).odb $(ECO_SPEF)/slow_1p08V_125C.spef \
-    flow/eco.tcl flow/eco_procs.tcl flow/antenna_procs.tcl constraints/func.sdc $(FLOW_COMMON)
+    flow/eco.tcl flow/eco_procs.tcl flow/eco_reroute.tcl flow/antenna_procs.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,eco,flow/eco.tcl,$(ROUTE_THREADS),ECO_SPEF=$(ECO_SPEF))
 
 $(FLOW_BUILD)/final/$(FLOW_TOP).def: $(FLOW_BUILD)/final/$(FLOW_TOP).odb
