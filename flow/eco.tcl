@@ -115,8 +115,11 @@ if {[dict get $misses electrical] > 0} {
 # Setup is repaired by sizing and pin swaps only. On run 24 the buffering
 # moves stopped the stage (RSZ-0074), since they build their trees from
 # global routes that a routed database read afresh holds only in part.
+# The margin covers the reroute: the repair is timed on the old nets' wires,
+# and the rerouted nets of run 24's path took 0.05 ns (every other wire given
+# back) and 0.096 ns (held-net reroute) from a repaired +0.093 ns.
 if {[dict get $misses setup]} {
-  repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 }
 if {[dict get $misses hold]} {
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2

@@ -314,12 +314,66 @@ proc changed_nets {old_signatures} {
 # wires that had wires before the stage; the pad nets of the ports, which
 # have none by design, are left out. The patched layout goes out as DEF with
 # the global routes as guides, a scratch session routes the nets, and their
-# new wires are copied into this session's database. Where the router cannot
-# clear a violation against a held net, as at a resized cell's pin beside a
-# held wire (three such pairs on run 24), that held net loses its wire here
-# too and a new scratch session routes it with the others, up to three
-# sessions. Nothing else in this database changes. The held nets that had to
+# new wires are copied into this session's database. A check session then
+# reads the layout back and names the pairs of nets in violation around the
+# rerouted ones. Where the router or the checker names a held net beside a
+# rerouted one, as at a resized cell's pin beside a held wire (run 24), both
+# lose their wires here and the next session routes them. Up to five
+# sessions; nothing else in this database changes. The held nets that had to
 # be routed again are returned.
+proc eco_session {mode label session names} {
+  set dir $::build_dir/eco_reroute
+  set stem $dir/${label}_${mode}_$session
+  set channel [open $stem.nets w]
+  puts $channel [join $names \n]
+  close $channel
+  write_def $stem.def
+  set log $::build_dir/logs/eco_reroute_${label}_${mode}_$session.log
+  set ::env(ECO_MODE) $mode
+  set ::env(ECO_DEF) $stem.def
+  set ::env(ECO_NETS) $stem.nets
+  set ::env(ECO_OUT) $stem.odb
+  set ::env(ECO_OFFENDERS) $stem.offenders
+  set ::env(ECO_DRC) $::reports/eco_reroute_${label}_${mode}_${session}_drc.rpt
+  file delete $stem.odb $stem.offenders
+  puts "ECO reroute $label: $mode session $session with [llength $names] nets (log $log)"
+  set failed [catch {exec openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+    [file join $::eco_procs_dir eco_reroute.tcl] >& $log} message]
+  foreach name {ECO_MODE ECO_DEF ECO_NETS ECO_OUT ECO_OFFENDERS ECO_DRC} {
+    unset ::env($name)
+  }
+  if {![catch {exec grep {^ECO reroute} $log} lines]} {
+    foreach line [split $lines \n] {
+      puts "  $line"
+    }
+  }
+  set offenders {}
+  if {[file exists $stem.offenders]} {
+    set channel [open $stem.offenders]
+    set offenders [split [string trim [read $channel]] \n]
+    close $channel
+  } elseif {!$failed} {
+    error "ECO reroute $label: $mode session $session wrote no list of offenders"
+  }
+  if {$failed} {
+    set channel [open $log]
+    set tail [lrange [split [string trim [read $channel]] \n] end-9 end]
+    close $channel
+    set message "$message: [join $tail \n]"
+  }
+  return [list $failed $message $offenders $stem.odb]
+}
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 proc reroute_held {label unrouted_before} {
   set block [ord::get_db_block]
   set names {}
@@ -333,85 +387,80 @@ proc reroute_held {label unrouted_before} {
     return {}
   }
   set changed $names
+  set rerouted {}
   set dir $::build_dir/eco_reroute
   file mkdir $dir
-  set env_names {ECO_DEF ECO_GUIDES ECO_NETS ECO_OUT ECO_OFFENDERS ECO_DRC}
   # Global routes of every net: a held net that is routed again needs its own
   write_guides $dir/$label.guide
   set ::env(ECO_GUIDES) $dir/$label.guide
-  set script [file join $::eco_procs_dir eco_reroute.tcl]
   for {set session 1} {1} {incr session} {
-    set stem $dir/${label}_$session
-    set channel [open $stem.nets w]
-    puts $channel [join $names \n]
-    close $channel
-    write_def $stem.def
-    set log $::build_dir/logs/eco_reroute_${label}_$session.log
-    set ::env(ECO_DEF) $stem.def
-    set ::env(ECO_NETS) $stem.nets
-    set ::env(ECO_OUT) $stem.odb
-    set ::env(ECO_OFFENDERS) $stem.offenders
-    set ::env(ECO_DRC) $::reports/eco_reroute_${label}_${session}_drc.rpt
-    file delete $stem.odb $stem.offenders
-    puts "ECO reroute $label: session $session routes [llength $names] nets (log $log)"
-    set failed [catch {exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $script >& $log} message]
-    foreach line [split [exec grep {^ECO reroute} $log] \n] {
-      puts "  $line"
+    if {$session > 5} {
+      error "ECO reroute $label: no clean layout after five sessions"
     }
-    if {!$failed && [file exists $stem.odb]} {
+    lassign [eco_session route $label $session $names] failed message offenders database
+    if {$failed} {
+      if {[llength $offenders] == 0} {
+        error "ECO reroute $label: route session $session failed ($message)"
+      }
+      destroy_wires $offenders
+      lappend names {*}$offenders
+      continue
+    }
+
+    # The new wires go into this database. Both databases read the same
+    # technology and cell views in the same order, so that the wires' layers
+    # and vias mean the same in both.
+    set scratch [odb::dbDatabase_create]
+    odb::read_db $scratch $database
+    set scratch_block [[$scratch getChip] getBlock]
+    foreach name $names {
+      set source [$scratch_block findNet $name]
+      if {$source eq "NULL" || [$source getWire] eq "NULL"} {
+        error "ECO reroute $label: net $name has no wire in the scratch database"
+      }
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        error "ECO reroute $label: net $name has a wire already"
+      }
+      set wire [odb::dbWire_create $net]
+      $wire append [$source getWire]
+      if {[$wire length] != [[$source getWire] length] || [$wire count] != [[$source getWire] count]} {
+        error "ECO reroute $label: the wire of $name differs after the copy"
+      }
+      if {$name ni $rerouted} {
+        lappend rerouted $name
+      }
+    }
+    odb::dbDatabase_destroy $scratch
+    puts "ECO reroute $label: wires of [llength $names] nets taken from route session $session"
+
+    lassign [eco_session check $label $session $rerouted] failed message offenders
+    if {$failed} {
+      error "ECO reroute $label: check session $session failed ($message)"
+    }
+    set channel [open $::reports/eco_reroute_${label}_check_${session}_drc.rpt]
+    set pairs [split [string trim [read $channel]] \n]
+    close $channel
+    if {[llength $pairs] == 0} {
       break
     }
-    set offenders {}
-    if {[file exists $stem.offenders]} {
-      set channel [open $stem.offenders]
-      set offenders [split [string trim [read $channel]] \n]
-      close $channel
-    }
-    if {[llength $offenders] == 0 || $session == 3} {
-      foreach name $env_names {
-        unset -nocomplain ::env($name)
+    set names $offenders
+    foreach pair $pairs {
+      foreach name $pair {
+        if {$name in $rerouted && $name ni $names} {
+          lappend names $name
+        }
       }
-      set channel [open $log]
-      set lines [split [string trim [read $channel]] \n]
-      close $channel
-      error "ECO reroute $label: session $session failed ($message): [join [lrange $lines end-9 end] \n]"
     }
-    foreach name $offenders {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      lappend names $name
+    destroy_wires $names
+  }
+  unset ::env(ECO_GUIDES)
+  set released {}
+  foreach name $rerouted {
+    if {$name ni $changed} {
+      lappend released $name
     }
   }
-  foreach name $env_names {
-    unset -nocomplain ::env($name)
-  }
-
-  # The new wires go into this database. Both databases read the same
-  # technology and cell views in the same order, so that the wires' layers
-  # and vias mean the same in both.
-  set scratch [odb::dbDatabase_create]
-  odb::read_db $scratch $stem.odb
-  set scratch_block [[$scratch getChip] getBlock]
-  set copied 0
-  foreach name $names {
-    set source [$scratch_block findNet $name]
-    if {$source eq "NULL" || [$source getWire] eq "NULL"} {
-      error "ECO reroute $label: net $name has no wire in the scratch database"
-    }
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      error "ECO reroute $label: net $name has a wire already"
-    }
-    set wire [odb::dbWire_create $net]
-    $wire append [$source getWire]
-    if {[$wire length] != [[$source getWire] length] || [$wire count] != [[$source getWire] count]} {
-      error "ECO reroute $label: the wire of $name differs after the copy"
-    }
-    incr copied
-  }
-  odb::dbDatabase_destroy $scratch
-  puts "ECO reroute $label: wires of $copied nets taken from the scratch session"
-  return [lrange $names [llength $changed] end]
+  puts "ECO reroute $label: [llength $rerouted] nets routed, [llength $released] of them held nets routed again"
+  return $released
 }

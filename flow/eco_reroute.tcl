@@ -19,10 +19,19 @@
 # sign-off command's closing notes advise (section ECOs: from the .odb the
 # router crashes); the .odb way was not tried on this design.
 #
-# Environment: ECO_DEF, ECO_GUIDES (global routes of every net), ECO_NETS
-# (nets to route, one name a line), ECO_OUT (database with the routed nets),
-# ECO_OFFENDERS (held nets named in the router's violations), ECO_DRC (the
-# router's violation report).
+# The router of this session does not see every spacing violation between
+# its new wires and the held nets' special wires: on run 24 it ended clean,
+# and sign-off found 3 Metal2 spacing violations between rerouted and held
+# nets. So a second kind of session (ECO_MODE check) reads the whole layout
+# back from DEF, with every net as an ordinary net, and runs the router's
+# checker in a box around each rerouted net; the pairs of nets that it names
+# go back to the ECO session, which routes them again.
+#
+# Environment: ECO_MODE (route or check), ECO_DEF, ECO_NETS (nets to route,
+# or the rerouted nets to check, one name a line), ECO_DRC (the router's or
+# the checker's violation report), ECO_OFFENDERS (nets other than ECO_NETS
+# named in a violation with one of them). Route mode also: ECO_GUIDES (global
+# routes of every net), ECO_OUT (database with the routed nets).
 
 source [file dirname [info script]]/setup.tcl
 
@@ -35,14 +44,158 @@ set channel [open $::env(ECO_NETS)]
 set changed [split [string trim [read $channel]] \n]
 close $channel
 if {[llength $changed] == 0} {
-  error "ECO reroute: no net to route"
+  error "ECO reroute: no net in $::env(ECO_NETS)"
 }
 foreach name $changed {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  if {[$block findNet $name] eq "NULL"} {
     error "ECO reroute: net $name is not in the DEF"
   }
-  if {[$net getWire] ne "NULL"} {
+}
+
+# Violations of a router or checker report: their count, and the pairs of
+# nets that they name. A violation within one net is counted apart and not
+# acted on: the checker's reports of sign-off's routing check on run 24's
+# layout hold such markers on nets that no ECO touched, and its list of
+# violations names only pairs of nets.
+proc report_violations {report} {
+  if {![file exists $report]} {
+    error "ECO reroute: no report $report"
+  }
+  set count 0
+  set single 0
+  set pairs {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[string match "srcs:*" $line]} {
+      set nets {}
+      foreach source [lrange [split $line " "] 1 end] {
+        if {[string match "net:*" $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+      set nets [lsort -unique $nets]
+      if {[llength $nets] < 2} {
+        incr single
+      } else {
+        lappend pairs $nets
+      }
+    }
+  }
+  close $channel
+  return [list $count $single $pairs]
+}
+
+# Nets other than the given ones that a violation names with one of them
+proc offenders_of {pairs names} {
+  set result {}
+  foreach pair $pairs {
+    set touched 0
+    foreach name $pair {
+      if {$name in $names} {
+        set touched 1
+      }
+    }
+    if {!$touched} {
+      continue
+    }
+    foreach name $pair {
+      if {$name ni $names} {
+        lappend result $name
+      }
+    }
+  }
+  return [lsort -unique $result]
+}
+
+proc write_names {path names} {
+  set channel [open $path w]
+  puts $channel [join $names \n]
+  close $channel
+}
+
+# Bounding box of a wire's shapes
+proc wire_box {wire} {
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set box {}
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {$box eq {}} {
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$shape xMin])}] [expr {min($y0, [$shape yMin])}] \
+          [expr {max($x1, [$shape xMax])}] [expr {max($y1, [$shape yMax])}]]
+      }
+    }
+  }
+  if {$box eq {}} {
+    error "ECO reroute check: a wire without shapes"
+  }
+  return $box
+}
+
+# ----------------------------------------------------------------------------
+# Check mode
+# ----------------------------------------------------------------------------
+if {$::env(ECO_MODE) eq "check"} {
+  if {[$block getGCellGrid] eq "NULL"} {
+    error "ECO reroute check: the DEF has no GCELLGRID for the checker"
+  }
+  set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set pairs {}
+  set count 0
+  set single 0
+  set index 0
+  foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      error "ECO reroute check: net $name has no wire"
+    }
+    lassign [wire_box $wire] x0 y0 x1 y1
+    incr index
+    set report $::env(ECO_DRC).$index
+    file delete $report
+    drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+      [expr {$x1 + $margin}] [expr {$y1 + $margin}]] -output_file $report
+    lassign [report_violations $report] box_count box_single box_pairs
+    incr count $box_count
+    incr single $box_single
+    lappend pairs {*}$box_pairs
+  }
+  set pairs [lsort -unique $pairs]
+  set offenders [offenders_of $pairs $changed]
+  set mine {}
+  foreach pair $pairs {
+    foreach name $pair {
+      if {$name in $changed} {
+        lappend mine $pair
+        break
+      }
+    }
+  }
+  set channel [open $::env(ECO_DRC) w]
+  foreach pair $mine {
+    puts $channel $pair
+  }
+  close $channel
+  write_names $::env(ECO_OFFENDERS) $offenders
+  puts "ECO reroute check: [llength $changed] rerouted nets, $count markers in their boxes\
+    ($single within one net), [llength $mine] pairs with a rerouted net: $mine"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Route mode
+# ----------------------------------------------------------------------------
+foreach name $changed {
+  if {[[$block findNet $name] getWire] ne "NULL"} {
     error "ECO reroute: net $name still has wires"
   }
 }
@@ -91,47 +244,17 @@ foreach net [$block getNets] {
 puts "ECO reroute: [dict size $held] nets with wires held as special nets, $shapes wire shapes;\
   [llength $changed] nets to route"
 
-# Violations of the router's report, and the held nets that they name
-proc router_violations {report} {
-  set count 0
-  set nets {}
-  if {![file exists $report]} {
-    error "ECO reroute: the router wrote no report $report"
-  }
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    set line [string trim $line]
-    if {[string match "violation type:*" $line]} {
-      incr count
-    } elseif {[string match "srcs:*" $line]} {
-      foreach source [lrange [split $line " "] 1 end] {
-        if {[string match "net:*" $source]} {
-          lappend nets [string range $source 4 end]
-        }
-      }
-    }
-  }
-  close $channel
-  return [list $count [lsort -unique $nets]]
-}
-
 # The router routes the changed nets. The held nets that its violations
 # name are written out, so that the ECO session can give them to the next
 # scratch session to route as well (reroute_held); any violation stops this
 # one without a database.
 read_guides $::env(ECO_GUIDES)
 detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 30 -verbose 1
-lassign [router_violations $::env(ECO_DRC)] violations named
-set offenders {}
-foreach name $named {
-  if {[dict exists $held $name]} {
-    lappend offenders $name
-  }
-}
-set channel [open $::env(ECO_OFFENDERS) w]
-puts $channel [join $offenders \n]
-close $channel
-puts "ECO reroute: router violations $violations, held nets named [llength $offenders]: $offenders"
+lassign [report_violations $::env(ECO_DRC)] violations single pairs
+set offenders [offenders_of $pairs $changed]
+write_names $::env(ECO_OFFENDERS) $offenders
+puts "ECO reroute: router violations $violations ($single within one net), held nets named\
+  [llength $offenders]: $offenders"
 if {$violations > 0} {
   error "ECO reroute: the router left $violations violations (report $::env(ECO_DRC))"
 }

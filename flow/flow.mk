@@ -98,7 +98,11 @@ $(FLOW_BUILD)/eco/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco_shift/$(FLOW_TOP).odb $(ECO
     flow/eco.tcl flow/eco_procs.tcl flow/eco_reroute.tcl flow/antenna_procs.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,eco,flow/eco.tcl,$(ROUTE_THREADS),ECO_SPEF=$(ECO_SPEF))
 
+# The final stage writes the DEF beside the database. The recipe makes make
+# read its date again, so that the GDS is streamed anew in the same run (with
+# no recipe, a final stage rerun in run 25 left the old GDS in place).
 $(FLOW_BUILD)/final/$(FLOW_TOP).def: $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+	@test -s $@
 $(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco/$(FLOW_TOP).odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,final,flow/final.tcl)
 
@@ -120,6 +124,7 @@ $(VIEWS_DIR)/$(FLOW_TOP).%.lib: $(FLOW_BUILD)/final/$(FLOW_TOP).odb flow/views.t
 	$(call openroad_stage,views_$*,flow/views.tcl,,VIEW=timing VIEW_CORNER=$(firstword $(subst _, ,$*)))
 
 $(VIEWS_DIR)/$(FLOW_TOP).lef: $(VIEWS_DIR)/$(FLOW_TOP).v
+	@test -s $@
 $(VIEWS_DIR)/$(FLOW_TOP).v: $(FLOW_BUILD)/final/$(FLOW_TOP).odb flow/views.tcl $(FLOW_COMMON)
 	$(call openroad_stage,views_design,flow/views.tcl,,VIEW=design VIEW_CORNER=typ)
 
