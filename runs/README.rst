@@ -121,6 +121,8 @@ sixth_pass, run 23     sign-off, whole     +0.076   0        +0.059   0         
                        run
 seventh_pass, run 24   sign-off, whole     +0.043   0        +0.058   0         8     52.90%                2695a98
                        run in two parts
+eighth_pass, run 25    sign-off, whole     +0.133   0        +0.058   0         0     --                    eb64144
+                       run
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -135,4 +137,5 @@ TopMetal straps in yellow. Run 23 took run 22's global route, and run 22 took ru
 For run 22 with the ECO the DRC column gives the sign-off routing check's markers. For run 20 with the ECO the DRC column gives the sign-off routing check's markers, of
 which 58 are shorts. The EM and IR records of runs 20 and 23 are ``emir_run20.rst`` and ``emir_run23.rst``, and the netlist MBIST
 simulations of runs 20 and 24 are ``mbist_netlist.rst``. Run 24 is the first ``make signoff`` from a clean
-checkout, and its DRC column gives the sign-off routing check's markers after the ECO stage's reroute (seventh pass).
+checkout, and its DRC column gives the sign-off routing check's markers after the ECO stage's reroute (seventh pass). Run 25 continues run 24's clone from the ECO stage on, with the held-net
+reroute (eighth pass); its DRC column gives the sign-off routing check's markers.
