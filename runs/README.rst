@@ -132,7 +132,7 @@ well, as their records describe. The two repair trials started from the global p
 placement stage only. Run 8 rebuilt the flow from synthesis after the MBIST hold was masked in test mode, and its globally placed
 netlist passes the shift simulation of the scan shift record. Run 12 reused the tree database of run 11. Runs 17 and 18 ran on a machine that was replaced before their logs were kept, and run 19 was the first on the
 replaced one, whose OpenROAD lost the slow corner in two of its stages (``fourth_pass.rst``, section 8). The layout
-picture ``layout.png`` shows run 23's final database: pads in grey, macros in blue, standard cells in red and the
+picture ``layout.png`` shows run 25's final database: pads in grey, macros in blue, standard cells in red and the
 TopMetal straps in yellow. Run 23 took run 22's global route, and run 22 took run 21's placement (sixth pass).
 For run 22 with the ECO the DRC column gives the sign-off routing check's markers. For run 20 with the ECO the DRC column gives the sign-off routing check's markers, of
 which 58 are shorts. The EM and IR records of runs 20 and 23 are ``emir_run20.rst`` and ``emir_run23.rst``, and the netlist MBIST

@@ -81,6 +81,7 @@ insertion 2.111 ns (pass), clock trunks 1,058 trunk nets on the rule and no cloc
 4. Not run on run 25
 --------------------
 
-The netlist MBIST simulation, the pinout, the EM and IR record, the layout picture, the views' read-back
+The layout picture ``layout.png`` was drawn from run 25's final database (``make layout-image``). The netlist MBIST
+simulation, the pinout, the EM and IR record, the views' read-back
 (``make check-views``) and the board timing table were not run on run 25; their figures in the documents stay those
 of runs 23 and 24. ``signoff run --release`` and the v1.0 tag were not done.

@@ -8,7 +8,7 @@ channel state to the head unit's processor on a 4-bit output with a forwarded cl
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run 23's final database (commit 0a61283): pads in grey, macros in blue, standard cells in red,
+The picture shows run 25's final database (commit eb64144, `make layout-image`): pads in grey, macros in blue, standard cells in red,
 TopMetal straps in yellow. The design is **not signed off**, since only SIGNOFF PASS is. Run 25 (commit eb64144)
 is the reference now: run 24's clean-checkout clone, rebuilt by `make signoff` from the ECO stage on after the ECO
 reroute was changed to route the changed nets with every other net held. The sign-off command's whole run on it ends
@@ -77,7 +77,7 @@ fault of the command. The open items are:
 - The `routing` check's top_layer item counts the 30 signal pads' bond connections on TopMetal2, which the kit's pads
   draw there. It was tried again on runs 23, 24 and 25 with the same 30 items, and the project's floorplan check
   finds every routed signal and clock wire on Metal1 to Metal5 (0 findings on run 25).
-- The netlist MBIST simulation, pinout, EM and IR record, layout picture, views' read-back and board timing were not
+- The netlist MBIST simulation, pinout, EM and IR record, views' read-back and board timing were not
   rerun on run 25; their figures in this table and the integration notes are runs 23 and 24's. Run 25 changes only
   the wires of 18 nets and the size of 4 cells against run 24's routed database.
 - No stage before the ECO holds the last setup path on the routed wires; the ECO stage repairs a setup miss of
