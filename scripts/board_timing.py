@@ -3,11 +3,12 @@
 # board_timing.py
 # Board timing table of the integration notes
 # ============================================================================
-"""Usage: scripts/board_timing.py DATABASE SIGNOFF_FOLDER
+"""Usage: scripts/board_timing.py DATABASE SIGNOFF_FOLDER [func|shift]
 
 Runs scripts/board_timing.tcl once for each corner on the sign-off command's
-extraction and prints the table of the integration notes, section 4, with the
-worst slack over the corners. Any missing slack stops it with an error.
+extraction and prints the board timing table of the integration notes for the
+functional mode (section 4) or the shift mode (section 6), with the worst
+slack over the corners. Any missing slack stops it with an error.
 """
 
 import os
@@ -18,7 +19,8 @@ import sys
 CORNERS = ["slow", "typ", "fast"]
 
 # Table rows: group of board_timing.tcl, pins, clock, outside delay, board
-ROWS = [
+ROWS = {}
+ROWS["func"] = [
     ("tnr_in", "tnr_data[7:0], tnr_frame", "tnr_clk, rise", "17.5 ns", "sg13g2_buf_4 drive"),
     ("tnr_agc", "tnr_agc", "tnr_clk, rise", "17.5 ns", "10 pF"),
     ("host", "host_data[3:0], host_frame", "host_clk, rise", "30 ns", "10 pF"),
@@ -26,18 +28,26 @@ ROWS = [
     ("jtag_tdo", "jtag_tdo", "jtag_tck, rise", "40 ns", "10 pF"),
     ("scan_out", "scan_out[1:0]", "core_clk, rise", "0 ns", "10 pF"),
 ]
+ROWS["shift"] = [
+    ("scan_in", "scan_in[1:0], scan_en", "scan_clk, rise", "16 ns", "sg13g2_buf_4 drive"),
+    ("shift_in", "tnr_data[7:0], tnr_frame, jtag_tms, jtag_tdi", "scan_clk, rise", "16 ns", "sg13g2_buf_4 drive"),
+    ("scan_out", "scan_out[1:0]", "scan_clk, rise", "16 ns", "10 pF"),
+    ("shift_out", "tnr_agc, host_clk, host_data[3:0], host_frame, jtag_tdo", "scan_clk, rise", "16 ns", "10 pF"),
+]
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["func"], ["shift"]):
         sys.exit(__doc__.strip().splitlines()[0])
-    database, signoff = sys.argv[1:]
+    database, signoff = sys.argv[1:3]
+    mode = sys.argv[3] if len(sys.argv) == 4 else "func"
+    rows = ROWS[mode]
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
     sessions = {}
     for corner in CORNERS:
         env = dict(os.environ, BOARD_ODB=os.path.abspath(database), BOARD_SIGNOFF=os.path.abspath(signoff),
-                   VIEW_CORNER=corner)
+                   VIEW_CORNER=corner, BOARD_MODE=mode)
         sessions[corner] = subprocess.Popen(
             ["openroad", "-no_init", "-no_splash", "-exit", "scripts/board_timing.tcl"],
             cwd=root, env=env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -54,7 +64,7 @@ def main():
                 errors.append(f"{corner}: {line.strip()}")
         if session.returncode != 0:
             errors.append(f"{corner}: openroad exited with {session.returncode}")
-    for group, *_ in ROWS:
+    for group, *_ in rows:
         for kind in ("max", "min"):
             for corner in CORNERS:
                 if (group, kind, corner) not in slack:
@@ -62,20 +72,20 @@ def main():
     if errors:
         sys.exit("board_timing: " + "; ".join(errors))
 
-    widths = (28, 16, 7, 18, 10, 10)
+    widths = (max(28, max(len(row[1]) for row in rows)), 16, 7, 18, 10, 10)
     rule = "  ".join("=" * width for width in widths)
     print(rule)
-    print(f"{'Pins':<28}  {'Clock at the pin':<16}  {'Outside':<7}  {'Board':<18}  {'Setup':<10}  Hold")
+    print(f"{'Pins':<{widths[0]}}  {'Clock at the pin':<16}  {'Outside':<7}  {'Board':<18}  {'Setup':<10}  Hold")
     print(rule)
-    for group, pins, clock, outside, board in ROWS:
+    for group, pins, clock, outside, board in rows:
         setup = min(slack[group, "max", corner] for corner in CORNERS)
         hold = min(slack[group, "min", corner] for corner in CORNERS)
         setup_text = f"{setup:+.3f} ns"
-        print(f"{pins:<28}  {clock:<16}  {outside:<7}  {board:<18}  {setup_text:<10}  {hold:+.3f} ns")
+        print(f"{pins:<{widths[0]}}  {clock:<16}  {outside:<7}  {board:<18}  {setup_text:<10}  {hold:+.3f} ns")
     print(rule)
     print()
     print("Worst corner of each figure:")
-    for group, pins, *_ in ROWS:
+    for group, pins, *_ in rows:
         setup = min(CORNERS, key=lambda corner: slack[group, "max", corner])
         hold = min(CORNERS, key=lambda corner: slack[group, "min", corner])
         print(f"  {pins}: setup {setup}, hold {hold}")

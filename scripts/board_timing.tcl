@@ -4,7 +4,7 @@
 # ============================================================================
 #
 # Usage: BOARD_ODB=DATABASE BOARD_SIGNOFF=FOLDER VIEW_CORNER=slow|typ|fast
-#        openroad -no_init -no_splash -exit scripts/board_timing.tcl
+#        BOARD_MODE=func|shift openroad -no_init -no_splash -exit scripts/board_timing.tcl
 # One corner a session, on the sign-off command's extraction of that corner.
 
 set root [file normalize [file dirname [info script]]/..]
@@ -16,15 +16,22 @@ set io_suffix(typ)     {typ_1p2V_3p3V_25C}
 set sram_suffix(typ)   {typ_1p20V_25C}
 source flow/kit.tcl
 set corner $::env(VIEW_CORNER)
+set mode $::env(BOARD_MODE)
 
 # Port groups: name, direction, ports
-set groups {
+set groups(func) {
   {tnr_in     input  {tnr_data[*] tnr_frame}}
   {tnr_agc    output {tnr_agc}}
   {host       output {host_data[*] host_frame}}
   {jtag_in    input  {jtag_tms jtag_tdi}}
   {jtag_tdo   output {jtag_tdo}}
   {scan_out   output {scan_out[*]}}
+}
+set groups(shift) {
+  {scan_in    input  {scan_in[*] scan_en}}
+  {shift_in   input  {tnr_data[*] tnr_frame jtag_tms jtag_tdi}}
+  {scan_out   output {scan_out[*]}}
+  {shift_out  output {tnr_agc host_clk host_data[*] host_frame jtag_tdo}}
 }
 
 if {[catch {
@@ -43,10 +50,10 @@ if {[catch {
   read_spef $spef
 
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
 
-  foreach group $groups {
+  foreach group $groups($mode) {
     lassign $group name direction patterns
     set ports [get_ports $patterns]
     if {[llength $ports] == 0} {

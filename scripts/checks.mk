@@ -99,13 +99,15 @@ emir-report-selftest:
 	  tail -20 $(EMIR_DIR)/selftest.log; echo "SELFTEST FAIL emir_report: exit status $$status"; exit 1; \
 	fi
 
-# Board timing table of the integration notes, worst over the corners, on the
-# sign-off command's extraction
+# Board timing tables of the integration notes, functional and shift mode,
+# worst over the corners, on the sign-off command's extraction
 .PHONY: board-timing
 board-timing:
 	@mkdir -p $(CHECK_DIR)
-	$(PYTHON) scripts/board_timing.py $(CHECK_ODB) $(CHECK_SIGNOFF) > $(CHECK_DIR)/board_timing.txt
+	$(PYTHON) scripts/board_timing.py $(CHECK_ODB) $(CHECK_SIGNOFF) func > $(CHECK_DIR)/board_timing.txt
 	@cat $(CHECK_DIR)/board_timing.txt
+	$(PYTHON) scripts/board_timing.py $(CHECK_ODB) $(CHECK_SIGNOFF) shift > $(CHECK_DIR)/board_timing_shift.txt
+	@cat $(CHECK_DIR)/board_timing_shift.txt
 
 # Hand-off views read back in OpenSTA, OpenROAD and KLayout. The self-test
 # breaks one view at a time and passes only if the check fails on it.
