@@ -27,7 +27,7 @@ DR-3   high      jtag_trst_n during an MBIST write switches A_BIST_EN       A_BI
 DR-4   high      A strobe one byte early or missing shifts every later      Write pointer published only for a whole,     bench run link
                  station, and a cut packet half-writes registers.           well-framed frame; cut or failed packets
                                                                             discarded before any write.
-DR-5   medium    Reset synchronizers on the chains clear a domain in the    Synchronized resets bypassed to the rst_n     scan shift simulation (own script) on run 23's
+DR-5   medium    Reset synchronizers on the chains clear a domain in the    Synchronized resets bypassed to the rst_n     scan shift simulation (own script) on run 25's
                  middle of scan shift.                                      pad when test_mode is high.                   final netlist, 64 bits through both chains
 DR-6   medium    TAP capture in the cycle where done rises reads "done,     Start is one acknowledged request cleared by  bench runs rst_core, rst_tap, mbist (stuck
                  no fail"; rst_n during a run leaves a pending start.       either reset; log frozen before done; done    DLY cell logged); MBIST fault injection
@@ -39,15 +39,16 @@ DR-8   medium    An even tap count has a half-sample group delay that the   ENV_
 DR-9   high      A 2.15 mm core does not fit a 2.65 mm die with seal ring,  Die derived from the synthesized core, about  floorplan run, utilization script
                  bond pad, I/O cell and core ring.                          core + 680 um.
 DR-10  medium    Host outputs launched from core_clk are timed on the       Boundary registers on a second divider        sign-off timing of host outputs, func mode,
-                 tightest edge pair and miss setup by about 24 ns.          output one core cycle after host_clk.         run 23 (+24.591 ns at the slow corner)
+                 tightest edge pair and miss setup by about 24 ns.          output one core cycle after host_clk.         run 25 (+24.665 ns at the slow corner)
 DR-11  medium    The instance estimate of 39,000 to 41,000 exceeds the      Estimate restated in instances; the first     first synthesis count in the run records
                  32,000 of the requirements.                                synthesis decides ENV_TAPS, never padding.
 =====  ========  =========================================================  ============================================  ===========================================
 
 The runs named for DR-1 to DR-4, DR-6 to DR-8 and DR-11 pass, and the floorplan check of DR-9 passes on the
-placed and on the final database (52.90% on run 23). The scan shift simulation of DR-5 passes on run 23's final
-netlist, and the sign-off timing of DR-10 passes on run 23 in func mode at every corner, the host outputs' worst setup
-slack being +24.591 ns at the slow corner (run record of the sixth pass, section 6).
+placed and on the final database (52.90% on run 25, commit eb64144). The scan shift simulation of DR-5 passes on run
+25's final netlist, 64 bits through chains of 5,111 and 5,110 flip-flops. The sign-off timing of DR-10 passes on run
+25 in func mode at every corner, and the host outputs' worst setup slack is +24.665 ns at the slow corner on the
+sign-off extraction (``make board-timing``).
 
 One point was not taken. Clock insertion does not cancel out of the tuner port budgets, because the budgets at pads
 are timed against the clock at its pin and the requirements count the clock tree inside the tuner's 35%.
@@ -74,8 +75,8 @@ SR-4   high      MBIST resets the core side of the link FIFO while the      The 
                  after MBIST.
 =====  ========  =========================================================  ============================================  ===========================================
 
-The runs named for SR-1 and SR-4 pass. The power and IR analysis of SR-3 passes on run 23 (101.01 mW, IR drop
-0.962% on VDD and 0.836% on VSS over the busy window, in which the FFT transforms 71.6% and the equalizer runs 28.1%
-of the time). The shift-mode timing of SR-2 is run at every sign-off: on run 23 its setup (+1.092 ns at the slow
-corner) and its hold (+0.059 ns at the fast corner) pass in every corner, the tuner FIFO's event synchronizer paths
-that missed on run 20 among them.
+The runs named for SR-1 and SR-4 pass. The power and IR analysis of SR-3 passes on run 25 (101.02 mW, IR drop
+0.962% on VDD and 0.837% on VSS over the busy window, in which the FFT transforms 71.6% and the equalizer runs 28.1%
+of the time, EM and IR record of run 25). The shift-mode timing of SR-2 is run at every sign-off. On run 25 its setup
+(+1.172 ns at the slow corner) and its hold (+0.058 ns at the fast corner) pass in every corner, the tuner FIFO's
+event synchronizer paths that missed on run 20 among them.

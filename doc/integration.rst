@@ -11,10 +11,10 @@ Ratingen-IBOC is delivered as a complete chip in IHP SG13G2, 3,023 um square, wi
 fill. The board supplies a 119.07 MHz core clock, the tuner's link clock, 1.2 V for the core and 3.3 V for the pads.
 These notes give what a board, a head-unit processor and a tester need beyond the ports and registers of the
 interface specification (Ratingen-IBOC interface specification). Pad numbers are those of the pinout (Ratingen-IBOC
-pinout). Figures are those of the run named beside them: run 23 (final database of commit 0a61283, judged by the
-installed sign-off command's whole run, SIGNOFF OPEN) for supplies, scan, board timing, hand-off views and the open
-items, run 24 (commit 2695a98, not signed off) for the memory test on the final netlist, and run 20 (commit 3db303b)
-where a paragraph names it.
+pinout). Figures are those of the run named beside them: run 25 (final database of commit eb64144, judged by the
+installed sign-off command's whole run, SIGNOFF OPEN) for supplies, scan, board timing, the memory test on the
+final netlist, hand-off views and the open items, and run 23 (commit 0a61283) and run 20 (commit 3db303b) where a
+paragraph names them.
 
 1. Supplies and pads
 ====================
@@ -44,16 +44,17 @@ are listed below.
 =================================  ================================================  =============================
 Figure                             Value                                             Run
 =================================  ================================================  =============================
-Core power, typical corner         101.01 mW (clock 41.28 mW, macros 7.31 mW, pad    run 23 sign-off, power
-                                   cells 4.83 mW, leakage 0.03 mW)
-Static IR drop, VDD                0.962% (11.5 mV), limit 1.6%                      run 23 sign-off, ir
-Static IR drop, VSS                0.836% (10.0 mV), limit 1.6%                      run 23 sign-off, ir
-Current density, worst             0.577 of the allowed figure (Metal5, east VDD     run 23, own check
+Core power, typical corner         101.02 mW (clock 41.27 mW, macros 7.31 mW as an   run 25 sign-off, power
+                                   estimate, pad cells 4.83 mW, leakage 0.03 mW)
+Static IR drop, VDD                0.962% (11.54 mV), limit 1.6%                     run 25 sign-off, ir
+Static IR drop, VSS                0.837% (10.04 mV), limit 1.6%                     run 25 sign-off, ir
+Current density, worst             0.577 of the allowed figure (Metal5, east VDD     EM and IR record of run 25
                                    pad connection)
 =================================  ================================================  =============================
 
-The power activity comes from a simulation without cell delays, so glitch power is left out. The IR analysis leaves
-out the pads' own current and does not cover IOVDD and IOVSS, which feed no core cell.
+The power activity comes from a simulation without cell delays, so glitch power is left out. The macros' power is
+taken from the Liberty of the kit's SRAM abstracts and is an estimate, and the drop figures include it. The IR
+analysis leaves out the pads' own current and does not cover IOVDD and IOVSS, which feed no core cell.
 
 1.2 Pad cells
 -------------
@@ -101,14 +102,15 @@ The front end takes a tuner frame in 152 core cycles, against the 160 core cycle
 Frames are therefore taken without loss with tnr_clk up to 5% fast against core_clk (interface specification,
 section 2.1). The same ratio means that core_clk cannot be lowered below about 113.1 MHz (152 cycles in 1.344 us) at
 the nominal tuner rate. The sign-off bench passes with tnr_clk 100 ppm fast and slow and with tnr_clk 4% fast, where
-it measures 19.231 core cycles per station-sample against a limit of 20 (run 23 sign-off, function group).
+it measures 19.231 core cycles per station-sample against a limit of 20 with no frame dropped (run 25 sign-off,
+bench group).
 
 The port timing is signed off at the nominal tnr_clk period. A tuner clock 5% fast shortens the period by 1.28 ns.
-The slow-corner slack of run 23 (+2.01 ns on tnr_agc, +4.00 ns on the inputs, section 4) covers that by calculation
+The slow-corner slack of run 25 (+2.02 ns on tnr_agc, +4.00 ns on the inputs, section 4) covers that by calculation
 if the tuner keeps to its 17.5 ns, but no sign-off has been run at that period.
 
-tnr_clk reaches its 1,778 register clock pins between 1.589 and 2.112 ns after its pin at the slow corner (mean
-1.929 ns, run 23, on the sign-off extraction), against the specification's limit of 3.5 ns. jtag_tdo leaves on
+tnr_clk reaches its 1,778 register clock pins between 1.588 and 2.111 ns after its pin at the slow corner (mean
+1.929 ns, run 25, on the sign-off extraction), against the specification's limit of 3.5 ns. jtag_tdo leaves on
 the falling edge of jtag_tck with the least setup slack of any port (section 4), so jtag_tck must not run faster than
 10 MHz or stay high for more than half its period.
 
@@ -162,19 +164,19 @@ With jtag_trst_n held low the TAP stays in Test-Logic-Reset with its abort raise
 
 The link budgets are set in the constraints against each clock at its pin, with a minimum outside delay of 0 ns. They
 are derived in the link chapter of the demodulator specification (section 9.8). The table lists them with the worst
-slack on run 23 in the functional mode, over the slow, typical and fast corners, as ``make board-timing`` reads it
+slack on run 25 in the functional mode, over the slow, typical and fast corners, as ``make board-timing`` reads it
 on the sign-off command's extraction (one corner a session). Setup slack is
 the margin left within the outside delay, and hold slack the margin against a change at 0 ns.
 
 ============================  ================  =======  ==================  ==========  ==========
 Pins                          Clock at the pin  Outside  Board               Setup       Hold
 ============================  ================  =======  ==================  ==========  ==========
-tnr_data[7:0], tnr_frame      tnr_clk, rise     17.5 ns  sg13g2_buf_4 drive  +3.998 ns   +0.868 ns
-tnr_agc                       tnr_clk, rise     17.5 ns  10 pF               +2.013 ns   +2.149 ns
-host_data[3:0], host_frame    host_clk, rise    30 ns    10 pF               +24.591 ns  +7.364 ns
-jtag_tms, jtag_tdi            jtag_tck, rise    40 ns    sg13g2_buf_4 drive  +54.131 ns  +0.178 ns
-jtag_tdo                      jtag_tck, rise    40 ns    10 pF               +0.564 ns   +52.078 ns
-scan_out[1:0]                 core_clk, rise    0 ns     10 pF               +0.694 ns   +2.539 ns
+tnr_data[7:0], tnr_frame      tnr_clk, rise     17.5 ns  sg13g2_buf_4 drive  +4.000 ns   +0.868 ns
+tnr_agc                       tnr_clk, rise     17.5 ns  10 pF               +2.018 ns   +2.148 ns
+host_data[3:0], host_frame    host_clk, rise    30 ns    10 pF               +24.665 ns  +7.393 ns
+jtag_tms, jtag_tdi            jtag_tck, rise    40 ns    sg13g2_buf_4 drive  +54.383 ns  +0.145 ns
+jtag_tdo                      jtag_tck, rise    40 ns    10 pF               +0.568 ns   +52.077 ns
+scan_out[1:0]                 core_clk, rise    0 ns     10 pF               +0.667 ns   +2.554 ns
 ============================  ================  =======  ==================  ==========  ==========
 
 The tuner may change tnr_data and tnr_frame from 0 ns after a rising edge of tnr_clk and must hold them stable from
@@ -256,10 +258,10 @@ set. The log and the fail flags keep what the run had found. ABORT holds off new
 jtag_tck cycles. No run restarts after either reset.
 
 The RTL fault-injection check runs all seven backgrounds with faults in EQ2 and passes (demodulator specification,
-section 10.12). On run 24's synthesized and final netlists the sign-off bench runs the quick test of all 11 macros
+section 10.12). On run 25's synthesized and final netlists the sign-off bench runs the quick test of all 11 macros
 through the TAP and passes, and its mbist run logs a stuck DLY cell by macro, address, element, operation and
-syndrome. The full run with every background passed on run 24's final netlist through the TAP, clean and with a bit
-of FFT2 stuck at 0, whose log equals the injected fault (``make check-mbist-netlist``, about 40 minutes). That
+syndrome. The full run with every background passed on run 25's final netlist through the TAP, clean and with a bit
+of FFT2 stuck at 0, whose log equals the injected fault (``make check-mbist-netlist``, about 55 minutes). That
 simulation has no cell, wire or macro delays, and the behavioural SRAM model has no timing.
 
 6. Scan test
@@ -288,13 +290,26 @@ other inputs            as the pattern sets them       as the pattern sets them
 ======================  =============================  ==================================================
 
 The tester drives each input between 0 and 16 ns after the rising edge of scan_clk at the pin, and strobes each
-output within the last 16 ns before the next rising edge, with 10 pF on each output. On run 20 the shift mode leaves
-+0.411 ns of hold on the inputs (tnr_data[1], +0.548 ns on scan_in[1]) and +13.17 ns of setup on the outputs, at the
-worst corner of each. scan_en reaches the registers through six delay cells (sg13g2_dlygate4sd3_1) at its pad,
-which clear its hold at the fast corner (+0.117 ns at placement parasitics in the flow's shift stage, +0.799 ns at
-sign-off).
+output within the last 16 ns before the next rising edge, with 10 pF on each output. ``make board-timing`` writes the
+port timing of the shift mode beside that of the functional mode, as the worst slack over the three corners on the
+sign-off extraction. Its table on run 25 is given below. Every setup figure is taken at the slow corner and every
+hold figure at the fast corner.
 
-The chains as built in run 23 are listed below. Their lengths were traced through the final netlist from each
+=======================================================  ================  =======  ==================  ==========  ==========
+Pins                                                     Clock at the pin  Outside  Board               Setup       Hold
+=======================================================  ================  =======  ==================  ==========  ==========
+scan_in[1:0], scan_en                                    scan_clk, rise    16 ns    sg13g2_buf_4 drive  +15.510 ns  +0.401 ns
+tnr_data[7:0], tnr_frame, jtag_tms, jtag_tdi             scan_clk, rise    16 ns    sg13g2_buf_4 drive  +18.995 ns  +0.466 ns
+scan_out[1:0]                                            scan_clk, rise    16 ns    10 pF               +15.321 ns  +2.554 ns
+tnr_agc, host_clk, host_data[3:0], host_frame, jtag_tdo  scan_clk, rise    16 ns    10 pF               +12.393 ns  +2.511 ns
+=======================================================  ================  =======  ==================  ==========  ==========
+
+The least margins are +0.401 ns of hold on scan_in and scan_en and +12.393 ns of setup on the outputs other than
+scan_out. scan_en reaches the registers through six delay cells (sg13g2_dlygate4sd3_1) at its pad, which clear its
+hold at the fast corner (+0.117 ns at placement parasitics in the flow's shift stage and +0.799 ns at sign-off, both
+on run 20).
+
+The chains as built in run 25 are listed below. Their lengths were traced through the final netlist from each
 scan_in pad to its scan_out pad by the shift simulation, and their ends are those that the clock tree stage logs.
 
 =====  ============  =============  =========  =====================================================================
@@ -317,8 +332,8 @@ A scan test is run as follows.
 5. Repeat from step 3, and end with a last unload.
 
 Capture is timed at 25 MHz only, so the scan test does not cover the core's delay faults at speed. Shift and
-capture meet hold in every corner on run 23 (+0.059 ns at worst, at the fast corner), the link event toggles'
-synchronizer paths that missed on run 20 among them. The shift simulation through both chains passed on run 23's
+capture meet hold in every corner on run 25 (+0.058 ns at worst, at the fast corner), the link event toggles'
+synchronizer paths that missed on run 20 among them. The shift simulation through both chains passed on run 25's
 final netlist (64 bits each through 5,111 and 5,110 registers). The sign-off comparison of RTL and netlists holds
 scan_en at 0, so the scan path rests on the shift simulation alone.
 
@@ -328,12 +343,13 @@ scan_en at 0, so the scan path rests on the shift simulation alone.
 7.1 Open sign-off items
 -----------------------
 
-The figures of this section are those of run 23 (commit 0a61283) unless a row names another run. The sign-off
-command's whole run on run 23's final database ends SIGNOFF OPEN, with 28 checks passed, so the design is not
-signed off. The one item it leaves open stands in the pending list:
+The figures of this section are those of run 25 (commit eb64144) unless a row names another run. The sign-off
+command's whole run on run 25's final database ends SIGNOFF OPEN, with 28 checks passed, so the design is not
+signed off. Its worst slacks are +0.133 ns of setup (functional and memory test modes, slow corner) and +0.058 ns
+of hold (shift mode, fast corner). The one item it leaves open stands in the pending list:
 
 =================  ========================================================  ===================
-Item               Figure on run 23                                          Pending key
+Item               Figure on run 25                                          Pending key
 =================  ========================================================  ===================
 Routing top layer  30 nets counted above Metal5, which are the bond          ratingen:routing:
                    connections that the kit's signal pads draw on            top_layer
@@ -341,12 +357,12 @@ Routing top layer  30 nets counted above Metal5, which are the bond          rat
                    TopMetal2. The row is a fault of the command.
 =================  ========================================================  ===================
 
-The project's own check of the double-width clock trunks fails on run 23: every trunk net is on its rule and
-routed, but one SRAM clock leaf of the top macro band runs on Metal5 along the macros' pin edge, 9 shapes up to
-0.5 um inside the ENV, DLY0 and DLY1 outlines. DRC and the sign-off routing check find no violation there. The
-global route stage now keeps Metal5 routing off the macro outlines, and the check passed on the routed database of
-run 24, whose ECO stage, however, left routing violations (run record of the seventh pass), so run 23 remains the
-reference database.
+The project's own check of the double-width clock trunks passes on run 25. Its 1,058 trunk nets are on their rule,
+none is unrouted and no clock wire lies over a macro. On run 23 the check failed, because one SRAM clock leaf of the
+top macro band ran on Metal5 along the macros' pin edge, with 9 shapes up to 0.5 um inside the ENV, DLY0 and DLY1
+outlines, where DRC and the sign-off routing check found no violation. The global route stage now keeps Metal5
+routing off the macro outlines. The check first passed on run 24, whose ECO stage left routing violations (run
+record of the seventh pass), and run 25 is the reference database.
 
 7.2 Limits of the design
 ------------------------
@@ -362,15 +378,15 @@ Scan capture at 25 MHz             Delay faults in the logic are not covered. On
 TDO margin                         jtag_tdo has the least setup slack of any port at 10 MHz (section 4).
 Output pad loads                   The 10 pF loads are beyond the pad Liberty's load limit (section 1.2).
 Tuner clock tolerance              Port timing is signed off at the nominal tnr_clk period only (section 2).
-Instance count                     68,624 standard cells in run 23's final database, against about 32,000 in the
+Instance count                     68,636 standard cells in run 25's final database, against about 32,000 in the
                                    requirements.
 Bench coverage                     The regeneration run compares the data packets of four stations, and the netlist
                                    benches run the quick memory test only.
-Mutants                            26 of 30 (86.7%) are killed by the design's own bench alone, the least that a
-                                   release accepts, and 19 of 20 in control logic, since its mbist run checks the log
-                                   of a stuck DLY cell (25 of 30 on run 23's sign-off). The four survivors change no
-                                   output under inputs that the specification allows.
-Netlist comparison                 The RTL and netlists are compared with scan_en at 0. On run 23, 74 of 34,278 compare
+Mutants                            On run 25's sign-off, 26 of 30 (86.7%) are killed by the design's own bench
+                                   alone, the least that a release accepts, and 19 of 20 in control logic, since its
+                                   mbist run checks the log of a stuck DLY cell. The four survivors change no output
+                                   under inputs that the specification allows.
+Netlist comparison                 The RTL and netlists are compared with scan_en at 0. On run 25, 78 of 34,278 compare
                                    points rest on 20,000 random cycles instead of a proof.
 =================================  ===================================================================================
 
@@ -389,8 +405,8 @@ test                          core and tuner domains. Ratingen-IBOC interface   
 scan_en in the shift mode     Ratingen-IBOC architecture plan, section 4: scan_en high.   scan_en free, shift and
                               Demodulator specification, section 3.4: scan_en free        capture both timed
                                                                                           (shift.sdc)
-Host output setup margin      demodulator specification: 28.8 ns (section 3.1) and        +24.59 ns measured on
-                              26.0 ns (section 9.8)                                       run 23
+Host output setup margin      demodulator specification: 28.8 ns (section 3.1) and        +24.665 ns measured on
+                              26.0 ns (section 9.8)                                       run 25
 ============================  ==========================================================  ==========================
 
 9. Hand-off views
@@ -401,8 +417,8 @@ instead of the layout: an abstract LEF, a Liberty timing model at each of the th
 parasitics at each corner and the constraints of each mode. ``make views`` writes them from the final database into
 the views folder of the flow build, with one OpenROAD session for each corner and each mode. ``make check-views``
 reads every view back in OpenSTA, OpenROAD and KLayout. Both targets take the flow build as FLOW_BUILD. The figures
-below are those of run 23 (final database of commit 0a61283), whose timing models and SPEF files were written
-again by the views stage of commit 2695a98, without the driving cell (section 9.2).
+below are those of run 25, whose views were written by its own views stage from the final database of commit
+eb64144, unless a paragraph names another run.
 
 9.1 Views
 ---------
@@ -430,13 +446,13 @@ Timing model  ratingen.slow_1p08V_125C.lib,   each corner,    Input capacitance 
                                                               with propagated clocks and
                                                               extracted wires.
 Netlist       ratingen.v                      none            The flat gate-level netlist of the  Core fill, pad fillers and
-                                                              layout with 68,687 instances,       corners, bond pads and supply
-                                                              which are 68,624 standard cells     connections. Run 23 places no
+                                                              layout with 68,699 instances,       corners, bond pads and supply
+                                                              which are 68,636 standard cells     connections. Run 25 places no
                                                               (antenna diodes, tie cells and      decap cell, and the kit has no
                                                               clock buffers included), 11         tap cell.
                                                               memories and 52 pad cells.
 Parasitics    ratingen.slow_1p08V_125C.spef,  each corner     Resistance, ground and coupling     The 30 nets from a pad to its
-              ratingen.typ_1p20V_25C.spef,                    capacitance of 69,495 routed nets,  bond pad, which meet by overlap
+              ratingen.typ_1p20V_25C.spef,                    capacitance of 69,482 routed nets,  bond pad, which meet by overlap
               ratingen.fast_1p32V_m40C.spef                   extracted with OpenRCX.             and carry no wire. The wires'
                                                                                                   change with the corner.
 Constraints   ratingen.func.sdc,              each mode       The project's constraints of the    Comments and Tcl variables only.
@@ -489,16 +505,18 @@ the functional SDC and by the board timing (section 4). host_clk itself is a gen
 model would turn into an arc from host_clk to itself. Both divider clocks are therefore removed in the model's
 session, and host_clk is modelled as an output of core_clk.
 
-The clock-to-output times that OpenSTA reads from the three models are listed below. Each is taken from the edge at
-the clock pin into the board's 10 pF, with ideal clocks at the model's boundary. They are estimates from the model,
-and they rest on the output pad's delay tables read beyond their load limit (section 1.2).
+The clock-to-output times that OpenSTA read from run 25's three models in ``make check-views`` are listed below.
+Each is taken from the edge at the clock pin into the board's 10 pF, with ideal clocks at the model's boundary. The
+check times jtag_tdo from the rising edge of a 10 ns clock, and the falling edge's half period is taken off here.
+They are estimates from the model, and they rest on the output pad's delay tables read beyond their load limit
+(section 1.2).
 
 ===========  ==============  ========  ========  ========
 Output       Clock edge      Slow      Typical   Fast
 ===========  ==============  ========  ========  ========
-host_clk     core_clk, rise  4.875 ns  3.008 ns  2.132 ns
+host_clk     core_clk, rise  4.873 ns  3.007 ns  2.131 ns
 tnr_agc      tnr_clk, rise   4.280 ns  2.629 ns  1.883 ns
-jtag_tdo     jtag_tck, fall  4.185 ns  2.567 ns  1.837 ns
+jtag_tdo     jtag_tck, fall  4.184 ns  2.567 ns  1.837 ns
 scan_out[0]  core_clk, rise  3.611 ns  2.214 ns  1.588 ns
 scan_out[1]  core_clk, rise  3.518 ns  2.155 ns  1.547 ns
 ===========  ==============  ========  ========  ========
@@ -507,19 +525,19 @@ scan_out[1]  core_clk, rise  3.518 ns  2.155 ns  1.547 ns
 -------------
 
 ``make check-views`` reads each view as an integrator would and fails on any warning or error of the reading tool, on
-a missing file and on every finding below. The checks and their results on run 23 are listed below.
+a missing file and on every finding below. The checks and their results on run 25 are listed below.
 
 ============  ========================================================  ===========================================
-View          Check                                                     Run 23
+View          Check                                                     Run 25
 ============  ========================================================  ===========================================
-Netlist       Linked in OpenSTA against the kit's typical libraries.    68,687 instances, 52 pad cells, 30 ports.
+Netlist       Linked in OpenSTA against the kit's typical libraries.    68,699 instances, 52 pad cells, 30 ports.
 Timing model  Read in OpenSTA. The library name and the nominal         34 pins (30 ports and 4 supplies) and 41
               voltage and temperature match the corner, the pins match  arcs at each corner. Clock-to-output falls
               the netlist's ports, every arc of section 9.2 is present  from slow to fast on all 5 timed outputs.
               and none starts at an output. The model is then timed in
               a wrapper, and each clock-to-output must fall from slow
               to typical to fast.
-Parasitics    Read in OpenSTA with the netlist and the kit's libraries  69,495 nets annotated, no driver partly
+Parasitics    Read in OpenSTA with the netlist and the kit's libraries  69,482 nets annotated, no driver partly
               of the corner. Every driver with a load must be           annotated. Of 9,983 drivers without
               annotated, unless its net joins a pad to its bond pad.    parasitics, 9,953 have no load and 30 drive
                                                                         pad-to-bond-pad nets.
@@ -539,4 +557,4 @@ Layout        Read in KLayout. The only top cell is ratingen, and its   Top cell
 the check fails on that view. The broken files are a Liberty file cut short, the slow model renamed as the fast one,
 a SPEF file cut in the middle of a net, a SPEF file cut after a whole net, a netlist with an unknown cell, an SDC file
 with a pin name changed, a LEF macro 23 um too narrow and a GDS file whose ratingen cell is 3,000 um square. All
-eight were caught on run 20's views, and the self-test was not run again on run 23's.
+eight were caught on run 25's views.

@@ -135,7 +135,7 @@ replaced one, whose OpenROAD lost the slow corner in two of its stages (``fourth
 picture ``layout.png`` shows run 25's final database: pads in grey, macros in blue, standard cells in red and the
 TopMetal straps in yellow. Run 23 took run 22's global route, and run 22 took run 21's placement (sixth pass).
 For run 22 with the ECO the DRC column gives the sign-off routing check's markers. For run 20 with the ECO the DRC column gives the sign-off routing check's markers, of
-which 58 are shorts. The EM and IR records of runs 20 and 23 are ``emir_run20.rst`` and ``emir_run23.rst``, and the netlist MBIST
-simulations of runs 20 and 24 are ``mbist_netlist.rst``. Run 24 is the first ``make signoff`` from a clean
+which 58 are shorts. The EM and IR records of runs 20, 23 and 25 are ``emir_run20.rst``, ``emir_run23.rst`` and ``emir_run25.rst``, and the netlist MBIST
+simulations of runs 20, 24 and 25 are ``mbist_netlist.rst``. Run 24 is the first ``make signoff`` from a clean
 checkout, and its DRC column gives the sign-off routing check's markers after the ECO stage's reroute (seventh pass). Run 25 continues run 24's clone from the ECO stage on, with the held-net
 reroute (eighth pass); its DRC column gives the sign-off routing check's markers.

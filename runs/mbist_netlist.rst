@@ -1,11 +1,11 @@
 .. ============================================================================
 .. mbist_netlist.rst
-.. Memory test on the final netlists of runs 20 and 24
+.. Memory test on the final netlists of runs 20, 24 and 25
 .. ============================================================================
 
-=====================================================
-Memory test on the final netlists of runs 20 and 24
-=====================================================
+============================================================
+Memory test on the final netlists of runs 20, 24 and 25
+============================================================
 
 1. Set-up
 ---------
@@ -152,3 +152,21 @@ stuck at 0
 
 The status lines and the operations at each macro's pins equal those of run 20 (section 4) to the tenth of a
 nanosecond. The self-test was not run again.
+
+7. Run 25
+---------
+
+The check ran again on run 25's final netlist (commit eb64144), through ``make check-mbist-netlist`` in the clean
+checkout of that run, with the same testbench, models and commands. The two runs went side by side beside a flow run
+and the sign-off command's release run on the same machine:
+
+=============================  =========  ===========  ===============  ===============================================
+Run                            Selection  Wall time    DONE seen        Result
+=============================  =========  ===========  ===============  ===============================================
+clean                          all        3,295 s      3,086.5 us       pass, no fail flag, no log, 18 checks
+fault, FFT2 bit 44 of 0x16D    all        2,924 s      3,086.5 us       pass, log equals the injected fault, 19 checks
+stuck at 0
+=============================  =========  ===========  ===============  ===============================================
+
+The logs of both runs equal those of run 24, line for line apart from the wall time, so the status lines and the
+operations at each macro's pins are those of section 4.

@@ -28,28 +28,28 @@ that the run started from. Run records are in `runs/`.
 | Core clock, setup, every mode and corner | met at sign-off | met: +0.133 ns worst over every mode and corner (`slack`, 60 of 60) | eb64144, run 25 sign-off |
 | Hold, every mode and corner | met at sign-off | met: +0.058 ns worst over every mode and corner (`slack`, 60 of 60) | eb64144, run 25 sign-off |
 | Clock slew and port skew | 150 ps at typical; port registers near their mean | met in every mode and corner (`clocks`, 21 of 21) | eb64144, run 25 sign-off |
-| Electrical, SRAM input slew among it | Liberty and SDC limits, the macros' 0.595 ns | met (`electrical`, 28 of 28); the ECO stage upsized the driver of EQ1 A_BIST_DIN[51] (0.620 ns on the routed database) | 0a61283, run 23 sign-off |
-| Instances | about 32,000 | 47,021 cells synthesized, 68,624 standard cells in the final database (missed, see the synthesis count record) | 0a61283, run 23 sign-off (`size`), own utilization check |
-| Utilization | 53% | 52.90% on the final database (`scripts/check_floorplan.py --final`) | 0a61283, run 23 |
-| Die | at most 9,139,000 um2 (the locked outline) | 3,023 um square (die_area_um2 9,138,529); the goals check passes | 0a61283, run 23 sign-off (`goals`) |
-| Global route | no overflow | 0 | 0a61283, run 23 (from run 22's global route, a42d511) |
+| Electrical, SRAM input slew among it | Liberty and SDC limits, the macros' 0.595 ns | met (`electrical`, 28 of 28) | eb64144, run 25 sign-off |
+| Instances | about 32,000 | 47,021 cells synthesized, 68,636 standard cells placed in the final database (missed, see the synthesis count record) | eb64144, run 25 sign-off (`size`, `placement`) |
+| Utilization | 53% | 52.90% on the final database (`scripts/check_floorplan.py --final`) | eb64144, run 25 |
+| Die | at most 9,139,000 um2 (the locked outline) | 3,023 um square (die_area_um2 9,138,529); the goals check passes | eb64144, run 25 sign-off (`goals`) |
+| Global route | no overflow | 0 | eb64144, run 25 (run 24's global route, 3ef0ff8) |
 | Detailed route | no violation | 0 after the route stage; the ECO stage's held-net reroute ends with its own check clean, and the sign-off routing check finds no rule violation, open or short | eb64144, run 25 sign-off (`routing`) |
 | Antennas | none | none (`antenna`, 1 of 1) | eb64144, run 25 sign-off |
-| Dropped frames, peak workload | 0 | 0 (`bench_dropped_frames`) | 0a61283, run 23 sign-off (`bench`) |
-| Core cycles per station-sample, tuner 4% fast | at most 20 | 19.231 (`bench_station_sample_cycles`) | 0a61283, run 23 sign-off (`bench`) |
+| Dropped frames, peak workload | 0 | 0 (`bench_dropped_frames`) | eb64144, run 25 sign-off (`bench`) |
+| Core cycles per station-sample, tuner 4% fast | at most 20 | 19.231 (`bench_station_sample_cycles`) | eb64144, run 25 sign-off (`bench`) |
 | Mutants | 26 of 30, 14 of 20 | pass (`mutants`, 2 of 2): the design's own bench alone catches 26 of 30 (86.7%) and 19 of 20, with the mbist run's stuck DLY cell | eb64144, run 25 sign-off |
-| Coverage | 90% lines and branches | pass (`coverage`, 3 of 3) | 0a61283, run 23 sign-off |
+| Coverage | 90% lines and branches | pass (`coverage`, 3 of 3): 98.9% of lines and 97.4% of branches | eb64144, run 25 sign-off |
 | Scan shift through both chains | every bit through both chains | pass on run 25's final netlist, 64 bits through 5,111 and 5,110 flip-flops | eb64144, run 25, `scripts/check_scan_shift.sh` |
-| Bench on the netlists | every run passes | `gatesim` passes on run 23's synthesized and final netlists (20 of 20). The full March C- on all 11 macros through the TAP, with a stuck bit in FFT2 logged by macro, address, operation and syndrome, passed on run 24's final netlist (`make check-mbist-netlist`, 2,364 s and 2,430 s side by side, `runs/mbist_netlist.rst`), and on run 20's | 0a61283, run 23; 2736790, run 24 |
-| Power at the peak workload | reported | 101.01 mW (clock network 41.28 mW, SRAM macros 7.31 mW as an estimate) | 0a61283, run 23 sign-off (`power`, `runs/emir_run23.rst`) |
-| Static IR drop per rail | 2% per rail at 1.25 times the workload's power | VDD 0.96%, VSS 0.84% at the workload's power; 1.202% and 1.045% scaled to 1.25 times (`runs/emir_run23.rst`) | 0a61283, run 23 sign-off (`ir`) |
+| Bench on the netlists | every run passes | `gatesim` passes on run 25's synthesized and final netlists (20 of 20). The full March C- on all 11 macros through the TAP, with a stuck bit in FFT2 logged by macro, address, operation and syndrome, passed on run 25's final netlist (`make check-mbist-netlist`, 3,295 s and 2,924 s side by side, `runs/mbist_netlist.rst`), as on runs 20 and 24 | eb64144, run 25 sign-off and `make check-mbist-netlist` |
+| Power at the peak workload | reported | 101.02 mW (clock network 41.27 mW, SRAM macros 7.31 mW as an estimate) | eb64144, run 25 sign-off (`power`, `runs/emir_run25.rst`) |
+| Static IR drop per rail | 2% per rail at 1.25 times the workload's power | VDD 0.96%, VSS 0.84% at the workload's power; 1.202% and 1.046% scaled to 1.25 times (`runs/emir_run25.rst`) | eb64144, run 25 sign-off (`ir`) |
 | Supply current density | 0.28 of the LEF DC limit at the workload's current | 0.577 of the allowed figure at worst | eb64144, run 25, `scripts/check_current_density.py` |
 | Tuner clock insertion | under 3.5 ns | 2.111 ns on the sign-off extraction of the final database | eb64144, run 25, `scripts/check_tnr_insertion.tcl` |
 | Double-width trunks | every trunk of core_clk and tnr_clk | pass: 1,058 trunk nets on the rule, none unrouted, no clock wire over a macro | eb64144, run 25, `scripts/check_clock_trunks.tcl` |
 | DRC | clean | clean: 3 of 3 items (1,445 s) | eb64144, run 25 sign-off (`drc`) |
 | LVS | clean | pass, 23 of 23 items (1,646 s) | eb64144, run 25 sign-off (`lvs`) |
-| Pinout | all 52 pads as planned | generated from the final database and held to the pad plan, 52 of 52 (`make pinout`, `doc/pinout.rst`) | 0a61283, run 23 |
-| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode | built from run 23's final database (`make views`), the timing models and SPEF written again without the inputs' driving cell by the views stage of 2695a98, and read back in OpenSTA, OpenROAD and KLayout: pass (`make check-views`, integration notes section 9) | 0a61283, run 23 |
+| Pinout | all 52 pads as planned | generated from the final database and held to the pad plan, 52 of 52 (`make pinout`, `doc/pinout.rst`) | eb64144, run 25 |
+| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode | built from run 25's final database by its views stage, one OpenROAD session for each corner and mode, and read back in OpenSTA, OpenROAD and KLayout: pass, and the self-test's 8 broken views all fail it (`make check-views`, `make check-views-selftest`, integration notes section 9) | eb64144, run 25 |
 
 ## Building and testing
 
@@ -75,19 +75,16 @@ The sign-off command's whole run on run 25 ends SIGNOFF OPEN, the one open check
 fault of the command. The open items are:
 
 - The `routing` check's top_layer item counts the 30 signal pads' bond connections on TopMetal2, which the kit's pads
-  draw there. It was tried again on runs 23, 24 and 25 with the same 30 items, and the project's floorplan check
-  finds every routed signal and clock wire on Metal1 to Metal5 (0 findings on run 25).
-- The netlist MBIST simulation, pinout, EM and IR record, views' read-back and board timing were not
-  rerun on run 25; their figures in this table and the integration notes are runs 23 and 24's. Run 25 changes only
-  the wires of 18 nets and the size of 4 cells against run 24's routed database.
+  draw there. It was tried again on runs 23, 24 and 25, and twice more on run 25 after the command's closing notes
+  were revised (a routing-only run and the release run), with the same 30 items each time. The project's floorplan
+  check finds every routed signal and clock wire on Metal1 to Metal5 (0 findings on run 25).
+- `signoff run --release` on run 25 ends SIGNOFF FAIL: 29 checks pass, and the routing check fails on the top_layer
+  item alone, since the release bars admit no open item (`runs/ninth_pass.rst`).
 - No stage before the ECO holds the last setup path on the routed wires; the ECO stage repairs a setup miss of
   -0.106 ns (a chain of buf_1 wire repeaters) by sizing and pin swaps, with a 0.15 ns margin for the reroute.
 - The design's own bench alone kills 26 of 30 mutants (86.7%), the 26 that a release needs, and 19 of 20 in control
   logic. The four survivors change no output under inputs that the specification allows (`runs/third_pass.rst`,
   section 7), so the score has no margin.
-- Release 1.0 is not tagged: `signoff run --release` was not run on run 25, and its bars fail on any open item, the
-  top_layer tool row among them.
-- The integration notes' shift-mode pin figures (section 6) are still run 20's.
 
 The bench's regen run compares data packets of four stations only. The full MBIST with all backgrounds runs on the
 final netlist in `make check-mbist-netlist`, outside CI, and the bench itself runs the quick solid-background test.
