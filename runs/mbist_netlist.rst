@@ -170,3 +170,7 @@ stuck at 0
 
 The logs of both runs equal those of run 24, line for line apart from the wall time, so the status lines and the
 operations at each macro's pins are those of section 4.
+
+``make check-mbist-netlist-selftest`` ran on run 25's netlist after the two runs and passed: the run of FFT2 alone
+with the expected address off by one failed on the address (328 s), and the run with the fault expected but not
+injected failed with no fail logged (300 s).
