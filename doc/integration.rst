@@ -14,7 +14,8 @@ interface specification (Ratingen-IBOC interface specification). Pad numbers are
 pinout). Figures are those of the run named beside them: run 25 (final database of commit eb64144, judged by the
 installed sign-off command's whole run, SIGNOFF OPEN) for supplies, scan, board timing, the memory test on the
 final netlist, hand-off views and the open items, and run 23 (commit 0a61283) and run 20 (commit 3db303b) where a
-paragraph names them.
+paragraph names them. Run 26, a rebuild from a clean checkout of commit 0d62f73, gave the same final database as run
+25, byte for byte, and the same sign-off figures.
 
 1. Supplies and pads
 ====================

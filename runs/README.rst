@@ -123,6 +123,9 @@ seventh_pass, run 24   sign-off, whole     +0.043   0        +0.058   0         
                        run in two parts
 eighth_pass, run 25    sign-off, whole     +0.133   0        +0.058   0         0     --                    eb64144
                        run
+ninth_pass, run 26     sign-off, whole     +0.133   0        +0.058   0         0     52.90%, 68,636 cells  0d62f73
+                       run, clean
+                       checkout
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -138,4 +141,6 @@ For run 22 with the ECO the DRC column gives the sign-off routing check's marker
 which 58 are shorts. The EM and IR records of runs 20, 23 and 25 are ``emir_run20.rst``, ``emir_run23.rst`` and ``emir_run25.rst``, and the netlist MBIST
 simulations of runs 20, 24 and 25 are ``mbist_netlist.rst``. Run 24 is the first ``make signoff`` from a clean
 checkout, and its DRC column gives the sign-off routing check's markers after the ECO stage's reroute (seventh pass). Run 25 continues run 24's clone from the ECO stage on, with the held-net
-reroute (eighth pass); its DRC column gives the sign-off routing check's markers.
+reroute (eighth pass); its DRC column gives the sign-off routing check's markers. Run 26 is a ``make signoff`` from a
+clean checkout of 0d62f73 (ninth pass), whose routed, ECO and final databases are identical to run 25's byte for
+byte.

@@ -73,3 +73,60 @@ pending list with its reason.
 
 The release bars admit no open item, so the top_layer row fails there. Every other check passes, the record among
 them: the 18 main figures of ``runs/signoff.csv`` are met within their tolerance.
+
+4. Run 26 from a clean checkout
+-------------------------------
+
+Run 26 is ``make signoff SIGNOFF_ARGS="--record -j 8"`` in a new clone of commit 0d62f73 with an empty build
+folder, from synthesis through route, the ECO stage, GDS, the hand-off views, the sign-off command's whole run and
+the project's own checks. It started at 15:10 and ended with MAKE_EXIT=0 after 3 hours and 8 minutes, beside the
+hand-over jobs of section 1 on the same machine. The stages took:
+
+==========================================  ============
+Stages                                      Wall time
+==========================================  ============
+synthesis to the clock tree and shift hold  10 min
+global route with its repair                29 min
+route with five antenna rounds              90 min
+ECO stage (4 route and 4 check sessions)    10 min
+final, GDS with seal ring and fill, views   10 min
+sign-off command, whole run (-j 8)          about 32 min
+own checks                                  5 min
+==========================================  ============
+
+The flow repeats exactly at its pinned thread counts. The routed database, the ECO database and the final database
+and DEF of run 26 are identical to run 25's byte for byte (MD5), and so are the netlist, LEF, timing models and SDC
+views. The SPEF views differ only in their date line. The GDS files differ in their bytes but are equal in KLayout's
+layout comparison (524 cells each), since the fill is written in another order and the records carry their time.
+The sign-off command's report gives the same 115 figures as run 25's, except the RTL simulation's wall time
+(18.2 s against 15.0 s), and ``--record`` left ``runs/signoff.csv`` unchanged.
+
+The sign-off command's whole run on run 26 ends as run 25's did:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 5 items passed, 707 s
+   PASS  drc          3 of 3 items passed, 1652 s
+   PASS  lvs          23 of 23 items passed, 1873 s
+   SIGNOFF OPEN ratingen (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check of ``make signoff`` passes on run 26's final database:
+
+.. code-block:: text
+
+   CURRENT_DENSITY PASS: worst 0.577 of 0.35 x the LEF limit at 1.25 x the solved current
+   TNR_INSERTION PASS: 2.111 ns within 3.500 ns
+   CLOCK_TRUNKS PASS: 1058 trunk nets on clock_trunk, no clock wire over a macro
+   FLOORPLAN PASS: 0 findings in build/flow/final/ratingen.odb
+   SCAN PASS: 64 bits through chain 0 (5111 flip-flops) and chain 1 (5110 flip-flops)
+   CHAIN_ENDS PASS: 2 chain ends, each with its offset: u_core.EQ2.dout[23]_reg, u_core.EQ2.dout[18]_reg
+
+Because the final database is the same file, the hand-over results of section 1 and the release bars of section 3
+hold for run 26 as they stand. They were not run a second time.
+
+5. Not run
+----------
+
+The hand-over targets and ``signoff run --release`` were not run on run 26's build, whose final database equals run
+25's. The commits after 0d62f73 change the board timing script and its make target, run records and documents. No
+flow stage, constraint, sign-off configuration or own check of ``make signoff`` changed.

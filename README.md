@@ -8,15 +8,16 @@ channel state to the head unit's processor on a 4-bit output with a forwarded cl
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run 25's final database (commit eb64144, `make layout-image`): pads in grey, macros in blue, standard cells in red,
-TopMetal straps in yellow. The design is **not signed off**, since only SIGNOFF PASS is. Run 25 (commit eb64144)
-is the reference now: run 24's clean-checkout clone, rebuilt by `make signoff` from the ECO stage on after the ECO
-reroute was changed to route the changed nets with every other net held. The sign-off command's whole run on it ends
-SIGNOFF OPEN: 28 checks pass, and the only one open is the routing check's top_layer item (`runs/eighth_pass.rst`).
-That item is the one row left in `signoff/pending`, a fault of the command stated with its evidence: it counts the
-30 signal pads' bond connections, which the kit's pad cells draw on TopMetal2, as routing above Metal5. Every own
-check of `make signoff` passes on run 25, the double-width trunk check among them. RTL freeze was declared at
-commit 06872dd, and the equalizer change after it (commit 57a738c) cites run 20's setup report.
+The picture shows run 25's final database (commit eb64144, `make layout-image`), which is also run 26's: pads in grey,
+macros in blue, standard cells in red, TopMetal straps in yellow. The design is **not signed off**, since only SIGNOFF
+PASS is. Run 26 is the release run: `make signoff` from a clean checkout of commit 0d62f73, through synthesis, route,
+the ECO stage, GDS, the hand-off views, the sign-off command's whole run and the own checks, in 3 hours and 8
+minutes. Its routed and final databases are identical to run 25's byte for byte (`runs/ninth_pass.rst`). The
+sign-off command's whole run on it ends SIGNOFF OPEN: 28 checks pass, and the only one open is the routing check's
+top_layer item. That item is the one row left in `signoff/pending`, a fault of the command stated with its evidence:
+it counts the 30 signal pads' bond connections, which the kit's pad cells draw on TopMetal2, as routing above Metal5.
+Every own check of `make signoff` passes on run 26, the double-width trunk check among them. RTL freeze was declared
+at commit 06872dd, and the equalizer change after it (commit 57a738c) cites run 20's setup report.
 
 ## Targets and measured results
 
@@ -25,31 +26,31 @@ that the run started from. Run records are in `runs/`.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | met at sign-off | met: +0.133 ns worst over every mode and corner (`slack`, 60 of 60) | eb64144, run 25 sign-off |
-| Hold, every mode and corner | met at sign-off | met: +0.058 ns worst over every mode and corner (`slack`, 60 of 60) | eb64144, run 25 sign-off |
-| Clock slew and port skew | 150 ps at typical; port registers near their mean | met in every mode and corner (`clocks`, 21 of 21) | eb64144, run 25 sign-off |
-| Electrical, SRAM input slew among it | Liberty and SDC limits, the macros' 0.595 ns | met (`electrical`, 28 of 28) | eb64144, run 25 sign-off |
-| Instances | about 32,000 | 47,021 cells synthesized, 68,636 standard cells placed in the final database (missed, see the synthesis count record) | eb64144, run 25 sign-off (`size`, `placement`) |
-| Utilization | 53% | 52.90% on the final database (`scripts/check_floorplan.py --final`) | eb64144, run 25 |
-| Die | at most 9,139,000 um2 (the locked outline) | 3,023 um square (die_area_um2 9,138,529); the goals check passes | eb64144, run 25 sign-off (`goals`) |
-| Global route | no overflow | 0 | eb64144, run 25 (run 24's global route, 3ef0ff8) |
-| Detailed route | no violation | 0 after the route stage; the ECO stage's held-net reroute ends with its own check clean, and the sign-off routing check finds no rule violation, open or short | eb64144, run 25 sign-off (`routing`) |
-| Antennas | none | none (`antenna`, 1 of 1) | eb64144, run 25 sign-off |
-| Dropped frames, peak workload | 0 | 0 (`bench_dropped_frames`) | eb64144, run 25 sign-off (`bench`) |
-| Core cycles per station-sample, tuner 4% fast | at most 20 | 19.231 (`bench_station_sample_cycles`) | eb64144, run 25 sign-off (`bench`) |
-| Mutants | 26 of 30, 14 of 20 | pass (`mutants`, 2 of 2): the design's own bench alone catches 26 of 30 (86.7%) and 19 of 20, with the mbist run's stuck DLY cell | eb64144, run 25 sign-off |
-| Coverage | 90% lines and branches | pass (`coverage`, 3 of 3): 98.9% of lines and 97.4% of branches | eb64144, run 25 sign-off |
-| Scan shift through both chains | every bit through both chains | pass on run 25's final netlist, 64 bits through 5,111 and 5,110 flip-flops | eb64144, run 25, `scripts/check_scan_shift.sh` |
-| Bench on the netlists | every run passes | `gatesim` passes on run 25's synthesized and final netlists (20 of 20). The full March C- on all 11 macros through the TAP, with a stuck bit in FFT2 logged by macro, address, operation and syndrome, passed on run 25's final netlist (`make check-mbist-netlist`, 3,295 s and 2,924 s side by side, `runs/mbist_netlist.rst`), as on runs 20 and 24 | eb64144, run 25 sign-off and `make check-mbist-netlist` |
-| Power at the peak workload | reported | 101.02 mW (clock network 41.27 mW, SRAM macros 7.31 mW as an estimate) | eb64144, run 25 sign-off (`power`, `runs/emir_run25.rst`) |
-| Static IR drop per rail | 2% per rail at 1.25 times the workload's power | VDD 0.96%, VSS 0.84% at the workload's power; 1.202% and 1.046% scaled to 1.25 times (`runs/emir_run25.rst`) | eb64144, run 25 sign-off (`ir`) |
-| Supply current density | 0.28 of the LEF DC limit at the workload's current | 0.577 of the allowed figure at worst | eb64144, run 25, `scripts/check_current_density.py` |
-| Tuner clock insertion | under 3.5 ns | 2.111 ns on the sign-off extraction of the final database | eb64144, run 25, `scripts/check_tnr_insertion.tcl` |
-| Double-width trunks | every trunk of core_clk and tnr_clk | pass: 1,058 trunk nets on the rule, none unrouted, no clock wire over a macro | eb64144, run 25, `scripts/check_clock_trunks.tcl` |
-| DRC | clean | clean: 3 of 3 items (1,445 s) | eb64144, run 25 sign-off (`drc`) |
-| LVS | clean | pass, 23 of 23 items (1,646 s) | eb64144, run 25 sign-off (`lvs`) |
-| Pinout | all 52 pads as planned | generated from the final database and held to the pad plan, 52 of 52 (`make pinout`, `doc/pinout.rst`) | eb64144, run 25 |
-| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode | built from run 25's final database by its views stage, one OpenROAD session for each corner and mode, and read back in OpenSTA, OpenROAD and KLayout: pass, and the self-test's 8 broken views all fail it (`make check-views`, `make check-views-selftest`, integration notes section 9) | eb64144, run 25 |
+| Core clock, setup, every mode and corner | met at sign-off | met: +0.133 ns worst over every mode and corner (`slack`, 60 of 60) | 0d62f73, run 26 sign-off |
+| Hold, every mode and corner | met at sign-off | met: +0.058 ns worst over every mode and corner (`slack`, 60 of 60) | 0d62f73, run 26 sign-off |
+| Clock slew and port skew | 150 ps at typical; port registers near their mean | met in every mode and corner (`clocks`, 21 of 21) | 0d62f73, run 26 sign-off |
+| Electrical, SRAM input slew among it | Liberty and SDC limits, the macros' 0.595 ns | met (`electrical`, 28 of 28) | 0d62f73, run 26 sign-off |
+| Instances | about 32,000 | 47,021 cells synthesized, 68,636 standard cells placed in the final database (missed, see the synthesis count record) | 0d62f73, run 26 sign-off (`size`, `placement`) |
+| Utilization | 53% | 52.90% on the final database (`scripts/check_floorplan.py --final`) | 0d62f73, run 26 |
+| Die | at most 9,139,000 um2 (the locked outline) | 3,023 um square (die_area_um2 9,138,529); the goals check passes | 0d62f73, run 26 sign-off (`goals`) |
+| Global route | no overflow | 0 | 0d62f73, run 26 |
+| Detailed route | no violation | 0 after the route stage; the ECO stage's held-net reroute ends with its own check clean, and the sign-off routing check finds no rule violation, open or short | 0d62f73, run 26 sign-off (`routing`) |
+| Antennas | none | none (`antenna`, 1 of 1) | 0d62f73, run 26 sign-off |
+| Dropped frames, peak workload | 0 | 0 (`bench_dropped_frames`) | 0d62f73, run 26 sign-off (`bench`) |
+| Core cycles per station-sample, tuner 4% fast | at most 20 | 19.231 (`bench_station_sample_cycles`) | 0d62f73, run 26 sign-off (`bench`) |
+| Mutants | 26 of 30, 14 of 20 | pass (`mutants`, 2 of 2): the design's own bench alone catches 26 of 30 (86.7%) and 19 of 20, with the mbist run's stuck DLY cell | 0d62f73, run 26 sign-off |
+| Coverage | 90% lines and branches | pass (`coverage`, 3 of 3): 98.9% of lines and 97.4% of branches | 0d62f73, run 26 sign-off |
+| Scan shift through both chains | every bit through both chains | pass on run 26's final netlist, 64 bits through 5,111 and 5,110 flip-flops | 0d62f73, run 26, `scripts/check_scan_shift.sh` |
+| Bench on the netlists | every run passes | `gatesim` passes on run 26's synthesized and final netlists (20 of 20). The full March C- on all 11 macros through the TAP, with a stuck bit in FFT2 logged by macro, address, operation and syndrome, passed on run 25's final netlist, which is run 26's (`make check-mbist-netlist`, 3,295 s and 2,924 s side by side, `runs/mbist_netlist.rst`), as on runs 20 and 24 | 0d62f73, run 26 sign-off; eb64144, run 25 `make check-mbist-netlist` |
+| Power at the peak workload | reported | 101.02 mW (clock network 41.27 mW, SRAM macros 7.31 mW as an estimate) | 0d62f73, run 26 sign-off (`power`); run 25's EM and IR record, `runs/emir_run25.rst`, gives the same figures |
+| Static IR drop per rail | 2% per rail at 1.25 times the workload's power | VDD 0.96%, VSS 0.84% at the workload's power; 1.202% and 1.046% scaled to 1.25 times (`runs/emir_run25.rst`, run 25) | 0d62f73, run 26 sign-off (`ir`) |
+| Supply current density | 0.28 of the LEF DC limit at the workload's current | 0.577 of the allowed figure at worst | 0d62f73, run 26, `scripts/check_current_density.py` |
+| Tuner clock insertion | under 3.5 ns | 2.111 ns on the sign-off extraction of the final database | 0d62f73, run 26, `scripts/check_tnr_insertion.tcl` |
+| Double-width trunks | every trunk of core_clk and tnr_clk | pass: 1,058 trunk nets on the rule, none unrouted, no clock wire over a macro | 0d62f73, run 26, `scripts/check_clock_trunks.tcl` |
+| DRC | clean | clean: 3 of 3 items (1,445 s) | 0d62f73, run 26 sign-off (`drc`) |
+| LVS | clean | pass, 23 of 23 items (1,646 s) | 0d62f73, run 26 sign-off (`lvs`) |
+| Pinout | all 52 pads as planned | generated from the final database and held to the pad plan, 52 of 52 (`make pinout`, `doc/pinout.rst`) | eb64144, run 25 (final database equal to run 26's) |
+| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode | built from run 25's final database by its views stage (run 26's are the same but for the SPEF files' date line), one OpenROAD session for each corner and mode, and read back in OpenSTA, OpenROAD and KLayout: pass, and the self-test's 8 broken views all fail it (`make check-views`, `make check-views-selftest`, integration notes section 9) | eb64144, run 25 (views equal to run 26's) |
 
 ## Building and testing
 
@@ -57,7 +58,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs t
 bench and mutant checks, the flow through global placement (`make flow-ci`), the early sign-off of the placed
 database in every mode, the floorplan check, the MBIST fault-injection check, the four-state reset check and the
 shift simulation through both scan chains, and the proof and bench of the MAC lane's accumulation with its self-test
-(`make check-mac-csa`). It took about 13 minutes on a clean clone at commit 2695a98, beside flow runs on the same machine. `make place` runs the flow through
+(`make check-mac-csa`). It took about 9 minutes on a clean clone at commit c4dcff6, beside a flow run on the same machine. `make place` runs the flow through
 detailed placement. `make signoff` rebuilds to GDS and runs every check of the sign-off command and the own checks of the finished
 layout. The chain to GDS runs the ECO stage after the route: on the sign-off command's own extraction of the routed
 database it repairs only what that extraction shows missed (shift hold, antennas, setup, hold, slew, capacitance or
@@ -70,16 +71,16 @@ with NumPy, and the IHP SG13G2 PDK with its SRAM and I/O libraries.
 
 ## Open items
 
-Run 25 is recorded in `runs/eighth_pass.rst`, run 24 in `runs/seventh_pass.rst` and run 23 in `runs/sixth_pass.rst`.
-The sign-off command's whole run on run 25 ends SIGNOFF OPEN, the one open check standing in `signoff/pending` as a
-fault of the command. The open items are:
+Runs 25 and 26 and the hand-over on them are recorded in `runs/eighth_pass.rst` and `runs/ninth_pass.rst`, run 24
+in `runs/seventh_pass.rst` and run 23 in `runs/sixth_pass.rst`. The sign-off command's whole run on run 26 ends
+SIGNOFF OPEN, the one open check standing in `signoff/pending` as a fault of the command. The open items are:
 
 - The `routing` check's top_layer item counts the 30 signal pads' bond connections on TopMetal2, which the kit's pads
   draw there. It was tried again on runs 23, 24 and 25, and twice more on run 25 after the command's closing notes
   were revised (a routing-only run and the release run), with the same 30 items each time. The project's floorplan
-  check finds every routed signal and clock wire on Metal1 to Metal5 (0 findings on run 25).
-- `signoff run --release` on run 25 ends SIGNOFF FAIL: 29 checks pass, and the routing check fails on the top_layer
-  item alone, since the release bars admit no open item (`runs/ninth_pass.rst`).
+  check finds every routed signal and clock wire on Metal1 to Metal5 (0 findings on runs 25 and 26).
+- `signoff run --release` on run 25, whose final database is run 26's, ends SIGNOFF FAIL: 29 checks pass, and the
+  routing check fails on the top_layer item alone, since the release bars admit no open item (`runs/ninth_pass.rst`).
 - No stage before the ECO holds the last setup path on the routed wires; the ECO stage repairs a setup miss of
   -0.106 ns (a chain of buf_1 wire repeaters) by sizing and pin swaps, with a 0.15 ns margin for the reroute.
 - The design's own bench alone kills 26 of 30 mutants (86.7%), the 26 that a release needs, and 19 of 20 in control
@@ -88,6 +89,18 @@ fault of the command. The open items are:
 
 The bench's regen run compares data packets of four stations only. The full MBIST with all backgrounds runs on the
 final netlist in `make check-mbist-netlist`, outside CI, and the bench itself runs the quick solid-background test.
+
+## Release 1.0
+
+Tag v1.0 marks the commit that carries this note. The design is **not signed off**: the sign-off command's whole run
+ends SIGNOFF OPEN and its release bars end SIGNOFF FAIL, both on the routing check's top_layer item alone, a fault of
+the command listed in `signoff/pending`. Every other check of the command and every own check passes. The figures
+of the table above come from run 26, `make signoff` from a clean checkout of commit 0d62f73, and from run 25 (commit
+eb64144) for the hand-over scripts, whose final database is the same file. The commits between 0d62f73 and the tag
+change the board timing script, run records and documents only. From the tagged commit, `make signoff` rebuilds the
+GDS with seal ring and fill and the hand-off views (`make views`). The pinout (`doc/pinout.rst`), the EM and IR
+record (`runs/emir_run25.rst`), the netlist memory test (`runs/mbist_netlist.rst`) and the integration notes
+(`doc/integration.rst`) are committed. The open items above stay open in this release.
 
 ## Layout of the repository
 
