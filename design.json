@@ -71,6 +71,7 @@
   "bench": {
     "top": "ratingen_tb",
     "files": [
+      "tb/link_monitor.sv",
       "tb/link_driver.sv",
       "tb/jtag_driver.sv",
       "tb/host_monitor.sv",
@@ -91,6 +92,7 @@
       "+test=rst_tap",
       "+test=mbist",
       "+test=workload",
+      "+test=agc_step",
       "+test=saturation",
       "+test=ppm_fast",
       "+test=ppm_slow"

@@ -304,17 +304,8 @@ AGC_REF = 9643
 SECOND_PRESET_FRAME = 830
 
 
-def case_workload():
-    # Every station is preset to complete a short symbol 0 in the same round,
-    # so the eight jobs queue back to back while the front end works on
-    # full-scale noise in stations 0 to 6. Symbol 0 of the OFDM starts 4
-    # decimated samples before the preset position, as in the ofdm case.
-    # Stations 0 to 6 take NCO presets after the symbol presets, each
-    # consumed by the station's own job.
-    completion = first_dec_frame(st.SYMBOL - 1 - LATE_PRESET)
-    frames = completion + 880
-    start = 16 * (4 - LATE_PRESET)
-    rng = st.generator(51)
+def workload_signals(rng, frames, start):
+    # Full-scale noise with a short OFDM symbol under it, one per station
     signals = []
     for s in range(8):
         cells = ofdm_cells(2, rng)
@@ -323,6 +314,44 @@ def case_workload():
         body = waveform[-start:frames - start]
         noise = st.uniform_noise(frames, 30000.0, rng)
         signals.append(st.quantize(body + noise))
+    return signals
+
+
+def case_workload():
+    # Every station is preset to complete a short symbol 0 in the same round,
+    # so the eight jobs queue back to back while the front end works on
+    # full-scale noise in every station, each loop closed and acquiring.
+    # Symbol 0 of the OFDM starts 4 decimated samples before the preset
+    # position, as in the ofdm case. Every station takes an NCO preset after
+    # the symbol presets, consumed by the station's own job. REF, DB and RATE
+    # are those of the agc_step case, so the gain codes keep moving.
+    completion = first_dec_frame(st.SYMBOL - 1 - LATE_PRESET)
+    frames = completion + 880
+    start = 16 * (4 - LATE_PRESET)
+    signals = workload_signals(st.generator(51), frames, start)
+
+    writes = [(reg.FE_REG + 2, AGC_REF), (reg.FE_REG + 3, 0x0043)]
+    writes += [(reg.SYM_POS + s, LATE_PRESET) for s in range(8)] + [(reg.HOST_CTRL, 0x01FF)]
+    writes += [(reg.NCO_FREQ + s, nco_word(OFDM_OFFSETS[s]) & 0xFFFF) for s in range(8)]
+    packets = {index: write_packet(writes[5 * index:5 * index + 5]) for index in range((len(writes) + 4) // 5)}
+
+    # A second late preset on stations 2 and 3 completes their symbol 1 in
+    # normal mode, from the estimates that symbol 0 left in EQ1
+    packets[SECOND_PRESET_FRAME] = write_packet([(reg.SYM_POS + s, LATE_PRESET) for s in (2, 3)])
+    return build_stream(signals, packets), {"cleared": BANK_A_MACROS | BANK_B_MACROS}
+
+
+# ----------------------------------------------------------------------------
+# Case: agc_step
+# ----------------------------------------------------------------------------
+
+def case_agc_step():
+    # The workload of release 1.0, kept for its station 7: stations 0 to 6 on
+    # the same noise and presets, with the eight jobs queued at once.
+    completion = first_dec_frame(st.SYMBOL - 1 - LATE_PRESET)
+    frames = completion + 880
+    start = 16 * (4 - LATE_PRESET)
+    signals = workload_signals(st.generator(51), frames, start)
 
     # Station 7 runs with its loop open and no NCO preset, so its phase stays
     # 0 and R1 leaves its samples where they are. From frame 1 it carries a
@@ -341,9 +370,6 @@ def case_workload():
     writes += [(reg.SYM_POS + s, LATE_PRESET) for s in range(8)] + [(reg.HOST_CTRL, 0x01FF)]
     writes += [(reg.NCO_FREQ + s, nco_word(OFDM_OFFSETS[s]) & 0xFFFF) for s in range(7)]
     packets = {index: write_packet(writes[5 * index:5 * index + 5]) for index in range((len(writes) + 4) // 5)}
-
-    # A second late preset on stations 2 and 3 completes their symbol 1 in
-    # normal mode, from the estimates that symbol 0 left in EQ1
     packets[SECOND_PRESET_FRAME] = write_packet([(reg.SYM_POS + s, LATE_PRESET) for s in (2, 3)])
     return build_stream(signals, packets), {"cleared": BANK_A_MACROS | BANK_B_MACROS}
 
@@ -354,6 +380,7 @@ CASES = {
     "regen": case_regen,
     "ofdm": case_ofdm,
     "workload": case_workload,
+    "agc_step": case_agc_step,
 }
 
 

@@ -59,6 +59,12 @@ module ratingen_tb;
     .tnr_frame (tnr_frame)
   );
 
+  link_monitor u_link_pins (
+    .tnr_clk   (tnr_clk),
+    .tnr_data  (tnr_data),
+    .tnr_frame (tnr_frame)
+  );
+
   host_monitor u_host (
     .core_clk       (core_clk),
     .host_clk       (host_clk),
@@ -953,7 +959,7 @@ module ratingen_tb;
   task automatic test_saturation();
     realtime first_ns;
     longint  first_strobes;
-    load_case("workload");
+    load_case("agc_step");
     power_on();
     fork
       begin
@@ -966,20 +972,26 @@ module ratingen_tb;
     report_throughput(first_ns, first_strobes, "station_sample_cycles");
   endtask
 
-  // Peak workload: stations 0 to 6 on full-scale noise, every station
+  // Peak workload: every station acquiring on full-scale noise and
   // completing a symbol in the same round, so the FFT and equalizer run back
   // to back. The eight data packets are the OFDM comparison of the bench.
   // The power window opens one transform before the first data packet of
-  // that stretch and closes with its last packet.
+  // that stretch and closes with its last packet. +workload_case=NAME runs
+  // another case through the same checks.
   task automatic test_workload();
     realtime first_ns;
     longint  first_strobes;
     realtime busy_start;
     realtime busy_end;
     int      count;
-    load_case("workload");
+    string   name;
+    if (!$value$plusargs("workload_case=%s", name)) begin
+      name = "workload";
+    end
+    load_case(name);
     power_on();
     clear_banks();
+    u_link_pins.clear();
     fork
       begin
         wait (u_link.sent_strobes > 0);
@@ -1004,9 +1016,146 @@ module ratingen_tb;
       busy_start = u_host.data_q[mark_data].time_ns - 9600.0 * core_period_ns;
       busy_end = u_host.data_q[mark_data + 7].time_ns + 520.0 * 8.0 * core_period_ns;
       check(busy_end <= u_link.last_strobe_ns, "the front end stopped before the power window ends");
+      check_acquiring(busy_start, busy_end);
       $display("FIGURE busy_start_ns %0.0f", busy_start);
       $display("FIGURE busy_end_ns %0.0f", busy_end);
     end
+  endtask
+
+  // Conditions of the peak workload over the power window, from the pins.
+  // Every station has EN, LOOP_EN and AGC_EN set in the frame before the
+  // window and in every frame of it, and carries noise at full scale on I
+  // and Q. No status packet in the window shows a lock flag, and every
+  // station's gain code moves. The window holds a data packet of every
+  // station, each starting within one worst-case job of the one before.
+  localparam real NOISE_DEVIATION_MIN = 15000.0;
+  localparam int  NOISE_PEAK_MIN      = 29000;
+  localparam real JOB_CYCLES_MAX      = 16417.0;
+
+  task automatic check_acquiring(input realtime from_ns, input realtime to_ns);
+    int          frames = 0;
+    int          first = -1;
+    int          control_off[8];
+    real         sum[16];
+    real         square[16];
+    int          peak[16];
+    int          status_count = 0;
+    logic [7:0]  locked = 8'h00;
+    logic [47:0] first_gain;
+    logic [47:0] last_gain;
+    logic [7:0]  stations = 8'h00;
+    realtime     previous_ns = 0.0;
+    realtime     widest_gap = 0.0;
+    int          packets = 0;
+
+    for (int c = 0; c < 16; c++) begin
+      sum[c] = 0.0;
+      square[c] = 0.0;
+      peak[c] = 0;
+    end
+    for (int s = 0; s < 8; s++) begin
+      control_off[s] = 0;
+    end
+
+    // Link side
+    foreach (u_link_pins.frames[f]) begin
+      if (u_link_pins.frames[f].time_ns < from_ns || u_link_pins.frames[f].time_ns > to_ns) begin
+        continue;
+      end
+      if (first < 0) begin
+        first = f;
+      end
+      frames++;
+      for (int s = 0; s < 8; s++) begin
+        int values[2];
+        values[0] = int'($signed(u_link_pins.frames[f].i_value[s]));
+        values[1] = int'($signed(u_link_pins.frames[f].q_value[s]));
+        for (int k = 0; k < 2; k++) begin
+          sum[2 * s + k] += real'(values[k]);
+          square[2 * s + k] += real'(values[k]) * real'(values[k]);
+          if ((values[k] < 0 ? -values[k] : values[k]) > peak[2 * s + k]) begin
+            peak[2 * s + k] = values[k] < 0 ? -values[k] : values[k];
+          end
+        end
+      end
+    end
+    check(frames > 0 && first > 0, $sformatf("no link frame in the power window %0.0f to %0.0f ns", from_ns, to_ns));
+    if (first > 0) begin
+      for (int f = first - 1; f < first + frames; f++) begin
+        for (int s = 0; s < 8; s++) begin
+          if (u_link_pins.frames[f].control[s][2:0] != 3'b111) begin
+            control_off[s]++;
+          end
+        end
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      check(control_off[s] == 0,
+            $sformatf("workload station %0d: EN, LOOP_EN or AGC_EN clear in %0d frames of the power window", s,
+                      control_off[s]));
+      for (int k = 0; k < 2; k++) begin
+        real mean;
+        real deviation;
+        mean = frames > 0 ? sum[2 * s + k] / real'(frames) : 0.0;
+        deviation = frames > 0 ? $sqrt(square[2 * s + k] / real'(frames) - mean * mean) : 0.0;
+        check(deviation >= NOISE_DEVIATION_MIN && peak[2 * s + k] >= NOISE_PEAK_MIN,
+              $sformatf("workload station %0d %s: deviation %0.0f and peak %0d in the power window, not full-scale noise",
+                        s, k == 0 ? "I" : "Q", deviation, peak[2 * s + k]));
+      end
+    end
+
+    // Status packets
+    for (int i = mark_status; i < u_host.status_q.size(); i++) begin
+      if (u_host.status_q[i].time_ns < from_ns || u_host.status_q[i].time_ns > to_ns) begin
+        continue;
+      end
+      if (status_count == 0) begin
+        first_gain = u_host.status_q[i].gain;
+      end
+      last_gain = u_host.status_q[i].gain;
+      locked |= u_host.status_q[i].lock;
+      status_count++;
+    end
+    check(status_count >= 2, $sformatf("%0d status packets in the power window, expected at least 2", status_count));
+    check(locked == 8'h00, $sformatf("lock flags %02h in the power window, expected every station acquiring", locked));
+    if (status_count >= 2) begin
+      for (int s = 0; s < 8; s++) begin
+        check(first_gain[6 * s +: 6] != last_gain[6 * s +: 6],
+              $sformatf("workload station %0d: gain code %0d through the power window", s, first_gain[6 * s +: 6]));
+      end
+    end
+
+    // Data packets
+    for (int i = mark_data; i < u_host.data_q.size(); i++) begin
+      if (u_host.data_q[i].time_ns < from_ns || u_host.data_q[i].time_ns > to_ns) begin
+        continue;
+      end
+      if (packets > 0 && u_host.data_q[i].time_ns - previous_ns > widest_gap) begin
+        widest_gap = u_host.data_q[i].time_ns - previous_ns;
+      end
+      previous_ns = u_host.data_q[i].time_ns;
+      stations[u_host.data_q[i].station] = 1'b1;
+      packets++;
+    end
+    check(stations == 8'hFF, $sformatf("data packets of stations %02h in the power window, expected every station",
+                                       stations));
+    check(widest_gap <= JOB_CYCLES_MAX * core_period_ns,
+          $sformatf("data packets %0.0f cycles apart in the power window, more than one job", widest_gap /
+                    core_period_ns));
+    note($sformatf("power window: %0d frames, %0d status packets, %0d data packets at most %0.0f cycles apart",
+                   frames, status_count, packets, widest_gap / core_period_ns));
+  endtask
+
+  // Gain code steps of station 7 at the upper edge of its dead band, with
+  // its loop open, beside the same eight jobs as the workload
+  task automatic test_agc_step();
+    load_case("agc_step");
+    power_on();
+    clear_banks();
+    reset_and_replay(0, 0, JOBS_NS);
+    check(u_host.data_q.size() - mark_data == 10 && expected_total() == 10,
+          $sformatf("%0d data packets in the agc_step case, expected %0d of 10 planned", u_host.data_q.size() - mark_data,
+                    expected_total()));
   endtask
 
   // ==========================================================================
@@ -1550,6 +1699,7 @@ module ratingen_tb;
       "carrier":  watchdog_ns = 3.0e6;
       "regen":    watchdog_ns = 3.0e6;
       "workload": watchdog_ns = 4.0e6;
+      "agc_step": watchdog_ns = 4.0e6;
       default:    watchdog_ns = 3.0e6;
     endcase
     note($sformatf("run %s, core_clk %0.3f ns, tnr_clk %0.6f ns, jtag_tck %0.1f ns", test_name, core_period_ns,
@@ -1574,6 +1724,7 @@ module ratingen_tb;
       "saturation": run_index = 8;
       "ppm_fast":   run_index = 9;
       "ppm_slow":   run_index = 9;
+      "agc_step":   run_index = 10;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -1633,6 +1784,12 @@ module ratingen_tb;
   initial begin
     wait (run_index == 9);
     test_ppm();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 10);
+    test_agc_step();
     finish_run();
   end
 

@@ -111,10 +111,11 @@ link        316     70       50,800       0        frame and packet errors, regi
 carrier     5,600   1,218    896,000      8        eight stations at distinct offsets from 50 to 350 Hz, AGC
 regen       4,700   1,023    752,000      7        5 kHz and 2.5 kHz host, full-scale noise and corner samples
 ofdm        8,711   1,896    1,393,800    16       OFDM with reference subcarriers and training, two symbols
-workload    1,415   317      226,400      10       full-scale noise with OFDM, eight jobs at once, AGC band edge
+workload    1,415   317      226,400      10       full-scale noise with OFDM on every station, eight jobs at once
+agc_step    1,415   317      226,400      10       as workload, station 7 with its loop open at the AGC band edge
 ==========  ======  =======  ===========  =======  ==========================================================
 
-The testbench replays the link and workload cases whole, the first 1,180 frames of the carrier case and the first
+The testbench replays the link, workload and agc_step cases whole, the first 1,180 frames of the carrier case and the first
 600 frames of the regen case. The ofdm case is replayed by no run, because its two full symbols take 6 ms of
 simulated time, and it serves the decoding figure of section 11.5.
 
@@ -202,25 +203,50 @@ symbol 0 (training, start mode) and symbol 1.
 11.3.5 workload
 ~~~~~~~~~~~~~~~
 
-Stations 0 to 6 carry uniform noise of +-30,000 per component plus OFDM at an RMS level of 3,000, clipped to 16
-bits, and no carrier, so their loops keep acquiring. Their NCOs are preset with NCO_FREQ to the offsets of the ofdm
-case in the packets of frames 2 and 3, so stations 1 to 6 consume their loads in their own jobs after the job of
-station 0 in the same round. Every SYM_POS is preset to 238, so every station completes a short symbol 0 of 32 points in frame 535
-on bank A cleared by the memory test. The eight jobs then queue at once, and the FFT, equalizer and host output are
-busy back to back for about 116,000 cycles while the front end runs at full load. STATUS_RATE is 0. These eight data
-packets are the testbench's comparison of the OFDM path. A second preset of 238 in frame 830 completes symbol 1 of
-stations 2 and 3 in frame 1,335 on bank B, which the memory test clears as well. Symbol 1 is equalized in normal
-mode from the estimates that symbol 0 left in EQ1, so its data packets show the EQ reads. The case ends 880 frames
-after symbol 0 completes.
+Every station carries uniform noise of +-30,000 per component plus OFDM at an RMS level of 3,000, clipped to 16
+bits, and no carrier, so all eight loops keep acquiring with EN, LOOP_EN, AGC_EN and REGEN_EN at their reset value.
+The first packet sets REF to 9,643, DB to 3 and RATE to 4, so every gain code keeps moving. Every NCO is preset with
+NCO_FREQ to the offsets of the ofdm case in the packets of frames 2 and 3, so stations 1 to 7 consume their loads in
+their own jobs after the job of station 0 in the same round. Every SYM_POS is preset to 238, so every station
+completes a short symbol 0 of 32 points in frame 535 on bank A cleared by the memory test. The eight jobs then queue
+at once, and the FFT, equalizer and host output are busy back to back for about 116,000 cycles while the front end
+runs at full load. STATUS_RATE is 0. These eight data packets are the testbench's comparison of the OFDM path. A
+second preset of 238 in frame 830 completes symbol 1 of stations 2 and 3 in frame 1,335 on bank B, which the memory
+test clears as well. Symbol 1 is equalized in normal mode from the estimates that symbol 0 left in EQ1, so its data
+packets show the EQ reads. The case ends 880 frames after symbol 0 completes.
 
-Station 7 checks the vectoring on the boundary of its first two quadrants. Its loop is open (ST_CTRL 0xD) and its
-NCO is never loaded, so its phase stays 0 and R1 returns each sample exactly on the positive Q axis. From frame 1 the
+The workload run takes its power window (FIGURE busy_start_ns and busy_end_ns) from one transform before the first
+of the eight data packets to the end of the eighth. It also checks, from the pins alone, that the window is the
+peak workload. The conditions are listed below, and the run fails on any of them.
+
+=============================  ======================================================================================
+Seen at                        Condition over the power window
+=============================  ======================================================================================
+tuner link, packets            ST_CTRL of every station has EN, LOOP_EN and AGC_EN set, in the frame before the window
+                               and in every frame of it (a packet applies with the frame after its own)
+tuner link, samples            I and Q of every station have a standard deviation of at least 15,000 and a peak of at
+                               least 29,000
+status packets                 no lock flag set, every station's gain code changes, at least two packets
+data packets                   a packet of every station, each starting at most 16,417 cycles (one worst-case job,
+                               section 8.10 of the back-end chapter) after the one before
+=============================  ======================================================================================
+
+``+workload_case=agc_step`` runs the agc_step case through the same run, and the run then fails on station 7, whose
+loop is open and whose samples are constant.
+
+11.3.6 agc_step
+~~~~~~~~~~~~~~~
+
+Stations 0 to 6 and the packets are those of the workload case, except that station 7 takes no NCO preset. Station
+7 checks the vectoring on the boundary of its first two quadrants. Its loop is open (ST_CTRL 0xD) and its NCO is
+never loaded, so its phase stays 0 and R1 returns each sample exactly on the positive Q axis. From frame 1 the
 station carries the constant sample (0, 8,000), which R1 turns into (0, 13,175) and V into a magnitude of 21,698.
 With REF set to 9,643 and DB to 3 the upper band edge is 10,848, one below the level of 10,849, so the gain code of
 station 7 falls by one code every 64 samples (RATE 4). Frame 0 carries (1,000, 0), whose phase error is 0, so the
-open loop starts from rest.
+open loop starts from rest. The agc_step run replays the case whole, and the saturation run replays its first
+frames with the tuner clock 4% fast. The case was the workload case of release 1.0.
 
-11.3.6 Memory test with a faulty macro
+11.3.7 Memory test with a faulty macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A second testbench of the chip, ``tests/extra/mbist_log_tb.sv``, replaces the ENV macro model with one whose word
@@ -241,7 +267,7 @@ all macros          0x007   as for ENV alone
 
 ``+spoil`` moves the expected address by one, and the testbench then fails.
 
-11.3.7 Stuck cell in the mbist run
+11.3.8 Stuck cell in the mbist run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The testbench of the chip simulates DLY0 and DLY1 with ``tb/sram_512x32_model.sv``, which the sign-off configuration
