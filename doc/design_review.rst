@@ -75,8 +75,10 @@ SR-4   high      MBIST resets the core side of the link FIFO while the      The 
                  after MBIST.
 =====  ========  =========================================================  ============================================  ===========================================
 
-The runs named for SR-1 and SR-4 pass. The power and IR analysis of SR-3 passes on run 25 (101.02 mW, IR drop
-0.962% on VDD and 0.837% on VSS over the busy window, in which the FFT transforms 71.6% and the equalizer runs 28.1%
-of the time, EM and IR record of run 25). The shift-mode timing of SR-2 is run at every sign-off. On run 25 its setup
+The runs named for SR-1 and SR-4 pass. The power and IR analysis of SR-3 passes on run 26's final database with the
+workload of release 1.1, in which all eight stations acquire (101.61 mW, IR drop 0.966% on VDD and 0.846% on VSS
+over the busy window, in which the FFT transforms 71.6% and the equalizer runs 28.1% of the time, EM and IR record
+of release 1.1). The workload run checks from the pins that the window holds those conditions. Release 1.0's
+window held seven acquiring stations (EM and IR record of run 25). The shift-mode timing of SR-2 is run at every sign-off. On run 25 its setup
 (+1.172 ns at the slow corner) and its hold (+0.058 ns at the fast corner) pass in every corner, the tuner FIFO's
 event synchronizer paths that missed on run 20 among them.

@@ -45,12 +45,15 @@ are listed below.
 =================================  ================================================  =============================
 Figure                             Value                                             Run
 =================================  ================================================  =============================
-Core power, typical corner         101.02 mW (clock 41.27 mW, macros 7.31 mW as an   run 25 sign-off, power
-                                   estimate, pad cells 4.83 mW, leakage 0.03 mW)
-Static IR drop, VDD                0.962% (11.54 mV), limit 1.6%                     run 25 sign-off, ir
-Static IR drop, VSS                0.837% (10.04 mV), limit 1.6%                     run 25 sign-off, ir
-Current density, worst             0.577 of the allowed figure (Metal5, east VDD     EM and IR record of run 25
-                                   pad connection)
+Core power, typical corner         101.61 mW (clock 41.27 mW, macros 7.33 mW as an   run 26 database, workload of
+                                   estimate, pad cells 4.90 mW, leakage 0.03 mW)     release 1.1, power
+Static IR drop, VDD                0.966% (11.59 mV), limit 1.6%                     same, ir
+Static IR drop, VSS                0.846% (10.15 mV), limit 1.6%                     same, ir
+Current density, worst             0.580 of the allowed figure (Metal4, east VDD     EM and IR record of release
+                                   pad connection)                                   1.1
+Power, fast corner at 1.32 V       126.98 mW, of which the core draws 120.96 mW      EM and IR record of release
+                                   (91.6 mA), current density 0.659 of the allowed   1.1, own figure
+                                   figure at that current
 =================================  ================================================  =============================
 
 The power activity comes from a simulation without cell delays, so glitch power is left out. The macros' power is
@@ -77,7 +80,8 @@ or tied on the board, the unused test inputs included. No pin is bidirectional, 
 The output pad's Liberty limits its load to about 2.6 pF, while the board budget is 10 pF on each output. Sign-off
 lists the ten output pad pins with that reason and reads their delay tables at 10 pF, inside the tables' index but
 beyond the stated limit. At the slow corner the pad takes 4.3 to 5 ns into 10 pF, and the edge at the pin reaches
-2.54 ns (host_clk, run 23). A board load above 10 pF is not covered.
+2.544 ns on every output, host_clk included (1.669 ns typical, 1.219 ns fast), on release 1.0's final database
+(run 26, ``make board-timing``). A board load above 10 pF is not covered.
 
 2. Clocks
 =========

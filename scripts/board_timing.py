@@ -8,7 +8,9 @@
 Runs scripts/board_timing.tcl once for each corner on the sign-off command's
 extraction and prints the board timing table of the integration notes for the
 functional mode (section 4) or the shift mode (section 6), with the worst
-slack over the corners. Any missing slack stops it with an error.
+slack over the corners. In the functional mode it adds the edge of each
+output pad into the board load at every corner. Any missing slack or edge
+stops it with an error.
 """
 
 import os
@@ -53,14 +55,18 @@ def main():
             cwd=root, env=env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
 
     slack = {}
+    edges = {}
     errors = []
     for corner, session in sessions.items():
         output, _ = session.communicate()
         for line in output.splitlines():
             match = re.fullmatch(r"BOARD (\w+) (\w+) (max|min) (-?[\d.]+)", line.strip())
+            edge_match = re.fullmatch(r"EDGE (\w+) (\S+) (\S+) ([\d.]+)", line.strip())
             if match:
                 slack[match.group(2), match.group(3), match.group(1)] = float(match.group(4))
-            elif line.startswith("BOARD"):
+            elif edge_match:
+                edges.setdefault(edge_match.group(2), {})[edge_match.group(1)] = float(edge_match.group(4))
+            elif line.startswith("BOARD") or line.startswith("EDGE"):
                 errors.append(f"{corner}: {line.strip()}")
         if session.returncode != 0:
             errors.append(f"{corner}: openroad exited with {session.returncode}")
@@ -69,6 +75,13 @@ def main():
             for corner in CORNERS:
                 if (group, kind, corner) not in slack:
                     errors.append(f"{corner}: no {kind} slack for {group}")
+    if mode == "func":
+        if not edges:
+            errors.append("no output pad edge")
+        for port, by_corner in edges.items():
+            for corner in CORNERS:
+                if corner not in by_corner:
+                    errors.append(f"{corner}: no edge for {port}")
     if errors:
         sys.exit("board_timing: " + "; ".join(errors))
 
@@ -89,6 +102,19 @@ def main():
         setup = min(CORNERS, key=lambda corner: slack[group, "max", corner])
         hold = min(CORNERS, key=lambda corner: slack[group, "min", corner])
         print(f"  {pins}: setup {setup}, hold {hold}")
+    if mode != "func":
+        return
+
+    # Output pad edges into the board load
+    print()
+    rule = "  ".join("=" * width for width in (14, 10, 10, 10))
+    print(rule)
+    print(f"{'Output':<14}  {'Slow':<10}  {'Typical':<10}  Fast")
+    print(rule)
+    for port in sorted(edges):
+        values = [f"{edges[port][corner]:.3f} ns" for corner in CORNERS]
+        print(f"{port:<14}  {values[0]:<10}  {values[1]:<10}  {values[2]}")
+    print(rule)
 
 
 if __name__ == "__main__":

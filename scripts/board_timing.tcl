@@ -68,6 +68,18 @@ if {[catch {
       puts [format "BOARD %s %s %s %.3f" $corner $name $kind [get_property [lindex $paths 0] slack]]
     }
   }
+
+  # Edge of each output pad into the board load, slower of rise and fall
+  if {$mode eq "func"} {
+    foreach port [get_ports -filter "direction == output" *] {
+      set drivers [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction == output"]
+      if {[llength $drivers] != 1} {
+        error "[get_full_name $port] has [llength $drivers] drivers"
+      }
+      set edge [expr {max([get_property $drivers slew_max_rise], [get_property $drivers slew_max_fall])}]
+      puts [format "EDGE %s %s %s %.3f" $corner [get_full_name $port] [get_full_name $drivers] $edge]
+    }
+  }
 } message]} {
   puts "BOARD ERROR $message"
   exit 1

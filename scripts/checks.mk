@@ -99,6 +99,15 @@ emir-report-selftest:
 	  tail -20 $(EMIR_DIR)/selftest.log; echo "SELFTEST FAIL emir_report: exit status $$status"; exit 1; \
 	fi
 
+# Workload power at the typical and fast corners on the sign-off activity, and
+# the worst current density scaled to the fast corner's current. Run after
+# emir-report, whose current density it reuses.
+.PHONY: corner-power
+corner-power:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/corner_power.py $(CHECK_SIGNOFF)/power $(EMIR_DIR)/current_density.json > $(CHECK_DIR)/corner_power.txt; \
+	status=$$?; cat $(CHECK_DIR)/corner_power.txt; exit $$status
+
 # Board timing tables of the integration notes, functional and shift mode,
 # worst over the corners, on the sign-off command's extraction
 .PHONY: board-timing
