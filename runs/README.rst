@@ -126,6 +126,9 @@ eighth_pass, run 25    sign-off, whole     +0.133   0        +0.058   0         
 ninth_pass, run 26     sign-off, whole     +0.133   0        +0.058   0         0     52.90%, 68,636 cells  0d62f73
                        run, clean
                        checkout
+tenth_pass, run 27     sign-off, whole     +0.133   0        +0.058   0         0     52.90%, 68,636 cells  f77c3d0
+                       run, clean
+                       checkout
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -143,4 +146,6 @@ simulations of runs 20, 24 and 25 are ``mbist_netlist.rst``. Run 24 is the first
 checkout, and its DRC column gives the sign-off routing check's markers after the ECO stage's reroute (seventh pass). Run 25 continues run 24's clone from the ECO stage on, with the held-net
 reroute (eighth pass); its DRC column gives the sign-off routing check's markers. Run 26 is a ``make signoff`` from a
 clean checkout of 0d62f73 (ninth pass), whose routed, ECO and final databases are identical to run 25's byte for
-byte.
+byte. Run 27 is the ``make signoff`` of release 1.1 from a clean checkout of f77c3d0 (tenth pass), with the
+eight-station workload; its routed, ECO and final databases are again identical to run 25's. The EM and IR record of
+the eight-station workload is ``emir_release11.rst``.

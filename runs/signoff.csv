@@ -12,7 +12,7 @@ ratingen,exceptions,29
 ratingen,hold_slack_ns,0.057624
 ratingen,max_delays_ns,8.398
 ratingen,period_ns,8.398
-ratingen,power_mw,101.021
+ratingen,power_mw,101.606
 ratingen,setup_slack_ns,0.13284
 ratingen,synth_cells,47021
 ratingen,timed_endpoints,91236

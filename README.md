@@ -8,16 +8,18 @@ channel state to the head unit's processor on a 4-bit output with a forwarded cl
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run 25's final database (commit eb64144, `make layout-image`), which is also run 26's: pads in grey,
-macros in blue, standard cells in red, TopMetal straps in yellow. The design is **not signed off**, since only SIGNOFF
-PASS is. Run 26 is the release run: `make signoff` from a clean checkout of commit 0d62f73, through synthesis, route,
-the ECO stage, GDS, the hand-off views, the sign-off command's whole run and the own checks, in 3 hours and 8
-minutes. Its routed and final databases are identical to run 25's byte for byte (`runs/ninth_pass.rst`). The
-sign-off command's whole run on it ends SIGNOFF OPEN: 28 checks pass, and the only one open is the routing check's
-top_layer item. That item is the one row left in `signoff/pending`, a fault of the command stated with its evidence:
-it counts the 30 signal pads' bond connections, which the kit's pad cells draw on TopMetal2, as routing above Metal5.
-Every own check of `make signoff` passes on run 26, the double-width trunk check among them. RTL freeze was declared
-at commit 06872dd, and the equalizer change after it (commit 57a738c) cites run 20's setup report.
+The picture shows run 25's final database (commit eb64144, `make layout-image`), which is also that of runs 26 and 27:
+pads in grey, macros in blue, standard cells in red, TopMetal straps in yellow. The design is **not signed off**,
+since only SIGNOFF PASS is. Run 27 is the release run of release 1.1: `make signoff` from a clean checkout of commit
+f77c3d0 with an empty build folder, through synthesis, route, the ECO stage, GDS, the hand-off views, the sign-off
+command's whole run and the own checks, in 2 hours and 46 minutes. Its routed, ECO and final databases are identical
+to release 1.0's (run 26) byte for byte, since no input of the flow changed (`runs/tenth_pass.rst`). Release 1.1
+takes the power of the requirements' peak workload, with all eight stations acquiring. The sign-off command's whole
+run ends SIGNOFF OPEN: 28 checks pass, and the only one open is the routing check's top_layer item. That item is the
+one row left in `signoff/pending`, a fault of the command stated with its evidence: it counts the 30 signal pads'
+bond connections, which the kit's pad cells draw on TopMetal2, as routing above Metal5. Every own check of `make
+signoff` passes on run 27, the double-width trunk check among them. RTL freeze was declared at commit 06872dd, and
+the equalizer change after it (commit 57a738c) cites run 20's setup report.
 
 ## Targets and measured results
 
@@ -26,31 +28,31 @@ that the run started from. Run records are in `runs/`.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | met at sign-off | met: +0.133 ns worst over every mode and corner (`slack`, 60 of 60) | 0d62f73, run 26 sign-off |
-| Hold, every mode and corner | met at sign-off | met: +0.058 ns worst over every mode and corner (`slack`, 60 of 60) | 0d62f73, run 26 sign-off |
-| Clock slew and port skew | 150 ps at typical; port registers near their mean | met in every mode and corner (`clocks`, 21 of 21) | 0d62f73, run 26 sign-off |
-| Electrical, SRAM input slew among it | Liberty and SDC limits, the macros' 0.595 ns | met (`electrical`, 28 of 28) | 0d62f73, run 26 sign-off |
-| Instances | about 32,000 | 47,021 cells synthesized, 68,636 standard cells placed in the final database (missed, see the synthesis count record) | 0d62f73, run 26 sign-off (`size`, `placement`) |
-| Utilization | 53% | 52.90% on the final database (`scripts/check_floorplan.py --final`) | 0d62f73, run 26 |
-| Die | at most 9,139,000 um2 (the locked outline) | 3,023 um square (die_area_um2 9,138,529); the goals check passes | 0d62f73, run 26 sign-off (`goals`) |
-| Global route | no overflow | 0 | 0d62f73, run 26 |
-| Detailed route | no violation | 0 after the route stage; the ECO stage's held-net reroute ends with its own check clean, and the sign-off routing check finds no rule violation, open or short | 0d62f73, run 26 sign-off (`routing`) |
-| Antennas | none | none (`antenna`, 1 of 1) | 0d62f73, run 26 sign-off |
-| Dropped frames, peak workload | 0 | 0 (`bench_dropped_frames`) | 0d62f73, run 26 sign-off (`bench`) |
-| Core cycles per station-sample, tuner 4% fast | at most 20 | 19.231 (`bench_station_sample_cycles`) | 0d62f73, run 26 sign-off (`bench`) |
-| Mutants | 26 of 30, 14 of 20 | pass (`mutants`, 2 of 2): the design's own bench alone catches 26 of 30 (86.7%) and 19 of 20, with the mbist run's stuck DLY cell | 0d62f73, run 26 sign-off |
-| Coverage | 90% lines and branches | pass (`coverage`, 3 of 3): 98.9% of lines and 97.4% of branches | 0d62f73, run 26 sign-off |
-| Scan shift through both chains | every bit through both chains | pass on run 26's final netlist, 64 bits through 5,111 and 5,110 flip-flops | 0d62f73, run 26, `scripts/check_scan_shift.sh` |
-| Bench on the netlists | every run passes | `gatesim` passes on run 26's synthesized and final netlists (20 of 20). The full March C- on all 11 macros through the TAP, with a stuck bit in FFT2 logged by macro, address, operation and syndrome, passed on run 25's final netlist, which is run 26's (`make check-mbist-netlist`, 3,295 s and 2,924 s side by side, `runs/mbist_netlist.rst`), as on runs 20 and 24 | 0d62f73, run 26 sign-off; eb64144, run 25 `make check-mbist-netlist` |
-| Power at the peak workload | reported | 101.02 mW (clock network 41.27 mW, SRAM macros 7.31 mW as an estimate) | 0d62f73, run 26 sign-off (`power`); run 25's EM and IR record, `runs/emir_run25.rst`, gives the same figures |
-| Static IR drop per rail | 2% per rail at 1.25 times the workload's power | VDD 0.96%, VSS 0.84% at the workload's power; 1.202% and 1.046% scaled to 1.25 times (`runs/emir_run25.rst`, run 25) | 0d62f73, run 26 sign-off (`ir`) |
-| Supply current density | 0.28 of the LEF DC limit at the workload's current | 0.577 of the allowed figure at worst | 0d62f73, run 26, `scripts/check_current_density.py` |
-| Tuner clock insertion | under 3.5 ns | 2.111 ns on the sign-off extraction of the final database | 0d62f73, run 26, `scripts/check_tnr_insertion.tcl` |
-| Double-width trunks | every trunk of core_clk and tnr_clk | pass: 1,058 trunk nets on the rule, none unrouted, no clock wire over a macro | 0d62f73, run 26, `scripts/check_clock_trunks.tcl` |
-| DRC | clean | clean: 3 of 3 items (1,445 s) | 0d62f73, run 26 sign-off (`drc`) |
-| LVS | clean | pass, 23 of 23 items (1,646 s) | 0d62f73, run 26 sign-off (`lvs`) |
-| Pinout | all 52 pads as planned | generated from the final database and held to the pad plan, 52 of 52 (`make pinout`, `doc/pinout.rst`) | eb64144, run 25 (final database equal to run 26's) |
-| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode | built from run 25's final database by its views stage (run 26's are the same but for the SPEF files' date line), one OpenROAD session for each corner and mode, and read back in OpenSTA, OpenROAD and KLayout: pass, and the self-test's 8 broken views all fail it (`make check-views`, `make check-views-selftest`, integration notes section 9) | eb64144, run 25 (views equal to run 26's) |
+| Core clock, setup, every mode and corner | met at sign-off | met: +0.133 ns worst over every mode and corner (`slack`, 60 of 60) | f77c3d0, run 27 sign-off |
+| Hold, every mode and corner | met at sign-off | met: +0.058 ns worst over every mode and corner (`slack`, 60 of 60) | f77c3d0, run 27 sign-off |
+| Clock slew and port skew | 150 ps at typical; port registers near their mean | met in every mode and corner (`clocks`, 21 of 21) | f77c3d0, run 27 sign-off |
+| Electrical, SRAM input slew among it | Liberty and SDC limits, the macros' 0.595 ns | met (`electrical`, 28 of 28) | f77c3d0, run 27 sign-off |
+| Instances | about 32,000 | 47,021 cells synthesized, 68,636 standard cells placed in the final database (missed, see the synthesis count record) | f77c3d0, run 27 sign-off (`size`, `placement`) |
+| Utilization | 53% | 52.90% on the final database (`scripts/check_floorplan.py --final`) | f77c3d0, run 27 |
+| Die | at most 9,139,000 um2 (the locked outline) | 3,023 um square (die_area_um2 9,138,529); the goals check passes | f77c3d0, run 27 sign-off (`goals`) |
+| Global route | no overflow | 0 | f77c3d0, run 27 |
+| Detailed route | no violation | 0 after the route stage; the ECO stage's held-net reroute ends with its own check clean, and the sign-off routing check finds no rule violation, open or short | f77c3d0, run 27 sign-off (`routing`) |
+| Antennas | none | none (`antenna`, 1 of 1) | f77c3d0, run 27 sign-off |
+| Dropped frames, peak workload | 0 | 0 (`bench_dropped_frames`) | f77c3d0, run 27 sign-off (`bench`) |
+| Core cycles per station-sample, tuner 4% fast | at most 20 | 19.231 (`bench_station_sample_cycles`) | f77c3d0, run 27 sign-off (`bench`) |
+| Mutants | 26 of 30, 14 of 20 | pass (`mutants`, 2 of 2): the design's own bench alone catches 26 of 30 (86.7%) and 19 of 20, with the mbist run's stuck DLY cell | f77c3d0, run 27 sign-off |
+| Coverage | 90% lines and branches | pass (`coverage`, 3 of 3): 98.9% of lines and 97.4% of branches | f77c3d0, run 27 sign-off |
+| Scan shift through both chains | every bit through both chains | pass on run 27's final netlist, 64 bits through 5,111 and 5,110 flip-flops | f77c3d0, run 27, `scripts/check_scan_shift.sh` |
+| Bench on the netlists | every run passes | `gatesim` passes on run 27's synthesized and final netlists (22 of 22, eleven runs each). The full March C- on all 11 macros through the TAP, with a stuck bit in FFT2 logged by macro, address, operation and syndrome, passed on run 25's final netlist, which is run 27's (`make check-mbist-netlist`, 3,295 s and 2,924 s side by side, `runs/mbist_netlist.rst`), as on runs 20 and 24 | f77c3d0, run 27 sign-off; eb64144, run 25 `make check-mbist-netlist` |
+| Power at the peak workload | reported, all eight stations acquiring | 101.61 mW at the typical corner (clock network 41.27 mW, SRAM macros 7.33 mW as an estimate), on a window in which the workload run asserts all eight stations acquiring; 126.98 mW with the fast corner's libraries at 1.32 V, the project's own figure (`make corner-power`) | f77c3d0, run 27 sign-off (`power`); EM and IR record of release 1.1, `runs/emir_release11.rst` |
+| Static IR drop per rail | 2% per rail at 1.25 times the workload's power | VDD 0.966%, VSS 0.846% at the workload's power; 1.207% and 1.057% scaled to 1.25 times (`runs/emir_release11.rst`) | f77c3d0, run 27 sign-off (`ir`) |
+| Supply current density | 0.28 of the LEF DC limit at the workload's current | 0.580 of the allowed figure at worst (east VDD pad connection, Metal4); 0.659 at the fast corner's current, an own figure | f77c3d0, run 27, `scripts/check_current_density.py`; `make corner-power` on run 26's database |
+| Tuner clock insertion | under 3.5 ns | 2.111 ns on the sign-off extraction of the final database | f77c3d0, run 27, `scripts/check_tnr_insertion.tcl` |
+| Double-width trunks | every trunk of core_clk and tnr_clk | pass: 1,058 trunk nets on the rule, none unrouted, no clock wire over a macro | f77c3d0, run 27, `scripts/check_clock_trunks.tcl` |
+| DRC | clean | clean: 3 of 3 items (1,398 s) | f77c3d0, run 27 sign-off (`drc`) |
+| LVS | clean | pass, 23 of 23 items (1,585 s) | f77c3d0, run 27 sign-off (`lvs`) |
+| Pinout | all 52 pads as planned | generated from the final database and held to the pad plan, 52 of 52 (`make pinout`, `doc/pinout.rst`) | eb64144, run 25 (final database equal to run 27's) |
+| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode | built from run 25's final database by its views stage (runs 26 and 27 built the same views but for the SPEF files' date line), one OpenROAD session for each corner and mode, and read back in OpenSTA, OpenROAD and KLayout: pass, and the self-test's 8 broken views all fail it (`make check-views`, `make check-views-selftest`, integration notes section 9) | eb64144, run 25 (views equal to run 27's) |
 
 ## Building and testing
 
@@ -58,7 +60,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs t
 bench and mutant checks, the flow through global placement (`make flow-ci`), the early sign-off of the placed
 database in every mode, the floorplan check, the MBIST fault-injection check, the four-state reset check and the
 shift simulation through both scan chains, and the proof and bench of the MAC lane's accumulation with its self-test
-(`make check-mac-csa`). It took about 9 minutes on a clean clone at commit c4dcff6, beside a flow run on the same machine. `make place` runs the flow through
+(`make check-mac-csa`). It took about 11 minutes on a clean clone at commit 01060b6, beside a flow run on the same machine. `make place` runs the flow through
 detailed placement. `make signoff` rebuilds to GDS and runs every check of the sign-off command and the own checks of the finished
 layout. The chain to GDS runs the ECO stage after the route: on the sign-off command's own extraction of the routed
 database it repairs only what that extraction shows missed (shift hold, antennas, setup, hold, slew, capacitance or
@@ -71,36 +73,55 @@ with NumPy, and the IHP SG13G2 PDK with its SRAM and I/O libraries.
 
 ## Open items
 
-Runs 25 and 26 and the hand-over on them are recorded in `runs/eighth_pass.rst` and `runs/ninth_pass.rst`, run 24
-in `runs/seventh_pass.rst` and run 23 in `runs/sixth_pass.rst`. The sign-off command's whole run on run 26 ends
-SIGNOFF OPEN, the one open check standing in `signoff/pending` as a fault of the command. The open items are:
+Release 1.1 is recorded in `runs/tenth_pass.rst`, runs 25 and 26 and the hand-over on them in `runs/eighth_pass.rst`
+and `runs/ninth_pass.rst`, run 24 in `runs/seventh_pass.rst` and run 23 in `runs/sixth_pass.rst`. The sign-off
+command's whole run on run 27 ends SIGNOFF OPEN, the one open check standing in `signoff/pending` as a fault of the
+command. The open items are:
 
 - The `routing` check's top_layer item counts the 30 signal pads' bond connections on TopMetal2, which the kit's pads
-  draw there. It was tried again on runs 23, 24 and 25, and twice more on run 25 after the command's closing notes
-  were revised (a routing-only run and the release run), with the same 30 items each time. The project's floorplan
-  check finds every routed signal and clock wire on Metal1 to Metal5 (0 findings on runs 25 and 26).
-- `signoff run --release` on run 25, whose final database is run 26's, ends SIGNOFF FAIL: 29 checks pass, and the
-  routing check fails on the top_layer item alone, since the release bars admit no open item (`runs/ninth_pass.rst`).
+  draw there. It was tried again on runs 23 to 27, on run 25 alone after the command's closing notes were revised,
+  and in the release bars of both releases, with the same 30 items each time. The project's floorplan check finds
+  every routed signal and clock wire on Metal1 to Metal5 (0 findings on runs 25 to 27).
+- The release bars end SIGNOFF FAIL on that item alone, since they admit no open item. On run
+  27 (release 1.1) they end with 29 checks passing and the record check 20 of 20, as on run 25 for release 1.0
+  (`runs/tenth_pass.rst`, `runs/ninth_pass.rst`).
 - No stage before the ECO holds the last setup path on the routed wires; the ECO stage repairs a setup miss of
   -0.106 ns (a chain of buf_1 wire repeaters) by sizing and pin swaps, with a 0.15 ns margin for the reroute.
 - The design's own bench alone kills 26 of 30 mutants (86.7%), the 26 that a release needs, and 19 of 20 in control
   logic. The four survivors change no output under inputs that the specification allows (`runs/third_pass.rst`,
   section 7), so the score has no margin.
+- The hand-over scripts (netlist memory test, pinout, views read-back) last ran on run 25, whose final database and
+  views are run 27's apart from the SPEF files' date line. They were not run again on run 27.
 
 The bench's regen run compares data packets of four stations only. The full MBIST with all backgrounds runs on the
 final netlist in `make check-mbist-netlist`, outside CI, and the bench itself runs the quick solid-background test.
 
-## Release 1.0
+## Releases
 
-Tag v1.0 marks the commit that carries this note. The design is **not signed off**: the sign-off command's whole run
-ends SIGNOFF OPEN and its release bars end SIGNOFF FAIL, both on the routing check's top_layer item alone, a fault of
-the command listed in `signoff/pending`. Every other check of the command and every own check passes. The figures
-of the table above come from run 26, `make signoff` from a clean checkout of commit 0d62f73, and from run 25 (commit
-eb64144) for the hand-over scripts, whose final database is the same file. The commits between 0d62f73 and the tag
-change the board timing script, run records and documents only. From the tagged commit, `make signoff` rebuilds the
-GDS with seal ring and fill and the hand-off views (`make views`). The pinout (`doc/pinout.rst`), the EM and IR
-record (`runs/emir_run25.rst`), the netlist memory test (`runs/mbist_netlist.rst`) and the integration notes
-(`doc/integration.rst`) are committed. The open items above stay open in this release.
+Each release is listed below with the run that it was judged on, the commit that run started from, and the commit
+that carries the release note. No release is signed off.
+
+| Release | Release run | Note in | Signed off | Open |
+|---|---|---|---|---|
+| 1.0 | run 26, `make signoff` from a clean checkout of 0d62f73 | 90a786e | no: SIGNOFF OPEN, 28 checks pass; the release bars, run on run 25 (the same final database), end SIGNOFF FAIL with 29 checks passing | routing top_layer (tool row); power, IR drop and current density taken with seven stations acquiring, not eight |
+| 1.1 | run 27, `make signoff` from a clean checkout of f77c3d0 | the commit that adds this row | no: SIGNOFF OPEN, 28 checks pass; the release bars on run 27 end SIGNOFF FAIL with 29 checks passing and the record check 20 of 20 | routing top_layer (tool row) |
+
+### Release 1.1
+
+Release 1.1 corrects the evidence of release 1.0, not the design. Its workload run puts all eight stations on
+full-scale noise with their loops closed and asserts, from the pins, that every station is acquiring and that the
+FFT and equalizer are busy over the power window; station 7's gain code step moved to a run of its own (agc_step).
+Power at that workload is 101.61 mW, the IR drop 1.207% on VDD and 1.057% on VSS at 1.25 times the power, and the
+worst current density 0.580 of the allowed figure (`runs/emir_release11.rst`), against 101.02 mW, 1.202%, 1.046% and
+0.577 in release 1.0. The RTL and the flow did not change, and run 27 rebuilt release 1.0's routed and final
+databases byte for byte. Every figure of the table above is from run 27 unless its row names another run. Every
+check of the command except the top_layer item passes, and every own check passes. The design is **not signed off**.
+
+### Release 1.0
+
+Release 1.0 (tag v1.0 on 90a786e) was judged on run 26. The sign-off command's whole run ended SIGNOFF OPEN and its
+release bars SIGNOFF FAIL, both on the routing check's top_layer item alone. Its power, IR and current density
+figures came from a workload with seven acquiring stations (`runs/emir_run25.rst`, section 4).
 
 ## Layout of the repository
 
