@@ -104,7 +104,7 @@ that carries the release note. No release is signed off.
 | Release | Release run | Note in | Signed off | Open |
 |---|---|---|---|---|
 | 1.0 | run 26, `make signoff` from a clean checkout of 0d62f73 | 90a786e | no: SIGNOFF OPEN, 28 checks pass; the release bars, run on run 25 (the same final database), end SIGNOFF FAIL with 29 checks passing | routing top_layer (tool row); power, IR drop and current density taken with seven stations acquiring, not eight |
-| 1.1 | run 27, `make signoff` from a clean checkout of f77c3d0 | the commit that adds this row | no: SIGNOFF OPEN, 28 checks pass; the release bars on run 27 end SIGNOFF FAIL with 29 checks passing and the record check 20 of 20 | routing top_layer (tool row) |
+| 1.1 | run 27, `make signoff` from a clean checkout of f77c3d0 | b83a841 | no: SIGNOFF OPEN, 28 checks pass; the release bars on run 27 end SIGNOFF FAIL with 29 checks passing and the record check 20 of 20 | routing top_layer (tool row) |
 
 ### Release 1.1
 
