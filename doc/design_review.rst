@@ -82,3 +82,80 @@ of release 1.1). The workload run checks from the pins that the window holds tho
 window held seven acquiring stations (EM and IR record of run 25). The shift-mode timing of SR-2 is run at every sign-off. On run 25 its setup
 (+1.172 ns at the slow corner) and its hold (+0.058 ns at the fast corner) pass in every corner, the tuner FIFO's
 event synchronizer paths that missed on run 20 among them.
+
+3. Review of the release 1.2 power plan
+=======================================
+
+The release 1.1 power record showed the clock network and the flip-flops at 78.8 of 101.6 mW, so release 1.2 gates
+most register banks (section 12 of the specification) and shrinks the outline with the cells (section 1.1 of the
+floorplan document). The change was checked against the released project before the plan was written (DR-12 to
+DR-15). The plan and the new outline then went, before any RTL, to three reviewers who had no part in them and got
+only the requirements, the specification and the plan. Each worked one kind of case: ordinary operation (OP), limits,
+errors and mode changes (LM), and budgets (BU). Their findings are listed below.
+
+=====  ========  =========================================================  ============================================  ===========================================
+Case   Severity  Failing case                                               Fix                                           Covered by
+=====  ========  =========================================================  ============================================  ===========================================
+DR-12  high      The bench alone catches 26 of 30 mutants. Two survivors    A survivor gets its cause in the record and   mutants group of the sign-off command on
+                 sit in banks that may be gated, and gated enables draw     may get a better test in an extra bench of    the gated RTL; misses stay in the pending
+                 new mutants, so one new survivor gives 25 of 30.           new files, which does not count at a          list with their cause
+                                                                            release; the miss stays pending.
+DR-13  medium    The cap on cells added by the flow counted 3,384 hold      The flow's additions are counted by kind on   flow additions count of release 1.1 (bank
+                 buffers of a dropped 0.2 ns trial, and much of the rest    release 1.1, and the target is half of the    power record); the count on release 1.2's
+                 is required by the fanout limit, ties and the SRAM         cells that no limit of the kit requires.      final database
+                 pin slew.
+DR-14  medium    The plan counted six clock gates. The design has about     Premise corrected; the expected power is      bank power record of release 1.1 (section
+                 170, which clock about 3,600 of 10,379 flip-flops.         stated from the measured table before the     12.7 of the specification)
+                                                                            RTL.
+DR-15  medium    Only the gating plan went to one reviewer, and the west    Plan and outline to three reviewers, one      this table; floorplan check on the new
+                 strip and channel rows would shrink unchecked.             kind of case each, with severity.             outline
+OP-1   high      The CIC's registers load in different cycles of its        One gate per load condition; the table's      lockstep check, bench runs carrier, regen
+                 sequence; one gate on ``run_now`` would write i2, i3 and   CIC row restated.                             and workload
+                 the combs on the wrong edge.
+OP-2   high      The saved parameters enabled at symbol start take the      Enable is the queue entry of the station      lockstep check, bench run regen
+                 previous symbol's number and a preset's old NOISE_INIT.    (completing sample, no job queued or
+                                                                            running).
+OP-3   medium    A valid bit on its own stage's gated clock never clears,   Valid bits and capture enables run on the     power run of release 1.2 (CORDIC bank
+                 so the CORDIC gates would open in every cycle and the      free clock; listed in the free-clock table.   activity)
+                 7.5 mW saving would be lost unseen.
+OP-4   low       Counts wrong: about 150 gates, not 300; read captures      Table and outline corrected; ENV stays on     this table; synthesis count record
+                 640 flops; ENV at 0.60 is not below 0.6; valid bits add    the free clock.
+                 flops.
+OP-5   low       Small banks missing from both tables (tnr_rx assembly and  ``nibble_q`` gated; the tuner-side banks and  section 12.2 of the specification
+                 CRC, cdc_fifo read pointer, host_tx ``nibble_q``, the      the FIFO pointer listed with their reason;
+                 cfg_regs packet latch).                                    the packet latch is already gated.
+LM-1   high      An MBIST gate open only on reads and steps stops the       Enable is MBIST busy from start to done, or   bench runs mbist and rst_tap; MBIST fault
+                 controller after its last operation: the last compare,     a change of the synchronized request or       injection check; netlist March C-
+                 the release of A_BIST_EN and done never happen.            abort.
+LM-2   medium    The back end is clocked in reset today (be_busy high in    Back-end enables also hold while the back     four-state reset check, bench run rst_core
+                 reset); new back-end gates on be_busy and a condition      end's synchronized reset is asserted.
+                 would stop it.
+LM-3   low       Saved parameters on "symbol start" (as OP-2).              As OP-2.                                      As OP-2.
+LM-4   low       The MBIST bank spans four clock regions, but one gated     One gate for the controller and one for       clock tree stage, floorplan check
+                 net may serve at most two channels.                        each of the three stage groups.
+BU-1   high      A chain ends in channel D among gated eq banks; the flow   No chain ends on a gated register; the flow   scan shift simulation on the final netlist,
+                 hangs the end register on its tap, so a gated one would    picks the last free register.                 sign-off crossings
+                 load in every cycle.
+BU-2   medium    Gating ``tnr_agc_tx.word`` on the tuner clock lengthens    ``word`` stays on the free tuner clock.       sign-off timing, own tnr_clk insertion
+                 the tree to ``tnr_agc_q`` to about 3.8 ns against 3.5 ns,                                                check
+                 for 0.13 mW.
+BU-3   medium    At the new outline a band moved by up to two rows cannot   Middle bands may move three rows, band A      floorplan run and check at the new outline
+                 always leave 4.3 um of its pin cell outside the macro.     six rows inward; the floorplan fails when
+                                                                            no move serves.
+BU-4   low       Section 12.3 moved a two-channel gate into the channel     The strip rule of the floorplan document      clock tree stage
+                 with most flops, which puts a clock net across a band.     applies.
+BU-5   low       Counts (as OP-4); at most 4,000 feedback multiplexers go,  Outline table corrected.                      synthesis count record
+                 not 5,000.
+=====  ========  =========================================================  ============================================  ===========================================
+
+The reviewers worked these cases without finding a fault: the activity figures from the slot grid, the loop and
+scheduler write cycles, every reader of the CORDIC and of the read captures, the AGC hand-off, station disable and
+NCO presets while off, saturation, asynchronous reset assertion and synchronous release, the FIR partial ring
+without reset, shift and capture with the new gates on ``scan_en``, the link's error paths and the error counters,
+the tuner clock at 100 ppm, enable timing at the slow corner (at least 4.8 ns to spare), ``scan_en`` at the new
+gate pins, skew and hold within a region (repairable), the host outputs, the outline arithmetic (utilization 54.2% if
+the growth stayed at 1.322), the pad slot pitch at the new die side (178.9 um), the Metal5 room for the gated
+trunks, and the grid's current density and IR drop at the expected power.
+
+The tests and runs named in the last column belong to release 1.2. Where one of them has not yet passed on the
+gated design, the README's open items say so.

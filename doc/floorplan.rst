@@ -41,6 +41,35 @@ Core side                              2,344 um            square root of sized 
 Before the clock tree the placed design stands near 50%. The repair buffers of placement drive the scan enable and
 reset trees and break up every net slower than 0.5 ns. The clock trees and the hold buffers bring it to 53%.
 
+Release 1.1 measured a growth of 1.322 on its final database (1,445,705 um2 of cells against 1,093,610 um2
+synthesized with scan growth), and a utilization of 52.90%. Release 1.2 gates most register banks (section 12 of the
+specification) and adds fewer cells in the flow, so both the synthesized area and the growth fall. The growth factor
+is then set from the growth that the flow measures on the new netlist, and the outline follows from it by the same
+rule. Before that run the outline is estimated as follows.
+
+=====================================  ===================  ================================================
+Quantity                               Release 1.2 plan      Derivation
+=====================================  ===================  ================================================
+Standard cells, synthesized            about 880,000 um2    feedback logic of at most 4,000 flip-flops removed,
+                                                            about 150 clock gates of 30.8 um2 added
+Scan growth                            about 170,000 um2    release 1.1's 169,485 um2 and about 30 valid bits
+Growth factor                          about 1.26           release 1.1's additions less half of those
+                                                            that no limit of the kit requires
+Finished cells                         about 1,323,000 um2  growth x (cells and scan growth)
+Sized area                             about 2,776,000 um2  finished cells and macros
+Core side                              about 2,289 um       square root of sized area / 0.53
+Die side                               about 2,969 um       core side and twice 340 um
+=====================================  ===================  ================================================
+
+At that outline the fixed widths change as follows. The corridors (250 um in bands B to E, 150 um east of FFT3),
+the keep-outs (40 um) and the edge budget (340 um) are set by the nets that cross a band, the macros' pins and the pad
+ring, so they stay. The west strip and the channels take the whole shrink: the strip beside band C narrows from
+374 um to about 321 um, and the narrowest channel from 334.1 um to about 320 um, which leaves about 240 um of rows
+between the keep-outs. The bands move by other fractions of the 7.2 um global-routing cell at the new outline, and a
+move of up to two rows leaves some positions with less than 4.3 um of the pin cell outside the macro, so the middle
+bands may move by up to three rows and band A by up to six rows inward, and the floorplan fails when no move serves.
+That can take the narrowest channel down to about 312 um.
+
 1.2 Die
 -------
 

@@ -205,3 +205,4 @@ floorplan document (Ratingen-IBOC floorplan and clocking).
 .. include:: spec/link.rst
 .. include:: spec/test.rst
 .. include:: spec/verification.rst
+.. include:: spec/clock_gating.rst

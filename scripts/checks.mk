@@ -145,3 +145,37 @@ own-checks-selftest:
 	$(call own_selftest,utilization,$(PYTHON) scripts/check_floorplan.py --final --selftest $(CHECK_ODB),^selftest: utilization)
 	$(call own_selftest,pinout,$(PYTHON) scripts/pinout.py --selftest --odb $(CHECK_ODB) \
 	  --report $(CHECK_DIR)/pinout.txt,^selftest: caught)
+
+# ----------------------------------------------------------------------------
+# Power by register bank
+# ----------------------------------------------------------------------------
+# Enable activity of every bank over the workload's power window, and the
+# sign-off power of a final database grouped by bank and by unit. The power
+# run must have written instances.tsv for that database.
+BANK_DIR ?= build/bank_power
+
+.PHONY: enable-activity bank-power check-lockstep
+enable-activity:
+	scripts/enable_activity.sh
+
+bank-power: enable-activity
+	@mkdir -p $(BANK_DIR)
+	BANK_ODB=$(CHECK_ODB) BANK_DUMP=$(BANK_DIR)/connectivity.txt $(CHECK_TCL) scripts/bank_power.tcl
+	$(PYTHON) scripts/bank_power.py $(BANK_DIR)/connectivity.txt $(CHECK_SIGNOFF)/power/instances.tsv \
+	  build/enable_activity/banks.tsv > $(BANK_DIR)/banks.tsv
+	$(PYTHON) scripts/bank_power.py --units $(BANK_DIR)/connectivity.txt $(CHECK_SIGNOFF)/power/instances.tsv \
+	  > $(BANK_DIR)/units.tsv
+	@column -t $(BANK_DIR)/units.tsv
+
+# Every bench run with release 1.1's RTL beside the working RTL, compared at the
+# pins and the macro inputs in every cycle
+check-lockstep:
+	scripts/check_lockstep.sh
+
+# Cells that the flow added to the synthesized netlist, by kind and stage, with
+# each stage's electrical repair replayed under the flow's and the kit's limits
+ADDITIONS_FLOW ?= $(FLOW_BUILD)
+
+.PHONY: flow-additions
+flow-additions:
+	$(PYTHON) scripts/flow_additions.py $(ADDITIONS_FLOW) build/flow_additions
