@@ -8,6 +8,7 @@ module crx
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // Link FIFO
   input  logic         link_frame_avail,
@@ -59,8 +60,13 @@ module crx
   localparam int AGE_LOOP = T_LOOP / SLOT_CYCLES;
   localparam int CYC_LOOP = T_LOOP % SLOT_CYCLES;
 
+  logic               sample_clk;
+  logic               envelope_clk;
+  logic               in_reset;
+
   logic               r1_issue;
   logic               v_issue;
+  logic               cordic_valid;
   logic               cordic_vector;
   logic [17:0]        cordic_in_x;
   logic [17:0]        cordic_in_y;
@@ -74,10 +80,15 @@ module crx
   logic               loop_job;
   logic [2:0]         loop_station;
 
+  // Gates also open in reset, so that gated flops take their reset value on a
+  // clock edge when the reset starts without a falling edge
+  assign in_reset = !rst_n;
+
   // Scheduler
   crx_sched u_sched (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .link_frame_avail (link_frame_avail),
     .st_ctrl          (st_ctrl),
     .link_pop         (link_pop),
@@ -96,10 +107,17 @@ module crx
   );
 
   // Sample capture
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (link_pop || in_reset),
+    .test_enable (test_enable),
+    .gclk        (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_sample <= 32'd0;
-    end else if (link_pop) begin
+    end else begin
       head_sample <= link_sample;
     end
   end
@@ -115,20 +133,26 @@ module crx
     end
   end
 
+  // Any issue opens the CORDIC operand gate. rot_valid is decoded from the job
+  // records inside hrg in the same cycle, so this enable is deeper than the rest.
   always_comb begin
+    cordic_valid = 1'b0;
     cordic_vector = 1'b0;
     cordic_in_x = 18'd0;
     cordic_in_y = 18'd0;
     cordic_in_z = 18'd0;
     if (r1_issue) begin
+      cordic_valid = 1'b1;
       cordic_in_x = {{2{head_sample[31]}}, head_sample[31:16]};
       cordic_in_y = {{2{head_sample[15]}}, head_sample[15:0]};
       cordic_in_z = -head_phase;
     end else if (v_issue) begin
+      cordic_valid = 1'b1;
       cordic_vector = 1'b1;
       cordic_in_x = cordic_x[17:0];
       cordic_in_y = cordic_y[17:0];
     end else if (rot_valid) begin
+      cordic_valid = 1'b1;
       cordic_in_x = rot_x;
       cordic_in_y = rot_y;
       cordic_in_z = rot_phase;
@@ -136,30 +160,37 @@ module crx
   end
 
   crx_cordic u_cordic (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_vector (cordic_vector),
-    .in_x      (cordic_in_x),
-    .in_y      (cordic_in_y),
-    .in_z      (cordic_in_z),
-    .out_x     (cordic_x),
-    .out_y     (cordic_y),
-    .out_z     (cordic_z)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .in_valid    (cordic_valid),
+    .in_vector   (cordic_vector),
+    .in_x        (cordic_in_x),
+    .in_y        (cordic_in_y),
+    .in_z        (cordic_in_z),
+    .out_x       (cordic_x),
+    .out_y       (cordic_y),
+    .out_z       (cordic_z)
   );
 
   // Envelope, 3/8 of the in-phase part
   assign envelope_sum = 22'(signed'(cordic_x)) + 22'(signed'({cordic_x, 1'b0})) + 22'sd4;
   assign envelope_scaled = 19'(envelope_sum >>> 3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_envelope_gate (
+    .clk         (clk),
+    .enable      (v_issue || in_reset),
+    .test_enable (test_enable),
+    .gclk        (envelope_clk)
+  );
+
+  always_ff @(posedge envelope_clk or negedge rst_n) begin
     if (!rst_n) begin
       env_sample <= 16'd0;
-    end else if (v_issue) begin
-      if (envelope_scaled[18:15] == {4{envelope_scaled[18]}}) begin
-        env_sample <= envelope_scaled[15:0];
-      end else begin
-        env_sample <= {envelope_scaled[18], {15{~envelope_scaled[18]}}};
-      end
+    end else if (envelope_scaled[18:15] == {4{envelope_scaled[18]}}) begin
+      env_sample <= envelope_scaled[15:0];
+    end else begin
+      env_sample <= {envelope_scaled[18], {15{~envelope_scaled[18]}}};
     end
   end
 
@@ -171,6 +202,7 @@ module crx
   crx_loop u_loop (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .head_job       (head_job),
     .head_station   (job_station[2:0]),
     .loop_job       (loop_job),
@@ -189,6 +221,7 @@ module crx
   crx_agc u_agc (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .loop_job        (loop_job),
     .loop_station    (loop_station),
     .st_ctrl         (st_ctrl),

@@ -6,6 +6,8 @@
 module crx_cordic (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
+  input  logic               in_valid,
   input  logic               in_vector,
   input  logic signed [17:0] in_x,
   input  logic signed [17:0] in_y,
@@ -39,6 +41,10 @@ module crx_cordic (
     endcase
   endfunction
 
+  logic               operand_clk;
+  logic               stage_clk;
+
+  logic               operand_valid;
   logic               operand_vector;
   logic signed [17:0] operand_x;
   logic signed [17:0] operand_y;
@@ -54,6 +60,7 @@ module crx_cordic (
   logic signed [20:0] pre_y;
   logic [17:0]        pre_z;
 
+  logic               stage_valid [0:STAGES];
   logic               stage_vector [0:STAGES];
   logic signed [20:0] stage_x [0:STAGES];
   logic signed [20:0] stage_y [0:STAGES];
@@ -62,13 +69,22 @@ module crx_cordic (
   // Operand register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      operand_valid <= 1'b0;
       operand_vector <= 1'b0;
     end else begin
+      operand_valid <= in_valid;
       operand_vector <= in_vector;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clk_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     operand_x <= in_x;
     operand_y <= in_y;
     operand_z <= in_z;
@@ -118,15 +134,25 @@ module crx_cordic (
 
   assign pre_z = operand_vector ? {quadrant, 16'd0} : {2'b00, operand_z[15:0]};
 
+  // Pre-rotated operand
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage_valid[0] <= 1'b0;
       stage_vector[0] <= 1'b0;
     end else begin
+      stage_valid[0] <= operand_valid;
       stage_vector[0] <= operand_vector;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clk_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (test_enable),
+    .gclk        (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     stage_x[0] <= pre_x;
     stage_y[0] <= pre_y;
     stage_z[0] <= pre_z;
@@ -139,20 +165,25 @@ module crx_cordic (
       .ANGLE (angle(j)),
       .BIAS  ((j == STAGES - 1) ? 2 : 0)
     ) u_stage (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .in_vector  (stage_vector[j]),
-      .in_x       (stage_x[j]),
-      .in_y       (stage_y[j]),
-      .in_z       (stage_z[j]),
-      .out_vector (stage_vector[j+1]),
-      .out_x      (stage_x[j+1]),
-      .out_y      (stage_y[j+1]),
-      .out_z      (stage_z[j+1])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .in_valid    (stage_valid[j]),
+      .in_vector   (stage_vector[j]),
+      .in_x        (stage_x[j]),
+      .in_y        (stage_y[j]),
+      .in_z        (stage_z[j]),
+      .out_valid   (stage_valid[j+1]),
+      .out_vector  (stage_vector[j+1]),
+      .out_x       (stage_x[j+1]),
+      .out_y       (stage_y[j+1]),
+      .out_z       (stage_z[j+1])
     );
   end
 
-  // Result, (v + 2) >>> 2 with the bias from the last stage
+  // Result, (v + 2) >>> 2 with the bias from the last stage. Stages hold their
+  // value between operations, so the result is only meaningful 18 cycles after
+  // its issue.
   assign out_x = stage_x[STAGES][20:2];
   assign out_y = stage_y[STAGES][20:2];
   assign out_z = stage_z[STAGES];

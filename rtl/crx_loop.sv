@@ -6,6 +6,7 @@
 module crx_loop (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         head_job,
   input  logic [2:0]   head_station,
   input  logic         loop_job,
@@ -21,10 +22,20 @@ module crx_loop (
   output logic [7:0]   st_lock
 );
 
+  // Every station word is loaded by its own gated process
+  /* verilator lint_off MULTIDRIVEN */
   logic [23:0]        phase [0:7];
   logic signed [27:0] freq [0:7];
   logic [9:0]         lock_count [0:7];
+  /* verilator lint_on MULTIDRIVEN */
   logic [7:0]         load_pending;
+
+  logic               head_clk;
+  logic               s1_clk;
+  logic               s2_clk;
+  logic               s3_clk;
+  logic               s4_clk;
+  logic               in_reset;
 
   logic               loop_enable;
   logic               loop_closed;
@@ -68,12 +79,24 @@ module crx_loop (
   logic               s4_enable;
   logic [23:0]        s4_step;
 
-  // Phase for R1 and the delay ring
+  logic [23:0]        phase_new;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates also open in reset, so that gated flops take their reset value on a
+  // clock edge when the reset starts without a falling edge
+  assign in_reset = !rst_n;
+
+  // Phase for R1 and the delay ring
+  clk_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_job || in_reset),
+    .test_enable (test_enable),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_phase <= 18'd0;
-    end else if (head_job) begin
+    end else begin
       head_phase <= phase[head_station][23:6];
     end
   end
@@ -89,25 +112,40 @@ module crx_loop (
   assign error_high = 19'(signed'(phase_error)) - signed'({3'd0, lock_threshold});
   assign error_low = 19'(signed'(phase_error)) + signed'({3'd0, lock_threshold});
 
+  // The station stays on the free clock, where synthesis merges it with the
+  // identical register of the gain control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_station <= 3'd0;
+    end else begin
+      s1_valid <= loop_job;
+      if (loop_job) begin
+        s1_station <= loop_station;
+      end
+    end
+  end
+
+  clk_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (loop_job || in_reset),
+    .test_enable (test_enable),
+    .gclk        (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s1_enable <= 1'b0;
       s1_freq <= 28'sd0;
       s1_integral <= 32'sd0;
       s1_prop <= 24'sd0;
       s1_inside <= 1'b0;
     end else begin
-      s1_valid <= loop_job;
-      if (loop_job) begin
-        s1_station <= loop_station;
-        s1_enable <= loop_enable;
-        s1_freq <= freq_start;
-        s1_integral <= error_wide >>> integral_shift;
-        s1_prop <= error_phase >>> prop_shift;
-        s1_inside <= (error_high <= 19'sd0) && (error_low >= 19'sd0);
-      end
+      s1_enable <= loop_enable;
+      s1_freq <= freq_start;
+      s1_integral <= error_wide >>> integral_shift;
+      s1_prop <= error_phase >>> prop_shift;
+      s1_inside <= (error_high <= 19'sd0) && (error_low >= 19'sd0);
     end
   end
 
@@ -140,35 +178,59 @@ module crx_loop (
     end
   end
 
+  // The station stays on the free clock, where synthesis merges it with the
+  // identical register of the gain control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_station <= 3'd0;
+    end else begin
+      s2_valid <= s1_valid;
+      if (s1_valid) begin
+        s2_station <= s1_station;
+      end
+    end
+  end
+
+  clk_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid || in_reset),
+    .test_enable (test_enable),
+    .gclk        (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s2_enable <= 1'b0;
       s2_start <= 28'sd0;
       s2_sum <= 33'sd0;
       s2_prop <= 24'sd0;
       s2_count <= 10'd0;
     end else begin
-      s2_valid <= s1_valid;
-      if (s1_valid) begin
-        s2_station <= s1_station;
-        s2_enable <= s1_enable;
-        s2_start <= s1_freq;
-        s2_sum <= freq_sum;
-        s2_prop <= s1_prop;
-        s2_count <= count_new;
-      end
+      s2_enable <= s1_enable;
+      s2_start <= s1_freq;
+      s2_sum <= freq_sum;
+      s2_prop <= s1_prop;
+      s2_count <= count_new;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 8; s++) begin
+  for (genvar s = 0; s < 8; s++) begin : g_lock_count
+    logic count_clk;
+
+    clk_gate u_count_gate (
+      .clk         (clk),
+      .enable      ((s1_valid && s1_station == 3'(s)) || in_reset),
+      .test_enable (test_enable),
+      .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
         lock_count[s] <= 10'd0;
+      end else begin
+        lock_count[s] <= count_new;
       end
-    end else if (s1_valid) begin
-      lock_count[s1_station] <= count_new;
     end
   end
 
@@ -186,18 +248,10 @@ module crx_loop (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-      s3_station <= 3'd0;
-      s3_enable <= 1'b0;
-      s3_freq <= 28'sd0;
-      s3_prop <= 24'sd0;
       st_lock <= 8'd0;
     end else begin
       s3_valid <= s2_valid;
       if (s2_valid) begin
-        s3_station <= s2_station;
-        s3_enable <= s2_enable;
-        s3_freq <= freq_new;
-        s3_prop <= s2_prop;
         if (s2_count == 10'd1023) begin
           st_lock[s2_station] <= 1'b1;
         end else if (s2_count < 10'd512) begin
@@ -207,13 +261,43 @@ module crx_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid || in_reset),
+    .test_enable (test_enable),
+    .gclk        (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 8; s++) begin
+      s3_station <= 3'd0;
+      s3_enable <= 1'b0;
+      s3_freq <= 28'sd0;
+      s3_prop <= 24'sd0;
+    end else begin
+      s3_station <= s2_station;
+      s3_enable <= s2_enable;
+      s3_freq <= freq_new;
+      s3_prop <= s2_prop;
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_freq
+    logic freq_clk;
+
+    clk_gate u_freq_gate (
+      .clk         (clk),
+      .enable      ((s2_valid && s2_station == 3'(s)) || in_reset),
+      .test_enable (test_enable),
+      .gclk        (freq_clk)
+    );
+
+    always_ff @(posedge freq_clk or negedge rst_n) begin
+      if (!rst_n) begin
         freq[s] <= 28'sd0;
+      end else begin
+        freq[s] <= freq_new;
       end
-    end else if (s2_valid) begin
-      freq[s2_station] <= freq_new;
     end
   end
 
@@ -221,27 +305,49 @@ module crx_loop (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  clk_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid || in_reset),
+    .test_enable (test_enable),
+    .gclk        (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s4_station <= 3'd0;
       s4_enable <= 1'b0;
       s4_step <= 24'd0;
     end else begin
-      s4_valid <= s3_valid;
-      if (s3_valid) begin
-        s4_station <= s3_station;
-        s4_enable <= s3_enable;
-        s4_step <= 24'(s3_freq >>> 8) + s3_prop;
-      end
+      s4_station <= s3_station;
+      s4_enable <= s3_enable;
+      s4_step <= 24'(s3_freq >>> 8) + s3_prop;
     end
   end
 
   // Stage 5: phase
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 8; s++) begin
+  assign phase_new = phase[s4_station] + s4_step;
+
+  for (genvar s = 0; s < 8; s++) begin : g_phase
+    logic phase_clk;
+
+    clk_gate u_phase_gate (
+      .clk         (clk),
+      .enable      ((s4_valid && s4_enable && s4_station == 3'(s)) || in_reset),
+      .test_enable (test_enable),
+      .gclk        (phase_clk)
+    );
+
+    always_ff @(posedge phase_clk or negedge rst_n) begin
+      if (!rst_n) begin
         phase[s] <= 24'd0;
+      end else begin
+        phase[s] <= phase_new;
       end
-    end else if (s4_valid && s4_enable) begin
-      phase[s4_station] <= phase[s4_station] + s4_step;
     end
   end
 

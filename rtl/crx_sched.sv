@@ -8,6 +8,7 @@ module crx_sched
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         link_frame_avail,
   input  logic [127:0] st_ctrl,
   output logic         link_pop,
@@ -41,8 +42,14 @@ module crx_sched
 
   logic [2:0] station [0:JOB_AGES-1];
   logic [6:0] count [0:JOB_AGES-1];
+  // Every station word is loaded by its own gated process
+  /* verilator lint_off MULTIDRIVEN */
   logic [6:0] sample_count [0:7];
   logic [7:0] sample_wrapped;
+  /* verilator lint_on MULTIDRIVEN */
+
+  logic       record_clk;
+  logic       in_reset;
 
   logic       slot_end;
   logic       round_continues;
@@ -54,6 +61,10 @@ module crx_sched
   logic       loop_job;
   logic [4:0] enable_now;
   logic [4:0] regen_now;
+
+  // Gates also open in reset, so that gated flops take their reset value on a
+  // clock edge when the reset starts without a falling edge
+  assign in_reset = !rst_n;
 
   // Next slot
   assign slot_end = slot_cycle == 5'(LAST_CYCLE);
@@ -87,27 +98,41 @@ module crx_sched
   end
 
   // Job records
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_record_gate (
+    .clk         (clk),
+    .enable      (slot_end || in_reset),
+    .test_enable (test_enable),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       job_valid <= 5'd0;
       job_wrapped <= 5'd0;
-      job_enable <= 5'd0;
-      job_regen <= 5'd0;
       for (int a = 0; a < JOB_AGES; a++) begin
         station[a] <= 3'd0;
         count[a] <= 7'd0;
       end
-    end else if (slot_end) begin
+    end else begin
       job_valid <= {job_valid[JOB_AGES-2:0], next_valid};
       job_wrapped <= {job_wrapped[JOB_AGES-2:0], sample_wrapped[next_station]};
-      job_enable <= {enable_now[JOB_AGES-2:0], 1'b0};
-      job_regen <= {regen_now[JOB_AGES-2:0], 1'b0};
       for (int a = JOB_AGES - 1; a > 0; a--) begin
         station[a] <= station[a-1];
         count[a] <= count[a-1];
       end
       station[0] <= next_station;
       count[0] <= sample_count[next_station];
+    end
+  end
+
+  // Station controls, loaded in every cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_enable <= 5'd0;
+      job_regen <= 5'd0;
+    end else if (slot_end) begin
+      job_enable <= {enable_now[JOB_AGES-2:0], 1'b0};
+      job_regen <= {regen_now[JOB_AGES-2:0], 1'b0};
     end else begin
       job_enable <= enable_now;
       job_regen <= regen_now;
@@ -120,19 +145,26 @@ module crx_sched
   end
 
   // Sample counts
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_wrapped <= 8'd0;
-      for (int s = 0; s < 8; s++) begin
+  for (genvar s = 0; s < 8; s++) begin : g_count
+    logic count_clk;
+
+    clk_gate u_count_gate (
+      .clk         (clk),
+      .enable      ((loop_job && loop_station == 3'(s)) || in_reset),
+      .test_enable (test_enable),
+      .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
         sample_count[s] <= 7'd0;
-      end
-    end else if (loop_job) begin
-      if (loop_enable) begin
-        sample_count[loop_station] <= (count[AGE_LOOP] == 7'(COUNT_MODULUS - 1)) ? 7'd0 : count[AGE_LOOP] + 7'd1;
-        sample_wrapped[loop_station] <= job_wrapped[AGE_LOOP] | (count[AGE_LOOP] == 7'(COUNT_MODULUS - 1));
+        sample_wrapped[s] <= 1'b0;
+      end else if (loop_enable) begin
+        sample_count[s] <= (count[AGE_LOOP] == 7'(COUNT_MODULUS - 1)) ? 7'd0 : count[AGE_LOOP] + 7'd1;
+        sample_wrapped[s] <= job_wrapped[AGE_LOOP] | (count[AGE_LOOP] == 7'(COUNT_MODULUS - 1));
       end else begin
-        sample_count[loop_station] <= 7'd0;
-        sample_wrapped[loop_station] <= 1'b0;
+        sample_count[s] <= 7'd0;
+        sample_wrapped[s] <= 1'b0;
       end
     end
   end

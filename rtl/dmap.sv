@@ -6,6 +6,9 @@
 module dmap (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_clk,
+  input  logic        be_busy,
+  input  logic        test_enable,
 
   input  logic        carrier_valid,
   output logic        carrier_ready,
@@ -55,8 +58,43 @@ module dmap (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy   <= 1'b0;
-      step   <= '0;
+      busy <= 1'b0;
+    end else if (accept) begin
+      busy <= 1'b1;
+    end else if (busy && (step == 4'd11)) begin
+      busy <= 1'b0;
+    end
+  end
+
+  logic step_clk;
+  logic carrier_clk;
+
+  clk_gate u_step_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (accept | busy | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (accept) begin
+      step <= '0;
+    end else begin
+      step <= step + 4'd1;
+    end
+  end
+
+  clk_gate u_carrier_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (accept | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (carrier_clk)
+  );
+
+  always_ff @(posedge carrier_clk or negedge rst_n) begin
+    if (!rst_n) begin
       y_re   <= '0;
       y_im   <= '0;
       h_re   <= '0;
@@ -64,9 +102,7 @@ module dmap (
       weight <= '0;
       first  <= 1'b0;
       last   <= 1'b0;
-    end else if (accept) begin
-      busy   <= 1'b1;
-      step   <= '0;
+    end else begin
       y_re   <= carrier_y[31:16];
       y_im   <= carrier_y[15:0];
       h_re   <= carrier_h[31:16];
@@ -74,11 +110,6 @@ module dmap (
       weight <= carrier_weight;
       first  <= carrier_first;
       last   <= carrier_last;
-    end else if (busy) begin
-      step <= step + 4'd1;
-      if (step == 4'd11) begin
-        busy <= 1'b0;
-      end
     end
   end
 
@@ -151,20 +182,37 @@ module dmap (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic accumulator_clk;
+  logic z_value_clk;
+
+  clk_gate u_accumulator_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & ((busy & ((step == 4'd3) | (step == 4'd5))) | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
-    end else if (busy && ((step == 4'd3) || (step == 4'd5))) begin
+    end else begin
       accumulator <= $signed(product);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_z_value_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (z_add | z_subtract | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (z_value_clk)
+  );
+
+  always_ff @(posedge z_value_clk or negedge rst_n) begin
     if (!rst_n) begin
       z_value <= '0;
     end else if (z_add) begin
       z_value <= 33'(accumulator) + 33'($signed(product));
-    end else if (z_subtract) begin
+    end else begin
       z_value <= 33'(accumulator) - 33'($signed(product));
     end
   end
@@ -192,13 +240,35 @@ module dmap (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic x_re_clk;
+  logic x_im_clk;
+
+  clk_gate u_x_re_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & ((busy & (step == 4'd5)) | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (x_re_clk)
+  );
+
+  clk_gate u_x_im_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & ((busy & (step == 4'd7)) | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (x_im_clk)
+  );
+
+  always_ff @(posedge x_re_clk or negedge rst_n) begin
     if (!rst_n) begin
       x_re <= '0;
-      x_im <= '0;
-    end else if (busy && (step == 4'd5)) begin
+    end else begin
       x_re <= limited;
-    end else if (busy && (step == 4'd7)) begin
+    end
+  end
+
+  always_ff @(posedge x_im_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_im <= '0;
+    end else begin
       x_im <= limited;
     end
   end
@@ -223,10 +293,19 @@ module dmap (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic soft_re_clk;
+
+  clk_gate u_soft_re_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & ((busy & (step == 4'd9)) | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (soft_re_clk)
+  );
+
+  always_ff @(posedge soft_re_clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_re <= '0;
-    end else if (busy && (step == 4'd9)) begin
+    end else begin
       soft_re <= soft_bit;
     end
   end
@@ -235,28 +314,48 @@ module dmap (
   // Output queue, four nibbles
   // ==========================================================================
 
+  // Each pair of entries runs on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [5:0] queue [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0] read_pointer;
   logic [1:0] write_pointer;
+  logic [1:0] queue_clk;
   logic       push;
   logic       pop;
 
   assign push = busy && (step == 4'd11);
   assign pop = sb_valid && sb_ready;
 
+  // The write pointer moves in steps of two, so a carrier's two nibbles
+  // always go to entries 0 and 1 or to entries 2 and 3, one gate per pair.
+  for (genvar half = 0; half < 2; half++) begin : g_queue_pair
+    clk_gate u_queue_gate (
+      .clk         (core_clk),
+      .enable      (be_busy & ((push & (write_pointer == 2'(2 * half))) | ~rst_n)),
+      .test_enable (test_enable),
+      .gclk        (queue_clk[half])
+    );
+
+    always_ff @(posedge queue_clk[half] or negedge rst_n) begin
+      if (!rst_n) begin
+        queue[2 * half]     <= '0;
+        queue[2 * half + 1] <= '0;
+      end else begin
+        queue[2 * half]     <= {first, 1'b0, soft_re};
+        queue[2 * half + 1] <= {1'b0, last, soft_bit};
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int entry = 0; entry < 4; entry++) begin
-        queue[entry] <= '0;
-      end
       read_pointer  <= '0;
       write_pointer <= '0;
       fifo_count    <= '0;
     end else begin
       if (push) begin
-        queue[write_pointer]         <= {first, 1'b0, soft_re};
-        queue[write_pointer + 2'd1]  <= {1'b0, last, soft_bit};
-        write_pointer                <= write_pointer + 2'd2;
+        write_pointer <= write_pointer + 2'd2;
       end
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;

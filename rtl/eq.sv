@@ -6,6 +6,9 @@
 module eq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_clk,
+  input  logic        be_busy,
+  input  logic        test_enable,
 
   input  logic        eq_start,
   input  logic [2:0]  job_station,
@@ -74,26 +77,56 @@ module eq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      carrier <= '0;
-      step    <= '0;
     end else if (!running) begin
       if (eq_start) begin
         running <= 1'b1;
-        carrier <= '0;
-        step    <= '0;
       end
-    end else if (step == 4'd0) begin
-      if (read_taken) begin
-        step <= 4'd1;
-      end
-    end else if (step == 4'd11) begin
-      if (handoff) begin
-        step    <= '0;
-        carrier <= carrier + 8'd1;
-        if (carrier == 8'd255) begin
-          running <= 1'b0;
-        end
-      end
+    end else if (handoff && (carrier == 8'd255)) begin
+      running <= 1'b0;
+    end
+  end
+
+  // Carrier count, on the start and on each handoff
+  logic carrier_load;
+  logic carrier_clk;
+
+  assign carrier_load = (!running && eq_start) || handoff;
+
+  clk_gate u_carrier_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (carrier_load | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (carrier_clk)
+  );
+
+  always_ff @(posedge carrier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier <= '0;
+    end else if (!running) begin
+      carrier <= '0;
+    end else begin
+      carrier <= carrier + 8'd1;
+    end
+  end
+
+  // Step count, waiting in step 0 for the read and in step 11 for the handoff
+  logic step_load;
+  logic step_clk;
+
+  assign step_load = running ? (read_taken || handoff || ((step != 4'd0) && (step != 4'd11))) : eq_start;
+
+  clk_gate u_step_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (step_load | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (!running || (step == 4'd11)) begin
+      step <= '0;
     end else begin
       step <= step + 4'd1;
     end
@@ -159,23 +192,52 @@ module eq (
   logic [15:0] final_noise;
   logic [6:0]  final_weight;
 
+  logic port_address_clk;
+  logic port_data_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_enable  <= '0;
-      port_write   <= 1'b0;
-      port_address <= '0;
-      port_data    <= '0;
+      port_enable <= '0;
+      port_write  <= 1'b0;
     end else if (read_taken) begin
-      port_enable  <= 4'd1 << job_station[2:1];
-      port_write   <= 1'b0;
-      port_address <= {job_station[0], carrier};
+      port_enable <= 4'd1 << job_station[2:1];
+      port_write  <= 1'b0;
     end else if (handoff) begin
-      port_enable  <= 4'd1 << job_station[2:1];
-      port_write   <= 1'b1;
-      port_address <= {job_station[0], carrier};
-      port_data    <= {final_h_re, final_h_im, final_noise, 9'd0, final_weight};
+      port_enable <= 4'd1 << job_station[2:1];
+      port_write  <= 1'b1;
     end else begin
       port_enable <= '0;
+    end
+  end
+
+  clk_gate u_port_address_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (read_taken | handoff | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (port_address_clk)
+  );
+
+  always_ff @(posedge port_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_address <= '0;
+    end else begin
+      port_address <= {job_station[0], carrier};
+    end
+  end
+
+  // A read and a handoff never meet, since they wait in different steps
+  clk_gate u_port_data_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (handoff | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (port_data_clk)
+  );
+
+  always_ff @(posedge port_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_data <= '0;
+    end else begin
+      port_data <= {final_h_re, final_h_im, final_noise, 9'd0, final_weight};
     end
   end
 
@@ -266,32 +328,76 @@ module eq (
   assign raw_sum_im = (bit_a ? -18'(y_im) : 18'(y_im)) + (bit_b ? 18'(y_re) : -18'(y_re));
   assign amplitude_sum = 17'(magnitude_re) + 17'(magnitude_im);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic input_load;
+  logic work_load;
+  logic magnitude_load;
+  logic noise_load;
+  logic input_clk;
+  logic work_clk;
+  logic magnitude_clk;
+  logic noise_clk;
+
+  assign input_load = (step == 4'd3);
+  assign work_load = (step >= 4'd4) && (step <= 4'd7);
+  assign magnitude_load = (step == 4'd6);
+  assign noise_load = (step >= 4'd7) && (step <= 4'd10);
+
+  clk_gate u_input_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (input_load | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (input_clk)
+  );
+
+  clk_gate u_work_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (work_load | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (work_clk)
+  );
+
+  clk_gate u_magnitude_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (magnitude_load | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (magnitude_clk)
+  );
+
+  clk_gate u_noise_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (noise_load | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (noise_clk)
+  );
+
+  // Y and the stored state
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
-      y_re         <= '0;
-      y_im         <= '0;
-      h_re         <= '0;
-      h_im         <= '0;
-      noise        <= '0;
-      work_re      <= '0;
-      work_im      <= '0;
-      magnitude_re <= '0;
-      magnitude_im <= '0;
-      noise_work   <= '0;
+      y_re  <= '0;
+      y_im  <= '0;
+      h_re  <= '0;
+      h_im  <= '0;
+      noise <= '0;
+    end else begin
+      {y_re, y_im} <= carrier[7] ? buffer_rdata[63:32] : buffer_rdata[31:0];
+      if (job_init) begin
+        h_re  <= '0;
+        h_im  <= '0;
+        noise <= 16'd1 << job_noise_init;
+      end else begin
+        h_re  <= state_rdata[63:48];
+        h_im  <= state_rdata[47:32];
+        noise <= state_rdata[31:16];
+      end
+    end
+  end
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_re <= '0;
+      work_im <= '0;
     end else begin
       case (step)
-        4'd3: begin
-          {y_re, y_im} <= carrier[7] ? buffer_rdata[63:32] : buffer_rdata[31:0];
-          if (job_init) begin
-            h_re  <= '0;
-            h_im  <= '0;
-            noise <= 16'd1 << job_noise_init;
-          end else begin
-            h_re  <= state_rdata[63:48];
-            h_im  <= state_rdata[47:32];
-            noise <= state_rdata[31:16];
-          end
-        end
         // Hraw, of which only Y = -32768 - 32768j can reach 32768
         4'd4: begin
           work_re <= raw_limit(raw_sum_re);
@@ -303,28 +409,46 @@ module eq (
           work_im <= work_im - 17'(h_im);
         end
         4'd6: begin
-          work_re      <= rounded_shift(work_re, channel_step);
-          work_im      <= rounded_shift(work_im, channel_step);
-          magnitude_re <= 16'(work_re[16] ? -work_re : work_re);
-          magnitude_im <= 16'(work_im[16] ? -work_im : work_im);
+          work_re <= rounded_shift(work_re, channel_step);
+          work_im <= rounded_shift(work_im, channel_step);
         end
-        // H' and A
+        // H'
+        default: begin
+          work_re <= 17'(h_re) + work_re;
+          work_im <= 17'(h_im) + work_im;
+        end
+      endcase
+    end
+  end
+
+  // |D|
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_re <= '0;
+      magnitude_im <= '0;
+    end else begin
+      magnitude_re <= 16'(work_re[16] ? -work_re : work_re);
+      magnitude_im <= 16'(work_im[16] ? -work_im : work_im);
+    end
+  end
+
+  // A, then N' = N + rs(A - N)
+  always_ff @(posedge noise_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      noise_work <= '0;
+    end else begin
+      case (step)
         4'd7: begin
-          work_re    <= 17'(h_re) + work_re;
-          work_im    <= 17'(h_im) + work_im;
           noise_work <= amplitude_sum[16] ? 17'h0FFFF : amplitude_sum;
         end
-        // N' = N + rs(A - N)
         4'd8: begin
           noise_work <= noise_work - $signed({1'b0, noise});
         end
         4'd9: begin
           noise_work <= rounded_shift(noise_work, noise_step);
         end
-        4'd10: begin
-          noise_work <= $signed({1'b0, noise}) + noise_work;
-        end
         default: begin
+          noise_work <= $signed({1'b0, noise}) + noise_work;
         end
       endcase
     end

@@ -8,6 +8,9 @@ module fft
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_clk,
+  input  logic        be_busy,
+  input  logic        test_enable,
 
   input  logic        job_valid,
   input  logic [3:0]  job_fft_shift,
@@ -106,13 +109,35 @@ module fft
 
   assign table_value = {1'b0, quarter_cosine((step == 5'd2) ? cosine_index : sine_index)};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic twiddle_re_clk;
+  logic twiddle_im_clk;
+
+  clk_gate u_twiddle_re_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & ((step == 5'd2) | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (twiddle_re_clk)
+  );
+
+  clk_gate u_twiddle_im_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & ((step == 5'd3) | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (twiddle_im_clk)
+  );
+
+  always_ff @(posedge twiddle_re_clk or negedge rst_n) begin
     if (!rst_n) begin
       twiddle_re <= '0;
-      twiddle_im <= '0;
-    end else if (step == 5'd2) begin
+    end else begin
       twiddle_re <= second_quarter ? (16'd0 - table_value) : table_value;
-    end else if (step == 5'd3) begin
+    end
+  end
+
+  always_ff @(posedge twiddle_im_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      twiddle_im <= '0;
+    end else begin
       twiddle_im <= 16'd0 - table_value;
     end
   end
@@ -125,7 +150,6 @@ module fft
     if (!rst_n) begin
       state    <= IDLE;
       stage    <= '0;
-      pair     <= '0;
       step     <= '0;
       eq_start <= 1'b0;
     end else begin
@@ -135,7 +159,6 @@ module fft
           if (job_valid) begin
             state <= RUN;
             stage <= '0;
-            pair  <= '0;
             step  <= '0;
           end
         end
@@ -158,9 +181,7 @@ module fft
             5'd18, 5'd19: begin
               if (accepted && (last_stage || (step == 5'd19))) begin
                 step <= '0;
-                pair <= pair + 7'd1;
                 if (last_pair) begin
-                  pair  <= '0;
                   stage <= stage + 3'd1;
                   if (last_stage) begin
                     state    <= FINISH;
@@ -186,12 +207,39 @@ module fft
     end
   end
 
+  // Pair count, on the start of a job and the last write of a pair
+  logic pair_load;
+  logic pair_clk;
+
+  assign pair_load = ((state == IDLE) && job_valid) ||
+                     (accepted && ((step == 5'd19) || ((step == 5'd18) && last_stage)));
+
+  clk_gate u_pair_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (pair_load | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair <= '0;
+    end else if ((state == IDLE) || last_pair) begin
+      pair <= '0;
+    end else begin
+      pair <= pair + 7'd1;
+    end
+  end
+
   // ==========================================================================
   // Buffer requests
   // ==========================================================================
 
+  // Each 16-bit field runs on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] lower_operand;
   logic [63:0] upper_operand;
+  /* verilator lint_on MULTIDRIVEN */
 
   assign transform_request = (state == RUN) &&
                              ((step == 5'd0) || (step == 5'd1) || (step == 5'd18) || (step == 5'd19));
@@ -309,18 +357,38 @@ module fft
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic accumulator_clk;
+  logic twiddled_clk;
+
+  clk_gate u_accumulator_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (accumulate_step | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (accumulator_clk)
+  );
+
+  clk_gate u_twiddled_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & ((sum_step & ~accumulate_step) | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (twiddled_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
-      twiddled    <= '0;
-    end else if (accumulate_step) begin
+    end else begin
       accumulator <= $signed(product);
-    end else if (sum_step) begin
-      if (subtract_step) begin
-        twiddled <= accumulator - $signed(product);
-      end else begin
-        twiddled <= accumulator + $signed(product);
-      end
+    end
+  end
+
+  always_ff @(posedge twiddled_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      twiddled <= '0;
+    end else if (subtract_step) begin
+      twiddled <= accumulator - $signed(product);
+    end else begin
+      twiddled <= accumulator + $signed(product);
     end
   end
 
@@ -373,15 +441,22 @@ module fft
   assign term_index = term_field[5:4];
   assign a_part = lower_operand[term_field +: 16];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic a_term_clk;
+
+  clk_gate u_a_term_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (sum_step | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (a_term_clk)
+  );
+
+  always_ff @(posedge a_term_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_term <= '0;
-    end else if (sum_step) begin
-      if (halve) begin
-        a_term <= (33'(a_part) + 33'sd1) <<< 14;
-      end else begin
-        a_term <= (33'(a_part) <<< 14) + 33'sd8192;
-      end
+    end else if (halve) begin
+      a_term <= (33'(a_part) + 33'sd1) <<< 14;
+    end else begin
+      a_term <= (33'(a_part) <<< 14) + 33'sd8192;
     end
   end
 
@@ -402,8 +477,6 @@ module fft
       upper_to_lower      <= '0;
       lower_to_upper      <= '0;
       lower_to_lower      <= '0;
-      upper_scaled        <= '0;
-      lower_scaled        <= '0;
     end else begin
       sums_step <= sum_step;
       for (int field = 0; field < 4; field++) begin
@@ -414,10 +487,25 @@ module fft
       upper_to_lower <= upper_to_lower_next;
       lower_to_upper <= lower_to_upper_next;
       lower_to_lower <= lower_to_lower_next;
-      if (sums_step) begin
-        upper_scaled <= upper_shifted;
-        lower_scaled <= lower_shifted;
-      end
+    end
+  end
+
+  logic scaled_clk;
+
+  clk_gate u_scaled_gate (
+    .clk         (core_clk),
+    .enable      (be_busy & (sums_step | ~rst_n)),
+    .test_enable (test_enable),
+    .gclk        (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_scaled <= '0;
+      lower_scaled <= '0;
+    end else begin
+      upper_scaled <= upper_shifted;
+      lower_scaled <= lower_shifted;
     end
   end
 
@@ -442,24 +530,44 @@ module fft
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lower_operand <= '0;
-      upper_operand <= '0;
-    end else begin
-      for (int field = 0; field < 4; field++) begin
-        if (capture_lower[field]) begin
-          lower_operand[16 * field +: 16] <= buffer_rdata[16 * field +: 16];
-        end else if (upper_to_lower[field]) begin
-          lower_operand[16 * field +: 16] <= upper_result;
-        end else if (lower_to_lower[field]) begin
-          lower_operand[16 * field +: 16] <= lower_result;
-        end
-        if (capture_upper[field]) begin
-          upper_operand[16 * field +: 16] <= buffer_rdata[16 * field +: 16];
-        end else if (lower_to_upper[field]) begin
-          upper_operand[16 * field +: 16] <= lower_result;
-        end
+  // One gate per 16-bit field
+  logic [3:0] lower_operand_clk;
+  logic [3:0] upper_operand_clk;
+
+  for (genvar field = 0; field < 4; field++) begin : g_operand_field
+    clk_gate u_lower_operand_gate (
+      .clk         (core_clk),
+      .enable      (be_busy & (capture_lower[field] | upper_to_lower[field] | lower_to_lower[field] | ~rst_n)),
+      .test_enable (test_enable),
+      .gclk        (lower_operand_clk[field])
+    );
+
+    clk_gate u_upper_operand_gate (
+      .clk         (core_clk),
+      .enable      (be_busy & (capture_upper[field] | lower_to_upper[field] | ~rst_n)),
+      .test_enable (test_enable),
+      .gclk        (upper_operand_clk[field])
+    );
+
+    always_ff @(posedge lower_operand_clk[field] or negedge rst_n) begin
+      if (!rst_n) begin
+        lower_operand[16 * field +: 16] <= '0;
+      end else if (capture_lower[field]) begin
+        lower_operand[16 * field +: 16] <= buffer_rdata[16 * field +: 16];
+      end else if (upper_to_lower[field]) begin
+        lower_operand[16 * field +: 16] <= upper_result;
+      end else begin
+        lower_operand[16 * field +: 16] <= lower_result;
+      end
+    end
+
+    always_ff @(posedge upper_operand_clk[field] or negedge rst_n) begin
+      if (!rst_n) begin
+        upper_operand[16 * field +: 16] <= '0;
+      end else if (capture_upper[field]) begin
+        upper_operand[16 * field +: 16] <= buffer_rdata[16 * field +: 16];
+      end else begin
+        upper_operand[16 * field +: 16] <= lower_result;
       end
     end
   end

@@ -7,6 +7,7 @@ module host_tx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        test_enable,
 
   // Soft-bit stream
   input  logic        sb_valid,
@@ -34,6 +35,12 @@ module host_tx (
   output logic [3:0]  host_data,
   output logic        host_frame
 );
+
+  // Gates also open in reset, so that gated flops take their reset value on a
+  // clock edge when the reset starts without a falling edge
+  logic in_reset;
+
+  assign in_reset = !rst_n;
 
   localparam logic [3:0] TYPE_DATA = 4'h1;
   localparam logic [3:0] TYPE_STATUS = 4'h2;
@@ -110,33 +117,117 @@ module host_tx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_count <= 16'd0;
-      frame_error_count <= 16'd0;
-      packet_error_count <= 16'd0;
-      agc_copy <= 48'd0;
-      interval_timer <= 21'd0;
       status_due <= 1'b1;
+    end else if (interval_end) begin
+      status_due <= 1'b1;
+    end else if (status_start) begin
+      status_due <= 1'b0;
+    end
+  end
+
+  // Event counters
+  logic drop_clk;
+  logic frame_error_clk;
+  logic packet_error_clk;
+
+  clk_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (ev_frame_drop || in_reset),
+    .test_enable (test_enable),
+    .gclk        (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= 16'd0;
+    end else begin
+      drop_count <= drop_count + 16'd1;
+    end
+  end
+
+  clk_gate u_frame_error_gate (
+    .clk         (clk),
+    .enable      (ev_frame_err || in_reset),
+    .test_enable (test_enable),
+    .gclk        (frame_error_clk)
+  );
+
+  always_ff @(posedge frame_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_error_count <= 16'd0;
+    end else begin
+      frame_error_count <= frame_error_count + 16'd1;
+    end
+  end
+
+  clk_gate u_packet_error_gate (
+    .clk         (clk),
+    .enable      (ev_pkt_err || in_reset),
+    .test_enable (test_enable),
+    .gclk        (packet_error_clk)
+  );
+
+  always_ff @(posedge packet_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_error_count <= 16'd0;
+    end else begin
+      packet_error_count <= packet_error_count + 16'd1;
+    end
+  end
+
+  // Gain code copy
+  logic agc_copy_clk;
+
+  clk_gate u_agc_copy_gate (
+    .clk         (clk),
+    .enable      (agc_update || in_reset),
+    .test_enable (test_enable),
+    .gclk        (agc_copy_clk)
+  );
+
+  always_ff @(posedge agc_copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      agc_copy <= 48'd0;
+    end else begin
+      agc_copy <= agc_code;
+    end
+  end
+
+  // Interval timer, one step per period
+  logic interval_clk;
+
+  clk_gate u_interval_gate (
+    .clk         (clk),
+    .enable      (decide || in_reset),
+    .test_enable (test_enable),
+    .gclk        (interval_clk)
+  );
+
+  always_ff @(posedge interval_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interval_timer <= 21'd0;
+    end else if (interval_end) begin
+      interval_timer <= 21'd0;
+    end else begin
+      interval_timer <= interval_timer + 21'd1;
+    end
+  end
+
+  // Status packet number
+  logic sequence_clk;
+
+  clk_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (status_start || in_reset),
+    .test_enable (test_enable),
+    .gclk        (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
       status_sequence <= 8'd0;
     end else begin
-      drop_count <= drop_count + 16'(ev_frame_drop);
-      frame_error_count <= frame_error_count + 16'(ev_frame_err);
-      packet_error_count <= packet_error_count + 16'(ev_pkt_err);
-      if (agc_update) begin
-        agc_copy <= agc_code;
-      end
-      if (interval_end) begin
-        interval_timer <= 21'd0;
-      end else if (decide) begin
-        interval_timer <= interval_timer + 21'd1;
-      end
-      if (interval_end) begin
-        status_due <= 1'b1;
-      end else if (status_start) begin
-        status_due <= 1'b0;
-      end
-      if (status_start) begin
-        status_sequence <= status_sequence + 8'd1;
-      end
+      status_sequence <= status_sequence + 8'd1;
     end
   end
 
@@ -176,11 +267,7 @@ module host_tx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      shift <= 120'd0;
-      remaining <= 5'd0;
       data_packet <= 1'b0;
-      crc <= 16'hFFFF;
-      nibble_q <= 4'd0;
       first_q <= 1'b0;
       pulse_enable_early <= 1'b0;
       pulse_enable <= 1'b0;
@@ -198,55 +285,138 @@ module host_tx (
         first_q <= status_start || data_start;
 
         if (status_start) begin
-          nibble_q <= TYPE_STATUS;
-          shift <= {4'h0, status_sequence, drop_count, frame_error_count, packet_error_count, st_lock,
-                    agc_copy, 4'h0};
-          remaining <= 5'd29;
           data_packet <= 1'b0;
-          crc <= crc16_step(16'hFFFF, TYPE_STATUS);
           state <= SHIFT;
         end else if (data_start) begin
-          nibble_q <= TYPE_DATA;
-          remaining <= 5'd3;
           data_packet <= 1'b1;
-          crc <= crc16_step(16'hFFFF, TYPE_DATA);
           state <= SHIFT;
         end else if (state == SHIFT) begin
-          nibble_q <= shift[119:116];
-          shift <= {shift[115:0], 4'h0};
-          remaining <= remaining - 5'd1;
-          crc <= crc16_step(crc, shift[119:116]);
           if (remaining == 5'd1 && data_packet) begin
             state <= STREAM;
           end else if (remaining == 5'd1) begin
             state <= CHECK;
-            remaining <= 5'd4;
           end
         end else if (stream_take) begin
-          nibble_q <= sb_nibble;
-          crc <= crc16_step(crc, sb_nibble);
           if (sb_last) begin
             state <= CHECK;
-            remaining <= 5'd4;
           end
         end else if (state == CHECK) begin
-          nibble_q <= crc[15:12];
-          crc <= {crc[11:0], 4'h0};
-          remaining <= remaining - 5'd1;
           if (remaining == 5'd1) begin
             state <= IDLE;
           end
-        end else if (!stall) begin
-          nibble_q <= 4'h0;
-        end
-
-        // The data header is loaded at every idle decision, so that the shift
-        // register does not wait for the stream's start decision. It is read
-        // only in SHIFT, which is always entered with a fresh load.
-        if ((state == IDLE) && !status_start) begin
-          shift <= {1'b0, sb_station, sb_symbol, 108'd0};
         end
       end
+    end
+  end
+
+  // Framer data registers
+  logic shift_load;
+  logic crc_load;
+  logic remaining_load;
+  logic nibble_load;
+  logic shift_clk;
+  logic crc_clk;
+  logic remaining_clk;
+  logic nibble_clk;
+
+  assign shift_load = decide && ((state == IDLE) || (state == SHIFT));
+  assign crc_load = decide && ((state == SHIFT) || (state == CHECK) || status_start || data_start || stream_take);
+  assign remaining_load = decide && ((state == SHIFT) || (state == CHECK) || status_start || data_start
+                                     || (stream_take && sb_last));
+  assign nibble_load = decide && !stall;
+
+  clk_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift_load || in_reset),
+    .test_enable (test_enable),
+    .gclk        (shift_clk)
+  );
+
+  clk_gate u_crc_gate (
+    .clk         (clk),
+    .enable      (crc_load || in_reset),
+    .test_enable (test_enable),
+    .gclk        (crc_clk)
+  );
+
+  clk_gate u_remaining_gate (
+    .clk         (clk),
+    .enable      (remaining_load || in_reset),
+    .test_enable (test_enable),
+    .gclk        (remaining_clk)
+  );
+
+  clk_gate u_nibble_gate (
+    .clk         (clk),
+    .enable      (nibble_load || in_reset),
+    .test_enable (test_enable),
+    .gclk        (nibble_clk)
+  );
+
+  // The data header is loaded at every idle decision, so that the shift
+  // register does not wait for the stream's start decision. It is read
+  // only in SHIFT, which is always entered with a fresh load.
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= 120'd0;
+    end else if (status_start) begin
+      shift <= {4'h0, status_sequence, drop_count, frame_error_count, packet_error_count, st_lock,
+                agc_copy, 4'h0};
+    end else if (state == IDLE) begin
+      shift <= {1'b0, sb_station, sb_symbol, 108'd0};
+    end else begin
+      shift <= {shift[115:0], 4'h0};
+    end
+  end
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= 16'hFFFF;
+    end else if (status_start) begin
+      crc <= crc16_step(16'hFFFF, TYPE_STATUS);
+    end else if (data_start) begin
+      crc <= crc16_step(16'hFFFF, TYPE_DATA);
+    end else if (state == SHIFT) begin
+      crc <= crc16_step(crc, shift[119:116]);
+    end else if (stream_take) begin
+      crc <= crc16_step(crc, sb_nibble);
+    end else begin
+      crc <= {crc[11:0], 4'h0};
+    end
+  end
+
+  always_ff @(posedge remaining_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= 5'd0;
+    end else if (status_start) begin
+      remaining <= 5'd29;
+    end else if (data_start) begin
+      remaining <= 5'd3;
+    end else if ((state == SHIFT) && (remaining == 5'd1) && !data_packet) begin
+      remaining <= 5'd4;
+    end else if ((state == SHIFT) || (state == CHECK)) begin
+      remaining <= remaining - 5'd1;
+    end else begin
+      // last nibble of the stream
+      remaining <= 5'd4;
+    end
+  end
+
+  always_ff @(posedge nibble_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nibble_q <= 4'd0;
+    end else if (status_start) begin
+      nibble_q <= TYPE_STATUS;
+    end else if (data_start) begin
+      nibble_q <= TYPE_DATA;
+    end else if (state == SHIFT) begin
+      nibble_q <= shift[119:116];
+    end else if (stream_take) begin
+      nibble_q <= sb_nibble;
+    end else if (state == CHECK) begin
+      nibble_q <= crc[15:12];
+    end else begin
+      nibble_q <= 4'h0;
     end
   end
 

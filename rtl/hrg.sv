@@ -11,6 +11,7 @@ module hrg
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   // Register file
   input  logic [NCOEF*16-1:0] coef,
@@ -89,6 +90,7 @@ module hrg
   ) u_fir (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .start         (fir_start),
     .start_station (job_station[3*AGE_FIR +: 3]),
     .start_count   (job_count[7*AGE_FIR +: 7]),
@@ -109,6 +111,7 @@ module hrg
   ) u_regen (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .slot_cycle  (slot_cycle),
     .job_valid   (job_valid),
     .job_station (job_station),
@@ -148,6 +151,7 @@ module hrg
   ) u_cic (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .start         (cic_start),
     .start_station (job_station[3*AGE_CIC +: 3]),
     .start_count   (job_count[7*AGE_CIC +: 7]),

@@ -10,6 +10,7 @@ module hrg_cic
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   // Job of age 4 at its R3 result
   input  logic               start,
@@ -39,6 +40,12 @@ module hrg_cic
   output logic               dec_sym_load,
   output logic [8:0]         dec_sym_pos
 );
+
+  // Gates also open in reset, so that gated flops take their reset value on a
+  // clock edge when the reset starts without a falling edge
+  logic in_reset;
+
+  assign in_reset = !rst_n;
 
   localparam int DELAY = (ENV_TAPS - 1) / 2;
   localparam int LAST_STEP = 11;
@@ -115,6 +122,18 @@ module hrg_cic
   logic [15:0]        hold_i;
   logic [7:0]         sym_pending;
 
+  logic               job_clk;
+  logic               running_clk;
+  logic               operand_clk;
+  logic               int1_clk;
+  logic               int2_clk;
+  logic               int3_clk;
+  logic               comb1_clk;
+  logic               comb2_clk;
+  logic               comb3_clk;
+  logic               hold_clk;
+  logic               dec_clk;
+
   function automatic logic signed [17:0] clamp18(input logic signed [18:0] value);
     if (value[18] == value[17]) begin
       return value[17:0];
@@ -146,36 +165,58 @@ module hrg_cic
   assign run_now = start && start_enable && (start_wrapped || start_count >= 7'(DELAY));
   assign output_now = run_now && old_phase == 4'd15;
 
+  // Sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_active <= 1'b0;
       seq_step <= 4'd0;
-      job_station <= 3'd0;
-      job_output <= 1'b0;
-      first_run <= 1'b0;
-      first_output <= 1'b0;
     end else if (run_now) begin
       seq_active <= 1'b1;
       seq_step <= 4'd0;
-      job_station <= start_station;
-      job_output <= output_now;
-      first_run <= !start_wrapped && start_count == 7'(DELAY);
-      first_output <= !start_wrapped && start_count == 7'(DELAY + 15);
     end else if (seq_active) begin
       seq_active <= seq_step != 4'(LAST_STEP);
       seq_step <= seq_step + 4'd1;
     end
   end
 
+  // Job registers
+  clk_gate u_job_gate (
+    .clk         (clk),
+    .enable      (run_now || in_reset),
+    .test_enable (test_enable),
+    .gclk        (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_station <= 3'd0;
+      job_output <= 1'b0;
+      first_run <= 1'b0;
+      first_output <= 1'b0;
+    end else begin
+      job_station <= start_station;
+      job_output <= output_now;
+      first_run <= !start_wrapped && start_count == 7'(DELAY);
+      first_output <= !start_wrapped && start_count == 7'(DELAY + 15);
+    end
+  end
+
   // Running value of the chain, starting from the R3 result
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_running_gate (
+    .clk         (clk),
+    .enable      (run_now || add_valid || in_reset),
+    .test_enable (test_enable),
+    .gclk        (running_clk)
+  );
+
+  always_ff @(posedge running_clk or negedge rst_n) begin
     if (!rst_n) begin
       running_i <= 30'd0;
       running_q <= 30'd0;
     end else if (run_now) begin
       running_i <= 30'(clamp18(cordic_x));
       running_q <= 30'(clamp18(cordic_y));
-    end else if (add_valid) begin
+    end else begin
       running_i <= (add_step == 4'd2) ? {8'd0, sum_i[29:8]} : sum_i;
       running_q <= (add_step == 4'd2) ? {8'd0, sum_q[29:8]} : sum_q;
     end
@@ -252,46 +293,94 @@ module hrg_cic
   end
 
   // Read word registered, inverted for the combs
-  always_ff @(posedge clk) begin
-    if (arrive_valid) begin
-      operand_i <= read_i ^ {30{arrive_step >= 4'd3}};
-      operand_q <= read_q ^ {30{arrive_step >= 4'd3}};
-    end
+  clk_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (arrive_valid),
+    .test_enable (test_enable),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_i <= read_i ^ {30{arrive_step >= 4'd3}};
+    operand_q <= read_q ^ {30{arrive_step >= 4'd3}};
   end
 
   // Integrators, then combs on the top 22 bits, through one adder per channel
   assign sum_i = add_select(running_i, operand_i, combing);
   assign sum_q = add_select(running_q, operand_q, combing);
 
-  always_ff @(posedge clk) begin
-    if (add_valid) begin
-      case (add_step)
-        4'd0: begin
-          int1_i <= sum_i;
-          int1_q <= sum_q;
-        end
-        4'd1: begin
-          int2_i <= sum_i;
-          int2_q <= sum_q;
-        end
-        4'd2: begin
-          int3_i <= sum_i;
-          int3_q <= sum_q;
-        end
-        4'd3: begin
-          comb1_i <= sum_i[21:0];
-          comb1_q <= sum_q[21:0];
-        end
-        4'd4: begin
-          comb2_i <= sum_i[21:0];
-          comb2_q <= sum_q[21:0];
-        end
-        default: begin
-          comb3_i <= sum_i[21:0];
-          comb3_q <= sum_q[21:0];
-        end
-      endcase
-    end
+  // Integrator words
+  clk_gate u_int1_gate (
+    .clk         (clk),
+    .enable      (add_valid && add_step == 4'd0),
+    .test_enable (test_enable),
+    .gclk        (int1_clk)
+  );
+
+  clk_gate u_int2_gate (
+    .clk         (clk),
+    .enable      (add_valid && add_step == 4'd1),
+    .test_enable (test_enable),
+    .gclk        (int2_clk)
+  );
+
+  clk_gate u_int3_gate (
+    .clk         (clk),
+    .enable      (add_valid && add_step == 4'd2),
+    .test_enable (test_enable),
+    .gclk        (int3_clk)
+  );
+
+  always_ff @(posedge int1_clk) begin
+    int1_i <= sum_i;
+    int1_q <= sum_q;
+  end
+
+  always_ff @(posedge int2_clk) begin
+    int2_i <= sum_i;
+    int2_q <= sum_q;
+  end
+
+  always_ff @(posedge int3_clk) begin
+    int3_i <= sum_i;
+    int3_q <= sum_q;
+  end
+
+  // Comb words
+  clk_gate u_comb1_gate (
+    .clk         (clk),
+    .enable      (add_valid && add_step == 4'd3),
+    .test_enable (test_enable),
+    .gclk        (comb1_clk)
+  );
+
+  clk_gate u_comb2_gate (
+    .clk         (clk),
+    .enable      (add_valid && add_step == 4'd4),
+    .test_enable (test_enable),
+    .gclk        (comb2_clk)
+  );
+
+  clk_gate u_comb3_gate (
+    .clk         (clk),
+    .enable      (add_valid && add_step > 4'd4),
+    .test_enable (test_enable),
+    .gclk        (comb3_clk)
+  );
+
+  always_ff @(posedge comb1_clk) begin
+    comb1_i <= sum_i[21:0];
+    comb1_q <= sum_q[21:0];
+  end
+
+  always_ff @(posedge comb2_clk) begin
+    comb2_i <= sum_i[21:0];
+    comb2_q <= sum_q[21:0];
+  end
+
+  always_ff @(posedge comb3_clk) begin
+    comb3_i <= sum_i[21:0];
+    comb3_q <= sum_q[21:0];
   end
 
   // R3 gain correction, I then Q through one multiplier
@@ -301,7 +390,6 @@ module hrg_cic
       scale_q <= 1'b0;
       scale_done <= 1'b0;
       scale_station <= 3'd0;
-      hold_i <= 16'd0;
     end else begin
       scale_i <= add_valid && add_step == 4'd5 && job_output;
       scale_q <= scale_i;
@@ -309,9 +397,22 @@ module hrg_cic
       if (scale_i) begin
         scale_station <= job_station;
       end
-      if (scale_q) begin
-        hold_i <= scaled_sat;
-      end
+    end
+  end
+
+  // I result held for the Q cycle
+  clk_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (scale_q || in_reset),
+    .test_enable (test_enable),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_i <= 16'd0;
+    end else begin
+      hold_i <= scaled_sat;
     end
   end
 
@@ -347,24 +448,36 @@ module hrg_cic
   end
 
   // Decimated output with a pending SYM_POS preset
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_dec_gate (
+    .clk         (clk),
+    .enable      (scale_done || in_reset),
+    .test_enable (test_enable),
+    .gclk        (dec_clk)
+  );
+
+  always_ff @(posedge dec_clk or negedge rst_n) begin
     if (!rst_n) begin
-      dec_valid <= 1'b0;
       dec_station <= 3'd0;
       dec_i <= 16'd0;
       dec_q <= 16'd0;
       dec_sym_load <= 1'b0;
       dec_sym_pos <= 9'd0;
+    end else begin
+      dec_station <= scale_station;
+      dec_i <= hold_i;
+      dec_q <= scaled_sat;
+      dec_sym_load <= sym_pending[scale_station] | sym_load[scale_station];
+      dec_sym_pos <= sym_pos[9*scale_station +: 9];
+    end
+  end
+
+  // Output strobe and pending presets
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_valid <= 1'b0;
       sym_pending <= 8'd0;
     end else begin
       dec_valid <= scale_done;
-      if (scale_done) begin
-        dec_station <= scale_station;
-        dec_i <= hold_i;
-        dec_q <= scaled_sat;
-        dec_sym_load <= sym_pending[scale_station] | sym_load[scale_station];
-        dec_sym_pos <= sym_pos[9*scale_station +: 9];
-      end
       for (int s = 0; s < 8; s++) begin
         if (scale_done && scale_station == 3'(s)) begin
           sym_pending[s] <= 1'b0;

@@ -11,6 +11,7 @@ module hrg_fir
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   // Job of age 1 at its ENV write
   input  logic               start,
@@ -30,6 +31,12 @@ module hrg_fir
 
   output logic signed [15:0] fir_out
 );
+
+  // Gates also open in reset, so that gated flops take their reset value on a
+  // clock edge when the reset starts without a falling edge
+  logic in_reset;
+
+  assign in_reset = !rst_n;
 
   localparam int CENTRE = (ENV_TAPS - 1) / 2;
   localparam int LAST_CYCLE = 18;
@@ -73,6 +80,7 @@ module hrg_fir
   logic [7:0][47:0]   partial;
   logic [63:0]        current_word;
   logic [1:0]         start_phase;
+  logic               job_clk;
 
   logic [15:0]        newest_hold;
   logic [63:0]        word_hold;
@@ -117,6 +125,8 @@ module hrg_fir
   logic               sum_valid;
   logic signed [37:0] lane_sum;
   logic signed [18:0] rounded;
+  logic               sum_clk;
+  logic               output_clk;
 
   // Coefficient of tap 4 step + lane, or of lane 0 tap 4 step when draining, folded onto the symmetric bank
   function automatic logic [15:0] lane_coef(input int lane, input logic [4:0] step, input logic drain,
@@ -158,21 +168,27 @@ module hrg_fir
     end
   end
 
+  // Ring and job registers
+  clk_gate u_job_gate (
+    .clk         (clk),
+    .enable      (start || in_reset),
+    .test_enable (test_enable),
+    .gclk        (job_clk)
+  );
+
   // No reset: a slice is written before any tap reads it, and unused lanes are masked.
-  always_ff @(posedge clk) begin
-    if (start) begin
-      for (int e = 0; e < 7; e++) begin
-        partial[e] <= partial[e+1];
-      end
-      partial[7] <= current_word[47:0];
+  always_ff @(posedge job_clk) begin
+    for (int e = 0; e < 7; e++) begin
+      partial[e] <= partial[e+1];
     end
+    partial[7] <= current_word[47:0];
   end
 
   // The newest ring entry holds the lower three slices of the current word until the next job starts
   assign word_hold = {newest_hold, partial[7]};
 
-  // Job registers and sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Job registers
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
       newest_hold <= 16'd0;
       job_station <= 3'd0;
@@ -180,15 +196,22 @@ module hrg_fir
       job_phase <= 2'd0;
       job_count <= 7'd0;
       job_wrapped <= 1'b0;
-      seq_active <= 1'b0;
-      seq_cycle <= 5'd0;
-    end else if (start) begin
+    end else begin
       newest_hold <= current_word[63:48];
       job_station <= start_station;
       job_word <= start_count[6:2];
       job_phase <= start_phase;
       job_count <= start_count;
       job_wrapped <= start_wrapped;
+    end
+  end
+
+  // Sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_active <= 1'b0;
+      seq_cycle <= 5'd0;
+    end else if (start) begin
       seq_active <= 1'b1;
       seq_cycle <= 5'd0;
     end else if (seq_active) begin
@@ -340,26 +363,42 @@ module hrg_fir
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
-      lane_sum <= 38'sd0;
     end else begin
       sum_valid <= acc_last;
-      if (acc_last) begin
-        lane_sum <= 38'(lane_acc[0]) + 38'(lane_acc[1]) + 38'(lane_acc[2]) + 38'(lane_acc[3]);
-      end
+    end
+  end
+
+  clk_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (acc_last || in_reset),
+    .test_enable (test_enable),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_sum <= 38'sd0;
+    end else begin
+      lane_sum <= 38'(lane_acc[0]) + 38'(lane_acc[1]) + 38'(lane_acc[2]) + 38'(lane_acc[3]);
     end
   end
 
   assign rounded = 19'((lane_sum + 38'sd262144) >>> 19);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_output_gate (
+    .clk         (clk),
+    .enable      (sum_valid || in_reset),
+    .test_enable (test_enable),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       fir_out <= 16'sd0;
-    end else if (sum_valid) begin
-      if (rounded[18:15] == {4{rounded[18]}}) begin
-        fir_out <= rounded[15:0];
-      end else begin
-        fir_out <= {rounded[18], {15{~rounded[18]}}};
-      end
+    end else if (rounded[18:15] == {4{rounded[18]}}) begin
+      fir_out <= rounded[15:0];
+    end else begin
+      fir_out <= {rounded[18], {15{~rounded[18]}}};
     end
   end
 

@@ -10,6 +10,7 @@ module hrg_regen
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic [4:0]         slot_cycle,
   input  logic [4:0]         job_valid,
   // Records of every age are passed whole, and this block uses ages 0, 2 and 3.
@@ -58,6 +59,12 @@ module hrg_regen
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
+  // Gates also open in reset, so that gated flops take their reset value on a
+  // clock edge when the reset starts without a falling edge
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   localparam int DELAY = (ENV_TAPS - 1) / 2;
   localparam int T_WRITE = 1;
   localparam int T_PHASE_AGAIN = T_SAMPLE_READ + 2;
@@ -82,6 +89,7 @@ module hrg_regen
   logic signed [17:0] diff_q;
   logic [17:0]        y_i;
   logic [17:0]        y_q;
+  logic               difference_clk;
 
   function automatic logic event_at(input logic [4:0] valid, input logic [4:0] cycle, input int offset);
     return valid[offset / SLOT_CYCLES] && cycle == 5'(offset % SLOT_CYCLES);
@@ -150,11 +158,18 @@ module hrg_regen
   assign diff_i = 18'(signed'(dly0_dout[31:16])) - host_i;
   assign diff_q = 18'(signed'(dly0_dout[15:0])) - host_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (difference_now || in_reset),
+    .test_enable (test_enable),
+    .gclk        (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk or negedge rst_n) begin
     if (!rst_n) begin
       y_i <= 18'd0;
       y_q <= 18'd0;
-    end else if (difference_now) begin
+    end else begin
       y_i <= diff_i;
       y_q <= diff_q;
     end

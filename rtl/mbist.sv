@@ -6,6 +6,7 @@
 module mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // TAP requests, jtag_tck domain
   input  logic        mbist_request,
@@ -118,6 +119,12 @@ module mbist (
   input  logic [63:0] eq3_dout
 );
 
+  // Gates also open in reset, so that gated flops take their reset value on a
+  // clock edge when the reset starts without a falling edge
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   localparam logic [3:0] MACRO_END  = 4'd11;
   localparam int         TAG_WIDTH  = 21;
   localparam int         TAG_DEPTH  = 4;
@@ -155,6 +162,9 @@ module mbist (
   logic        busy_q;
   logic        aborted_q;
   logic        hold_q;
+  logic        abort_previous_q;
+  logic        active;
+  logic        controller_clk;
 
   logic        enable_q;
   logic        issue_men_q;
@@ -256,6 +266,27 @@ module mbist (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_previous_q <= 1'b0;
+    end else begin
+      abort_previous_q <= abort_sync;
+    end
+  end
+
+  // Controller clock
+  // acknowledge_q follows the synchronized request one cycle later, so a
+  // difference marks a request edge, in which a start can be accepted. Out of
+  // a run and away from these edges every gated register holds its value.
+  assign active = busy_q | (request_sync ^ acknowledge_q) | (abort_sync ^ abort_previous_q);
+
+  clk_gate u_controller_gate (
+    .clk         (clk),
+    .enable      (active || in_reset),
+    .test_enable (test_enable),
+    .gclk        (controller_clk)
+  );
+
   // March C- step decode
   assign last_address       = (macro_q == 4'd0) ? 9'd255 : 9'd511;
   assign last_background    = quick_q ? 3'd0 : ((macro_q == 4'd1 || macro_q == 4'd2) ? 3'd5 : 3'd6);
@@ -273,7 +304,7 @@ module mbist (
                                             (state_q == STATE_SEEK) || (state_q == STATE_RUN));
 
   // Sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q      <= STATE_IDLE;
       wait_q       <= '0;
@@ -401,10 +432,9 @@ module mbist (
   end
 
   // Issue register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_men_q        <= 1'b0;
-      issue_wen_q        <= 1'b0;
       issue_macro_q      <= '0;
       issue_address_q    <= '0;
       issue_background_q <= '0;
@@ -412,12 +442,21 @@ module mbist (
       issue_polarity_q   <= 1'b0;
     end else begin
       issue_men_q        <= (state_q == STATE_RUN) & ~abort_sync;
-      issue_wen_q        <= operation_write;
       issue_macro_q      <= macro_q;
       issue_address_q    <= address_q;
       issue_background_q <= background_q;
       issue_element_q    <= element_q;
       issue_polarity_q   <= operation_polarity;
+    end
+  end
+
+  // WEN stays on the free clock. It resets to 0 but rises in the first cycle
+  // after reset, and it reaches A_BIST_WEN through the stages.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_wen_q <= 1'b0;
+    end else begin
+      issue_wen_q <= operation_write;
     end
   end
 
@@ -429,6 +468,8 @@ module mbist (
   ) u_stage_a (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
+    .active           (active),
     .issue_enable     (enable_q),
     .issue_men        (issue_men_q),
     .issue_wen        (issue_wen_q),
@@ -452,6 +493,8 @@ module mbist (
   ) u_stage_b (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
+    .active           (active),
     .issue_enable     (enable_q),
     .issue_men        (issue_men_q),
     .issue_wen        (issue_wen_q),
@@ -475,6 +518,8 @@ module mbist (
   ) u_stage_d (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
+    .active           (active),
     .issue_enable     (enable_q),
     .issue_men        (issue_men_q),
     .issue_wen        (issue_wen_q),
@@ -562,7 +607,7 @@ module mbist (
   assign tag_issue = {issue_men_q & ~issue_wen_q, issue_macro_q, issue_address_q, issue_background_q, issue_element_q,
                       issue_polarity_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_q <= '0;
     end else begin
@@ -573,7 +618,7 @@ module mbist (
   assign {tag_read, tag_macro, tag_address, tag_background, tag_element, tag_polarity} = tag_q[TAG_DEPTH-1];
 
   // Read data from the channels
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data_q <= '0;
     end else begin
@@ -599,7 +644,7 @@ module mbist (
   // Fail flags and first-fail log
   // Only VALID is cleared for a new run, the TAP shows the other fields
   // while VALID is set.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q      <= '0;
       log_valid_q <= 1'b0;
@@ -616,7 +661,7 @@ module mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       log_macro_q      <= '0;
       log_address_q    <= '0;

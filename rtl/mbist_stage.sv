@@ -10,6 +10,8 @@ module mbist_stage #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
+  input  logic                active,
 
   input  logic                issue_enable,
   input  logic                issue_men,
@@ -29,6 +31,12 @@ module mbist_stage #(
   output logic [63:0]         read_data
 );
 
+  // Gates also open in reset, so that gated flops take their reset value on a
+  // clock edge when the reset starts without a falling edge
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   localparam logic [7:0] INDEX_BIT0 = 8'b1010_1010;
   localparam logic [7:0] INDEX_BIT1 = 8'b1100_1100;
   localparam logic [7:0] INDEX_BIT2 = 8'b1111_0000;
@@ -40,6 +48,7 @@ module mbist_stage #(
   logic             polarity_q;
   logic [7:0]       low;
   logic [7:0]       high;
+  logic             stage_clk;
 
   // Macro select
   always_comb begin
@@ -48,22 +57,37 @@ module mbist_stage #(
     end
   end
 
+  // Stage clock, open while the controller runs
+  clk_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (active || in_reset),
+    .test_enable (test_enable),
+    .gclk        (stage_clk)
+  );
+
   // Command register at the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en      <= 1'b0;
       bist_men     <= '0;
-      bist_wen     <= 1'b0;
       bist_addr    <= '0;
       background_q <= '0;
       polarity_q   <= 1'b0;
     end else begin
       bist_en      <= issue_enable;
       bist_men     <= men_next;
-      bist_wen     <= issue_wen;
       bist_addr    <= issue_address;
       background_q <= issue_background;
       polarity_q   <= issue_polarity;
+    end
+  end
+
+  // WEN follows the controller's free-running WEN
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_wen <= 1'b0;
+    end else begin
+      bist_wen <= issue_wen;
     end
   end
 
@@ -80,7 +104,7 @@ module mbist_stage #(
                                 {8{high[3]}}, {8{high[2]}}, {8{high[1]}}, {8{high[0]}}};
 
   // Read select, aligned with the wrapper's capture flops
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_first_q  <= '0;
       read_second_q <= '0;

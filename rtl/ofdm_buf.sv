@@ -6,6 +6,7 @@
 module ofdm_buf (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         dec_valid,
   input  logic [2:0]   dec_station,
@@ -63,6 +64,12 @@ module ofdm_buf (
   output logic         be_busy
 );
 
+  // Gates also open in reset, so that gated flops take their reset value on a
+  // clock edge when the reset starts without a falling edge
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   localparam int STATIONS = 8;
   localparam logic [8:0] PREFIX = 9'd14;
   localparam logic [8:0] LAST_POSITION = 9'd269;
@@ -92,7 +99,16 @@ module ofdm_buf (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic input_clk;
+
+  clk_gate u_input_gate (
+    .clk         (clk),
+    .enable      (dec_valid || in_reset),
+    .test_enable (test_enable),
+    .gclk        (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_station    <= '0;
       in_sample     <= '0;
@@ -105,7 +121,7 @@ module ofdm_buf (
       in_train_log2 <= '0;
       in_gain       <= '0;
       in_eq_init    <= 1'b0;
-    end else if (dec_valid) begin
+    end else begin
       in_station    <= dec_station;
       in_sample     <= {dec_i, dec_q};
       in_load       <= dec_sym_load;
@@ -124,11 +140,15 @@ module ofdm_buf (
   // Station state
   // ==========================================================================
 
-  logic [8:0]  position [STATIONS];
-  logic [7:0]  number   [STATIONS];
   logic [STATIONS-1:0] bank;
   logic [STATIONS-1:0] queued;
   logic [STATIONS-1:0] started;
+
+  // Every station's word is written on its own gated clock. Verilator checks
+  // drivers per array, not per word, so its warning is turned off here.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [8:0]  position [STATIONS];
+  logic [7:0]  number   [STATIONS];
 
   logic [3:0]  saved_fft_shift  [STATIONS];
   logic [2:0]  saved_mu_h       [STATIONS];
@@ -138,6 +158,7 @@ module ofdm_buf (
   logic [7:0]  saved_symbol     [STATIONS];
   logic [STATIONS-1:0] saved_eq_init;
   logic [STATIONS-1:0] saved_train;
+  /* verilator lint_on MULTIDRIVEN */
 
   // ==========================================================================
   // Framing of the sample in hand
@@ -190,21 +211,64 @@ module ofdm_buf (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < STATIONS; s++) begin
+      bank <= '0;
+    end else if (accept_job) begin
+      bank[in_station] <= !bank[in_station];
+    end
+  end
+
+  // Counters and settings of each station
+  for (genvar s = 0; s < STATIONS; s++) begin : g_station
+    logic station_clk;
+    logic saved_clk;
+
+    clk_gate u_station_gate (
+      .clk         (clk),
+      .enable      (in_valid && (in_station == 3'(s)) || in_reset),
+      .test_enable (test_enable),
+      .gclk        (station_clk)
+    );
+
+    always_ff @(posedge station_clk or negedge rst_n) begin
+      if (!rst_n) begin
         position[s] <= '0;
         number[s]   <= '0;
-      end
-      bank <= '0;
-    end else if (in_valid) begin
-      if (completes) begin
-        position[in_station] <= '0;
-        number[in_station]   <= symbol_number + 8'd1;
+      end else if (completes) begin
+        position[s] <= '0;
+        number[s]   <= symbol_number + 8'd1;
       end else begin
-        position[in_station] <= sample_position + 9'd1;
-        number[in_station]   <= symbol_number;
+        position[s] <= sample_position + 9'd1;
+        number[s]   <= symbol_number;
       end
-      if (accept_job) begin
-        bank[in_station] <= !bank[in_station];
+    end
+
+    // settings of the completed symbol
+    clk_gate u_saved_gate (
+      .clk         (clk),
+      .enable      (accept_job && (in_station == 3'(s)) || in_reset),
+      .test_enable (test_enable),
+      .gclk        (saved_clk)
+    );
+
+    always_ff @(posedge saved_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        saved_fft_shift[s]  <= '0;
+        saved_mu_h[s]       <= '0;
+        saved_mu_n[s]       <= '0;
+        saved_noise_init[s] <= '0;
+        saved_gain[s]       <= '0;
+        saved_symbol[s]     <= '0;
+        saved_eq_init[s]    <= 1'b0;
+        saved_train[s]      <= 1'b0;
+      end else begin
+        saved_fft_shift[s]  <= in_fft_shift;
+        saved_mu_h[s]       <= in_mu_h;
+        saved_mu_n[s]       <= in_mu_n;
+        saved_noise_init[s] <= in_noise_init;
+        saved_gain[s]       <= in_gain;
+        saved_symbol[s]     <= symbol_number;
+        saved_eq_init[s]    <= in_eq_init;
+        saved_train[s]      <= training;
       end
     end
   end
@@ -214,47 +278,36 @@ module ofdm_buf (
   // the next sample comes 19 cycles later at the earliest.
   logic [2:0] merge_delay;
   logic       merge_now;
+  logic       merge_load;
+  logic       merge_clk;
   logic [1:0] merge_macro;
   logic [8:0] merge_address;
 
   assign merge_now = merge_delay[2];
+  assign merge_load = write_now && point[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      merge_delay   <= '0;
-      merge_macro   <= '0;
-      merge_address <= '0;
+      merge_delay <= '0;
     end else begin
-      merge_delay <= {merge_delay[1:0], write_now && point[0]};
-      if (write_now && point[0]) begin
-        merge_macro   <= write_macro;
-        merge_address <= {in_station[1:0], write_word};
-      end
+      merge_delay <= {merge_delay[1:0], merge_load};
     end
   end
 
-  // settings of the completed symbol
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (merge_load || in_reset),
+    .test_enable (test_enable),
+    .gclk        (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < STATIONS; s++) begin
-        saved_fft_shift[s]  <= '0;
-        saved_mu_h[s]       <= '0;
-        saved_mu_n[s]       <= '0;
-        saved_noise_init[s] <= '0;
-        saved_gain[s]       <= '0;
-        saved_symbol[s]     <= '0;
-      end
-      saved_eq_init <= '0;
-      saved_train   <= '0;
-    end else if (accept_job) begin
-      saved_fft_shift[in_station]  <= in_fft_shift;
-      saved_mu_h[in_station]       <= in_mu_h;
-      saved_mu_n[in_station]       <= in_mu_n;
-      saved_noise_init[in_station] <= in_noise_init;
-      saved_gain[in_station]       <= in_gain;
-      saved_symbol[in_station]     <= symbol_number;
-      saved_eq_init[in_station]    <= in_eq_init;
-      saved_train[in_station]      <= training;
+      merge_macro   <= '0;
+      merge_address <= '0;
+    end else begin
+      merge_macro   <= write_macro;
+      merge_address <= {in_station[1:0], write_word};
     end
   end
 
@@ -294,18 +347,14 @@ module ofdm_buf (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queued      <= '0;
-      job_valid   <= 1'b0;
-      job_station <= '0;
-      started     <= '0;
-      busy        <= 1'b0;
+      queued    <= '0;
+      job_valid <= 1'b0;
+      started   <= '0;
+      busy      <= 1'b0;
     end else begin
       queued    <= queued_next;
       job_valid <= job_valid_next;
       busy      <= job_valid_next || (queued_next != '0);
-      if (dispatch) begin
-        job_station <= next_station;
-      end
       if (job_valid && job_done) begin
         started[job_station] <= 1'b1;
       end
@@ -315,9 +364,18 @@ module ofdm_buf (
   // settings of the job, fixed from its dispatch to its end, and the bank
   // that the writer left
   logic job_bank;
+  logic job_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_job_gate (
+    .clk         (clk),
+    .enable      (dispatch || in_reset),
+    .test_enable (test_enable),
+    .gclk        (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
+      job_station    <= '0;
       job_symbol     <= '0;
       job_fft_shift  <= '0;
       job_mu_h       <= '0;
@@ -327,7 +385,8 @@ module ofdm_buf (
       job_train      <= 1'b0;
       job_init       <= 1'b0;
       job_bank       <= 1'b0;
-    end else if (dispatch) begin
+    end else begin
+      job_station    <= next_station;
       job_bank       <= !bank[next_station];
       job_symbol     <= saved_symbol[next_station];
       job_fft_shift  <= saved_fft_shift[next_station];
@@ -364,36 +423,75 @@ module ofdm_buf (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_enable  <= '0;
-      port_write   <= 1'b0;
-      port_address <= '0;
-      port_data    <= '0;
+      port_enable <= '0;
+      port_write  <= 1'b0;
     end else if (merge_now) begin
       port_enable <= '0;
       port_enable[merge_macro] <= 1'b1;
-      port_write   <= 1'b1;
-      port_address <= merge_address;
-      port_data    <= {in_sample, buffer_rdata[31:0]};
+      port_write <= 1'b1;
     end else if (in_valid) begin
       port_enable <= '0;
       if (write_now) begin
         port_enable[write_macro] <= 1'b1;
-        port_write   <= !point[0];
-        port_address <= {in_station[1:0], write_word};
-        port_data    <= {32'd0, in_sample};
+        port_write <= !point[0];
       end
     end else if (engine_request) begin
       port_enable <= '0;
       port_enable[job_macro] <= 1'b1;
       port_write <= transform_request && transform_write;
-      if (transform_request) begin
-        port_address <= {job_station[1:0], transform_address};
-        port_data    <= transform_wdata;
-      end else begin
-        port_address <= {job_station[1:0], equalizer_address};
-      end
     end else begin
       port_enable <= '0;
+    end
+  end
+
+  // Port address and data
+  // The equalizer's reads leave the data register as it is, so address and
+  // data take separate gates.
+  logic address_load;
+  logic data_load;
+  logic address_clk;
+  logic data_clk;
+
+  assign address_load = merge_now || write_now || (!in_valid && engine_request);
+  assign data_load = merge_now || write_now || (!in_valid && transform_request);
+
+  clk_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load || in_reset),
+    .test_enable (test_enable),
+    .gclk        (address_clk)
+  );
+
+  clk_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_load || in_reset),
+    .test_enable (test_enable),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_address <= '0;
+    end else if (merge_now) begin
+      port_address <= merge_address;
+    end else if (in_valid) begin
+      port_address <= {in_station[1:0], write_word};
+    end else if (transform_request) begin
+      port_address <= {job_station[1:0], transform_address};
+    end else begin
+      port_address <= {job_station[1:0], equalizer_address};
+    end
+  end
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_data <= '0;
+    end else if (merge_now) begin
+      port_data <= {in_sample, buffer_rdata[31:0]};
+    end else if (in_valid) begin
+      port_data <= {32'd0, in_sample};
+    end else begin
+      port_data <= transform_wdata;
     end
   end
 

@@ -21,8 +21,8 @@ module ratingen_core #(
   output logic       jtag_tdo,
   input  logic       jtag_trst_n,
   input  logic       test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic       scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0] scan_out
@@ -287,6 +287,7 @@ module ratingen_core #(
   tnr_agc_tx u_tnr_agc_tx (
     .clk          (core_clk),
     .rst_n        (func_rst_n),
+    .test_enable  (scan_en),
     .tnr_clk      (tnr_clk_mux),
     .tnr_rst_n    (tnr_rst_n),
     .agc_code     (agc_code),
@@ -352,6 +353,7 @@ module ratingen_core #(
   crx u_crx (
     .clk              (core_clk),
     .rst_n            (func_rst_n),
+    .test_enable      (scan_en),
     .link_frame_avail (link_frame_avail),
     .link_sample      (link_sample),
     .link_pop         (link_pop),
@@ -389,6 +391,7 @@ module ratingen_core #(
   ) u_hrg (
     .clk          (core_clk),
     .rst_n        (func_rst_n),
+    .test_enable  (scan_en),
     .coef         (coef),
     .sym_pos      (sym_pos),
     .sym_load     (sym_load),
@@ -475,6 +478,7 @@ module ratingen_core #(
   ofdm_buf u_ofdm_buf (
     .clk               (core_clk),
     .rst_n             (func_rst_n),
+    .test_enable       (scan_en),
     .dec_valid         (dec_valid),
     .dec_station       (dec_station),
     .dec_i             (dec_i),
@@ -527,6 +531,9 @@ module ratingen_core #(
   fft u_fft (
     .clk               (be_clk),
     .rst_n             (func_rst_n),
+    .core_clk          (core_clk),
+    .be_busy           (be_busy),
+    .test_enable       (scan_en),
     .job_valid         (job_ready),
     .job_fft_shift     (be_job_fft_shift),
     .job_done          (be_job_done),
@@ -545,6 +552,9 @@ module ratingen_core #(
   eq u_eq (
     .clk               (be_clk),
     .rst_n             (func_rst_n),
+    .core_clk          (core_clk),
+    .be_busy           (be_busy),
+    .test_enable       (scan_en),
     .eq_start          (eq_start),
     .job_station       (be_job_station),
     .job_mu_h          (be_job_mu_h),
@@ -588,6 +598,9 @@ module ratingen_core #(
   dmap u_dmap (
     .clk            (be_clk),
     .rst_n          (func_rst_n),
+    .core_clk       (core_clk),
+    .be_busy        (be_busy),
+    .test_enable    (scan_en),
     .carrier_valid  (carrier_valid),
     .carrier_ready  (carrier_ready),
     .carrier_y      (carrier_y),
@@ -618,6 +631,7 @@ module ratingen_core #(
     .clk           (core_clk),
     .rst_n         (host_rst_n),
     .test_mode     (test_mode),
+    .test_enable   (scan_en),
     .sb_valid      (sb_valid),
     .sb_ready      (sb_ready),
     .sb_first      (sb_first),
@@ -684,6 +698,7 @@ module ratingen_core #(
   mbist u_mbist (
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
+    .test_enable          (scan_en),
     .mbist_request        (mbist_request),
     .mbist_abort          (mbist_abort),
     .mbist_select         (mbist_select),
@@ -788,153 +803,163 @@ module ratingen_core #(
   );
 
   sram_512x32 DLY0 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .men       (dly0_men),
-    .wen       (dly0_wen),
-    .addr      (dly0_addr),
-    .din       (dly0_din),
-    .dout      (dly0_dout),
-    .bist_en   (dly0_bist_en),
-    .bist_men  (dly0_bist_men),
-    .bist_wen  (dly0_bist_wen),
-    .bist_addr (dly0_bist_addr),
-    .bist_din  (dly0_bist_din)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .men         (dly0_men),
+    .wen         (dly0_wen),
+    .addr        (dly0_addr),
+    .din         (dly0_din),
+    .dout        (dly0_dout),
+    .bist_en     (dly0_bist_en),
+    .bist_men    (dly0_bist_men),
+    .bist_wen    (dly0_bist_wen),
+    .bist_addr   (dly0_bist_addr),
+    .bist_din    (dly0_bist_din)
   );
 
   sram_512x32 DLY1 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .men       (dly1_men),
-    .wen       (dly1_wen),
-    .addr      (dly1_addr),
-    .din       (dly1_din),
-    .dout      (dly1_dout),
-    .bist_en   (dly1_bist_en),
-    .bist_men  (dly1_bist_men),
-    .bist_wen  (dly1_bist_wen),
-    .bist_addr (dly1_bist_addr),
-    .bist_din  (dly1_bist_din)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .men         (dly1_men),
+    .wen         (dly1_wen),
+    .addr        (dly1_addr),
+    .din         (dly1_din),
+    .dout        (dly1_dout),
+    .bist_en     (dly1_bist_en),
+    .bist_men    (dly1_bist_men),
+    .bist_wen    (dly1_bist_wen),
+    .bist_addr   (dly1_bist_addr),
+    .bist_din    (dly1_bist_din)
   );
 
   sram_512x64 FFT0 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .men       (fft0_men),
-    .wen       (fft0_wen),
-    .addr      (fft0_addr),
-    .din       (fft0_din),
-    .dout      (fft0_dout),
-    .bist_en   (fft0_bist_en),
-    .bist_men  (fft0_bist_men),
-    .bist_wen  (fft0_bist_wen),
-    .bist_addr (fft0_bist_addr),
-    .bist_din  (fft0_bist_din)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .men         (fft0_men),
+    .wen         (fft0_wen),
+    .addr        (fft0_addr),
+    .din         (fft0_din),
+    .dout        (fft0_dout),
+    .bist_en     (fft0_bist_en),
+    .bist_men    (fft0_bist_men),
+    .bist_wen    (fft0_bist_wen),
+    .bist_addr   (fft0_bist_addr),
+    .bist_din    (fft0_bist_din)
   );
 
   sram_512x64 FFT1 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .men       (fft1_men),
-    .wen       (fft1_wen),
-    .addr      (fft1_addr),
-    .din       (fft1_din),
-    .dout      (fft1_dout),
-    .bist_en   (fft1_bist_en),
-    .bist_men  (fft1_bist_men),
-    .bist_wen  (fft1_bist_wen),
-    .bist_addr (fft1_bist_addr),
-    .bist_din  (fft1_bist_din)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .men         (fft1_men),
+    .wen         (fft1_wen),
+    .addr        (fft1_addr),
+    .din         (fft1_din),
+    .dout        (fft1_dout),
+    .bist_en     (fft1_bist_en),
+    .bist_men    (fft1_bist_men),
+    .bist_wen    (fft1_bist_wen),
+    .bist_addr   (fft1_bist_addr),
+    .bist_din    (fft1_bist_din)
   );
 
   sram_512x64 FFT2 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .men       (fft2_men),
-    .wen       (fft2_wen),
-    .addr      (fft2_addr),
-    .din       (fft2_din),
-    .dout      (fft2_dout),
-    .bist_en   (fft2_bist_en),
-    .bist_men  (fft2_bist_men),
-    .bist_wen  (fft2_bist_wen),
-    .bist_addr (fft2_bist_addr),
-    .bist_din  (fft2_bist_din)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .men         (fft2_men),
+    .wen         (fft2_wen),
+    .addr        (fft2_addr),
+    .din         (fft2_din),
+    .dout        (fft2_dout),
+    .bist_en     (fft2_bist_en),
+    .bist_men    (fft2_bist_men),
+    .bist_wen    (fft2_bist_wen),
+    .bist_addr   (fft2_bist_addr),
+    .bist_din    (fft2_bist_din)
   );
 
   sram_512x64 FFT3 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .men       (fft3_men),
-    .wen       (fft3_wen),
-    .addr      (fft3_addr),
-    .din       (fft3_din),
-    .dout      (fft3_dout),
-    .bist_en   (fft3_bist_en),
-    .bist_men  (fft3_bist_men),
-    .bist_wen  (fft3_bist_wen),
-    .bist_addr (fft3_bist_addr),
-    .bist_din  (fft3_bist_din)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .men         (fft3_men),
+    .wen         (fft3_wen),
+    .addr        (fft3_addr),
+    .din         (fft3_din),
+    .dout        (fft3_dout),
+    .bist_en     (fft3_bist_en),
+    .bist_men    (fft3_bist_men),
+    .bist_wen    (fft3_bist_wen),
+    .bist_addr   (fft3_bist_addr),
+    .bist_din    (fft3_bist_din)
   );
 
   sram_512x64 EQ0 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .men       (eq0_men),
-    .wen       (eq0_wen),
-    .addr      (eq0_addr),
-    .din       (eq0_din),
-    .dout      (eq0_dout),
-    .bist_en   (eq0_bist_en),
-    .bist_men  (eq0_bist_men),
-    .bist_wen  (eq0_bist_wen),
-    .bist_addr (eq0_bist_addr),
-    .bist_din  (eq0_bist_din)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .men         (eq0_men),
+    .wen         (eq0_wen),
+    .addr        (eq0_addr),
+    .din         (eq0_din),
+    .dout        (eq0_dout),
+    .bist_en     (eq0_bist_en),
+    .bist_men    (eq0_bist_men),
+    .bist_wen    (eq0_bist_wen),
+    .bist_addr   (eq0_bist_addr),
+    .bist_din    (eq0_bist_din)
   );
 
   sram_512x64 EQ1 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .men       (eq1_men),
-    .wen       (eq1_wen),
-    .addr      (eq1_addr),
-    .din       (eq1_din),
-    .dout      (eq1_dout),
-    .bist_en   (eq1_bist_en),
-    .bist_men  (eq1_bist_men),
-    .bist_wen  (eq1_bist_wen),
-    .bist_addr (eq1_bist_addr),
-    .bist_din  (eq1_bist_din)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .men         (eq1_men),
+    .wen         (eq1_wen),
+    .addr        (eq1_addr),
+    .din         (eq1_din),
+    .dout        (eq1_dout),
+    .bist_en     (eq1_bist_en),
+    .bist_men    (eq1_bist_men),
+    .bist_wen    (eq1_bist_wen),
+    .bist_addr   (eq1_bist_addr),
+    .bist_din    (eq1_bist_din)
   );
 
   sram_512x64 EQ2 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .men       (eq2_men),
-    .wen       (eq2_wen),
-    .addr      (eq2_addr),
-    .din       (eq2_din),
-    .dout      (eq2_dout),
-    .bist_en   (eq2_bist_en),
-    .bist_men  (eq2_bist_men),
-    .bist_wen  (eq2_bist_wen),
-    .bist_addr (eq2_bist_addr),
-    .bist_din  (eq2_bist_din)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .men         (eq2_men),
+    .wen         (eq2_wen),
+    .addr        (eq2_addr),
+    .din         (eq2_din),
+    .dout        (eq2_dout),
+    .bist_en     (eq2_bist_en),
+    .bist_men    (eq2_bist_men),
+    .bist_wen    (eq2_bist_wen),
+    .bist_addr   (eq2_bist_addr),
+    .bist_din    (eq2_bist_din)
   );
 
   sram_512x64 EQ3 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .men       (eq3_men),
-    .wen       (eq3_wen),
-    .addr      (eq3_addr),
-    .din       (eq3_din),
-    .dout      (eq3_dout),
-    .bist_en   (eq3_bist_en),
-    .bist_men  (eq3_bist_men),
-    .bist_wen  (eq3_bist_wen),
-    .bist_addr (eq3_bist_addr),
-    .bist_din  (eq3_bist_din)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .men         (eq3_men),
+    .wen         (eq3_wen),
+    .addr        (eq3_addr),
+    .din         (eq3_din),
+    .dout        (eq3_dout),
+    .bist_en     (eq3_bist_en),
+    .bist_men    (eq3_bist_men),
+    .bist_wen    (eq3_bist_wen),
+    .bist_addr   (eq3_bist_addr),
+    .bist_din    (eq3_bist_din)
   );
 
 endmodule

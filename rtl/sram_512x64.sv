@@ -10,6 +10,7 @@ module sram_512x64 (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        rst_n,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        test_enable,
   input  logic        men,
   input  logic        wen,
   input  logic [8:0]  addr,
@@ -25,6 +26,8 @@ module sram_512x64 (
   logic [63:0] sram_dout;
   logic        read_enable;
   logic        bist_read_enable;
+  logic        read_q;
+  logic        capture_clk;
 
   assign read_enable = men & ~wen;
   assign bist_read_enable = bist_men & ~bist_wen;
@@ -52,7 +55,20 @@ module sram_512x64 (
   // Read capture
   // No reset on purpose: these flops capture BIST reads while the functional
   // reset is held, and nothing reads them before a read has filled them.
+  // The macro output moves only on a read, so the capture is clocked only at
+  // the edge after a functional or BIST read.
   always_ff @(posedge clk) begin
+    read_q <= read_enable | bist_read_enable;
+  end
+
+  clk_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (test_enable),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     dout <= sram_dout;
   end
 

@@ -6,6 +6,7 @@
 module tnr_agc_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        tnr_clk,
   input  logic        tnr_rst_n,
 
@@ -15,6 +16,12 @@ module tnr_agc_tx (
   output logic        tnr_agc
 );
 
+  // Gates also open in reset, so that gated flops take their reset value on a
+  // clock edge when the reset starts without a falling edge
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // --------------------------------------------------------------------------
   // Core half
   // --------------------------------------------------------------------------
@@ -23,6 +30,8 @@ module tnr_agc_tx (
   logic        request;
   logic        acknowledge;
   logic        acknowledge_core;
+  logic        hold_load;
+  logic        hold_clk;
 
   sync_2ff u_acknowledge_sync (
     .clk   (clk),
@@ -32,13 +41,29 @@ module tnr_agc_tx (
   );
 
   // The holding register only changes once the tuner half has acknowledged the last one
+  assign hold_load = agc_update && (request == acknowledge_core);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold <= 48'd0;
       request <= 1'b0;
-    end else if (agc_update && (request == acknowledge_core)) begin
-      hold <= agc_code;
+    end else if (hold_load) begin
       request <= !request;
+    end
+  end
+
+  // Holding register
+  clk_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load || in_reset),
+    .test_enable (test_enable),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 48'd0;
+    end else begin
+      hold <= agc_code;
     end
   end
 

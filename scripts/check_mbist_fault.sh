@@ -13,6 +13,7 @@ cd "$(dirname "$0")/.."
 
 build=build/mbist_fault
 kit="${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+cells="${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 
 fail() {
   echo "FAIL check_mbist_fault: $*" >&2
@@ -24,6 +25,9 @@ command -v verilator >/dev/null || fail "verilator not found"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
 sources=(
+  "$cells/sg13g2_udp.v"
+  "$cells/sg13g2_stdcell.v"
+  rtl/clk_gate.sv
   rtl/sync_2ff.sv
   rtl/mbist_stage.sv
   rtl/mbist.sv
@@ -47,9 +51,10 @@ mkdir -p "$build"
 cat > "$build/kit.vlt" <<CONFIG
 \`verilator_config
 lint_off -file "$kit/*"
+lint_off -file "$cells/*"
 CONFIG
 
-verilator --binary --timing --timescale 1ns/1ps -j 4 -DFUNCTIONAL --top-module mbist_fault_tb \
+verilator --binary --timing --timescale 1ns/1ps -j 4 -DFUNCTIONAL -Wno-SPECIFYIGN --top-module mbist_fault_tb \
   -Mdir "$build/obj" -o mbist_fault_tb "$build/kit.vlt" "${sources[@]}" \
   > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; fail "build failed"; }
 

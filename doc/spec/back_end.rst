@@ -18,12 +18,14 @@ Unit      Clock        Function                                                 
 ========  ===========  ===============================================================  ================
 ofdm_buf  core_clk     input capture, symbol framing, buffer writer, job queue,         FFT0 to FFT3
                        parameter capture, FFT macro ports and arbitration, be_busy
-fft       gated clock  256-point radix-2 FFT in place, twiddle ROM, multiplier          through ofdm_buf
-eq        gated clock  known-value generator, channel and noise estimates, CSI weight   EQ0 to EQ3
-dmap      gated clock  weighted soft bits, soft-bit stream                              none
+fft       gated        256-point radix-2 FFT in place, twiddle ROM, multiplier          through ofdm_buf
+eq        gated        known-value generator, channel and noise estimates, CSI weight   EQ0 to EQ3
+dmap      gated        weighted soft bits, soft-bit stream                              none
 ========  ===========  ===============================================================  ================
 
 The gated back-end clock is core_clk through a ``clk_gate`` in ``ratingen_core`` whose enable is ``be_busy``. The
+banks of ``fft``, ``eq`` and ``dmap`` that load rarely have gates of their own on core_clk, enabled by ``be_busy`` and
+the bank's load condition (section 12), and the rest of the three units runs on the back-end clock. The
 buffer writer is in ``ofdm_buf`` and therefore never stops, so that no decimated sample is lost while the engine
 sleeps. The one multiplier of the back end sits in ``fft`` (``fft_multiplier``) and serves the demapper while no
 transform runs, because the two phases of a job never overlap.
@@ -412,7 +414,8 @@ training symbol comes every 16 symbols.
 ---------------
 
 Every unit starts its port list with ``clk`` and ``rst_n``. ``ofdm_buf`` takes core_clk, the other three take the
-gated clock. The memory ports follow the wrapper convention (``<m>_men``, ``<m>_wen``, ``<m>_addr``, ``<m>_din``
+gated back-end clock, and they also take ``core_clk``, ``be_busy`` and ``test_enable`` for the gates of their own
+banks. The memory ports follow the wrapper convention (``<m>_men``, ``<m>_wen``, ``<m>_addr``, ``<m>_din``
 out, ``<m>_dout`` in) for FFT0 to FFT3 on ``ofdm_buf`` and EQ0 to EQ3 on ``eq``. The signals between the units
 are listed below. Signals with the same name connect.
 

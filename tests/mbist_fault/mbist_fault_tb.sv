@@ -123,6 +123,7 @@ module mbist_fault_tb;
   mbist u_mbist (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_enable          (1'b0),
     .mbist_request        (mbist_request),
     .mbist_abort          (mbist_abort),
     .mbist_select         (mbist_select),
@@ -281,61 +282,61 @@ module mbist_fault_tb;
   );
 
   sram_512x32 DLY0 (
-    .clk (clk), .rst_n (core_rst_n), .men (zero), .wen (zero), .addr (9'd0), .din (32'd0), .dout (dly0_dout),
+    .clk (clk), .rst_n (core_rst_n), .test_enable (zero), .men (zero), .wen (zero), .addr (9'd0), .din (32'd0), .dout (dly0_dout),
     .bist_en (bist_en[1]), .bist_men (bist_men[1]), .bist_wen (bist_wen[1]), .bist_addr (bist_addr[1]),
     .bist_din (dly0_bist_din)
   );
 
   sram_512x32 DLY1 (
-    .clk (clk), .rst_n (core_rst_n), .men (zero), .wen (zero), .addr (9'd0), .din (32'd0), .dout (dly1_dout),
+    .clk (clk), .rst_n (core_rst_n), .test_enable (zero), .men (zero), .wen (zero), .addr (9'd0), .din (32'd0), .dout (dly1_dout),
     .bist_en (bist_en[2]), .bist_men (bist_men[2]), .bist_wen (bist_wen[2]), .bist_addr (bist_addr[2]),
     .bist_din (dly1_bist_din)
   );
 
   sram_512x64 FFT0 (
-    .clk (clk), .rst_n (core_rst_n), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[3]),
+    .clk (clk), .rst_n (core_rst_n), .test_enable (zero), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[3]),
     .bist_en (bist_en[3]), .bist_men (bist_men[3]), .bist_wen (bist_wen[3]), .bist_addr (bist_addr[3]),
     .bist_din (bist_din[3])
   );
 
   sram_512x64 FFT1 (
-    .clk (clk), .rst_n (core_rst_n), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[4]),
+    .clk (clk), .rst_n (core_rst_n), .test_enable (zero), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[4]),
     .bist_en (bist_en[4]), .bist_men (bist_men[4]), .bist_wen (bist_wen[4]), .bist_addr (bist_addr[4]),
     .bist_din (bist_din[4])
   );
 
   sram_512x64 FFT2 (
-    .clk (clk), .rst_n (core_rst_n), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[5]),
+    .clk (clk), .rst_n (core_rst_n), .test_enable (zero), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[5]),
     .bist_en (bist_en[5]), .bist_men (bist_men[5]), .bist_wen (bist_wen[5]), .bist_addr (bist_addr[5]),
     .bist_din (bist_din[5])
   );
 
   sram_512x64 FFT3 (
-    .clk (clk), .rst_n (core_rst_n), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[6]),
+    .clk (clk), .rst_n (core_rst_n), .test_enable (zero), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[6]),
     .bist_en (bist_en[6]), .bist_men (bist_men[6]), .bist_wen (bist_wen[6]), .bist_addr (bist_addr[6]),
     .bist_din (bist_din[6])
   );
 
   sram_512x64 EQ0 (
-    .clk (clk), .rst_n (core_rst_n), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[7]),
+    .clk (clk), .rst_n (core_rst_n), .test_enable (zero), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[7]),
     .bist_en (bist_en[7]), .bist_men (bist_men[7]), .bist_wen (bist_wen[7]), .bist_addr (bist_addr[7]),
     .bist_din (bist_din[7])
   );
 
   sram_512x64 EQ1 (
-    .clk (clk), .rst_n (core_rst_n), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[8]),
+    .clk (clk), .rst_n (core_rst_n), .test_enable (zero), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[8]),
     .bist_en (bist_en[8]), .bist_men (bist_men[8]), .bist_wen (bist_wen[8]), .bist_addr (bist_addr[8]),
     .bist_din (bist_din[8])
   );
 
   sram_512x64 EQ2 (
-    .clk (clk), .rst_n (core_rst_n), .men (func_men), .wen (func_wen), .addr (func_addr), .din (func_din),
+    .clk (clk), .rst_n (core_rst_n), .test_enable (zero), .men (func_men), .wen (func_wen), .addr (func_addr), .din (func_din),
     .dout (dout[9]), .bist_en (bist_en[9]), .bist_men (bist_men[9]), .bist_wen (bist_wen[9]),
     .bist_addr (bist_addr[9]), .bist_din (bist_din[9])
   );
 
   sram_512x64 EQ3 (
-    .clk (clk), .rst_n (core_rst_n), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[10]),
+    .clk (clk), .rst_n (core_rst_n), .test_enable (zero), .men (zero), .wen (zero), .addr (9'd0), .din (64'd0), .dout (dout[10]),
     .bist_en (bist_en[10]), .bist_men (bist_men[10]), .bist_wen (bist_wen[10]), .bist_addr (bist_addr[10]),
     .bist_din (bist_din[10])
   );

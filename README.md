@@ -96,6 +96,19 @@ command. The open items are:
 The bench's regen run compares data packets of four stations only. The full MBIST with all backgrounds runs on the
 final netlist in `make check-mbist-netlist`, outside CI, and the bench itself runs the quick solid-background test.
 
+## Release 1.2 in progress
+
+Release 1.2 lowers power and area at the same function, clock and targets. Release 1.1's power record by unit and
+register bank (`runs/bank_power.rst`) showed the clock network and the flip-flops at 78.8 of 101.6 mW, and that
+record is the reason for changing the RTL after its freeze. The clock gating plan is section 12 of the specification,
+and it was reviewed with the smaller outline before the RTL (design review, section 3). The RTL now gates 5,835
+flip-flops through 161 more clock gates; it passes the locked bench, coverage, mutants (27 of 30 and 19 of 20), the
+four-state reset check, the MBIST fault injection and a lockstep run of every bench run against release 1.1's RTL
+(`runs/clock_gating.rst`), and synthesizes to 41,474 cells and 872,797 um2 against 47,054 and 924,012 um2. The
+gate-level simulations, the equivalence checks, the netlist March C-, the power at the workload and the flow's cell
+target wait for release 1.2's flow runs. Until those runs replace them, every figure of the table above is release
+1.1's, from run 27 on commit f77c3d0.
+
 ## Releases
 
 Each release is listed below with the run that it was judged on, the commit that run started from, and the commit
