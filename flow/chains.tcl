@@ -27,12 +27,14 @@ proc pad_core_pin {port} {
 }
 
 # Registers that sample another clock, a port or a constant: a synchronizer's
-# first stage among them must not end a chain. The tuner registers are those
-# on tnr_clk.
+# first stage among them must not end a chain. Neither may a register behind a
+# clock gate, since the clock tree stage hangs a chain's last register on its
+# region's tap. The tuner registers are those on tnr_clk.
 proc clock_names {pin} {
   lsort [lmap clock [get_property $pin clocks] { get_name $clock }]
 }
 set first_stage [dict create]
+set gated_clock [dict create]
 set tuner [dict create]
 foreach cell [get_cells -filter "ref_name == $scan_flop" *] {
   set clocks [clock_names [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
@@ -47,8 +49,16 @@ foreach cell [get_cells -filter "ref_name == $scan_flop" *] {
       set sampled 1
     }
   }
+  set gated 0
+  set clock_net [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
+  foreach driver [get_pins -quiet -of_objects $clock_net -filter "direction == output"] {
+    if {[string match *lgcp* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set gated 1
+    }
+  }
   set inst [sta::sta_to_db_inst $cell]
   dict set first_stage $inst $sampled
+  dict set gated_clock $inst $gated
   dict set tuner $inst [expr {$clocks eq "tnr_clk"}]
 }
 
@@ -127,9 +137,9 @@ foreach inst $core_order {
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members $core_members($chain)
 
-  # A synchronizer's first stage is kept off every chain end
+  # A synchronizer's first stage and a gated register are kept off every chain end
   set last [expr {[llength $members] - 1}]
-  while {[dict get $first_stage [lindex $members $last]]} {
+  while {[dict get $first_stage [lindex $members $last]] || [dict get $gated_clock [lindex $members $last]]} {
     incr last -1
   }
   set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]

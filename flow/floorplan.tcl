@@ -19,8 +19,8 @@ set micron [$block getDbUnitsPerMicron]
 # The core holds the finished cells and the macros at the target
 # utilization. Every flip-flop is counted at the area of its scan equivalent,
 # because scan replacement follows the floorplan. Repair, hold buffers and the
-# clock trees then add a third to the cell area (31% after the tree in run 9),
-# so the synthesized cells are counted at 1.33 times their area.
+# clock trees then add a third to the cell area (32.2% on release 1.1's final
+# database), so the synthesized cells are counted at 1.33 times their area.
 set utilization 0.53
 set cell_growth 1.33
 set edge_margin 340.0
@@ -141,11 +141,12 @@ for {set index $last} {$index >= 0} {incr index -1} {
 
   # Global routing counts a gcell's capacity by the part of it outside any
   # macro, and the pins lie in the gcell that the pin edge crosses. The band
-  # moves by up to two rows, inside the core, to leave most of that gcell
-  # outside.
+  # moves by a few rows, inside the core, to leave at least 4.3 um of that
+  # gcell outside. Band A can move only inwards, so it may go six rows.
   set orientation [lindex $band 0]
   set best_room -1.0
-  foreach rows {0 -1 1 -2 2} {
+  set moves [expr {$index == 0 ? {0 -1 -2 -3 -4 -5 -6} : {0 -1 1 -2 2 -3 3}}]
+  foreach rows $moves {
     set trial [expr {$y + $rows * $row_height}]
     if {$trial < $core_y0 || $trial + $height > $core_y1} {
       continue
@@ -155,6 +156,9 @@ for {set index $last} {$index >= 0} {incr index -1} {
       set best_room $edge_room
       set best_y $trial
     }
+  }
+  if {$best_room < 4.3} {
+    error "band [lrange $band 1 end]: no row move leaves 4.3 um of the pin gcell outside the macros"
   }
   set y $best_y
   if {$below ne ""} {
