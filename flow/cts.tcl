@@ -356,10 +356,36 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Each tree is built alone, so a tap whose registers see less latency than
 # the latest tap's, at the slow corner, gets a chain of buffers in front of it.
+# A region's gate tap counts as a tap of its own, measured at the registers
+# behind its gates: left off the balance, the gated registers of release 1.2
+# ran up to 1.4 ns ahead of the free ones beside them, and the hold repair
+# added 2,040 buffers against release 1.1's 823.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Register clock pins behind the clock gates on a net
+proc gated_sinks {net} {
+  set sinks {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend sinks {*}[tree_sinks $gated]
+      }
+    } elseif {[regexp {_(buf|inv)_} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[gated_sinks [$output getNet]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
 
 proc tap_latencies {} {
   sta::worst_slack_cmd max
@@ -370,11 +396,18 @@ proc tap_latencies {} {
       dict set clock_pins [iterm_name $iterm] $pin
     }
   }
-  set result [dict create]
+  set taps [dict create]
   foreach region [lsort [array names ::region_tap]] {
+    dict set taps $region [tree_sinks $::region_tap($region)]
+  }
+  foreach region [lsort [array names ::gate_tap]] {
+    dict set taps gate_$region [gated_sinks $::gate_tap($region)]
+  }
+  set result [dict create]
+  dict for {region sinks} $taps {
     set total 0.0
     set count 0
-    foreach iterm [tree_sinks $::region_tap($region)] {
+    foreach iterm $sinks {
       if {[dict exists $clock_pins [iterm_name $iterm]]} {
         set total [expr {$total + [pin_latency [dict get $clock_pins [iterm_name $iterm]]]}]
         incr count
@@ -433,7 +466,7 @@ dict for {region latency} $latencies {
   set count [expr {int(round(($target - $latency) / $stage_delay))}]
   puts [format "CTS tap %s latency %.3f ns, %d delay buffers" $region [expr {$latency * 1e9}] $count]
   if {$count == 0} continue
-  set tap_inst [$block findInst core_clk_tap_$region]
+  set tap_inst [$block findInst [expr {[string match gate_* $region] ? "core_clk_gate_tap_[string range $region 5 end]" : "core_clk_tap_$region"}]]
   set tap_input [$tap_inst findITerm A]
   set net [$tap_input getNet]
   # One buffer a row, stepping up and to the west, so that no rail feeds two
@@ -468,8 +501,9 @@ dict for {region latency} [tap_latencies] {
 # ----------------------------------------------------------------------------
 # Outside the shift mode the chain ends are functional registers timed to the
 # scan_out pins within the core period, and the output pad takes 4.5 to 5 ns
-# into the board's 10 pF. Their clock pins move up to their region's tap,
-# about 0.9 ns ahead of the register trees below it.
+# into the board's 10 pF. Their clock pins move up to the spine net ahead of
+# their region's tap and its balance buffers, over a nanosecond ahead of the
+# register trees below it.
 foreach port {scan_out[0] scan_out[1]} {
   set pad [$block findInst u_pad_[string map {[ _ ] {}} $port]]
   set driver [[[$pad findITerm c2p] getNet] getFirstOutput]
@@ -482,9 +516,13 @@ foreach port {scan_out[0] scan_out[1]} {
   set chain_end [$driver getInst]
   set clock [$chain_end findITerm CLK]
   set region [iterm_region $clock]
+  set spine [[[$block findInst core_clk_tap_$region] findITerm A] getNet]
+  while {[set driver [$spine getFirstOutput]] ne "NULL" && [string match core_clk_delay_* [[$driver getInst] getName]]} {
+    set spine [[[$driver getInst] findITerm A] getNet]
+  }
   $clock disconnect
-  $clock connect $region_tap($region)
-  puts "CTS chain end [$chain_end getName] on core_clk_tap_$region"
+  $clock connect $spine
+  puts "CTS chain end [$chain_end getName] on [$spine getName]"
 }
 
 # ----------------------------------------------------------------------------
