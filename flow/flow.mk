@@ -15,7 +15,8 @@ RTL_FILES    := $(if $(wildcard $(DESIGN_JSON)),$(call design_field," ".join(d["
 CORE_PERIOD  := $(if $(wildcard $(DESIGN_JSON)),$(call design_field,int(d["clocks"][0]["period_ns"] * 1000)))
 
 FLOW_COMMON  := flow/kit.tcl flow/setup.tcl
-FLOW_ENV     = TOP=$(FLOW_TOP) BUILD_DIR=$(FLOW_BUILD) THREADS=$(or $(3),$(FLOW_THREADS))
+FLOW_REPAIR  ?= transition
+FLOW_ENV     = TOP=$(FLOW_TOP) BUILD_DIR=$(FLOW_BUILD) THREADS=$(or $(3),$(FLOW_THREADS)) FLOW_REPAIR=$(FLOW_REPAIR)
 
 # The database that CI holds to the sign-off constraints and the floorplan targets
 FLOW_CI_ODB  := $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb

@@ -90,14 +90,62 @@ proc stage_db {stage} {
 # the repair leaves a net under case analysis alone, so the case analysis is
 # lifted while the repair runs.
 #
-# Nets are held to 0.5 ns transition, far below the Liberty limit of 2.5 ns.
-# Setup repair cannot buffer (its buffering strings long chains), and a
-# single-strength gate (nand4_1, a22oi_1) on a few hundred microns of wire
-# otherwise stays at 1 ns slew and 1 ns delay.
+# A single-strength gate (nand4_1, a22oi_1) or flip-flop on a few hundred
+# microns of wire stays at about 1 ns of slew and 1 ns of delay, and setup
+# repair cannot buffer (its buffering strings long chains). Release 1.1 held
+# every net to 0.5 ns for that, which took 7,782 repeaters that no limit of
+# the kit asks for. FLOW_REPAIR=drivers repairs to the kit's Liberty limits
+# instead, with repeaters and fanout trees from sg13g2_buf_2 up, and gives
+# each driver whose net stays over 0.5 ns the next larger drive of its family.
+set ::repair_mode [expr {[info exists ::env(FLOW_REPAIR)] ? $::env(FLOW_REPAIR) : "transition"}]
+
 proc repair_electrical {args} {
   check_corners repair
-  set_max_transition 0.5 [current_design]
   unset_case_analysis [get_ports test_mode]
-  repair_design {*}$args
+  if {$::repair_mode eq "drivers"} {
+    set_dont_use sg13g2_buf_1
+    repair_design {*}$args
+    unset_dont_use sg13g2_buf_1
+  } else {
+    set_max_transition 0.5 [current_design]
+    repair_design {*}$args
+  }
   set_case_analysis 0 [get_ports test_mode]
+  if {$::repair_mode eq "drivers"} {
+    puts "Slow-net drivers upsized: [upsize_slow_drivers 0.5]"
+  }
+}
+
+# Drivers of data nets whose slew exceeds the limit take the next larger drive
+# of their family, up to 16, in passes until none does
+proc upsize_slow_drivers {limit} {
+  set upsized 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+      if {[get_property $pin slew_max] <= $limit} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [$driver getInst] 1
+      }
+    }
+    set changed 0
+    foreach inst [dict keys $drivers] {
+      if {![regexp {^(sg13g2_.+_)([0-9]+)$} [[$inst getMaster] getName] -> family drive]} continue
+      if {[regexp {lgcp|tie|antenna} $family]} continue
+      foreach size {2 4 8 16} {
+        set next [[ord::get_db] findMaster $family$size]
+        if {$size > $drive && $next ne "NULL"} {
+          $inst swapMaster $next
+          incr changed
+          break
+        }
+      }
+    }
+    incr upsized $changed
+    if {$changed == 0} break
+  }
+  return $upsized
 }
