@@ -128,17 +128,18 @@ proc upsize_slow_drivers {limit} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
       set driver [[$iterm getNet] getFirstOutput]
       if {$driver ne "NULL"} {
-        dict set drivers [$driver getInst] 1
+        dict set drivers [[$driver getInst] getName] [[$driver getInst] getMaster]
       }
     }
+
+    # The resizer's own command keeps the timer's view of each cell current
     set changed 0
-    foreach inst [dict keys $drivers] {
-      if {![regexp {^(sg13g2_.+_)([0-9]+)$} [[$inst getMaster] getName] -> family drive]} continue
+    dict for {name master} $drivers {
+      if {![regexp {^(sg13g2_.+_)([0-9]+)$} [$master getName] -> family drive]} continue
       if {[regexp {lgcp|tie|antenna} $family]} continue
       foreach size {2 4 8 16} {
-        set next [[ord::get_db] findMaster $family$size]
-        if {$size > $drive && $next ne "NULL"} {
-          $inst swapMaster $next
+        if {$size > $drive && [[ord::get_db] findMaster $family$size] ne "NULL"} {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$family$size] 0]
           incr changed
           break
         }

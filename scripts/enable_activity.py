@@ -14,7 +14,8 @@ instrument FOLDER            reads the flat netlist of scripts/enable_activity.t
 window LOG                   prints the power window of a workload run's log
 report FOLDER COUNTS LOG     writes banks.tsv and prints the summary by unit
 
-banks.tsv has one row per bank, a named register of the RTL on one clock net:
+banks.tsv has one row per bank, a named register of the RTL on one clock net
+(a register on several gated clocks gives a bank for each, named with the clock):
 unit, bank, flops, clock, gated_clock (the clock passes a clock gate),
 has_enable, load_cycles (edges of the bank's clock inside the window on which
 any of its bits loads), root_cycles (rising edges inside the window of the
@@ -282,9 +283,8 @@ def instrument(folder):
             bank = banks.setdefault((register, clock, edge), {"bits": [], "enabled": False})
             bank["bits"].append(group)
             bank["enabled"] |= enabled
-    for register, count in Counter(key[0] for key in banks).items():
-        if count > 1:
-            fail(f"register {register} has bits on more than one clock")
+    # A register whose words sit behind gates of their own is one bank a clock
+    split = {register for register, count in Counter(key[0] for key in banks).items() if count > 1}
     for _, clock, _ in banks:
         root, gated, path = netlist.trace(clock)
         clocks[clock] = (root, gated, path)
@@ -317,7 +317,8 @@ def instrument(folder):
             code.append(f"longint unsigned {counter} = 0;")
             code.append(f"always @({edge} {netlist.ref(clock)}) if ({window} && ({any_load})) {counter} += 1;")
         root, gated, _ = clocks[clock]
-        table.append({"bank": register, "flops": len(bank["bits"]), "clock": netlist.label(clock),
+        name = f"{register} ({netlist.label(clock)})" if register in split else register
+        table.append({"bank": name, "flops": len(bank["bits"]), "clock": netlist.label(clock),
                       "gated_clock": gated, "has_enable": bank["enabled"], "load": counter,
                       "bits": [f"ea_group_{index}" for index in bank["bits"]], "root": netlist.label(root),
                       "root_counter": f"ea_edge_{edges.index(root)}"})
