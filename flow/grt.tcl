@@ -70,6 +70,9 @@ puts "GRT cells locked on trunk nets: [llength $locked]"
 # its worst endpoints 0.3 to 0.5 ns worse than the flow's estimates. Hold
 # takes 0.1 ns, since run 17 signed off two configuration register paths at
 # -0.012 ns after a repair to 0.05 ns here.
+# The host_launch hold misses of a two-corner session are left alone here too,
+# as in the clock tree and ECO stages.
+set_false_path -hold -to [get_clocks host_launch]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_electrical -slew_margin 20 -cap_margin 20
