@@ -157,5 +157,10 @@ gate pins, skew and hold within a region (repairable), the host outputs, the out
 the growth stayed at 1.322), the pad slot pitch at the new die side (178.9 um), the Metal5 room for the gated
 trunks, and the grid's current density and IR drop at the expected power.
 
-The tests and runs named in the last column belong to release 1.2. Where one of them has not yet passed on the
-gated design, the README's open items say so.
+The tests and runs named in the last column belong to release 1.2. On the gated RTL the lockstep check, the locked
+bench runs, the mutants, the four-state reset check and the MBIST fault injection pass (Release 1.2 RTL record), and
+on run 33's routed database gate-level simulation, the equivalence checks, crossings, power and IR pass. The bars of
+DR-12 hold at 27 of 30 and 19 of 20. The floorplan check passed at the new outline (BU-3), and the chain ends avoid
+gated registers (BU-1) but break the port skew limit on the spine (eleventh pass record, section 5). The sign-off
+timing of every mode, the netlist March C- and the flow additions count on a final database have not run, since
+release 1.2 has no final database yet.

@@ -129,6 +129,17 @@ ninth_pass, run 26     sign-off, whole     +0.133   0        +0.058   0         
 tenth_pass, run 27     sign-off, whole     +0.133   0        +0.058   0         0     52.90%, 68,636 cells  f77c3d0
                        run, clean
                        checkout
+eleventh_pass, run 28  clock tree, gated   -0.115   -0.229   --       --        --    --                    819d394
+                       RTL
+eleventh_pass, run 29  global route        -1.476   -37.1    -0.869   0         --    54%                   819d394
+eleventh_pass, run 30  clock tree          -0.784   -5.46    +0.040   --        --    --                    819d394
+eleventh_pass, run 31  clock tree          -1.003   -78.2    +0.035   --        --    --                    bbc9af9
+eleventh_pass, run 32  clock tree          -0.176   -0.490   +0.035   --        --    --                    70a09cb
+eleventh_pass, run 33  detailed route,     -0.232   -0.820   -0.030   0         0     54.26%, 65,510 cells  70a09cb
+                       ECO stopped
+eleventh_pass, run 34  clock tree          -0.377   -0.932   -0.815   --        --    --                    0413a7a
+eleventh_pass, run 35  global route        -1.411   -24.2    -2.011   0         --    --                    bb53684
+eleventh_pass, run 36  global route        -1.411   -24.5    +0.064   0         --    --                    d12763a
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -149,3 +160,8 @@ clean checkout of 0d62f73 (ninth pass), whose routed, ECO and final databases ar
 byte. Run 27 is the ``make signoff`` of release 1.1 from a clean checkout of f77c3d0 (tenth pass), with the
 eight-station workload; its routed, ECO and final databases are again identical to run 25's. The EM and IR record of
 the eight-station workload is ``emir_release11.rst``.
+Runs 28 to 36 are release 1.2's flow runs on the gated RTL (eleventh pass). Runs 29, 30 and 34 to 36 are the
+attempts at the electrical repair, run 32 tried the balanced gate taps on run 31's placement, and run 33 went on to
+the detailed route, whose ECO stage stopped on its reroute; its figures are the sign-off command's on the routed
+database. The working trees of runs 28 to 30 held flow changes of the following commits. Run 33's routed database is
+shown in ``layout_run33.png``.

@@ -195,3 +195,28 @@ kit's limit of 8. The 23 bits of the MBIST data-in broadcast (``bist_din``) each
 gate to all 11 macros and took 27 to 31 buffers each, against 7 or 8 with the kit's limits. Of the logic-only nets,
 4,420 took 7,838 buffers, of which 4,703 only for the 0.5 ns limit, because the synthesis mapping drives them with
 single-strength gates over long wires.
+
+6. Release 1.2 measured
+-----------------------
+
+Run 33's routed database with the gated RTL (eleventh pass record, section 4) draws 59.03 mW at the same workload.
+``make bank-power`` on it gives the units below, against release 1.1's totals of section 2. The clock network and
+the flip-flops came to 37.18 mW against the plan's 38.4 mW, and the chip to 59.03 mW against the plan's 61.2 mW.
+
+=========================  =====  ========  ========  ========  ========  ==============
+Unit                       Flops  Clock mW  Flops mW  Logic mW  Total mW  Release 1.1 mW
+=========================  =====  ========  ========  ========  ========  ==============
+u_hrg                      1670   5.589     7.309     4.488     17.402    24.177
+u_crx                      2309   4.610     3.569     1.711     9.891     27.276
+u_fft                      465    2.249     1.707     1.146     5.102     5.996
+u_cfg_regs                 1598   2.325     0.214     0.009     2.548     1.952
+u_tnr_rx                   1745   1.077     0.696     0.155     1.928     1.748
+u_ofdm_buf                 579    1.241     0.283     0.065     1.590     5.914
+u_host_tx                  286    0.786     0.199     0.019     1.005     2.919
+u_eq                       263    0.487     0.180     0.106     0.774     2.651
+u_dmap                     207    0.314     0.221     0.241     0.777     2.107
+u_tnr_agc_tx               111    0.381     0.094     0.029     0.505     0.703
+u_mbist                    399    0.350     0.061     0.580     0.992     4.417
+u_jtag_tap                 158    0.081     0.085     0.000     0.167     0.167
+read captures (11 macros)  650    1.161     0.859     0.126     2.146     6.908
+=========================  =====  ========  ========  ========  ========  ==============

@@ -101,13 +101,26 @@ final netlist in `make check-mbist-netlist`, outside CI, and the bench itself ru
 Release 1.2 lowers power and area at the same function, clock and targets. Release 1.1's power record by unit and
 register bank (`runs/bank_power.rst`) showed the clock network and the flip-flops at 78.8 of 101.6 mW, and that
 record is the reason for changing the RTL after its freeze. The clock gating plan is section 12 of the specification,
-and it was reviewed with the smaller outline before the RTL (design review, section 3). The RTL now gates 5,835
-flip-flops through 161 more clock gates; it passes the locked bench, coverage, mutants (27 of 30 and 19 of 20), the
-four-state reset check, the MBIST fault injection and a lockstep run of every bench run against release 1.1's RTL
-(`runs/clock_gating.rst`), and synthesizes to 41,474 cells and 872,797 um2 against 47,054 and 924,012 um2. The
-gate-level simulations, the equivalence checks, the netlist March C-, the power at the workload and the flow's cell
-target wait for release 1.2's flow runs. Until those runs replace them, every figure of the table above is release
-1.1's, from run 27 on commit f77c3d0.
+and it was reviewed with the smaller outline before the RTL (design review, section 3). The RTL gates 5,835
+flip-flops through 161 more clock gates (`runs/clock_gating.rst`). Its flow runs are runs 28 to 36
+(`runs/eleventh_pass.rst`); run 33 reached a routed database, whose ECO stage stopped on its reroute, so release 1.2
+has no final database and no release run yet. Until one replaces them, the table above stays release 1.1's (run 27,
+commit f77c3d0). The targets of release 1.2 stand against their latest figures below.
+
+| Target of release 1.2 | Release 1.1 (run 27) | Latest figure | Commit, run |
+|---|---|---|---|
+| Power at the peak workload, typical corner: at most 80 mW | 101.61 mW | met: 59.03 mW on the routed database (`power`, 5 of 5) | 70a09cb, run 33 routed database, sign-off `power` |
+| Clock network and sequential power: at most 55 mW | 78.8 mW (41.27 and 37.51) | met: 37.18 mW (21.66 and 15.52) | 70a09cb, run 33, `make emir-report` |
+| Standard cell area below release 1.1's | 1,445,705 um2 | not met: 1,451,505 um2 on the routed database; 2,006 more hold cells than release 1.1 took back the synthesized saving of 51,215 um2 | 70a09cb, run 33 |
+| Die area below release 1.1's | 9,138,529 um2 | met: 8,976,016 um2 (2,996 um square) | 70a09cb, run 33 |
+| Utilization 53% within half a point on the final database | 52.90% | not met: 54.26% on the routed database | 70a09cb, run 33 |
+| Cells added by the flow: at most half of release 1.1's 8,028 avoidable cells | 8,028 avoidable of 21,649 | not met: release 1.1's repair still inserts 13,415 buffers in global placement; the driver repair (`FLOW_REPAIR=drivers`) inserts 7,251 and is open at the clock tree's hold repair and at global route setup (-1.411 ns) | runs 29 to 36 |
+| Setup and hold met before the ECO stage | -0.106 ns repaired by the ECO | not met: setup -0.232 ns (a MAC lane, 0.35 ns of skew), shift hold -0.030 ns on the sign-off extraction of the routed database | 70a09cb, run 33 |
+| No chain of sg13g2_buf_1 repeaters on a setup path | a chain of nine on the worst path | not met: the worst path has none, but a fanout tree of five sg13g2_buf_1 lies on the path from ofdm_buf's `merge_delay` into the FFT operands; the driver repair builds its trees from sg13g2_buf_2 up | 70a09cb, run 33 |
+| IR drop at 1.25 times the power, 2% per rail | 1.207% and 1.057% | met: 0.657% and 0.660% | 70a09cb, run 33 (`ir`) |
+| Current density under the limit | 0.580 | met: 0.766 of the allowed figure | 70a09cb, run 33, `make emir-report` |
+| Function: locked bench, coverage, mutants, gatesim, equivalence | pass | bench 16 of 16, coverage 99.0% and 97.7%, mutants 27 of 30 and 19 of 20, lockstep 11 of 11 (819d394); gatesim 22 of 22, equiv, rtl, structure and crossings pass on run 33's netlists | 819d394; 70a09cb, run 33 |
+| Throughput and dropped frames | 19.231 cycles, 0 dropped | 19.231 cycles, 0 dropped | 819d394, `make bench` |
 
 ## Releases
 
