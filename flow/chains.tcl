@@ -62,17 +62,94 @@ foreach cell [get_cells -filter "ref_name == $scan_flop" *] {
   dict set tuner $inst [expr {$clocks eq "tnr_clk"}]
 }
 
-# Order along bands from north to south, east and west in turn, so that the
-# last band runs westwards along the south edge towards the scan pads
-set placed {}
+# Clock groups. A scan link between registers of two clock trees carries the
+# skew between the trees at the fast corner, and in release 1.2's gated
+# netlist most registers sit behind a clock gate of their own bank: on run
+# 33's stitching by place alone 5,528 of 10,288 links joined two trees and
+# the shift-mode hold repair took 1,467 buffers, against 57 on the 4,760
+# links inside one tree. Registers are therefore grouped by the net on their
+# clock pin before the tree (a gate's output, a clock multiplexer's, or the
+# core clock), and the core clock's free registers further by bands of
+# group_band um, which stay near one region tap of the tree.
+set group_band 160.0
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_IOPadIn"} {
+    lassign [$inst getLocation] x y
+    append name /[expr {int(($y / double($::micron)) / $::group_band)}]
+  }
+  return $name
+}
+
+# Snake position of a point: bands from north to south, east and west in
+# turn, so that the last band runs westwards along the south edge towards the
+# scan pads
+proc snake_key {x y} {
+  set band [expr {int(($y / double($::micron)) / $::band_height)}]
+  return [list [expr {-$band}] [expr {$band % 2 ? $x : -$x}]]
+}
+proc snake_compare {a b} {
+  foreach i {0 1} {
+    set d [expr {[lindex $a $i] - [lindex $b $i]}]
+    if {$d != 0} {
+      return [expr {$d < 0 ? -1 : 1}]
+    }
+  }
+  return 0
+}
+
+set groups [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_flop} continue
-  lassign [$inst getLocation] x y
-  set band [expr {int(($y / double($micron)) / $band_height)}]
-  set along [expr {$band % 2 ? $x : -$x}]
-  lappend placed [list [expr {-$band}] $along $inst]
+  dict lappend groups [clock_group $inst] $inst
 }
-set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] { lindex $entry 2 }]
+
+# Groups follow the snake by their centre; inside a group each register
+# takes the nearest one left, from where the last group ended.
+set keyed {}
+dict for {name members} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $members]
+  lappend keyed [list [snake_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $name]
+}
+set keyed [lsort -command {apply {{a b} { snake_compare [lindex $a 0] [lindex $b 0] }}} $keyed]
+set die [$block getDieArea]
+set cursor_x [$die xMin]
+set cursor_y [$die yMax]
+set order {}
+set group_of [dict create]
+foreach entry $keyed {
+  set name [lindex $entry 1]
+  set left [dict get $groups $name]
+  while {[llength $left]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach inst $left {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $cursor_x) + abs($y - $cursor_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lassign [$inst getLocation] cursor_x cursor_y
+    lappend order $inst
+    dict set group_of $inst $name
+  }
+}
+puts "Chains: [dict size $groups] clock groups of scan registers"
 
 # Tuner segment, in the same order, and the core registers around it
 set core_order {}
@@ -116,21 +193,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 incr quota(0) -[llength $segment]
 
-# Core registers are dealt along the path to the chain that is furthest behind
-# its quota, so every chain follows the same path and ends beside the scan
-# pads. The segment enters chain 0 where its first register falls on the path.
+# Core registers are dealt along the path in runs of one clock group, at most
+# run_length long, each to the chain that is furthest behind its quota, so
+# every chain follows the same path and ends beside the scan pads, and the
+# chains differ in length by a run at most. The segment enters chain 0 where
+# its first register falls on the path.
+set run_length 64
 set segment_index 0
 set dealt 0
+set runs {}
+set run {}
 foreach inst $core_order {
+  if {[llength $run] && ([llength $run] >= $run_length
+      || [dict get $group_of $inst] ne [dict get $group_of [lindex $run 0]])} {
+    lappend runs $run
+    set run {}
+  }
+  lappend run $inst
+}
+if {[llength $run]} {
+  lappend runs $run
+}
+foreach run $runs {
   set next 0
   for {set chain 1} {$chain < $chain_count} {incr chain} {
     if {[llength $core_members($chain)] * $quota($next) < [llength $core_members($next)] * $quota($chain)} {
       set next $chain
     }
   }
-  lappend core_members($next) $inst
-  if {[incr dealt] <= $segment_position} {
-    set segment_index [llength $core_members(0)]
+  foreach inst $run {
+    lappend core_members($next) $inst
+    if {[incr dealt] <= $segment_position} {
+      set segment_index [llength $core_members(0)]
+    }
   }
 }
 

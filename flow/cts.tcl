@@ -503,7 +503,9 @@ dict for {region latency} [tap_latencies] {
 # scan_out pins within the core period, and the output pad takes 4.5 to 5 ns
 # into the board's 10 pF. Their clock pins move up to the spine net ahead of
 # their region's tap and its balance buffers, over a nanosecond ahead of the
-# register trees below it.
+# register trees below it. A buffer beside the register takes the pin: hung
+# on the spine net itself, run 33's chain end on EQ3 sat at the end of a long
+# branch and saw 198 ps of clock slew at typical against sign-off's 150 ps.
 foreach port {scan_out[0] scan_out[1]} {
   set pad [$block findInst u_pad_[string map {[ _ ] {}} $port]]
   set driver [[[$pad findITerm c2p] getNet] getFirstOutput]
@@ -520,8 +522,10 @@ foreach port {scan_out[0] scan_out[1]} {
   while {[set driver [$spine getFirstOutput]] ne "NULL" && [string match core_clk_delay_* [[$driver getInst] getName]]} {
     set spine [[[$driver getInst] findITerm A] getNet]
   }
+  lassign [$chain_end getLocation] x y
+  set branch [clock_buffer chain_end_clock_[string map {[ _ ] {}} $port] sg13g2_buf_4 $spine [um $x] [um $y]]
   $clock disconnect
-  $clock connect $spine
+  $clock connect $branch
   puts "CTS chain end [$chain_end getName] on [$spine getName]"
 }
 

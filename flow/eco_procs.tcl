@@ -394,8 +394,10 @@ proc reroute_held {label unrouted_before} {
   write_guides $dir/$label.guide
   set ::env(ECO_GUIDES) $dir/$label.guide
   for {set session 1} {1} {incr session} {
-    if {$session > 5} {
-      error "ECO reroute $label: no clean layout after five sessions"
+    # Run 33's reroute needed more than five: its checks found 23 pairs and
+    # then 3, each after a clean route session.
+    if {$session > 10} {
+      error "ECO reroute $label: no clean layout after ten sessions"
     }
     lassign [eco_session route $label $session $names] failed message offenders database
     if {$failed} {

@@ -19,10 +19,15 @@ set micron [$block getDbUnitsPerMicron]
 # The core holds the finished cells and the macros at the target
 # utilization. Every flip-flop is counted at the area of its scan equivalent,
 # because scan replacement follows the floorplan. Repair, hold buffers and the
-# clock trees then add a third to the cell area (32.2% on release 1.1's final
-# database), so the synthesized cells are counted at 1.33 times their area.
+# clock trees then add to the cell area: 32.2% on release 1.1's final
+# database, and 39.1% on release 1.2's run 33 at the route stage (1,451,505
+# um2 on 1,043,513 um2), of which 1,467 shift-mode hold buffers took 23,956
+# um2. The chains follow the clock groups since (flow/chains.tcl), which
+# leaves few scan links between two trees, and the shift hold repair of run
+# 33 without about 1,300 of those buffers comes to 37%. The synthesized cells
+# are counted at 1.37 times their area.
 set utilization 0.53
-set cell_growth 1.33
+set cell_growth 1.37
 set edge_margin 340.0
 
 proc master_area {master} {

@@ -2,8 +2,8 @@
 """Chain ends of the clock tree stage against the sign-off clock offsets.
 
 The clock tree stage moves the register at the end of each scan chain up to
-its region's tap (log lines 'CTS chain end NAME on TAP'), about 0.9 ns ahead of
-the register trees. The sign-off configuration lists those registers under the
+the spine ahead of its region's tap (log lines 'CTS chain end NAME on NET'),
+over a nanosecond ahead of the register trees. The sign-off configuration lists those registers under the
 [[timing.offset]] entry whose reason begins with REASON_START, and the chain
 stitching picks them by place, so the names follow the run. This check fails
 when the log names no chain end, when the entry is missing, or when the two

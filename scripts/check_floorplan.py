@@ -28,11 +28,11 @@ SELFTEST_REPORT = ROOT / "build/checks/selftest/floorplan_final.txt"
 # Targets
 # ----------------------------------------------------------------------------
 # The core is sized for 53% of the finished layout. Before the clock tree and
-# hold repair the placed design stands 3 to 6 points lower, and the finished
-# layout is held within 2 points of the target.
+# hold repair the placed design stands 3 to 6 points lower. Release 1.2's
+# targets hold the finished layout within half a point of 53%.
 UTILIZATION = 0.53
 UTILIZATION_RANGE = (0.47, 0.53)
-FINAL_RANGE = (0.51, 0.55)
+FINAL_RANGE = (0.525, 0.535)
 HALO_UM = 40.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_FLOP = "sg13g2_sdfrbp_1"

@@ -110,12 +110,12 @@ load_ff   = 10000
 name   = ["u_core.u_jtag_tap.tdo_q_reg"]
 reason = "the TDO register takes TCK from the pad through an inverter of its own, ahead of the TCK tree, since it launches on the falling edge into an output pad that takes 5 ns to drive the board's 10 pF within the 10 ns that the port budget leaves"
 
-# The chain ends take core_clk from their region's tap. The flow picks them
-# by place, so the names follow the run: 'make check-chain-ends' compares
-# them with the clock tree stage's log.
+# The chain ends take core_clk from the spine, ahead of their region's tap.
+# The flow picks them by place, so the names follow the run: 'make
+# check-chain-ends' compares them with the clock tree stage's log.
 [[timing.offset]]
 name   = ["u_core.EQ2.dout[18]_reg", "u_core.EQ2.dout[23]_reg"]
-reason = "the registers at the ends of the scan chains are timed to the scan_out pins within the core period outside the shift mode, and the output pad takes 4.5 to 5 ns into the board's 10 pF, so they are clocked from their region's tap, about 0.9 ns ahead of the register tree below it"
+reason = "the registers at the ends of the scan chains are timed to the scan_out pins within the core period outside the shift mode, and the output pad takes 4.5 to 5 ns into the board's 10 pF, so each is clocked through a buffer of its own from the spine net ahead of its region's tap and the tap's balance buffers, over a nanosecond ahead of the register trees below the tap"
 
 # Chain outputs stay timed against core_clk outside the shift mode
 [[timing.port]]
