@@ -142,15 +142,13 @@ while {[scan_enable_hold] < 0.1 && $stage < 12} {
 }
 puts [format "Scan enable delay cells: %d, hold %.3f ns at the fast corner" $stage [scan_enable_hold]]
 detailed_placement
-# Hold is repaired to 0.15 ns. A margin of 0.2 ns put 10,208 scan paths
-# under it and stopped at the buffer limit (RSZ-0060, run 21), when most
-# scan links joined two clock trees; since the chains follow the clock
-# groups (flow/chains.tcl) few links do. Run 33 repaired to 0.1 ns, and the
-# sign-off extraction read 8 endpoints 0.03 ns short, which the ECO stage
-# then repaired; what the routed tree still takes from the margin is left to
-# it.
+# Hold is repaired to 0.1 ns. A margin of 0.2 ns put 10,208 scan paths
+# under it and stopped at the buffer limit (RSZ-0060, run 21), and so did
+# 0.15 ns on run 33's placement and stitching (5,064 endpoints, 3,181 buffers
+# at the limit), so what the routed tree takes from the margin is left to
+# the ECO stage, which repairs shift hold on the sign-off extraction.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.15 -max_buffer_percent 5
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 global_connect
