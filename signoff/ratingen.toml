@@ -114,7 +114,7 @@ reason = "the TDO register takes TCK from the pad through an inverter of its own
 # The flow picks them by place, so the names follow the run: 'make
 # check-chain-ends' compares them with the clock tree stage's log.
 [[timing.offset]]
-name   = ["u_core.EQ2.dout[18]_reg", "u_core.EQ2.dout[23]_reg"]
+name   = ["u_core.EQ0.read_q_reg", "u_core.EQ2.read_q_reg"]
 reason = "the registers at the ends of the scan chains are timed to the scan_out pins within the core period outside the shift mode, and the output pad takes 4.5 to 5 ns into the board's 10 pF, so each is clocked through a buffer of its own from the spine net ahead of its region's tap and the tap's balance buffers, over a nanosecond ahead of the register trees below the tap"
 
 # Chain outputs stay timed against core_clk outside the shift mode
