@@ -570,6 +570,75 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+# The MAC lanes' multiplier paths end at product_high registers whose own
+# paths have over 4.5 ns to spare, and the clock trees' insertion of about
+# 3.5 ns at the slow corner leaves them short: run 33 missed by 0.232 ns at
+# sign-off and run 37 by 0.994 ns on global-route parasitics. A register
+# whose incoming setup slack lies under skew_slack on placement parasitics,
+# while every path that it launches keeps skew_out, takes its clock through
+# a chain of skew_stage buffers beside it, one chain for the chosen pins of
+# each leaf net, each stage worth about 0.1 ns at the slow corner. Registers
+# on port paths keep their clocks, so that port budgets stay as planned.
+set skew_slack 0.3
+set skew_out 1.5
+set skew_stage_delay 0.1
+set skew_max_stages 4
+estimate_parasitics -placement
+set skew_candidates {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $skew_slack] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port] || [get_property [get_property $path startpoint] is_port]} continue
+  lappend skew_candidates [list [get_full_name $pin] [get_property $path slack]]
+}
+set skew_pins [dict create]
+foreach candidate $skew_candidates {
+  lassign $candidate pin_name slack
+  set cell [get_cells -of_objects [get_pins $pin_name]]
+  if {[get_property $cell ref_name] ne $scan_flop} continue
+  if {[llength [find_timing_paths -from $cell -to [all_outputs] -path_delay max]]} continue
+  set launched [find_timing_paths -from $cell -path_delay max -group_path_count 1]
+  if {[llength $launched] && [get_property [lindex $launched 0] slack] < $skew_out} continue
+  set clock [[sta::sta_to_db_inst $cell] findITerm CLK]
+  set stages [expr {min($skew_max_stages, int(ceil(($skew_slack - $slack) / $skew_stage_delay)))}]
+  set net [[$clock getNet] getName]
+  dict lappend skew_pins $net [list $clock $stages]
+}
+set skew_count 0
+set skew_buffers 0
+dict for {net_name entries} $skew_pins {
+  set stages 0
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    lassign $entry clock pin_stages
+    set stages [expr {max($stages, $pin_stages)}]
+    lassign [[$clock getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $entries]}]
+  set y [expr {$sum_y / [llength $entries]}]
+  set net [$block findNet $net_name]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set net [clock_buffer clock_skew_${skew_count}_$stage sg13g2_buf_2 $net [um $x] [um $y]]
+    incr skew_buffers
+  }
+  foreach entry $entries {
+    set clock [lindex $entry 0]
+    $clock disconnect
+    $clock connect $net
+    puts "CTS useful skew: [[$clock getInst] getName] on $stages stages from $net_name"
+  }
+  incr skew_count
+}
+puts "CTS useful skew: [dict size $skew_pins] leaf nets, $skew_buffers buffers"
+if {$skew_buffers > 0} {
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Setup is repaired with 0.2 ns of margin, since sign-off extraction of run
