@@ -195,9 +195,11 @@ incr quota(0) -[llength $segment]
 
 # Core registers are dealt along the path in runs of one clock group, at most
 # run_length long, each to the chain that is furthest behind its quota, so
-# every chain follows the same path and ends beside the scan pads, and the
-# chains differ in length by a run at most. The segment enters chain 0 where
-# its first register falls on the path.
+# every chain follows the same path and ends beside the scan pads. A run that
+# would take a chain past its quota is split there and its rest dealt on, so
+# that every chain ends at its quota and the chains differ by one register at
+# most (run 37, dealt in whole runs, ended at 5,149 and 5,141). The segment
+# enters chain 0 where its first register falls on the path.
 set run_length 64
 set segment_index 0
 set dealt 0
@@ -215,17 +217,25 @@ if {[llength $run]} {
   lappend runs $run
 }
 foreach run $runs {
-  set next 0
-  for {set chain 1} {$chain < $chain_count} {incr chain} {
-    if {[llength $core_members($chain)] * $quota($next) < [llength $core_members($next)] * $quota($chain)} {
-      set next $chain
+  while {[llength $run]} {
+    set next 0
+    for {set chain 1} {$chain < $chain_count} {incr chain} {
+      if {[llength $core_members($chain)] * $quota($next) < [llength $core_members($next)] * $quota($chain)} {
+        set next $chain
+      }
     }
-  }
-  foreach inst $run {
-    lappend core_members($next) $inst
-    if {[incr dealt] <= $segment_position} {
-      set segment_index [llength $core_members(0)]
+    set room [expr {$quota($next) - [llength $core_members($next)]}]
+    if {$room <= 0} {
+      error "chains: no chain has room for [llength $run] registers"
     }
+    set take [expr {min($room, [llength $run])}]
+    foreach inst [lrange $run 0 [expr {$take - 1}]] {
+      lappend core_members($next) $inst
+      if {[incr dealt] <= $segment_position} {
+        set segment_index [llength $core_members(0)]
+      }
+    }
+    set run [lrange $run $take end]
   }
 }
 
