@@ -65,3 +65,34 @@ proc upsize_antenna_gates {report label} {
   puts "$label antenna gates upsized: $upsized"
   return $upsized
 }
+
+# Diode repair on a routed database, with the nets' non-default rules taken
+# off while it runs. In run 38's first antenna round after the detailed route
+# the repair's incremental global route took the rule off a tuner clock leaf
+# to relieve congestion (GRT-0273) and then stopped on a signal net
+# (GRT-0183, heap underflow during 3D maze routing), which left the route
+# stage without its database; one iteration in place of three failed the
+# same way. With every rule taken off, the same repair on the same database
+# placed its diodes and finished its global route (a trial in a session of
+# its own, whose detailed route was not judged, since a routed database read
+# afresh shows the router thousands of markers on the trunk rule's nets). The
+# rules go back before the detailed route, which routes the changed nets.
+proc repair_antennas_routed {iterations} {
+  set block [ord::get_db_block]
+  set rules [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  set failed [catch {repair_antennas sg13g2_antennanp -iterations $iterations -ratio_margin 20} message]
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  if {$failed} {
+    error $message
+  }
+  puts "Antenna repair with [dict size $rules] non-default rules taken off and put back"
+}

@@ -179,7 +179,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set round_signatures [signatures]
   set round_masters [masters]
   global_route -start_incremental
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  repair_antennas_routed 1
   legalize_changes $round_masters
   foreach name [changed_nets $round_signatures] {
     set wire [[$block findNet $name] getWire]

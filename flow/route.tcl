@@ -43,7 +43,7 @@ for {set round 1} {$round <= 5} {incr round} {
   if {$round >= 3 && [upsize_antenna_gates $reports/route_antennas_$round.txt ROUTE] > 0} {
     detailed_placement
   }
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  repair_antennas_routed 3
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
