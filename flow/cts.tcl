@@ -659,33 +659,39 @@ set_false_path -hold -to [get_clocks host_launch]
 # 0.634 ns too early at the slow corner, 0.407 ns at typical and 0.295 ns at
 # fast (6 endpoints), while those paths kept 5.97 ns of setup. Each data
 # input of a register on host_launch takes two sg13g2_dlygate4sd3_1, about
-# 0.67 ns each at the slow corner.
+# 0.67 ns each at the slow corner. The scan input takes two as well: with
+# the data inputs delayed, run 39's detailed-routed database missed hold by
+# 0.358 ns at slow from the chain's FFT register into host_frame_q's scan
+# input, which the functional mode times too.
 set launch_net [[[$block findInst u_core.u_host_tx.u_launch_mux.u_cell] findITerm X] getNet]
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set launch_delays 0
 foreach iterm [$launch_net getITerms] {
   set inst [$iterm getInst]
   if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} continue
-  set data [$inst findITerm D]
   lassign [$inst getLocation] x y
-  for {set stage 1} {$stage <= 2} {incr stage} {
-    incr launch_delays
-    set delay [odb::dbInst_create $block $delay_master host_launch_hold_$launch_delays]
-    set delayed [odb::dbNet_create $block host_launch_hold_${launch_delays}_net]
-    set source [$data getNet]
-    $data disconnect
-    $data connect $delayed
-    [$delay findITerm A] connect $source
-    [$delay findITerm X] connect $delayed
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    set data [$delay findITerm A]
+  foreach pin {D SCD} {
+    set data [$inst findITerm $pin]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+    for {set stage 1} {$stage <= 2} {incr stage} {
+      incr launch_delays
+      set delay [odb::dbInst_create $block $delay_master host_launch_hold_$launch_delays]
+      set delayed [odb::dbNet_create $block host_launch_hold_${launch_delays}_net]
+      set source [$data getNet]
+      $data disconnect
+      $data connect $delayed
+      [$delay findITerm A] connect $source
+      [$delay findITerm X] connect $delayed
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set data [$delay findITerm A]
+    }
   }
 }
 if {$launch_delays == 0} {
   error "no register on the host launch clock"
 }
-puts "CTS host launch registers: $launch_delays delay cells at their data inputs"
+puts "CTS host launch registers: $launch_delays delay cells at their data and scan inputs"
 detailed_placement
 estimate_parasitics -placement
 repair_electrical -slew_margin 20 -cap_margin 20
