@@ -99,21 +99,17 @@ proc stage_db {stage} {
 # each driver whose net stays over 0.5 ns the next larger drive of its family.
 set ::repair_mode [expr {[info exists ::env(FLOW_REPAIR)] ? $::env(FLOW_REPAIR) : "transition"}]
 
-# In either mode the repair builds its repeaters and fanout trees from
-# sg13g2_buf_2 up: on run 38's detailed-routed database the worst setup path
-# ran through a fanout tree of four sg13g2_buf_1 (0.37 to 0.46 ns a stage at
-# the slow corner) that release 1.1's repair had built.
 proc repair_electrical {args} {
   check_corners repair
   unset_case_analysis [get_ports test_mode]
-  set_dont_use sg13g2_buf_1
   if {$::repair_mode eq "drivers"} {
+    set_dont_use sg13g2_buf_1
     repair_design {*}$args
+    unset_dont_use sg13g2_buf_1
   } else {
     set_max_transition 0.5 [current_design]
     repair_design {*}$args
   }
-  unset_dont_use sg13g2_buf_1
   set_case_analysis 0 [get_ports test_mode]
   if {$::repair_mode eq "drivers"} {
     puts "Slow-net drivers upsized: [upsize_slow_drivers 0.5]"
