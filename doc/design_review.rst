@@ -161,6 +161,9 @@ The tests and runs named in the last column belong to release 1.2. On the gated 
 bench runs, the mutants, the four-state reset check and the MBIST fault injection pass (Release 1.2 RTL record), and
 on run 33's routed database gate-level simulation, the equivalence checks, crossings, power and IR pass. The bars of
 DR-12 hold at 27 of 30 and 19 of 20. The floorplan check passed at the new outline (BU-3), and the chain ends avoid
-gated registers (BU-1) but break the port skew limit on the spine (eleventh pass record, section 5). The sign-off
-timing of every mode, the netlist March C- and the flow additions count on a final database have not run, since
-release 1.2 has no final database yet.
+gated registers (BU-1). On run 37's routed database (twelfth pass record, section 5.1) the chain ends, each on a
+buffer of its own from the spine and under the clock offset of the sign-off configuration, meet the port skew and
+clock slew limits (``clocks``, 21 of 21), and power, IR, gate-level simulation, the equivalence checks and crossings
+pass; its sign-off timing misses setup in a MAC lane, hold into the host data registers and shift hold at the link
+FIFO, as that record gives. The netlist March C- and the flow additions count on a final database have not run,
+since release 1.2 has no final database yet.

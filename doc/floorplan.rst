@@ -70,6 +70,27 @@ move of up to two rows leaves some positions with less than 4.3 um of the pin ce
 bands may move by up to three rows and band A by up to six rows inward, and the floorplan fails when no move serves.
 That can take the narrowest channel down to about 312 um.
 
+The flow's runs on release 1.2's netlist (flow records of the eleventh and twelfth passes) measured the growth. Run 33,
+sized at 1.33, grew the cells from 1,043,513 um2 (872,901 um2 synthesized and 170,612 um2 of scan growth) to
+1,451,505 um2 on its routed database, a factor of 1.391 and a utilization of 54.26%; 1,467 shift-mode hold buffers
+took 23,956 um2 of it. The scan chains then followed the clock groups, which leaves about 1,000 fewer of those
+buffers, and the growth factor became 1.37. At that factor the derivation gives:
+
+=====================================  ==================  ================================================
+Quantity                               Release 1.2         Derivation
+=====================================  ==================  ================================================
+Standard cells, synthesized            872,901 um2         synthesis report, pads and macros excluded
+Scan growth                            170,612 um2         10,448 flip-flops x 16.33 um2
+Growth factor                          1.37                run 33's 1.391, less the shift hold buffers saved
+Finished cells                         1,429,613 um2       1.37 x (cells and scan growth)
+Sized area                             2,883,053 um2       finished cells and macros
+Core side                              2,332.3 um          square root of sized area / 0.53
+Die side                               3,013 um            core side and twice 340 um, rounded up
+=====================================  ==================  ================================================
+
+Run 37's routed database at that outline holds 1,423,698 um2 of standard cells, a utilization of 52.89%. The
+floorplan stage reports the narrowest channel at 326.5 um.
+
 1.2 Die
 -------
 

@@ -140,6 +140,14 @@ eleventh_pass, run 33  detailed route,     -0.232   -0.820   -0.030   0         
 eleventh_pass, run 34  clock tree          -0.377   -0.932   -0.815   --        --    --                    0413a7a
 eleventh_pass, run 35  global route        -1.411   -24.2    -2.011   0         --    --                    bb53684
 eleventh_pass, run 36  global route        -1.411   -24.5    +0.064   0         --    --                    d12763a
+twelfth_pass, run 37   detailed route,     -0.400   -1.818   -0.592   0         0     52.89%, 64,051 cells  b8fdb10
+                       ECO stopped
+twelfth_pass, run 38   detailed route,     +0.022   0        -0.634   0         0     --                    c99d851
+                       antenna round
+                       stopped
+twelfth_pass, run 39   detailed route,     -0.054   -0.054   -0.358   0         0     --                    07a8e98
+                       stopped in its
+                       antenna rounds
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -165,3 +173,8 @@ attempts at the electrical repair, run 32 tried the balanced gate taps on run 31
 the detailed route, whose ECO stage stopped on its reroute; its figures are the sign-off command's on the routed
 database. The working trees of runs 28 to 30 held flow changes of the following commits. Run 33's routed database is
 shown in ``layout_run33.png``.
+Runs 37 to 39 are release 1.2's runs from clean checkouts (twelfth pass), with the scan chains ordered by clock group.
+Run 37's figures are the sign-off command's on its routed database, whose ECO stage was stopped in its reroute, and
+run 38's are those of the sign-off extraction of its detailed-routed database, before the antenna round in which its
+route stage stopped. Run 39's are likewise those of its detailed-routed database; it was stopped in its antenna
+rounds for time. Run 37's routed database is shown in ``layout_run37.png``.

@@ -103,24 +103,37 @@ register bank (`runs/bank_power.rst`) showed the clock network and the flip-flop
 record is the reason for changing the RTL after its freeze. The clock gating plan is section 12 of the specification,
 and it was reviewed with the smaller outline before the RTL (design review, section 3). The RTL gates 5,835
 flip-flops through 161 more clock gates (`runs/clock_gating.rst`). Its flow runs are runs 28 to 36
-(`runs/eleventh_pass.rst`); run 33 reached a routed database, whose ECO stage stopped on its reroute, so release 1.2
-has no final database and no release run yet. Until one replaces them, the table above stays release 1.1's (run 27,
-commit f77c3d0). The targets of release 1.2 stand against their latest figures below.
+(`runs/eleventh_pass.rst`) and runs 37 to 39 (`runs/twelfth_pass.rst`). Run 37, `make signoff` from a clean checkout
+of b8fdb10, reached a routed database at a 3,013 um die, with the scan chains ordered by clock group; its ECO stage's
+reroute had not converged after five route sessions when it was stopped for time, so release 1.2 has no final
+database and no release run yet. The sign-off command's groups other than DRC, LVS and the release bars ran on its
+routed database. Run 38 added useful skew in the clock tree stage and met setup and shift hold on the sign-off
+extraction of its detailed-routed database, before any ECO, and stopped in the route stage's first antenna round on a
+global router fault. Both showed a hold miss into the host data registers, on a clock that no stage's hold repair
+covers; the flow now places delay cells there (07a8e98, 32f7eed). Run 39 took those changes and the router fault's
+workaround to its antenna rounds, where it was stopped for time. Until a release run replaces them, the table above stays
+release 1.1's (run 27, commit f77c3d0). The targets of release 1.2 stand against their latest figures below; the
+routed database's layout is `runs/layout_run37.png`.
 
 | Target of release 1.2 | Release 1.1 (run 27) | Latest figure | Commit, run |
 |---|---|---|---|
-| Power at the peak workload, typical corner: at most 80 mW | 101.61 mW | met: 59.03 mW on the routed database (`power`, 5 of 5) | 70a09cb, run 33 routed database, sign-off `power` |
-| Clock network and sequential power: at most 55 mW | 78.8 mW (41.27 and 37.51) | met: 37.18 mW (21.66 and 15.52) | 70a09cb, run 33, `make emir-report` |
-| Standard cell area below release 1.1's | 1,445,705 um2 | not met: 1,451,505 um2 on the routed database; 2,006 more hold cells than release 1.1 took back the synthesized saving of 51,215 um2 | 70a09cb, run 33 |
-| Die area below release 1.1's | 9,138,529 um2 | met: 8,976,016 um2 (2,996 um square) | 70a09cb, run 33 |
-| Utilization 53% within half a point on the final database | 52.90% | not met: 54.26% on the routed database | 70a09cb, run 33 |
-| Cells added by the flow: at most half of release 1.1's 8,028 avoidable cells | 8,028 avoidable of 21,649 | not met: release 1.1's repair still inserts 13,415 buffers in global placement; the driver repair (`FLOW_REPAIR=drivers`) inserts 7,251 and is open at the clock tree's hold repair and at global route setup (-1.411 ns) | runs 29 to 36 |
-| Setup and hold met before the ECO stage | -0.106 ns repaired by the ECO | not met: setup -0.232 ns (a MAC lane, 0.35 ns of skew), shift hold -0.030 ns on the sign-off extraction of the routed database | 70a09cb, run 33 |
-| No chain of sg13g2_buf_1 repeaters on a setup path | a chain of nine on the worst path | not met: the worst path has none, but a fanout tree of five sg13g2_buf_1 lies on the path from ofdm_buf's `merge_delay` into the FFT operands; the driver repair builds its trees from sg13g2_buf_2 up | 70a09cb, run 33 |
-| IR drop at 1.25 times the power, 2% per rail | 1.207% and 1.057% | met: 0.657% and 0.660% | 70a09cb, run 33 (`ir`) |
-| Current density under the limit | 0.580 | met: 0.766 of the allowed figure | 70a09cb, run 33, `make emir-report` |
-| Function: locked bench, coverage, mutants, gatesim, equivalence | pass | bench 16 of 16, coverage 99.0% and 97.7%, mutants 27 of 30 and 19 of 20, lockstep 11 of 11 (819d394); gatesim 22 of 22, equiv, rtl, structure and crossings pass on run 33's netlists | 819d394; 70a09cb, run 33 |
+| Power at the peak workload, typical corner: at most 80 mW | 101.61 mW | met: 58.66 mW on the routed database (`power`, 5 of 5) | b8fdb10, run 37 routed database, sign-off `power` |
+| Clock network and sequential power: at most 55 mW | 78.8 mW (41.27 and 37.51) | met: 36.91 mW (21.48 and 15.43) | b8fdb10, run 37, `make emir-report` |
+| Standard cell area below release 1.1's | 1,445,705 um2 | met on the routed database: 1,423,698 um2, 64,051 cells; the ECO stage, which adds cells, did not finish | b8fdb10, run 37 |
+| Die area below release 1.1's | 9,138,529 um2 | met: 9,078,169 um2 (3,013 um square) | b8fdb10, run 37 (`goals` figure die_area_um2) |
+| Utilization 53% within half a point on the final database | 52.90% | 52.89% on the routed database; no final database yet | b8fdb10, run 37 (`scripts/check_floorplan.py --final` on the routed database) |
+| Cells added by the flow: at most half of release 1.1's 8,028 avoidable cells | 8,028 avoidable of 21,649 | not met: release 1.1's repair inserts 13,383 buffers in global placement on run 37; three attempts at the electrical repair are recorded (runs 29, 30 and 34 to 36), and the driver repair (`FLOW_REPAIR=drivers`, 7,251 buffers) stays open at the clock tree's hold repair and at global route setup | runs 29 to 37 |
+| Setup and hold met before the ECO stage | -0.106 ns repaired by the ECO | not met: on the sign-off extraction of run 39's detailed-routed database (useful skew, delay cells at the host data inputs) setup -0.054 ns on one CORDIC endpoint, functional hold -0.358 ns at one host data register's scan input (delay cells there since 32f7eed, not run yet), shift and MBIST hold met; run 38 had setup +0.022 ns and host data hold -0.634 ns, run 37 without useful skew setup -0.400 ns | 07a8e98, run 39; c99d851, run 38; b8fdb10, run 37 |
+| No chain of sg13g2_buf_1 repeaters on a setup path | a chain of nine on the worst path | not met on run 38: its worst path (+0.022 ns) runs through a fanout tree of four sg13g2_buf_1; run 39's worst path has none; a repair from sg13g2_buf_2 up (b27818d) worsened setup after the tree on a trial and was withdrawn (601b47a) | c99d851, run 38; 07a8e98, run 39 |
+| IR drop at 1.25 times the power, 2% per rail | 1.207% and 1.057% | met: 0.929% and 0.651% (0.743% and 0.521% at the workload's power) | b8fdb10, run 37 (`ir`, `make emir-report`) |
+| Current density under the limit | 0.580 | met: 0.758 of the allowed figure (Metal1 VDD rail) | b8fdb10, run 37, `make emir-report` |
+| Clock slew and port skew | met | met: `clocks` 21 of 21, clock slew at most 103.5 ps at typical, the chain ends on buffers of their own | b8fdb10, run 37 routed database |
+| Function: locked bench, coverage, mutants, gatesim, equivalence | pass | bench 16 of 16, coverage 99.0% and 97.7%, mutants 27 of 30 and 19 of 20, lockstep 11 of 11 (819d394); gatesim 22 of 22, equiv, rtl, structure and crossings pass on run 37's netlists | 819d394; b8fdb10, run 37 |
 | Throughput and dropped frames | 19.231 cycles, 0 dropped | 19.231 cycles, 0 dropped | 819d394, `make bench` |
+
+Open on run 37's routed database besides the slack rows above: one net over the antenna ratio (net7007, 250.46 against
+200), shift hold -0.017 ns on 55 endpoints, and the routing check's top_layer tool row, tried again with the same 30
+items.
 
 ## Releases
 
