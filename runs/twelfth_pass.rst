@@ -274,8 +274,9 @@ the scan inputs of the registers on host_launch too (32f7eed), checked on run 37
 only (20 delay cells).
 
 Run 39's antenna rounds went on with the rules taken off and put back in each: 37, 8, 3 and 1 nets over the ratio
-in rounds 1 to 4, each round's detailed route ending with no violation, against 33, 8, 6, 3 and 1 on run 37. The run
-was stopped at 14:34 in the fourth round's repair, for time, so it has no routed database.
+in rounds 1 to 4, against 33, 8, 6, 3 and 1 on run 37, and the detailed routes after the repairs of rounds 1 to 3
+each ended with no violation. The run was stopped at 14:34 in the fourth round's repair, for time, so it has no
+routed database.
 
 8. Open
 -------
