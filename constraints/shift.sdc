@@ -52,7 +52,9 @@ set_output_delay -clock scan_clk -min 0.0 [get_ports {tnr_agc host_clk host_data
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
-# With test_mode high rst_n reaches every register's reset directly and
-# jtag_trst_n resets the TAP, so only a bound is kept.
+# With test_mode high rst_n reaches every register's reset directly. The
+# patterns change it only in capture cycles with no scan_clk edge, so its
+# recovery and removal against scan_clk are not timed and only a bound on the
+# reset paths is kept. jtag_trst_n resets only the TAP, which is off the chains.
 set_max_delay 8.398 -ignore_clock_latency -from [get_ports {rst_n jtag_trst_n}]
 set_false_path -hold -from [get_ports {rst_n jtag_trst_n}]

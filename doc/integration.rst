@@ -287,18 +287,21 @@ test_mode               high                           high
 scan_en                 high                           low
 core_clk                scan_clk, at most 25 MHz       scan_clk, at most 25 MHz
 scan_in[1:0]            chain data                     don't care
-rst_n                   high                           as the pattern sets it
+rst_n                   high                           as the pattern sets it, changed only in a capture
+                                                       cycle with no scan_clk edge
 jtag_tck                low                            low
 jtag_trst_n             low                            low
 tnr_clk                 held at a constant level       held at a constant level
 other inputs            as the pattern sets them       as the pattern sets them
 ======================  =============================  ==================================================
 
-The tester drives each input between 0 and 16 ns after the rising edge of scan_clk at the pin, and strobes each
-output within the last 16 ns before the next rising edge, with 10 pF on each output. ``make board-timing`` writes the
-port timing of the shift mode beside that of the functional mode, as the worst slack over the three corners on the
-sign-off extraction. Its table on run 25 is given below. Every setup figure is taken at the slow corner and every
-hold figure at the fast corner.
+With test_mode high rst_n reaches the asynchronous reset of every chain register directly, and its recovery and
+removal against scan_clk are not timed. Pattern generation must therefore change rst_n only in capture cycles that
+have no scan_clk edge. The tester drives each input between 0 and 16 ns after the rising edge of scan_clk at the pin
+(or where that edge would be), and strobes each output within the last 16 ns before the next rising edge, with 10 pF
+on each output. ``make board-timing`` writes the port timing of the shift mode beside that of the functional mode, as
+the worst slack over the three corners on the sign-off extraction. Its table on run 25 is given below. Every setup
+figure is taken at the slow corner and every hold figure at the fast corner.
 
 =======================================================  ================  =======  ==================  ==========  ==========
 Pins                                                     Clock at the pin  Outside  Board               Setup       Hold

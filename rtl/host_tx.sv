@@ -255,7 +255,9 @@ module host_tx (
   logic          stream_take;
   logic          stall;
 
-  assign status_start = decide && (state == IDLE) && status_due && status_enable;
+  // A discard is no packet, so a due status packet may start in the middle of
+  // one. The rest of the disabled station's nibbles drain from IDLE afterwards.
+  assign status_start = decide && ((state == IDLE) || (state == DISCARD)) && status_due && status_enable;
   assign data_start = decide && (state == IDLE) && !status_start && sb_valid && sb_first
                       && station_enable[sb_station];
   assign discard = ((state == IDLE) && sb_valid && !data_start && !(sb_first && station_enable[sb_station]))
@@ -272,7 +274,7 @@ module host_tx (
       pulse_enable_early <= 1'b0;
       pulse_enable <= 1'b0;
     end else begin
-      // Stray nibbles and disabled stations drain at one nibble per cycle
+      // Stray nibbles and disabled stations drain as they arrive
       if (discard && sb_first && !sb_last && (state == IDLE)) begin
         state <= DISCARD;
       end else if (discard && sb_last && (state == DISCARD)) begin
@@ -319,7 +321,7 @@ module host_tx (
   logic remaining_clk;
   logic nibble_clk;
 
-  assign shift_load = decide && ((state == IDLE) || (state == SHIFT));
+  assign shift_load = decide && ((state == IDLE) || (state == SHIFT) || status_start);
   assign crc_load = decide && ((state == SHIFT) || (state == CHECK) || status_start || data_start || stream_take);
   assign remaining_load = decide && ((state == SHIFT) || (state == CHECK) || status_start || data_start
                                      || (stream_take && sb_last));

@@ -80,6 +80,7 @@ module jtag_tap (
 
   logic                     request_q;
   logic                     abort_bit_q;
+  logic                     abort_bit_next;
   logic                     abort_q;
   logic [10:0]              select_q;
   logic                     quick_q;
@@ -245,11 +246,16 @@ module jtag_tap (
   end
 
   // Abort level, high in Test-Logic-Reset
+  // It is registered from the next state and the ABORT bit being taken, so
+  // that it changes on the same edge as the request and holds where TCK stops.
+  assign abort_bit_next = (state_q == TEST_LOGIC_RESET)             ? 1'b0 :
+                          (state_q == UPDATE_DR && select_control) ? dr_shift_q[1] : abort_bit_q;
+
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       abort_q <= 1'b1;
     end else begin
-      abort_q <= abort_bit_q | (state_q == TEST_LOGIC_RESET);
+      abort_q <= abort_bit_next | (state_next == TEST_LOGIC_RESET);
     end
   end
 

@@ -158,6 +158,7 @@ module mbist (
   logic [1:0]  ready_q;
   logic        armed_q;
   logic        acknowledge_q;
+  logic        request_edge_q;
   logic        done_q;
   logic        busy_q;
   logic        aborted_q;
@@ -248,16 +249,21 @@ module mbist (
   // A request that is already high when the reset ends is acknowledged but
   // never started, so a reset in mid-run cannot restart March C-. The request
   // counts as low only once the synchronizer holds samples taken after reset.
-  assign accept = request_sync & ~acknowledge_q & armed_q & ~abort_sync & (state_q == STATE_IDLE);
+  // The TAP changes request and abort on one jtag_tck edge, and their
+  // synchronizer bits may resolve a cycle apart, so the abort is judged one
+  // cycle after the request is first seen.
+  assign accept = request_edge_q & request_sync & armed_q & ~abort_sync & (state_q == STATE_IDLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_q       <= 2'b00;
-      armed_q       <= 1'b0;
-      acknowledge_q <= 1'b0;
+      ready_q        <= 2'b00;
+      armed_q        <= 1'b0;
+      acknowledge_q  <= 1'b0;
+      request_edge_q <= 1'b0;
     end else begin
-      ready_q <= {ready_q[0], 1'b1};
-      armed_q <= armed_q | (ready_q[1] & ~request_sync);
+      ready_q        <= {ready_q[0], 1'b1};
+      armed_q        <= armed_q | (ready_q[1] & ~request_sync);
+      request_edge_q <= request_sync & ~acknowledge_q;
       if (request_sync & ~acknowledge_q) begin
         acknowledge_q <= 1'b1;
       end else if (~request_sync & acknowledge_q) begin
@@ -276,9 +282,10 @@ module mbist (
 
   // Controller clock
   // acknowledge_q follows the synchronized request one cycle later, so a
-  // difference marks a request edge, in which a start can be accepted. Out of
-  // a run and away from these edges every gated register holds its value.
-  assign active = busy_q | (request_sync ^ acknowledge_q) | (abort_sync ^ abort_previous_q);
+  // difference marks a request edge, and a start can be accepted in the cycle
+  // after a rising one. Out of a run and away from these cycles every gated
+  // register holds its value.
+  assign active = busy_q | (request_sync ^ acknowledge_q) | request_edge_q | (abort_sync ^ abort_previous_q);
 
   clk_gate u_controller_gate (
     .clk         (clk),

@@ -171,7 +171,7 @@ reason = "two-phase request and acknowledge toggles of tnr_agc_tx, each through 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_jtag_tap.request_q_reg", "u_core.u_jtag_tap.abort_q_reg"]
-reason = "four-phase start request, dropped by the TAP on the synchronized acknowledge, and the abort level; u_sync_control (sync_2ff) on core_clk"
+reason = "four-phase start request, dropped by the TAP on the synchronized acknowledge, and the abort level; u_sync_control (sync_2ff) on core_clk. The TAP registers the abort from its next state and the ABORT bit being taken, so both change on one jtag_tck edge, and mbist judges the abort one core cycle after it first sees the request, so a cycle's difference in the two bits' resolution cannot start a run that an abort in the same word holds off, nor hold off one whose word clears the abort"
 
 # MBIST status
 [[crossing]]
@@ -240,7 +240,7 @@ reason = "TRST of IEEE Std 1149.1, resetting only the TAP. In Test-Logic-Reset e
 scheme = "other"
 modes  = ["shift"]
 from   = ["rst_n"]
-reason = "with test_mode high rst_n resets every register and opens the reset clock gates directly, so scan shift cannot clear a domain; it is a tester pin in this mode, held high through shift"
+reason = "with test_mode high rst_n resets every register and opens the reset clock gates directly, so scan shift cannot clear a domain; it is a tester pin in this mode, held high through shift and changed in capture only in cycles with no scan_clk edge, a rule of the pattern generation, so its recovery and removal against scan_clk need no timing"
 
 # ----------------------------------------------------------------------------
 # Scan, added after synthesis

@@ -195,13 +195,14 @@ rise of host_clk after that. A nibble is decided 10 core cycles before it is sam
 on each side of the boundary capture, but static timing sees a single-cycle path from core_clk to the launch clock,
 whose hold is met by the delay that the tool adds on these five nets.
 
-The framer states are idle, shift, stream, check and discard. In idle a due status packet wins over a waiting
-soft-bit symbol. A status packet loads a 120-bit shift register with its header and fields and shifts it out a nibble at a
+The framer states are idle, shift, stream, check and discard. In idle and in discard a due status packet wins over
+a waiting soft-bit symbol. A status packet loads a 120-bit shift register with its header and fields and shifts it out a nibble at a
 time, and a data packet sends its 4-nibble header from the station and symbol number on the stream, then takes one
 nibble per period with ``sb_ready`` high in the phase-5 cycle until ``sb_last``. A CRC-16 register (polynomial
 0x1021, initial value 0xFFFF) takes each nibble as it is chosen and is shifted out as the last four nibbles. Nibbles
-of a disabled station, and any nibble that arrives in idle without ``sb_first``, are taken at one per core cycle and
-discarded.
+of a disabled station, and any nibble that arrives in idle without ``sb_first``, are taken as they arrive, at most one
+per core cycle, and discarded. A discard is no packet, so a status packet that falls due during one starts at the
+next decision, and the station's remaining nibbles are discarded from idle once that packet has ended.
 
 When the stream has no nibble at the phase-5 decision, the nibble register holds and that period's host_clk pulse is
 suppressed. The suppression travels through two enable registers, one per period, because the pulse that samples a

@@ -173,13 +173,18 @@ run, so the TAP shows them only while VALID is set.
 
 A start is a single request with a four-phase handshake. The TAP raises its request on the Update-DR of MBIST_CTRL
 with START set, and only when no earlier request is pending. ``mbist`` sees the request through ``sync_2ff``, raises
-its acknowledge and starts a run if it is idle, has seen the request low since its own reset ended, and sees no
-abort. Otherwise the request is acknowledged and ignored. The TAP drops its request when it sees the acknowledge,
+its acknowledge, and one core cycle later starts a run if it is idle, has seen the request low since its own reset
+ended, and sees no abort. Otherwise the request is acknowledged and ignored. The request and the abort change on one
+jtag_tck edge and cross as two bits of one ``sync_2ff``, which can resolve a core cycle apart, and judging the abort a
+cycle after the request makes the outcome independent of that. A word with START and ABORT set therefore starts no
+run, and a word that clears ABORT and sets START starts one. The TAP drops its request when it sees the acknowledge,
 and ``mbist`` drops the acknowledge when it sees the request low. SELECT and QUICK are held still by the TAP while a
 request is pending, and ``mbist`` copies them when it accepts the request.
 
 An abort is a level from the TAP. It is high while the TAP is in Test-Logic-Reset (and so while jtag_trst_n is low)
-and while the ABORT bit of MBIST_CTRL is set. When ``mbist`` sees it during a run, it issues no further operation.
+and while the ABORT bit of MBIST_CTRL is set. The TAP registers it from its next state and from the ABORT bit that
+Update-DR takes, so it changes on the jtag_tck edge that enters or leaves Test-Logic-Reset or leaves Update-DR, and
+an abort takes effect even when jtag_tck stops there. When ``mbist`` sees it during a run, it issues no further operation.
 The operation issued in the previous cycle completes at the macro, and the run then ends through the normal drain
 and release of section 10.4 with ABORTED set. The fail flags and the log keep what the run had found.
 
@@ -268,9 +273,9 @@ Event                           Effect during a run                             
 ==============================  ================================================  ==================================================
 jtag_trst_n low                 TAP in Test-Logic-Reset, request and MBIST_CTRL   First rising edge of jtag_tck with jtag_tms low
                                 cleared, abort high. ``mbist`` stops issuing,     enters Run-Test/Idle, IR holds IDCODE. The abort
-                                lets the access in flight complete, drains,       falls one jtag_tck cycle after Test-Logic-Reset,
-                                drops A_BIST_EN and func_hold, and raises done    and a new start may then be requested. The log of
-                                with ABORTED set.                                 the aborted run reads back once DONE is seen.
+                                lets the access in flight complete, drains,       falls on that edge, and a new start may then be
+                                drops A_BIST_EN and func_hold, and raises done    requested. The log of the aborted run reads back
+                                with ABORTED set.                                 once DONE is seen.
 rst_n low                       ``mbist`` reset at once. A_BIST_EN and func_hold  ``mbist`` is idle in the first cycle after its
                                 fall, flags, log and done clear. The functional   rst_sync releases. A request still high from the
                                 core is reset by the same pin, and the access in  TAP is acknowledged and ignored, so no run restarts.
