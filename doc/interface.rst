@@ -330,7 +330,7 @@ Nibble       Content
 The counters count from 0 at reset and wrap from 0xFFFF to 0. The counters, lock flags and gain codes are
 captured together when the first nibble of the packet is chosen, 10 core cycles before it is sampled by the host.
 An event in that cycle or later is reported in the next status packet. The gain codes are the last vector that the
-front end marked as complete.
+front end marked as complete. Until the first vector after a reset, the gain codes read 0.
 
 5.4 Check sequence
 ------------------
@@ -348,7 +348,8 @@ Packets are sent one after another. When a packet ends, a due status packet goes
 data packet from the back end. A status packet is due at the end of the host-output reset and then once every
 interval of 64 x 2^STATUS_RATE host_clk periods (1,024 periods or 68.8 us at the reset value), counted from the end of
 reset without regard to when the previous status packet was sent. A due status packet waits for the data packet in
-progress. Only one status packet can be due, so an interval that ends while one is still due adds nothing. With
+progress. Only one status packet can be due, so an interval that ends while one is still due adds nothing. An
+interval that ends in the period in which a due status packet starts makes the next one due. With
 HOST_CTRL.STATUS_EN at 0 no status packets are sent, and a status packet that became due is sent as soon as the bit
 is set again.
 
@@ -387,8 +388,9 @@ operation on samples of earlier frames uses the old register values, and every o
 later frames uses the new values. For the back end, the settings of a symbol are those in effect for the frame whose
 decimated sample completes the symbol. The writes of a packet are applied in order, so that when two writes of one
 packet go to the same address the later one is the value that remains. NCO_FREQ and SYM_POS act once per packet
-that writes them. A packet that writes NCO_FREQ[s] twice loads the NCO once, with the second word. A register that
-no packet writes keeps its value indefinitely.
+that writes them. A packet that writes NCO_FREQ[s] twice loads the NCO once, with the second word. SYM_POS[s]
+written by several packets before the next decimated sample of station s gives one preset, with the last value. A
+register that no packet writes keeps its value indefinitely.
 
 6.3 ST_CTRL
 -----------
