@@ -342,7 +342,8 @@ filtered envelope of sample n - D. D is 24 at the default N = 49 and 35 at N = 7
 
 The host path scales the in-phase part of the sample by K in R1, by 3/8 in the envelope, by the FIR's DC gain G and
 by K again in R2. The default coefficients set G = 1 / (0.375 K^2) = 0.983350, so the remodulated host equals the
-host in the sample. Their sum is round(G 2^19) = 515,558, made exact by the centre tap.
+host in the sample. The taps are scaled to a sum of G 2^19 and rounded to the nearest integer, and the centre tap
+takes the rest, so that their sum is round(G 2^19) = 515,558.
 
 The default filter is a windowed sinc with a cutoff of 5 kHz at 744,187.5 S/s and a Kaiser window (beta = 2) of
 ENV_TAPS taps, quantized to s16 in units of 2^-19. At N = 49 its response is -0.3 dB at 2.5 kHz, -1.2 dB at 5 kHz,
@@ -350,9 +351,11 @@ ENV_TAPS taps, quantized to s16 in units of 2^-19. At N = 49 its response is -0.
 are generated together by the coefficient script of the model, which writes the package ``hrg_coef_pkg``.
 
 The depth of host cancellation follows from this response, since the residual of each modulation component is
-1 - H(f) times that component. The model's figures at N = 49 are given in the verification chapter. An unmodulated carrier is cancelled to -94 dBc on centre and to -78 dBc at 50 Hz offset,
-which is the floor set by the arithmetic and the loop's phase noise. A filter of 49 to 71 taps at this sample rate
-cannot be flat to 5 kHz and still reject 10 kHz, so the coefficients are a setting of the application.
+1 - H(f) times that component. The model's figures at N = 49 are given in the verification chapter. An
+unmodulated carrier of amplitude 8,192, with the NCO preset to its offset, leaves -78 dBc on centre and
+about -75 dBc at 50 Hz offset in the model's difference y over its last 2,048 samples. This is the floor set by the
+arithmetic and the loop's phase noise. A filter of 49 to 71 taps at this sample rate cannot be flat to 5 kHz and
+still reject 10 kHz, so the coefficients are a setting of the application.
 
 7.6 Regeneration and decimation
 -------------------------------
@@ -450,7 +453,8 @@ Register   Bits     Reset   Meaning
 =========  =======  ======  =====================================================================================
 FE_REG[0]  4:0      8       KP, proportional shift of the loop filter
 FE_REG[0]  12:8     18      KI, integral shift of the loop filter
-FE_REG[1]  15:0     7282    LOCK_THR, phase error limit of the lock detector in 2^-18 turn (10.0 degrees)
+FE_REG[1]  15:0     7282    LOCK_THR, unsigned, phase error limit of the lock detector in 2^-18 turn
+                            (10.0 degrees)
 FE_REG[2]  15:0     11107   REF, AGC reference for m[n] >> 1
 FE_REG[3]  3:0      2       DB, AGC dead band is REF +- REF >> DB (+-25%, about +-2 dB)
 FE_REG[3]  7:4      0       RATE, AGC step is 2^RATE of the 2^10 per code
