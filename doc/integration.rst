@@ -404,9 +404,6 @@ The differences are listed below.
 ============================  ==========================================================  ==========================
 Subject                       Documents                                                   Design as built
 ============================  ==========================================================  ==========================
-Domains held by the memory    Ratingen-IBOC demodulator specification, section 10.4:      core, tuner and host
-test                          core and tuner domains. Ratingen-IBOC interface             output (ratingen_core)
-                              specification, section 2.3: core, tuner and host output
 scan_en in the shift mode     Ratingen-IBOC architecture plan, section 4: scan_en high.   scan_en free, shift and
                               Demodulator specification, section 3.4: scan_en free        capture both timed
                                                                                           (shift.sdc)

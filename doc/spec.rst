@@ -97,7 +97,7 @@ The read access time is 6.42 to 6.59 ns at the slow corner before the 5% derate,
 
 ``A_BIST_EN`` switches the macro's internal clock multiplexer and has no timing arc in the Liberty view. It is
 driven from a core_clk register in ``mbist`` and changes only when both ports have been idle for a cycle, with one idle
-cycle after. While MBIST owns the macros the functional core and the tuner domain are held in reset, because a March
+cycle after. While MBIST owns the macros the core, tuner and host-output domains are held in reset, because a March
 pass leaves the contents undefined for the data path and both sides of the link FIFO must restart together.
 
 3. Clocks, resets and modes

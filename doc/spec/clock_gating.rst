@@ -149,8 +149,8 @@ capture ``scan_en`` reaches every new gate, and it is timed as it is at the flip
 
 In reset every new gate in front of a bank with a reset is open, and the gated banks are reset asynchronously. The
 gates of banks without a reset (the CORDIC stages, the FIR ring, the CIC integrators and combs, the read captures)
-follow their enables, which come from flip-flops in reset. While MBIST owns the macros the functional core and the
-tuner domain are held in reset, so their banks with a reset are clocked and hold their reset values, and the banks
+follow their enables, which come from flip-flops in reset. While MBIST owns the macros the core, tuner and host-output
+domains are held in reset, so their banks with a reset are clocked and hold their reset values, and the banks
 without one are not clocked. The read captures open on every BIST read, and the MBIST controller's gates stay open
 from the start to done and on every change of the request or abort, so the drain, the release and an abort run as
 before. On MBIST exit or abort the held units leave reset as before. The link's error paths (a cut or failed packet,

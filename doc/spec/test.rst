@@ -95,23 +95,23 @@ controller has passed index 10 and starts to drain. Pin cycles are those in whic
 Step                                    Cycle                       Effect
 ======================================  ==========================  ==========================================================
 Start accepted                          0                           done, fail flags, LOG_VALID and ABORTED cleared
-func_hold high                          1                           functional core and tuner domain in reset, MEN low
+func_hold high                          1                           core, tuner and host-output domains in reset, MEN low
 A_BIST_EN high at the pins              6                           BIST port selected in every macro, BIST MEN still low
 First operation at the pins             10 or later                 first w0 of the first selected macro
 Last operation at the pins              D at the latest             drain begins, no further operation
 Log and fail flags final                D+4                         read pipeline empty
 A_BIST_EN low at the pins               D+7                         functional port selected, both MEN low
-func_hold low                           D+8                         functional core and tuner domain leave reset by rst_sync
+func_hold low                           D+8                         core, tuner and host output leave reset by rst_sync
 done high                               D+9 or later                once the start handshake has completed
 ======================================  ==========================  ==========================================================
 
-``func_hold`` is a core_clk register in ``mbist``. It enters the reset synchronizers of the core and of the tuner
-domain, so both sides of every crossing are reset together and released together. ``mbist``, the memory wrappers and
-the TAP are not reset by it. The reset asserts asynchronously, so every functional MEN is low by cycle 2, and each
-macro has both ports idle for at least three cycles before A_BIST_EN switches and for three cycles after it. At the
-end of a run BIST MEN has been low for six cycles when A_BIST_EN falls. The functional core leaves reset two cycles
-after func_hold falls, through its rst_sync, so its first access reaches a macro at least three cycles after the
-switch.
+``func_hold`` is a core_clk register in ``mbist``. It enters the reset synchronizers of the functional core, the
+tuner domain and the host output, so both sides of every crossing are reset together and released together.
+``mbist``, the memory wrappers and the TAP are not reset by it. The reset asserts asynchronously, so every functional
+MEN is low by cycle 2, and each macro has both ports idle for at least three cycles before A_BIST_EN switches and for
+three cycles after it. At the end of a run BIST MEN has been low for six cycles when A_BIST_EN falls. The functional
+core leaves reset two cycles after func_hold falls, through its rst_sync, so its first access reaches a macro at
+least three cycles after the switch.
 
 A_BIST_EN switches the macro's internal clock multiplexer, which has no timing arc in the Liberty view. Both clock pins
 of a macro are therefore on the same clock branch, and the switch is made only on a quiet cycle as described above.
@@ -182,6 +182,7 @@ An abort is a level from the TAP. It is high while the TAP is in Test-Logic-Rese
 and while the ABORT bit of MBIST_CTRL is set. When ``mbist`` sees it during a run, it issues no further operation.
 The operation issued in the previous cycle completes at the macro, and the run then ends through the normal drain
 and release of section 10.4 with ABORTED set. The fail flags and the log keep what the run had found.
+An abort first seen once the controller has started to drain changes nothing, and ABORTED stays clear.
 
 done, BUSY, ABORTED, the fail flags and the acknowledge cross to the TAP through ``sync_2ff``. The log crosses as a
 held bus, which the TAP loads only when the synchronized done is high and no start handshake is in progress. Since
@@ -277,9 +278,9 @@ rst_n low                       ``mbist`` reset at once. A_BIST_EN and func_hold
                                 flight may be cut, which leaves only the macro    The TAP sees the acknowledge, drops its request,
                                 contents undefined. The TAP keeps its registers   and reads DONE 0 with all flags clear.
                                 and reads BUSY 0 within three jtag_tck cycles.
-func_hold (end of a run)        not applicable                                    functional core and tuner domain leave reset two
-                                                                                  cycles later through their rst_sync, with both
-                                                                                  ports of every macro idle since A_BIST_EN fell.
+func_hold (end of a run)        not applicable                                    core, tuner and host output leave reset two cycles
+                                                                                  later through their rst_sync, with both ports of
+                                                                                  every macro idle since A_BIST_EN fell.
 ==============================  ================================================  ==================================================
 
 A cut access under rst_n cannot give a runt clock, because both clock pins of a macro are on one branch. Its only
