@@ -344,14 +344,13 @@ the parameters of CRC-16/IBM-3740 (also called CRC-16/CCITT-FALSE), whose check 
 5.5 Packet order and status cadence
 -----------------------------------
 
-Packets are sent one after another. When a packet ends, a due status packet goes first, and otherwise the next
-data packet from the back end. A status packet is due at the end of the host-output reset and then once every
-interval of 64 x 2^STATUS_RATE host_clk periods (1,024 periods or 68.8 us at the reset value), counted from the end of
-reset without regard to when the previous status packet was sent. A due status packet waits for the data packet in
-progress. Only one status packet can be due, so an interval that ends while one is still due adds nothing. An
-interval that ends in the period in which a due status packet starts makes the next one due. With
-HOST_CTRL.STATUS_EN at 0 no status packets are sent, and a status packet that became due is sent as soon as the bit
-is set again.
+Packets are sent one after another. When a packet ends, a due status packet goes first, and otherwise the next data
+packet from the back end. A status packet is due at the end of the host-output reset and then once every interval of
+64 x 2^STATUS_RATE host_clk periods (1,024 periods or 68.8 us at the reset value), counted from the end of reset
+without regard to when the previous status packet was sent. A due status packet waits for the data packet in progress.
+Only one status packet can be due, so an interval that ends while one is still due adds nothing. An interval that ends
+in the period in which a due status packet starts makes the next one due. With HOST_CTRL.STATUS_EN at 0 no status
+packets are sent, and a status packet that became due is sent as soon as the bit is set again.
 
 6. Registers
 ============

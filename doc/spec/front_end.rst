@@ -350,12 +350,12 @@ ENV_TAPS taps, quantized to s16 in units of 2^-19. At N = 49 its response is -0.
 -1.75 dB at 6 kHz, -5.2 dB at 10 kHz and -14.0 dB at 15 kHz. The coefficients and the reset vector ``COEF_RESET`` of the register file
 are generated together by the coefficient script of the model, which writes the package ``hrg_coef_pkg``.
 
-The depth of host cancellation follows from this response, since the residual of each modulation component is
-1 - H(f) times that component. The model's figures at N = 49 are given in the verification chapter. An
-unmodulated carrier of amplitude 8,192, with the NCO preset to its offset, leaves -78 dBc on centre and
-about -75 dBc at 50 Hz offset in the model's difference y over its last 2,048 samples. This is the floor set by the
-arithmetic and the loop's phase noise. A filter of 49 to 71 taps at this sample rate cannot be flat to 5 kHz and
-still reject 10 kHz, so the coefficients are a setting of the application.
+The depth of host cancellation follows from this response, since the residual of each modulation component is 1 - H(f)
+times that component. The model's figures at N = 49 are given in the verification chapter. An unmodulated carrier of
+amplitude 8,192, with the NCO preset to its offset, leaves -78 dBc on centre and about -75 dBc at 50 Hz offset in the
+model's difference y over its last 2,048 samples. This is the floor set by the arithmetic and the loop's phase noise.
+A filter of 49 to 71 taps at this sample rate cannot be flat to 5 kHz and still reject 10 kHz, so the coefficients are
+a setting of the application.
 
 7.6 Regeneration and decimation
 -------------------------------

@@ -183,11 +183,11 @@ request is pending, and ``mbist`` copies them when it accepts the request.
 
 An abort is a level from the TAP. It is high while the TAP is in Test-Logic-Reset (and so while jtag_trst_n is low)
 and while the ABORT bit of MBIST_CTRL is set. The TAP registers it from its next state and from the ABORT bit that
-Update-DR takes, so it changes on the jtag_tck edge that enters or leaves Test-Logic-Reset or leaves Update-DR, and
-an abort takes effect even when jtag_tck stops there. When ``mbist`` sees it during a run, it issues no further operation.
-The operation issued in the previous cycle completes at the macro, and the run then ends through the normal drain
-and release of section 10.4 with ABORTED set. The fail flags and the log keep what the run had found.
-An abort first seen once the controller has started to drain changes nothing, and ABORTED stays clear.
+Update-DR takes, so it changes on the jtag_tck edge that enters or leaves Test-Logic-Reset or leaves Update-DR, and an
+abort takes effect even when jtag_tck stops there. When ``mbist`` sees it during a run, it issues no further
+operation. The operation issued in the previous cycle completes at the macro, and the run then ends through the normal
+drain and release of section 10.4 with ABORTED set. The fail flags and the log keep what the run had found. An abort
+first seen once the controller has started to drain changes nothing, and ABORTED stays clear.
 
 done, BUSY, ABORTED, the fail flags and the acknowledge cross to the TAP through ``sync_2ff``. The log crosses as a
 held bus, which the TAP loads only when the synchronized done is high and no start handshake is in progress. Since
