@@ -114,7 +114,7 @@ reason = "the TDO register takes TCK from the pad through an inverter of its own
 # The flow picks them by place, so the names follow the run: 'make
 # check-chain-ends' compares them with the clock tree stage's log.
 [[timing.offset]]
-name   = ["u_core.EQ0.read_q_reg", "u_core.EQ2.read_q_reg"]
+name   = ["u_core.u_ofdm_buf.bank[7]_reg", "u_core.EQ2.read_q_reg"]
 reason = "the registers at the ends of the scan chains are timed to the scan_out pins within the core period outside the shift mode, and the output pad takes 4.5 to 5 ns into the board's 10 pF, so each is clocked through a buffer of its own from the spine net ahead of its region's tap and the tap's balance buffers, over a nanosecond ahead of the register trees below the tap"
 
 # Chain outputs stay timed against core_clk outside the shift mode
@@ -263,6 +263,20 @@ reason = "lockup latch ahead of the tuner registers on scan chain 0, open while 
 top      = "mbist_log_tb"
 files    = ["tb/jtag_driver.sv", "tests/extra/faulty_sram_256x64.sv", "tests/extra/faulty_sram_512x32.sv", "tests/extra/mbist_log_tb.sv"]
 plusargs = ["+test=mbist_log"]
+
+# ----------------------------------------------------------------------------
+# Status packets during a discard, and the memory test's start and abort order
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "host_status_tb"
+files    = ["tb/link_driver.sv", "tb/host_monitor.sv", "tests/extra/host_status_tb.sv"]
+plusargs = ["+test=host_status"]
+
+[[extra_bench]]
+top      = "mbist_order_tb"
+files    = ["tb/jtag_driver.sv", "tb/link_driver.sv", "tb/host_monitor.sv", "tests/extra/mbist_order_tb.sv"]
+plusargs = ["+test=start_with_abort", "+test=start_clearing_abort", "+test=abort_tck_stopped_rti",
+            "+test=abort_tck_stopped_tlr"]
 
 # ----------------------------------------------------------------------------
 # Power workload: the peak window of the workload run
