@@ -9,7 +9,8 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/ratingen.toml
 
 .PHONY: all cases bench ci early own-checks check-mbist-fault check-mbist-netlist check-mbist-netlist-selftest \
-        check-xprop check-scan-shift check-mac-csa check-mac-csa-selftest signoff clean
+        check-xprop check-scan-shift check-mac-csa check-mac-csa-selftest check-mbist-order \
+        check-mbist-order-selftest signoff clean
 
 all: place
 
@@ -56,7 +57,17 @@ check-mac-csa-selftest:
 	  echo "SELFTEST PASS mac_csa: the check failed on a broken carry word"; \
 	fi
 
-own-checks: check-mbist-fault check-xprop check-scan-shift check-mac-csa check-mac-csa-selftest
+# The memory test's start and abort order with either synchronizer bit a core
+# cycle late, proved on mbist; the self-test proves the start judged without
+# the extra cycle and passes only if that proof fails.
+check-mbist-order:
+	tests/mbist_order_proof/check_mbist_order_proof.sh
+
+check-mbist-order-selftest:
+	tests/mbist_order_proof/check_mbist_order_proof.sh --selftest
+
+own-checks: check-mbist-fault check-xprop check-scan-shift check-mac-csa check-mac-csa-selftest check-mbist-order \
+            check-mbist-order-selftest
 
 # ----------------------------------------------------------------------------
 # Physical flow (stages in flow/flow.mk)
