@@ -35,14 +35,10 @@ for {set round 1} {$round <= 5} {incr round} {
     break
   }
   remove_fillers
-  # Diodes alone left run 22's last net over the ratio through rounds 3 to 5
-  # (net496 into wire495/A, a buf_2, Metal2 at 223 to 230): the router joins
-  # them above the long Metal2 run. From the third round the gates of the pins
-  # still over the ratio also take a larger drive, in this session, where the
-  # router takes up the change as it does the diodes.
-  if {$round >= 3 && [upsize_antenna_gates $reports/route_antennas_$round.txt ROUTE] > 0} {
-    detailed_placement
-  }
+  # Gates are not upsized here. In run 41's third round two buf_2 gates took
+  # buf_8, and the legalization beside them moved cells whose wires the
+  # incremental route never rejoined (DRT-0206 on seven nets). The ECO stage
+  # upsizes the gates of nets still over the ratio and reroutes what moved.
   repair_antennas_routed 3
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
