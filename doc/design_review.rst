@@ -166,4 +166,6 @@ buffer of its own from the spine and under the clock offset of the sign-off conf
 clock slew limits (``clocks``, 21 of 21), and power, IR, gate-level simulation, the equivalence checks and crossings
 pass; its sign-off timing misses setup in a MAC lane, hold into the host data registers and shift hold at the link
 FIFO, as that record gives. The netlist March C- and the flow additions count on a final database have not run,
-since release 1.2 has no final database yet.
+since release 1.2 has no final database yet. Since the mends of the thirteenth pass, the lockstep check fails in 6 of
+11 runs, each from its first memory test start on, which the mend puts one core cycle after release 1.1's (thirteenth
+pass record, section 3).

@@ -148,6 +148,10 @@ twelfth_pass, run 38   detailed route,     +0.022   0        -0.634   0         
 twelfth_pass, run 39   detailed route,     -0.054   -0.054   -0.358   0         0     --                    07a8e98
                        stopped in its
                        antenna rounds
+thirteenth_pass,       detailed route,     -0.130   -0.300   -0.072   0         0     --                    40f35f3
+run 41                 stopped in its
+                       third antenna
+                       round (DRT-0206)
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -178,3 +182,6 @@ Run 37's figures are the sign-off command's on its routed database, whose ECO st
 run 38's are those of the sign-off extraction of its detailed-routed database, before the antenna round in which its
 route stage stopped. Run 39's are likewise those of its detailed-routed database; it was stopped in its antenna
 rounds for time. Run 37's routed database is shown in ``layout_run37.png``.
+Run 41 is ``make signoff`` from a clean checkout of the RTL with the thirteenth pass's mends. Its figures are those
+of the sign-off extraction of its detailed-routed database, before the antenna rounds; its route stage stopped on
+DRT-0206 in the third round. Its detailed-routed database is shown in ``layout_run41.png``.

@@ -21,6 +21,18 @@ bond connections, which the kit's pad cells draw on TopMetal2, as routing above 
 signoff` passes on run 27, the double-width trunk check among them. RTL freeze was declared at commit 06872dd, and
 the equalizer change after it (commit 57a738c) cites run 20's setup report.
 
+The working RTL is no longer release 1.1's. Besides release 1.2's clock gating (below), it mends three faults
+found after run 39 (commits 40f35f3 to ab91f07, `runs/thirteenth_pass.rst`). A due status packet now starts while a
+disabled station's soft bits are discarded, where it waited for the whole discard. The memory test's abort is
+registered from the TAP's next state, so it changes with the start request and acts where TCK stops, and the
+controller judges it one core cycle after it first sees the request, so a START with ABORT starts no run and a START
+that clears ABORT starts one, whichever synchronizer bit resolves first. In the shift mode, rst_n keeps its bound
+and its removal exception, whose written reason is now the pattern rule that the integration notes' table of scan
+pins states: rst_n changes only in capture cycles with no scan_clk edge. Run 41, `make signoff` from a clean
+checkout of 40f35f3, took the mends through the detailed route and stopped in its third antenna round on a fault
+of the route stage (DRT-0206), which b5518c1 removes but no run has taken yet. No layout of the working RTL has a
+final database or a sign-off run, so the table below is still release 1.1's, whose RTL has the first two faults.
+
 ## Targets and measured results
 
 The table compares each target of the requirements with the latest measurement. Commits are those of the checkout
@@ -30,7 +42,7 @@ that the run started from. Run records are in `runs/`.
 |---|---|---|---|
 | Core clock, setup, every mode and corner | met at sign-off | met: +0.133 ns worst over every mode and corner (`slack`, 60 of 60) | f77c3d0, run 27 sign-off |
 | Hold, every mode and corner | met at sign-off | met: +0.058 ns worst over every mode and corner (`slack`, 60 of 60) | f77c3d0, run 27 sign-off |
-| Clock slew and port skew | 150 ps at typical; port registers near their mean | met in every mode and corner (`clocks`, 21 of 21) | f77c3d0, run 27 sign-off |
+| Clock slew and port skew | met | met: `clocks` 21 of 21 on run 41's detailed route, with chain 0's end now u_core.u_ofdm_buf.bank[7]_reg under the configuration's clock offset, clock slew at most 105.5 ps at typical | 40f35f3, run 41 |
 | Electrical, SRAM input slew among it | Liberty and SDC limits, the macros' 0.595 ns | met (`electrical`, 28 of 28) | f77c3d0, run 27 sign-off |
 | Instances | about 32,000 | 47,021 cells synthesized, 68,636 standard cells placed in the final database (missed, see the synthesis count record) | f77c3d0, run 27 sign-off (`size`, `placement`) |
 | Utilization | 53% | 52.90% on the final database (`scripts/check_floorplan.py --final`) | f77c3d0, run 27 |
@@ -59,8 +71,11 @@ that the run started from. Run records are in `runs/`.
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off command's lock, design,
 bench and mutant checks, the flow through global placement (`make flow-ci`), the early sign-off of the placed
 database in every mode, the floorplan check, the MBIST fault-injection check, the four-state reset check and the
-shift simulation through both scan chains, and the proof and bench of the MAC lane's accumulation with its self-test
-(`make check-mac-csa`). It took about 11 minutes on a clean clone at commit 01060b6, beside a flow run on the same machine. `make place` runs the flow through
+shift simulation through both scan chains, the proof and bench of the MAC lane's accumulation with its self-test
+(`make check-mac-csa`), and the proof of the memory test's start and abort order with its self-test (`make
+check-mbist-order`). The sign-off command's coverage and mutant checks also run the two benches of
+`tests/extra/host_status_tb.sv` and `tests/extra/mbist_order_tb.sv` beside the locked bench. CI took 20 minutes on a
+clean clone of ab91f07, beside sign-off runs on the same machine. `make place` runs the flow through
 detailed placement. `make signoff` rebuilds to GDS and runs every check of the sign-off command and the own checks of the finished
 layout. The chain to GDS runs the ECO stage after the route: on the sign-off command's own extraction of the routed
 database it repairs only what that extraction shows missed (shift hold, antennas, setup, hold, slew, capacitance or
@@ -78,6 +93,9 @@ and `runs/ninth_pass.rst`, run 24 in `runs/seventh_pass.rst` and run 23 in `runs
 command's whole run on run 27 ends SIGNOFF OPEN, the one open check standing in `signoff/pending` as a fault of the
 command. The open items are:
 
+- The working RTL, with the mends of the thirteenth pass, has no finished layout: run 41 stopped in its route stage
+  (`runs/thirteenth_pass.rst`, section 6), and the route stage's change after it (b5518c1) has not been run. Its
+  sign-off, the hand-over scripts and the release bars are still to be run.
 - The `routing` check's top_layer item counts the 30 signal pads' bond connections on TopMetal2, which the kit's pads
   draw there. It was tried again on runs 23 to 27, on run 25 alone after the command's closing notes were revised,
   and in the release bars of both releases, with the same 30 items each time. The project's floorplan check finds
@@ -111,29 +129,32 @@ routed database. Run 38 added useful skew in the clock tree stage and met setup 
 extraction of its detailed-routed database, before any ECO, and stopped in the route stage's first antenna round on a
 global router fault. Both showed a hold miss into the host data registers, on a clock that no stage's hold repair
 covers; the flow now places delay cells there (07a8e98, 32f7eed). Run 39 took those changes and the router fault's
-workaround to its antenna rounds, where it was stopped for time. Until a release run replaces them, the table above stays
-release 1.1's (run 27, commit f77c3d0). The targets of release 1.2 stand against their latest figures below; the
-routed database's layout is `runs/layout_run37.png`.
+workaround to its antenna rounds, where it was stopped for time. Run 41 took the mends of the thirteenth pass
+(`runs/thirteenth_pass.rst`) from a clean checkout of 40f35f3 through the detailed route, and its route stage stopped
+in the third antenna round on DRT-0206: gates upsized in that round pushed their neighbours aside, and seven nets
+lost their connection. The route stage now leaves the upsizing to the ECO stage (b5518c1), which no run has taken
+yet. Until a release run replaces them, the table above stays release 1.1's (run 27, commit f77c3d0). The targets
+of release 1.2 stand against their latest figures below; the routed database's layout is `runs/layout_run37.png`.
 
 | Target of release 1.2 | Release 1.1 (run 27) | Latest figure | Commit, run |
 |---|---|---|---|
-| Power at the peak workload, typical corner: at most 80 mW | 101.61 mW | met: 58.66 mW on the routed database (`power`, 5 of 5) | b8fdb10, run 37 routed database, sign-off `power` |
-| Clock network and sequential power: at most 55 mW | 78.8 mW (41.27 and 37.51) | met: 36.91 mW (21.48 and 15.43) | b8fdb10, run 37, `make emir-report` |
-| Standard cell area below release 1.1's | 1,445,705 um2 | met on the routed database: 1,423,698 um2, 64,051 cells; the ECO stage, which adds cells, did not finish | b8fdb10, run 37 |
-| Die area below release 1.1's | 9,138,529 um2 | met: 9,078,169 um2 (3,013 um square) | b8fdb10, run 37 (`goals` figure die_area_um2) |
-| Utilization 53% within half a point on the final database | 52.90% | 52.89% on the routed database; no final database yet | b8fdb10, run 37 (`scripts/check_floorplan.py --final` on the routed database) |
-| Cells added by the flow: at most half of release 1.1's 8,028 avoidable cells | 8,028 avoidable of 21,649 | not met: release 1.1's repair inserts 13,383 buffers in global placement on run 37; three attempts at the electrical repair are recorded (runs 29, 30 and 34 to 36), and the driver repair (`FLOW_REPAIR=drivers`, 7,251 buffers) stays open at the clock tree's hold repair and at global route setup | runs 29 to 37 |
-| Setup and hold met before the ECO stage | -0.106 ns repaired by the ECO | not met: on the sign-off extraction of run 39's detailed-routed database (useful skew, delay cells at the host data inputs) setup -0.054 ns on one CORDIC endpoint, functional hold -0.358 ns at one host data register's scan input (delay cells there since 32f7eed, not run yet), shift and MBIST hold met; run 38 had setup +0.022 ns and host data hold -0.634 ns, run 37 without useful skew setup -0.400 ns | 07a8e98, run 39; c99d851, run 38; b8fdb10, run 37 |
-| No chain of sg13g2_buf_1 repeaters on a setup path | a chain of nine on the worst path | not met on run 38: its worst path (+0.022 ns) runs through a fanout tree of four sg13g2_buf_1; run 39's worst path has none; a repair from sg13g2_buf_2 up (b27818d) worsened setup after the tree on a trial and was withdrawn (601b47a) | c99d851, run 38; 07a8e98, run 39 |
-| IR drop at 1.25 times the power, 2% per rail | 1.207% and 1.057% | met: 0.929% and 0.651% (0.743% and 0.521% at the workload's power) | b8fdb10, run 37 (`ir`, `make emir-report`) |
+| Power at the peak workload, typical corner: at most 80 mW | 101.61 mW | met: 58.58 mW on run 41's detailed-routed database before its antenna rounds (`power`, 5 of 5); 58.66 mW on run 37's routed database | 40f35f3, run 41; b8fdb10, run 37 |
+| Clock network and sequential power: at most 55 mW | 78.8 mW (41.27 and 37.51) | met: 36.82 mW (21.37 and 15.45) on run 41's detailed route; 36.91 mW on run 37 | 40f35f3, run 41 sign-off figures; b8fdb10, run 37, `make emir-report` |
+| Standard cell area below release 1.1's | 1,445,705 um2 | met before the ECO stage: 1,424,442 um2, 64,086 cells on run 41's detailed route (1,423,698 um2 on run 37's routed database); no ECO stage, which adds cells, has finished | 40f35f3, run 41; b8fdb10, run 37 |
+| Die area below release 1.1's | 9,138,529 um2 | met: 9,084,196 um2 (3,014 um square) on run 41, 9,078,169 um2 on run 37 | 40f35f3, run 41; b8fdb10, run 37 (`goals` figure die_area_um2) |
+| Utilization 53% within half a point on the final database | 52.90% | 52.88% on run 41's detailed route (sign-off figure utilisation_pct), 52.89% on run 37's routed database; no final database yet | 40f35f3, run 41; b8fdb10, run 37 |
+| Cells added by the flow: at most half of release 1.1's 8,028 avoidable cells | 8,028 avoidable of 21,649 | not met: release 1.1's repair inserts 13,281 buffers in global placement on run 41 and 13,383 on run 37; three attempts at the electrical repair are recorded (runs 29, 30 and 34 to 36), and the driver repair (`FLOW_REPAIR=drivers`, 7,251 buffers) stays open at the clock tree's hold repair and at global route setup | runs 29 to 37, 41 |
+| Setup and hold met before the ECO stage | -0.106 ns repaired by the ECO | not met: on the sign-off extraction of run 41's detailed-routed database setup -0.130 ns on 6 endpoints (u_core.u_ofdm_buf.merge_delay[2]_reg to u_core.u_eq.y_re[3]_reg), shift hold -0.072 ns at fast on 122 endpoints (the link FIFO's packet slots into u_core.u_cfg_regs.packet_data), functional and MBIST hold met; run 39 had setup -0.054 ns, run 38 +0.022 ns | 40f35f3, run 41; 07a8e98, run 39; c99d851, run 38 |
+| No chain of sg13g2_buf_1 repeaters on a setup path | a chain of nine on the worst path | not met: run 41's worst path runs through eight sg13g2_buf_2 wire repeaters and five sg13g2_buf_1 fanout buffers; run 38's through a fanout tree of four sg13g2_buf_1, run 39's through none; a repair from sg13g2_buf_2 up (b27818d) worsened setup after the tree on a trial and was withdrawn (601b47a) | 40f35f3, run 41; c99d851, run 38; 07a8e98, run 39 |
+| IR drop at 1.25 times the power, 2% per rail | 1.207% and 1.057% | met: 0.715% and 0.648% on run 41's detailed route (0.572% and 0.519% at the workload's power, scaled); 0.929% and 0.651% on run 37 | 40f35f3, run 41 (`ir`); b8fdb10, run 37 (`ir`, `make emir-report`) |
 | Current density under the limit | 0.580 | met: 0.758 of the allowed figure (Metal1 VDD rail) | b8fdb10, run 37, `make emir-report` |
-| Clock slew and port skew | met | met: `clocks` 21 of 21, clock slew at most 103.5 ps at typical, the chain ends on buffers of their own | b8fdb10, run 37 routed database |
-| Function: locked bench, coverage, mutants, gatesim, equivalence | pass | bench 16 of 16, coverage 99.0% and 97.7%, mutants 27 of 30 and 19 of 20, lockstep 11 of 11 (819d394); gatesim 22 of 22, equiv, rtl, structure and crossings pass on run 37's netlists | 819d394; b8fdb10, run 37 |
-| Throughput and dropped frames | 19.231 cycles, 0 dropped | 19.231 cycles, 0 dropped | 819d394, `make bench` |
+| Clock slew and port skew | met | met: `clocks` 21 of 21 on run 41's detailed route, with chain 0's end now u_core.u_ofdm_buf.bank[7]_reg under the configuration's clock offset, clock slew at most 105.5 ps at typical | 40f35f3, run 41 |
+| Function: locked bench, coverage, mutants, gatesim, equivalence | pass | bench 16 of 16; coverage 99.08% and 97.79% and mutants 28 of 30 and 19 of 20 with the two benches of the mends (26 of 30 and 19 of 20 by the locked bench alone); the order proof passes with its self-test; gatesim 22 of 22, equiv, rtl, structure and crossings (20 of 20) pass on run 41's netlists. The lockstep check with release 1.1's RTL fails in 6 of 11 runs, each from its first memory test start on, which the mend puts one core cycle later (`runs/thirteenth_pass.rst`, section 3) | e447e60, ab91f07; 40f35f3, run 41 |
+| Throughput and dropped frames | 19.231 cycles, 0 dropped | 19.231 cycles, 0 dropped | e447e60, `signoff run --only design,bench` |
 
 Open on run 37's routed database besides the slack rows above: one net over the antenna ratio (net7007, 250.46 against
 200), shift hold -0.017 ns on 55 endpoints, and the routing check's top_layer tool row, tried again with the same 30
-items.
+items, as again on run 41's detailed route.
 
 ## Releases
 
