@@ -257,10 +257,12 @@ A memory test is run as follows.
    processor must write its configuration again.
 
 A run is aborted by writing ABORT (0x3FFA), by taking the TAP through Test-Logic-Reset or by holding jtag_trst_n
-low. The access in flight completes, the macros are released as at the end of a run, and DONE rises with ABORTED
-set. The log and the fail flags keep what the run had found. ABORT holds off new runs until it is written back to 0
-(0x3FF8). A low rst_n during a run resets the controller at once, and the TAP reads DONE and BUSY at 0 within three
-jtag_tck cycles. No run restarts after either reset.
+low, and the abort acts even when jtag_tck stops in Run-Test/Idle or Test-Logic-Reset. The access in flight
+completes, the macros are released as at the end of a run, and DONE rises with ABORTED set. The log and the fail
+flags keep what the run had found. ABORT holds off new runs until it is written back to 0. A word with START and
+ABORT both set starts no run, and a word with START set and ABORT at 0 (0x3FF9) clears the abort and starts one. A
+low rst_n during a run resets the controller at once, and the TAP reads DONE and BUSY at 0 within three jtag_tck
+cycles. No run restarts after either reset.
 
 The RTL fault-injection check runs all seven backgrounds with faults in EQ2 and passes (demodulator specification,
 section 10.12). On run 25's synthesized and final netlists the sign-off bench runs the quick test of all 11 macros
