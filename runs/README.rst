@@ -152,6 +152,10 @@ thirteenth_pass,       detailed route,     -0.130   -0.300   -0.072   0         
 run 41                 stopped in its
                        third antenna
                        round (DRT-0206)
+fourteenth_pass,       global route        -0.361   -2.694   +0.035   0         --    --                    c7bc852
+run 42c                (make grt)
+fourteenth_pass,       route, ECO          -0.133   -0.311   -0.066   0         0     --                    c7bc852
+run 42                 reroute stopped
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -185,3 +189,7 @@ rounds for time. Run 37's routed database is shown in ``layout_run37.png``.
 Run 41 is ``make signoff`` from a clean checkout of the RTL with the thirteenth pass's mends. Its figures are those
 of the sign-off extraction of its detailed-routed database, before the antenna rounds; its route stage stopped on
 DRT-0206 in the third round. Its detailed-routed database is shown in ``layout_run41.png``.
+Run 42 is ``make signoff`` in a clean checkout of c7bc852 from the route stage on, with run 41's databases up to
+global route, which run 42c rebuilt from a clean checkout with the same tree and global route databases byte for
+byte. Its figures are the sign-off command's on the route stage's database, before the ECO stage, whose reroute was
+stopped. Its routed database is shown in ``layout_run42.png``.
