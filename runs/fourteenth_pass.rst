@@ -16,13 +16,13 @@ signoff 1.6d, 15 cores.
 
 Between run 41's checkout (40f35f3) and c7bc852, the only input of a flow stage that changed is ``flow/route.tcl``.
 Run 42 therefore copied run 41's databases up to global route into the build folder of a clean checkout of c7bc852,
-dated in stage order, and ran ``make signoff SIGNOFF_ARGS="--record -j 8"`` there, which started at the route stage. To show that those databases are the ones
-that the checkout builds, run 42c ran ``make grt`` in a second clean checkout of c7bc852 with an empty build folder
-beside it. Its clock tree and global route databases equal run 41's byte for byte, and so do the synthesized
-netlist and the floorplan, scan, power grid and global placement databases. The detailed placement and the tree
-stage's first database differ as files (the placement's HPWL after optimization is 4,434,343.5 um in run 41 and
-4,434,343.8 um in run 42c), the databases after them are equal again, and every report of the tree and global route
-stages is the same.
+dated in stage order, and ran ``make signoff SIGNOFF_ARGS="--record -j 8"`` there, which started at the route stage.
+To show that those databases are the ones that the checkout builds, run 42c ran ``make grt`` in a second clean
+checkout of c7bc852 with an empty build folder beside it. Its clock tree and global route databases equal run 41's
+byte for byte, and so do the synthesized netlist and the floorplan, scan, power grid and global placement databases.
+The detailed placement and the tree stage's first database differ as files (the placement's HPWL after optimization
+is 4,434,343.5 um in run 41 and 4,434,343.8 um in run 42c), the databases after them are equal again, and every
+report of the tree and global route stages is the same.
 
 2. Route stage
 --------------
