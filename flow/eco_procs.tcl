@@ -374,6 +374,110 @@ proc destroy_wires {names} {
   }
 }
 
+# Held nets with wires over the cells whose every signal net is to be routed,
+# which are the new, resized and moved cells, are routed again from the first
+# session. With them held, run 42's first session stopped on 430 violations on
+# Metal2, 393 of them within 1 um of the shift session's new cells; released,
+# the first session left 171 and the second 5. Nets on the trunk rule stay held.
+proc nets_over_new_cells {names} {
+  set block [ord::get_db_block]
+  set routed [dict create]
+  foreach name $names {
+    dict set routed $name 1
+  }
+
+  # Outlines of the cells, in bins of 20 um
+  set bin [expr {20 * [$block getDbUnitsPerMicron]}]
+  set bins [dict create]
+  set cells 0
+  foreach inst [$block getInsts] {
+    set signal 0
+    set all 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr signal
+      if {![dict exists $routed [$net getName]]} {
+        set all 0
+        break
+      }
+    }
+    if {!$all || $signal == 0} {
+      continue
+    }
+    incr cells
+    set box [$inst getBBox]
+    set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend bins $x,$y $outline
+      }
+    }
+  }
+
+  # Wires on Metal1 and Metal2 and the vias between them
+  set result {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $routed $name] || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {!$hit && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal1"} {
+            continue
+          }
+        } elseif {[[$shape getTechLayer] getName] ni {Metal1 Metal2}} {
+          continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        for {set x [expr {$x0 / $bin}]} {!$hit && $x <= $x1 / $bin} {incr x} {
+          for {set y [expr {$y0 / $bin}]} {!$hit && $y <= $y1 / $bin} {incr y} {
+            if {![dict exists $bins $x,$y]} {
+              continue
+            }
+            foreach outline [dict get $bins $x,$y] {
+              lassign $outline cx0 cy0 cx1 cy1
+              if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend result $name
+    }
+  }
+  puts "ECO held nets with wires over $cells new, resized or moved cells: [llength $result]"
+  return $result
+}
+
 proc reroute_held {label unrouted_before} {
   set block [ord::get_db_block]
   set names {}
@@ -387,6 +491,9 @@ proc reroute_held {label unrouted_before} {
     return {}
   }
   set changed $names
+  set over [nets_over_new_cells $names]
+  destroy_wires $over
+  lappend names {*}$over
   set rerouted {}
   set dir $::build_dir/eco_reroute
   file mkdir $dir

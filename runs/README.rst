@@ -156,6 +156,9 @@ fourteenth_pass,       global route        -0.361   -2.694   +0.035   0         
 run 42c                (make grt)
 fourteenth_pass,       route, ECO          -0.133   -0.311   -0.066   0         0     --                    c7bc852
 run 42                 reroute stopped
+fourteenth_pass,       ECO reroute,        --       --       --       --        5     --                    595b40c
+run 43                 stopped                                                                              with
+                                                                                                            changes
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -193,3 +196,6 @@ Run 42 is ``make signoff`` in a clean checkout of c7bc852 from the route stage o
 global route, which run 42c rebuilt from a clean checkout with the same tree and global route databases byte for
 byte. Its figures are the sign-off command's on the route stage's database, before the ECO stage, whose reroute was
 stopped. Its routed database is shown in ``layout_run42.png``.
+Run 43 is a trial of the ECO stage alone on run 42's shift session database, with the held nets over the new cells
+routed again from the first session (``flow/eco_procs.tcl``, committed after it). Its DRC column gives the router's
+violations at the end of its second reroute session.

@@ -1,10 +1,10 @@
 .. ============================================================================
 .. fourteenth_pass.rst
-.. Run 42: the mended RTL through route and ECO
+.. Runs 42 and 43: the mended RTL through route and ECO
 .. ============================================================================
 
 =========================================================
-Fourteenth pass: run 42, release 1.2's layout
+Fourteenth pass: runs 42 and 43, release 1.2's layout
 =========================================================
 
 Run 42 takes the RTL of the thirteenth pass with the route stage without gate upsizing (b5518c1). It routed clean,
@@ -88,8 +88,9 @@ took setup from -0.133 ns to +0.181 ns on the same extraction.
 
 The ECO stage routes its changed nets in a scratch session in which every other net is held as a special net. Its
 first session had 537 nets to route, and its router stopped after 30 iterations with 430 violations (322 shorts and
-108 spacing, all on Metal2). 428 of them lie between a net being routed and a held net and 2 within one net, between
-x = 362 and 1,761 um and y = 1,336 and 2,217 um, for example::
+108 spacing, all on Metal2). 428 of them lie between a net being routed and a held net and 2 within one net, and 393
+lie within 1 um of one of the shift session's 256 new cells, all sg13g2_dlygate4sd3_1 between x = 361 and 833 um and
+y = 1,467 and 2,087 um. An example::
 
    violation type: Short
            srcs: net:u_core.link_pkt_data\[72\] net:u_core.u_tnr_rx.u_fifo.g_slot\[1\].data\[7\]
@@ -100,18 +101,45 @@ FIFO slots' clock trees, and routed 733 nets. It came down to 16 violations by i
 with each stubborn-tile iteration taking about 6 minutes 40 seconds on 8 threads. The sessions are allowed up to
 ten, each of up to 30 iterations.
 
-Run 42 was stopped in that second session, at its 21st iteration with 16 violations, to end the session with no
-run open. The ECO stage can start again from the shift session's database.
+Run 42 was stopped in that second session, at its 21st iteration with 16 violations. The ECO stage can start again
+from the shift session's database.
+
+4.1 Run 43: held nets over the new cells released
+--------------------------------------------------
+
+Run 43 is a trial of the ECO stage alone on run 42's shift session database, in a clean checkout of 595b40c with one
+change to ``flow/eco_procs.tcl``: before the first session, every held net with a wire or via on Metal1 or Metal2
+over a cell whose every signal net is to be routed (the new, resized and moved cells) is routed again too. Nets on
+the trunk rule stay held. The repair before the reroute was run 42's to the cell (4 resized, 7 pin swaps, setup
++0.181 ns), and 530 held nets over 262 cells were released.
+
+=======================================  ==================  ==================
+Reroute                                  Run 42              Run 43
+=======================================  ==================  ==================
+Session 1, nets routed                   537                 1,067
+Session 1, violations after 30           430                 171
+Held nets named for session 2            196                 78
+Session 2, nets routed                   733                 1,145
+Session 2, violations                    16 (stopped at 21)  5 after 30
+Stubborn-tile iteration, session 2       about 6 min 40 s    about 1 min
+=======================================  ==================  ==================
+
+Session 2 of run 43 named 5 held nets (_01227_, _02538_, _32928_, net11823 and
+u_core.u_cfg_regs.g_reg[44].shadow[10]), and its third session, with 1,150 nets, was stopped in its first
+iterations to end this pass with no run open. Neither run reached a clean reroute. The change is committed with this
+record, since it leaves fewer violations after each session and the stubborn-tile iterations take a sixth of the
+time. The next ECO run takes it.
 
 5. Not run and open
 -------------------
 
-- Run 42 has no final database, so the GDS, the hand-off views, the sign-off command's whole run, DRC, LVS, the
-  release bars, the netlist March C-, the pinout, board timing, the EM and IR record, the bank power and the flow
-  additions count did not run on it.
+- Neither run 42 nor run 43 has a final database, so the GDS, the hand-off views, the sign-off command's whole run,
+  DRC, LVS, the release bars, the netlist March C-, the pinout, board timing, the EM and IR record, the bank power
+  and the flow additions count did not run on the mended RTL.
 - The ECO's reroute is slow, and most of the nets it routes come from the shift hold repair's 256 cells. The clock
   tree stage repairs shift hold to a margin of 0.1 ns everywhere, since 0.2 ns took too many buffers on earlier
   runs. A larger margin on the packet registers' inputs alone, or a shorter delay chain on gate tap s1, would leave
-  the ECO little to place there. Neither has been tried.
+  the ECO little to place there. Neither has been tried. Releasing the held nets over the new cells (run 43) did
+  not bring the reroute to a clean layout within two sessions.
 - The setup miss of 0.133 ns in ofdm_buf to eq is still repaired only by the ECO stage.
 - The lockstep check fails in 6 of 11 runs by the intended one-cycle shift of the thirteenth pass, section 3.
