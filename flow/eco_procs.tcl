@@ -378,7 +378,7 @@ proc destroy_wires {names} {
 # which are the new, resized and moved cells, are routed again from the first
 # session. With them held, run 42's first session stopped on 430 violations on
 # Metal2, 393 of them within 1 um of the shift session's new cells; released,
-# the first session left 171 and the second 5. Nets on the trunk rule stay held.
+# the sessions left 171, 5 and 1. Nets on the trunk rule stay held.
 proc nets_over_new_cells {names} {
   set block [ord::get_db_block]
   set routed [dict create]

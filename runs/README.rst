@@ -156,7 +156,7 @@ fourteenth_pass,       global route        -0.361   -2.694   +0.035   0         
 run 42c                (make grt)
 fourteenth_pass,       route, ECO          -0.133   -0.311   -0.066   0         0     --                    c7bc852
 run 42                 reroute stopped
-fourteenth_pass,       ECO reroute,        --       --       --       --        5     --                    595b40c
+fourteenth_pass,       ECO reroute,        --       --       --       --        1     --                    595b40c
 run 43                 stopped                                                                              with
                                                                                                             changes
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
@@ -198,4 +198,4 @@ byte. Its figures are the sign-off command's on the route stage's database, befo
 stopped. Its routed database is shown in ``layout_run42.png``.
 Run 43 is a trial of the ECO stage alone on run 42's shift session database, with the held nets over the new cells
 routed again from the first session (``flow/eco_procs.tcl``, committed after it). Its DRC column gives the router's
-violations at the end of its second reroute session.
+violations at the end of its third reroute session.

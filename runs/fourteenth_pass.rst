@@ -122,13 +122,14 @@ Held nets named for session 2            196                 78
 Session 2, nets routed                   733                 1,145
 Session 2, violations                    16 (stopped at 21)  5 after 30
 Stubborn-tile iteration, session 2       about 6 min 40 s    about 1 min
+Session 3, nets routed, violations       --                  1,150, 1 after 30
 =======================================  ==================  ==================
 
 Session 2 of run 43 named 5 held nets (_01227_, _02538_, _32928_, net11823 and
-u_core.u_cfg_regs.g_reg[44].shadow[10]), and its third session, with 1,150 nets, was stopped in its first
-iterations to end this pass with no run open. Neither run reached a clean reroute. The change is committed with this
-record, since it leaves fewer violations after each session and the stubborn-tile iterations take a sixth of the
-time. The next ECO run takes it.
+u_core.u_cfg_regs.g_reg[44].shadow[10]), and session 3, which took 13 minutes, named one (net4619). Its fourth
+session, with 1,151 nets, was stopped as it began, so neither run reached a clean reroute. The change is committed
+with this record, since it leaves fewer violations after each session and the stubborn-tile iterations take a sixth
+of the time. The next ECO run takes it.
 
 5. Not run and open
 -------------------
@@ -140,6 +141,6 @@ time. The next ECO run takes it.
   tree stage repairs shift hold to a margin of 0.1 ns everywhere, since 0.2 ns took too many buffers on earlier
   runs. A larger margin on the packet registers' inputs alone, or a shorter delay chain on gate tap s1, would leave
   the ECO little to place there. Neither has been tried. Releasing the held nets over the new cells (run 43) did
-  not bring the reroute to a clean layout within two sessions.
+  not bring the reroute to a clean layout within three sessions, the third ending on one violation.
 - The setup miss of 0.133 ns in ofdm_buf to eq is still repaired only by the ECO stage.
 - The lockstep check fails in 6 of 11 runs by the intended one-cycle shift of the thirteenth pass, section 3.

@@ -98,7 +98,7 @@ command. The open items are:
 - The working RTL, with the mends of the thirteenth pass, has no finished layout. Run 42 routed it clean with no
   antenna left, and its ECO stage was stopped in the reroute of the shift hold repair's 256 cells, which had come
   down to 16 router violations in its second session. Run 43, the ECO stage alone with the held nets over the new
-  cells routed again from the start (now in the flow), came down to 5 in its second session and was stopped too
+  cells routed again from the start (now in the flow), came down to 5 in its second session and 1 in its third, and was stopped too
   (`runs/fourteenth_pass.rst`, section 4). Its sign-off, the hand-over scripts and the release bars are still to be
   run.
 - The `routing` check's top_layer item counts the 30 signal pads' bond connections on TopMetal2, which the kit's pads
