@@ -156,7 +156,7 @@ fourteenth_pass,       global route        -0.361   -2.694   +0.035   0         
 run 42c                (make grt)
 fourteenth_pass,       route, ECO          -0.133   -0.311   -0.066   0         0     --                    c7bc852
 run 42                 reroute stopped
-fourteenth_pass,       ECO reroute,        --       --       --       --        1     --                    595b40c
+fourteenth_pass,       ECO reroute,        --       --       --       --        1     --                    8e1b5f5
 run 43                 stopped                                                                              with
                                                                                                             changes
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========

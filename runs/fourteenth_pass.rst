@@ -107,7 +107,7 @@ from the shift session's database.
 4.1 Run 43: held nets over the new cells released
 --------------------------------------------------
 
-Run 43 is a trial of the ECO stage alone on run 42's shift session database, in a clean checkout of 595b40c with one
+Run 43 is a trial of the ECO stage alone on run 42's shift session database, in a clean checkout of 8e1b5f5 with one
 change to ``flow/eco_procs.tcl``: before the first session, every held net with a wire or via on Metal1 or Metal2
 over a cell whose every signal net is to be routed (the new, resized and moved cells) is routed again too. Nets on
 the trunk rule stay held. The repair before the reroute was run 42's to the cell (4 resized, 7 pin swaps, setup
