@@ -352,10 +352,11 @@ are generated together by the coefficient script of the model, which writes the 
 
 The depth of host cancellation follows from this response, since the residual of each modulation component is 1 - H(f)
 times that component. The model's figures at N = 49 are given in the verification chapter. An unmodulated carrier of
-amplitude 8,192, with the NCO preset to its offset, leaves -78 dBc on centre and about -75 dBc at 50 Hz offset in the
-model's difference y over its last 2,048 samples. This is the floor set by the arithmetic and the loop's phase noise.
-A filter of 49 to 71 taps at this sample rate cannot be flat to 5 kHz and still reject 10 kHz, so the coefficients are
-a setting of the application.
+amplitude 8,192, with the NCO preset to its offset, leaves a residual in the model's difference y over its last 2,048
+samples that depends on the carrier's starting phase. Over that phase in steps of 1 degree it is -64 to -78 dBc on
+centre (and zero at 16 phases), and -73 to -78 dBc at 50 Hz offset. This is the floor set by the arithmetic and the
+loop's phase noise. A filter of 49 to 71 taps at this sample rate cannot be flat to 5 kHz and still reject 10 kHz,
+so the coefficients are a setting of the application.
 
 7.6 Regeneration and decimation
 -------------------------------
