@@ -148,12 +148,32 @@ if {$::env(ECO_MODE) eq "check"} {
   if {[$block getGCellGrid] eq "NULL"} {
     error "ECO reroute check: the DEF has no GCELLGRID for the checker"
   }
+  # Only the nets of the route session just taken into the layout have new
+  # wires since the last check (reroute_held in flow/eco_procs.tcl): every
+  # other rerouted net kept the wires that an earlier check saw, and a pair
+  # of them in violation was named then. So only the boxes of that session's
+  # nets are checked; the first check covers every rerouted net. Run 44's
+  # seventh check took 67 minutes over all 1,212 rerouted nets, 124 of which
+  # had new wires.
+  set routed_nets [file join [file dirname $::env(ECO_NETS)] \
+    [string map {_check_ _route_} [file tail $::env(ECO_NETS)]]]
+  if {$routed_nets eq $::env(ECO_NETS) || ![file exists $routed_nets]} {
+    error "ECO reroute check: no list of the route session's nets beside $::env(ECO_NETS)"
+  }
+  set channel [open $routed_nets]
+  set routed [split [string trim [read $channel]] \n]
+  close $channel
+  foreach name $routed {
+    if {$name ni $changed} {
+      error "ECO reroute check: $name of $routed_nets is not among the rerouted nets"
+    }
+  }
   set margin [expr {5 * [$block getDbUnitsPerMicron]}]
   set pairs {}
   set count 0
   set single 0
   set index 0
-  foreach name $changed {
+  foreach name $routed {
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL"} {
       error "ECO reroute check: net $name has no wire"
@@ -186,8 +206,8 @@ if {$::env(ECO_MODE) eq "check"} {
   }
   close $channel
   write_names $::env(ECO_OFFENDERS) $offenders
-  puts "ECO reroute check: [llength $changed] rerouted nets, $count markers in their boxes\
-    ($single within one net), [llength $mine] pairs with a rerouted net: $mine"
+  puts "ECO reroute check: [llength $changed] rerouted nets, [llength $routed] with new wires,\
+    $count markers in their boxes ($single within one net), [llength $mine] pairs with a rerouted net: $mine"
   exit
 }
 
