@@ -267,9 +267,13 @@ puts "ECO reroute: [dict size $held] nets with wires held as special nets, $shap
 # The router routes the changed nets. The held nets that its violations
 # name are written out, so that the ECO session can give them to the next
 # scratch session to route as well (reroute_held); any violation stops this
-# one without a database.
+# one without a database. Ten iterations: of run 44's first seven sessions,
+# the two that ended clean reached 0 at their seventh, and the five others
+# went on to their 24th to 31st with at most 9 fewer violations than at
+# their eighth (session 1: 180 to 171) and none at 0, at up to 2.5 minutes
+# an iteration.
 read_guides $::env(ECO_GUIDES)
-detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 10 -verbose 1
 lassign [report_violations $::env(ECO_DRC)] violations single pairs
 set offenders [offenders_of $pairs $changed]
 write_names $::env(ECO_OFFENDERS) $offenders
