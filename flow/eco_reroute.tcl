@@ -214,6 +214,47 @@ if {$::env(ECO_MODE) eq "check"} {
 # ----------------------------------------------------------------------------
 # Route mode
 # ----------------------------------------------------------------------------
+
+# The patches of the nets' wires in the DEF (RECT in the NETS section), by
+# net name. dbWirePathItr, which takes the held wires apart below, does not
+# return them: on run 44's layout the held net g_slot[1].addr[6] lost its
+# Metal3 patch of 0.57 x 0.2 um at a Via2_YX, the router put a rerouted
+# net's wire across it, and the check session found the short.
+proc def_patches {path} {
+  set patches [dict create]
+  set channel [open $path]
+  set section 0
+  set name ""
+  while {[gets $channel line] >= 0} {
+    if {!$section} {
+      if {[regexp {^NETS } $line]} {
+        set section 1
+      }
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      set section 2
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> net]} {
+      set name $net
+    }
+    if {[string first RECT $line] < 0} {
+      continue
+    }
+    if {![regexp {(?:NEW|ROUTED) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+          $line -> layer x y x0 y0 x1 y1]} {
+      error "ECO reroute: a patch that is not read in $path: $line"
+    }
+    dict lappend patches $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+  }
+  close $channel
+  if {$section != 2} {
+    error "ECO reroute: no NETS section in $path"
+  }
+  return $patches
+}
+
 foreach name $changed {
   if {[[$block findNet $name] getWire] ne "NULL"} {
     error "ECO reroute: net $name still has wires"
@@ -225,6 +266,8 @@ foreach name $changed {
 # that the router leaves it alone.
 set held [dict create]
 set shapes 0
+set patches [def_patches $::env(ECO_DEF)]
+set patch_count 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getName] in $changed} {
     continue
@@ -257,12 +300,24 @@ foreach net [$block getNets] {
         incr shapes
       }
     }
+    if {[dict exists $patches [$net getName]]} {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x0 y0 x1 y1
+        set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+        if {$tech_layer eq "NULL"} {
+          error "ECO reroute: patch on an unknown layer $layer on net [$net getName]"
+        }
+        odb::dbSBox_create $swire $tech_layer $x0 $y0 $x1 $y1 NONE
+        incr shapes
+        incr patch_count
+      }
+    }
     odb::dbWire_destroy $wire
   }
   $net setSpecial
 }
-puts "ECO reroute: [dict size $held] nets with wires held as special nets, $shapes wire shapes;\
-  [llength $changed] nets to route"
+puts "ECO reroute: [dict size $held] nets with wires held as special nets, $shapes wire shapes\
+  ($patch_count patches); [llength $changed] nets to route"
 
 # The router routes the changed nets. The held nets that its violations
 # name are written out, so that the ECO session can give them to the next
