@@ -159,6 +159,12 @@ run 42                 reroute stopped
 fourteenth_pass,       ECO reroute,        --       --       --       --        1     --                    8e1b5f5
 run 43                 stopped                                                                              with
                                                                                                             changes
+fourteenth_pass,       final, sign-off     -0.156   -0.322   +0.049   0         3     1,428,936 um2 cells,  7dfbb8a
+run 44                 groups without                                                 52.97%                with
+                       drc and lvs                                                                          changes
+fourteenth_pass,       ECO reroute,        --       --       --       --        --    --                    39ce118
+run 45                 stopped                                                                              with
+                                                                                                            changes
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -199,3 +205,9 @@ stopped. Its routed database is shown in ``layout_run42.png``.
 Run 43 is a trial of the ECO stage alone on run 42's shift session database, with the held nets over the new cells
 routed again from the first session (``flow/eco_procs.tcl``, committed after it). Its DRC column gives the router's
 violations at the end of its third reroute session.
+Run 44 is ``make signoff`` in a clean checkout of 7dfbb8a from the ECO stage on, with run 42's databases up to the
+route stage; from its eighth reroute session on its scratch sessions ran with the three changes to
+``flow/eco_reroute.tcl`` committed during it (6df08a8, cfb7e68, 7b2cb95). Its figures are the sign-off command's on
+its final database, without drc and lvs, and its DRC column gives the sign-off routing check's markers besides the
+top_layer tool row. Its final database is shown in ``layout_run44.png``. Run 45 is a trial of the ECO stage with the
+FIFO slots' clock delayed (uncommitted changes), stopped in its first reroute session.

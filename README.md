@@ -32,8 +32,10 @@ pins states: rst_n changes only in capture cycles with no scan_clk edge. Run 41,
 checkout of 40f35f3, took the mends through the detailed route and stopped in its third antenna round on a fault
 of the route stage (DRT-0206), which b5518c1 removes. Run 42 took that change from a clean checkout of c7bc852
 (`runs/fourteenth_pass.rst`): its route stage ended clean, with every antenna cleared by diodes, and its ECO stage's
-reroute had not converged when it was stopped. No layout of the working RTL has a final database or a sign-off run,
-so the table below is still release 1.1's, whose RTL has the first two faults.
+reroute had not converged when it was stopped. Run 44 took run 42's route database through the ECO stage to a
+final database, on which the sign-off command finds setup missed by 0.156 ns on three endpoints. No layout of the
+working RTL has had a whole sign-off run, so the table below is still release 1.1's, whose RTL has the first two
+faults.
 
 ## Targets and measured results
 
@@ -44,7 +46,7 @@ that the run started from. Run records are in `runs/`.
 |---|---|---|---|
 | Core clock, setup, every mode and corner | met at sign-off | met: +0.133 ns worst over every mode and corner (`slack`, 60 of 60) | f77c3d0, run 27 sign-off |
 | Hold, every mode and corner | met at sign-off | met: +0.058 ns worst over every mode and corner (`slack`, 60 of 60) | f77c3d0, run 27 sign-off |
-| Clock slew and port skew | met | met: `clocks` 21 of 21 on run 42's routed database, as on run 41's detailed route, with chain 0's end u_core.u_ofdm_buf.bank[7]_reg under the configuration's clock offset; clock slew at most 105.5 ps at typical, scan_clk port skew 0.932 ns against 1.2 at slow | c7bc852, run 42; 40f35f3, run 41 |
+| Clock slew and port skew | met | met: `clocks` 21 of 21 on run 44's final database, as on run 42's routed database, with chain 0's end u_core.u_ofdm_buf.bank[7]_reg under the configuration's clock offset; clock slew at most 105.5 ps at typical, scan_clk port skew 0.932 ns against 1.2 at slow | 7dfbb8a, run 44; c7bc852, run 42 |
 | Electrical, SRAM input slew among it | Liberty and SDC limits, the macros' 0.595 ns | met (`electrical`, 28 of 28) | f77c3d0, run 27 sign-off |
 | Instances | about 32,000 | 47,021 cells synthesized, 68,636 standard cells placed in the final database (missed, see the synthesis count record) | f77c3d0, run 27 sign-off (`size`, `placement`) |
 | Utilization | 53% | 52.90% on the final database (`scripts/check_floorplan.py --final`) | f77c3d0, run 27 |
@@ -95,15 +97,19 @@ and `runs/ninth_pass.rst`, run 24 in `runs/seventh_pass.rst` and run 23 in `runs
 command's whole run on run 27 ends SIGNOFF OPEN, the one open check standing in `signoff/pending` as a fault of the
 command. The open items are:
 
-- The working RTL, with the mends of the thirteenth pass, has no finished layout. Run 42 routed it clean with no
-  antenna left, and its ECO stage was stopped in the reroute of the shift hold repair's 256 cells, which had come
-  down to 16 router violations in its second session. Run 43, the ECO stage alone with the held nets over the new
-  cells routed again from the start (now in the flow), came down to 5 in its second session and 1 in its third, and was stopped too
-  (`runs/fourteenth_pass.rst`, section 4). Its sign-off, the hand-over scripts and the release bars are still to be
-  run.
+- The working RTL, with the mends of the thirteenth pass, has no signed-off layout. Run 42 routed it clean with no
+  antenna left. Run 44 took run 42's route database through the ECO stage to a final database and GDS
+  (`runs/fourteenth_pass.rst`, section 4.2). Its reroute of the shift hold repair's 256 cells ended after nine
+  sessions, once the scratch sessions held the routed nets' patches, which they had left out (7b2cb95), so its ECO
+  database mixes two versions of `flow/eco_reroute.tcl` and is not one that the committed flow makes. On its final
+  database the sign-off command's timing and layout groups (every group but drc, lvs, the bench groups, the record
+  and the release bars) find setup missed by 0.156 ns on 3 endpoints of FIR MAC lane 1 at the slow corner, in the
+  functional and MBIST modes, and hold met in every mode; the own trunk check finds 9 Metal5 segments at single
+  width on clock trunk nets that the reroute routed again. No whole sign-off run, view read-back or hand-over
+  script ran on it. The next layout is the ECO stage from run 42's route database with the committed flow.
 - The `routing` check's top_layer item counts the 30 signal pads' bond connections on TopMetal2, which the kit's pads
   draw there. It was tried again on runs 23 to 27, on run 25 alone after the command's closing notes were revised,
-  and in the release bars of both releases, with the same 30 items each time. The project's floorplan check finds
+  in the release bars of both releases, and on run 44's final database, with the same 30 items each time. The project's floorplan check finds
   every routed signal and clock wire on Metal1 to Metal5 (0 findings on runs 25 to 27).
 - The release bars end SIGNOFF FAIL on that item alone, since they admit no open item. On run
   27 (release 1.1) they end with 29 checks passing and the record check 20 of 20, as on run 25 for release 1.0
@@ -139,28 +145,33 @@ workaround to its antenna rounds, where it was stopped for time. Run 41 took the
 in the third antenna round on DRT-0206: gates upsized in that round pushed their neighbours aside, and seven nets
 lost their connection. The route stage now leaves the upsizing to the ECO stage (b5518c1). Run 42 took that change
 and ended its route stage clean after four antenna checks, and its ECO stage was stopped in its reroute
-(`runs/fourteenth_pass.rst`). Until a release run replaces them, the table above stays release 1.1's (run 27, commit
-f77c3d0). The targets of release 1.2 stand against their latest figures below; run 42's routed database is shown in
-`runs/layout_run42.png`.
+(`runs/fourteenth_pass.rst`). Run 44 took run 42's route database through the ECO stage to a final database, on
+which the sign-off command's groups other than drc, lvs, the bench groups and the release bars ran. Until a release
+run replaces them, the table above stays release 1.1's (run 27, commit f77c3d0) but for its clocks row. The targets
+of release 1.2 stand against their latest figures below; run 44's final database is shown in
+`runs/layout_run44.png`, run 42's routed database in `runs/layout_run42.png`.
 
 | Target of release 1.2 | Release 1.1 (run 27) | Latest figure | Commit, run |
 |---|---|---|---|
-| Power at the peak workload, typical corner: at most 80 mW | 101.61 mW | met: 58.58 mW on run 41's detailed-routed database before its antenna rounds (`power`, 5 of 5); 58.66 mW on run 37's routed database | 40f35f3, run 41; b8fdb10, run 37 |
-| Clock network and sequential power: at most 55 mW | 78.8 mW (41.27 and 37.51) | met: 36.82 mW (21.37 and 15.45) on run 41's detailed route; 36.91 mW on run 37 | 40f35f3, run 41 sign-off figures; b8fdb10, run 37, `make emir-report` |
-| Standard cell area below release 1.1's | 1,445,705 um2 | met before the ECO stage: 1,424,442 um2, 64,086 cells on run 41's detailed route (1,423,698 um2 on run 37's routed database); no ECO stage, which adds cells, has finished | 40f35f3, run 41; b8fdb10, run 37 |
-| Die area below release 1.1's | 9,138,529 um2 | met: 9,084,196 um2 (3,014 um square) on run 41, 9,078,169 um2 on run 37 | 40f35f3, run 41; b8fdb10, run 37 (`goals` figure die_area_um2) |
-| Utilization 53% within half a point on the final database | 52.90% | 52.88% on run 41's detailed route (sign-off figure utilisation_pct), 52.89% on run 37's routed database; no final database yet | 40f35f3, run 41; b8fdb10, run 37 |
+| Power at the peak workload, typical corner: at most 80 mW | 101.61 mW | met: 58.59 mW on run 44's final database (`power`, 5 of 5); 58.58 mW on run 41's detailed route before its antenna rounds | 7dfbb8a, run 44; 40f35f3, run 41 |
+| Clock network and sequential power: at most 55 mW | 78.8 mW (41.27 and 37.51) | met: 36.83 mW (21.38 and 15.45) on run 44's final database; 36.82 mW on run 41's detailed route | 7dfbb8a, run 44 sign-off figures; 40f35f3, run 41 |
+| Standard cell area below release 1.1's | 1,445,705 um2 | met: 1,428,936 um2, 64,397 cells on run 44's final database, with the ECO stage's 256 delay cells (1,424,442 um2 and 64,086 cells on run 41's detailed route) | 7dfbb8a, run 44 (`size`, `placement`); 40f35f3, run 41 |
+| Die area below release 1.1's | 9,138,529 um2 | met: 9,084,196 um2 (3,014 um square) on runs 44 and 41 | 7dfbb8a, run 44; 40f35f3, run 41 (`goals` figure die_area_um2) |
+| Utilization 53% within half a point on the final database | 52.90% | met: 52.97% on run 44's final database (sign-off figure utilisation_pct; `scripts/check_floorplan.py --final` 52.97%) | 7dfbb8a, run 44 |
 | Cells added by the flow: at most half of release 1.1's 8,028 avoidable cells | 8,028 avoidable of 21,649 | not met: release 1.1's repair inserts 13,281 buffers in global placement on run 41 and 13,383 on run 37; three attempts at the electrical repair are recorded (runs 29, 30 and 34 to 36), and the driver repair (`FLOW_REPAIR=drivers`, 7,251 buffers) stays open at the clock tree's hold repair and at global route setup | runs 29 to 37, 41 |
 | Setup and hold met before the ECO stage | -0.106 ns repaired by the ECO | not met: on run 42's routed database, after its antenna rounds, setup -0.133 ns on 6 endpoints (u_core.u_ofdm_buf.merge_delay[2]_reg to u_core.u_eq.y_re[3]_reg), shift hold -0.066 ns at fast on 121 endpoints (the link FIFO's packet slots into u_core.u_cfg_regs.packet_data and packet_addr, whose capture clock comes 0.40 ns after the launch clock), functional and MBIST hold met; run 41's detailed route, which is run 42's before the antenna rounds, had -0.130 ns and -0.072 ns; run 39 had setup -0.054 ns, run 38 +0.022 ns | c7bc852, run 42; 40f35f3, run 41; 07a8e98, run 39; c99d851, run 38 |
 | No chain of sg13g2_buf_1 repeaters on a setup path | a chain of nine on the worst path | not met: run 41's worst path runs through eight sg13g2_buf_2 wire repeaters and five sg13g2_buf_1 fanout buffers; run 38's through a fanout tree of four sg13g2_buf_1, run 39's through none; a repair from sg13g2_buf_2 up (b27818d) worsened setup after the tree on a trial and was withdrawn (601b47a) | 40f35f3, run 41; c99d851, run 38; 07a8e98, run 39 |
-| IR drop at 1.25 times the power, 2% per rail | 1.207% and 1.057% | met: 0.715% and 0.648% on run 41's detailed route (0.572% and 0.519% at the workload's power, scaled); 0.929% and 0.651% on run 37 | 40f35f3, run 41 (`ir`); b8fdb10, run 37 (`ir`, `make emir-report`) |
+| IR drop at 1.25 times the power, 2% per rail | 1.207% and 1.057% | met: 0.715% on the worse rail on run 44's final database (0.572% at the workload's power, scaled); 0.715% and 0.648% on run 41's detailed route | 7dfbb8a, run 44 (`ir`); 40f35f3, run 41 (`ir`) |
 | Current density under the limit | 0.580 | met: 0.758 of the allowed figure (Metal1 VDD rail) | b8fdb10, run 37, `make emir-report` |
-| Clock slew and port skew | met | met: `clocks` 21 of 21 on run 42's routed database, as on run 41's detailed route, with chain 0's end u_core.u_ofdm_buf.bank[7]_reg under the configuration's clock offset; clock slew at most 105.5 ps at typical, scan_clk port skew 0.932 ns against 1.2 at slow | c7bc852, run 42; 40f35f3, run 41 |
-| Function: locked bench, coverage, mutants, gatesim, equivalence | pass | bench 16 of 16; coverage 99.08% and 97.79% and mutants 28 of 30 and 19 of 20 with the two benches of the mends (26 of 30 and 19 of 20 by the locked bench alone); the order proof passes with its self-test; gatesim 22 of 22, equiv, rtl, structure and crossings (20 of 20) pass on run 41's netlists. The lockstep check with release 1.1's RTL fails in 6 of 11 runs, each from its first memory test start on, which the mend puts one core cycle later (`runs/thirteenth_pass.rst`, section 3) | e447e60, ab91f07; 40f35f3, run 41 |
+| Clock slew and port skew | met | met: `clocks` 21 of 21 on run 44's final database, as on run 42's routed database, with chain 0's end u_core.u_ofdm_buf.bank[7]_reg under the configuration's clock offset; clock slew at most 105.5 ps at typical, scan_clk port skew 0.932 ns against 1.2 at slow | 7dfbb8a, run 44; c7bc852, run 42 |
+| Function: locked bench, coverage, mutants, gatesim, equivalence | pass | bench 16 of 16; coverage 99.08% and 97.79% and mutants 28 of 30 and 19 of 20 with the two benches of the mends (26 of 30 and 19 of 20 by the locked bench alone); the order proof passes with its self-test; gatesim 22 of 22, equiv, rtl, structure and crossings (20 of 20) pass on run 44's netlists, as on run 41's. The lockstep check with release 1.1's RTL fails in 6 of 11 runs, each from its first memory test start on, which the mend puts one core cycle later (`runs/thirteenth_pass.rst`, section 3) | e447e60, ab91f07; 7dfbb8a, run 44; 40f35f3, run 41 |
 | Throughput and dropped frames | 19.231 cycles, 0 dropped | 19.231 cycles, 0 dropped | e447e60, `signoff run --only design,bench` |
 
-On run 42's routed database the antenna check passes, electrical passes (28 of 28), and the routing check is open on
-the top_layer tool row alone, tried again with the same 30 items. Run 37's routed database had one net over the
+On run 44's final database the antenna check passes, electrical passes (28 of 28), and the routing check fails on
+3 Metal2 spacing markers beside clock nets that the ECO reroute routed again, besides the top_layer tool row, tried
+again with the same 30 items; setup misses by 0.156 ns on 3 endpoints of FIR MAC lane 1, which was -0.053 ns on run
+42's routed database, and hold is met in every mode (+0.049 ns at fast). On run 42's routed database the routing
+check was open on the top_layer tool row alone. Run 37's routed database had one net over the
 antenna ratio (net7007, 250.46 against 200).
 
 ## Releases
