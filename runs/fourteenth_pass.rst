@@ -236,7 +236,8 @@ flip-flops), the chain ends pass, the floorplan check passes at 52.97% utilizati
 more). The ECO's own timing put the setup path above +0.181 ns after its sizing; the reroute gave 681 held nets new
 wires, among them 120 clock nets and core_clk_root_clock, and on the sign-off extraction the path lost 0.10 ns
 against the routed database. The three routing markers are between clock nets and their neighbours that the ECO's
-checks did not name; why its checker missed them was not traced.
+checks did not name; why its checker missed them was not traced. The drc and lvs groups were started on the GDS
+at 16:23 (``--only drc,lvs -j 2``) and stopped unfinished at 16:55 for time, so run 44 has no DRC or LVS result.
 
 4.3 Run 45: the slot clocks delayed instead of hold cells (withdrawn)
 ----------------------------------------------------------------------
@@ -274,7 +275,8 @@ withdrawn.
 - Run 44's final database misses setup by 0.156 ns on 3 endpoints and has 3 routing markers and 9 narrow trunk
   segments, and its ECO database mixes two versions of ``flow/eco_reroute.tcl``. The sign-off command's whole run,
   the release bars, the view read-back and the hand-over scripts (netlist March C-, pinout, board timing, EM and IR
-  record, bank and corner power, flow additions) did not run on it.
+  record, bank and corner power, flow additions) did not run on it, and its drc and lvs groups were stopped
+  unfinished.
 - The next layout is the ECO stage from run 42's route database with the committed flow. Its first check session
   still covers every rerouted net, about 77 minutes for 1,151 nets at 3.3 s a box, unless the nets are fewer.
 - The ECO reroute routes clock nets of the trunk rule again when a violation names them, and run 44 shows that this

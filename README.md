@@ -105,8 +105,8 @@ command. The open items are:
   database the sign-off command's timing and layout groups (every group but drc, lvs, the bench groups, the record
   and the release bars) find setup missed by 0.156 ns on 3 endpoints of FIR MAC lane 1 at the slow corner, in the
   functional and MBIST modes, and hold met in every mode; the own trunk check finds 9 Metal5 segments at single
-  width on clock trunk nets that the reroute routed again. No whole sign-off run, view read-back or hand-over
-  script ran on it. The next layout is the ECO stage from run 42's route database with the committed flow.
+  width on clock trunk nets that the reroute routed again. Its drc and lvs groups were started and stopped
+  unfinished for time, and no whole sign-off run, view read-back or hand-over script ran on it. The next layout is the ECO stage from run 42's route database with the committed flow.
 - The `routing` check's top_layer item counts the 30 signal pads' bond connections on TopMetal2, which the kit's pads
   draw there. It was tried again on runs 23 to 27, on run 25 alone after the command's closing notes were revised,
   in the release bars of both releases, and on run 44's final database, with the same 30 items each time. The project's floorplan check finds
