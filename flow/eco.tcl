@@ -112,14 +112,16 @@ if {[dict get $misses electrical] > 0} {
     set_case_analysis 0 [get_ports test_mode]
   }
 }
-# Setup is repaired by sizing and pin swaps only. On run 24 the buffering
-# moves stopped the stage (RSZ-0074), since they build their trees from
-# global routes that a routed database read afresh holds only in part.
-# The margin covers the reroute: the repair is timed on the old nets' wires,
-# and the rerouted nets of run 24's path took 0.05 ns (every other wire given
-# back) and 0.096 ns (held-net reroute) from a repaired +0.093 ns.
+# Setup is repaired by sizing alone, timed on the routed wires
+# (size_setup_paths in flow/eco_procs.tcl). On run 24 the buffering moves of
+# repair_timing stopped the stage (RSZ-0074), since they build their trees
+# from global routes that a routed database read afresh holds only in part,
+# and its sizing and pin swaps are timed without the changed nets' wires.
+# The target covers the reroute: the rerouted nets of run 24's path took
+# 0.05 ns (every other wire given back) and 0.096 ns (held-net reroute).
 if {[dict get $misses setup]} {
-  repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  set sized [size_setup_paths 0.10 0.03 100]
+  puts "ECO setup sizing: $sized cells resized"
 }
 if {[dict get $misses hold]} {
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
@@ -129,6 +131,16 @@ foreach object $frozen {
   $object setDoNotTouch 0
 }
 restore_clock_sinks $old_masters
+# Endpoints that sizing left under its target take useful skew, with the
+# clock tree stage's floor for the paths that their registers launch
+# (skew_out in flow/cts.tcl) and sign-off's clock pin slew limit of 0.15 ns,
+# which sign-off holds at the typical corner, held here at slow and fast
+set skewed {}
+if {[dict get $misses setup]} {
+  set skewed [skew_setup_endpoints 0.10 0.03 1.5 0.15]
+}
+set skewed_nets [skewed_clock_nets $skewed]
+puts "ECO useful skew: [llength $skewed] stages given delay cells, clock nets to reroute: $skewed_nets"
 report_eco repaired
 # The shift session leaves the fill cells in when it has nothing to repair
 remove_fillers
@@ -144,7 +156,7 @@ legalize_changes $old_masters
 # after, and a changed one that the scratch session did not release stops
 # the stage.
 set clock_before [clock_wires]
-destroy_changed_wires $old_signatures
+destroy_changed_wires $old_signatures $skewed_nets
 global_route -end_incremental -allow_congestion
 set released [reroute_held route $unrouted_before]
 set touched {}
@@ -155,7 +167,7 @@ dict for {name wire} [clock_wires] {
 }
 set unexpected {}
 foreach name $touched {
-  if {$name ni $released} {
+  if {$name ni $released && $name ni $skewed_nets} {
     lappend unexpected $name
   }
 }

@@ -129,8 +129,9 @@ proc masters {} {
 }
 
 # Wires of every net whose pins changed or moved are removed. A clock net
-# among them stops the stage.
-proc destroy_changed_wires {old_signatures} {
+# among them stops the stage, unless it is one of the given nets (the nets
+# of the skew stages that skew_setup_endpoints changed).
+proc destroy_changed_wires {old_signatures {allowed_clock_nets {}}} {
   set count 0
   set clock_nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -141,7 +142,7 @@ proc destroy_changed_wires {old_signatures} {
     if {[dict exists $old_signatures $name] && [dict get $old_signatures $name] eq [net_signature $net]} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" && $name ni $allowed_clock_nets} {
       lappend clock_nets $name
     }
     set wire [$net getWire]
@@ -271,6 +272,224 @@ proc upsize_slew_drivers {report} {
   return $upsized
 }
 
+# Setup repair by sizing, timed on the routed wires. A cell takes the next
+# larger drive of its family in place (swapMaster), as the slew drivers do,
+# so that every net keeps the sign-off extraction and each trial is timed on
+# the wires that the cells have. repair_timing times the nets of each cell
+# it changes without parasitics (EST-0027, wire load models): on run 44 it
+# swapped pins and sized four cells on FIR MAC lane 1 to a slack of
+# +0.181 ns in its own view, and sign-off then read -0.156 ns where the
+# routed database had -0.053 ns. Here the combinational cells on the worst
+# path to each endpoint under the target are each tried one size up, and the
+# trial that gains the endpoint most is kept if the design's worst setup
+# slack does not fall below both its value and the target, and its worst
+# hold slack not below both its value and the hold floor. An endpoint that
+# no trial gains is left as it is. Clock cells are not touched.
+proc size_setup_paths {target hold_floor max_moves} {
+  set moves 0
+  set left {}
+  while {$moves < $max_moves} {
+    set path_end ""
+    foreach candidate [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                         -slack_max $target -sort_by_slack] {
+      if {[get_full_name [get_property $candidate endpoint]] ni $left} {
+        set path_end $candidate
+        break
+      }
+    }
+    if {$path_end eq ""} {
+      break
+    }
+    set end_pin [get_property $path_end endpoint]
+    set end_name [get_full_name $end_pin]
+    set base [get_property $end_pin slack_max]
+    set design_setup [sta::worst_slack -max]
+    set design_hold [sta::worst_slack -min]
+    set insts {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![$inst isDoNotTouch] && ![[$inst getMaster] isSequential]} {
+        lappend insts $inst
+      }
+    }
+    set best_gain 0.001
+    set best {}
+    foreach inst [lsort -unique $insts] {
+      set old [$inst getMaster]
+      if {![regexp {^(sg13g2_.+_)([0-9]+)$} [$old getName] -> family drive]} {
+        continue
+      }
+      set next "NULL"
+      foreach size {2 4 8 16} {
+        if {$size > $drive && $next eq "NULL" && "$family$size" ni $::dont_use_cells} {
+          set next [[ord::get_db] findMaster $family$size]
+        }
+      }
+      if {$next eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $next
+      set gain [expr {[get_property $end_pin slack_max] - $base}]
+      $inst swapMaster $old
+      if {$gain > $best_gain} {
+        set best_gain $gain
+        set best [list $inst $next]
+      }
+    }
+    if {$best eq {}} {
+      lappend left $end_name
+      puts [format "ECO setup sizing: no size gains %s (%.3f ns)" $end_name $base]
+      continue
+    }
+    lassign $best inst next
+    set old [$inst getMaster]
+    $inst swapMaster $next
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    if {($setup < $design_setup && $setup < $target) || ($hold < $design_hold && $hold < $hold_floor)} {
+      $inst swapMaster $old
+      lappend left $end_name
+      puts [format "ECO setup sizing: %s to %s would lower the design's slack; %s left at %.3f ns" \
+        [$inst getName] [$next getName] $end_name $base]
+      continue
+    }
+    incr moves
+    puts [format "ECO setup sizing: %s %s to %s, %s %.3f to %.3f ns; setup %.3f ns, hold %.3f ns" \
+      [$inst getName] [$old getName] [$next getName] $end_name $base [expr {$base + $best_gain}] $setup $hold]
+  }
+  return $moves
+}
+
+# Useful skew for the endpoints that sizing leaves under the target. The
+# clock tree stage clocks such registers through a chain of buf_2 stages
+# beside them (clock_skew_N_K, 'Useful skew' in flow/cts.tcl). Here the last
+# stage of an endpoint's chain takes a delay cell of the same pins in place
+# (swapMaster, so that its nets keep the sign-off extraction), the shortest
+# that brings the endpoint to the target, or else the one that gains it most.
+# A trial stands only if every path launched from the stage's registers keeps
+# launch_floor, the design's worst setup slack does not fall below both its
+# value and the target, its worst hold slack not below both its value and
+# the hold floor, and the slew at the registers' clock pins stays under
+# slew_limit at every corner loaded. The
+# stage's two nets are then routed again (skewed_clock_nets). On run 44's
+# routed database the FIR MAC lane 1 endpoint product_high[23] had -0.046 ns
+# after sizing, and the paths that it launches had 4.8 ns to spare.
+proc skew_setup_endpoints {target hold_floor launch_floor slew_limit} {
+  set block [ord::get_db_block]
+  set delay_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set skewed {}
+  set left {}
+  while {1} {
+    set path_end ""
+    foreach candidate [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                         -slack_max $target -sort_by_slack] {
+      if {[get_full_name [get_property $candidate endpoint]] ni $left} {
+        set path_end $candidate
+        break
+      }
+    }
+    if {$path_end eq ""} {
+      break
+    }
+    set end_pin [get_property $path_end endpoint]
+    set end_name [get_full_name $end_pin]
+    lappend left $end_name
+    if {[get_property $end_pin is_port]} {
+      continue
+    }
+    set register [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+    set clock_pin [$register findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set clock_net [$clock_pin getNet]
+    set driver [$clock_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set stage [$driver getInst]
+    if {![regexp {^clock_skew_[0-9]+_[0-9]+$} [$stage getName]] || [[$stage getMaster] getName] ne "sg13g2_buf_2"} {
+      puts [format "ECO useful skew: %s (%.3f ns) has no buf_2 skew stage left to slow" $end_name [get_property $end_pin slack_max]]
+      continue
+    }
+    set sinks {}
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    set base [get_property $end_pin slack_max]
+    set design_setup [sta::worst_slack -max]
+    set design_hold [sta::worst_slack -min]
+    set old [$stage getMaster]
+    set best ""
+    set best_slack $base
+    foreach name $delay_masters {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        error "ECO useful skew: no master $name"
+      }
+      $stage swapMaster $master
+      set slack [get_property $end_pin slack_max]
+      set launch 1e9
+      foreach sink $sinks {
+        foreach path [find_timing_paths -from [get_cells [$sink getName]] -path_delay max -group_path_count 1] {
+          set launch [expr {min($launch, [get_property $path slack])}]
+        }
+      }
+      set setup [sta::worst_slack -max]
+      set hold [sta::worst_slack -min]
+      set slew 0.0
+      foreach sink $sinks {
+        foreach iterm [$sink getITerms] {
+          if {[$iterm getNet] eq $clock_net} {
+            set slew [expr {max($slew, [get_property [get_pins [$sink getName]/[[$iterm getMTerm] getName]] slew_max])}]
+          }
+        }
+      }
+      set fits [expr {$launch >= $launch_floor && !($setup < $design_setup && $setup < $target)
+                      && !($hold < $design_hold && $hold < $hold_floor) && $slew < $slew_limit}]
+      puts [format "ECO useful skew trial: %s as %s, %s %.3f ns, launched %.3f ns, setup %.3f ns, hold %.3f ns, slew %.3f ns%s" \
+        [$stage getName] $name $end_name $slack $launch $setup $hold $slew [expr {$fits ? "" : " (refused)"}]]
+      $stage swapMaster $old
+      if {$fits && $slack > $best_slack + 0.001} {
+        set best $master
+        set best_slack $slack
+        if {$slack >= $target} {
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $stage swapMaster $best
+    lappend skewed [$stage getName]
+    puts [format "ECO useful skew: %s sg13g2_buf_2 to %s, %s %.3f to %.3f ns" \
+      [$stage getName] [$best getName] $end_name $base $best_slack]
+  }
+  return $skewed
+}
+
+# The input and output nets of the given skew stages
+proc skewed_clock_nets {stages} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $stages {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # Wire shapes of every clock net, to show that the reroute touched none
 proc clock_wires {} {
   set result [dict create]
@@ -321,6 +540,115 @@ proc changed_nets {old_signatures} {
 # lose their wires here and the next session routes them. Up to five
 # sessions; nothing else in this database changes. The held nets that had to
 # be routed again are returned.
+# The layer rules of each non-default rule in a DEF that this session wrote,
+# put in the order of their ids in this database. A session that reads the
+# DEF creates the rules in the file's order, and a wire copied back from its
+# database (reroute_held) names its rules by id. write_def lists them in the
+# technology's layer order, while the clock tree stage created Metal2 to
+# Metal5 first (Metal1 is rule 5), so run 44's rerouted trunk nets came back
+# with their Metal5 segments at Metal1's rule width of 0.16 um. The lines are
+# only permuted, so the section is written back in place.
+proc order_ndr_layers {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set channel [open $path r+]
+  fconfigure $channel -translation binary
+  set start -1
+  set lines {}
+  while {[gets $channel line] >= 0} {
+    if {$start < 0 && [regexp {^NONDEFAULTRULES } $line]} {
+      set start [expr {[tell $channel] - [string length $line] - 1}]
+    }
+    if {$start >= 0} {
+      lappend lines $line
+      if {[regexp {^END NONDEFAULTRULES} $line]} {
+        break
+      }
+    }
+    if {$start < 0 && [regexp {^(NETS|SPECIALNETS|COMPONENTS) } $line]} {
+      break
+    }
+  }
+  if {$start < 0} {
+    close $channel
+    if {[llength [$block getNonDefaultRules]] > 0} {
+      error "ECO reroute: no NONDEFAULTRULES section in $path"
+    }
+    return 0
+  }
+  if {![regexp {^END NONDEFAULTRULES} [lindex $lines end]]} {
+    close $channel
+    error "ECO reroute: the NONDEFAULTRULES section of $path has no end"
+  }
+  set result $lines
+  set groups [dict create]
+  set group 0
+  set rule ""
+  set index 0
+  foreach line $lines {
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set rule [$block findNonDefaultRule $name]
+      if {$rule eq "NULL"} {
+        close $channel
+        error "ECO reroute: rule $name of $path is not in the database"
+      }
+      incr group
+    } elseif {$rule ne "" && [regexp {^\s*\+ LAYER (\S+)\s} $line -> layer_name]} {
+      set layer [$tech findLayer $layer_name]
+      set layer_rule [expr {$layer eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
+      if {$layer_rule eq "NULL"} {
+        close $channel
+        error "ECO reroute: rule [$rule getName] has no layer $layer_name in the database"
+      }
+      dict lappend groups $group [list [$layer_rule getId] $index $line]
+    }
+    incr index
+  }
+  set moved 0
+  dict for {group entries} $groups {
+    set slots [lsort -integer [lmap entry $entries {lindex $entry 1}]]
+    foreach slot $slots entry [lsort -integer -index 0 $entries] {
+      if {[lindex $result $slot] ne [lindex $entry 2]} {
+        incr moved
+      }
+      lset result $slot [lindex $entry 2]
+    }
+  }
+  if {[string length [join $result \n]] != [string length [join $lines \n]]} {
+    close $channel
+    error "ECO reroute: the NONDEFAULTRULES section of $path changed length"
+  }
+  seek $channel $start
+  puts -nonewline $channel [join $result \n]
+  close $channel
+  return $moved
+}
+
+# The shapes of a wire, each as its layer and box or its via and origin
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [$path_shape cget -point]
+        lappend shapes [list via [$via getName] [$point getX] [$point getY]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
 proc eco_session {mode label session names} {
   set dir $::build_dir/eco_reroute
   set stem $dir/${label}_${mode}_$session
@@ -328,6 +656,7 @@ proc eco_session {mode label session names} {
   puts $channel [join $names \n]
   close $channel
   write_def $stem.def
+  order_ndr_layers $stem.def
   set log $::build_dir/logs/eco_reroute_${label}_${mode}_$session.log
   set ::env(ECO_MODE) $mode
   set ::env(ECO_DEF) $stem.def
@@ -535,6 +864,17 @@ proc reroute_held {label unrouted_before} {
       $wire append [$source getWire]
       if {[$wire length] != [[$source getWire] length] || [$wire count] != [[$source getWire] count]} {
         error "ECO reroute $label: the wire of $name differs after the copy"
+      }
+      # Rules and vias are named by id in a wire: every shape must come out
+      # as the scratch session drew it
+      set copied [wire_shapes $wire]
+      set drawn [wire_shapes [$source getWire]]
+      if {$copied ne $drawn} {
+        foreach a $copied b $drawn {
+          if {$a ne $b} {
+            error "ECO reroute $label: net $name has $a after the copy where the scratch session drew $b"
+          }
+        }
       }
       if {$name ni $rerouted} {
         lappend rerouted $name

@@ -141,6 +141,42 @@ proc wire_box {wire} {
   return $box
 }
 
+# Overlapping boxes merged into their bounding box, as long as that box's
+# area stays within the limit; a box over the limit stays as it is
+proc merge_boxes {boxes limit} {
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set index 0
+      set placed 0
+      foreach other $result {
+        lassign $other a0 b0 a1 b1
+        if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+          set u0 [expr {min($x0, $a0)}]
+          set v0 [expr {min($y0, $b0)}]
+          set u1 [expr {max($x1, $a1)}]
+          set v1 [expr {max($y1, $b1)}]
+          if {double($u1 - $u0) * double($v1 - $v0) <= $limit} {
+            lset result $index [list $u0 $v0 $u1 $v1]
+            set placed 1
+            set merged 1
+            break
+          }
+        }
+        incr index
+      }
+      if {!$placed} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
 # ----------------------------------------------------------------------------
 # Check mode
 # ----------------------------------------------------------------------------
@@ -168,22 +204,34 @@ if {$::env(ECO_MODE) eq "check"} {
       error "ECO reroute check: $name of $routed_nets is not among the rerouted nets"
     }
   }
-  set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-  set pairs {}
-  set count 0
-  set single 0
-  set index 0
+  set units [$block getDbUnitsPerMicron]
+  set margin [expr {5 * $units}]
+  set boxes {}
   foreach name $routed {
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL"} {
       error "ECO reroute check: net $name has no wire"
     }
     lassign [wire_box $wire] x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+      [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  # Each checker call costs about 3.9 s however small its box (median of
+  # run 44's first check, 1,151 boxes in 77 minutes), and the rerouted nets
+  # lie close together. So overlapping boxes are merged into their common
+  # bounding box while that stays within 150 x 150 um; a merged box covers
+  # every marker of the boxes in it. On the layout of run 44's first check
+  # the 110 merged boxes took 17 minutes and named the same 58 pairs.
+  set boxes [merge_boxes $boxes [expr {150.0 * $units * 150.0 * $units}]]
+  set pairs {}
+  set count 0
+  set single 0
+  set index 0
+  foreach box $boxes {
     incr index
     set report $::env(ECO_DRC).$index
     file delete $report
-    drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
-      [expr {$x1 + $margin}] [expr {$y1 + $margin}]] -output_file $report
+    drt::check_drc -box $box -output_file $report
     lassign [report_violations $report] box_count box_single box_pairs
     incr count $box_count
     incr single $box_single
@@ -206,8 +254,8 @@ if {$::env(ECO_MODE) eq "check"} {
   }
   close $channel
   write_names $::env(ECO_OFFENDERS) $offenders
-  puts "ECO reroute check: [llength $changed] rerouted nets, [llength $routed] with new wires,\
-    $count markers in their boxes ($single within one net), [llength $mine] pairs with a rerouted net: $mine"
+  puts "ECO reroute check: [llength $changed] rerouted nets, [llength $routed] with new wires in\
+    [llength $boxes] boxes, $count markers in them ($single within one net), [llength $mine] pairs with a rerouted net: $mine"
   exit
 }
 

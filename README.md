@@ -114,8 +114,9 @@ command. The open items are:
 - The release bars end SIGNOFF FAIL on that item alone, since they admit no open item. On run
   27 (release 1.1) they end with 29 checks passing and the record check 20 of 20, as on run 25 for release 1.0
   (`runs/tenth_pass.rst`, `runs/ninth_pass.rst`).
-- No stage before the ECO holds the last setup path on the routed wires; the ECO stage repairs a setup miss of
-  -0.106 ns (a chain of buf_1 wire repeaters) by sizing and pin swaps, with a 0.15 ns margin for the reroute.
+- No stage before the ECO holds the last setup path on the routed wires. The ECO stage sizes cells in place on the
+  sign-off extraction of the routed database to a 0.10 ns target, and where sizing falls short it slows the last
+  stage of the clock tree stage's useful-skew chain of the endpoint's register (`flow/eco_procs.tcl`).
 - The design's own bench alone kills 26 of 30 mutants (86.7%), the 26 that a release needs, and 19 of 20 in control
   logic. The four survivors change no output under inputs that the specification allows (`runs/third_pass.rst`,
   section 7), so the score has no margin.
