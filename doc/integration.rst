@@ -7,15 +7,14 @@
 Ratingen-IBOC integration notes
 ===============================
 
-Ratingen-IBOC is delivered as a complete chip in IHP SG13G2, 3,023 um square, with its ring of 52 pads, seal ring and
+Ratingen-IBOC is delivered as a complete chip in IHP SG13G2, 3,014 um square, with its ring of 52 pads, seal ring and
 fill. The board supplies a 119.07 MHz core clock, the tuner's link clock, 1.2 V for the core and 3.3 V for the pads.
 These notes give what a board, a head-unit processor and a tester need beyond the ports and registers of the
 interface specification (Ratingen-IBOC interface specification). Pad numbers are those of the pinout (Ratingen-IBOC
-pinout). Figures are those of the run named beside them: run 25 (final database of commit eb64144, judged by the
-installed sign-off command's whole run, SIGNOFF OPEN) for supplies, scan, board timing, the memory test on the
-final netlist, hand-off views and the open items, and run 23 (commit 0a61283) and run 20 (commit 3db303b) where a
-paragraph names them. Run 26, a rebuild from a clean checkout of commit 0d62f73, gave the same final database as run
-25, byte for byte, and the same sign-off figures.
+pinout). Figures are those of the run named beside them: run 46 (final database of commit 990a544, release 1.2's
+RTL, judged by the installed sign-off command's whole run, SIGNOFF OPEN) for supplies, scan, board timing, the memory
+test on the final netlist, hand-off views and the open items, and runs 20 to 26 (release 1.0 and 1.1) where a
+paragraph names them.
 
 1. Supplies and pads
 ====================
@@ -45,14 +44,14 @@ are listed below.
 =================================  ================================================  =============================
 Figure                             Value                                             Run
 =================================  ================================================  =============================
-Core power, typical corner         101.61 mW (clock 41.27 mW, macros 7.33 mW as an   run 26 database, workload of
-                                   estimate, pad cells 4.90 mW, leakage 0.03 mW)     release 1.1, power
-Static IR drop, VDD                0.966% (11.59 mV), limit 1.6%                     same, ir
-Static IR drop, VSS                0.846% (10.15 mV), limit 1.6%                     same, ir
-Current density, worst             0.580 of the allowed figure (Metal4, east VDD     EM and IR record of release
-                                   pad connection)                                   1.1
-Power, fast corner at 1.32 V       126.98 mW, of which the core draws 120.96 mW      EM and IR record of release
-                                   (91.6 mA), current density 0.659 of the allowed   1.1, own figure
+Core power, typical corner         58.59 mW (clock 21.38 mW, macros 7.33 mW as an    run 46 sign-off, power
+                                   estimate, pad cells 4.98 mW, leakage 0.03 mW)
+Static IR drop, VDD                0.572% (6.86 mV), limit 1.6%                      same, ir
+Static IR drop, VSS                0.519% (6.23 mV), limit 1.6%                      same, ir
+Current density, worst             0.662 of the allowed figure (Metal1, VDD rail)    EM and IR record of release
+                                                                                     1.2
+Power, fast corner at 1.32 V       73.65 mW, of which the core draws 67.53 mW        EM and IR record of release
+                                   (51.2 mA), current density 0.758 of the allowed   1.2, own figure
                                    figure at that current
 =================================  ================================================  =============================
 
@@ -80,8 +79,8 @@ or tied on the board, the unused test inputs included. No pin is bidirectional, 
 The output pad's Liberty limits its load to about 2.6 pF, while the board budget is 10 pF on each output. Sign-off
 lists the ten output pad pins with that reason and reads their delay tables at 10 pF, inside the tables' index but
 beyond the stated limit. At the slow corner the pad takes 4.3 to 5 ns into 10 pF, and the edge at the pin reaches
-2.544 ns on every output, host_clk included (1.669 ns typical, 1.219 ns fast), on release 1.0's final database
-(run 26, ``make board-timing``). A board load above 10 pF is not covered.
+2.544 ns on every output, host_clk included (1.669 ns typical, 1.219 ns fast), on run 46's final database
+(``make board-timing``). A board load above 10 pF is not covered.
 
 2. Clocks
 =========
@@ -107,15 +106,15 @@ The front end takes a tuner frame in 152 core cycles, against the 160 core cycle
 Frames are therefore taken without loss with tnr_clk up to 5% fast against core_clk (interface specification,
 section 2.1). The same ratio means that core_clk cannot be lowered below about 113.1 MHz (152 cycles in 1.344 us) at
 the nominal tuner rate. The sign-off bench passes with tnr_clk 100 ppm fast and slow and with tnr_clk 4% fast, where
-it measures 19.231 core cycles per station-sample against a limit of 20 with no frame dropped (run 25 sign-off,
+it measures 19.231 core cycles per station-sample against a limit of 20 with no frame dropped (run 46 sign-off,
 bench group).
 
 The port timing is signed off at the nominal tnr_clk period. A tuner clock 5% fast shortens the period by 1.28 ns.
-The slow-corner slack of run 25 (+2.02 ns on tnr_agc, +4.00 ns on the inputs, section 4) covers that by calculation
+The slow-corner slack of run 46 (+1.98 ns on tnr_agc, +3.87 ns on the inputs, section 4) covers that by calculation
 if the tuner keeps to its 17.5 ns, but no sign-off has been run at that period.
 
-tnr_clk reaches its 1,778 register clock pins between 1.588 and 2.111 ns after its pin at the slow corner (mean
-1.929 ns, run 25, on the sign-off extraction), against the specification's limit of 3.5 ns. jtag_tdo leaves on
+tnr_clk reaches its 1,778 register clock pins between 1.615 and 2.122 ns after its pin at the slow corner (mean
+1.948 ns, run 46, on the sign-off extraction), against the specification's limit of 3.5 ns. jtag_tdo leaves on
 the falling edge of jtag_tck with the least setup slack of any port (section 4), so jtag_tck must not run faster than
 10 MHz or stay high for more than half its period.
 
@@ -169,19 +168,19 @@ With jtag_trst_n held low the TAP stays in Test-Logic-Reset with its abort raise
 
 The link budgets are set in the constraints against each clock at its pin, with a minimum outside delay of 0 ns. They
 are derived in the link chapter of the demodulator specification (section 9.8). The table lists them with the worst
-slack on run 25 in the functional mode, over the slow, typical and fast corners, as ``make board-timing`` reads it
+slack on run 46 in the functional mode, over the slow, typical and fast corners, as ``make board-timing`` reads it
 on the sign-off command's extraction (one corner a session). Setup slack is
 the margin left within the outside delay, and hold slack the margin against a change at 0 ns.
 
 ============================  ================  =======  ==================  ==========  ==========
 Pins                          Clock at the pin  Outside  Board               Setup       Hold
 ============================  ================  =======  ==================  ==========  ==========
-tnr_data[7:0], tnr_frame      tnr_clk, rise     17.5 ns  sg13g2_buf_4 drive  +4.000 ns   +0.868 ns
-tnr_agc                       tnr_clk, rise     17.5 ns  10 pF               +2.018 ns   +2.148 ns
-host_data[3:0], host_frame    host_clk, rise    30 ns    10 pF               +24.665 ns  +7.393 ns
-jtag_tms, jtag_tdi            jtag_tck, rise    40 ns    sg13g2_buf_4 drive  +54.383 ns  +0.145 ns
-jtag_tdo                      jtag_tck, rise    40 ns    10 pF               +0.568 ns   +52.077 ns
-scan_out[1:0]                 core_clk, rise    0 ns     10 pF               +0.667 ns   +2.554 ns
+tnr_data[7:0], tnr_frame      tnr_clk, rise     17.5 ns  sg13g2_buf_4 drive  +3.867 ns   +0.907 ns
+tnr_agc                       tnr_clk, rise     17.5 ns  10 pF               +1.975 ns   +2.160 ns
+host_data[3:0], host_frame    host_clk, rise    30 ns    10 pF               +24.593 ns  +7.571 ns
+jtag_tms, jtag_tdi            jtag_tck, rise    40 ns    sg13g2_buf_4 drive  +54.105 ns  +0.175 ns
+jtag_tdo                      jtag_tck, rise    40 ns    10 pF               +0.611 ns   +52.055 ns
+scan_out[1:0]                 core_clk, rise    0 ns     10 pF               +1.015 ns   +2.275 ns
 ============================  ================  =======  ==================  ==========  ==========
 
 The tuner may change tnr_data and tnr_frame from 0 ns after a rising edge of tnr_clk and must hold them stable from
@@ -265,10 +264,10 @@ low rst_n during a run resets the controller at once, and the TAP reads DONE and
 cycles. No run restarts after either reset.
 
 The RTL fault-injection check runs all seven backgrounds with faults in EQ2 and passes (demodulator specification,
-section 10.12). On run 25's synthesized and final netlists the sign-off bench runs the quick test of all 11 macros
+section 10.12). On run 46's synthesized and final netlists the sign-off bench runs the quick test of all 11 macros
 through the TAP and passes, and its mbist run logs a stuck DLY cell by macro, address, element, operation and
-syndrome. The full run with every background passed on run 25's final netlist through the TAP, clean and with a bit
-of FFT2 stuck at 0, whose log equals the injected fault (``make check-mbist-netlist``, about 55 minutes). That
+syndrome. The full run with every background passed on run 46's final netlist through the TAP, clean and with a bit
+of FFT2 stuck at 0, whose log equals the injected fault (``make check-mbist-netlist``, 77 minutes beside other runs). That
 simulation has no cell, wire or macro delays, and the behavioural SRAM model has no timing.
 
 6. Scan test
@@ -302,49 +301,49 @@ removal against scan_clk are not timed. Pattern generation must therefore change
 have no scan_clk edge. The tester drives each input between 0 and 16 ns after the rising edge of scan_clk at the pin
 (or where that edge would be), and strobes each output within the last 16 ns before the next rising edge, with 10 pF
 on each output. ``make board-timing`` writes the port timing of the shift mode beside that of the functional mode, as
-the worst slack over the three corners on the sign-off extraction. Its table on run 25 is given below. Every setup
+the worst slack over the three corners on the sign-off extraction. Its table on run 46 is given below. Every setup
 figure is taken at the slow corner and every hold figure at the fast corner.
 
 =======================================================  ================  =======  ==================  ==========  ==========
 Pins                                                     Clock at the pin  Outside  Board               Setup       Hold
 =======================================================  ================  =======  ==================  ==========  ==========
-scan_in[1:0], scan_en                                    scan_clk, rise    16 ns    sg13g2_buf_4 drive  +15.510 ns  +0.401 ns
-tnr_data[7:0], tnr_frame, jtag_tms, jtag_tdi             scan_clk, rise    16 ns    sg13g2_buf_4 drive  +18.995 ns  +0.466 ns
-scan_out[1:0]                                            scan_clk, rise    16 ns    10 pF               +15.321 ns  +2.554 ns
-tnr_agc, host_clk, host_data[3:0], host_frame, jtag_tdo  scan_clk, rise    16 ns    10 pF               +12.393 ns  +2.511 ns
+scan_in[1:0], scan_en                                    scan_clk, rise    16 ns    sg13g2_buf_4 drive  +14.816 ns  +0.473 ns
+tnr_data[7:0], tnr_frame, jtag_tms, jtag_tdi             scan_clk, rise    16 ns    sg13g2_buf_4 drive  +18.843 ns  +0.510 ns
+scan_out[1:0]                                            scan_clk, rise    16 ns    10 pF               +15.669 ns  +2.275 ns
+tnr_agc, host_clk, host_data[3:0], host_frame, jtag_tdo  scan_clk, rise    16 ns    10 pF               +12.406 ns  +2.519 ns
 =======================================================  ================  =======  ==================  ==========  ==========
 
-The least margins are +0.401 ns of hold on scan_in and scan_en and +12.393 ns of setup on the outputs other than
+The least margins are +0.473 ns of hold on scan_in and scan_en and +12.406 ns of setup on the outputs other than
 scan_out. scan_en reaches the registers through six delay cells (sg13g2_dlygate4sd3_1) at its pad, which clear its
 hold at the fast corner (+0.117 ns at placement parasitics in the flow's shift stage and +0.799 ns at sign-off, both
 on run 20).
 
-The chains as built in run 25 are listed below. Their lengths were traced through the final netlist from each
+The chains as built in run 46 are listed below. Their lengths were traced through the final netlist from each
 scan_in pad to its scan_out pad by the shift simulation, and their ends are those that the clock tree stage logs.
 
 =====  ============  =============  =========  =====================================================================
 Chain  Input         Output         Registers  Contents
 =====  ============  =============  =========  =====================================================================
-0      scan_in[0]    scan_out[0]    5,111      3,333 core registers, with the 1,778 tuner registers behind the lockup
-                                               latch scan_lockup_0, ending at u_core.EQ2.dout[23]_reg
-1      scan_in[1]    scan_out[1]    5,110      core registers, ending at u_core.EQ2.dout[18]_reg
+0      scan_in[0]    scan_out[0]    5,146      3,368 core registers, with the 1,778 tuner registers behind the lockup
+                                               latch scan_lockup_0, ending at u_core.u_ofdm_buf.bank[7]_reg
+1      scan_in[1]    scan_out[1]    5,145      core registers, ending at u_core.EQ2.read_q_reg
 =====  ============  =============  =========  =====================================================================
 
 The lockup latch is open while core_clk is low and adds no shift cycle. A pattern is therefore loaded and unloaded in
-5,111 scan_clk cycles (204.4 us at 25 MHz), and the pattern of chain 1 needs one leading pad bit.
+5,146 scan_clk cycles (205.8 us at 25 MHz), and the pattern of chain 1 needs one leading pad bit.
 
 A scan test is run as follows.
 
 1. Set test_mode high, jtag_tck and jtag_trst_n low and rst_n high.
-2. Set scan_en high and shift the first pattern in with 5,111 cycles of scan_clk.
+2. Set scan_en high and shift the first pattern in with 5,146 cycles of scan_clk.
 3. Set scan_en low, apply the pattern's inputs and give the capture cycles.
 4. Set scan_en high and shift the response out while the next pattern is shifted in.
 5. Repeat from step 3, and end with a last unload.
 
 Capture is timed at 25 MHz only, so the scan test does not cover the core's delay faults at speed. Shift and
-capture meet hold in every corner on run 25 (+0.058 ns at worst, at the fast corner), the link event toggles'
-synchronizer paths that missed on run 20 among them. The shift simulation through both chains passed on run 25's
-final netlist (64 bits each through 5,111 and 5,110 registers). The sign-off comparison of RTL and netlists holds
+capture meet hold in every corner on run 46 (+0.049 ns at worst, at the fast corner), the link event toggles'
+synchronizer paths that missed on run 20 among them. The shift simulation through both chains passed on run 46's
+final netlist (64 bits each through 5,146 and 5,145 registers). The sign-off comparison of RTL and netlists holds
 scan_en at 0, so the scan path rests on the shift simulation alone.
 
 7. Known limits
@@ -353,13 +352,13 @@ scan_en at 0, so the scan path rests on the shift simulation alone.
 7.1 Open sign-off items
 -----------------------
 
-The figures of this section are those of run 25 (commit eb64144) unless a row names another run. The sign-off
-command's whole run on run 25's final database ends SIGNOFF OPEN, with 28 checks passed, so the design is not
-signed off. Its worst slacks are +0.133 ns of setup (functional and memory test modes, slow corner) and +0.058 ns
-of hold (shift mode, fast corner). The one item it leaves open stands in the pending list:
+The figures of this section are those of run 46 (commit 990a544) unless a row names another run. The sign-off
+command's whole run on run 46's final database ends SIGNOFF OPEN, with 27 checks passed, so the design is not
+signed off. Its worst slacks are +0.114 ns of setup (functional and memory test modes, slow corner) and +0.049 ns
+of hold (every mode, fast corner). The one item it leaves open stands in the pending list:
 
 =================  ========================================================  ===================
-Item               Figure on run 25                                          Pending key
+Item               Figure on run 46                                          Pending key
 =================  ========================================================  ===================
 Routing top layer  30 nets counted above Metal5, which are the bond          ratingen:routing:
                    connections that the kit's signal pads draw on            top_layer
@@ -367,12 +366,13 @@ Routing top layer  30 nets counted above Metal5, which are the bond          rat
                    TopMetal2. The row is a fault of the command.
 =================  ========================================================  ===================
 
-The project's own check of the double-width clock trunks passes on run 25. Its 1,058 trunk nets are on their rule,
+The project's own check of the double-width clock trunks passes on run 46. Its 1,710 trunk nets are on their rule,
 none is unrouted and no clock wire lies over a macro. On run 23 the check failed, because one SRAM clock leaf of the
 top macro band ran on Metal5 along the macros' pin edge, with 9 shapes up to 0.5 um inside the ENV, DLY0 and DLY1
 outlines, where DRC and the sign-off routing check found no violation. The global route stage now keeps Metal5
 routing off the macro outlines. The check first passed on run 24, whose ECO stage left routing violations (run
-record of the seventh pass), and run 25 is the reference database.
+record of the seventh pass). On run 44 it failed on 9 Metal5 segments of trunk nets that the ECO stage had routed
+again, which the ECO's copy of their wires had given Metal1's rule width (run record of the fifteenth pass).
 
 7.2 Limits of the design
 ------------------------
@@ -388,15 +388,17 @@ Scan capture at 25 MHz             Delay faults in the logic are not covered. On
 TDO margin                         jtag_tdo has the least setup slack of any port at 10 MHz (section 4).
 Output pad loads                   The 10 pF loads are beyond the pad Liberty's load limit (section 1.2).
 Tuner clock tolerance              Port timing is signed off at the nominal tnr_clk period only (section 2).
-Instance count                     68,636 standard cells in run 25's final database, against about 32,000 in the
+Instance count                     64,397 standard cells in run 46's final database, against about 32,000 in the
                                    requirements.
 Bench coverage                     The regeneration run compares the data packets of four stations, and the netlist
                                    benches run the quick memory test only.
-Mutants                            On run 25's sign-off, 26 of 30 (86.7%) are killed by the design's own bench
-                                   alone, the least that a release accepts, and 19 of 20 in control logic, since its
-                                   mbist run checks the log of a stuck DLY cell. The four survivors change no output
-                                   under inputs that the specification allows.
-Netlist comparison                 The RTL and netlists are compared with scan_en at 0. On run 25, 78 of 34,278 compare
+Mutants                            On run 46's sign-off, 28 of 30 (93.3%) are caught by all benches and 26 of 30
+                                   (86.7%) by the design's own bench alone, the least that a release accepts, and 19
+                                   of 20 in control logic, since its mbist run checks the log of a stuck DLY cell.
+                                   Two survive every bench (the ENV macro's enable stuck at 1, and tnr_rx's
+                                   payload_byte stuck at 1); whether they change an output under inputs that the
+                                   specification allows was not examined on this RTL.
+Netlist comparison                 The RTL and netlists are compared with scan_en at 0. On run 46, 81 of 34,365 compare
                                    points rest on 20,000 random cycles instead of a proof.
 =================================  ===================================================================================
 
@@ -412,8 +414,8 @@ Subject                       Documents                                         
 scan_en in the shift mode     Ratingen-IBOC architecture plan, section 4: scan_en high.   scan_en free, shift and
                               Demodulator specification, section 3.4: scan_en free        capture both timed
                                                                                           (shift.sdc)
-Host output setup margin      demodulator specification: 28.8 ns (section 3.1) and        +24.665 ns measured on
-                              26.0 ns (section 9.8)                                       run 25
+Host output setup margin      demodulator specification: 28.8 ns (section 3.1) and        +24.593 ns measured on
+                              26.0 ns (section 9.8)                                       run 46
 ============================  ==========================================================  ==========================
 
 9. Hand-off views
@@ -424,8 +426,8 @@ instead of the layout: an abstract LEF, a Liberty timing model at each of the th
 parasitics at each corner and the constraints of each mode. ``make views`` writes them from the final database into
 the views folder of the flow build, with one OpenROAD session for each corner and each mode. ``make check-views``
 reads every view back in OpenSTA, OpenROAD and KLayout. Both targets take the flow build as FLOW_BUILD. The figures
-below are those of run 25, whose views were written by its own views stage from the final database of commit
-eb64144, unless a paragraph names another run.
+below are those of run 46, whose views were written by its own views stage from the final database of commit
+990a544, unless a paragraph names another run.
 
 9.1 Views
 ---------
@@ -438,7 +440,7 @@ the memories at -55 °C.
 View          File                            Corner or mode  Holds                               Abstracts away
 ============  ==============================  ==============  ==================================  ================================
 Layout        ratingen.gds                    none            The tape-out layout with top cell   Nothing. The file is a link to
-                                                              ratingen, 3,023 um square, holding  the final GDS of the run.
+                                                              ratingen, 3,014 um square, holding  the final GDS of the run.
                                                               the cells, macros, pad ring, bond
                                                               pads, seal ring and fill.
 Abstract      ratingen.lef                    none            A BLOCK macro of the die size. The  All internal geometry, the seal
@@ -512,7 +514,7 @@ the functional SDC and by the board timing (section 4). host_clk itself is a gen
 model would turn into an arc from host_clk to itself. Both divider clocks are therefore removed in the model's
 session, and host_clk is modelled as an output of core_clk.
 
-The clock-to-output times that OpenSTA read from run 25's three models in ``make check-views`` are listed below.
+The clock-to-output times that OpenSTA read from run 46's three models in ``make check-views`` are listed below.
 Each is taken from the edge at the clock pin into the board's 10 pF, with ideal clocks at the model's boundary. The
 check times jtag_tdo from the rising edge of a 10 ns clock, and the falling edge's half period is taken off here.
 They are estimates from the model, and they rest on the output pad's delay tables read beyond their load limit
@@ -521,42 +523,42 @@ They are estimates from the model, and they rest on the output pad's delay table
 ===========  ==============  ========  ========  ========
 Output       Clock edge      Slow      Typical   Fast
 ===========  ==============  ========  ========  ========
-host_clk     core_clk, rise  4.873 ns  3.007 ns  2.131 ns
-tnr_agc      tnr_clk, rise   4.280 ns  2.629 ns  1.883 ns
-jtag_tdo     jtag_tck, fall  4.184 ns  2.567 ns  1.837 ns
-scan_out[0]  core_clk, rise  3.611 ns  2.214 ns  1.588 ns
-scan_out[1]  core_clk, rise  3.518 ns  2.155 ns  1.547 ns
+host_clk     core_clk, rise  4.663 ns  2.872 ns  2.040 ns
+tnr_agc      tnr_clk, rise   4.313 ns  2.650 ns  1.897 ns
+jtag_tdo     jtag_tck, fall  4.102 ns  2.515 ns  1.801 ns
+scan_out[0]  core_clk, rise  2.824 ns  1.712 ns  1.236 ns
+scan_out[1]  core_clk, rise  2.546 ns  1.539 ns  1.119 ns
 ===========  ==============  ========  ========  ========
 
 9.3 Read-back
 -------------
 
 ``make check-views`` reads each view as an integrator would and fails on any warning or error of the reading tool, on
-a missing file and on every finding below. The checks and their results on run 25 are listed below.
+a missing file and on every finding below. The checks and their results on run 46 are listed below.
 
 ============  ========================================================  ===========================================
-View          Check                                                     Run 25
+View          Check                                                     Run 46
 ============  ========================================================  ===========================================
-Netlist       Linked in OpenSTA against the kit's typical libraries.    68,699 instances, 52 pad cells, 30 ports.
+Netlist       Linked in OpenSTA against the kit's typical libraries.    64,460 instances, 52 pad cells, 30 ports.
 Timing model  Read in OpenSTA. The library name and the nominal         34 pins (30 ports and 4 supplies) and 41
               voltage and temperature match the corner, the pins match  arcs at each corner. Clock-to-output falls
               the netlist's ports, every arc of section 9.2 is present  from slow to fast on all 5 timed outputs.
               and none starts at an output. The model is then timed in
               a wrapper, and each clock-to-output must fall from slow
               to typical to fast.
-Parasitics    Read in OpenSTA with the netlist and the kit's libraries  69,482 nets annotated, no driver partly
-              of the corner. Every driver with a load must be           annotated. Of 9,983 drivers without
-              annotated, unless its net joins a pad to its bond pad.    parasitics, 9,953 have no load and 30 drive
+Parasitics    Read in OpenSTA with the netlist and the kit's libraries  65,087 nets annotated, no driver partly
+              of the corner. Every driver with a load must be           annotated. Of 10,236 drivers without
+              annotated, unless its net joins a pad to its bond pad.    parasitics, 10,206 have no load and 30 drive
                                                                         pad-to-bond-pad nets.
 Constraints   Read in OpenSTA against the netlist, then timed without   Equal in func (5 clocks), shift (1) and
               wires beside the project's own file of the mode. Clocks,  mbist (2).
               worst slacks, total negative slack and the check_setup
               report must be equal.
-Abstract      Read in OpenROAD after the kit's technology LEF. The      3,023 um square, 30 signal pins, 22 supply
+Abstract      Read in OpenROAD after the kit's technology LEF. The      3,014 um square, 30 signal pins, 22 supply
               macro size equals the die in the DEF, the signal pins     pads.
               match the netlist's ports with one pad each, and the
               supply pin shapes equal the supply pads of the netlist.
-Layout        Read in KLayout. The only top cell is ratingen, and its   Top cell ratingen, (0,0;3023,3023) um, 524
+Layout        Read in KLayout. The only top cell is ratingen, and its   Top cell ratingen, (0,0;3014,3014) um, 526
               bounding box equals the die.                              cells.
 ============  ========================================================  ===========================================
 
@@ -564,4 +566,4 @@ Layout        Read in KLayout. The only top cell is ratingen, and its   Top cell
 the check fails on that view. The broken files are a Liberty file cut short, the slow model renamed as the fast one,
 a SPEF file cut in the middle of a net, a SPEF file cut after a whole net, a netlist with an unknown cell, an SDC file
 with a pin name changed, a LEF macro 23 um too narrow and a GDS file whose ratingen cell is 3,000 um square. All
-eight were caught on run 25's views.
+eight were caught on run 46's views.

@@ -165,6 +165,8 @@ run 44                 groups without                                           
 fourteenth_pass,       ECO reroute,        --       --       --       --        --    --                    39ce118
 run 45                 stopped                                                                              with
                                                                                                             changes
+fifteenth_pass,        final, sign-off,    +0.114   0        +0.049   0         0     1,428,943 um2 cells,  990a544
+run 46                 whole                                                          52.97%
 =====================  ==================  =======  =======  =======  ========  ====  ====================  =========
 
 Runs 1 to 4 of the placement are described in the placement record. The RTL moved between them, so their figures
@@ -174,8 +176,8 @@ well, as their records describe. The two repair trials started from the global p
 placement stage only. Run 8 rebuilt the flow from synthesis after the MBIST hold was masked in test mode, and its globally placed
 netlist passes the shift simulation of the scan shift record. Run 12 reused the tree database of run 11. Runs 17 and 18 ran on a machine that was replaced before their logs were kept, and run 19 was the first on the
 replaced one, whose OpenROAD lost the slow corner in two of its stages (``fourth_pass.rst``, section 8). The layout
-picture ``layout.png`` shows run 25's final database: pads in grey, macros in blue, standard cells in red and the
-TopMetal straps in yellow. Run 23 took run 22's global route, and run 22 took run 21's placement (sixth pass).
+picture ``layout.png`` shows run 46's final database: pads in grey, macros in blue, standard cells in red and the
+TopMetal straps in yellow; run 25's was shown there up to commit 862bf81. Run 23 took run 22's global route, and run 22 took run 21's placement (sixth pass).
 For run 22 with the ECO the DRC column gives the sign-off routing check's markers. For run 20 with the ECO the DRC column gives the sign-off routing check's markers, of
 which 58 are shorts. The EM and IR records of runs 20, 23 and 25 are ``emir_run20.rst``, ``emir_run23.rst`` and ``emir_run25.rst``, and the netlist MBIST
 simulations of runs 20, 24 and 25 are ``mbist_netlist.rst``. Run 24 is the first ``make signoff`` from a clean
@@ -211,3 +213,7 @@ route stage; from its eighth reroute session on its scratch sessions ran with th
 its final database, without drc and lvs, and its DRC column gives the sign-off routing check's markers besides the
 top_layer tool row. Its final database is shown in ``layout_run44.png``. Run 45 is a trial of the ECO stage with the
 FIFO slots' clock delayed (uncommitted changes), stopped in its first reroute session.
+Run 46 is ``make signoff`` in a clean checkout of 990a544 from the ECO stage on, with run 42's databases up to the
+route stage, through the mended ECO stage, the final database, GDS, views and the sign-off command's whole run
+(fifteenth pass). Its figures are the sign-off command's on its final database, and its DRC column gives the sign-off
+routing check's markers besides the top_layer tool row. Its final database is shown in ``layout.png``.

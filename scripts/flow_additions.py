@@ -233,6 +233,9 @@ NAMED = [
     ("cts_tree", r"core_clk_delay_", "clock tap balance delays"),
     ("cts_tree", r"core_clk_|jtag_tck_driver$|tnr_clk_pad_|clock_far_\d+$|.+_c\d+$|.+_split_\d+$",
      "clock trunks and taps"),
+    ("cts_tree", r"clock_skew_\d+_\d+$", "useful skew stages"),
+    ("cts_tree", r"chain_end_clock_", "scan chain end clock buffers"),
+    ("cts_tree", r"host_launch_hold_\d+$", "host launch hold delays"),
     ("cts", r"scan_en_delay_\d+$", "scan enable delay cells"),
     ("cts", r"host_launch_scan_delay_\d+$", "host launch scan leg delays"),
 ]
@@ -283,7 +286,9 @@ def hold_class(netlist, ends, launch):
 # ----------------------------------------------------------------------------
 # Stage logs
 # ----------------------------------------------------------------------------
-RSZ_BUFFERS = r"RSZ-0038\] Inserted (\d+) buffers"
+# RSZ-0048 is the long-wire repair of the clock tree builder (4 buffers in
+# run 46's clock tree stage)
+RSZ_BUFFERS = r"RSZ-00(?:38|48)\] Inserted (\d+) buffers"
 RSZ_HOLD = r"RSZ-0032\] Inserted (\d+) hold buffers"
 RSZ_SETUP = r"RSZ-00(?:40|49)\] \w+ (\d+)"
 DIODES = r"GRT-0015\] Inserted (\d+) diodes"
@@ -332,6 +337,12 @@ def log_checks(folder, inserted, added, removed, resized):
          + count("logs/cts.log", r"^CTS far register clock pins on a buffer of their own: (\d+)"), splits),
         ("cts_tree", "tap balance delays", count("logs/cts.log", r"^CTS tap \w+ latency [\d.]+ ns, (\d+) delay buffers"),
          inserted["clock tap balance delays", "cts_tree"]),
+        ("cts_tree", "useful skew stages", count("logs/cts.log", r"^CTS useful skew: \d+ leaf nets, (\d+) buffers"),
+         inserted["useful skew stages", "cts_tree"]),
+        ("cts_tree", "scan chain end clock buffers", len(found("logs/cts.log", r"^CTS chain end ")),
+         inserted["scan chain end clock buffers", "cts_tree"]),
+        ("cts_tree", "host launch hold delays", count("logs/cts.log", r"^CTS host launch registers: (\d+) delay cells"),
+         inserted["host launch hold delays", "cts_tree"]),
         ("cts_tree", "repair buffers", count("logs/cts.log", RSZ_BUFFERS), inserted["electrical repair", "cts_tree"]),
         ("cts_tree", "hold buffers", count("logs/cts.log", RSZ_HOLD), inserted["hold buffers", "cts_tree"]),
         ("cts", "host launch scan leg delays", count("logs/shift_hold.log", r"^SHIFT launch scan leg: (\d+) delay buffers"),
@@ -343,8 +354,11 @@ def log_checks(folder, inserted, added, removed, resized):
         ("grt_repair", "hold buffers", count("logs/grt.log", RSZ_HOLD), inserted["hold buffers", "grt_repair"]),
         ("grt", "antenna diodes", count("logs/grt.log", DIODES), inserted["antenna diodes", "grt"]),
         ("route", "antenna diodes", count("logs/route.log", DIODES), inserted["antenna diodes", "route"]),
-        ("eco_shift", "new cells", count("logs/eco_shift.log", RSZ_BUFFERS, False)
-         + count("logs/eco_shift.log", RSZ_HOLD, False), len(added["eco_shift"])),
+        # The shift session's hold repair prints no count of its buffers in
+        # this OpenROAD (run 46: 256 cells, 0 in its table), so the stage's
+        # own count of new and resized cells stands in
+        ("eco_shift", "new or resized cells", count("logs/eco_shift.log", r"^ECO: (\d+) new or resized cells", False),
+         len(added["eco_shift"]) + resized["eco_shift"]),
         ("eco_route", "new or resized cells", count("logs/eco.log", r"^ECO: (\d+) new or resized cells", False),
          len(added["eco_route"]) + resized["eco_route"]),
         ("eco", "new cells", count("logs/eco.log", RSZ_BUFFERS, False) + count("logs/eco.log", RSZ_HOLD, False)
@@ -520,6 +534,15 @@ def main():
                 required = 0 if kind == "clock tree dummy loads" else count
                 why = clock_why[kind].format(sinks=sinks[clock], leaves=math.ceil(sinks[clock] / FANOUT_LIMIT))
                 rows.append([f"{kind}, {clock}", "cts_tree", count, required, why])
+    rows += [["useful skew stages", "cts_tree", kinds["useful skew stages", "cts_tree"],
+              kinds["useful skew stages", "cts_tree"], "functional setup of registers under 0.3 ns on placement "
+              "parasitics whose own paths keep 1.5 ns (the MAC lanes' product registers), no kit limit"],
+             ["scan chain end clock buffers", "cts_tree", kinds["scan chain end clock buffers", "cts_tree"],
+              kinds["scan chain end clock buffers", "cts_tree"], "scan_out timed within the core period outside "
+              "the shift mode: each chain's last register clocked ahead of its region's tap"],
+             ["host launch hold delays", "cts_tree", kinds["host launch hold delays", "cts_tree"],
+              kinds["host launch hold delays", "cts_tree"], "hold at the host data registers on host_launch, which "
+              "every stage's hold repair leaves alone"]]
     rows += electrical_rows("cts_tree", electrical["cts_tree"])
     hold_why = {
         "cts_tree": "hold, functional mode with scan_en free, both corners, 0.05 ns margin",
@@ -546,7 +569,9 @@ def main():
                      "kit antenna ratio rule"])
     eco = sum(count for (kind, _), count in kinds.items() if kind == "ECO cells")
     rows.append(["ECO", "eco_shift, eco", eco, None if eco else 0,
-                 "changes only where sign-off extraction shows a miss: shift hold was met, setup was repaired by sizing"])
+                 f"changes only where the sign-off extraction shows a miss: {len(added['eco_shift']):,} new cells of "
+                 f"the shift hold repair, {len(added['eco_route']) + len(added['eco']):,} new and "
+                 f"{resized['eco_route']:,} resized cells of the functional session"])
     unattributed = sorted(name for name in new_final if kind_of(origin[name], name, final_cells[name][1]) == "unattributed")
     if unattributed:
         rows.append(["unattributed", "several", len(unattributed), None, " ".join(unattributed[:10])])
